@@ -297,11 +297,16 @@ Top data flow
 -------------
 
 Stream splitter
-  Two AXI4-Stream slave ports with two-entry skid buffers. Each beat goes, in
-  the cycle it leaves the buffer, to every lane whose columns 120k-4 to 120k+123
-  include it, so the halo beats reach two lanes at once. Both streams stall
-  together whenever any lane is not ready, so the model lead is kept under
-  backpressure. The splitter finds frame starts by ``tuser``.
+  Two AXI4-Stream slave ports with two-entry skid buffers. A beat leaves the
+  buffer into a beat register of every lane whose columns 120k-4 to 120k+123
+  include it, and each lane takes it from there when it is ready. The next
+  beat leaves only once every lane has taken the current one, so a halo beat
+  reaches its two lanes at most one beat apart. The lanes' beat and band
+  configuration pins come straight from registers. Both streams stall together whenever the
+  buffers fill, so the model lead is kept under backpressure. The splitter
+  finds frame starts by ``tuser``. It reports a band's last range beat to the
+  record scheduler one cycle after acceptance, and the scheduler allows for
+  that cycle.
 
 Labeler
   Takes each row's runs from lane 0 to lane 3 in turn, joins runs that meet

@@ -37,8 +37,9 @@ module sdd_record_scheduler (
   output logic        m_rec_tlast
 );
 
-  // The first beat is loaded into the output register one cycle before it is offered.
-  localparam logic [13:0] LAUNCH_OFFSET = 14'd8191;
+  // The splitter reports a band's last beat one cycle after acceptance, and the first
+  // beat is loaded into the output register one cycle before it is offered.
+  localparam logic [13:0] LAUNCH_OFFSET = 14'd8190;
   localparam int          BANDS         = 4;
 
   // CYCLE COUNT

@@ -1,59 +1,59 @@
 // Ingress splitter: buffers the range and model streams and fans each beat out to its lanes.
 module sdd_stream_splitter (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        test_enable,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_enable,
 
   // RANGE STREAM
-  input  logic [31:0] s_range_tdata,
-  input  logic        s_range_tvalid,
-  output logic        s_range_tready,
-  input  logic        s_range_tlast,
-  input  logic        s_range_tuser,
+  input  logic [31:0]      s_range_tdata,
+  input  logic             s_range_tvalid,
+  output logic             s_range_tready,
+  input  logic             s_range_tlast,
+  input  logic             s_range_tuser,
 
   // MODEL STREAM
-  input  logic [31:0] s_model_tdata,
-  input  logic        s_model_tvalid,
-  output logic        s_model_tready,
-  input  logic        s_model_tlast,
-  input  logic        s_model_tuser,
+  input  logic [31:0]      s_model_tdata,
+  input  logic             s_model_tvalid,
+  output logic             s_model_tready,
+  input  logic             s_model_tlast,
+  input  logic             s_model_tuser,
 
   // LANE BEATS
-  output logic [3:0]  rng_valid,
-  input  logic [3:0]  rng_ready,
-  output logic [31:0] rng_data,
-  output logic [3:0]  rng_sof,
-  output logic [3:0]  rng_eol,
-  output logic [3:0]  mdl_valid,
-  input  logic [3:0]  mdl_ready,
-  output logic [31:0] mdl_data,
-  output logic [3:0]  mdl_sof,
-  output logic [3:0]  mdl_eol,
+  output logic [3:0]       rng_valid,
+  input  logic [3:0]       rng_ready,
+  output logic [3:0][31:0] rng_data,
+  output logic [3:0]       rng_sof,
+  output logic [3:0]       rng_eol,
+  output logic [3:0]       mdl_valid,
+  input  logic [3:0]       mdl_ready,
+  output logic [3:0][31:0] mdl_data,
+  output logic [3:0]       mdl_sof,
+  output logic [3:0]       mdl_eol,
 
   // LANE 3 RUN STREAM, OBSERVED
-  input  logic        lane3_run_valid,
-  input  logic        lane3_run_ready,
-  input  logic        lane3_run_eor,
-  input  logic        lane3_run_band_end,
+  input  logic             lane3_run_valid,
+  input  logic             lane3_run_ready,
+  input  logic             lane3_run_eor,
+  input  logic             lane3_run_band_end,
 
   // RECORD SCHEDULER AND BIST
-  input  logic        queue_full,
-  input  logic        band_sent,
-  input  logic        halt,
-  input  logic        abort_inspection,
+  input  logic             queue_full,
+  input  logic             band_sent,
+  input  logic             halt,
+  input  logic             abort_inspection,
 
   // CONFIGURATION
-  input  logic [7:0]  shadow_frame_bands,
-  input  logic [14:0] shadow_tolerance,
-  input  logic [15:0] shadow_det_threshold,
-  output logic [7:0]  cfg_frame_bands,
-  output logic [14:0] cfg_tolerance,
-  output logic [15:0] cfg_det_threshold,
+  input  logic [7:0]       shadow_frame_bands,
+  input  logic [14:0]      shadow_tolerance,
+  input  logic [15:0]      shadow_det_threshold,
+  output logic [7:0]       cfg_frame_bands,
+  output logic [14:0]      cfg_tolerance,
+  output logic [15:0]      cfg_det_threshold,
 
   // STATUS
-  output logic        band_last_beat,
-  output logic        frame_error,
-  output logic        band_in_flight
+  output logic             band_last_beat,
+  output logic             frame_error,
+  output logic             band_in_flight
 );
 
   // Beats 60k-2 to 60k+61 hold lane k's columns 120k-4 to 120k+123.
@@ -93,6 +93,11 @@ module sdd_stream_splitter (
   lane_beat_t           range_tag;
   logic                 range_tlast_error;
   logic                 range_tuser_error;
+  logic                 band_last_accept;
+  logic                 band_frame_end;
+  logic [7:0]           band_frame_bands;
+  logic [14:0]          band_tolerance;
+  logic [15:0]          band_det_threshold;
 
   logic                 model_push;
   logic                 model_keep;
@@ -108,13 +113,13 @@ module sdd_stream_splitter (
   lane_beat_t           range_head;
   logic                 range_pop;
   logic                 range_space_next;
-  logic [3:0]           range_lanes_ready;
+  logic                 range_stage_free;
 
   logic                 model_head_valid;
   lane_beat_t           model_head;
   logic                 model_pop;
   logic                 model_space_next;
-  logic [3:0]           model_lanes_ready;
+  logic                 model_stage_free;
 
   logic                 lane3_band_streaming;
   logic                 lane3_band_started;
@@ -139,7 +144,7 @@ module sdd_stream_splitter (
   assign range_pos_band    = range_sync ? range_band : 8'd0;
   assign range_beat_end    = range_pos_beat == LINE_LAST_BEAT;
   assign range_line_end    = range_pos_line == 3'd7;
-  assign range_band_end    = range_pos_band == cfg_frame_bands - 8'd1;
+  assign range_band_end    = range_pos_band == band_frame_bands - 8'd1;
   assign range_frame_start = (range_pos_beat == 8'd0) && (range_pos_line == 3'd0) && (range_pos_band == 8'd0);
 
   assign range_sync_next = range_sync || range_keep;
@@ -176,7 +181,18 @@ module sdd_stream_splitter (
   // The counters keep to the configured length whatever tlast and tuser say.
   assign range_tlast_error = range_keep && (s_range_tlast != range_beat_end);
   assign range_tuser_error = range_push && range_sync && (s_range_tuser != range_frame_start);
-  assign band_last_beat    = range_keep && range_beat_end && range_line_end;
+  assign band_last_accept  = range_keep && range_beat_end && range_line_end;
+
+  // The scheduler stamps the band one cycle after acceptance and allows for that cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_last_beat <= 1'b0;
+      band_frame_end <= 1'b0;
+    end else begin
+      band_last_beat <= band_last_accept;
+      band_frame_end <= range_band_end;
+    end
+  end
 
   // MODEL POSITION
   // Model frame starts follow tuser alone, because the model runs ahead of the band configuration.
@@ -257,36 +273,73 @@ module sdd_stream_splitter (
     .space_next  (model_space_next)
   );
 
-  // LANE FAN-OUT
-  // A beat leaves only when every lane that needs it is ready, and a lane's valid never
-  // depends on its own ready.
-  assign range_lanes_ready = ~range_head.need | rng_ready;
-  assign model_lanes_ready = ~model_head.need | mdl_ready;
+  // LANE BEAT REGISTERS
+  // Each lane's beat comes from its own register, so no lane pin waits for another lane's
+  // ready or for halt. A lane takes its beat when it is ready, and the next beat loads once
+  // every lane has taken the current one, so the lanes are never more than one beat apart.
+  assign range_stage_free = &(~rng_valid | rng_ready);
+  assign model_stage_free = &(~mdl_valid | mdl_ready);
 
-  assign range_pop = range_head_valid && !halt && (&range_lanes_ready);
-  assign model_pop = model_head_valid && !halt && (&model_lanes_ready);
+  assign range_pop = range_head_valid && !halt && range_stage_free;
+  assign model_pop = model_head_valid && !halt && model_stage_free;
 
-  for (genvar k = 0; k < 4; k++) begin : g_lane
-    logic [3:0] range_others;
-    logic [3:0] model_others;
-
-    always_comb begin
-      range_others    = range_lanes_ready;
-      range_others[k] = 1'b1;
-      model_others    = model_lanes_ready;
-      model_others[k] = 1'b1;
+  // Halt always precedes an abort, so a beat not yet taken is dropped with it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rng_valid <= 4'd0;
+      mdl_valid <= 4'd0;
+    end else if (halt || abort_inspection) begin
+      rng_valid <= 4'd0;
+      mdl_valid <= 4'd0;
+    end else begin
+      rng_valid <= range_pop ? range_head.need : rng_valid & ~rng_ready;
+      mdl_valid <= model_pop ? model_head.need : mdl_valid & ~mdl_ready;
     end
-
-    assign rng_valid[k] = range_head_valid && !halt && range_head.need[k] && (&range_others);
-    assign mdl_valid[k] = model_head_valid && !halt && model_head.need[k] && (&model_others);
   end
 
-  assign rng_data = range_head.data;
-  assign rng_sof  = range_head.sof;
-  assign rng_eol  = range_head.eol;
-  assign mdl_data = model_head.data;
-  assign mdl_sof  = model_head.sof;
-  assign mdl_eol  = model_head.eol;
+  for (genvar k = 0; k < 4; k++) begin : g_lane
+    logic        range_clk;
+    logic        model_clk;
+    logic [31:0] range_data;
+    logic [31:0] model_data;
+    logic        range_sof;
+    logic        range_eol;
+    logic        model_sof;
+    logic        model_eol;
+
+    sdd_clock_gate u_range_gate (
+      .clk         (clk),
+      .enable      (range_pop && range_head.need[k]),
+      .test_enable (test_enable),
+      .gated_clk   (range_clk)
+    );
+
+    sdd_clock_gate u_model_gate (
+      .clk         (clk),
+      .enable      (model_pop && model_head.need[k]),
+      .test_enable (test_enable),
+      .gated_clk   (model_clk)
+    );
+
+    always_ff @(posedge range_clk) begin
+      range_data <= range_head.data;
+      range_sof  <= range_head.sof[k];
+      range_eol  <= range_head.eol[k];
+    end
+
+    always_ff @(posedge model_clk) begin
+      model_data <= model_head.data;
+      model_sof  <= model_head.sof[k];
+      model_eol  <= model_head.eol[k];
+    end
+
+    assign rng_data[k] = range_data;
+    assign rng_sof[k]  = range_sof;
+    assign rng_eol[k]  = range_eol;
+    assign mdl_data[k] = model_data;
+    assign mdl_sof[k]  = model_sof;
+    assign mdl_eol[k]  = model_eol;
+  end
 
   // LANE 3 BAND PROGRESS
   // Lane 3's row streamer starts a band only after that band's last tile, so the first run of a
@@ -304,19 +357,20 @@ module sdd_stream_splitter (
       lane3_pending        <= 2'd0;
     end else if (!halt) begin
       lane3_band_streaming <= (lane3_band_streaming || lane3_band_started) && !lane3_band_done;
-      lane3_pending        <= lane3_pending + {1'b0, band_last_beat} - {1'b0, lane3_band_started};
+      lane3_pending        <= lane3_pending + {1'b0, band_last_accept} - {1'b0, lane3_band_started};
     end
   end
 
   // LAST BEAT OF A BAND
-  // The band's last range beat is taken only when lane 3 can take it at once, so the record
-  // deadline starts with its tiles. The ready is registered and lane 3 only shows its
+  // The band's last range beat is taken only when lane 3 can take it as soon as it arrives, so
+  // the record deadline starts with its tiles. The ready is registered and lane 3 only shows its
   // readiness for that beat once the beat before it has arrived, so we release on either of
   // two proofs: lane 3 has begun to stream the previous band (no bubble at full rate), or the
-  // buffer is empty and lane 3 is ready while waiting for exactly that beat.
+  // buffer and lane 3's beat register are empty and lane 3 is ready while waiting for exactly
+  // that beat.
   assign range_last_now   = range_sync && (range_beat == LINE_LAST_BEAT) && (range_line == 3'd7);
   assign range_last_next  = range_sync_next && (range_beat_next == LINE_LAST_BEAT) && (range_line_next == 3'd7);
-  assign lane3_waits_last = range_last_now && !range_push && !range_head_valid && rng_ready[3];
+  assign lane3_waits_last = range_last_now && !range_push && !range_head_valid && !rng_valid[3] && rng_ready[3];
   assign release_last     = !queue_full && ((lane3_pending == 2'd0) || lane3_waits_last);
 
   assign tready_next = !halt && !abort_inspection && range_space_next && model_space_next &&
@@ -331,23 +385,39 @@ module sdd_stream_splitter (
   end
 
   // BAND CONFIGURATION
-  // Copied from the shadow registers when a band's last range beat is taken, the frame length
-  // only at a frame's end, and continuously while the range stream waits for its frame start.
+  // Copied from the shadow registers in the cycle after a band's last range beat is taken, the
+  // frame length only at a frame's end, and continuously while the range stream waits for its
+  // frame start. The copy is driven from registers alone, so it can sit away from the ports.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_frame_bands   <= 8'd10;
+      band_tolerance     <= 15'd5;
+      band_det_threshold <= 16'd1;
+    end else if (!range_sync || abort_inspection) begin
+      band_frame_bands   <= shadow_frame_bands;
+      band_tolerance     <= shadow_tolerance;
+      band_det_threshold <= shadow_det_threshold;
+    end else if (band_last_beat) begin
+      band_tolerance     <= shadow_tolerance;
+      band_det_threshold <= shadow_det_threshold;
+      if (band_frame_end) begin
+        band_frame_bands <= shadow_frame_bands;
+      end
+    end
+  end
+
+  // The lanes' copy drives only their configuration pins, which face the spine, so it can be
+  // placed there. It changes three cycles after the band's last beat is accepted, which is the
+  // earliest cycle in which a lane can take the next band's first beat.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_frame_bands   <= 8'd10;
       cfg_tolerance     <= 15'd5;
       cfg_det_threshold <= 16'd1;
-    end else if (!range_sync || abort_inspection) begin
-      cfg_frame_bands   <= shadow_frame_bands;
-      cfg_tolerance     <= shadow_tolerance;
-      cfg_det_threshold <= shadow_det_threshold;
-    end else if (band_last_beat) begin
-      cfg_tolerance     <= shadow_tolerance;
-      cfg_det_threshold <= shadow_det_threshold;
-      if (range_band_end) begin
-        cfg_frame_bands <= shadow_frame_bands;
-      end
+    end else begin
+      cfg_frame_bands   <= band_frame_bands;
+      cfg_tolerance     <= band_tolerance;
+      cfg_det_threshold <= band_det_threshold;
     end
   end
 
@@ -360,7 +430,7 @@ module sdd_stream_splitter (
     end else if (abort_inspection) begin
       bands_unsent <= 3'd0;
     end else if (!halt) begin
-      bands_unsent <= bands_unsent + {2'd0, band_last_beat} - {2'd0, band_sent};
+      bands_unsent <= bands_unsent + {2'd0, band_last_accept} - {2'd0, band_sent};
     end
   end
 

@@ -68,12 +68,12 @@ module sdd_top #(
   // LANE SIGNALS
   logic [3:0]       rng_valid;
   logic [3:0]       rng_ready;
-  logic [31:0]      rng_data;
+  logic [3:0][31:0] rng_data;
   logic [3:0]       rng_sof;
   logic [3:0]       rng_eol;
   logic [3:0]       mdl_valid;
   logic [3:0]       mdl_ready;
-  logic [31:0]      mdl_data;
+  logic [3:0][31:0] mdl_data;
   logic [3:0]       mdl_sof;
   logic [3:0]       mdl_eol;
   logic [7:0]       cfg_frame_bands;
@@ -204,12 +204,12 @@ module sdd_top #(
     .rst_n             (rst_core_n),
     .rng_valid         (rng_valid[0]),
     .rng_ready         (rng_ready[0]),
-    .rng_data          (rng_data),
+    .rng_data          (rng_data[0]),
     .rng_sof           (rng_sof[0]),
     .rng_eol           (rng_eol[0]),
     .mdl_valid         (mdl_valid[0]),
     .mdl_ready         (mdl_ready[0]),
-    .mdl_data          (mdl_data),
+    .mdl_data          (mdl_data[0]),
     .mdl_sof           (mdl_sof[0]),
     .mdl_eol           (mdl_eol[0]),
     .cfg_edge_west     (1'b1),
@@ -257,12 +257,12 @@ module sdd_top #(
     .rst_n             (rst_core_n),
     .rng_valid         (rng_valid[1]),
     .rng_ready         (rng_ready[1]),
-    .rng_data          (rng_data),
+    .rng_data          (rng_data[1]),
     .rng_sof           (rng_sof[1]),
     .rng_eol           (rng_eol[1]),
     .mdl_valid         (mdl_valid[1]),
     .mdl_ready         (mdl_ready[1]),
-    .mdl_data          (mdl_data),
+    .mdl_data          (mdl_data[1]),
     .mdl_sof           (mdl_sof[1]),
     .mdl_eol           (mdl_eol[1]),
     .cfg_edge_west     (1'b0),
@@ -310,12 +310,12 @@ module sdd_top #(
     .rst_n             (rst_core_n),
     .rng_valid         (rng_valid[2]),
     .rng_ready         (rng_ready[2]),
-    .rng_data          (rng_data),
+    .rng_data          (rng_data[2]),
     .rng_sof           (rng_sof[2]),
     .rng_eol           (rng_eol[2]),
     .mdl_valid         (mdl_valid[2]),
     .mdl_ready         (mdl_ready[2]),
-    .mdl_data          (mdl_data),
+    .mdl_data          (mdl_data[2]),
     .mdl_sof           (mdl_sof[2]),
     .mdl_eol           (mdl_eol[2]),
     .cfg_edge_west     (1'b0),
@@ -363,12 +363,12 @@ module sdd_top #(
     .rst_n             (rst_core_n),
     .rng_valid         (rng_valid[3]),
     .rng_ready         (rng_ready[3]),
-    .rng_data          (rng_data),
+    .rng_data          (rng_data[3]),
     .rng_sof           (rng_sof[3]),
     .rng_eol           (rng_eol[3]),
     .mdl_valid         (mdl_valid[3]),
     .mdl_ready         (mdl_ready[3]),
-    .mdl_data          (mdl_data),
+    .mdl_data          (mdl_data[3]),
     .mdl_sof           (mdl_sof[3]),
     .mdl_eol           (mdl_eol[3]),
     .cfg_edge_west     (1'b0),

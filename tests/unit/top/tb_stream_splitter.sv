@@ -1,4 +1,4 @@
-// Unit bench for the stream splitter: routing, halo timing, stall rules, frame checks and abort.
+// Unit bench for the stream splitter: routing, lane skew, stall rules, frame checks and abort.
 `timescale 1ns / 1ps
 
 module tb_stream_splitter;
@@ -22,14 +22,14 @@ module tb_stream_splitter;
   logic        s_model_tready;
   logic        s_model_tlast = 1'b0;
   logic        s_model_tuser = 1'b0;
-  logic [3:0]  rng_valid;
-  logic [3:0]  rng_ready = '0;
-  logic [31:0] rng_data;
-  logic [3:0]  rng_sof;
-  logic [3:0]  rng_eol;
-  logic [3:0]  mdl_valid;
-  logic [3:0]  mdl_ready = '0;
-  logic [31:0] mdl_data;
+  logic [3:0]       rng_valid;
+  logic [3:0]       rng_ready = '0;
+  logic [3:0][31:0] rng_data;
+  logic [3:0]       rng_sof;
+  logic [3:0]       rng_eol;
+  logic [3:0]       mdl_valid;
+  logic [3:0]       mdl_ready = '0;
+  logic [3:0][31:0] mdl_data;
   logic [3:0]  mdl_sof;
   logic [3:0]  mdl_eol;
   logic        run_valid = 1'b0;
@@ -160,11 +160,12 @@ module tb_stream_splitter;
     logic [31:0] data;
     logic        sof;
     logic        eol;
+    int          index;
   } lane_beat_t;
 
   lane_beat_t range_expect[4][$];
   lane_beat_t model_expect[4][$];
-  int         first_arrival[logic [31:0]];
+  int         beat_index[2] = '{0, 0};
   bit         range_synced = 0;
   bit         model_synced = 0;
 
@@ -174,13 +175,15 @@ module tb_stream_splitter;
     beat = data_beat(data);
     for (int k = 0; k < 4; k++) begin
       if (beat >= LANE_FIRST[k] && beat <= LANE_LAST[k]) begin
-        e.data = data;
-        e.sof  = (data_line(data) == 0) && (beat == LANE_FIRST[k]);
-        e.eol  = beat == LANE_LAST[k];
+        e.data  = data;
+        e.sof   = (data_line(data) == 0) && (beat == LANE_FIRST[k]);
+        e.eol   = beat == LANE_LAST[k];
+        e.index = beat_index[stream];
         if (stream == 0) range_expect[k].push_back(e);
         else             model_expect[k].push_back(e);
       end
     end
+    beat_index[stream]++;
   endtask
 
   task automatic clear_expectations();
@@ -188,8 +191,15 @@ module tb_stream_splitter;
       range_expect[k].delete();
       model_expect[k].delete();
     end
-    first_arrival.delete();
   endtask
+
+  // A lane may take beat n only once every lane has taken the beats before n.
+  function automatic bit lanes_behind(ref lane_beat_t expect_queue[4][$], input int index);
+    for (int j = 0; j < 4; j++) begin
+      if (expect_queue[j].size() > 0 && expect_queue[j][0].index < index) return 1;
+    end
+    return 0;
+  endfunction
 
   always @(posedge clk) begin
     if (rst_n && !abort_inspection) begin
@@ -205,14 +215,19 @@ module tb_stream_splitter;
   end
 
   // BAND LAST BEAT
+  // band_last_beat follows the acceptance by one cycle.
   bit expected_last;
+  bit expected_last_before = 0;
   always @(posedge clk) begin
     if (rst_n) begin
       expected_last = range_fire && range_synced && (data_beat(s_range_tdata) == 239) &&
                       (data_line(s_range_tdata) % 8 == 7);
-      if (scoreboard_on && (band_last_beat != expected_last)) begin
-        fail($sformatf("band_last_beat %0b, expected %0b", band_last_beat, expected_last));
+      if (scoreboard_on && (band_last_beat != expected_last_before)) begin
+        fail($sformatf("band_last_beat %0b, expected %0b", band_last_beat, expected_last_before));
       end
+      expected_last_before = expected_last && !abort_inspection;
+    end else begin
+      expected_last_before = 0;
     end
   end
 
@@ -242,7 +257,8 @@ module tb_stream_splitter;
       mdl_ready   <= '0;
       run_ready   <= 1'b0;
     end else begin
-      if (band_last_beat) begin
+      if (range_fire && range_synced && !abort_inspection && (data_beat(s_range_tdata) == 239) &&
+          (data_line(s_range_tdata) % 8 == 7)) begin
         for (int k = 0; k < 4; k++) begin
           if (tiles_done[k] < bands_accepted) begin
             fail($sformatf("band %0d last beat taken before lane %0d finished band %0d", bands_accepted, k, tiles_done[k]));
@@ -264,40 +280,34 @@ module tb_stream_splitter;
       for (int k = 0; k < 4; k++) begin
         if (rng_valid[k] && rng_ready[k]) begin
           if (range_expect[k].size() == 0) begin
-            fail($sformatf("lane %0d range beat %h not expected", k, rng_data));
+            fail($sformatf("lane %0d range beat %h not expected", k, rng_data[k]));
           end else begin
             lane_beat_t e;
-            e = range_expect[k].pop_front();
-            if (e.data != rng_data || e.sof != rng_sof[k] || e.eol != rng_eol[k]) begin
+            e = range_expect[k][0];
+            if (lanes_behind(range_expect, e.index)) fail($sformatf("lane %0d range beat %h ahead of another lane", k, rng_data[k]));
+            void'(range_expect[k].pop_front());
+            if (e.data != rng_data[k] || e.sof != rng_sof[k] || e.eol != rng_eol[k]) begin
               fail($sformatf("lane %0d range got %h sof %0b eol %0b, expected %h sof %0b eol %0b",
-                             k, rng_data, rng_sof[k], rng_eol[k], e.data, e.sof, e.eol));
+                             k, rng_data[k], rng_sof[k], rng_eol[k], e.data, e.sof, e.eol));
             end
           end
-          if (first_arrival.exists(rng_data)) begin
-            if (first_arrival[rng_data] != cycle) fail($sformatf("halo range beat %h split over cycles", rng_data));
-          end else begin
-            first_arrival[rng_data] = cycle;
-          end
-          next_is_last[k] = (data_beat(rng_data) == LANE_LAST[k] - 1) && (data_line(rng_data) % 8 == 7);
-          if ((data_beat(rng_data) == LANE_LAST[k]) && (data_line(rng_data) % 8 == 7)) begin
+          next_is_last[k] = (data_beat(rng_data[k]) == LANE_LAST[k] - 1) && (data_line(rng_data[k]) % 8 == 7);
+          if ((data_beat(rng_data[k]) == LANE_LAST[k]) && (data_line(rng_data[k]) % 8 == 7)) begin
             tiles_left[k] = tile_cycles + k * tile_skew;
           end
         end
         if (mdl_valid[k] && mdl_ready[k]) begin
           if (model_expect[k].size() == 0) begin
-            fail($sformatf("lane %0d model beat %h not expected", k, mdl_data));
+            fail($sformatf("lane %0d model beat %h not expected", k, mdl_data[k]));
           end else begin
             lane_beat_t e;
-            e = model_expect[k].pop_front();
-            if (e.data != mdl_data || e.sof != mdl_sof[k] || e.eol != mdl_eol[k]) begin
+            e = model_expect[k][0];
+            if (lanes_behind(model_expect, e.index)) fail($sformatf("lane %0d model beat %h ahead of another lane", k, mdl_data[k]));
+            void'(model_expect[k].pop_front());
+            if (e.data != mdl_data[k] || e.sof != mdl_sof[k] || e.eol != mdl_eol[k]) begin
               fail($sformatf("lane %0d model got %h sof %0b eol %0b, expected %h sof %0b eol %0b",
-                             k, mdl_data, mdl_sof[k], mdl_eol[k], e.data, e.sof, e.eol));
+                             k, mdl_data[k], mdl_sof[k], mdl_eol[k], e.data, e.sof, e.eol));
             end
-          end
-          if (first_arrival.exists(mdl_data)) begin
-            if (first_arrival[mdl_data] != cycle) fail($sformatf("halo model beat %h split over cycles", mdl_data));
-          end else begin
-            first_arrival[mdl_data] = cycle;
           end
         end
       end
@@ -338,10 +348,13 @@ module tb_stream_splitter;
   end
 
   // PORT RULES
+  // The lane beats come from registers, so they stop in the cycle after halt rises.
+  logic halt_before = 1'b0;
   always @(posedge clk) begin
     if (s_range_tready != s_model_tready) fail("range and model tready differ");
     if (!rst_n && s_range_tready) fail("tready high in reset");
-    if (halt && (rng_valid != 0 || mdl_valid != 0)) fail("lane beat offered during halt");
+    if (halt && halt_before && (rng_valid != 0 || mdl_valid != 0)) fail("lane beat offered during halt");
+    halt_before <= halt;
     if (counting_stalls && ((s_range_tvalid && !s_range_tready) || (s_model_tvalid && !s_model_tready))) begin
       stall_cycles++;
     end
@@ -353,24 +366,31 @@ module tb_stream_splitter;
   end
 
   // BAND CONFIGURATION RULES
+  // The lanes' configuration changes three cycles after the band's last beat is accepted,
+  // two after band_last_beat, and holds the shadow of the cycle after acceptance.
   logic [14:0] tolerance_before;
-  logic [14:0] shadow_before;
+  logic [14:0] shadow_before [2];
   logic [7:0]  frame_bands_before;
-  logic        last_before;
-  logic        frame_end_before;
-  logic        synced_before;
+  logic        last_before [2];
+  logic        frame_end_before [3];
+  logic        synced_before [2];
   always @(posedge clk) begin
-    if (rst_n && synced_before) begin
-      if (cfg_tolerance != tolerance_before && !last_before) fail("tolerance changed inside a band");
-      if (last_before && cfg_tolerance != shadow_before) fail("band took a stale tolerance");
-      if (cfg_frame_bands != frame_bands_before && !(last_before && frame_end_before)) fail("frame length changed inside a frame");
+    if (rst_n && synced_before[1]) begin
+      if (cfg_tolerance != tolerance_before && !last_before[1]) fail("tolerance changed inside a band");
+      if (last_before[1] && cfg_tolerance != shadow_before[1]) fail("band took a stale tolerance");
+      if (cfg_frame_bands != frame_bands_before && !(last_before[1] && frame_end_before[2])) fail("frame length changed inside a frame");
     end
-    tolerance_before   <= cfg_tolerance;
-    shadow_before      <= shadow_tolerance;
-    frame_bands_before <= cfg_frame_bands;
-    last_before        <= band_last_beat;
-    frame_end_before   <= (data_line(s_range_tdata) == 8 * int'(cfg_frame_bands) - 1);
-    synced_before      <= dut.range_sync;
+    tolerance_before    <= cfg_tolerance;
+    shadow_before[0]    <= shadow_tolerance;
+    shadow_before[1]    <= shadow_before[0];
+    frame_bands_before  <= cfg_frame_bands;
+    last_before[0]      <= band_last_beat;
+    last_before[1]      <= last_before[0];
+    frame_end_before[0] <= (data_line(s_range_tdata) == 8 * int'(cfg_frame_bands) - 1);
+    frame_end_before[1] <= frame_end_before[0];
+    frame_end_before[2] <= frame_end_before[1];
+    synced_before[0]    <= dut.range_sync;
+    synced_before[1]    <= synced_before[0];
   end
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -518,9 +538,13 @@ module tb_stream_splitter;
     wait (run_valid);
     if (!band_in_flight) fail("band_in_flight low in mid-band");
     bands_before = bands_accepted;
+    // The lanes hold their readies low first, so beats are waiting when halt rises.
+    drop_percent = 100;
+    repeat (3) @(posedge clk);
     @(negedge clk) halt = 1'b1;
     @(negedge clk) abort_inspection = 1'b1;
     @(negedge clk) abort_inspection = 1'b0;
+    drop_percent = 0;
     clear_expectations();
     range_synced = 0;
     model_synced = 0;
