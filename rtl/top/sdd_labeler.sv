@@ -63,8 +63,19 @@ module sdd_labeler #(
   logic        fifo_pop;
   logic [8:0]  lane_base;
   logic        closed_any;
+  logic        lanes_aborting;
 
-  assign take       = fifo_count != 2'd2 && !band_wait;
+  // The lanes register the abort once, so a run they still offer in the cycle after it belongs
+  // to the dropped band and is not taken.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lanes_aborting <= 1'b0;
+    end else begin
+      lanes_aborting <= abort;
+    end
+  end
+
+  assign take       = fifo_count != 2'd2 && !band_wait && !lanes_aborting;
   assign accept     = run_valid[lane] && take;
   assign fifo_write = accept && (!run_eor[lane] || lane == 2'd3);
 
