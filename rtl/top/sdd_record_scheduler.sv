@@ -56,20 +56,23 @@ module sdd_record_scheduler (
   // RESERVATIONS
   // A band holds a place from its last range beat until its trailer is emitted.
   // This bounds both the record queue and the timestamps to four bands.
+  // The full flag is a register of its own, since it crosses the die to the
+  // splitter's input ready.
   logic [2:0] reserved;
+  logic [2:0] reserved_next;
   logic       trailer_emit;
+
+  assign reserved_next = abort ? 3'd0 : reserved + 3'(band_last_beat) - 3'(trailer_emit);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reserved <= '0;
-    end else if (abort) begin
-      reserved <= '0;
+      reserved   <= '0;
+      queue_full <= 1'b0;
     end else begin
-      reserved <= reserved + 3'(band_last_beat) - 3'(trailer_emit);
+      reserved   <= reserved_next;
+      queue_full <= reserved_next == 3'(BANDS);
     end
   end
-
-  assign queue_full = reserved == 3'(BANDS);
 
   // TIMESTAMPS
   logic [BANDS-1:0][13:0] launch;
