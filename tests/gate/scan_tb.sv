@@ -1,0 +1,266 @@
+`timescale 1ns / 1ps
+
+module scan_tb;
+
+  localparam real SHIFT_HALF   = 20.0;
+  localparam int  CHAINS       = 32;
+  localparam int  RESET_CYCLES = 4;
+  localparam int  MARGIN       = 64;
+  localparam int  HISTORY      = 4096;
+
+  // PORTS
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [31:0] s_range_tdata = '0;
+  logic        s_range_tvalid = 1'b0;
+  logic        s_range_tready;
+  logic        s_range_tlast = 1'b0;
+  logic        s_range_tuser = 1'b0;
+  logic [31:0] s_model_tdata = '0;
+  logic        s_model_tvalid = 1'b0;
+  logic        s_model_tready;
+  logic        s_model_tlast = 1'b0;
+  logic        s_model_tuser = 1'b0;
+  logic [63:0] m_rec_tdata;
+  logic        m_rec_tvalid;
+  logic        m_rec_tready = 1'b1;
+  logic        m_rec_tlast;
+  logic        hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0]  htrans = 2'b00;
+  logic        hwrite = 1'b0;
+  logic [2:0]  hsize = 3'd2;
+  logic [2:0]  hburst = 3'd0;
+  logic [3:0]  hprot = 4'b0011;
+  logic [31:0] hwdata = '0;
+  logic        hready = 1'b1;
+  logic [31:0] hrdata;
+  logic        hreadyout;
+  logic        hresp;
+  logic        irq;
+  logic        test_mode = 1'b1;
+  logic        scan_en = 1'b1;
+  logic [31:0] scan_in = '0;
+  logic [31:0] scan_out;
+  logic        tck = 1'b0;
+  logic        trst_n = 1'b0;
+  logic        tms = 1'b1;
+  logic        tdi = 1'b0;
+  logic        tdo;
+  logic        tdo_en;
+
+  sdd_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .s_range_tdata  (s_range_tdata),
+    .s_range_tvalid (s_range_tvalid),
+    .s_range_tready (s_range_tready),
+    .s_range_tlast  (s_range_tlast),
+    .s_range_tuser  (s_range_tuser),
+    .s_model_tdata  (s_model_tdata),
+    .s_model_tvalid (s_model_tvalid),
+    .s_model_tready (s_model_tready),
+    .s_model_tlast  (s_model_tlast),
+    .s_model_tuser  (s_model_tuser),
+    .m_rec_tdata    (m_rec_tdata),
+    .m_rec_tvalid   (m_rec_tvalid),
+    .m_rec_tready   (m_rec_tready),
+    .m_rec_tlast    (m_rec_tlast),
+    .hsel           (hsel),
+    .haddr          (haddr),
+    .htrans         (htrans),
+    .hwrite         (hwrite),
+    .hsize          (hsize),
+    .hburst         (hburst),
+    .hprot          (hprot),
+    .hwdata         (hwdata),
+    .hready         (hready),
+    .hrdata         (hrdata),
+    .hreadyout      (hreadyout),
+    .hresp          (hresp),
+    .irq            (irq),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .tck            (tck),
+    .trst_n         (trst_n),
+    .tms            (tms),
+    .tdi            (tdi),
+    .tdo            (tdo),
+    .tdo_en         (tdo_en)
+  );
+
+  // CLOCK
+  // tck stays low and trst_n holds the TAP in reset, because its flops are not on the chains.
+  always #(SHIFT_HALF) clk = ~clk;
+
+  // FLOP DELAYS
+  initial begin
+`include "flop_delays.vh"
+  end
+
+  // TRACED CHAINS
+  int traced_length [CHAINS];
+  bit traced_inverted [CHAINS];
+
+  // HISTORY
+  // driven[c] is on scan_in at rising edge c, sampled[c] is scan_out after it.
+  logic [31:0] driven [HISTORY];
+  logic [31:0] sampled [HISTORY];
+  int          cycle = 0;
+  int          errors = 0;
+
+  task fail(input string message);
+    errors = errors + 1;
+    $display("ERROR %0s", message);
+  endtask
+
+  // Inputs change and scan_out is sampled 1 ns after the falling edge, when every lockup
+  // latch is open and settled.
+  // Each scan_in bit toggles in about one cycle of 16. The random run lengths still fix
+  // every chain's length, and the lower activity cuts the simulation time.
+  task clock_cycle(input logic enable);
+    scan_en = enable;
+    scan_in = scan_in ^ ($urandom & $urandom & $urandom & $urandom);
+    driven[cycle] = scan_in;
+    @(posedge clk);
+    @(negedge clk);
+    #1;
+    sampled[cycle] = scan_out;
+    cycle = cycle + 1;
+    if (cycle % 256 == 0) begin
+      $display("cycle %0d", cycle);
+      $fflush;
+    end
+  endtask
+
+  task fill_macros();
+    int address;
+`include "sram_fill.vh"
+  endtask
+
+  // LENGTH SEARCH
+  // The shortest length at which scan_out repeats scan_in over cycles first to last.
+  function automatic int measure(input int chain, input int first, input int last);
+    int  length;
+    int  c;
+    bit  match;
+    for (length = 1; length <= (last - first + 1) / 2; length++) begin
+      match = 1;
+      for (c = first + length - 1; c <= last && match; c++)
+        if (sampled[c][chain] !== (driven[c - length + 1][chain] ^ traced_inverted[chain]))
+          match = 0;
+      if (match)
+        return length;
+    end
+    return 0;
+  endfunction
+
+  // SEQUENCE
+  int longest_traced;
+  int shift_cycles;
+  int unload_cycles;
+  int capture_cycle;
+  int length [CHAINS];
+  int changed [CHAINS];
+  int unknown [CHAINS];
+  int flush_misses [CHAINS];
+  bit chain_failed [CHAINS];
+  int shortest;
+  int longest;
+  int chain;
+  int position;
+  int c;
+  logic captured;
+
+  initial begin
+`include "scan_lengths.vh"
+    longest_traced = 0;
+    for (chain = 0; chain < CHAINS; chain++)
+      if (traced_length[chain] > longest_traced)
+        longest_traced = traced_length[chain];
+    shift_cycles = 2 * longest_traced + MARGIN;
+    unload_cycles = longest_traced + MARGIN;
+    if (longest_traced == 0 || shift_cycles + unload_cycles + 1 > HISTORY) begin
+      $display("SCAN CHECK FAIL: traced chain lengths up to %0d do not fit the bench", longest_traced);
+      $finish;
+    end
+
+    // reset in shift mode
+    repeat (RESET_CYCLES)
+      @(negedge clk);
+    #1;
+    rst_n = 1'b1;
+
+    // chain lengths
+    repeat (shift_cycles)
+      clock_cycle(1'b1);
+    for (chain = 0; chain < CHAINS; chain++) begin
+      length[chain] = measure(chain, 0, shift_cycles - 1);
+      for (c = longest_traced; c < shift_cycles; c++)
+        if (sampled[c][chain] === 1'bx || sampled[c][chain] === 1'bz)
+          unknown[chain]++;
+    end
+
+    // capture and unload
+    // The unload runs MARGIN cycles past the longest chain, so that the last bits compared
+    // have passed every flop of their chain after the capture.
+    fill_macros();
+    capture_cycle = cycle;
+    clock_cycle(1'b0);
+    repeat (unload_cycles)
+      clock_cycle(1'b1);
+
+    // Position p counts from scan_in. Before the capture it holds driven[capture_cycle - p],
+    // and its captured value leaves at cycle capture_cycle + length - p.
+    for (chain = 0; chain < CHAINS; chain++) begin
+      if (length[chain] == 0)
+        continue;
+      for (position = 1; position <= length[chain]; position++) begin
+        captured = sampled[capture_cycle + length[chain] - position][chain];
+        if (captured !== 1'b0 && captured !== 1'b1)
+          unknown[chain]++;
+        else if (captured !== (driven[capture_cycle - position][chain] ^ traced_inverted[chain]))
+          changed[chain]++;
+      end
+      for (c = capture_cycle + length[chain]; c < cycle; c++)
+        if (sampled[c][chain] !== (driven[c - length[chain] + 1][chain] ^ traced_inverted[chain]))
+          flush_misses[chain]++;
+    end
+
+    // REPORT
+    $display("%-6s %7s %7s %9s %8s %8s  %s", "chain", "length", "traced", "changed", "unknown", "flush", "result");
+    shortest = length[0];
+    longest = 0;
+    for (chain = 0; chain < CHAINS; chain++) begin
+      chain_failed[chain] = length[chain] == 0 || length[chain] != traced_length[chain] || unknown[chain] != 0
+                            || changed[chain] == 0 || flush_misses[chain] != 0;
+      $display("%-6d %7d %7d %9d %8d %8d  %s", chain, length[chain], traced_length[chain], changed[chain],
+               unknown[chain], flush_misses[chain], chain_failed[chain] ? "FAIL" : "pass");
+      if (chain_failed[chain])
+        fail($sformatf("chain %0d", chain));
+      if (length[chain] < shortest)
+        shortest = length[chain];
+      if (length[chain] > longest)
+        longest = length[chain];
+    end
+    $display("lengths %0d to %0d, %0d cycles shifted, capture at cycle %0d", shortest, longest, cycle,
+             capture_cycle);
+    if (shortest == 0 || (longest - shortest) * 100 > 5 * shortest)
+      fail($sformatf("chain lengths %0d to %0d differ by more than 5%%", shortest, longest));
+
+    if (errors == 0)
+      $display("SCAN CHECK PASS");
+    else
+      $display("SCAN CHECK FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #(2.0 * SHIFT_HALF * (RESET_CYCLES + 2 * HISTORY));
+    $display("SCAN CHECK FAIL: watchdog at cycle %0d", cycle);
+    $finish;
+  end
+
+endmodule
