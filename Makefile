@@ -1,5 +1,6 @@
 SHELL := /bin/bash
 NUM_THREADS ?= 4
+ROUTE_THREADS ?= 8
 OPENROAD ?= openroad
 YOSYS ?= yosys
 REGION_ENTRIES ?=
@@ -7,6 +8,7 @@ REGION_ENTRIES ?=
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 OPENROAD_RUN = $(OPENROAD) -threads $(NUM_THREADS) -no_init -no_splash -exit
+OPENROAD_ROUTE = $(OPENROAD) -threads $(ROUTE_THREADS) -no_init -no_splash -exit
 
 LANE := build/sdd_lane
 TOP := build/sdd_top
@@ -15,7 +17,8 @@ LANE_VIEWS := $(LANE)/views
 COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
 LANE_RTL := $(sort $(wildcard rtl/lane/*.sv))
 TOP_RTL := $(sort $(wildcard rtl/top/*.sv))
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+FLOW_LIB := flow/lib/kit.tcl flow/lib/stage.tcl
+ROUTE_LIB := $(FLOW_LIB) flow/lib/route.tcl
 SCAN_SCRIPTS := scripts/scan_stitch.tcl scripts/scan_lib.tcl
 LANE_SDC := $(sort $(wildcard constraints/sdd_lane/*))
 TOP_SDC := $(sort $(wildcard constraints/sdd_top/*))
@@ -24,12 +27,28 @@ TOP_SDC := $(sort $(wildcard constraints/sdd_top/*))
 # netlist does not depend on whether the lane's views exist yet.
 TOP_SYNTH_RTL := $(COMMON_RTL) $(TOP_RTL) $(LANE_RTL)
 
-.PHONY: all lane top synth-lane floorplan-lane place-lane clock-lane views-lane \
-        synth-top floorplan-top place-top check-floorplan
+.PHONY: all lane top handoff-lane views-top handoff-top synth-lane floorplan-lane place-lane clock-lane groute-lane route-lane \
+        final-lane gds-lane views-lane synth-top floorplan-top place-top tree-top clock-top \
+        groute-top route-top final-top gds-top check-floorplan
 
 all: lane top
-lane: views-lane
-top: place-top
+lane: handoff-lane
+top: handoff-top
+MODES := func shift capture bist tap
+
+# KIT FILES FOR THE LAYOUT
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_LYT := $(PLATFORM)/sg13g2.lyt
+KIT_MAP := $(PLATFORM)/sg13g2.map
+KIT_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef
+KIT_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds
+LANE_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+LANE_MACRO_LEFS := $(foreach macro,$(LANE_MACROS),$(SRAM)/lef/$(macro).lef)
+LANE_MACRO_GDS := $(foreach macro,$(LANE_MACROS),$(SRAM)/gds/$(macro).gds)
+# The SRAMs' bit-cell kit cells are empty in their GDS by design.
+SRAM_EMPTY_CELLS := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 # STAGES
 # A stage runs again when the hash of its inputs (files, upstream hashes and
@@ -76,16 +95,43 @@ clock-lane: place-lane
 	  $(LANE)/3_place.hash $(LANE_SDC) flow/sdd_lane/setup.tcl flow/sdd_lane/clock.tcl $(FLOW_LIB),,\
 	  $(OPENROAD_RUN) flow/sdd_lane/clock.tcl)
 
-# The views are written once the lane's clock tree stands: before it, the
-# timing model takes the unbuffered clock net's delay as the lane's latency.
-# One session for each corner: with several corners loaded, a view takes
-# the slow corner's clock-to-output.
-views-lane: clock-lane
+groute-lane: clock-lane
+	$(call stage,$(LANE),5_groute,$(LANE)/5_groute.odb,\
+	  $(LANE)/4_clock.hash $(LANE_SDC) flow/sdd_lane/setup.tcl flow/sdd_lane/groute.tcl $(ROUTE_LIB),ROUTE_THREADS=$(ROUTE_THREADS),\
+	  $(OPENROAD_ROUTE) flow/sdd_lane/groute.tcl)
+
+route-lane: groute-lane
+	$(call stage,$(LANE),5_route,$(LANE)/5_route.odb,\
+	  $(LANE)/5_groute.hash flow/sdd_lane/setup.tcl flow/sdd_lane/route.tcl $(ROUTE_LIB),ROUTE_THREADS=$(ROUTE_THREADS),\
+	  $(OPENROAD_ROUTE) flow/sdd_lane/route.tcl)
+
+final-lane: route-lane
+	$(call stage,$(LANE),final,$(LANE)/final.odb,\
+	  $(LANE)/5_route.hash $(LANE_SDC) flow/sdd_lane/setup.tcl flow/sdd_lane/final.tcl $(ROUTE_LIB),,\
+	  $(OPENROAD_RUN) flow/sdd_lane/final.tcl)
+
+gds-lane: final-lane
+	$(call stage,$(LANE),gds,$(LANE)/final.gds,\
+	  $(LANE)/final.hash scripts/stream_gds.py,,\
+	  $(KLAYOUT_PYTHON) scripts/stream_gds.py $(KIT_LYT) $(KIT_MAP) $(LANE)/final.def sdd_lane $(LANE)/final.gds \
+	    --lef $(KIT_LEFS) $(LANE_MACRO_LEFS) --gds $(KIT_GDS) $(LANE_MACRO_GDS) --allow-empty '$(SRAM_EMPTY_CELLS)')
+
+# The views come from the routed lane with its extracted parasitics, one
+# session for each corner: with several corners loaded, a view takes the
+# slow corner's clock-to-output.
+views-lane: final-lane
 	$(call stage,$(LANE),views,$(LANE_VIEWS)/sdd_lane.lef,\
-	  $(LANE)/4_clock.hash $(LANE_SDC) flow/sdd_lane/setup.tcl scripts/write_views.tcl $(FLOW_LIB),\
-	  SOURCE=4_clock,\
+	  $(LANE)/final.hash $(LANE_SDC) flow/sdd_lane/setup.tcl scripts/write_views.tcl $(FLOW_LIB),\
+	  SOURCE=final,\
 	  for corner in slow typ fast; do \
-	    CORNER=$$corner SOURCE=4_clock $(OPENROAD_RUN) scripts/write_views.tcl || exit 1; done)
+	    CORNER=$$corner SOURCE=final $(OPENROAD_RUN) scripts/write_views.tcl || exit 1; done)
+
+# Hand-off: layout, netlist, parasitics, views and each mode's constraints
+handoff-lane: views-lane gds-lane
+	$(call stage,$(LANE),handoff,$(LANE)/handoff/func.sdc,\
+	  $(LANE)/views.hash $(LANE)/gds.hash $(LANE_SDC) scripts/write_mode_sdc.tcl,,\
+	  for mode in $(MODES); do LEVEL=sdd_lane MODE=$$mode $(OPENROAD_RUN) scripts/write_mode_sdc.tcl || exit 1; done \
+	  && cp $(LANE)/final.gds $(LANE)/final.v $(LANE)/final.spef $(LANE_VIEWS)/* $(LANE)/handoff/)
 
 # CHECK_DB names another lane database to hold to the same targets.
 check-floorplan: place-lane
@@ -109,6 +155,59 @@ place-top: floorplan-top
 	  $(TOP)/2_floorplan.hash $(LANE)/views.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/place.tcl $(FLOW_LIB) $(SCAN_SCRIPTS),,\
 	  $(OPENROAD_RUN) flow/sdd_top/place.tcl)
 
+tree-top: place-top
+	$(call stage,$(TOP),4_1_tree,$(TOP)/4_1_tree.odb,\
+	  $(TOP)/3_place.hash $(LANE)/views.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/clock.tcl $(FLOW_LIB),,\
+	  $(OPENROAD_RUN) flow/sdd_top/clock.tcl)
+
+clock-top: tree-top
+	$(call stage,$(TOP),4_clock,$(TOP)/4_clock.odb,\
+	  $(TOP)/4_1_tree.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/clock_repair.tcl $(FLOW_LIB),,\
+	  $(OPENROAD_RUN) flow/sdd_top/clock_repair.tcl)
+
+groute-top: clock-top
+	$(call stage,$(TOP),5_groute,$(TOP)/5_groute.odb,\
+	  $(TOP)/4_clock.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/groute.tcl $(ROUTE_LIB),ROUTE_THREADS=$(ROUTE_THREADS),\
+	  $(OPENROAD_ROUTE) flow/sdd_top/groute.tcl)
+
+route-top: groute-top
+	$(call stage,$(TOP),5_route,$(TOP)/5_route.odb,\
+	  $(TOP)/5_groute.hash flow/sdd_top/setup.tcl flow/sdd_top/route.tcl $(ROUTE_LIB),ROUTE_THREADS=$(ROUTE_THREADS),\
+	  $(OPENROAD_ROUTE) flow/sdd_top/route.tcl)
+
+final-top: route-top
+	$(call stage,$(TOP),final,$(TOP)/final.odb,\
+	  $(TOP)/5_route.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/final.tcl $(ROUTE_LIB),,\
+	  $(OPENROAD_RUN) flow/sdd_top/final.tcl)
+
+# The lanes go in as their own layout, which stream_gds reads like a cell's.
+gds-top: final-top gds-lane
+	$(call stage,$(TOP),gds,$(TOP)/final.gds,\
+	  $(TOP)/final.hash $(LANE)/gds.hash scripts/stream_gds.py,,\
+	  $(KLAYOUT_PYTHON) scripts/stream_gds.py $(KIT_LYT) $(KIT_MAP) $(TOP)/final.def sdd_top $(TOP)/final.gds \
+	    --lef $(KIT_LEFS) $(LANE_VIEWS)/sdd_lane.lef --gds $(KIT_GDS) $(LANE)/final.gds --allow-empty '$(SRAM_EMPTY_CELLS)')
+
+# SIGN-OFF
+# Both levels rebuilt to their GDS and views, then the whole sign-off of each
+# and the project's own checks on the final netlists.
+.PHONY: signoff
+signoff: lane top
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff_all.sh
+
+# TOP VIEWS AND HAND-OFF
+views-top: final-top
+	$(call stage,$(TOP),views,$(TOP)/views/sdd_top.lef,\
+	  $(TOP)/final.hash $(LANE)/views.hash $(TOP_SDC) flow/sdd_top/setup.tcl scripts/write_views.tcl $(FLOW_LIB),\
+	  SOURCE=final,\
+	  for corner in slow typ fast; do \
+	    LEVEL=sdd_top CORNER=$$corner SOURCE=final $(OPENROAD_RUN) scripts/write_views.tcl || exit 1; done)
+
+handoff-top: views-top gds-top
+	$(call stage,$(TOP),handoff,$(TOP)/handoff/func.sdc,\
+	  $(TOP)/views.hash $(TOP)/gds.hash $(TOP_SDC) scripts/write_mode_sdc.tcl,,\
+	  for mode in $(MODES); do LEVEL=sdd_top MODE=$$mode $(OPENROAD_RUN) scripts/write_mode_sdc.tcl || exit 1; done \
+	  && cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP)/views/* $(TOP)/handoff/)
+
 # CI
 # The checks of every landing: lock, design and bench with mutants at both
 # levels, the lane through global placement with its chains, the floorplan
@@ -122,8 +221,8 @@ SIGNOFF_JOBS ?= 4
 ci: ci-function ci-lane ci-early
 
 ci-function:
-	signoff run signoff/sdd_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/sdd_top_function
-	signoff run signoff/sdd_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/sdd_lane_function
+	signoff run signoff/sdd_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/sdd_top_function
+	signoff run signoff/sdd_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/sdd_lane_function
 
 ci-lane: floorplan-lane
 	@mkdir -p $(CI)

@@ -1,14 +1,19 @@
-source flow/sdd_lane/setup.tcl
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "sdd_lane"}]
+source flow/$level/setup.tcl
 source flow/lib/stage.tcl
 set corner $::env(CORNER)
 set views $build_dir/views
 file mkdir $views
 
-read_kit $corner $macro_cells
+read_kit $corner $macro_cells [level_view_lefs] [level_view_libs [list $corner]]
 read_db $build_dir/$::env(SOURCE).odb
-read_sdc $sdc_file
+read_sdc $views_sdc_file
 source $kit_platform/setRC.tcl
-estimate_parasitics -placement
+if {[file exists $build_dir/$::env(SOURCE).spef]} {
+  read_spef $build_dir/$::env(SOURCE).spef
+} else {
+  estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 
 # The top drives the inputs itself. With the SDC's driving cell the model
@@ -16,7 +21,7 @@ set_propagated_clock [all_clocks]
 set_drive 0 [all_inputs]
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name sdd_lane_$corner -cell_name sdd_lane $views/sdd_lane_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/sdd_lane.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

@@ -16,3 +16,4 @@ set_case_analysis 0 [get_ports scan_en]
 
 source $constraints/ports.tcl
 source $constraints/crossings.tcl
+source $constraints/lane_scan.tcl

@@ -14,3 +14,4 @@ set_case_analysis 0 [get_ports trst_n]
 
 source $constraints/ports.tcl
 source $constraints/crossings.tcl
+source $constraints/lane_scan.tcl

@@ -98,3 +98,14 @@ proc save_layout_image {path} {
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Misc/Instances/Pins false} -display_option {Misc/Instances/Names false} $path
 }
+
+# Each tie-cell load gets its own tie cell next to it. The command wants the
+# library's name in its argument and does nothing, without a message, when
+# the name misses.
+proc split_tie_nets {} {
+  foreach {cell port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+    set lib_cell [lindex [get_lib_cells */$cell] 0]
+    repair_tie_fanout -separation 2 [get_name [$lib_cell liberty_library]]/$cell/$port
+    estimate_parasitics -placement
+  }
+}

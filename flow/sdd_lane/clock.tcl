@@ -21,6 +21,13 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_
   -distance_between_buffers 100 -repair_clock_nets
 set_propagated_clock [all_clocks]
 detailed_placement
+
+# Port budgets count from the registers' mean clock arrival once the tree
+# stands, so the constraints are read again with the tree.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 report_clock_latency -scenes slow -include_internal_latency > $build_dir/reports/4_clock.latency.rpt

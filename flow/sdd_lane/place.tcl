@@ -25,10 +25,8 @@ source scripts/scan_stitch.tcl
 estimate_parasitics -placement
 
 # REPAIR
-# The tie cells from synthesis each feed many pins. Each load gets its own
-# tie cell next to it.
-repair_tie_fanout -separation 2 [get_full_name [get_lib_pins */sg13g2_tiehi/L_HI]]
-repair_tie_fanout -separation 2 [get_full_name [get_lib_pins */sg13g2_tielo/L_LO]]
+# The tie cells from synthesis each feed many pins.
+split_tie_nets
 repair_design
 repair_timing -setup -verbose
 estimate_parasitics -placement

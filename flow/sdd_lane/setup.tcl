@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] .. lib kit.tcl]
 set design sdd_lane
 set build_dir build/sdd_lane
 set sdc_file constraints/sdd_lane/func.sdc
+set views_sdc_file constraints/sdd_lane/views.sdc
 
 # SYNTHESIS
 set blackbox_modules {}
@@ -50,7 +51,18 @@ set pin_strap_pitch 75.60
 # ROUTING
 set min_signal_layer Metal2
 set max_signal_layer Metal5
-set layer_adjustment 0.3
+set layer_adjustment 0.3                 ;# placement's estimate
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# VIEWS
+# The lane reads no hardened view of its own.
+proc level_view_lefs {} {
+  return {}
+}
+
+proc level_view_libs {corners} {
+  return {}
+}
 
 # PLACEMENT
 set place_density 0.60

@@ -101,6 +101,24 @@ foreach name $lane_insts {
 # The kit needs no tap cells: the rows are only cut around the lanes.
 cut_rows
 
+# CHANNELS
+# The global placer otherwise spreads spine logic into the channels between
+# the lanes, a millimetre or more from its neighbours. Soft blockages keep it
+# out and still let the legalizer place clock and repair buffers there.
+set channel_x0 [expr {round($lane_x * $dbu)}]
+set channel_x1 [expr {round($spine_x * $dbu)}]
+set channel_edges [list [expr {round($core_y0 * $dbu)}]]
+for {set index 0} {$index < 4} {incr index} {
+  set y [expr {$lane_bottom + $index * $lane_pitch}]
+  lappend channel_edges [expr {round($y * $dbu)}] [expr {round(($y + $lane_height) * $dbu)}]
+}
+lappend channel_edges [expr {round($core_y1 * $dbu)}]
+foreach {y0 y1} $channel_edges {
+  set blockage [odb::dbBlockage_create $block $channel_x0 $y0 $channel_x1 $y1]
+  $blockage setSoft
+}
+
+
 # PINS
 # AHB-Lite over the spine on the north edge, test and TAP pins over the spine
 # on the south edge, streams on the west edge with clk in the middle of them

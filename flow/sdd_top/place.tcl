@@ -17,18 +17,57 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports
 global_placement -timing_driven -density $place_density
 
+# INGRESS REGISTERS
+# The splitter's registers belong in the ingress strip beside the input
+# ports. Left free, the ones that count lane 3's bands went to the spine with
+# the record queue's flag, and the input ready's logic crossed the die twice.
+# Any that the placer put east of the strip are moved into it and held there
+# while the placement is refined around them. The configuration copies for
+# the lanes' east-edge pins stay free. A region would be the usual means, but
+# the global placer diverged with one (GPL-0305).
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set strip_edge [[[$block findInst [lindex $lane_insts 0]] getBBox] xMin]
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_splitter.* $name] && ![string match u_splitter.cfg_* $name]} {
+    lassign [$inst getLocation] x y
+    if {$x > $strip_edge - 20 * $dbu} {
+      $inst setLocation [expr {$strip_edge - 40 * $dbu}] $y
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+}
+puts "PLACE [llength $held] splitter registers moved into the ingress strip"
+if {[llength $held]} {
+  global_placement -incremental -timing_driven -density $place_density
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # SCAN CHAINS
 # Stitched in placement order, before repair, which then buffers the new nets.
 source scripts/scan_stitch.tcl
 estimate_parasitics -placement
 
 # REPAIR
-# The tie cells from synthesis each feed many pins. Each load gets its own
-# tie cell next to it.
-repair_tie_fanout -separation 2 [get_full_name [get_lib_pins */sg13g2_tiehi/L_HI]]
-repair_tie_fanout -separation 2 [get_full_name [get_lib_pins */sg13g2_tielo/L_LO]]
+# The tie cells from synthesis each feed many pins.
+split_tie_nets
 repair_design
 repair_timing -setup -verbose
+estimate_parasitics -placement
+
+# Repair can string dozens of rebuffer cells on one side path and then fail
+# on it: a trial placement carried 20 on the input ready's path. They go
+# again, and the clock stage repairs with the tree.
+set rebuffers [get_full_name [get_cells -quiet rebuffer*]]
+if {[llength $rebuffers]} {
+  remove_buffers {*}$rebuffers
+  puts "PLACE removed [llength $rebuffers] rebuffer cells"
+}
 estimate_parasitics -placement
 
 # DETAILED PLACEMENT

@@ -2,7 +2,14 @@ source [file join [file dirname [info script]] .. lib kit.tcl]
 
 set design sdd_top
 set build_dir build/sdd_top
-set sdc_file constraints/sdd_top/func.sdc
+# Synthesis takes its clock period from the functional mode, and the
+# layout stages read the flow's constraints, which leave scan_en free.
+if {[info commands read_db] eq ""} {
+  set sdc_file constraints/sdd_top/func.sdc
+} else {
+  set sdc_file constraints/sdd_top/flow.sdc
+}
+set views_sdc_file constraints/sdd_top/views.sdc
 
 # SYNTHESIS
 # REGION_ENTRIES stays at the RTL's default unless make sets it.
@@ -47,7 +54,24 @@ set grid_current 0.130                   ;# amperes per rail, planned peak draw
 # ROUTING
 set min_signal_layer Metal2
 set max_signal_layer TopMetal1
-set layer_adjustment 0.3
+set layer_adjustment 0.3                 ;# placement's estimate
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# VIEWS
+proc level_view_lefs {} {
+  return [list $::lane_lef]
+}
+
+proc level_view_libs {corners} {
+  set libs {}
+  foreach corner $corners {
+    dict set libs $corner [dict get $::lane_libs $corner]
+  }
+  return $libs
+}
 
 # PLACEMENT
 set place_density 0.55
+
+# CLOCK
+set hold_margin 0.05

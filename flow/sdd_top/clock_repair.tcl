@@ -1,0 +1,33 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. lib stage.tcl]
+stage_start 4_clock
+
+read_kit {slow fast} $macro_cells [list $lane_lef] [dict create slow [dict get $lane_libs slow] fast [dict get $lane_libs fast]]
+read_db $build_dir/4_1_tree.odb
+
+# Port budgets count from the registers' mean clock arrival once the tree
+# stands, so the constraints are read with the tree.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $kit_platform/setRC.tcl
+set_dont_use $kit_dont_use
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR WITH THE TREE
+repair_design
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+report_stage slow
+report_checks -path_delay min -corner fast -group_path_count 10 \
+  -fields {slew cap input_pins fanout} > $build_dir/reports/4_clock.hold.rpt
+report_clock_skew -setup -scenes slow > $build_dir/reports/4_clock.skew.rpt
+stage_save
+save_layout_image $build_dir/reports/4_clock.png

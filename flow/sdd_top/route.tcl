@@ -1,0 +1,4 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. lib stage.tcl]
+source [file join [file dirname [info script]] .. lib route.tcl]
+detail_route_stage

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Whole sign-off of both levels, then the project's own checks on the final
+# netlists. Every step runs; the exit status is non-zero if any step failed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${SIGNOFF_JOBS:-4}
+log=build/signoff_all
+mkdir -p "$log"
+failed=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@" > "$log/$name.log" 2>&1; then
+    echo "== $name: pass"
+  else
+    echo "== $name: FAIL (log in $log/$name.log)"
+    failed+=("$name")
+  fi
+  tail -n 3 "$log/$name.log"
+}
+
+# An OPEN verdict exits 0, so the verdict line is read as well.
+verdict() {
+  local name=$1
+  shift
+  step "$name" "$@"
+  local line
+  line=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log/$name.log" | tail -n 1)
+  if [ -z "$line" ]; then
+    echo "== $name: no verdict line"
+    failed+=("$name")
+  else
+    echo "== $name: $line"
+  fi
+}
+
+# SIGN-OFF
+verdict sdd_lane signoff run signoff/sdd_lane.toml -j "$jobs"
+verdict sdd_top signoff run signoff/sdd_top.toml -j "$jobs"
+
+# OWN CHECKS ON THE FINAL NETLISTS
+top=build/sdd_top/final.v
+lane=build/sdd_lane/final.v
+step targets scripts/check_targets.sh
+step flat_timing env TOP_NETLIST=$top LANE_NETLIST=$lane \
+  TOP_SPEF=build/sdd_top/final.spef LANE_SPEF=build/sdd_lane/final.spef \
+  openroad -no_init -no_splash -exit scripts/flat_timing.tcl
+step scan scripts/check_scan.sh "$top" "$lane"
+step bist scripts/check_bist.sh "$top" "$lane"
+step x_check scripts/check_x.sh "$top" "$lane"
+
+if [ ${#failed[@]} -gt 0 ]; then
+  echo "signoff_all: failed: ${failed[*]}"
+  exit 1
+fi
+echo "signoff_all: every step passed"
