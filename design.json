@@ -87,7 +87,8 @@
       "+test=ahb",
       "+test=fast_input",
       "+test=stall",
-      "+test=burst"
+      "+test=burst",
+      "+test=frame"
     ]
   },
   "spec": "doc/specification.rst",

@@ -75,7 +75,8 @@
       "+test=ahb",
       "+test=fast_input",
       "+test=stall",
-      "+test=burst"
+      "+test=burst",
+      "+test=frame"
     ],
     "instance": "dut.u_lane0"
   },

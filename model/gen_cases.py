@@ -7,6 +7,7 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 import sdd_model as sdd
+from registration import register_tile
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 LEAD = 8
@@ -123,7 +124,7 @@ class Case:
     region_entries: int = sdd.REGION_ENTRIES
 
 
-def textured_frame(rng, bands, tolerance, dishes):
+def textured_frame(rng, bands, tolerance, dishes, tile_shifts=None):
     lines = sdd.BAND_LINES * bands
     surface = Texture(rng, lines)
     model_rows = grid(surface, lines)
@@ -142,6 +143,7 @@ def textured_frame(rng, bands, tolerance, dishes):
         values = []
         for column in range(sdd.COLUMNS):
             dx, dy = areas[row // sdd.BAND_LINES, column // 40]
+            dx, dy = (tile_shifts or {}).get((row // sdd.BAND_LINES, column // 8), (dx, dy))
             value = surface(column + dx, row + dy) + offset
             value += tilt_x * (column - 239.5) + tilt_y * (row - (lines - 1) / 2)
             value += rng.gauss(0, 0.6)
@@ -183,6 +185,10 @@ def workload(entries=sdd.REGION_ENTRIES):
     return Case("workload", frames, next_model_lines(rng, 2), 2, 10, region_entries=entries)
 
 
+SHIFTED_LANE = 1
+SHIFTED_TILE = sdd.TILES - 1
+
+
 def small(entries=sdd.REGION_ENTRIES):
     rng = random.Random(202)
     dishes = [
@@ -192,7 +198,10 @@ def small(entries=sdd.REGION_ENTRIES):
         Dish(14.5, 420, 1, 55),
         Dish(9, 150, 1, -80),
     ]
-    frame = textured_frame(rng, 2, 10, dishes)
+    # Lane 1's last tile in band 0 is displaced 7 pixels down. Its shift ends past 3 pixels, so it
+    # reads model row 11, which a lead of 4 brings in with band 0's last range line.
+    shifted = {(0, sdd.TILES * SHIFTED_LANE + SHIFTED_TILE): (0.0, 7.0)}
+    frame = textured_frame(rng, 2, 10, dishes, shifted)
     return Case("small", [frame], next_model_lines(rng, 2), 2, 10, region_entries=entries)
 
 
@@ -219,6 +228,21 @@ def config_change(entries=sdd.REGION_ENTRIES):
 # REGISTRATION
 
 REGISTRATION_LANES = ("ramp 20 with ridge", "ramp 5 with ridge", "rippled ramp 100", "clamp")
+TILT_TILE = 7
+TILT_BAND = 1
+
+
+def tilt_flank(column, row):
+    # twisted flank under lane 2's tilt tile, 7,000 LSB per pixel in x
+    u = column - (2 * sdd.LANE_COLUMNS + 8 * TILT_TILE + 3.5)
+    v = row - (sdd.BAND_LINES * TILT_BAND + 3.5)
+    return 32768 + 7000 * u + 2000 * u * v
+
+
+def tilt_columns():
+    # the columns that the tilt tile can read at any shift
+    first = 2 * sdd.LANE_COLUMNS + 8 * TILT_TILE
+    return range(first - sdd.HALO, first + 8 + sdd.HALO)
 
 
 def registration_model(lines):
@@ -247,7 +271,11 @@ def registration_model(lines):
         value += weight(column, 3) * wave
         return value
 
-    return grid(surface, lines)
+    rows = grid(surface, lines)
+    for row in range(lines):
+        for column in tilt_columns():
+            rows[row][column] = height(tilt_flank(column, row))
+    return rows
 
 
 def registration(entries=sdd.REGION_ENTRIES):
@@ -263,7 +291,15 @@ def registration(entries=sdd.REGION_ENTRIES):
             for tile in range(sdd.TILES):
                 # tiles next to a change of surface see the model unshifted
                 guard = (tile == 0 and lane > 0) or (tile == sdd.TILES - 1 and lane < sdd.LANES - 1)
+                guard = guard or (lane == 2 and abs(tile - TILT_TILE) <= 1)
                 offset = 0
+                first = sdd.LANE_COLUMNS * lane + 8 * tile
+                if lane == 2 and tile == TILT_TILE and band == TILT_BAND:
+                    # a range that falls 10,000 LSB per pixel drives the tilt past its negative limit
+                    for y in range(sdd.BAND_LINES):
+                        range_rows[sdd.BAND_LINES * band + y][first:first + 8] = [
+                            height(32768 - 10000 * (x - 3.5)) for x in range(8)]
+                    continue
                 if guard:
                     dx, dy = 0.0, 0.0
                 elif lane < 2:
@@ -275,8 +311,7 @@ def registration(entries=sdd.REGION_ENTRIES):
                     dx, dy = clamp_shifts[(tile - 1) % len(clamp_shifts)]
                 for y in range(sdd.BAND_LINES):
                     row = sdd.BAND_LINES * band + y
-                    for x in range(8):
-                        column = sdd.LANE_COLUMNS * lane + 8 * tile + x
+                    for column in range(first, first + 8):
                         range_rows[row][column] = height(bilinear(model_rows, column + dx, row + dy) + offset)
 
     frame = sdd.Frame(model_rows, range_rows, [5] * bands, [1] * bands)
@@ -365,10 +400,15 @@ def boxes(output):
             for region in output.result.regions]
 
 
+def tilt_tile(lane, tile, band):
+    return (lane, tile, band) == (2, TILT_TILE, TILT_BAND)
+
+
 def check_registration(case, outputs):
     problems = []
     for output in outputs:
-        flagged = [pixel for pixel in defect_map([output], 0) if pixel[1] < 3 * sdd.LANE_COLUMNS]
+        flagged = [(row, column) for row, column in defect_map([output], 0) if column < 3 * sdd.LANE_COLUMNS
+                   and not tilt_tile(*divmod(column // 8, sdd.TILES), output.band)]
         if flagged:
             problems.append(f"band {output.band} flags {len(flagged)} heights outside the clamp lane")
         # the lane's first and last tiles meet the image edge or a change of surface
@@ -376,7 +416,7 @@ def check_registration(case, outputs):
         for y, row in enumerate(output.entries):
             for column, entry in enumerate(row):
                 lane, tile = divmod(column // 8, sdd.TILES)
-                if 0 < tile < sdd.TILES - 1:
+                if 0 < tile < sdd.TILES - 1 and not tilt_tile(lane, tile, output.band):
                     name = REGISTRATION_LANES[lane]
                     worst[name] = max(worst.get(name, 0), entry & 0x7FFF)
         for name in REGISTRATION_LANES[:3]:
@@ -391,6 +431,15 @@ def check_registration(case, outputs):
               if lane == 3 and sy in (-256, 255)]
     if not limits:
         problems.append("no clamp tile ends at a shift limit")
+
+    frame = case.frames[0]
+    first = 2 * sdd.LANE_COLUMNS + 8 * TILT_TILE
+    heights = [frame.range_rows[sdd.BAND_LINES * TILT_BAND + y][first:first + 8] for y in range(sdd.BAND_LINES)]
+    model = sdd.lane_model(frame.model_rows, 2)
+    result = register_tile(heights, model, TILT_BAND, TILT_TILE, frame.bands * sdd.BAND_LINES, case.tolerance,
+                           case.det_threshold)
+    if result["planes"][-1][1] != -(1 << 19):
+        problems.append(f"the tilt tile ends with tilt {result['planes'][-1][1]}, not at its negative limit")
     return problems
 
 
@@ -453,6 +502,9 @@ def check_small(case, outputs):
            if region.first_column == 300 and output.band == 1]
     if len(pit) != 1 or (pit[0].first_row, pit[0].last_row) != (6, 7):
         problems.append("the pit on rows 6 and 7 is not in band 1's records")
+    shift = outputs[0].shifts[SHIFTED_LANE, SHIFTED_TILE]
+    if shift[1] < 192:
+        problems.append(f"lane 1's last tile in band 0 ends with shift {shift}, less than 3 pixels down")
     return problems
 
 

@@ -12,6 +12,8 @@ module sdd_tb;
   localparam int FAST_LINE_CYCLES = 300;
   localparam int TILE_MIN_CYCLES = 320;       // five passes of 64 samples
   localparam int TILE_MAX_CYCLES = 420;
+  localparam int TILES_PER_LANE = 15;
+  localparam int LEAD_MIN_LINES = 4;
   localparam int BIST_OPERATIONS = 5120;      // ten March C- operations on 512 words
   localparam int BIST_MAX_CYCLES = 6000;
   localparam int SYNC_CYCLES = 2;
@@ -341,6 +343,8 @@ module sdd_tb;
   int  period_next = 0;
   int  period_total = 0;
   int  period_due = 0;
+  int  pause_period = -1;                  // period followed by a pause
+  int  pause_cycles = 0;
   bit  period_busy = 0;
   bit  line_busy [2] = '{default: 0};
   bit  line_junk [2] = '{default: 0};
@@ -421,7 +425,7 @@ module sdd_tb;
       start_line(MODEL, model_line, cycle + model_offset);
     if (range_line >= 0 && range_line < source_line_limit[RANGE])
       start_line(RANGE, range_line, cycle + range_offset);
-    period_due = cycle + source_period;
+    period_due = cycle + source_period + (period_next == pause_period ? pause_cycles : 0);
     period_next++;
     period_busy = 1;
   endfunction
@@ -499,6 +503,7 @@ module sdd_tb;
     period_next = 0;
     period_due = cycle;
     period_busy = 0;
+    pause_period = -1;
     source_stop = 0;
     bands_accepted = 0;
     range_beats_accepted = 0;
@@ -903,6 +908,27 @@ module sdd_tb;
       fail($sformatf("ERROR response to a word read at 0x%03h", address));
   endtask
 
+  // Writes the same word in every cycle, pipelined with no idle cycle.
+  task automatic ahb_write_every_cycle(input logic [11:0] address, input logic [31:0] data, input int count);
+    @(negedge clk);
+    hsel = 1'b1;
+    haddr = address;
+    htrans = HTRANS_NONSEQ;
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    repeat (count) begin
+      edge_step();
+      if (!sample_hreadyout || sample_hresp)
+        fail($sformatf("write burst to 0x%03h: wait state or ERROR", address));
+      hwdata = data;
+    end
+    hsel = 1'b0;
+    htrans = HTRANS_IDLE;
+    hwrite = 1'b0;
+    edge_step();
+    hwdata = 32'h0;
+  endtask
+
   task automatic ahb_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
     logic [31:0] data;
     ahb_read(address, data);
@@ -998,6 +1024,43 @@ module sdd_tb;
     tap_step(1'b0, 1'b0, unused);
     if (captured !== 4'b0001)
       fail($sformatf("Capture-IR shifted out %b, expected 0001", captured));
+  endtask
+
+  // Scans through Exit1, two cycles of Pause and Exit2 after the given number of bits (IR or DR).
+  task automatic tap_scan_paused(input bit instruction, input int length, input int pause_after,
+                                 input logic [63:0] data_in, output logic [63:0] data_out);
+    logic unused;
+    tap_idle();
+    data_out = '0;
+    tap_step(1'b1, 1'b0, unused);
+    if (instruction)
+      tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == pause_after - 1 || i == length - 1, data_in[i], data_out[i]);
+      if (i == pause_after - 1) begin
+        tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b1, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+      end
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // Capture, then straight to Exit1 and Update with no bit shifted.
+  task automatic tap_scan_empty(input bit instruction);
+    logic unused;
+    tap_idle();
+    tap_step(1'b1, 1'b0, unused);
+    if (instruction)
+      tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
   endtask
 
   task automatic tap_scan_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
@@ -1233,12 +1296,19 @@ module sdd_tb;
   localparam int REGION_ENTRIES = 12;           // the design's table, for which the cases are laid out
   localparam int SPIKE_HEIGHT = 3000;
   localparam int SPIKE_TOLERANCE = 1000;
+  localparam int BAR_BAND = 1;
+  localparam int BAR_ROW = BAR_BAND * LINES_PER_BAND + 3;
+  localparam int BAR_TEETH = 12;
   localparam int SPIKE_BAND = 2;
   localparam int SPIKE_ROW = SPIKE_BAND * LINES_PER_BAND + 2;
+  localparam int CLIP_BAND = 4;
+  localparam int CLIP_ROW = CLIP_BAND * LINES_PER_BAND + 3;
+  localparam int CLIP_COLUMN = 203;
+  localparam int CLIP_HEIGHT = 40000;           // a residual beyond the 15-bit magnitude
   localparam int LANE_COLUMNS = 120;
 
-  // Loops with constant bounds are unrolled by the simulator, and these nested loops would then take long to
-  // compile. Their bounds are variables for that reason.
+  // The simulator unrolls loops with constant bounds, and these nested loops would then take long
+  // to compile. Their bounds are variables for that reason.
   int tile_side = 8;
   int lane_tiles = 15;
 
@@ -1246,21 +1316,33 @@ module sdd_tb;
     return next_frame ? 16'(3000 + (column * 53) % 701) : 16'(1000 + (column * 29) % 389);
   endfunction
 
-  // Every other column: lane columns 88 to 118 in SPIKE_ROW and 0 to 30 in the row below. Each row
-  // has the 16 runs that a lane may send, and all of the lower row's runs come before the upper
-  // row's in column order, so the labeler holds 128 runs of two rows at once.
-  function automatic bit flat_spike(int row, int column);
+  // Band 1 holds a bar over lane 0 with 12 teeth below it, one region of 13 runs. In band 2, every
+  // other column of lane columns 88 to 118 in SPIKE_ROW and of 0 to 30 in the row below is raised.
+  // Each of these two rows has the 16 runs that a lane may send, and all of the lower row's runs
+  // come before the upper row's in column order, so the labeler holds 128 runs of two rows at once.
+  // Band 4 holds one height whose residual saturates.
+  function automatic int flat_raise(int row, int column);
+    if (row == BAR_ROW)
+      return (column < LANE_COLUMNS) ? SPIKE_HEIGHT : 0;
+    if (row == BAR_ROW + 1)
+      return (column < 2 * BAR_TEETH && column % 2 == 0) ? SPIKE_HEIGHT : 0;
+    if (row == CLIP_ROW)
+      return (column == CLIP_COLUMN) ? CLIP_HEIGHT : 0;
     if (column % 2 != 0)
       return 0;
     if (row == SPIKE_ROW)
-      return column % LANE_COLUMNS >= 88;
+      return (column % LANE_COLUMNS >= 88) ? SPIKE_HEIGHT : 0;
     if (row == SPIKE_ROW + 1)
-      return column % LANE_COLUMNS <= 30;
+      return (column % LANE_COLUMNS <= 30) ? SPIKE_HEIGHT : 0;
     return 0;
   endfunction
 
+  function automatic bit flat_spike(int row, int column);
+    return flat_raise(row, column) != 0;
+  endfunction
+
   function automatic logic [15:0] flat_range(int row, int column);
-    return flat_height(column, 1'b0) + (flat_spike(row, column) ? 16'(SPIKE_HEIGHT) : 16'd0);
+    return flat_height(column, 1'b0) + 16'(flat_raise(row, column));
   endfunction
 
   function automatic logic [35:0] flat_beat(int line, int beat, int lines, bit model);
@@ -1320,40 +1402,75 @@ module sdd_tb;
     end
   endfunction
 
-  // Record beats of the spike band: the first REGION_ENTRIES spikes of the upper row in column order
-  // are regions, and every other spike finds no free entry and joins the overflow entry.
-  function automatic int flat_spike_records(int first_index);
-    int          difference [8][8];
-    int          magnitude [8][8];
-    int          spike_magnitude [2][480];
-    int          regions;
-    int          overflow_runs;
-    longint      overflow_volume;
-    int          overflow_first_column;
-    int          overflow_last_column;
-    int          index;
-    int          row;
-    int          column;
-
+  // Residual magnitudes of a band's rows, checked against the raised heights.
+  function automatic void flat_band(input int band, output int band_magnitude [8][480]);
+    int difference [8][8];
+    int magnitude [8][8];
+    int row;
+    int column;
     for (int lane = 0; lane < 4; lane++)
       for (int tile = 0; tile < lane_tiles; tile++) begin
         for (int y = 0; y < tile_side; y++)
           for (int x = 0; x < tile_side; x++)
-            difference[y][x] = flat_spike(SPIKE_BAND * LINES_PER_BAND + y, LANE_COLUMNS * lane + 8 * tile + x)
-                               ? SPIKE_HEIGHT : 0;
+            difference[y][x] = flat_raise(band * LINES_PER_BAND + y, LANE_COLUMNS * lane + 8 * tile + x);
         singular_tile(difference, magnitude);
         for (int y = 0; y < tile_side; y++)
           for (int x = 0; x < tile_side; x++) begin
-            row = SPIKE_BAND * LINES_PER_BAND + y;
+            row = band * LINES_PER_BAND + y;
             column = LANE_COLUMNS * lane + 8 * tile + x;
             if ((magnitude[y][x] > SPIKE_TOLERANCE) != flat_spike(row, column))
               fail($sformatf("bench: the flat case has a residual of %0d at row %0d, column %0d", magnitude[y][x],
                              row, column));
-            if (row == SPIKE_ROW || row == SPIKE_ROW + 1)
-              spike_magnitude[row - SPIKE_ROW][column] = magnitude[y][x];
+            band_magnitude[y][column] = magnitude[y][x];
           end
       end
+  endfunction
 
+  // Record beats of the bar band: one region.
+  function automatic int flat_bar_records(int first_index);
+    int     band_magnitude [8][480];
+    int     area;
+    longint volume;
+    flat_band(BAR_BAND, band_magnitude);
+    area = 0;
+    volume = 0;
+    for (int y = 0; y < 2; y++)
+      for (int c = 0; c < 480; c++)
+        if (flat_spike(BAR_ROW + y, c)) begin
+          area++;
+          volume += band_magnitude[BAR_ROW % LINES_PER_BAND + y][c];
+        end
+    record_file[first_index] = {4'b0000, 24'h0, 11'(BAR_ROW + 1), 11'(BAR_ROW), 9'(LANE_COLUMNS - 1), 9'd0};
+    record_file[first_index + 1] = {4'b0000, 40'(volume), 24'(area)};
+    record_file[first_index + 2] = {4'b0001, 32'h0, 8'd1, 8'(BAR_BAND), 16'h0};
+    return first_index + 3;
+  endfunction
+
+  // Record beats of the band with the saturated residual.
+  function automatic int flat_clip_records(int first_index);
+    int band_magnitude [8][480];
+    flat_band(CLIP_BAND, band_magnitude);
+    if (band_magnitude[CLIP_ROW % LINES_PER_BAND][CLIP_COLUMN] != 32767)
+      fail("bench: the raised height of the flat case does not saturate its residual");
+    record_file[first_index] = {4'b0000, 24'h0, 11'(CLIP_ROW), 11'(CLIP_ROW), 9'(CLIP_COLUMN), 9'(CLIP_COLUMN)};
+    record_file[first_index + 1] = {4'b0000, 40'(band_magnitude[CLIP_ROW % LINES_PER_BAND][CLIP_COLUMN]), 24'd1};
+    record_file[first_index + 2] = {4'b0001, 32'h0, 8'd1, 8'(CLIP_BAND), 16'h0};
+    return first_index + 3;
+  endfunction
+
+  // Record beats of the spike band: the first REGION_ENTRIES spikes of the upper row in column order
+  // are regions, and every other spike finds no free entry and joins the overflow entry.
+  function automatic int flat_spike_records(int first_index);
+    int     band_magnitude [8][480];
+    int     regions;
+    int     overflow_runs;
+    longint overflow_volume;
+    int     overflow_first_column;
+    int     overflow_last_column;
+    int     index;
+    int     magnitude;
+
+    flat_band(SPIKE_BAND, band_magnitude);
     index = first_index;
     regions = 0;
     overflow_runs = 0;
@@ -1364,14 +1481,15 @@ module sdd_tb;
       for (int c = 0; c < 480; c++) begin
         if (!flat_spike(SPIKE_ROW + r, c))
           continue;
+        magnitude = band_magnitude[SPIKE_ROW % LINES_PER_BAND + r][c];
         if (r == 0 && regions < REGION_ENTRIES) begin
           record_file[index] = {4'b0000, 24'h0, 11'(SPIKE_ROW), 11'(SPIKE_ROW), 9'(c), 9'(c)};
-          record_file[index + 1] = {4'b0000, 40'(spike_magnitude[r][c]), 24'd1};
+          record_file[index + 1] = {4'b0000, 40'(magnitude), 24'd1};
           index += 2;
           regions++;
         end else begin
           overflow_runs++;
-          overflow_volume += spike_magnitude[r][c];
+          overflow_volume += magnitude;
           if (c < overflow_first_column)
             overflow_first_column = c;
           if (c > overflow_last_column)
@@ -1412,8 +1530,12 @@ module sdd_tb;
     index = 0;
     for (int b = 0; b < bands; b++) begin
       band_record_start[b] = index;
-      if (b == SPIKE_BAND) begin
+      if (b == BAR_BAND) begin
+        index = flat_bar_records(index);
+      end else if (b == SPIKE_BAND) begin
         index = flat_spike_records(index);
+      end else if (b == CLIP_BAND) begin
+        index = flat_clip_records(index);
       end else begin
         record_file[index] = {4'b0001, 40'h0, 8'(b), 16'h0};
         index++;
@@ -1508,7 +1630,21 @@ module sdd_tb;
     watchdog_cycles = 2 * (case_bands + 2) * 7000 + 4 * case_cycles(FAST_LINE_CYCLES) + 20000;
     reset_core_start();
     ahb_write(ADDR_TOLERANCE, case_config[1]);
-    run_case(0, PACE_STAGGER, FAST_LINE_CYCLES, "frame");
+    fork
+      run_case(0, PACE_STAGGER, FAST_LINE_CYCLES, "frame");
+      begin
+        logic [31:0] longest;
+
+        // LONGEST_TILE cleared in every cycle for longer than a tile, so some clear meets a tile's end
+        clocks(2);
+        while (!(bands_accepted >= 5))
+          @(negedge clk);
+        ahb_write_every_cycle(ADDR_LONGEST_TILE, 32'h0, TILE_MAX_CYCLES + 40);
+        ahb_read(ADDR_LONGEST_TILE, longest);
+        if (longest != 0 && (longest < TILE_MIN_CYCLES || longest > TILE_MAX_CYCLES))
+          fail($sformatf("LONGEST_TILE is %0d right after a burst of clears", longest));
+      end
+    join
     check_counters(1'b0);
     print_latency();
     $display("frame: %0d stall cycles", stall_cycles);
@@ -1646,6 +1782,10 @@ module sdd_tb;
     ahb_expect(ADDR_CTRL, 32'h2, "CTRL after writing 0xFFFFFFFA");
     ahb_write(ADDR_FRAME_BANDS, 32'hFFFF_FFFF);
     ahb_expect(ADDR_FRAME_BANDS, 32'hFF, "FRAME_BANDS after writing ones");
+    ahb_write(ADDR_FRAME_BANDS, 32'h0000_0001);
+    ahb_expect(ADDR_FRAME_BANDS, 32'h02, "FRAME_BANDS after writing 1");
+    ahb_write(ADDR_FRAME_BANDS, 32'h0000_0100);
+    ahb_expect(ADDR_FRAME_BANDS, 32'h02, "FRAME_BANDS after writing 0x100");
     ahb_write(ADDR_FRAME_BANDS, 32'hA5A5_A503);
     ahb_expect(ADDR_FRAME_BANDS, 32'h03, "FRAME_BANDS after writing 0xA5A5A503");
     ahb_write(ADDR_TOLERANCE, 32'hFFFF_FFFF);
@@ -1836,7 +1976,95 @@ module sdd_tb;
     ahb_expect(ADDR_CTRL, 32'h0, "CTRL after rst_n with test_mode");
     ahb_expect(ADDR_TOLERANCE, 32'd5, "TOLERANCE after rst_n with test_mode");
     ahb_expect(ADDR_BIST_STATUS, 32'h0, "BIST_STATUS after rst_n with test_mode");
+
+    // With test_mode the pin resets the core without a clk edge. A TAP start made before such a
+    // pulse must not start BIST again after it.
+    tap_reset_pin(2, 1'b0);
+    tap_start_bist(1'b1);
+    clocks(8);
+    ahb_read(ADDR_BIST_STATUS, data);
+    if (!data[BIST_BUSY])
+      fail($sformatf("BIST_STATUS 0x%08h after a TAP start, expected BUSY", data));
+    @(negedge clk);
+    #1;
+    rst_n = 1'b0;
+    #2;
+    rst_n = 1'b1;
+    clocks(SYNC_CYCLES + 2);
+    ahb_expect(ADDR_BIST_STATUS, 32'h0, "BIST_STATUS after a test_mode reset pulse between two clk edges");
+    if (!s_range_tready)
+      fail("tready low after a test_mode reset pulse between two clk edges");
     test_mode = 1'b0;
+  endtask
+
+  // Starts BIST the given number of cycles after band 0's last range beat, while band 1 arrives,
+  // and then streams the first frame again.
+  task automatic bist_during_band(input int offset, input bit model_ahead, input bit short_lead);
+    logic [31:0] status;
+    logic [31:0] singular_before;
+    logic [31:0] singular_after;
+    int          lead_kept;
+
+    ahb_write(ADDR_STATUS, 32'h1 << STATUS_BIST_DONE);
+    write_case_config();
+    @(negedge clk);
+    records_clear_statistics();
+    records_restart(case_bands);
+    stall_cycles = 0;
+    sources_load(1, PACE_WORKLOAD, WORKLOAD_LINE_CYCLES);
+
+    // The last frame left its lead lines of the next model frame in the design, so the model
+    // continues from there. Sending the lead lines again would set LEAD_ERROR.
+    if (model_ahead)
+      period_next = case_lead;
+    while (!(bands_accepted == 1 && cycle >= band_accept[0] + offset))
+      @(negedge clk);
+    while (source_beat[RANGE][33] || source_beat[MODEL][33])
+      @(negedge clk);
+    @(negedge clk);
+    ahb_write(ADDR_BIST_CTRL, 32'h1);
+    @(negedge clk);
+    record_check_enable = 0;
+    sources_abandon();
+    $display("BIST started at cycle %0d, %0d cycles after band 0's last range beat, with band 1 arriving", cycle,
+             cycle - band_accept[0]);
+    @(negedge clk);
+    bist_wait_done(cycle, status);
+    ahb_read(ADDR_STATUS, status);
+    if (status[STATUS_BIST_ABORT] !== 1'b1 || status[STATUS_BIST_DONE] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h after BIST dropped bands, expected BIST_DONE and BIST_ABORT", status));
+    while (!(sources_idle()))
+      @(negedge clk);
+    clocks(40);
+
+    // the first frame again, numbered from 0 after the BIST run
+    ahb_read(ADDR_SINGULAR, singular_before);
+    lead_kept = case_lead;
+    @(negedge clk);
+    records_clear_statistics();
+    records_restart(frame_count > 1 ? frame_start_line[1] / LINES_PER_BAND : case_bands);
+    if (short_lead)
+      case_lead = LEAD_MIN_LINES;
+    sources_load(1, PACE_WORKLOAD, WORKLOAD_LINE_CYCLES);
+
+    // With the shortest lead, model row 11 is the last row in the ring when band 0 ends, and band 0's
+    // tiles read it. Both streams then pause until those tiles are done, so a model word still queued
+    // in a lane is never pushed out by the next line.
+    if (short_lead) begin
+      pause_period = case_lead + LINES_PER_BAND - 1;
+      pause_cycles = TILES_PER_LANE * TILE_MAX_CYCLES;
+    end
+    @(negedge clk);
+    wait_traffic_done(case_cycles(WORKLOAD_LINE_CYCLES) + pause_cycles, "bist restart");
+    case_lead = lead_kept;
+    if (trailers_seen == 0)
+      fail("no records after BIST");
+    ahb_read(ADDR_SINGULAR, singular_after);
+    expect_equal("SINGULAR over the restart", singular_after - singular_before, case_config[7]);
+    ahb_write(ADDR_STATUS, 32'h1 << STATUS_BIST_ABORT);
+    ahb_read(ADDR_STATUS, status);
+    if (status[STATUS_BIST_ABORT] || status[STATUS_FRAME_ERROR] || status[STATUS_LEAD_ERROR])
+      fail($sformatf("STATUS 0x%08h after the restart, expected no abort, frame or lead error", status));
   endtask
 
   task automatic run_bist();
@@ -1850,10 +2078,9 @@ module sdd_tb;
     real         reference;
     string       pattern;
     int          both_seen;
-    int          abort_band;
 
     load_case(case_name);
-    watchdog_cycles = 12 * BIST_MAX_CYCLES + 2 * case_cycles(WORKLOAD_LINE_CYCLES) + 40000;
+    watchdog_cycles = 12 * BIST_MAX_CYCLES + 4 * case_cycles(WORKLOAD_LINE_CYCLES) + 40000;
     reset_core_start();
     tap_reset_pin(2, 1'b0);
 
@@ -1959,48 +2186,10 @@ module sdd_tb;
     if (both_seen == 0)
       fail("no start from AHB-Lite and the TAP in one cycle set both source bits");
 
-    // a start while a band is in flight
-    ahb_write(ADDR_STATUS, 32'h1 << STATUS_BIST_DONE);
-    write_case_config();
-    @(negedge clk);
-    records_clear_statistics();
-    records_restart(case_bands);
-    stall_cycles = 0;
-    sources_load(1, PACE_WORKLOAD, WORKLOAD_LINE_CYCLES);
-    abort_band = 1;
-    while (!(bands_accepted == abort_band && range_lines_started >= (abort_band * LINES_PER_BAND) + 3))
-      @(negedge clk);
-    while (source_beat[RANGE][33] || source_beat[MODEL][33])
-      @(negedge clk);
-    @(negedge clk);
-    ahb_write(ADDR_BIST_CTRL, 32'h1);
-    @(negedge clk);
-    record_check_enable = 0;
-    sources_abandon();
-    $display("BIST started at cycle %0d with band %0d waiting for its records and band %0d arriving", cycle,
-             abort_band - 1, abort_band);
-    @(negedge clk);
-    bist_wait_done(cycle, status);
-    ahb_read(ADDR_STATUS, status);
-    if (status[STATUS_BIST_ABORT] !== 1'b1 || status[STATUS_BIST_DONE] !== 1'b1)
-      fail($sformatf("STATUS 0x%08h after BIST dropped bands, expected BIST_DONE and BIST_ABORT", status));
-    while (!(sources_idle()))
-      @(negedge clk);
-    clocks(40);
-
-    // the first frame again, numbered from 0 after the BIST run
-    @(negedge clk);
-    records_clear_statistics();
-    records_restart(frame_count > 1 ? frame_start_line[1] / LINES_PER_BAND : case_bands);
-    sources_load(1, PACE_WORKLOAD, WORKLOAD_LINE_CYCLES);
-    @(negedge clk);
-    wait_traffic_done(case_cycles(WORKLOAD_LINE_CYCLES), "bist restart");
-    if (trailers_seen == 0)
-      fail("no records after BIST");
-    ahb_write(ADDR_STATUS, 32'h1 << STATUS_BIST_ABORT);
-    ahb_read(ADDR_STATUS, status);
-    if (status[STATUS_BIST_ABORT] || status[STATUS_FRAME_ERROR] || status[STATUS_LEAD_ERROR])
-      fail($sformatf("STATUS 0x%08h after the restart, expected no abort, frame or lead error", status));
+    // starts while band 0's tiles run and while its rows go to the labeler, 15 tiles of the longest
+    // allowed length after its last beat
+    bist_during_band(2000, 1'b0, 1'b0);
+    bist_during_band(TILES_PER_LANE * TILE_MAX_CYCLES, 1'b1, 1'b1);
   endtask
 
   bit tap_loop_run = 0;
@@ -2177,6 +2366,19 @@ module sdd_tb;
                        data[8:0]));
     end
     tap_check_idcode("before traffic");
+
+    // scans through the pause states, and empty scans
+    tap_scan_paused(1'b1, 4, 2, {60'h0, IR_IDCODE}, data);
+    if (data[3:0] !== 4'b0001)
+      fail($sformatf("paused IR scan shifted out %b, expected 0001", data[3:0]));
+    tap_scan_paused(1'b0, 32, 13, 64'h0, data);
+    if (data[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE with a pause after 13 bits reads 0x%08h", data[31:0]));
+    tap_scan_empty(1'b0);
+    tap_scan_empty(1'b1);
+    tap_scan_dr(32, 64'h0, data);
+    if (data[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE after empty IR and DR scans reads 0x%08h", data[31:0]));
 
     fork
       run_case(0, PACE_WORKLOAD, WORKLOAD_LINE_CYCLES, "reset_tap");
