@@ -23,3 +23,8 @@ top-9,sdd_top,3_place,-3.671,-307.10,not run,not run,not run,22720,518839,28.6,c
 lane-10,sdd_lane,3_place,0.112,0.00,not run,not run,not run,46109,659124,51.1,commit fec4590; residual packing fixed for the Yosys reading; 32 chains of 126 to 127 flops and 33 lockups
 lane-10,sdd_lane,4_clock,-0.398,-1.21,0.06,not run,not run,48980,713770,55.3,commit fec4590; insertion 2.58 to 3.26 ns and skew 0.68 ns at slow (macro clock pins included); 1345 hold buffers; worst paths the band writer's frame-length registers
 top-10,sdd_top,3_place,-3.037,-71.29,not run,not run,not run,22627,519149,28.6,commit fec4590; views from lane-10; 32 chains of 657 to 662 flops and 191 lockups; top clock ideal; worst paths splitter to lane inputs
+lane-11,sdd_lane,3_place,0.112,0.00,not run,not run,not run,50071,688028,53.3,commit 5dc060d; tie nets split (3987 tie cells); 32 chains of 126 to 127 flops and 33 lockups
+lane-11,sdd_lane,4_clock,0.034,0.00,not run,not run,not run,51915,725920,56.3,port budgets read again with the tree; 940 hold buffers
+lane-11,sdd_lane,5_groute,0.025,0.00,not run,0,not run,52116,728712,56.5,global route without overflow; 154 more hold buffers
+lane-11,sdd_lane,5_route,-0.008,-0.01,not run,0,0,52141,728848,56.5,detailed route 0 violations after one antenna round; 57 min at 8 threads; cells without fill
+lane-11,sdd_lane,final,-0.344,-10.70,0.20,0,0,52141,728848,56.5,extracted with the kit's RCX rules; worst paths model_synced to the ring writer's queue

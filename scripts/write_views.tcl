@@ -22,6 +22,10 @@ set_drive 0 [all_inputs]
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+# The abstract keeps the level's own shapes rather than a whole-layer
+# blockage: with the lanes' Metal2 to Metal5 blocked outright, the top's
+# signals between the ingress strip and the spine had only the channels,
+# and global routing left 15,521 overflows there (run top-12).
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_abstract_lef $views/$design.lef
 }

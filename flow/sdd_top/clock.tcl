@@ -166,7 +166,7 @@ lappend tree_nets [$tck_net getName]
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -balance_levels -obstruction_aware -repair_clock_nets
+  -distance_between_buffers 100 -balance_levels -obstruction_aware -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement

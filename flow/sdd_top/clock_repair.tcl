@@ -16,8 +16,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR WITH THE TREE
+# The top misses setup at the splitter's inputs by more than repair can
+# mend, and an unbounded repair ground on for over 15 minutes, so setup
+# repair stops after 3,000 iterations. Its rebuffering strung 40 buffers in
+# a row on the input ready's path and lost 2 ns there, so setup repair
+# sizes, swaps, clones and splits, and leaves buffering to repair_design.
 repair_design
-repair_timing -setup -verbose
+repair_timing -setup -max_iterations 3000 -skip_buffering -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 optimize_mirroring

@@ -63,7 +63,7 @@ estimate_parasitics -placement
 # Repair can string dozens of rebuffer cells on one side path and then fail
 # on it: a trial placement carried 20 on the input ready's path. They go
 # again, and the clock stage repairs with the tree.
-set rebuffers [get_full_name [get_cells -quiet rebuffer*]]
+set rebuffers [lmap cell [get_cells -quiet rebuffer*] {get_full_name $cell}]
 if {[llength $rebuffers]} {
   remove_buffers {*}$rebuffers
   puts "PLACE removed [llength $rebuffers] rebuffer cells"

@@ -27,7 +27,9 @@ set lane_insts {u_lane0 u_lane1 u_lane2 u_lane3}   ;# north to south
 # FLOORPLAN
 set die_margin 40.0
 set ingress_width 80.0
-set spine_width 340.0
+# The spine holds most of the top's logic. At 340 um the global router could
+# not clear its overflow around the labeler's run list (run top-11).
+set spine_width 460.0
 set lane_channel 30.0
 set core_margin 3.78                     ;# die edge to the rows
 
@@ -55,7 +57,7 @@ set grid_current 0.130                   ;# amperes per rail, planned peak draw
 set min_signal_layer Metal2
 set max_signal_layer TopMetal1
 set layer_adjustment 0.3                 ;# placement's estimate
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}   ;# the spine needs Metal2 and Metal3
 
 # VIEWS
 proc level_view_lefs {} {
