@@ -44,11 +44,20 @@ proc global_route_stage {} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
 
-  # Repair with the routed wires, each round put back on the routes
-  repair_design
+  # Repair with the routed wires, each round put back on the routes. A level
+  # may aim past the limits (setup.tcl says why).
+  set design_margins {}
+  set setup_margins {}
+  if {[info exists ::repair_slew_margin]} {
+    set design_margins [list -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin]
+  }
+  if {[info exists ::groute_setup_margin]} {
+    set setup_margins [list -setup_margin $::groute_setup_margin]
+  }
+  repair_design {*}$design_margins
   incremental_placement
   estimate_parasitics -global_routing
-  repair_timing -setup -verbose
+  repair_timing -setup {*}$setup_margins -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
   incremental_placement
   estimate_parasitics -global_routing

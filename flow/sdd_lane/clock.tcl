@@ -35,7 +35,7 @@ report_clock_skew -setup -scenes slow > $build_dir/reports/4_clock.skew.rpt
 report_clock_skew -hold -scenes fast >> $build_dir/reports/4_clock.skew.rpt
 
 # REPAIR WITH THE TREE
-repair_timing -setup -verbose
+repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 optimize_mirroring

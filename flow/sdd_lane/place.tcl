@@ -15,7 +15,10 @@ unset_case_analysis [get_ports scan_en]
 
 # GLOBAL PLACEMENT
 # Each port drives or is driven by one buffer, so the lane's timing view
-# sees one cell at every pin.
+# sees one cell at every pin. buffer_ports and repair_design pass over nets
+# held by case analysis, so the mode ports stay free until timing repair: in
+# run lane-11, bist_en reached its logic with no port buffer.
+unset_case_analysis [get_ports {bist_en test_mode}]
 buffer_ports
 global_placement -timing_driven -density $place_density
 
@@ -27,8 +30,14 @@ estimate_parasitics -placement
 # REPAIR
 # The tie cells from synthesis each feed many pins.
 split_tie_nets
-repair_design
-repair_timing -setup -verbose
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+
+# The mode ports are held again for timing repair. Until here they were free,
+# so that repair also buffered their nets (bist_en reaches every macro).
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -verbose
 estimate_parasitics -placement
 
 # DETAILED PLACEMENT

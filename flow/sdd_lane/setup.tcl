@@ -67,5 +67,15 @@ proc level_view_libs {corners} {
 # PLACEMENT
 set place_density 0.60
 
+# REPAIR MARGINS
+# In run lane-11 the flow met setup by 0.025 ns at global route, and sign-off,
+# on wires extracted from the routed layout, missed it by 0.980 ns; slew and
+# capacitance met the flow's estimates and missed the kit's limits on 11 to
+# 15 routed pins. The repairs before routing therefore aim past the limits.
+set setup_margin 0.4
+set groute_setup_margin 0.2
+set repair_slew_margin 20
+set repair_cap_margin 20
+
 # CLOCK
 set hold_margin 0.05
