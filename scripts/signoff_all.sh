@@ -22,32 +22,32 @@ step() {
   tail -n 3 "$log/$name.log"
 }
 
-# An OPEN verdict exits 0, so the verdict line is read as well.
+# An OPEN verdict exits 0, so the verdict line is read as well: only PASS
+# signs a level off.
 verdict() {
   local name=$1
   shift
   step "$name" "$@"
   local line
   line=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log/$name.log" | tail -n 1)
-  if [ -z "$line" ]; then
-    echo "== $name: no verdict line"
+  echo "== $name: ${line:-no verdict line}"
+  if [ "$line" != "SIGNOFF PASS" ] && [[ " ${failed[*]} " != *" $name "* ]]; then
     failed+=("$name")
-  else
-    echo "== $name: $line"
   fi
 }
 
 # SIGN-OFF
-verdict sdd_lane signoff run signoff/sdd_lane.toml -j "$jobs"
-verdict sdd_top signoff run signoff/sdd_top.toml -j "$jobs"
+verdict sdd_lane signoff run signoff/sdd_lane.toml -j "$jobs" --record
+verdict sdd_top signoff run signoff/sdd_top.toml -j "$jobs" --record
 
 # OWN CHECKS ON THE FINAL NETLISTS
 top=build/sdd_top/final.v
 lane=build/sdd_lane/final.v
-step targets scripts/check_targets.sh
+step targets openroad -no_init -no_splash -exit scripts/check_targets.tcl
 step flat_timing env TOP_NETLIST=$top LANE_NETLIST=$lane \
   TOP_SPEF=build/sdd_top/final.spef LANE_SPEF=build/sdd_lane/final.spef \
-  openroad -no_init -no_splash -exit scripts/flat_timing.tcl
+  sta -no_init -no_splash -exit scripts/flat_timing.tcl
+step lane_scan_inputs env LANE_NETLIST=$lane sta -no_init -no_splash -exit scripts/check_lane_scan_inputs.tcl
 step scan scripts/check_scan.sh "$top" "$lane"
 step bist scripts/check_bist.sh "$top" "$lane"
 step x_check scripts/check_x.sh "$top" "$lane"

@@ -22,10 +22,63 @@ set_drive 0 [all_inputs]
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
-# The abstract keeps the level's own shapes rather than a whole-layer
-# blockage: with the lanes' Metal2 to Metal5 blocked outright, the top's
-# signals between the ingress strip and the spine had only the channels,
-# and global routing left 15,521 overflows there (run top-12).
+# ABSTRACT
+# The top routes over a lane on TopMetal1 only, between the lane's supply
+# straps, so the abstract blocks every layer below whole and keeps the
+# TopMetal1 shapes as drawn. With TopMetal1 blocked too, the signals that
+# cross the lanes had only the channels and global routing left 15,521
+# overflows (run top-12); with every layer as drawn, the top's wires went
+# through the gaps between the lane's own routes.
+proc lef_obstructions {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set start [string first "\n  OBS\n" $text]
+  set end [string first "\n  END\nEND " $text $start]
+  if {$start < 0 || $end < 0} {
+    error "no obstruction section in $path"
+  }
+  return [list [string range $text 0 $start] [string range $text [expr {$start + 7}] $end] \
+    [string range $text [expr {$end + 1}] end]]
+}
+
+proc layer_sections {body} {
+  set sections [dict create]
+  set layer ""
+  foreach line [split $body "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      dict set sections $layer {}
+    } elseif {[string trim $line] ne ""} {
+      if {$layer eq ""} {
+        error "obstruction line before any layer: $line"
+      }
+      dict lappend sections $layer $line
+    }
+  }
+  return $sections
+}
+
 if {$corner eq "slow"} {
-  write_abstract_lef $views/$design.lef
+  set exact $views/$design.exact.lef
+  set bloated $views/$design.bloated.lef
+  write_abstract_lef $exact
+  write_abstract_lef -bloat_occupied_layers $bloated
+  lassign [lef_obstructions $bloated] head bloated_body tail
+  lassign [lef_obstructions $exact] - exact_body -
+  set bloated_layers [layer_sections $bloated_body]
+  set exact_layers [layer_sections $exact_body]
+  if {![dict exists $exact_layers TopMetal1]} {
+    error "the exact abstract has no TopMetal1 shapes"
+  }
+  set body ""
+  dict for {layer lines} $bloated_layers {
+    if {$layer eq "TopMetal1"} {
+      set lines [dict get $exact_layers TopMetal1]
+    }
+    append body "    LAYER $layer ;\n[join $lines \n]\n"
+  }
+  set file [open $views/$design.lef w]
+  puts -nonewline $file "$head\n  OBS\n$body$tail"
+  close $file
+  file delete $exact $bloated
 }
