@@ -343,7 +343,9 @@ module sdd_stream_splitter (
 
   // LANE 3 BAND PROGRESS
   // Lane 3's row streamer starts a band only after that band's last tile, so the first run of a
-  // band shows that its tiles are done.
+  // band shows that its tiles are done. The band counts take the registered last beat, so the
+  // input valid does not reach them; a halt is always followed by an abort, which clears them.
+  // Until the count catches up, the beat in the range buffer keeps the band in flight.
   assign lane3_band_started = lane3_run_valid && !lane3_band_streaming;
   assign lane3_band_done    = lane3_run_valid && lane3_run_ready && lane3_run_eor && lane3_run_band_end;
 
@@ -357,7 +359,7 @@ module sdd_stream_splitter (
       lane3_pending        <= 2'd0;
     end else if (!halt) begin
       lane3_band_streaming <= (lane3_band_streaming || lane3_band_started) && !lane3_band_done;
-      lane3_pending        <= lane3_pending + {1'b0, band_last_accept} - {1'b0, lane3_band_started};
+      lane3_pending        <= lane3_pending + {1'b0, band_last_beat} - {1'b0, lane3_band_started};
     end
   end
 
@@ -430,7 +432,7 @@ module sdd_stream_splitter (
     end else if (abort_inspection) begin
       bands_unsent <= 3'd0;
     end else if (!halt) begin
-      bands_unsent <= bands_unsent + {2'd0, band_last_accept} - {2'd0, band_sent};
+      bands_unsent <= bands_unsent + {2'd0, band_last_beat} - {2'd0, band_sent};
     end
   end
 
