@@ -18,34 +18,73 @@ buffer_ports
 global_placement -timing_driven -density $place_density
 
 # INGRESS REGISTERS
-# The splitter's registers belong in the ingress strip beside the input
-# ports. Left free, the ones that count lane 3's bands went to the spine with
-# the record queue's flag, and the input ready's logic crossed the die twice.
-# Any that the placer put east of the strip are moved into it and held there
-# while the placement is refined around them. The configuration copies for
-# the lanes' east-edge pins stay free. A region would be the usual means, but
-# the global placer diverged with one (GPL-0305).
+# The splitter's registers that the input valid reaches belong in the
+# ingress strip beside the stream ports. Left free, the placer spread them
+# over 800 um of the 80 um strip and into the channels, and the valid's paths
+# missed by 2.9 ns after the tree (run top-14). They are set in the strip in
+# their placed order, in a window of the height that they need at half
+# density centred on the ports, and held there while the placement is
+# refined around them. A region would be the usual means, but the global
+# placer diverged with one (GPL-0305).
+#
+# The rest stay free: the lanes' beat registers beside their lanes, the band
+# counts that lane 3 and the scheduler move, and the tolerance and threshold
+# copies, which only pass the spine's shadow registers on to the lanes'
+# east-edge pins. Held in the strip with the others, those copies alone
+# drew 68 nets across the die, and global routing overflowed over lanes 0
+# and 1 (17,811 overflows in run top-14).
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set strip_edge [[[$block findInst [lindex $lane_insts 0]] getBBox] xMin]
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match u_splitter.* $name] && ![string match u_splitter.cfg_* $name]} {
-    lassign [$inst getLocation] x y
-    if {$x > $strip_edge - 20 * $dbu} {
-      $inst setLocation [expr {$strip_edge - 40 * $dbu}] $y
-      $inst setPlacementStatus FIRM
-      lappend held $inst
+set core_left [[$block getCoreArea] xMin]
+
+set port_ys {}
+foreach bterm [$block getBTerms] {
+  if {[string match s_range_* [$bterm getName]] || [string match s_model_* [$bterm getName]]} {
+    foreach pin [$bterm getBPins] {
+      lappend port_ys [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]
     }
   }
 }
-puts "PLACE [llength $held] splitter registers moved into the ingress strip"
-if {[llength $held]} {
-  global_placement -incremental -timing_driven -density $place_density
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
+set port_y [expr {([tcl::mathfunc::min {*}$port_ys] + [tcl::mathfunc::max {*}$port_ys]) / 2}]
+
+set free_splitter_registers {u_splitter.cfg_* u_splitter.g_lane* u_splitter.band_tolerance* u_splitter.band_det_threshold*
+  u_splitter.bands_unsent* u_splitter.lane3_*}
+set held {}
+set held_area 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set free 0
+  foreach pattern $free_splitter_registers {
+    if {[string match $pattern $name]} {
+      set free 1
+    }
   }
+  if {[string match u_splitter.* $name] && !$free} {
+    lappend held [list [lindex [$inst getLocation] 1] $inst]
+    incr held_area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+  }
+}
+set strip_width [expr {$strip_edge - $core_left - 10 * $dbu}]
+set window [expr {max(2.0 * $held_area / $strip_width, 200.0 * $dbu)}]
+set columns 4
+set rows [expr {int(ceil([llength $held] / double($columns)))}]
+set row_pitch [expr {$window / max($rows, 1)}]
+set column_pitch [expr {$strip_width / $columns}]
+set index 0
+foreach entry [lsort -integer -index 0 $held] {
+  set inst [lindex $entry 1]
+  set x [expr {int($core_left + 5 * $dbu + ($index % $columns) * $column_pitch)}]
+  set y [expr {int($port_y - $window / 2 + ($index / $columns) * $row_pitch)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  incr index
+}
+puts [format "PLACE %d splitter registers held in the ingress strip, %.0f um around y = %.0f um" \
+  [llength $held] [expr {$window / $dbu}] [expr {$port_y / double($dbu)}]]
+global_placement -incremental -timing_driven -density $place_density
+foreach entry $held {
+  [lindex $entry 1] setPlacementStatus PLACED
 }
 
 # SCAN CHAINS
