@@ -39,6 +39,13 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
 # GENERIC SYNTHESIS
+# Small arrays become registers before synthesis trims their constant bits.
+# Trimmed afterwards, a register took the index of its place in the shortened
+# word (bit 3 of an 11-bit entry whose low bits are zero became bit 0), and
+# the RTL check paired it with the wrong bit of the RTL.
+yosys proc
+memory_collect
+memory_map
 synth -top $design -flatten -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
