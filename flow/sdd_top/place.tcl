@@ -22,10 +22,13 @@ global_placement -timing_driven -density $place_density
 # ingress strip beside the stream ports. Left free, the placer spread them
 # over 800 um of the 80 um strip and into the channels, and the valid's paths
 # missed by 2.9 ns after the tree (run top-14). They are set in the strip in
-# their placed order, in a window of the height that they need at half
-# density centred on the ports, and held there while the placement is
-# refined around them. A region would be the usual means, but the global
-# placer diverged with one (GPL-0305).
+# their placed order, in a window centred on the ports that they would fill
+# to a third, and held there while the whole placement is done again around
+# them. Refined only incrementally, the logic between them stayed in the
+# spine where the first placement had put it, and paths from one held
+# register to the next crossed the die twice (-3.05 ns after the tree in run top-15, -0.011 ns once placed again). A
+# region would be the usual means, but the global placer diverged with one
+# (GPL-0305).
 #
 # The rest stay free: the lanes' beat registers beside their lanes, the band
 # counts that lane 3 and the scheduler move, and the tolerance and threshold
@@ -66,7 +69,7 @@ foreach inst [$block getInsts] {
   }
 }
 set strip_width [expr {$strip_edge - $core_left - 10 * $dbu}]
-set window [expr {max(2.0 * $held_area / $strip_width, 200.0 * $dbu)}]
+set window [expr {max(3.0 * $held_area / $strip_width, 200.0 * $dbu)}]
 set columns 4
 set rows [expr {int(ceil([llength $held] / double($columns)))}]
 set row_pitch [expr {$window / max($rows, 1)}]
@@ -82,7 +85,7 @@ foreach entry [lsort -integer -index 0 $held] {
 }
 puts [format "PLACE %d splitter registers held in the ingress strip, %.0f um around y = %.0f um" \
   [llength $held] [expr {$window / $dbu}] [expr {$port_y / double($dbu)}]]
-global_placement -incremental -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density
 foreach entry $held {
   [lindex $entry 1] setPlacementStatus PLACED
 }
