@@ -26,7 +26,11 @@ set lane_insts {u_lane0 u_lane1 u_lane2 u_lane3}   ;# north to south
 
 # FLOORPLAN
 set die_margin 40.0
-set ingress_width 80.0
+# At 80 um the strip had no vertical room beside the splitter's held
+# registers for the beat buses to the four lanes, and global routing sent
+# them over lane 1 (7,177 overflows in run top-15; none at 160 um in run
+# top-17).
+set ingress_width 160.0
 # The spine holds most of the top's logic. At 340 um the global router could
 # not clear its overflow around the labeler's run list (run top-11).
 set spine_width 460.0
