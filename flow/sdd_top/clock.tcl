@@ -74,8 +74,12 @@ proc mean {values} {
 # PLAN
 # The clock enters at mid-height on the west edge, in the channel between
 # lanes 1 and 2. Three branches leave a root buffer there:
-#   lanes: along that channel to a hub below the lanes' clock pins, then one
-#          driver for each lane in the channel under its pin;
+#   lanes: a trunk along the ingress strip to a tap at the west end of each
+#          lane's south channel, and from each tap along that channel to a
+#          driver under the lane's pin. A hub under the pins, as first
+#          planned, sent three spokes across lanes, and the global router
+#          took them round the lanes: 1.03 pF on the hub, and lane 3's pin
+#          3.7 ns later than placement had estimated (run top-17);
 #   west:  the ingress strip's registers, a tree of its own;
 #   east:  along the same channel to the spine's west edge, where the
 #          spine's tree starts.
@@ -98,7 +102,7 @@ foreach name $lane_insts {
 }
 set lane_x [expr {[[[$block findInst [lindex $lane_insts 0]] getBBox] xMin] / double($dbu)}]
 set spine_x [expr {[[[$block findInst [lindex $lane_insts 0]] getBBox] xMax] / double($dbu)}]
-set hub_x [expr {[lindex [dict get $lane_pins [lindex $lane_insts 0]] 0] - 20.0}]
+set middle_x [expr {[lindex [dict get $lane_pins [lindex $lane_insts 0]] 0] - 20.0}]
 
 # Sinks on the port net, sorted by side
 set west_sinks {}
@@ -121,12 +125,12 @@ puts "CLOCK PLAN [llength $west_sinks] west sinks, [llength $east_sinks] east si
 # LANE BRANCH
 set trunk [clock_net clk_lane_trunk_net]
 clock_buffer clk_lane_root sg13g2_buf_16 8.0 $port_y $clk_net $trunk
-set spokes [clock_net clk_lane_spokes_net]
-clock_buffer clk_lane_hub sg13g2_buf_16 $hub_x $port_y $trunk $spokes
 foreach name $lane_insts {
   lassign [dict get $lane_pins $name] x y
+  set spoke [clock_net clk_${name}_spoke_net]
+  clock_buffer clk_${name}_tap sg13g2_buf_16 [expr {$lane_x - 12.0}] [expr {$y - 12.0}] $trunk $spoke
   set net [clock_net clk_${name}_net]
-  clock_buffer clk_${name}_driver sg13g2_buf_8 [expr {$x - 10.0}] [expr {$y - 12.0}] $spokes $net
+  clock_buffer clk_${name}_driver sg13g2_buf_8 [expr {$x - 10.0}] [expr {$y - 12.0}] $spoke $net
   [[$block findInst $name] findITerm clk] connect $net
 }
 
@@ -140,7 +144,7 @@ foreach term $west_sinks {
 set east_feed [clock_net clk_east_feed_net]
 clock_buffer clk_east_feed sg13g2_buf_16 8.0 [expr {$port_y - 6.0}] $clk_net $east_feed
 set east_middle [clock_net clk_east_middle_net]
-clock_buffer clk_east_middle sg13g2_buf_16 [expr {$hub_x - 20.0}] [expr {$port_y - 6.0}] $east_feed $east_middle
+clock_buffer clk_east_middle sg13g2_buf_16 [expr {$middle_x - 20.0}] [expr {$port_y - 6.0}] $east_feed $east_middle
 set east_net [clock_net clk_east_net]
 clock_buffer clk_east_root sg13g2_buf_16 [expr {$spine_x + 4.0}] $port_y $east_middle $east_net
 foreach term $east_sinks {
