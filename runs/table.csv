@@ -28,3 +28,28 @@ lane-11,sdd_lane,4_clock,0.034,0.00,not run,not run,not run,51915,725920,56.3,po
 lane-11,sdd_lane,5_groute,0.025,0.00,not run,0,not run,52116,728712,56.5,global route without overflow; 154 more hold buffers
 lane-11,sdd_lane,5_route,-0.008,-0.01,not run,0,0,52141,728848,56.5,detailed route 0 violations after one antenna round; 57 min at 8 threads; cells without fill
 lane-11,sdd_lane,final,-0.344,-10.70,0.20,0,0,52141,728848,56.5,extracted with the kit's RCX rules; worst paths model_synced to the ring writer's queue
+top-11,sdd_top,4_clock,-4.4,not recorded,not run,not run,not run,not recorded,not recorded,not recorded,commit 5dc060d on lane-11 views; planned tree balanced (runs/top_clock_plan.rst); input paths from s_range_tvalid and the run list's clock-gate enables
+top-12,sdd_top,5_groute,not recorded,not recorded,not run,15521,not run,not recorded,not recorded,not recorded,lane abstract with every layer blocked (TopMetal1 too); signals had only the channels
+top-13,sdd_top,5_groute,not recorded,not recorded,not run,1506,not run,not recorded,not recorded,not recorded,exact lane abstract after 15 rounds; top wires in the gaps between the lane's own routes
+lane-12,sdd_lane,3_place,0.301,0.00,not run,not run,not run,50150,688806,53.4,commit 29468e0; repair aims 0.4 ns past the period and 20% inside slew and capacitance limits; bist_en and test_mode buffered
+lane-12,sdd_lane,4_clock,0.265,0.00,not run,not run,not run,51914,725328,56.2,872 hold buffers and 77 tree delay buffers
+lane-12,sdd_lane,5_groute,0.189,0.00,not run,0,not run,52157,728893,56.5,198 more hold buffers; setup margin 0.2 ns at global route
+lane-12,sdd_lane,5_route,0.249,0.00,not run,0,0,117857,728915,56.5,0 violations after one antenna round; 31 min at 8 threads; cells with fill
+lane-12,sdd_lane,final,-0.105,-0.12,0.08,0,0,117857,728915,56.5,extracted with the kit's RCX rules; worst path inside the tile engine
+top-14,sdd_top,4_clock,-2.920,-49.14,not run,not run,not run,30707,654269,30.0,trial on lane-12 clock-stage views; every failing path from s_range_tvalid; splitter registers over 800 um of the strip
+top-14,sdd_top,5_groute,not run,not run,not run,17811,not run,not run,not run,not run,lane abstract with Metal1 to Metal5 blocked; 14190 of 14432 congested GCells over lanes 0 and 1; stopped during repair
+top-15,sdd_top,3_place,-3.060,-343.32,not run,not run,not run,27823,572429,26.3,commit cbba38c on lane-12 views; 223 ingress registers held near the ports; ideal clocks
+top-15,sdd_top,4_clock,-3.046,-281.34,not run,not run,not run,30387,650281,29.9,held registers refined incrementally; logic between them left in the spine
+top-15,sdd_top,5_groute,-17.801,not run,-3.295,7177,not run,not run,not run,not run,5590 overflows vertical over lane 1 beside the strip; slack before repair; stopped
+top-16,sdd_top,3_place,-0.493,-111.43,not run,not run,not run,27825,570781,26.2,trial (flow of 762e704): whole global placement around the held registers; synthesis keeps array indices; ideal clocks
+top-16,sdd_top,4_clock,-0.011,-0.02,not run,not run,not run,30712,649352,29.8,trial on lane-12 views
+top-17,sdd_top,3_place,-0.714,-281.58,not run,not run,not run,27790,570075,23.5,trial: ingress strip 160 um (die 3250.56 x 3057.18 um); ideal clocks
+top-17,sdd_top,4_clock,-0.227,-24.90,not run,not run,not run,30619,652605,27.0,trial on lane-12 views
+top-17,sdd_top,5_groute,-4.056,-506.35,not run,0,not run,32351,690002,28.5,no overflow; the lane clock hub's spokes routed round the lanes (1.03 pF on the hub); stopped
+lane-13,sdd_lane,3_place,0.431,0.00,not run,not run,not run,50117,687743,53.3,commit 3c1e407; synthesis keeps the arrays' register indices
+lane-13,sdd_lane,4_clock,0.300,0.00,not run,not run,not run,51914,724809,56.2,902 hold buffers and 78 tree delay buffers
+lane-13,sdd_lane,5_groute,0.175,0.00,not run,0,not run,52096,727574,56.4,144 more hold buffers
+lane-13,sdd_lane,5_route,0.383,0.00,not run,0,0,117671,727607,56.4,0 violations after one antenna round; 39 min at 8 threads; cells with fill
+lane-13,sdd_lane,final,0.164,0.00,0.18,0,0,117671,727607,56.4,extracted with the kit's RCX rules at nominal RC
+top-18,sdd_top,3_place,-0.471,-17.96,not run,not run,not run,27731,569622,23.5,commit 8dd356d on lane-13 views; ideal clocks
+top-18,sdd_top,4_clock,-0.132,-0.24,not run,not run,not run,30480,649063,26.8,lane clock along the strip and each lane's south channel

@@ -1,6 +1,12 @@
 include = "signoff/sdd_lane.limits.toml"
 design = "designs/sdd_lane.json"
 
+# The power check runs the full-rate workload, the higher of the two: run
+# lane-12 drew 29.3 mW with it and 22.8 mW with the BIST of all macros
+# (-D workload=test=bist).
+[vars]
+workload = "test=workload"
+
 [files]
 synth = "build/sdd_lane/synth.v"
 odb = "build/sdd_lane/final.odb"
@@ -71,4 +77,4 @@ reason = "sg13g2_dllrq_1 lockup latches end every lane segment of the scan chain
 
 # POWER
 [power]
-workload = "test=workload"
+workload = "$workload"

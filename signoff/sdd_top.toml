@@ -3,6 +3,7 @@ design = "design.json"
 
 [vars]
 lane_views = "build/sdd_lane/views"
+workload = "test=workload"
 
 [files]
 synth = "build/sdd_top/synth.v"
@@ -104,4 +105,4 @@ reason = "the core reset also clears the TAP's start toggle, so that a TAP reset
 
 # POWER
 [power]
-workload = "test=workload"
+workload = "$workload"
