@@ -55,3 +55,19 @@ the same bench):
 Coverage is judged in CI (``make ci`` runs signoff's coverage check at
 both levels, bar 90% of lines and branches). The surviving mutants and
 the reason for each are in tb/README.rst.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 556ab16
+     - the splitter's band counts (``bands_unsent``, ``lane3_pending``)
+       add the registered last-beat acceptance instead of the raw one
+     - run top-14 after the clock tree: -2.920 ns from ``s_range_tvalid``
+       to ``u_splitter.bands_unsent`` (runs/top_ingress_and_abstract.rst);
+       the bench passed all 16 items on the change

@@ -53,3 +53,4 @@ lane-13,sdd_lane,5_route,0.383,0.00,not run,0,0,117671,727607,56.4,0 violations 
 lane-13,sdd_lane,final,0.164,0.00,0.18,0,0,117671,727607,56.4,extracted with the kit's RCX rules at nominal RC
 top-18,sdd_top,3_place,-0.471,-17.96,not run,not run,not run,27731,569622,23.5,commit 8dd356d on lane-13 views; ideal clocks
 top-18,sdd_top,4_clock,-0.132,-0.24,not run,not run,not run,30480,649063,26.8,lane clock along the strip and each lane's south channel
+top-18,sdd_top,5_groute,-0.407,-55.14,not run,0,not run,30708,653146,27.0,no overflow; 5 hold buffers; worst paths end at the run list's clock-gate enables
