@@ -54,3 +54,5 @@ lane-13,sdd_lane,final,0.164,0.00,0.18,0,0,117671,727607,56.4,extracted with the
 top-18,sdd_top,3_place,-0.471,-17.96,not run,not run,not run,27731,569622,23.5,commit 8dd356d on lane-13 views; ideal clocks
 top-18,sdd_top,4_clock,-0.132,-0.24,not run,not run,not run,30480,649063,26.8,lane clock along the strip and each lane's south channel
 top-18,sdd_top,5_groute,-0.407,-55.14,not run,0,not run,30708,653146,27.0,no overflow; 5 hold buffers; worst paths end at the run list's clock-gate enables
+top-18,sdd_top,5_route,-0.140,-0.26,not run,0,3547,171065,653146,27.0,cells with fill; eight detailed rounds (the stage's limit): 3547 violations left, nearly all shorts on Metal3 and Metal2 against the supply vias under the spine's TopMetal1 straps; 59 min at 8 threads
+top-18,sdd_top,final,-0.219,-8.66,0.26,0,3547,171065,653146,27.0,extracted with the kit's RCX rules at nominal RC

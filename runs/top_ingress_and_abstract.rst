@@ -117,3 +117,30 @@ a build folder of their own, and were stopped after the stage shown. In run
 top-18 the paths left at global route end at the clock-gate enables of the
 labeler's run list (-0.41 ns, from ``u_labeler.u_run_list.head``), about
 30 logic levels.
+
+Run top-18 through routing
+--------------------------
+
+Run top-18 (commit 8dd356d, views of run lane-13) went through make to the
+GDS and the hand-off views. Global routing finished without overflow and
+left -0.407 ns after repair. The detailed router stops after eight rounds
+in this flow, and it left 3,547 violations::
+
+    [INFO DRT-0199]   Number of violations = 22784.    (round 0)
+    [INFO DRT-0199]   Number of violations = 10991.    (round 1)
+    [INFO DRT-0199]   Number of violations = 5082.     (round 3)
+    [INFO DRT-0199]   Number of violations = 3547.     (round 7)
+    DETAILED ROUTE: 3547 violations after the last iteration, 0 antenna rounds
+
+3,513 of them are shorts between a signal and VDD or VSS, 3,312 on Metal3
+and 211 on Metal2, in six columns 20 to 30 um wide across the spine at a
+pitch of about 77 um: the spine's three pairs of 30 um TopMetal1 straps.
+The grid joins those straps to the Metal1 rails directly
+(``add_pdn_connect -layers {Metal1 TopMetal1}``), so every rail under them
+carries a via stack as wide as the strap through Metal2 to Metal5, and the
+spine's logic is placed under the stacks. The next floorplan should keep
+cells and signal routes away from those stacks, or join the straps to the
+rails through narrower intermediate straps. Not tried in this session.
+
+The flow's own extraction of the routed top gives -0.219 ns (TNS -8.66 ns)
+at the slow corner and +0.26 ns of hold at the fast corner.

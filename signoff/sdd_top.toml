@@ -1,5 +1,8 @@
 include = "signoff/sdd_top.limits.toml"
 design = "design.json"
+# Four routed lanes make each layout check several times longer than at the
+# lane.
+patience = 2
 
 [vars]
 lane_views = "build/sdd_lane/views"
