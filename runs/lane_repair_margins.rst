@@ -64,23 +64,23 @@ Fixes
    * - Setup at sign-off, slow corner (ns)
      - -0.980 (235 endpoints)
      - -0.594 (26 endpoints)
-     - LANE13_SETUP
+     - -0.242 (8 endpoints)
    * - Hold at sign-off, fast corner (ns)
      - +0.004
      - +0.049
-     - LANE13_HOLD
+     - -0.005 (1 endpoint)
    * - Pins over slew or capacitance limits
      - 11 to 15
      - 4 (SRAM ``A_DIN``, 0.637 ns against 0.595 ns)
-     - LANE13_ELECTRICAL
+     - 4 (3 SRAM ``A_DIN`` slews, worst 0.668 ns; one ``A_DOUT`` load, 65.5 fF against 64 fF)
    * - Registers not shown equal to the RTL
      - 331 of 4,126
      - 331 of 4,126
-     - LANE13_RTL
+     - 0 (the check passes)
    * - Power, full-rate workload (mW)
      - 29.44
      - 29.32
-     - LANE13_POWER
+     - 29.32
 
 Run lane-12's sign-off on the BIST workload (``--only power -D
 workload=test=bist``) gave 22.77 mW, so the full-rate run stays the power

@@ -16,3 +16,21 @@ sdd_lane,setup_slack_ns,-0.242264
 sdd_lane,synth_cells,41422
 sdd_lane,timed_endpoints,50208
 sdd_lane,wire_length_um,2.59779e+06
+sdd_top,bench_line_cycles,1150
+sdd_top,bench_record_latency_max,8192
+sdd_top,bench_record_latency_min,8192
+sdd_top,bench_stall_cycles,0
+sdd_top,bench_tile_cycles,405
+sdd_top,cell_area_um2,653146
+sdd_top,core_area_um2,9.88002e+06
+sdd_top,die_area_um2,9.93755e+06
+sdd_top,excepted_endpoints,752
+sdd_top,exceptions,15
+sdd_top,hold_slack_ns,-0.084632
+sdd_top,max_delays_ns,8.695
+sdd_top,period_ns,8.695
+sdd_top,power_mw,125.853
+sdd_top,setup_slack_ns,-18.1158
+sdd_top,synth_cells,18343
+sdd_top,timed_endpoints,67088
+sdd_top,wire_length_um,2.5777e+06

@@ -56,3 +56,5 @@ top-18,sdd_top,4_clock,-0.132,-0.24,not run,not run,not run,30480,649063,26.8,la
 top-18,sdd_top,5_groute,-0.407,-55.14,not run,0,not run,30708,653146,27.0,no overflow; 5 hold buffers; worst paths end at the run list's clock-gate enables
 top-18,sdd_top,5_route,-0.140,-0.26,not run,0,3547,171065,653146,27.0,cells with fill; eight detailed rounds (the stage's limit): 3547 violations left, nearly all shorts on Metal3 and Metal2 against the supply vias under the spine's TopMetal1 straps; 59 min at 8 threads
 top-18,sdd_top,final,-0.219,-8.66,0.26,0,3547,171065,653146,27.0,extracted with the kit's RCX rules at nominal RC
+lane-13,sdd_lane,signoff,-0.242,-0.95,-0.005,0,0,52096,727607,56.4,whole sign-off in five modes: 25 checks pass; setup 8 endpoints and hold 1 endpoint; 3 SRAM input slews and 1 SRAM output load over; power 29.32 mW; drop 0.060%
+top-18,sdd_top,signoff,-0.604,-119.9,-0.085,0,3546,30704,653146,27.0,whole sign-off in five modes (func slow figures): 21 checks pass; routing shorts; LVS VDD-VSS short; 58 antenna nets; 15 DRC markers; recovery in shift and capture; port skew 0.796 ns; power 125.85 mW; drop 0.455%

@@ -144,3 +144,42 @@ rails through narrower intermediate straps. Not tried in this session.
 
 The flow's own extraction of the routed top gives -0.219 ns (TNS -8.66 ns)
 at the slow corner and +0.26 ns of hold at the fast corner.
+
+Sign-off of run top-18
+----------------------
+
+The whole ``signoff run`` of run top-18 (five modes, slow, typical and fast
+corners, patience 2) took 61 minutes and ended::
+
+    SIGNOFF FAIL sdd_top (not signed off): 21 passed; failed: crossings,
+    routing, antenna, drc, lvs, slack, clocks, electrical; open: levels
+
+Crossings failed only on a pending row that nothing fell under any more.
+Bench, gate-level simulation of all twelve runs on the final netlist,
+coverage, mutants, equivalence, the RTL check, grid, power (125.85 mW at
+full rate, 117.29 mW of it the four lanes) and static drop (0.455% on VDD
+with the ten taps per rail as the only sources) pass. The misses, each in
+signoff/pending with its figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - routing
+     - 3,546 router markers, 3,312 of them Metal3 shorts to the supplies
+   * - lvs
+     - VDD shorted to VSS in the spine
+   * - antenna
+     - 58 nets, worst ratio 365.5 against 200
+   * - drc
+     - 15 Metal2 and Metal3 spacing markers
+   * - slack, func, slow corner
+     - setup -0.604 ns (514 endpoints), hold -0.085 ns (20), recovery
+       -0.189 ns (8)
+   * - slack, shift and capture
+     - recovery -18.116 ns and -5.935 ns through the test-mode reset bypass
+   * - clocks
+     - port-register skew 0.796 ns against 0.5 ns
+   * - electrical
+     - 111 slews and 44 loads over the limits at the slow corner

@@ -6,7 +6,13 @@ patience = 2
 
 [vars]
 lane_views = "build/sdd_lane/views"
-workload = "test=workload"
+# The power check counts each lane with its own run's figure (29.32 mW,
+# full rate), so only the top's own logic follows the workload: 8.67 mW on
+# the BIST of all macros against 8.56 mW at full rate (run top-18, 125.96
+# and 125.85 mW in all). The BIST run is the higher and is the check's
+# workload. The chip as a whole draws more at full rate, since the lanes
+# draw 22.8 mW each on the BIST (run lane-12).
+workload = "test=bist"
 
 [files]
 synth = "build/sdd_top/synth.v"
