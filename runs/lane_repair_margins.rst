@@ -97,3 +97,19 @@ is.
 
 Not done: an ECO round on the routed lane for the last setup and slew
 misses; the flow still extracts at nominal RC.
+
+A second whole run of the same lane-13 build (``--out`` of its own, while
+the top's sign-off ran beside it) ended SIGNOFF FAIL on the RTL check::
+
+    fail registers: 265 of 4158 registers' next states differ from the RTL:
+    range_wr_data[48], range_wr_data[49], ...
+    fail macros: 19 of 908 macro inputs differ from the RTL:
+    u_range_sram.u_macro/A_ADDR[0], ...
+
+Its check folder holds a ``read_slang-optimised`` reading beside the
+``read_slang-written`` one that the first run used. Every register named
+lies behind the two lines above whose readings differ, so the first step
+is to rewrite them as plain concatenations (``{cfg_half,
+error_index[5:3], tile, error_index[2]}`` and its twin), which a Yosys
+proof showed equal to the present RTL under ``read_slang`` for the whole
+lane. That is an RTL change after the freeze, for the next session.
