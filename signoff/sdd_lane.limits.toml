@@ -20,3 +20,7 @@ name = ["clk"]
 modes = ["func", "capture", "bist", "tap"]
 period_ns = 8.695
 uncertainty_ns = [0.05, 0.26]
+
+[[goal]]
+figure = "die_area_um2"
+max = 1952000

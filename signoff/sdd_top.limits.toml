@@ -75,3 +75,7 @@ max = 0
 [[goal]]
 figure = "bench_line_cycles"
 max = 1150
+
+[[goal]]
+figure = "die_area_um2"
+max = 10500000

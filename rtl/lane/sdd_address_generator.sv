@@ -165,7 +165,7 @@ module sdd_address_generator (
   end
 
   always_ff @(posedge clk) begin
-    range_rd_addr <= {next_half, range_word[3:1], 5'(2 * next_tile) + 5'(range_word[0])};
+    range_rd_addr <= {next_half, range_word[3:1], next_tile, range_word[0]};
     range_rd_slot <= range_word[0];
   end
 

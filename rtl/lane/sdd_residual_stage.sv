@@ -57,7 +57,7 @@ module sdd_residual_stage (
     end
     if (load) begin
       range_wr_data <= {entry, assembly};
-      range_wr_addr <= {cfg_half, error_index[5:3], 5'(2 * tile) + 5'(error_index[2])};
+      range_wr_addr <= {cfg_half, error_index[5:3], tile, error_index[2]};
       write_last <= error_index == 6'd63;
     end
   end
