@@ -27,7 +27,7 @@ TOP_SDC := $(sort $(wildcard constraints/sdd_top/*))
 # netlist does not depend on whether the lane's views exist yet.
 TOP_SYNTH_RTL := $(COMMON_RTL) $(TOP_RTL) $(LANE_RTL)
 
-.PHONY: all lane top handoff-lane views-top handoff-top synth-lane floorplan-lane place-lane clock-lane groute-lane route-lane \
+.PHONY: all lane top handoff-lane views-top handoff-top synth-lane floorplan-lane place-lane clock-lane groute-lane route-lane eco-lane \
         final-lane gds-lane views-lane synth-top floorplan-top place-top tree-top clock-top \
         groute-top route-top final-top gds-top check-floorplan
 
@@ -105,9 +105,16 @@ route-lane: groute-lane
 	  $(LANE)/5_groute.hash flow/sdd_lane/setup.tcl flow/sdd_lane/route.tcl $(ROUTE_LIB),ROUTE_THREADS=$(ROUTE_THREADS),\
 	  $(OPENROAD_ROUTE) flow/sdd_lane/route.tcl)
 
-final-lane: route-lane
+# Last repairs on the routed lane, against the parasitics that sign-off
+# extracts
+eco-lane: route-lane
+	$(call stage,$(LANE),5_eco,$(LANE)/5_eco.odb,\
+	  $(LANE)/5_route.hash $(LANE_SDC) flow/sdd_lane/setup.tcl flow/sdd_lane/eco.tcl $(ROUTE_LIB),ROUTE_THREADS=$(ROUTE_THREADS),\
+	  $(OPENROAD_ROUTE) flow/sdd_lane/eco.tcl)
+
+final-lane: eco-lane
 	$(call stage,$(LANE),final,$(LANE)/final.odb,\
-	  $(LANE)/5_route.hash $(LANE_SDC) flow/sdd_lane/setup.tcl flow/sdd_lane/final.tcl $(ROUTE_LIB),,\
+	  $(LANE)/5_eco.hash $(LANE_SDC) flow/sdd_lane/setup.tcl flow/sdd_lane/final.tcl $(ROUTE_LIB),,\
 	  $(OPENROAD_RUN) flow/sdd_lane/final.tcl)
 
 gds-lane: final-lane
@@ -131,7 +138,7 @@ handoff-lane: views-lane gds-lane
 	$(call stage,$(LANE),handoff,$(LANE)/handoff/func.sdc,\
 	  $(LANE)/views.hash $(LANE)/gds.hash $(LANE_SDC) scripts/write_mode_sdc.tcl,,\
 	  for mode in $(MODES); do LEVEL=sdd_lane MODE=$$mode $(OPENROAD_RUN) scripts/write_mode_sdc.tcl || exit 1; done \
-	  && cp $(LANE)/final.gds $(LANE)/final.v $(LANE)/final.spef $(LANE_VIEWS)/* $(LANE)/handoff/)
+	  && cp $(LANE)/final.gds $(LANE)/final.v $(LANE)/final.spef $(LANE)/final_*.spef $(LANE)/final.odb $(LANE_VIEWS)/* $(LANE)/handoff/)
 
 # CHECK_DB names another lane database to hold to the same targets.
 check-floorplan: place-lane
@@ -206,7 +213,7 @@ handoff-top: views-top gds-top
 	$(call stage,$(TOP),handoff,$(TOP)/handoff/func.sdc,\
 	  $(TOP)/views.hash $(TOP)/gds.hash $(TOP_SDC) scripts/write_mode_sdc.tcl,,\
 	  for mode in $(MODES); do LEVEL=sdd_top MODE=$$mode $(OPENROAD_RUN) scripts/write_mode_sdc.tcl || exit 1; done \
-	  && cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP)/views/* $(TOP)/handoff/)
+	  && cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP)/final_*.spef $(TOP)/final.odb $(TOP)/views/* $(TOP)/handoff/)
 
 # CI
 # The checks of every landing: lock, design and bench with mutants at both

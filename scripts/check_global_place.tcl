@@ -45,7 +45,7 @@ if {$read_failed} {
   result sdc [expr {[llength $unmatched] == 0}] \
     "[llength $unmatched] queries match nothing [lrange $unmatched 0 4]"
 }
-source $kit_platform/setRC.tcl
+kit_set_rc
 apply_routing_settings
 set_dont_use $kit_dont_use
 unset_case_analysis [get_ports scan_en]

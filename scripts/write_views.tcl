@@ -8,9 +8,9 @@ file mkdir $views
 read_kit $corner $macro_cells [level_view_lefs] [level_view_libs [list $corner]]
 read_db $build_dir/$::env(SOURCE).odb
 read_sdc $views_sdc_file
-source $kit_platform/setRC.tcl
-if {[file exists $build_dir/$::env(SOURCE).spef]} {
-  read_spef $build_dir/$::env(SOURCE).spef
+kit_set_rc
+if {[file exists $build_dir/$::env(SOURCE)_$corner.spef]} {
+  read_spef $build_dir/$::env(SOURCE)_$corner.spef
 } else {
   estimate_parasitics -placement
 }

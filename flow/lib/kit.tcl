@@ -27,6 +27,63 @@ proc kit_macro_file {cell kind corner} {
   error "no $kind view of $cell for corner $corner"
 }
 
+# PARASITIC CORNERS
+# Sign-off extracts once and scales the capacitance of each corner's SPEF
+# (its C_UNIT line), resistance unchanged. The flow's estimates and its own
+# extraction take the same factors, so that repair sees sign-off's wires.
+set kit_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+set kit_loaded_corners {}
+
+# The platform's layer and wire values, set for each loaded corner
+proc kit_set_rc {} {
+  global kit_platform kit_cap_scale kit_loaded_corners
+  set file [open $kit_platform/setRC.tcl]
+  set lines [split [read $file] "\n"]
+  close $file
+  set count 0
+  foreach line $lines {
+    set line [string trim $line]
+    if {![regexp {^(set_layer_rc|set_wire_rc)\s} $line]} {
+      continue
+    }
+    set words [lrange $line 1 end]
+    foreach corner $kit_loaded_corners {
+      set arguments {}
+      for {set i 0} {$i < [llength $words]} {incr i} {
+        set word [lindex $words $i]
+        if {$word in {-signal -clock -data}} {
+          lappend arguments $word
+          continue
+        }
+        set value [lindex $words [incr i]]
+        if {$word eq "-capacitance"} {
+          set value [expr {$value * [dict get $kit_cap_scale $corner]}]
+        }
+        lappend arguments $word $value
+      }
+      [lindex $line 0] {*}$arguments -corner $corner
+    }
+    incr count
+  }
+  if {$count < 10} {
+    error "setRC.tcl gave $count parasitic settings"
+  }
+}
+
+# A corner's copy of a nominal SPEF, scaled as sign-off scales it
+proc kit_scaled_spef {nominal corner path} {
+  global kit_cap_scale
+  set file [open $nominal]
+  set text [read $file]
+  close $file
+  if {![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT [dict get $kit_cap_scale $corner] PF\n" text]} {
+    error "$nominal has no C_UNIT line of 1 PF"
+  }
+  set file [open $path w]
+  puts -nonewline $file $text
+  close $file
+}
+
 proc kit_cell_lib {corner} {
   global kit_platform kit_corners
   return $kit_platform/lib/sg13g2_stdcell_[dict get $kit_corners $corner].lib

@@ -11,6 +11,7 @@ proc read_kit {corners macros {view_lefs {}} {view_libs {}}} {
   }
 
   define_corners {*}$corners
+  set ::kit_loaded_corners $corners
   foreach corner $corners {
     read_liberty -corner $corner [kit_cell_lib $corner]
     foreach cell $macros {

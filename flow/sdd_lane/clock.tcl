@@ -5,7 +5,7 @@ stage_start 4_clock
 read_kit {slow fast} $macro_cells
 read_db $build_dir/3_place.odb
 read_sdc $sdc_file
-source $kit_platform/setRC.tcl
+kit_set_rc
 apply_routing_settings
 set_dont_use $kit_dont_use
 

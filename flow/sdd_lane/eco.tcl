@@ -1,3 +1,4 @@
-# No ECO has been asked for on the lane. Once one is, its edits run here on
-# the frozen routed database, so that make rebuilds that database unchanged.
-error "sdd_lane: no ECO is defined"
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. lib stage.tcl]
+source [file join [file dirname [info script]] .. lib route.tcl]
+eco_stage 5_route

@@ -6,7 +6,7 @@ read_kit slow $macro_cells
 read_verilog $build_dir/1_synth.v
 link_design $design
 read_sdc $sdc_file
-source $kit_platform/setRC.tcl
+kit_set_rc
 set_dont_use $kit_dont_use
 
 set block [ord::get_db_block]
@@ -66,6 +66,13 @@ set logic_rows [expr {int(ceil($cell_area * $repair_growth / $utilization / ($ro
 set logic_height [expr {$logic_rows * $row_height}]
 set core_height [apply $snap_up [expr {$logic_height + $macro_keepout + $macro_height}] $row_height]
 set die_height [apply $snap_up [expr {$core_height + 2 * $margin_y}] $track_y]
+while {$die_height > $max_die_height} {
+  incr logic_rows -1
+  set logic_height [expr {$logic_rows * $row_height}]
+  set core_height [apply $snap_up [expr {$logic_height + $macro_keepout + $macro_height}] $row_height]
+  set die_height [apply $snap_up [expr {$core_height + 2 * $margin_y}] $track_y]
+  puts "FLOORPLAN one logic row less, to keep the die within $max_die_height um"
+}
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

@@ -16,12 +16,13 @@ set range_macro RM_IHPSG13_1P_512x64_c2_bm_bist
 set macro_cells [list $model_macro $range_macro]
 
 # FLOORPLAN
-# Placement repair added 7 to 15% to the netlist's cell area in the first
-# placed lanes, and 7 to 8% once the lane's paths met the period, so the
-# rows are sized for the area after repair.
+# The rows hold the routed standard-cell area at 52%. Run lane-13 routed
+# 727,607 um2 from 618,150 um2 synthesized, so the rows are sized for 1.17
+# times the synthesized area. The outline's height stays within 765 um.
 set utilization 0.52
-set repair_growth 1.08
-set utilization_band {0.49 0.55}
+set repair_growth 1.17
+set max_die_height 765.0
+set utilization_band {0.44 0.52}              ;# global placement, before repair
 set macro_side_margin 10.0               ;# die edge to the outer macros
 set macro_gap 20.0
 set macro_keepout 15.0                   ;# under the macros' pin edge
@@ -79,3 +80,10 @@ set repair_cap_margin 20
 
 # CLOCK
 set hold_margin 0.05
+
+# ECO
+# The routed lane is repaired once more against sign-off's corner
+# parasitics, with small margins since these are the wires it will read.
+set eco_setup_margin 0.05
+set eco_slew_margin 10
+set eco_cap_margin 10

@@ -7,7 +7,7 @@ stage_start 4_1_tree
 read_kit slow $macro_cells [list $lane_lef] [dict create slow [dict get $lane_libs slow]]
 read_db $build_dir/3_place.odb
 read_sdc $sdc_file
-source $kit_platform/setRC.tcl
+kit_set_rc
 set_dont_use $kit_dont_use
 unset_case_analysis [get_ports scan_en]
 

@@ -9,7 +9,7 @@ read_db $build_dir/4_1_tree.odb
 # stands, so the constraints are read with the tree.
 set ::clock_tree_built 1
 read_sdc $sdc_file
-source $kit_platform/setRC.tcl
+kit_set_rc
 set_dont_use $kit_dont_use
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]

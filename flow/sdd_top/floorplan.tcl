@@ -6,7 +6,7 @@ read_kit slow $macro_cells [list $lane_lef] [dict create slow [dict get $lane_li
 read_verilog $build_dir/1_synth.v
 link_design $design
 read_sdc $sdc_file
-source $kit_platform/setRC.tcl
+kit_set_rc
 set_dont_use $kit_dont_use
 
 set block [ord::get_db_block]

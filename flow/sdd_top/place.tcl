@@ -5,7 +5,7 @@ stage_start 3_place
 read_kit slow $macro_cells [list $lane_lef] [dict create slow [dict get $lane_libs slow]]
 read_db $build_dir/2_floorplan.odb
 read_sdc $sdc_file
-source $kit_platform/setRC.tcl
+kit_set_rc
 apply_routing_settings
 set_dont_use $kit_dont_use
 
