@@ -109,7 +109,7 @@ route-lane: groute-lane
 # extracts
 eco-lane: route-lane
 	$(call stage,$(LANE),5_eco,$(LANE)/5_eco.odb,\
-	  $(LANE)/5_route.hash $(LANE_SDC) flow/sdd_lane/setup.tcl flow/sdd_lane/eco.tcl $(ROUTE_LIB),ROUTE_THREADS=$(ROUTE_THREADS),\
+	  $(LANE)/5_route.hash $(LANE_SDC) flow/sdd_lane/setup.tcl flow/sdd_lane/eco.tcl flow/lib/eco.tcl $(ROUTE_LIB),ROUTE_THREADS=$(ROUTE_THREADS),\
 	  $(OPENROAD_ROUTE) flow/sdd_lane/eco.tcl)
 
 final-lane: eco-lane

@@ -12,6 +12,10 @@ proc read_kit {corners macros {view_lefs {}} {view_libs {}}} {
 
   define_corners {*}$corners
   set ::kit_loaded_corners $corners
+
+  # Sign-off times recovery, removal and clock gates, so repair sees them too
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
   foreach corner $corners {
     read_liberty -corner $corner [kit_cell_lib $corner]
     foreach cell $macros {

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. lib stage.tcl]
 source [file join [file dirname [info script]] .. lib route.tcl]
+source [file join [file dirname [info script]] .. lib eco.tcl]
 eco_stage 5_route

@@ -1,0 +1,115 @@
+# ECO STAGE
+# Repair of the routed database against the parasitics that sign-off
+# extracts. Cells that were there before stay locked while the new and the
+# resized ones are legalised, and only nets whose pins changed or moved lose
+# their wires before the router runs again.
+proc placed_cells {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc signal_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc eco_stage {source_stage} {
+  global build_dir filler_cells hold_margin
+  stage_start 5_eco
+  load_stage $source_stage
+  set_route_adjustments
+  extract_corner_parasitics $build_dir/5_eco_before
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/5_eco.drv_before.rpt
+
+  remove_fillers
+  set before [placed_cells]
+  global_route -start_incremental
+  repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
+  repair_timing -setup -setup_margin $::eco_setup_margin -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
+
+  # Legalise only what the repair added or resized
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  set touched [dict create]
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    incr changed
+    foreach net [signal_nets $inst] {
+      dict set touched [$net getName] $net
+    }
+  }
+  # Nets that lost a removed buffer, or were made by the repair
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO: $changed cells added, resized or moved, [dict size $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $build_dir/reports/5_eco.congestion.rpt
+
+  filler_placement $filler_cells
+  check_placement -verbose
+  global_connect
+  set arguments [list -output_drc $build_dir/reports/5_eco.drc.rpt \
+    -output_maze $build_dir/logs/5_eco.maze.log -drc_report_iter_step 5 -verbose 1]
+  detailed_route {*}$arguments
+  set round 0
+  while {[check_antennas] && $round < 3} {
+    remove_fillers
+    repair_antennas
+    filler_placement $filler_cells
+    global_connect
+    detailed_route {*}$arguments
+    incr round
+  }
+  check_antennas -report_file $build_dir/reports/5_eco.antennas.rpt
+  set drc_count [detailed_route_num_drvs]
+  puts "ECO ROUTE: $drc_count violations after the last iteration, $round antenna rounds"
+
+  extract_corner_parasitics $build_dir/5_eco_after
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_stage slow
+  report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/5_eco.drv_after.rpt
+  stage_save
+  if {![design_is_routed]} {
+    error "$::design: nets left unrouted after the ECO"
+  }
+  if {$drc_count > 0} {
+    error "$::design: $drc_count routing violations left after the ECO"
+  }
+}
