@@ -53,8 +53,8 @@ set lane_utilization [setting TARGETS_LANE_UTILIZATION 0.52]
 set utilization_tolerance [setting TARGETS_UTILIZATION_TOLERANCE 0.03]   ;# the floorplan check's band
 set channel_limit [setting TARGETS_CHANNEL_UM 30.0]
 set die_margin [setting TARGETS_MARGIN_UM 40.0]
-set ingress_width [setting TARGETS_INGRESS_UM 80.0]
-set spine_width [setting TARGETS_SPINE_UM 340.0]
+set ingress_width [setting TARGETS_INGRESS_UM 160.0]   ;# widened for global-route overflow, run top-17
+set spine_width [setting TARGETS_SPINE_UM 460.0]       ;# widened for global-route overflow, run top-11
 set edge_tolerance [setting TARGETS_EDGE_TOLERANCE_UM 0.48]   ;# one track, the die is snapped to it
 set chain_spread_limit [setting TARGETS_CHAIN_SPREAD 0.05]
 

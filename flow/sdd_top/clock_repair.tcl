@@ -21,7 +21,7 @@ estimate_parasitics -placement
 # repair stops after 3,000 iterations. Its rebuffering strung 40 buffers in
 # a row on the input ready's path and lost 2 ns there, so setup repair
 # sizes, swaps, clones and splits, and leaves buffering to repair_design.
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -max_iterations 3000 -skip_buffering -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement

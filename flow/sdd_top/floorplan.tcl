@@ -236,7 +236,10 @@ add_pdn_stripe -grid top -layer TopMetal1 -width $link_width -spacing $link_spac
   -offset $link_offset
 add_pdn_stripe -grid top -layer TopMetal2 -width $grid_strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset [expr {$edge_offset + $grid_strap_width / 2}]
-add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+# Four cuts a rail at each crossing. A stack as wide as a 30 um strap
+# closed Metal2 to Metal5 under it, and the router left 3,513 shorts
+# there (run top-18).
+add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 define_pdn_grid -name lanes -macro -instances $lane_insts

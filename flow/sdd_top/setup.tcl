@@ -81,3 +81,10 @@ set place_density 0.55
 
 # CLOCK
 set hold_margin 0.05
+
+# REPAIR MARGINS
+# Run top-18 routed with 111 slew and 44 capacitance misses on the reset
+# and configuration trees, which the flow's estimates had passed.
+set repair_slew_margin 20
+set repair_cap_margin 20
+set groute_setup_margin 0.1
