@@ -429,38 +429,66 @@ Lane
   The five macros stand in one row along the north edge in orientation R0,
   so their pins on the bottom edge face the logic: the four model macros at
   the west and in the middle, the range macro at the east, 20 um apart and
-  10 um from the die edge. The width follows from the macros:
-  10 + 4 x 416.64 + 4 x 20 + 784.48 + 10 = 2,551 um. A 15 um keep-out lies
-  under the pin edge. The logic rows below take the standard cells at 52%
-  utilization after placement repair, which adds about 8% to the netlist's
-  cell area. With 617,968 um2 of cells (run lane-9) that gives 134 rows and
-  a lane of 2,551.20 x 721.98 um, against the 485 um height of the plan,
-  because the lane holds about 1.7 times the planned cell area. Range and
-  model beats enter on the west edge, runs, status, BIST and scan pins leave
-  on the east edge, and clk sits at the middle of the south edge.
+  10 um from the die edge. The macro row sets the width:
+  10 + 4 x 416.64 + 4 x 20 + 784.48 + 10 = 2,551.2 um. A 15 um keep-out lies
+  under the pin edge. Range and model beats enter on the west edge, runs,
+  status, BIST and scan pins leave on the east edge, and clk sits at the
+  middle of the south edge.
+
+  The height follows from the routed standard-cell area. Run lane-13 routed
+  727,607 um2 of cells in 134 logic rows of 2,546.40 um, a die of
+  2,551.2 x 721.98 um, which is 56.4% of the row area. Held at 52%, the
+  same cells need 1,399,244 um2 of rows, or 549.5 um of rows. With
+  206.34 um for the macro row and its keep-out and 7.56 um of core margins
+  the lane is at most about 765 um tall, so its die area is held at
+  1,952,000 um2 at most.
+
+  The floorplan sizes the rows before placement. It takes the netlist's
+  cell area as it reads it (scan flops in, ABC's buffers out, 618,150 um2
+  in run lane-13), multiplies it by a growth factor of 1.17, which is the
+  routed over the synthesized area of run lane-13, and divides by 52%. For
+  the netlist of run lane-13 this gives 145 rows and a lane of
+  2,551.2 x 763.56 um. A row is dropped when rounding would take the outline
+  past 765 um.
 
 Utilization
-  Utilization is the area of the standard cells (fill and decap excepted)
-  over the core less the macros and their keep-outs. The command's figure
-  counts the macros as well and reads about 65% for the same lane.
+  The 52% target is held on the routed standard-cell area, fill, decap and
+  taps excluded, over the row area, which is the core less the macros and
+  their keep-outs. Run lane-13 reads 53.3% placed and 56.4% routed on its
+  134 rows. The sign-off command's figure counts the macros as well and
+  reads 65.8% for the same lane.
 
 Top
-  An 80 um ingress strip on the west holds the stream splitter, the four
+  A 160 um ingress strip on the west holds the stream splitter, the four
   lanes are stacked north to south (``u_lane0`` north) with 29.82 um channels
-  (30 um rounded down to the 0.42 um track pitch), and a 340 um spine on the
-  east holds the labeler, the record scheduler, the registers at its north
-  end and the TAP and BIST controller at its south end. With 40 um margins
-  the die is 3,050.88 x 3,057.18 um (run top-9). AHB-Lite pins are on the
-  north edge over the spine, streams and clk on the west, records and irq on
-  the east, and test and TAP pins on the south near the spine.
+  (at most 30 um, rounded down to the 0.42 um track pitch), and a 460 um
+  spine on the east holds the labeler, the record scheduler, the registers
+  at its north end and the TAP and BIST controller at its south end. The
+  margins are 40 um. AHB-Lite pins are on the north edge over the spine,
+  streams and clk on the west, records and irq on the east, and test and
+  TAP pins on the south near the spine.
+
+  Both the strip and the spine were widened for global-route overflow. At
+  80 um the strip left no vertical room for the beat buses to the four lanes
+  beside the splitter's registers, which are held near the stream ports, and
+  run top-15 ended global routing with 7,177 overflows, 5,590 of them over
+  lane 1 beside the strip. At 160 um run top-17 routed without overflow.
+  The spine was widened from 340 um to 460 um because the global router
+  could not clear its overflow around the labeler's run list (run top-11).
+
+  With the lanes of run lane-13 the die is 3,250.56 x 3,057.18 um (run
+  top-18). With lanes of up to 765 um it is at most about 3,251 x 3,230 um
+  (2 x 39.9 + 4 x 765 + 3 x 29.82 = 3,229.26 um tall), so the top's die
+  area is held at 10,500,000 um2 at most.
 
 Clock
   clk enters on the west edge at mid-height. The lane's tree starts at its
-  pin in the middle of the south edge (insertion 2.61 to 3.24 ns at the slow
-  corner, run lane-9). The top's tree runs along the ingress strip and the
-  channels to the lanes' clock pins and on to the spine, balanced to the
-  lanes' internal latency, so that every lane flop sees at most 5.1 ns from
-  clk with at most 0.8 ns of skew, measured flat.
+  pin in the middle of the south edge (insertion 2.62 to 3.20 ns at the slow
+  corner, run lane-13). The top's tree runs down the ingress strip to a tap
+  at the west end of each lane's south channel, along that channel to the
+  lane's clock pin, and on to the spine. It is balanced to the lanes'
+  internal latency, so that every lane flop sees at most 5.1 ns from clk
+  with at most 0.8 ns of skew, measured flat.
 
 Power
 -----
@@ -478,14 +506,33 @@ the lane and 1.0% for the top, since the drops add.
   TopMetal1 strap they cross. Wide TopMetal1 straps north-south in the
   ingress strip and the spine carry current from the edges. Five TopMetal2
   taps per rail on each of the north and south edges land over the ingress
-  strip and the spine.
+  strip (two) and the spine (three).
 - With the taps as the only sources and 130 mA per rail spread over the
   lanes, the top's grid drops 4.8 mV (0.41%) on VDD and 4.1 mV (0.34%) on
   VSS at the floorplan (run top-9). This is an estimate from an assumed
   current, not from a power run.
 
+Strap connections
+~~~~~~~~~~~~~~~~~
+
+A wide TopMetal1 strap must not drop a via stack as wide as itself onto
+every Metal1 rail below it. Such stacks close Metal2 to Metal5 under the
+strap, so no signal can cross it and the cells placed under it cannot be
+reached. A wide strap reaches the rails through narrower intermediate
+straps or through via arrays of limited width, so that signal tracks cross
+under it.
+
+In run top-18 the spine's 30 um TopMetal1 straps were joined to the rails
+directly, and 3,513 of the 3,547 routing violations left after detailed
+routing were Metal2 and Metal3 shorts to VDD or VSS under those straps. The
+lane's 4 um TopMetal1 straps take a direct stack and routed clean in run
+lane-13.
+
 Integration notes
 -----------------
+
+The pin map, the published clock figures, the port budgets, the power grid
+and the hand-off files are given in the Taiko-SDD integration notes.
 
 - Port budgets count from the mean clock arrival at the core's registers,
   and the registers on port paths are kept within 300 ps of that mean. The
@@ -519,10 +566,33 @@ Test
 Sizing
 ------
 
+The plan took about 17,000 instances for each lane and 14,000 for the top's
+own logic. The first full pass measured more, and its figures replace the
+plan's. Nothing was padded or cut to reach either size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Synthesized
+     - Placed and routed, fill aside
+     - Run
+   * - Lane
+     - about 17,000
+     - 41,422
+     - 52,096
+     - lane-13
+   * - Top, own cells
+     - about 14,000
+     - 18,343 (``REGION_ENTRIES`` 12)
+     - 30,704
+     - top-18
+
 ``REGION_ENTRIES`` moves the top's size most. The first synthesis of the top
 (lanes as black boxes, slow-corner mapping, ABC buffers removed) gave these
-counts of the top's own cells, so the table has 12 entries, the count nearest
-the planned 14,000.
+counts of the top's own cells, so the table has 12 entries, the least
+accepted value and the count nearest the planned 14,000.
 
 .. list-table::
    :header-rows: 1
@@ -540,7 +610,18 @@ the planned 14,000.
      - 22,456
      - 20,917
 
-Even at 12 entries the top is about 4,000 cells over its plan. The labeler
-holds most of it: exact run labeling needs the previous and current rows'
-runs (up to 80) with their labels, and each entry costs about 270 cells.
-We did not cut function to reach the planned size.
+The labeler holds most of the top: exact run labeling needs the previous and
+current rows' runs (up to 80) with their labels, and each entry costs about
+270 cells.
+
+Corners and parasitics
+----------------------
+
+Sign-off extracts the routed layout once at nominal RC and scales the
+capacitance of each corner in its SPEF's ``C_UNIT`` line: 1.12 times nominal
+at the slow corner (1.08 V, 125 C) and 0.88 at the fast corner (1.32 V,
+-40 C), with the resistance unchanged. The flow's slow and fast corners use
+the same scaling, in every estimate and in their own extraction, so that
+repair works on the wires that sign-off reads. Run lane-13 was still
+repaired at nominal RC, which is why it met setup on the flow's extraction
+(+0.164 ns) and missed it at sign-off (-0.242 ns).
