@@ -1,0 +1,542 @@
+Taiko-SDD integration notes
+===========================
+
+Taiko-SDD is delivered as one hard block, ``sdd_top``, in IHP SG13G2 for a
+115 MHz core clock. It contains four placed copies of the hardened lane
+partition ``sdd_lane`` (``u_lane0`` to ``u_lane3``, north to south), each with
+five SRAM macros, and the top's own logic in an ingress strip on the west and
+a spine on the east. The chip sees only ``sdd_top``. The lane's views are
+handed over as well, for hierarchical timing and for checks that read the
+lane alone.
+
+The figures below come from lane run lane-13 and top run top-18, the first
+full pass through routing and sign-off. Neither level is signed off yet, and
+the layout is being rebuilt with a taller lane (at most 765 um, see the
+floorplan section of the specification), so outline, pin coordinates, clock
+figures and draw will change with the next build. Figures taken at the
+typical corner only, or from the SRAM's typical Liberty, are marked as
+estimates.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Run
+   * - ``sdd_top``
+     - 3,250.56 x 3,057.18
+     - top-18
+   * - ``sdd_lane``
+     - 2,551.20 x 721.98
+     - lane-13
+
+Every signal pin sits on the die edge with a pitch of four tracks. Pins are
+0.20 um wide and 0.90 um deep. Coordinates are pin centres, along the edge,
+from the lower left corner.
+
+.. list-table:: ``sdd_top`` pins (run top-18)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+     - Pitch (um)
+   * - North
+     - Metal4
+     - ``haddr``, ``hburst``, ``hprot``, ``hrdata``, ``hready``,
+       ``hreadyout``, ``hresp``, ``hsel``, ``hsize``, ``htrans``,
+       ``hwdata``, ``hwrite``
+     - x 2,897.28 to 3,073.92, over the spine
+     - 1.92
+   * - South
+     - Metal4
+     - ``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]``, ``tck``, ``tdi``,
+       ``tdo``, ``tdo_en``, ``test_mode``, ``tms``, ``trst_n``
+     - x 2,917.44 to 3,053.76, under the spine
+     - 1.92
+   * - West
+     - Metal5
+     - ``rst_n``, ``s_model_*``, ``clk``, ``s_range_*``
+     - y 1,467.06 to 1,589.70 (``clk`` at 1,527.54)
+     - 1.68
+   * - East
+     - Metal5
+     - ``irq``, ``m_rec_*``
+     - y 1,472.10 to 1,584.66
+     - 1.68
+
+.. list-table:: ``sdd_lane`` pins (run lane-13)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+   * - West
+     - Metal3
+     - ``mdl_*``, ``rng_*``, ``cfg_edge_west``, ``cfg_edge_east``
+     - y 377.58 to 500.22
+   * - East
+     - Metal3
+     - ``run_*`` and ``sts_*``, then ``cfg_*``, ``bist_*``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``, north to south
+     - y 177.66 to 500.22 (``run_*`` and ``sts_*`` above 394, ``scan_*``
+       below 287)
+   * - South
+     - Metal2
+     - ``clk`` at x 1,275.84, ``rst_n`` at x 1,271.04
+     -
+
+The lane's pins are at a pitch of 1.68 um and face the top's splitter (west)
+and spine (east). Its straps ``cfg_edge_west`` and ``cfg_edge_east`` are tied
+inside ``sdd_top``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Uncertainty, setup and hold
+   * - clk
+     - ``clk``
+     - 8.695 ns in func, capture, bist and tap; 40 ns in shift
+     - 0.26 ns and 0.05 ns
+   * - tck
+     - ``tck``
+     - 50 ns in every mode, asynchronous to clk
+     - 0.26 ns and 0.05 ns
+
+Both levels are timed with 5% on-chip variation on cell and net delays.
+Crossings between tck and clk go through two-flop synchronisers and are
+bounded to 8.695 ns with ``set_max_delay``.
+
+The chip must clock the registers that face the block's ports with the
+block's mean clock arrival, which is the reference of every port budget
+below. The figures are sign-off's, with the parasitics it extracts.
+
+.. list-table:: Published clock figures (ns)
+   :header-rows: 1
+
+   * - Level, clock
+     - Mean arrival, slow
+     - Typical
+     - Fast
+     - Clock skew
+     - Port-register skew, slow
+     - Run
+   * - ``sdd_top``, clk
+     - 3.946
+     - 2.520
+     - 1.717
+     - 1.513
+     - 0.796 (limit 0.5, open)
+     - top-18
+   * - ``sdd_top``, tck
+     - 1.037
+     - 0.671
+     - 0.462
+     -
+     - 0.027
+     - top-18
+   * - ``sdd_lane``, clk
+     - 2.896
+     - 1.821
+     - 1.228
+     - 0.373
+     - 0.160
+     - lane-13
+
+The lane's Liberty views publish its insertion delay as clock-tree-path arcs
+on ``clk``: 2.62 to 3.20 ns at the slow corner, 1.72 to 2.09 ns typical and
+1.20 to 1.44 ns fast (run lane-13). Measured flat from the top's ``clk`` pin,
+the latest lane flop sees 4.487 ns with 0.904 ns of skew at the slow corner,
+and 2.046 ns with 0.380 ns at the fast corner (runs top-18 and lane-13). The
+specification's limits are 5.1 ns and 0.8 ns, so the slow-corner skew is open.
+
+Port budgets
+------------
+
+Each budget is the external delay, counted from the mean clock arrival of
+the level. An input budget is the time the driving logic outside may take
+after the clock edge, and an output budget is the time left for the logic
+outside before the capturing edge. Every minimum delay is 0 ns. Inputs are
+driven by ``sg13g2_buf_4``.
+
+.. list-table:: ``sdd_top``
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Input (ns)
+     - Output (ns)
+     - Load
+   * - Streams
+     - ``s_range_*``, ``s_model_*``, ``m_rec_*``
+     - 3.5
+     - 4.3
+     - 20 fF
+   * - AHB-Lite, interrupt
+     - ``h*``, ``irq``
+     - 4.8
+     - 4.3
+     - 20 fF
+   * - Scan and reset
+     - ``scan_in``, ``scan_en``, ``test_mode``, ``rst_n``, ``scan_out``
+     - 40% of the clk period (3.478 ns, 16 ns in shift)
+     - 40% of the clk period
+     - 20 fF
+   * - TAP
+     - ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``
+     - 40% of tck (20 ns), from the mean tck arrival
+     - 40% of tck (20 ns)
+     - 20 fF
+
+.. list-table:: ``sdd_lane``, split with the top
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Input (ns)
+     - Output (ns)
+     - Load
+   * - Beats, runs, configuration, status, BIST, scan
+     - ``rng_*``, ``mdl_*``, ``run_*``, ``cfg_*``, ``sts_*``, ``bist_*``,
+       ``scan_*``, ``test_mode``
+     - 40% of the period (3.478 ns, 16 ns in shift)
+     - 40% of the period
+     - 50 fF
+   * - Reset
+     - ``rst_n``
+     - 60% of the period (5.217 ns)
+     -
+     -
+
+The lane's ``rst_n`` arrives later because in scan it comes from the top's
+pin through the reset bypass and the top's buffers to four lanes. The SDC in
+the hand-off folders carries these budgets as absolute delays, referred to a
+register at the mean clock arrival of the built tree.
+
+Reset protocol
+--------------
+
+.. Placeholder: this section follows the reset section of the specification.
+
+The reset protocol of each mode is given in the reset section of the
+Taiko-SDD specification.
+
+Test protocol
+-------------
+
+Scan
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Shift
+     - Capture
+     - func, bist, tap
+   * - ``test_mode``
+     - 1
+     - 1
+     - 0
+   * - ``scan_en``
+     - 1
+     - 0
+     - 0
+   * - clk
+     - 40 ns (25 MHz)
+     - 8.695 ns
+     - 8.695 ns
+   * - Core reset
+     - from ``rst_n``
+     - from ``rst_n``
+     - through the two-flop synchroniser
+
+- ``test_mode`` is held high for a whole scan session and low in every other
+  use, because it bypasses the reset synchroniser.
+- ``scan_en`` changes only in dead cycles at shift speed between shift and
+  capture. It is timed as a test port in the shift mode, so its tree settles
+  within one 40 ns cycle.
+- There are 32 chains. Chain i runs from ``scan_in[i]`` through lane 3,
+  lane 2, lane 1 and lane 0, then the top's own flops, to ``scan_out[i]``.
+- Chains are 667 to 672 flops long, of which 126 or 127 in each lane
+  segment (runs lane-13 and top-18).
+- Lockup latches (``sg13g2_dllrq_1``, transparent while the clock is low)
+  end every lane segment and join the top's segments across clock branches:
+  33 in each lane and 198 in the top (runs lane-13 and top-18). This gives
+  the lane crossings half a shift period of hold margin.
+- Scan flops are ``sg13g2_sdfrbp_1``. Clock gates are ``sg13g2_slgcp_1`` with
+  their test enable on ``scan_en``.
+- The 103 flops on tck (the TAP and its side of the crossings) are not on
+  the chains (run top-18).
+
+A shift simulation through all 32 chains, shift to capture included, passes
+on the final netlists of runs lane-13 and top-18.
+
+TAP
+~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``trst_n``
+resets it asynchronously to Test-Logic-Reset with IDCODE selected, and
+Capture-IR loads 0001. ``tdo`` changes on the falling edge of ``tck``, and
+``tdo_en`` is high in Shift-IR and Shift-DR. Boundary scan belongs to the
+chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - IDCODE
+     - 0001
+     - 32 bits, 0x05DD_A0C1
+   * - MBIST_START
+     - 1000
+     - 1 bit; Update-DR with a 1 shifted in starts March C-
+   * - MBIST_STATUS
+     - 1001
+     - 22 bits, captured in Capture-DR: 19:0 fail bits, 20 DONE, 21 BUSY
+   * - BYPASS
+     - 1111 and every other code
+     - 1 bit
+
+Memory BIST
+~~~~~~~~~~~
+
+March C- runs on all 20 macros at once and takes 5,127 clk cycles, 10 x 512
+operations and the pipeline (bench ``bist`` on RTL, and our BIST check on
+the final netlists of runs lane-13 and top-18). It can be started from
+either port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Start
+     - Result
+   * - AHB-Lite
+     - write 1 to bit 0 of BIST_CTRL (0x02C)
+     - BIST_STATUS (0x030): 19:0 fail bits, bit 5k + m for macro m of lane
+       k, 24 DONE, 25 BUSY, 26 started from AHB-Lite, 27 started from the
+       TAP. BIST_CYCLES (0x034): length of the last run. STATUS (0x014):
+       4 BIST_DONE, 5 BIST_ABORT. ``irq`` when IRQ_BIST_EN is set.
+   * - TAP
+     - MBIST_START, Update-DR with a 1
+     - MBIST_STATUS
+
+A start from the TAP crosses into the clk domain as a toggle through a
+two-flop synchroniser and reaches the controller three to four clk cycles
+after Update-DR. The status bits that the TAP reads are synchronised one by
+one, so a capture during a run may mix old and new bits. Read them after
+DONE.
+
+A start stops inspection: both streams stall and every band in flight is
+dropped (BIST_ABORT is set when one was). Starts from both ports in one
+cycle give one run with both source bits set, and a start while BIST runs is
+ignored. A TAP start while the clk domain is in reset is lost.
+
+On the final netlists of runs lane-13 and top-18 our own BIST check reports
+16 of 20 macros failing, while sign-off's gate-level run of the same test on
+the lane passes. The cause is not found yet, and the item is open.
+
+Power grid
+----------
+
+The block has one supply pair, VDD and VSS, at 1.2 V nominal. The chip feeds
+it at 20 TopMetal2 taps, ten per rail, five on the north and five on the
+south edge. Each tap lies on the outermost TopMetal2 strap of its rail,
+where that strap crosses one of the rail's wide TopMetal1 straps: two in the
+ingress strip and three in the spine.
+
+.. list-table:: Taps of ``sdd_top`` (run top-18), TopMetal2
+   :header-rows: 1
+
+   * - Rail
+     - x (um)
+     - y, south (um)
+     - y, north (um)
+   * - VDD
+     - 93 to 107, 173 to 187, 2,850.87 to 2,880.87, 3,004.19 to 3,034.19,
+       3,157.51 to 3,187.51
+     - 22.78 to 32.78
+     - 3,038.28 to 3,048.28
+   * - VSS
+     - 53 to 67, 133 to 147, 2,774.21 to 2,804.21, 2,927.53 to 2,957.53,
+       3,080.85 to 3,110.85
+     - 5.78 to 15.78
+     - 3,021.28 to 3,031.28
+
+Inside the block, 10 um TopMetal2 straps run east-west at a pitch of
+60.31 um over the whole die and join every TopMetal1 strap they cross.
+TopMetal1 straps run north-south: pairs 14 um wide in the ingress strip,
+30 um wide in the spine, and short links across the channels in line with
+the lanes' straps. The lane's supply pins are its own TopMetal1 straps,
+4 um wide and full height, 34 per rail at a pitch of 75.60 um (VSS from
+x 19.3 um, VDD 8 um east of it). Below them each lane has Metal5 straps
+east-west and Metal1 rails.
+
+The static-drop limit is 2% per rail at 1.25 times peak draw, which is 1.6%
+at peak draw, shared as 0.6% for the lane and 1.0% for the top.
+
+.. list-table:: Measured draw and static drop
+   :header-rows: 1
+
+   * - Level
+     - Full-rate inspection
+     - BIST of all macros
+     - Static drop, VDD and VSS
+     - Runs
+   * - ``sdd_lane``
+     - 29.32 mW
+     - 22.77 mW
+     - 0.060% and 0.058% (0.72 mV), at 29.32 mW
+     - lane-13, BIST lane-12
+   * - ``sdd_top``, lanes included
+     - 125.85 mW
+     - 125.96 mW
+     - 0.455% (5.46 mV) and 0.410%, at 125.9 mW from the taps alone
+     - top-18
+
+All draw figures, and the drops computed from them, are estimates: the power
+check runs at the typical corner only, takes its activity from a simulation
+without cell delays (glitch power left out), and reads the SRAMs' typical
+Liberty. At the top each lane counts with its own run's 29.32 mW, so the
+top's BIST figure holds only the top's own logic at its BIST activity
+(8.67 mW). With the lanes at their BIST draw of 22.77 mW the block draws
+about 99.8 mW on the BIST, so full-rate inspection is its peak. The two drops
+add to 0.515% at that draw, inside the 1.6%.
+
+Routing layers and keep-outs
+----------------------------
+
+The block uses every layer up to TopMetal2 over its whole outline, so no
+chip wire may cross it. The chip reaches it only at its pins and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Supply
+     - Owns
+     - Wire by layer (mm)
+   * - ``sdd_lane``
+     - Metal2 to Metal5
+     - Metal1 rails, Metal5 straps, TopMetal1 pin straps
+     - Metal1 to Metal5 over its whole outline, TopMetal1 at its straps
+     - Metal2 491, Metal3 954, Metal4 202, Metal5 951 (run lane-13)
+   * - ``sdd_top``
+     - Metal2 to TopMetal1
+     - Metal1 rails, TopMetal1 straps and links, TopMetal2 straps
+     - everything outside the lanes, TopMetal1 over the lanes between their
+       straps, and TopMetal2 everywhere
+     - Metal2 661, Metal3 807, Metal4 816, Metal5 222, TopMetal1 72 (run
+       top-18)
+
+The lane's abstract blocks Metal1 to Metal5 over the whole lane and shows
+TopMetal1 as drawn. Each pair of lane straps blocks 12 um of TopMetal1, so
+the top crosses a lane on TopMetal1 in the gaps of 63.6 um between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Lane macros
+     - one row along the north edge, R0, 10 um from the die edge and 20 um
+       apart
+   * - Lane keep-out
+     - 15 um under the macros' pin edge, 10 um beside each macro, no cells
+   * - Lane core margins
+     - 2.40 um east and west, 3.78 um north and south
+   * - Top margins
+     - about 40 um around the strip, the lanes and the spine (39.90 um north
+       of ``u_lane0`` and south of ``u_lane3``), 3.78 um from the die edge to
+       the rows
+   * - Ingress strip and spine
+     - 160 um and 460 um
+   * - Channels between lanes
+     - 29.82 um, soft blockages, so that only clock and repair buffers are
+       placed there
+   * - Lane origins
+     - x 199.68 um, y 2,295.30 (``u_lane0``), 1,543.50, 791.70 and 39.90 um
+       (``u_lane3``), orientation N (run top-18)
+
+Hand-off files
+--------------
+
+Each level's folder is filled by make. ``make top`` builds the lane first,
+since the top reads the lane's views and layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Made by
+   * - ``final.gds``
+     - layout; the top's contains the lanes', the lane's the SRAM macros'
+     - ``make lane``, ``make top``
+   * - ``sdd_lane.lef``, ``sdd_top.lef``
+     - abstract with pins, supply straps and blockages
+     - ``make lane``, ``make top``
+   * - ``sdd_LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing views at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C,
+       from the routed layout with its extracted parasitics
+     - ``make lane``, ``make top``
+   * - ``final.v``
+     - final netlist, scan chains and lockup latches included
+     - ``make lane``, ``make top``
+   * - ``final.spef``
+     - parasitics at nominal RC
+     - ``make lane``, ``make top``
+   * - ``final_slow.spef``, ``final_typ.spef``, ``final_fast.spef``
+     - the same parasitics with the capacitance at 1.12, 1.0 and 0.88 times
+       nominal, as sign-off scales them
+     - ``make lane``, ``make top``
+   * - ``func.sdc``, ``shift.sdc``, ``capture.sdc``, ``bist.sdc``, ``tap.sdc``
+     - each mode's constraints, with the port budgets resolved against the
+       built clock tree
+     - ``make lane``, ``make top``
+   * - ``final.odb``
+     - routed database
+     - ``make lane``, ``make top``
+   * - sign-off's parasitics and report (``build/signoff/LEVEL``)
+     - SPEF per corner as sign-off extracts it, and every check's figures
+     - ``make signoff``
+
+The folders are ``build/sdd_lane/handoff`` and ``build/sdd_top/handoff``.
+``make all`` makes both, and ``make signoff`` rebuilds both levels and runs
+the whole sign-off and our own checks on the final netlists. The hand-offs
+of runs lane-13 and top-18 were made before the corner SPEF copies and the
+database joined the folder, so they hold ``final.spef`` alone, and their
+routed databases stay in ``build/sdd_lane/final.odb`` and
+``build/sdd_top/final.odb``.
+
+Open items
+----------
+
+The block is not signed off. Those items that the chip will see are:
+
+- The top's detailed routing left 3,547 violations, nearly all shorts under
+  the spine's TopMetal1 straps, which also short VDD to VSS in LVS (run
+  top-18). The next floorplan joins those straps to the rails through
+  narrower straps.
+- Setup at the slow corner misses by 0.604 ns in the top (run top-18) and by
+  0.242 ns in the lane (run lane-13), and hold by 0.085 ns and 0.005 ns.
+- The top's port-register skew is 0.796 ns at the slow corner against
+  0.5 ns. 124 of 527 registers on port paths are over, the worst the
+  splitter's lane beat register ``rng_data[104]`` at 4.743 ns against a mean
+  of 3.946 ns (run top-18).
+- Recovery through the reset bypass fails in shift and capture at the top.
