@@ -107,7 +107,7 @@ Clocks
      - Uncertainty, setup and hold
    * - clk
      - ``clk``
-     - 8.695 ns in func, capture, bist and tap; 40 ns in shift
+     - 8.695 ns, and 40 ns in shift
      - 0.26 ns and 0.05 ns
    * - tck
      - ``tck``
@@ -303,7 +303,7 @@ chip.
      - 32 bits, 0x05DD_A0C1
    * - MBIST_START
      - 1000
-     - 1 bit; Update-DR with a 1 shifted in starts March C-
+     - 1 bit, a 1 shifted in starts March C- at Update-DR
    * - MBIST_STATUS
      - 1001
      - 22 bits, captured in Capture-DR: 19:0 fail bits, 20 DONE, 21 BUSY
@@ -486,7 +486,7 @@ since the top reads the lane's views and layout.
      - Contents
      - Made by
    * - ``final.gds``
-     - layout; the top's contains the lanes', the lane's the SRAM macros'
+     - layout, with the lanes' in the top's and the SRAM macros' in the lane's
      - ``make lane``, ``make top``
    * - ``sdd_lane.lef``, ``sdd_top.lef``
      - abstract with pins, supply straps and blockages
