@@ -29,7 +29,7 @@ TOP_SYNTH_RTL := $(COMMON_RTL) $(TOP_RTL) $(LANE_RTL)
 
 .PHONY: all lane top handoff-lane views-top handoff-top synth-lane floorplan-lane place-lane clock-lane groute-lane route-lane eco-lane \
         final-lane gds-lane views-lane synth-top floorplan-top place-top tree-top clock-top \
-        groute-top route-top final-top gds-top check-floorplan
+        groute-top route-top eco-top final-top gds-top check-floorplan
 
 all: lane top
 lane: handoff-lane
@@ -182,9 +182,16 @@ route-top: groute-top
 	  $(TOP)/5_groute.hash flow/sdd_top/setup.tcl flow/sdd_top/route.tcl $(ROUTE_LIB),ROUTE_THREADS=$(ROUTE_THREADS),\
 	  $(OPENROAD_ROUTE) flow/sdd_top/route.tcl)
 
-final-top: route-top
+# The lanes' clock pins balanced and the last repairs, on the routed top
+# against the parasitics that sign-off extracts
+eco-top: route-top
+	$(call stage,$(TOP),5_eco,$(TOP)/5_eco.odb,\
+	  $(TOP)/5_route.hash $(LANE)/views.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/eco.tcl flow/lib/eco.tcl $(ROUTE_LIB),ROUTE_THREADS=$(ROUTE_THREADS),\
+	  $(OPENROAD_ROUTE) flow/sdd_top/eco.tcl)
+
+final-top: eco-top
 	$(call stage,$(TOP),final,$(TOP)/final.odb,\
-	  $(TOP)/5_route.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/final.tcl $(ROUTE_LIB),,\
+	  $(TOP)/5_eco.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/final.tcl $(ROUTE_LIB),,\
 	  $(OPENROAD_RUN) flow/sdd_top/final.tcl)
 
 # The lanes go in as their own layout, which stream_gds reads like a cell's.

@@ -86,6 +86,19 @@ proc input_net {inst pin} {
   return [$iterm getNet]
 }
 
+# The net ahead of any repair and hold buffers
+proc source_net {net} {
+  while {$net ne "NULL"} {
+    lassign [driver_of $net] kind item
+    if {$kind ne "pin" || ![string match sg13g2_buf_* [[[$item getInst] getMaster] getName]]
+        && ![string match sg13g2_dlygate* [[[$item getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [input_net [$item getInst] A]
+  }
+  return $net
+}
+
 # A scan enable may pass through repair and hold buffers on its way from the port
 proc from_scan_enable {net} {
   while {$net ne "NULL"} {
@@ -146,13 +159,18 @@ proc trace_piece {net} {
         }
         # A first stage may only shift into its own second stage, which
         # then keeps the synchroniser's pair together on the chain.
+        # Synthesis may name the second stage after its output net, so it
+        # is found by its data input, through any hold buffers.
         if {[regexp $::first_stage_pattern [$inst getName]]} {
-          set prefix [string range [$inst getName] 0 [string last . [$inst getName]]]
-          if {![string equal -length [string length $prefix] $prefix $downstream] || ![regexp {\.(q|stage2)(\$|_reg|$)} $downstream]} {
+          set own_second 0
+          if {$downstream ne "" && [string match sg13g2_sdf* [[$downstream getMaster] getName]]} {
+            set own_second [expr {[source_net [input_net $downstream D]] eq [[$inst findITerm Q] getNet]}]
+          }
+          if {!$own_second} {
             lappend first_stages [$inst getName]
           }
         }
-        set downstream [$inst getName]
+        set downstream $inst
         if {![from_scan_enable [input_net $inst SCE]]} {
           incr loose
         }
@@ -163,7 +181,7 @@ proc trace_piece {net} {
         if {$last eq ""} {
           set last lockup
         }
-        set downstream [$inst getName]
+        set downstream $inst
         set net [input_net $inst D]
       }
       sg13g2_buf_* - sg13g2_dlygate* - sg13g2_inv_* {

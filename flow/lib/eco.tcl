@@ -35,6 +35,9 @@ proc eco_stage {source_stage} {
   remove_fillers
   set before [placed_cells]
   global_route -start_incremental
+  if {[info procs eco_edits] ne ""} {
+    eco_edits
+  }
   repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
   repair_timing -setup -setup_margin $::eco_setup_margin -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
@@ -73,12 +76,14 @@ proc eco_stage {source_stage} {
       dict set touched [$net getName] $net
     }
   }
+  set cleared 0
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
   }
-  puts "ECO: $changed cells added, resized or moved, [dict size $touched] nets to route again"
+  puts "ECO: $changed cells added, resized or moved, $cleared routed nets cleared"
   global_route -end_incremental -congestion_report_file $build_dir/reports/5_eco.congestion.rpt
 
   filler_placement $filler_cells

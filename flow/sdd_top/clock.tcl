@@ -135,22 +135,51 @@ foreach name $lane_insts {
 }
 
 # REGISTER BRANCHES
+# The clock gates of each side hang on a tree of their own, which starts
+# beside that side's register root. Hung from the register tree's leaves,
+# as the builder does, every gated register came about a gate and a tree
+# later than the free ones: the stream inputs' skid registers 1 ns after the
+# registers' mean, which cost hold there and port skew (run top-18).
+proc split_gates {terms} {
+  set gates {}
+  set registers {}
+  foreach term $terms {
+    if {[[[$term getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+      lappend gates $term
+    } else {
+      lappend registers $term
+    }
+  }
+  return [list $gates $registers]
+}
+
+proc hang {terms net} {
+  foreach term $terms {
+    $term disconnect
+    $term connect $net
+  }
+}
+
+lassign [split_gates $west_sinks] west_gates west_registers
+lassign [split_gates $east_sinks] east_gates east_registers
 set west_net [clock_net clk_west_net]
 clock_buffer clk_west_root sg13g2_buf_8 8.0 [expr {$port_y + 6.0}] $clk_net $west_net
-foreach term $west_sinks {
-  $term disconnect
-  $term connect $west_net
-}
+hang $west_registers $west_net
+set west_gates_net [clock_net clk_west_gates_net]
+clock_buffer clk_west_gates_root sg13g2_buf_8 8.0 [expr {$port_y + 12.0}] $clk_net $west_gates_net
+hang $west_gates $west_gates_net
+
 set east_feed [clock_net clk_east_feed_net]
 clock_buffer clk_east_feed sg13g2_buf_16 8.0 [expr {$port_y - 6.0}] $clk_net $east_feed
 set east_middle [clock_net clk_east_middle_net]
 clock_buffer clk_east_middle sg13g2_buf_16 [expr {$middle_x - 20.0}] [expr {$port_y - 6.0}] $east_feed $east_middle
 set east_net [clock_net clk_east_net]
 clock_buffer clk_east_root sg13g2_buf_16 [expr {$spine_x + 4.0}] $port_y $east_middle $east_net
-foreach term $east_sinks {
-  $term disconnect
-  $term connect $east_net
-}
+hang $east_registers $east_net
+set east_gates_net [clock_net clk_east_gates_net]
+clock_buffer clk_east_gates_root sg13g2_buf_16 [expr {$spine_x + 4.0}] [expr {$port_y + 6.0}] $east_middle $east_gates_net
+hang $east_gates $east_gates_net
+puts "CLOCK PLAN gates on their own trees: [llength $west_gates] west, [llength $east_gates] east"
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -159,6 +188,11 @@ estimate_parasitics -placement
 # Listed nets only: the trunk buffers above stay as placed. The clock gates'
 # outputs are listed as well, or their registers get no tree.
 set tree_nets [list clk_west_net clk_east_net]
+foreach {name gates} [list clk_west_gates_net $west_gates clk_east_gates_net $east_gates] {
+  if {[llength $gates]} {
+    lappend tree_nets $name
+  }
+}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq "sg13g2_slgcp_1"} {
@@ -200,19 +234,58 @@ proc lane_pin_arrivals {} {
   return $found
 }
 
+# The branch root that a clock net hangs from, through buffers and gates
+set branch_roots {clk_west_root west clk_east_root east clk_west_gates_root west_gates clk_east_gates_root east_gates}
+set branch_of_net [dict create]
+proc branch_of {net} {
+  global branch_of_net branch_roots
+  set name [$net getName]
+  if {[dict exists $branch_of_net $name]} {
+    return [dict get $branch_of_net $name]
+  }
+  set branch ""
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    if {[dict exists $branch_roots [$inst getName]]} {
+      set branch [dict get $branch_roots [$inst getName]]
+    } else {
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} {
+        set input [$inst findITerm CLK]
+      }
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set branch [branch_of [$input getNet]]
+      }
+    }
+  }
+  dict set branch_of_net $name $branch
+  return $branch
+}
+
 # Latest clock arrival at each top register, sorted by branch
 proc register_arrivals {} {
+  global branch_of_net
   sta::worst_slack -max
-  set found [dict create west {} east {}]
+  set branch_of_net [dict create]
+  set found [dict create]
+  foreach branch [dict values $::branch_roots] {
+    dict set found $branch {}
+  }
   foreach pin [all_registers -clock_pins] {
     set term [sta::sta_to_db_pin $pin]
     if {$term eq "NULL" || [[[$term getInst] getMaster] isBlock]} {
       continue
     }
-    set x [expr {[lindex [[$term getInst] getLocation] 0] / double($::dbu)}]
-    dict lappend found [expr {$x < $::lane_x ? "west" : "east"}] [clock_arrival [get_full_name $pin] max]
+    set branch [branch_of [$term getNet]]
+    if {$branch eq ""} {
+      continue
+    }
+    dict lappend found $branch [clock_arrival [get_full_name $pin] max]
   }
-  return $found
+  return [dict filter $found script {branch values} {expr {[llength $values] > 0}}]
 }
 
 proc inst_location {name} {
@@ -239,7 +312,8 @@ for {set round 0} {$round < 20} {incr round} {
   estimate_parasitics -placement
 }
 
-set branch_pins [dict create lanes clk_lane_root/A west clk_west_root/A east clk_east_feed/A]
+set branch_pins [dict create lanes clk_lane_root/A west clk_west_root/A east clk_east_root/A \
+  west_gates clk_west_gates_root/A east_gates clk_east_gates_root/A]
 for {set round 0} {$round < 60} {incr round} {
   set means [register_arrivals]
   dict set means lanes [lmap value [dict values [lane_pin_arrivals]] {expr {$value + [mean $latency]}}]
@@ -248,6 +322,9 @@ for {set round 0} {$round < 60} {incr round} {
   puts "CLOCK branches, round $round: [dict map {branch value} $means {format %.3f $value}]"
   set added 0
   dict for {branch pin} $branch_pins {
+    if {![dict exists $means $branch]} {
+      continue
+    }
     set gap [expr {$target - [dict get $means $branch]}]
     if {$gap > 1.0} {
       set cell sg13g2_dlygate4sd3_1
