@@ -319,7 +319,17 @@ Labeler
   the current row continues is closed, tagged with its band, and waits in its
   entry for its record. A run that finds no free entry joins the reserved
   overflow entry, and so does every run that touches an overflow run. The
-  labeler never waits for an entry. It starts a band's first row only once
+  labeler never waits for an entry.
+
+  The run list holds the previous and the current row's runs in 80 slots.
+  A push or a relabel reaches the slots one cycle after the labeler decides
+  it, through a register of the operation, so each slot's clock gate decodes
+  registers only. The head read applies a relabel that is still pending. A
+  slot pushed in the last cycle belongs to the current row, which the head
+  reaches only after a row end, so the head never needs a pending push. The
+  statistics update takes its operation register on the same terms: the
+  register loads whenever the update could take an operation, and its busy
+  flag says whether it holds one. Neither change moves a cycle at the ports. It starts a band's first row only once
   every record of the bands before it has been sent, so the entries those
   records free are free for the new band whatever the pacing of
   ``m_rec_tready``. In normal operation this never waits, because a band's

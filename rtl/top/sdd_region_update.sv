@@ -96,9 +96,11 @@ module sdd_region_update #(
 
   assign load = op_valid && op_ready;
 
+  // The operation register loads whenever it could take an operation, valid or
+  // not, so its gate decodes registers only. Busy says whether it holds one.
   sdd_clock_gate u_op_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (op_ready),
     .test_enable (test_enable),
     .gated_clk   (op_clk)
   );

@@ -71,9 +71,40 @@ module sdd_run_list #(
 
   assign head_valid = head != mark;
 
+  // DELAYED SLOT UPDATES
+  // Writes and relabels reach the slots one cycle after the labeler decides them, so
+  // every slot's gate enable decodes registers only. Both are delayed alike, so they
+  // still land in order. The data registers load in every cycle, so that no gate
+  // takes the labeler's late decision as its enable.
+  logic                    write_pending;
+  logic [POINTER_BITS-1:0] write_slot;
+  logic [8:0]              write_start;
+  logic [8:0]              write_end;
+  logic                    relabel_pending;
+  logic [LABEL_BITS-1:0]   relabel_loser;
+  logic [LABEL_BITS-1:0]   update_label;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pending   <= 1'b0;
+      relabel_pending <= 1'b0;
+    end else begin
+      write_pending   <= push;
+      relabel_pending <= merge;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_slot    <= tail;
+    write_start   <= push_start;
+    write_end     <= push_end;
+    relabel_loser <= merge_loser;
+    update_label  <= push_label;
+  end
+
   // SLOTS
   // A relabel writes the survivor, and a run pushed in the same cycle carries the
-  // survivor too, so every slot loads push_label whether written or relabeled.
+  // survivor too, so every slot loads update_label whether written or relabeled.
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic                  write;
     logic                  relabel;
@@ -83,8 +114,8 @@ module sdd_run_list #(
     logic [8:0]            end_q;
     logic [LABEL_BITS-1:0] label_q;
 
-    assign write   = push && tail == POINTER_BITS'(s);
-    assign relabel = merge && label_q == merge_loser;
+    assign write   = write_pending && write_slot == POINTER_BITS'(s);
+    assign relabel = relabel_pending && label_q == relabel_loser;
 
     sdd_clock_gate u_span_gate (
       .clk         (clk),
@@ -101,12 +132,12 @@ module sdd_run_list #(
     );
 
     always_ff @(posedge span_clk) begin
-      start_q <= push_start;
-      end_q   <= push_end;
+      start_q <= write_start;
+      end_q   <= write_end;
     end
 
     always_ff @(posedge label_clk) begin
-      label_q <= push_label;
+      label_q <= update_label;
     end
 
     assign slot_start[s] = start_q;
@@ -115,8 +146,14 @@ module sdd_run_list #(
   end
 
   // HEAD READ
-  assign head_start = slot_start[head];
-  assign head_end   = slot_end[head];
-  assign head_label = slot_label[head];
+  // A slot written in the last cycle belongs to the current row, which the head reaches
+  // only after a row end, so the head never needs the pending write. It can need the
+  // pending relabel, which is applied here.
+  logic [LABEL_BITS-1:0] head_label_stored;
+
+  assign head_start        = slot_start[head];
+  assign head_end          = slot_end[head];
+  assign head_label_stored = slot_label[head];
+  assign head_label        = (relabel_pending && head_label_stored == relabel_loser) ? update_label : head_label_stored;
 
 endmodule
