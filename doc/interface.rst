@@ -325,7 +325,7 @@ Where requests meet
    * - LONGEST_TILE write and a tile ending in the same cycle
      - The register is cleared and then holds that tile's count.
    * - ``rst_n`` low in mid-traffic
-     - The whole clk domain resets: streams and records stop at once (``m_rec_tvalid`` low, partial band lost), registers return to reset values, a BIST run stops. The TAP is not reset; its MBIST_STATUS then reads zeros, and a TAP start while the clk domain is in reset is lost.
+     - The whole clk domain resets: streams and records stop at once (``m_rec_tvalid`` low, partial band lost), registers return to reset values, a BIST run stops. The TAP is not reset; its MBIST_STATUS then reads zeros, and a TAP start is lost while the clk domain is in reset and for two tck cycles after ``rst_n`` rises.
    * - ``trst_n`` low in mid-traffic
      - The TAP alone resets to Test-Logic-Reset with IDCODE selected. Inspection and a running BIST continue.
    * - First AHB-Lite access after ``rst_n`` rises

@@ -388,6 +388,13 @@ by ``rst_n`` directly, so a transfer whose address phase is in the first cycle
 after ``rst_n`` rises is captured, and its data phase waits with ``hreadyout``
 low until the synchronised reset has ended. ``trst_n`` resets the TAP alone.
 
+The TAP's start toggle is the one tck register that ``rst_n`` clears, so that
+a core reset never reads as a start. It is reset through a second two-stage
+synchroniser clocked by tck, which ``test_mode`` bypasses like the core's, so
+its release is timed in the tck domain and no path runs from ``rst_n`` to its
+reset pin. A TAP start is lost while ``rst_n`` is low and for the two tck
+cycles after it rises.
+
 Crossings between tck and clk use two-flop synchronisers behind the
 ``sdd_sync2`` wrapper: a toggle for each TAP start and quasi-static status bits
 for the TAP's reads. Each crossing is bounded by ``set_max_delay``.

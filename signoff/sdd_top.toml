@@ -107,10 +107,11 @@ from = ["trst_n"]
 reason = "IEEE 1149.1 resets the TAP asynchronously, so its flops take trst_n directly; the release is timed by recovery and removal against tck at its input delay"
 
 [[crossing]]
-scheme = "other"
-from = ["u_reset_sync.stage2", "rst_n"]
-to = ["u_tck_crossing.start_toggle"]
-reason = "the core reset also clears the TAP's start toggle, so that a TAP reset never reads as a start; a start in the tck cycle where that reset ends may be lost, like a start during the reset"
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_tck_reset_sync.*"]
+modes = ["func"]
+reason = "rst_n also clears the TAP's start toggle, so that a TAP reset never reads as a start; its release reaches the toggle through a two-flop synchroniser on tck"
 
 # POWER
 [power]

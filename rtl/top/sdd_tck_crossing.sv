@@ -3,6 +3,7 @@ module sdd_tck_crossing (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        tck,
+  input  logic        tck_rst_n,    // rst_n released on tck
   input  logic        trst_n,
 
   // TCK TO CLK
@@ -19,10 +20,11 @@ module sdd_tck_crossing (
   logic toggle_seen;
 
   // START TOGGLE
-  // The toggle is reset with the clk domain and not by trst_n: a TAP reset that cleared it
-  // would look like a start to the clk side. While the clk domain is in reset a start is lost.
-  always_ff @(posedge tck or negedge rst_n) begin
-    if (!rst_n) begin
+  // The toggle is reset by rst_n, released on tck, and not by trst_n: a TAP reset that
+  // cleared it would look like a start to the clk side. A start is lost while either side
+  // of the crossing is in reset.
+  always_ff @(posedge tck or negedge tck_rst_n) begin
+    if (!tck_rst_n) begin
       start_toggle <= 1'b0;
     end else if (start_update) begin
       start_toggle <= !start_toggle;

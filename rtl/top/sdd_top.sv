@@ -57,12 +57,21 @@ module sdd_top #(
 
   // RESET
   logic rst_core_n;
+  logic rst_tck_n;
 
   sdd_reset_sync u_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .rst_n_sync (rst_core_n)
+  );
+
+  // The TAP's start toggle is cleared by rst_n like the core, and released on tck.
+  sdd_reset_sync u_tck_reset_sync (
+    .clk        (tck),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (rst_tck_n)
   );
 
   // LANE SIGNALS
@@ -578,6 +587,7 @@ module sdd_top #(
     .clk          (clk),
     .rst_n        (rst_core_n),
     .tck          (tck),
+    .tck_rst_n    (rst_tck_n),
     .trst_n       (trst_n),
     .start_update (tap_start_update),
     .start_pulse  (bist_start_tap),
