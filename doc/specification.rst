@@ -297,16 +297,26 @@ Top data flow
 -------------
 
 Stream splitter
-  Two AXI4-Stream slave ports with two-entry skid buffers. A beat leaves the
-  buffer into a beat register of every lane whose columns 120k-4 to 120k+123
-  include it, and each lane takes it from there when it is ready. The next
+  Two AXI4-Stream slave ports. Every stream input is taken into one bank of
+  port registers beside the west pins, which loads in every cycle without a
+  clock gate, and a beat accepted at the port moves on from the bank in the
+  next cycle into a three-entry buffer. The shared ``tready`` is a register
+  too. It is decided before the bank shows whether a beat is being accepted,
+  so one buffer entry is kept free for that beat whenever ``tready`` is high.
+  For the same reason, while the release of a band's last range beat is
+  withheld, that beat is held back whenever it could be the next one, which
+  can cost an idle cycle only during that wait. A beat leaves the buffer into
+  a beat register of every lane whose columns 120k-4 to 120k+123 include it,
+  and each lane takes it from there when it is ready. The next
   beat leaves only once every lane has taken the current one, so a halo beat
   reaches its two lanes at most one beat apart. The lanes' beat and band
   configuration pins come straight from registers. Both streams stall together whenever the
   buffers fill, so the model lead is kept under backpressure. The splitter
   finds frame starts by ``tuser``. It reports a band's last range beat to the
-  record scheduler one cycle after acceptance, and the scheduler allows for
-  that cycle.
+  record scheduler two cycles after its acceptance at the port, one in the
+  port bank and one in its own register, and the scheduler allows for both,
+  so records still leave exactly 8,192 cycles after the port accepted the
+  beat.
 
 Labeler
   Takes each row's runs from lane 0 to lane 3 in turn, joins runs that meet

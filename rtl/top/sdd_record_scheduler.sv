@@ -37,9 +37,10 @@ module sdd_record_scheduler (
   output logic        m_rec_tlast
 );
 
-  // The splitter reports a band's last beat one cycle after acceptance, and the first
+  // The splitter reports a band's last beat two cycles after its acceptance at the port,
+  // one for the port registers and one for its own register, and the first
   // beat is loaded into the output register one cycle before it is offered.
-  localparam logic [13:0] LAUNCH_OFFSET = 14'd8190;
+  localparam logic [13:0] LAUNCH_OFFSET = 14'd8189;
   localparam int          BANDS         = 4;
 
   // CYCLE COUNT

@@ -1,4 +1,4 @@
-// Two-entry stream buffer whose head register drives the consumer directly.
+// Three-entry stream buffer whose head register drives the consumer directly.
 module sdd_skid_buffer #(
   parameter int WIDTH = 32
 ) (
@@ -11,67 +11,74 @@ module sdd_skid_buffer #(
   input  logic             pop,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
-  output logic             space_next    // at most one entry after this cycle
+  output logic [1:0]       count_next    // entries after this cycle
 );
 
-  logic             skid_valid;
-  logic [WIDTH-1:0] skid_data;
-  logic             head_free;
-  logic             head_from_push;
-  logic             head_from_skid;
-  logic             skid_from_push;
   logic [1:0]       count;
-  logic [1:0]       count_next;
+  logic [1:0]       count_kept;
+  logic [WIDTH-1:0] skid_data;
+  logic [WIDTH-1:0] spare_data;
+  logic             head_load;
+  logic             skid_load;
+  logic             spare_load;
   logic             head_clk;
   logic             skid_clk;
+  logic             spare_clk;
 
   // ENTRY MOVES
-  // The producer pushes only with a free entry, so a push into a full buffer never happens.
-  assign head_free      = !head_valid || (pop && !skid_valid);
-  assign head_from_push = push && head_free;
-  assign head_from_skid = pop && skid_valid;
-  assign skid_from_push = push && !head_free;
+  // Entries stay in order: head, skid, spare. A pop moves each one down, and a
+  // push fills the first free entry. The producer pushes only with a free entry.
+  assign head_valid = count != 2'd0;
+  assign count_kept = count - 2'(pop);
+  assign count_next = count_kept + 2'(push);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      count <= '0;
     end else if (flush) begin
-      head_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      count <= '0;
     end else begin
-      head_valid <= head_from_push || head_from_skid || (head_valid && !pop);
-      skid_valid <= skid_from_push || (skid_valid && !pop);
+      count <= count_next;
     end
   end
 
   // DATAPATH
   // The entries clock only when they load, which is a fifth of the time at the rated line rate.
+  assign head_load  = (count_kept == 2'd0) ? push : pop;
+  assign skid_load  = (count_kept == 2'd1) ? push : (pop && count_kept == 2'd2);
+  assign spare_load = push && count_kept == 2'd2;
+
   sdd_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_from_push || head_from_skid),
+    .enable      (head_load),
     .test_enable (test_enable),
     .gated_clk   (head_clk)
   );
 
   sdd_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_from_push),
+    .enable      (skid_load),
     .test_enable (test_enable),
     .gated_clk   (skid_clk)
   );
 
+  sdd_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (test_enable),
+    .gated_clk   (spare_clk)
+  );
+
   always_ff @(posedge head_clk) begin
-    head_data <= head_from_skid ? skid_data : push_data;
+    head_data <= (count_kept == 2'd0) ? push_data : skid_data;
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_data <= push_data;
+    skid_data <= (count_kept == 2'd1) ? push_data : spare_data;
   end
 
-  // OCCUPANCY AFTER THIS CYCLE
-  assign count      = {1'b0, head_valid} + {1'b0, skid_valid};
-  assign count_next = count + {1'b0, push} - {1'b0, pop};
-  assign space_next = flush || (count_next < 2'd2);
+  always_ff @(posedge spare_clk) begin
+    spare_data <= push_data;
+  end
 
 endmodule

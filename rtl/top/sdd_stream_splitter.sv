@@ -72,6 +72,15 @@ module sdd_stream_splitter (
   logic                 tready;
   logic                 tready_next;
 
+  logic                 port_range_valid;
+  logic [31:0]          port_range_data;
+  logic                 port_range_last;
+  logic                 port_range_user;
+  logic                 port_model_valid;
+  logic [31:0]          port_model_data;
+  logic                 port_model_last;
+  logic                 port_model_user;
+
   logic                 range_push;
   logic                 range_keep;
   logic                 range_sync;
@@ -90,6 +99,7 @@ module sdd_stream_splitter (
   logic [2:0]           range_line_next;
   logic                 range_last_now;
   logic                 range_last_next;
+  logic                 range_last_after;
   lane_beat_t           range_tag;
   logic                 range_tlast_error;
   logic                 range_tuser_error;
@@ -112,13 +122,15 @@ module sdd_stream_splitter (
   logic                 range_head_valid;
   lane_beat_t           range_head;
   logic                 range_pop;
-  logic                 range_space_next;
+  logic [1:0]           range_count_next;
+  logic                 range_room;
   logic                 range_stage_free;
 
   logic                 model_head_valid;
   lane_beat_t           model_head;
   logic                 model_pop;
-  logic                 model_space_next;
+  logic [1:0]           model_count_next;
+  logic                 model_room;
   logic                 model_stage_free;
 
   logic                 lane3_band_streaming;
@@ -133,12 +145,37 @@ module sdd_stream_splitter (
   // One registered ready serves both streams, so they stall together.
   assign s_range_tready = tready;
   assign s_model_tready = tready;
-  assign range_push     = s_range_tvalid && tready;
-  assign model_push     = s_model_tvalid && tready;
+
+  // PORT REGISTERS
+  // Every stream input is taken into this bank beside the west pins, and only the bank
+  // fans out along the ingress strip. The bank is loaded in every cycle without a clock
+  // gate, so its clock arrives with the other port registers'.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_range_valid <= 1'b0;
+      port_model_valid <= 1'b0;
+    end else begin
+      port_range_valid <= s_range_tvalid && tready;
+      port_model_valid <= s_model_tvalid && tready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_range_data <= s_range_tdata;
+    port_range_last <= s_range_tlast;
+    port_range_user <= s_range_tuser;
+    port_model_data <= s_model_tdata;
+    port_model_last <= s_model_tlast;
+    port_model_user <= s_model_tuser;
+  end
+
+  // A beat in the bank was accepted at the port in the cycle before, and it always moves on.
+  assign range_push = port_range_valid;
+  assign model_push = port_model_valid;
 
   // RANGE POSITION
   // Until the first tuser the beats are taken and dropped.
-  assign range_keep        = range_push && (range_sync || s_range_tuser);
+  assign range_keep        = range_push && (range_sync || port_range_user);
   assign range_pos_beat    = range_sync ? range_beat : 8'd0;
   assign range_pos_line    = range_sync ? range_line : 3'd0;
   assign range_pos_band    = range_sync ? range_band : 8'd0;
@@ -179,11 +216,11 @@ module sdd_stream_splitter (
 
   // RANGE CHECKS
   // The counters keep to the configured length whatever tlast and tuser say.
-  assign range_tlast_error = range_keep && (s_range_tlast != range_beat_end);
-  assign range_tuser_error = range_push && range_sync && (s_range_tuser != range_frame_start);
+  assign range_tlast_error = range_keep && (port_range_last != range_beat_end);
+  assign range_tuser_error = range_push && range_sync && (port_range_user != range_frame_start);
   assign band_last_accept  = range_keep && range_beat_end && range_line_end;
 
-  // The scheduler stamps the band one cycle after acceptance and allows for that cycle.
+  // The scheduler stamps the band two cycles after acceptance at the port and allows for them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       band_last_beat <= 1'b0;
@@ -196,10 +233,10 @@ module sdd_stream_splitter (
 
   // MODEL POSITION
   // Model frame starts follow tuser alone, because the model runs ahead of the band configuration.
-  assign model_keep           = model_push && (model_sync || s_model_tuser);
+  assign model_keep           = model_push && (model_sync || port_model_user);
   assign model_pos_beat       = model_sync ? model_beat : 8'd0;
-  assign model_pos_first_line = (model_pos_beat == 8'd0) ? s_model_tuser : model_first_line;
-  assign model_tlast_error    = model_keep && (s_model_tlast != (model_pos_beat == LINE_LAST_BEAT));
+  assign model_pos_first_line = (model_pos_beat == 8'd0) ? port_model_user : model_first_line;
+  assign model_tlast_error    = model_keep && (port_model_last != (model_pos_beat == LINE_LAST_BEAT));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -239,8 +276,8 @@ module sdd_stream_splitter (
     assign model_tag.eol[k]  = model_pos_beat == LAST;
   end
 
-  assign range_tag.data = s_range_tdata;
-  assign model_tag.data = s_model_tdata;
+  assign range_tag.data = port_range_data;
+  assign model_tag.data = port_model_data;
 
   // BUFFERS
   sdd_skid_buffer #(
@@ -255,7 +292,7 @@ module sdd_stream_splitter (
     .pop         (range_pop),
     .head_valid  (range_head_valid),
     .head_data   (range_head),
-    .space_next  (range_space_next)
+    .count_next  (range_count_next)
   );
 
   sdd_skid_buffer #(
@@ -270,7 +307,7 @@ module sdd_stream_splitter (
     .pop         (model_pop),
     .head_valid  (model_head_valid),
     .head_data   (model_head),
-    .space_next  (model_space_next)
+    .count_next  (model_count_next)
   );
 
   // LANE BEAT REGISTERS
@@ -368,15 +405,26 @@ module sdd_stream_splitter (
   // the record deadline starts with its tiles. The ready is registered and lane 3 only shows its
   // readiness for that beat once the beat before it has arrived, so we release on either of
   // two proofs: lane 3 has begun to stream the previous band (no bubble at full rate), or the
-  // buffer and lane 3's beat register are empty and lane 3 is ready while waiting for exactly
-  // that beat.
+  // bank, the buffer and lane 3's beat register are empty and lane 3 is ready while waiting
+  // for exactly that beat.
+  //
+  // The ready for the next cycle is decided before the port bank shows whether a beat is
+  // being accepted now, so the last beat is held back if it would be next in either case.
+  // Only a cycle in which the source had no beat can cost a bubble, and only while the
+  // release is withheld.
   assign range_last_now   = range_sync && (range_beat == LINE_LAST_BEAT) && (range_line == 3'd7);
   assign range_last_next  = range_sync_next && (range_beat_next == LINE_LAST_BEAT) && (range_line_next == 3'd7);
+  assign range_last_after = range_sync_next && (range_beat_next == LINE_LAST_BEAT - 8'd1) && (range_line_next == 3'd7);
   assign lane3_waits_last = range_last_now && !range_push && !range_head_valid && !rng_valid[3] && rng_ready[3];
   assign release_last     = !queue_full && ((lane3_pending == 2'd0) || lane3_waits_last);
 
-  assign tready_next = !halt && !abort_inspection && range_space_next && model_space_next &&
-                       (!range_last_next || release_last);
+  // A beat can still arrive from the bank in the next cycle whenever the port is ready now,
+  // so one entry of each buffer is kept for it.
+  assign range_room = {1'b0, range_count_next} + 3'(tready) <= 3'd2;
+  assign model_room = {1'b0, model_count_next} + 3'(tready) <= 3'd2;
+
+  assign tready_next = !halt && !abort_inspection && range_room && model_room &&
+                       (!(range_last_next || (tready && range_last_after)) || release_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -436,7 +484,7 @@ module sdd_stream_splitter (
     end
   end
 
-  assign band_in_flight = range_head_valid || (bands_unsent != 3'd0) ||
+  assign band_in_flight = range_keep || range_head_valid || (bands_unsent != 3'd0) ||
                           (range_sync && ((range_beat != 8'd0) || (range_line != 3'd0)));
 
 endmodule
