@@ -297,16 +297,26 @@ Top data flow
 -------------
 
 Stream splitter
-  Two AXI4-Stream slave ports with two-entry skid buffers. A beat leaves the
-  buffer into a beat register of every lane whose columns 120k-4 to 120k+123
-  include it, and each lane takes it from there when it is ready. The next
+  Two AXI4-Stream slave ports. Every stream input is taken into one bank of
+  port registers beside the west pins, which loads in every cycle without a
+  clock gate, and a beat accepted at the port moves on from the bank in the
+  next cycle into a three-entry buffer. The shared ``tready`` is a register
+  too. It is decided before the bank shows whether a beat is being accepted,
+  so one buffer entry is kept free for that beat whenever ``tready`` is high.
+  For the same reason, while the release of a band's last range beat is
+  withheld, that beat is held back whenever it could be the next one, which
+  can cost an idle cycle only during that wait. A beat leaves the buffer into
+  a beat register of every lane whose columns 120k-4 to 120k+123 include it,
+  and each lane takes it from there when it is ready. The next
   beat leaves only once every lane has taken the current one, so a halo beat
   reaches its two lanes at most one beat apart. The lanes' beat and band
   configuration pins come straight from registers. Both streams stall together whenever the
   buffers fill, so the model lead is kept under backpressure. The splitter
   finds frame starts by ``tuser``. It reports a band's last range beat to the
-  record scheduler one cycle after acceptance, and the scheduler allows for
-  that cycle.
+  record scheduler two cycles after its acceptance at the port, one in the
+  port bank and one in its own register, and the scheduler allows for both,
+  so records still leave exactly 8,192 cycles after the port accepted the
+  beat.
 
 Labeler
   Takes each row's runs from lane 0 to lane 3 in turn, joins runs that meet
@@ -319,7 +329,17 @@ Labeler
   the current row continues is closed, tagged with its band, and waits in its
   entry for its record. A run that finds no free entry joins the reserved
   overflow entry, and so does every run that touches an overflow run. The
-  labeler never waits for an entry. It starts a band's first row only once
+  labeler never waits for an entry.
+
+  The run list holds the previous and the current row's runs in 80 slots.
+  A push or a relabel reaches the slots one cycle after the labeler decides
+  it, through a register of the operation, so each slot's clock gate decodes
+  registers only. The head read applies a relabel that is still pending. A
+  slot pushed in the last cycle belongs to the current row, which the head
+  reaches only after a row end, so the head never needs a pending push. The
+  statistics update takes its operation register on the same terms: the
+  register loads whenever the update could take an operation, and its busy
+  flag says whether it holds one. Neither change moves a cycle at the ports. It starts a band's first row only once
   every record of the bands before it has been sent, so the entries those
   records free are free for the new band whatever the pacing of
   ``m_rec_tready``. In normal operation this never waits, because a band's
@@ -377,6 +397,13 @@ AHB-Lite front end (address-phase register, ``hreadyout``, ``hresp``) is reset
 by ``rst_n`` directly, so a transfer whose address phase is in the first cycle
 after ``rst_n`` rises is captured, and its data phase waits with ``hreadyout``
 low until the synchronised reset has ended. ``trst_n`` resets the TAP alone.
+
+The TAP's start toggle is the one tck register that ``rst_n`` clears, so that
+a core reset never reads as a start. It is reset through a second two-stage
+synchroniser clocked by tck, which ``test_mode`` bypasses like the core's, so
+its release is timed in the tck domain and no path runs from ``rst_n`` to its
+reset pin. A TAP start is lost while ``rst_n`` is low and for the two tck
+cycles after it rises.
 
 Crossings between tck and clk use two-flop synchronisers behind the
 ``sdd_sync2`` wrapper: a toggle for each TAP start and quasi-static status bits
