@@ -449,6 +449,47 @@ Modes
 Every mode defines tck at 50 ns. The lane has no tck logic, and its tap mode
 is timed like func.
 
+Reset protocol
+~~~~~~~~~~~~~~
+
+The tester and the fabric drive the resets as follows, and each mode's
+constraints time exactly what the protocol leaves free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``rst_n``
+     - ``trst_n``
+     - What is timed
+   * - func
+     - asserted at any time, released on a clk edge within the input budget
+       (40% of the period from the mean clock arrival)
+     - held low
+     - release through the core synchroniser to every core register, as
+       recovery and removal against clk, and ``rst_n`` straight to the
+       AHB-Lite front end as a port path
+   * - bist, tap
+     - as in func
+     - released within the TAP input budget (40% of the tck period) after a
+       rising tck edge, then held high for the access
+     - as in func, and ``trst_n`` to the TAP registers as recovery and
+       removal against tck, on both tck edges
+   * - shift, capture
+     - held high from before the first shift to after the last capture pulse
+     - free
+     - no release from ``rst_n``: with ``test_mode`` high the pin reaches the
+       registers directly, and the tester never toggles it during scan
+
+Reset itself is covered by the four-state reset check (no control output
+unknown after reset) and by the functional testbench, not by scan patterns.
+
+- The core synchroniser's output feeds a buffered reset tree that the flow
+  repairs for recovery, removal, slew and load like any timed net.
+- ``rst_n`` reaches the tck synchroniser's two flops asynchronously. That
+  release is a crossing from clk to tck, bounded like the other crossings,
+  and the two stages absorb it.
+
 Floorplan
 ---------
 

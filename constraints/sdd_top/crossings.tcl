@@ -1,8 +1,9 @@
 # TCK AND CLK
 # TAP starts and BIST status cross between the two unrelated clocks through
 # two-flop synchronisers, and the core reset also clears the TAP's start
-# toggle. These paths are bounded to one core period instead of being timed
-# against the other clock.
+# toggle, whose release comes through a synchroniser of its own on tck.
+# These paths are bounded to one core period instead of being timed against
+# the other clock.
 set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] 8.695
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] 8.695
 # Unrelated clocks give a hold check no edge to hold against; the
