@@ -197,6 +197,9 @@ def small(entries=sdd.REGION_ENTRIES):
         Dish(6.5, 300, 0.8, -50),
         Dish(14.5, 420, 1, 55),
         Dish(9, 150, 1, -80),
+        # The error of this height, near -1,800 quarter LSB, makes bits 11:9 of e a double digit of
+        # the Booth multiplier for U. The tile's U is small, so a fault in that digit shows.
+        Dish(12, 291, 0, -453),
     ]
     # Lane 1's last tile in band 0 is displaced 7 pixels down. Its shift ends past 3 pixels, so it
     # reads model row 11, which a lead of 4 brings in with band 0's last range line.
