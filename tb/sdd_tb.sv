@@ -526,6 +526,14 @@ module sdd_tb;
     source_enable = 1;
   endfunction
 
+  // One line of one stream, alone, with no period around it.
+  task automatic send_line(input int stream, input int line);
+    @(negedge clk);
+    start_line(stream, line, cycle);
+    while (line_busy[stream] || source_valid[stream])
+      @(negedge clk);
+  endtask
+
   function automatic bit sources_done();
     return !source_enable || (period_next == period_total && !period_busy && !source_valid[RANGE]
                               && !source_valid[MODEL]);
@@ -1995,6 +2003,24 @@ module sdd_tb;
     if (!s_range_tready)
       fail("tready low after a test_mode reset pulse between two clk edges");
     test_mode = 1'b0;
+
+    // model leads of 12 and 13 lines, no model line starting with the range line
+    for (int line = 0; line < 15; line++)
+      for (int i = 0; i < BEATS_PER_LINE; i++)
+        model_file[line * BEATS_PER_LINE + i] = {2'b00, line == 0 && i == 0, i == BEATS_PER_LINE - 1, 32'(i)};
+    for (int line = 0; line < 2; line++)
+      for (int i = 0; i < BEATS_PER_LINE; i++)
+        range_file[line * BEATS_PER_LINE + i] = {2'b00, line == 0 && i == 0, i == BEATS_PER_LINE - 1, 32'(i)};
+    for (int line = 0; line < 13; line++)
+      send_line(MODEL, line);
+    send_line(RANGE, 0);
+    clocks(16);
+    ahb_expect(ADDR_STATUS, 32'h0, "STATUS after a range line with a model lead of 12 lines");
+    send_line(MODEL, 13);
+    send_line(MODEL, 14);
+    send_line(RANGE, 1);
+    clocks(16);
+    ahb_expect(ADDR_STATUS, 32'h1 << STATUS_LEAD_ERROR, "STATUS after a range line with a model lead of 13 lines");
   endtask
 
   // Starts BIST the given number of cycles after band 0's last range beat, while band 1 arrives,
