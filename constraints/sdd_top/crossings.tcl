@@ -10,3 +10,10 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] 
 # synchronisers absorb a change next to the capturing edge.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+
+# CORE RESET INTO TCK
+# rst_n reaches the two stages of the tck reset synchroniser asynchronously.
+# Its input delay already counts from the core registers' mean clock
+# arrival, so the core period left almost nothing for the wire to the TAP
+# corner. Both stages only need the release within the same tck phase.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks tck] 25.0
