@@ -120,8 +120,14 @@ module bist_tb;
 `include "flop_delays.vh"
   end
 
+  // PLANTED FAULT
+  // The script writes an empty fault, or one stuck cell in one macro's behavioural model.
+`include "bist_fault.vh"
+
   // RESULT
   int errors = 0;
+  int reports = 0;
+  int reports_planted = 0;
 
   task fail(input string message);
     errors = errors + 1;
@@ -223,6 +229,9 @@ module bist_tb;
       end
       $display("%0s", line);
     end
+    reports = reports + 1;
+    if (PLANTED_FAIL != 20'h0 && fail_bits === PLANTED_FAIL)
+      reports_planted = reports_planted + 1;
     if (fail_bits !== 20'h0)
       fail($sformatf("%0s: macro fail bits %05h", source, fail_bits));
   endtask
@@ -320,6 +329,8 @@ module bist_tb;
     run_from_ahb();
     run_from_tap();
 
+    if (PLANTED_FAIL != 20'h0 && reports_planted == reports)
+      $display("BIST PLANTED FAULT FOUND ONLY IN %0s, in all %0d reports", PLANTED_MACRO, reports);
     if (errors == 0)
       $display("BIST CHECK PASS");
     else
