@@ -3,12 +3,13 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 check=check_x
-top_netlist=${1:-build/sdd_top/1_synth.v}
-lane_netlist=${2:-build/sdd_lane/1_synth.v}
+top_netlist=${1:-build/sdd_top/final.v}
+lane_netlist=${2:-build/sdd_lane/final.v}
 work=$PWD/build/gate/x_check
 
 source tests/gate/gate_sim.sh
 gate_require "$top_netlist" "$lane_netlist" $cell_models $sram_wrappers "$sram_core"
+gate_identify "$top_netlist" "$lane_netlist"
 rm -rf "$work"
 mkdir -p "$work"
 start=$(date +%s)
