@@ -51,7 +51,7 @@ else
   cat "$work/bist_fault.vh"
 fi
 
-gate_flop_delays "$work" bist_tb "$work/top.v" "$work/lane.v"
+gate_cell_models "$work" "$work/top.v" "$work/lane.v"
 gate_build "$work" tests/gate/bist_tb.sv "$work/top.v" "$work/lane.v" "$sram_core" 1200
 gate_run "$work" 3600 "BIST CHECK PASS"
 

@@ -18,6 +18,7 @@ case $corruption in
 esac
 
 gate_require "$top_netlist" "$lane_netlist" $cell_models $sram_wrappers "$sram_core"
+gate_identify "$top_netlist" "$lane_netlist"
 rm -rf "$work"
 mkdir -p "$work"
 start=$(date +%s)
@@ -128,6 +129,27 @@ scan_trace() {
       }
     }
 
+    # Whether the clock of a flop comes through a clock gate.
+    function gated(module, instance,    net, steps, part, type) {
+      net = pin_net[module, instance, "CLK"]
+      for (steps = 0; steps < 1000; steps++) {
+        if ((module, net) in alias) {
+          net = alias[module, net]
+          continue
+        }
+        if (!((module, net) in driver))
+          return 0
+        split(driver[module, net], part, SUBSEP)
+        type = cell[module, part[1]]
+        if (type ~ /^sg13g2_slgcp/)
+          return 1
+        if (type !~ /^sg13g2_(buf|inv|dlygate)/)
+          return 0
+        net = pin_net[module, part[1], "A"]
+      }
+      return 0
+    }
+
     # Follows one segment of MODULE backwards from NET. Lane crossings use the lane results.
     function follow(module, net, segment,    steps, part, instance, pin, type, lane_port, k) {
       flops = 0
@@ -162,9 +184,11 @@ scan_trace() {
         if (type ~ /^sg13g2_sdf/) {
           flops++
           chained[module, instance] = 1
-          element[segment, ++listed] = instance
           if (pin == "Q_N")
             inverted = 1 - inverted
+          element[segment, ++listed] = instance
+          element_parity[segment, listed] = inverted
+          element_gated[segment, listed] = gated(module, instance)
           net = pin_net[module, instance, "SCD"]
         } else if (type ~ /^sg13g2_dll/) {
           lockups++
@@ -184,6 +208,10 @@ scan_trace() {
           }
           lane_flops += lane_length[lane_port]
           lockups += lane_lockups[lane_port]
+          element[segment, ++listed] = "LANE"
+          element_lane[segment, listed] = instance
+          element_port[segment, listed] = lane_port
+          element_parity[segment, listed] = inverted
           inverted = (inverted + lane_inverted[lane_port]) % 2
           net = pin_net[module, instance, "scan_in[" lane_reached[lane_port] "]"]
         } else {
@@ -208,6 +236,7 @@ scan_trace() {
       elements_file = work "/elements.txt"
       chains_file = work "/chains.txt"
       lengths_file = work "/scan_lengths.vh"
+      map_file = work "/capture_map.txt"
       if (lane == "" || top == "") {
         print "scan trace: expected the lane and the top module" > "/dev/stderr"
         exit 1
@@ -221,6 +250,7 @@ scan_trace() {
         lane_inverted[chain] = inverted
         lane_problem[chain] = problem
         lane_reached[chain] = reached
+        lane_listed[chain] = listed
         for (k = 1; k <= listed; k++)
           print "lane", chain, listed - k + 1, element["lane " chain, k] > elements_file
       }
@@ -233,8 +263,34 @@ scan_trace() {
         follow(top, "scan_out[" chain "]", "top " chain)
         if (problem == "" && reached != chain)
           problem = "ends at scan_in[" reached "]"
+        top_flops = 0
         for (k = 1; k <= listed; k++)
-          print "top", chain, listed - k + 1, element["top " chain, k] > elements_file
+          if (element["top " chain, k] != "LANE")
+            top_flops++
+        position = 0
+        for (k = 1; k <= listed; k++) {
+          if (element["top " chain, k] != "LANE") {
+            print "top", chain, top_flops - (++position) + 1, element["top " chain, k] > elements_file
+          }
+        }
+
+        # Positions count from scan_in. The map names each flop with its inversion to scan_out.
+        if (problem == "") {
+          length_total = flops + lane_flops
+          position = length_total
+          for (k = 1; k <= listed; k++) {
+            if (element["top " chain, k] != "LANE") {
+              printf "%d %d dut.\\%s %d %d\n", chain, position--, element["top " chain, k], \
+                element_parity["top " chain, k], element_gated["top " chain, k] > map_file
+              continue
+            }
+            segment = "lane " element_port["top " chain, k]
+            for (j = 1; j <= lane_listed[element_port["top " chain, k]]; j++)
+              printf "%d %d dut.%s.\\%s %d %d\n", chain, position--, element_lane["top " chain, k], \
+                element[segment, j], (element_parity[segment, j] + element_parity["top " chain, k]) % 2, \
+                element_gated[segment, j] > map_file
+          }
+        }
         printf "%-6d %7d %5d %5d %8d %8d  %s\n", chain, flops + lane_flops, lane_flops, flops, lockups, \
           inverted, (problem == "" ? "ok" : problem) > chains_file
         printf "traced_length[%d] = %d;\n", chain, (problem == "" ? flops + lane_flops : 0) > lengths_file
@@ -328,9 +384,20 @@ fi
 cat "$work/chains.txt"
 [ -s "$work/scan_lengths.vh" ] || gate_fail "chain trace failed"
 
+# CAPTURE MAP
+[ -s "$work/capture_map.txt" ] || gate_fail "chain trace wrote no capture map"
+awk '
+  {
+    at = "[" $1 "][" $2 "]"
+    printf "mapped%s = 1;\nparity%s = %d;\ngated%s = %d;\n", at, at, $4, at, $5 > work "/capture_map.vh"
+    printf "before_d%s = %s .D;\nbefore_q%s = %s .Q;\n", at, $3, at, $3 > work "/capture_before.vh"
+    printf "after_q%s = %s .Q;\n", at, $3 > work "/capture_after.vh"
+  }' work="$work" "$work/capture_map.txt"
+echo "$check: $(wc -l < "$work/capture_map.txt") chained flops mapped for the capture"
+
 # SIMULATION
 sram_fill
-gate_flop_delays "$work" scan_tb "$work/top.v" "$work/lane.v"
+gate_cell_models "$work" "$work/top.v" "$work/lane.v"
 gate_build "$work" tests/gate/scan_tb.sv "$work/top.v" "$work/lane.v" "$sram_core" 1200
 gate_run "$work" 7200 "SCAN CHECK PASS"
 [ "$trace_status" -eq 0 ] || gate_fail "chain trace found problems, see $work/chains.txt"

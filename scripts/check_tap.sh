@@ -19,7 +19,7 @@ start=$(date +%s)
 cp "$top_netlist" "$work/top.v"
 cp "$lane_netlist" "$work/lane.v"
 
-gate_flop_delays "$work" tap_tb "$work/top.v" "$work/lane.v"
+gate_cell_models "$work" "$work/top.v" "$work/lane.v"
 gate_build "$work" tests/gate/tap_tb.sv "$work/top.v" "$work/lane.v" "$sram_core" 1200
 gate_run "$work" 1800 "TAP CHECK PASS"
 

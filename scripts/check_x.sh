@@ -18,7 +18,7 @@ start=$(date +%s)
 cp "$top_netlist" "$work/top.v"
 cp "$lane_netlist" "$work/lane.v"
 
-gate_flop_delays "$work" x_check_tb "$work/top.v" "$work/lane.v"
+gate_cell_models "$work" "$work/top.v" "$work/lane.v"
 gate_build "$work" tests/gate/x_check_tb.v "$work/top.v" "$work/lane.v" "$sram_core" 1200
 gate_run "$work" 1200 "X CHECK PASS"
 

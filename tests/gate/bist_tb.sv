@@ -115,11 +115,6 @@ module bist_tb;
   always @(posedge clk)
     cycle = cycle + 1;
 
-  // FLOP DELAYS
-  initial begin
-`include "flop_delays.vh"
-  end
-
   // PLANTED FAULT
   // The script writes an empty fault, or one stuck cell in one macro's behavioural model.
 `include "bist_fault.vh"

@@ -35,83 +35,44 @@ gate_identify() {
 }
 
 # CELL MODELS
-# The kit's scan flops state their clock-to-output paths only under SCE high or as ifnone
-# paths, and Icarus drops ifnone edge paths. With SCE low a scan flop then switches with
-# no delay at all, and a flop deeper in the clock tree takes its new value. The work copy
-# states those paths without a condition, as the kit's other flops do.
-# gate_cell_models WORK
+# The kit's cells switch in the same time step as their inputs, so a flop behind a clock
+# gate or tree buffer would take the new value of a flop ahead of it. The work copy of the
+# models gives every flop 0.1 ns from clock to output. The kit's scan flops state those
+# paths only under SCE high or as ifnone paths, and Icarus drops ifnone edge paths, so
+# with SCE low they would still switch at once. The copy states them without a condition,
+# as the kit's other flops do.
+# gate_cell_models WORK TOP_NETLIST LANE_NETLIST
 gate_cell_models() {
-  local work=$1
+  local work=$1 top_netlist=$2 lane_netlist=$3
+  awk '$1 ~ /^sg13g2_s?df/ {print $1}' "$top_netlist" "$lane_netlist" | sort -u > "$work/flop_cells.txt"
+  [ -s "$work/flop_cells.txt" ] || gate_fail "no flip-flop found in the netlists"
+
   awk '
     /^module/ {
-      scan = ($2 ~ /^sg13g2_sdf/)
+      flop = ($2 ~ /^sg13g2_s?df/)
       delete seen
     }
-    scan && /^[ \t]*(if[ \t]*\(.*\)|ifnone)[ \t]*$/ {
+    flop && /^[ \t]*(if[ \t]*\(.*\)|ifnone)[ \t]*$/ {
       held = $0
       next
     }
-    held != "" {
-      if ($0 ~ /edge CLK =>/) {
-        path = $0
-        sub(/^[ \t]+/, "", path)
-        if (!(path in seen))
-          print "\t\t" path
-        seen[path] = 1
-      } else {
-        print held
-        print
-      }
+    flop && /edge CLK => \(Q(_N)? :/ {
+      sub(/= *\([0-9.]+, *[0-9.]+\)/, "= (0.1, 0.1)")
+      path = $0
+      sub(/^[ \t]+/, "", path)
+      if (!(path in seen))
+        print "\t\t" path
+      seen[path] = 1
       held = ""
       next
+    }
+    held != "" {
+      print held
+      held = ""
     }
     { print }
   ' "$kit_cells" > "$work/sg13g2_stdcell.v"
   cell_models="$work/sg13g2_stdcell.v $kit_primitives"
-}
-
-# FLOP DELAYS
-# Even so, every flop switches Q in the same time step as its clock, so a flop behind
-# a clock gate or tree buffer takes the new value of a flop ahead of it. Each flop
-# gets 0.1 ns from clock to Q by an SDF file per cell type, annotated one instance
-# at a time because Icarus splits an SDF instance name at every dot, escaped or not.
-# gate_flop_delays WORK BENCH TOP_NETLIST LANE_NETLIST
-gate_flop_delays() {
-  local work=$1 bench=$2 top_netlist=$3 lane_netlist=$4
-  local cell lane outputs
-  gate_cell_models "$work"
-
-  awk '$1 ~ /^sg13g2_s?df/ {print $1}' "$top_netlist" "$lane_netlist" | sort -u > "$work/flop_cells.txt"
-  [ -s "$work/flop_cells.txt" ] || gate_fail "no flip-flop found in the netlists"
-
-  while read -r cell; do
-    outputs=$(awk -v cell="$cell" '
-      $1 == "module" { inside = ($2 == cell) }
-      inside && /posedge CLK => \(Q :/ { print "Q" }
-      inside && /posedge CLK => \(Q_N :/ { print "Q_N" }' "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v")
-    [ -n "$outputs" ] || gate_fail "no clock-to-output path for $cell in the kit model"
-    {
-      echo "(DELAYFILE (SDFVERSION \"3.0\") (TIMESCALE 1ns)"
-      echo " (CELL (CELLTYPE \"$cell\") (INSTANCE)"
-      echo "  (DELAY (ABSOLUTE"
-      for output in $outputs; do
-        echo "   (IOPATH (posedge CLK) $output (0.1:0.1:0.1) (0.1:0.1:0.1))"
-      done
-      echo "))))"
-    } > "$work/$cell.sdf"
-  done < "$work/flop_cells.txt"
-
-  {
-    awk -v scope="$bench.dut" -v work="$work" \
-      '$1 ~ /^sg13g2_s?df/ {printf "$sdf_annotate(\"%s/%s.sdf\", %s.%s );\n", work, $1, scope, $2}' \
-      "$top_netlist"
-    for lane in $(awk '$1 == "sdd_lane" {print $2}' "$top_netlist"); do
-      awk -v scope="$bench.dut.$lane" -v work="$work" \
-        '$1 ~ /^sg13g2_s?df/ {printf "$sdf_annotate(\"%s/%s.sdf\", %s.%s );\n", work, $1, scope, $2}' \
-        "$lane_netlist"
-    done
-  } > "$work/flop_delays.vh"
-  echo "$check: $(wc -l < "$work/flop_delays.vh") flops get a clock-to-output delay"
   gate_flop_check "$work"
 }
 
@@ -151,9 +112,6 @@ gate_flop_check() {
       echo "  end"
     done < "$work/flop_cells.txt"
     echo '  initial begin'
-    while read -r cell; do
-      echo "    \$sdf_annotate(\"$work/$cell.sdf\", flop_check.u_$cell);"
-    done < "$work/flop_cells.txt"
     echo '    #1 data = 1'"'"'b1;'
     echo '    #1 clk = 1'"'"'b1;'
     echo '    #2 clk = 1'"'"'b0; data = 1'"'"'b0; scan_enable = 1'"'"'b1;'
@@ -173,7 +131,7 @@ gate_flop_check() {
   iverilog -g2012 -gspecify -o "$check_dir/flop_check.vvp" "$check_dir/flop_check.v" $cell_models \
     > "$check_dir/build.log" 2>&1 || gate_fail "flop delay check does not build, see $check_dir/build.log"
   vvp -n "$check_dir/flop_check.vvp" > "$check_dir/run.log" 2>&1 || true
-  grep -v "^SDF INFO" "$check_dir/run.log" | grep -v "finish called" | head -n 8
+  grep -v "finish called" "$check_dir/run.log" | head -n 8
   grep -q "^FLOP CHECK PASS" "$check_dir/run.log" || gate_fail "a flop type does not take its clock-to-output delay"
   echo "$check: every flop type switches 0.1 ns after its clock with SCE low and high"
 }
@@ -201,10 +159,9 @@ gate_run() {
   local work=$1 seconds=$2 pass_line=$3
   local status=0
   timeout "$seconds" vvp -n "$work/sim.vvp" > "$work/run.log" 2>&1 || status=$?
-  grep -v "^SDF INFO" "$work/run.log" | tail -n 40 || true
+  tail -n 40 "$work/run.log" || true
   [ "$status" -eq 124 ] && gate_fail "simulation timed out after $seconds s"
   [ "$status" -ne 0 ] && gate_fail "simulation ended with status $status"
-  grep -q "SDF ERROR\|SDF WARNING" "$work/run.log" && gate_fail "flop delays not annotated, see $work/run.log"
   [ "$(grep -v '\$finish called' "$work/run.log" | tail -n 1)" = "$pass_line" ] || gate_fail "no $pass_line"
   return 0
 }

@@ -7,6 +7,7 @@ module scan_tb;
   localparam int  RESET_CYCLES = 4;
   localparam int  MARGIN       = 64;
   localparam int  HISTORY      = 4096;
+  localparam int  LONGEST      = 1024;
 
   // PORTS
   logic        clk = 1'b0;
@@ -95,11 +96,6 @@ module scan_tb;
   // tck stays low and trst_n holds the TAP in reset, because its flops are not on the chains.
   always #(SHIFT_HALF) clk = ~clk;
 
-  // FLOP DELAYS
-  initial begin
-`include "flop_delays.vh"
-  end
-
   // TRACED CHAINS
   int traced_length [CHAINS];
   bit traced_inverted [CHAINS];
@@ -140,6 +136,44 @@ module scan_tb;
 `include "sram_fill.vh"
   endtask
 
+  // CAPTURED STATE
+  // Position p of chain c holds one flop, named by the chain trace. Its D before the capture
+  // edge and its Q after it are read straight from the flop.
+  logic before_d [CHAINS][LONGEST+1];
+  logic before_q [CHAINS][LONGEST+1];
+  logic after_q  [CHAINS][LONGEST+1];
+  bit   parity   [CHAINS][LONGEST+1];
+  bit   gated    [CHAINS][LONGEST+1];
+  bit   mapped   [CHAINS][LONGEST+1];
+
+  task load_map();
+`include "capture_map.vh"
+  endtask
+
+  task sample_before();
+`include "capture_before.vh"
+  endtask
+
+  task sample_after();
+`include "capture_after.vh"
+  endtask
+
+  // The flops' D and Q are read 2 ns before and 1 ns after the capture edge.
+  task capture_cycle_run();
+    scan_en = 1'b0;
+    scan_in = scan_in ^ ($urandom & $urandom & $urandom & $urandom);
+    driven[cycle] = scan_in;
+    #(SHIFT_HALF - 3.0);
+    sample_before();
+    @(posedge clk);
+    #1;
+    sample_after();
+    @(negedge clk);
+    #1;
+    sampled[cycle] = scan_out;
+    cycle = cycle + 1;
+  endtask
+
   // LENGTH SEARCH
   // The shortest length at which scan_out repeats scan_in over cycles first to last.
   function automatic int measure(input int chain, input int first, input int last);
@@ -166,6 +200,10 @@ module scan_tb;
   int changed [CHAINS];
   int unknown [CHAINS];
   int flush_misses [CHAINS];
+  int capture_misses [CHAINS];
+  int unload_misses [CHAINS];
+  int held [CHAINS];
+  logic expected;
   bit chain_failed [CHAINS];
   int shortest;
   int longest;
@@ -176,6 +214,7 @@ module scan_tb;
 
   initial begin
 `include "scan_lengths.vh"
+    load_map();
     longest_traced = 0;
     for (chain = 0; chain < CHAINS; chain++)
       if (traced_length[chain] > longest_traced)
@@ -208,7 +247,7 @@ module scan_tb;
     // have passed every flop of their chain after the capture.
     fill_macros();
     capture_cycle = cycle;
-    clock_cycle(1'b0);
+    capture_cycle_run();
     repeat (unload_cycles)
       clock_cycle(1'b1);
 
@@ -223,6 +262,23 @@ module scan_tb;
           unknown[chain]++;
         else if (captured !== (driven[capture_cycle - position][chain] ^ traced_inverted[chain]))
           changed[chain]++;
+
+        // captured values against the flops themselves
+        if (position > LONGEST || !mapped[chain][position]) begin
+          unload_misses[chain]++;
+          continue;
+        end
+        if (after_q[chain][position] !== 1'b0 && after_q[chain][position] !== 1'b1)
+          unknown[chain]++;
+        expected = after_q[chain][position] ^ parity[chain][position];
+        if (captured !== expected)
+          unload_misses[chain]++;
+        if (after_q[chain][position] === before_d[chain][position])
+          continue;
+        if (gated[chain][position] && after_q[chain][position] === before_q[chain][position])
+          held[chain]++;
+        else
+          capture_misses[chain]++;
       end
       for (c = capture_cycle + length[chain]; c < cycle; c++)
         if (sampled[c][chain] !== (driven[c - length[chain] + 1][chain] ^ traced_inverted[chain]))
@@ -230,14 +286,17 @@ module scan_tb;
     end
 
     // REPORT
-    $display("%-6s %7s %7s %9s %8s %8s  %s", "chain", "length", "traced", "changed", "unknown", "flush", "result");
+    $display("%-6s %7s %7s %8s %6s %8s %8s %8s %6s  %s", "chain", "length", "traced", "changed", "held",
+             "capture", "unload", "unknown", "flush", "result");
     shortest = length[0];
     longest = 0;
     for (chain = 0; chain < CHAINS; chain++) begin
       chain_failed[chain] = length[chain] == 0 || length[chain] != traced_length[chain] || unknown[chain] != 0
-                            || changed[chain] == 0 || flush_misses[chain] != 0;
-      $display("%-6d %7d %7d %9d %8d %8d  %s", chain, length[chain], traced_length[chain], changed[chain],
-               unknown[chain], flush_misses[chain], chain_failed[chain] ? "FAIL" : "pass");
+                            || changed[chain] == 0 || flush_misses[chain] != 0 || capture_misses[chain] != 0
+                            || unload_misses[chain] != 0;
+      $display("%-6d %7d %7d %8d %6d %8d %8d %8d %6d  %s", chain, length[chain], traced_length[chain],
+               changed[chain], held[chain], capture_misses[chain], unload_misses[chain], unknown[chain],
+               flush_misses[chain], chain_failed[chain] ? "FAIL" : "pass");
       if (chain_failed[chain])
         fail($sformatf("chain %0d", chain));
       if (length[chain] < shortest)

@@ -103,11 +103,6 @@ module tap_tb;
   always #(CLK_HALF) clk = ~clk;
   always #(TCK_HALF) tck = ~tck;
 
-  // FLOP DELAYS
-  initial begin
-`include "flop_delays.vh"
-  end
-
   // RESULT
   int errors = 0;
 

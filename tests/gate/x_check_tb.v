@@ -100,11 +100,6 @@ module x_check_tb;
   always #(CLK_HALF) clk = ~clk;
   always #(TCK_HALF) tck = ~tck;
 
-  // FLOP DELAYS
-  initial begin
-`include "flop_delays.vh"
-  end
-
   // CONTROL OUTPUTS
   wire [CONTROLS-1:0] controls = {s_range_tready, s_model_tready, m_rec_tvalid, m_rec_tlast,
                                   hreadyout, hresp, irq, tdo_en};
