@@ -50,7 +50,16 @@ step flat_timing env TOP_NETLIST=$top LANE_NETLIST=$lane \
 step lane_scan_inputs env LANE_NETLIST=$lane sta -no_init -no_splash -exit scripts/check_lane_scan_inputs.tcl
 step scan scripts/check_scan.sh "$top" "$lane"
 step bist scripts/check_bist.sh "$top" "$lane"
+step tap scripts/check_tap.sh "$top" "$lane"
 step x_check scripts/check_x.sh "$top" "$lane"
+
+# The BIST check must fail on a planted fault and name exactly the faulty macro.
+planted_fault() {
+  local status=0
+  scripts/check_bist.sh "$top" "$lane" tests/cases/bist_fault/lane2_model1.txt || status=$?
+  [ "$status" -ne 0 ] && grep -q "^BIST PLANTED FAULT FOUND ONLY IN lane 2 model1" build/gate/bist_fault/run.log
+}
+step bist_planted_fault planted_fault
 
 if [ ${#failed[@]} -gt 0 ]; then
   echo "signoff_all: failed: ${failed[*]}"
