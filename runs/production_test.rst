@@ -1,0 +1,164 @@
+Production test on the final netlists
+=====================================
+
+Our own production-test checks simulate the top's final netlist with the
+lane's final netlist in all four lane instances (runs top-18 and lane-13),
+in Icarus Verilog with the kit's cell models and the kit's behavioural SRAM
+model. Every flop gets 0.1 ns from clock to output, and every other cell
+switches in zero time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it runs
+   * - scripts/check_scan.sh
+     - chain trace, shift through all 32 chains at 40 ns, one capture, unload
+   * - scripts/check_bist.sh
+     - March C- started from AHB-Lite and from the TAP, fail bits per macro
+   * - scripts/check_tap.sh
+     - IDCODE and BYPASS from TDI to TDO
+   * - scripts/check_x.sh
+     - reset, then no unknown control output while idle and during register reads
+
+BIST failure on the lane's final netlist
+----------------------------------------
+
+The BIST check failed on the final netlists with 16 of 20 macros failing:
+
+.. code-block:: text
+
+   AHB-Lite start: BIST_CYCLES 5127, done seen 5152 cycles after the start
+   AHB-Lite start BIST_STATUS: fail bits 87fff (10000111111111111111)
+   AHB-Lite start BIST_STATUS: lane 3  model0 pass  model1 pass  model2 pass  model3 pass  range FAIL
+
+It passed with the lane's synthesized netlist, and with the top's
+synthesized netlist only the four range macros failed. Sign-off's own
+gate-level run of the bench's ``bist`` test on the same lane netlist passed.
+That run uses Verilator with cells taken from Liberty and merges the clock
+buffers into one net, so no flop can see a clock edge before another.
+
+The cause is in our harness, not in the netlist. The kit's scan flops
+(``sg13g2_sdfrbp_1`` and ``_2``) state their clock-to-output paths only
+under ``SCE == 1'b1`` or as ``ifnone`` paths, and Icarus drops every
+``ifnone`` edge path. With ``scan_en`` low a scan flop therefore switches in
+the same time step as its clock, and the 0.1 ns of the SDF file never
+applies. The synthesized lane uses ``sg13g2_dfrbp_1``, whose paths carry no
+condition, so it kept its delay. In the final lane a register sits 24
+buffers down the clock tree and a macro 25 to 27. Whether a macro samples
+its BIST address, data and enables before or after the collar's registers
+change them then depends only on how many zero-delay buffers each path has
+and on the order in which Icarus evaluates them. The failing set followed the
+depth of the top's tree to each lane's clock pin (5 buffers for lane 3, 7 to
+10 for lanes 0 to 2). A stuck cell or a broken net would not do that. A
+delay on the SRAM's read data could not help, because the macros' BIST
+inputs already moved with the clock edge:
+
+.. code-block:: text
+
+   flop check on the kit's models, D rises at 1 ns, clk at 2 ns
+   sg13g2_sdfrbp_2 Q moves at 2.000 ns with SCE 0
+   sg13g2_sdfrbp_1 Q moves at 2.000 ns with SCE 0
+   FLOP CHECK FAIL
+
+   lane 0 range macro, first BIST writes (ps)
+   282620 clk 1
+   282620 A_BIST_ADDR 000000001
+
+The harness now builds a work copy of the kit's cell models in which every
+flop's clock-to-output paths carry 0.1 ns and no condition, as the kit's
+other flops state them, so the SDF files are gone. A short self-test fails
+every check whose flop types do not move 0.1 ns after the clock with
+``SCE`` low and high. The scan check was not affected in shift, where
+``SCE`` is high, but its capture cycle was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlists
+     - Before
+     - After
+   * - top-18 final, lane-13 final
+     - 16 of 20 macros fail (87fff), 5,127 cycles
+     - all 20 pass from AHB-Lite and from the TAP, 5,127 cycles
+   * - top-18 final, lane-13 synthesized
+     - all pass
+     - not run again
+   * - top synthesized, lane-13 final
+     - 4 range macros fail (84210)
+     - not run again
+
+Results
+-------
+
+Every run below is on the lane-13 and top-18 finals with the harness of
+commit 493e235. Run times are wall-clock on a shared machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+     - Run time
+   * - BIST
+     - pass
+     - 5,127 cycles from either start (done seen 5,152 cycles after the
+       AHB-Lite start), 20 of 20 macros pass in the AHB-Lite, MBIST_STATUS and
+       TAP-started reports
+     - 619 s beside three other runs
+   * - BIST, planted fault
+     - fails as it must
+     - lane 2 model1, word 17 bit 5 stuck at 0: fail bits 00800 in all
+       three reports, the other 19 macros pass
+     - 622 s beside three other runs
+   * - TAP
+     - pass
+     - IDCODE 05dda0c1 after ``trst_n``, after an IR scan and after
+       Test-Logic-Reset, 32 bits from TDI to TDO behind it, BYPASS and an
+       unused code return every bit one shift later, Capture-IR 0001
+     - 265 s
+   * - Four-state reset
+     - pass
+     - 638 cycles, 0 with an unknown control output
+     - 205 s
+   * - Scan
+     - pass
+     - 32 chains of 667 to 672 flops (21,472 in all), 2,145 cycles at 40 ns
+       with the capture at cycle 1,408; every unloaded bit equals its flop's
+       Q after the capture, every flop on an ungated clock took its D, and
+       every flop behind a clock gate took its D or held its value (0 to 96
+       held a chain); no unknown bit
+     - 1,647 s beside three other runs
+
+Each check prints the commit and the netlists' checksums first, and fails
+on a missing file or tool, a build warning, a time-out or a missing pass
+line. Each was seen failing on a bad input: a missing netlist (all four);
+the planted fault above; the lane netlist with one flop's scan input on
+chain 7 tied low (scan, ``break``: chain 7 length 0, ``SCAN CHECK FAIL``); the top netlist with ``tdi`` tied low before its
+input buffer (TAP, 6 errors, IDCODE and BYPASS data read as zeros); the top
+netlist with the input of ``hreadyout``'s output buffer left open
+(four-state reset, ``MISS hreadyout is x at cycle 3``). A first attempt at
+the last one, with the reset of the ``m_rec_tvalid`` register tied off,
+still passed, because that register loads a known value at the first clock
+edge.
+
+What was not run or not checked
+-------------------------------
+
+- The scan check was not moved to Verilator, so it was not made faster.
+  The kit's cell models are built on user-defined primitives, and the check
+  needs four-state values to report unknown captures. It still takes about
+  25 minutes, most of it in the shift, where every chain toggles the logic
+  behind it.
+- The capture runs at the 40 ns shift period, not at 115 MHz, and no run
+  uses the extracted delays. Timing in every mode is left to static timing.
+- Each run simulates the whole chip. The lane's final netlist is never
+  simulated alone, so its lane-level figures are those of its four
+  instances.
+- The BIST runs use the kit's behavioural SRAM model, which has no timing.
+- 103 of the top's scan flops are off the chains, as planned for the TCK
+  domain. The chain trace counts them but no run tests them.
+- Whether a clock gate was open at the capture is not checked, so a flop
+  behind a gate that held its value is not told from one that should have
+  taken its D.
