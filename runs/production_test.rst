@@ -135,10 +135,11 @@ Each check prints the commit and the netlists' checksums first, and fails
 on a missing file or tool, a build warning, a time-out or a missing pass
 line. Each was seen failing on a bad input: a missing netlist (all four);
 the planted fault above; the lane netlist with one flop's scan input on
-chain 7 tied low (scan, ``break``: chain 7 length 0, ``SCAN CHECK FAIL``); the top netlist with ``tdi`` tied low before its
-input buffer (TAP, 6 errors, IDCODE and BYPASS data read as zeros); the top
-netlist with the input of ``hreadyout``'s output buffer left open
-(four-state reset, ``MISS hreadyout is x at cycle 3``). A first attempt at
+chain 7 tied low (scan, ``break``: chain 7 length 0, ``SCAN CHECK FAIL``);
+the top netlist with ``tdi`` tied low before its input buffer (TAP, 6
+errors, IDCODE and BYPASS data read as zeros); the top netlist with the
+input of ``hreadyout``'s output buffer left open (four-state reset,
+``MISS hreadyout is x at cycle 3``). A first attempt at
 the last one, with the reset of the ``m_rec_tvalid`` register tied off,
 still passed, because that register loads a known value at the first clock
 edge.
