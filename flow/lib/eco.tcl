@@ -27,7 +27,22 @@ proc eco_stage {source_stage} {
   stage_start 5_eco
   load_stage $source_stage
   set_route_adjustments
-  extract_corner_parasitics $build_dir/5_eco_before
+
+  # Extraction rewrites the wires that it reads, and the router then stopped
+  # on non-orthogonal segments (DRT-1010), so the routed database is
+  # extracted in a session of its own.
+  set script $build_dir/5_eco_extract.tcl
+  set channel [open $script w]
+  puts $channel [list read_db $build_dir/$source_stage.odb]
+  puts $channel [list define_process_corner -ext_model_index 0 typical]
+  puts $channel [list extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules]
+  puts $channel [list write_spef $build_dir/5_eco_before.spef]
+  close $channel
+  exec openroad -threads 4 -no_init -no_splash -exit $script >@ stdout 2>@ stderr
+  foreach corner $::kit_loaded_corners {
+    kit_scaled_spef $build_dir/5_eco_before.spef $corner $build_dir/5_eco_before_$corner.spef
+    read_spef -corner $corner $build_dir/5_eco_before_$corner.spef
+  }
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/5_eco.drv_before.rpt
@@ -105,12 +120,12 @@ proc eco_stage {source_stage} {
   set drc_count [detailed_route_num_drvs]
   puts "ECO ROUTE: $drc_count violations after the last iteration, $round antenna rounds"
 
+  stage_save
   extract_corner_parasitics $build_dir/5_eco_after
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_stage slow
   report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/5_eco.drv_after.rpt
-  stage_save
   if {![design_is_routed]} {
     error "$::design: nets left unrouted after the ECO"
   }
