@@ -36,8 +36,8 @@ set lane_db [setting TARGETS_LANE_DB [latest_stage build/sdd_lane {final 5_route
 set top_db [setting TARGETS_TOP_DB [latest_stage build/sdd_top {final 5_route 5_groute 4_clock 4_1_tree 3_place}]]
 set lane_netlist [setting TARGETS_LANE_NETLIST [final_file $lane_db build/sdd_lane/final.v]]
 set top_netlist [setting TARGETS_TOP_NETLIST [final_file $top_db build/sdd_top/final.v]]
-set lane_spef [setting TARGETS_LANE_SPEF [final_file $lane_db build/sdd_lane/final.spef]]
-set top_spef [setting TARGETS_TOP_SPEF [final_file $top_db build/sdd_top/final.spef]]
+set lane_spef [setting TARGETS_LANE_SPEF [final_file $lane_db build/sdd_lane/final_{corner}.spef]]
+set top_spef [setting TARGETS_TOP_SPEF [final_file $top_db build/sdd_top/final_{corner}.spef]]
 set lane_view_lib [setting TARGETS_LANE_LIB build/sdd_lane/views/sdd_lane_slow.lib]
 set work [setting TARGETS_WORK build/gate/targets]
 set corners {slow fast}

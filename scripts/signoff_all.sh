@@ -45,7 +45,7 @@ top=build/sdd_top/final.v
 lane=build/sdd_lane/final.v
 step targets openroad -no_init -no_splash -exit scripts/check_targets.tcl
 step flat_timing env TOP_NETLIST=$top LANE_NETLIST=$lane \
-  TOP_SPEF=build/sdd_top/final.spef LANE_SPEF=build/sdd_lane/final.spef \
+  TOP_SPEF=build/sdd_top/final_{corner}.spef LANE_SPEF=build/sdd_lane/final_{corner}.spef \
   sta -no_init -no_splash -exit scripts/flat_timing.tcl
 step lane_scan_inputs env LANE_NETLIST=$lane sta -no_init -no_splash -exit scripts/check_lane_scan_inputs.tcl
 step scan scripts/check_scan.sh "$top" "$lane"
