@@ -145,15 +145,59 @@ module sdd_run_list #(
     assign slot_label[s] = label_q;
   end
 
-  // HEAD READ
-  // A slot written in the last cycle belongs to the current row, which the head reaches
-  // only after a row end, so the head never needs the pending write. It can need the
-  // pending relabel, which is applied here.
-  logic [LABEL_BITS-1:0] head_label_stored;
+  // MARK SLOT COPY
+  // A copy of the current row's first slot, kept with the same writes and relabels
+  // as the slot itself, so that a row end hands the head its fields from registers.
+  logic [8:0]            mark_start;
+  logic [8:0]            mark_end;
+  logic [LABEL_BITS-1:0] mark_label;
+  logic                  mark_written;
+  logic                  mark_relabeled;
+  logic [8:0]            mark_start_next;
+  logic [8:0]            mark_end_next;
+  logic [LABEL_BITS-1:0] mark_label_next;
 
-  assign head_start        = slot_start[head];
-  assign head_end          = slot_end[head];
-  assign head_label_stored = slot_label[head];
-  assign head_label        = (relabel_pending && head_label_stored == relabel_loser) ? update_label : head_label_stored;
+  assign mark_written    = write_pending && write_slot == mark;
+  assign mark_relabeled  = relabel_pending && mark_label == relabel_loser;
+  assign mark_start_next = mark_written ? write_start : mark_start;
+  assign mark_end_next   = mark_written ? write_end : mark_end;
+  assign mark_label_next = (mark_written || mark_relabeled) ? update_label : mark_label;
+
+  always_ff @(posedge clk) begin
+    mark_start <= mark_start_next;
+    mark_end   <= mark_end_next;
+    mark_label <= mark_label_next;
+  end
+
+  // HEAD READ
+  // The head's fields are registers, loaded a cycle ahead from the slot after the
+  // head or from the mark copy. The slot after the head still lacks the pending
+  // relabel, and a merge in the same cycle relabels it too, so both are applied on
+  // the way in. A slot pushed in the last cycle belongs to the current row, which
+  // the head reaches only after a row end, so the slot read never needs the
+  // pending push.
+  logic [8:0]            ahead_start;
+  logic [8:0]            ahead_end;
+  logic [LABEL_BITS-1:0] ahead_label_stored;
+  logic [LABEL_BITS-1:0] ahead_label;
+
+  assign ahead_start        = slot_start[head_next];
+  assign ahead_end          = slot_end[head_next];
+  assign ahead_label_stored = slot_label[head_next];
+  assign ahead_label        = (relabel_pending && ahead_label_stored == relabel_loser) ? update_label : ahead_label_stored;
+
+  always_ff @(posedge clk) begin
+    if (row_end) begin
+      head_start <= mark_start_next;
+      head_end   <= mark_end_next;
+      head_label <= mark_label_next;
+    end else if (pop) begin
+      head_start <= ahead_start;
+      head_end   <= ahead_end;
+      head_label <= (merge && ahead_label == merge_loser) ? push_label : ahead_label;
+    end else if (merge && head_label == merge_loser) begin
+      head_label <= push_label;
+    end
+  end
 
 endmodule
