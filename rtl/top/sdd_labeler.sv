@@ -287,6 +287,13 @@ module sdd_labeler #(
   assign step      = !stall && !abort;
   assign fifo_pop  = step && (extend || (push && input_run) || load || row_end);
 
+  // Every table operation also needs the update, so the table's strobes take
+  // op_ready directly. This keeps the scan's compares off the row end's path to
+  // the entries.
+  logic table_step;
+
+  assign table_step = op_ready && !abort;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_valid   <= 1'b0;
@@ -420,12 +427,12 @@ module sdd_labeler #(
     .clear              (abort),
     .free_any           (free_any),
     .free_label         (free_label),
-    .allocate           (step && allocate),
-    .seen_set           (step && push && push_label != '0),
+    .allocate           (table_step && allocate),
+    .seen_set           (table_step && push && push_label != '0),
     .seen_label         (push_label),
-    .merge              (step && union_merge),
+    .merge              (table_step && union_merge),
     .merge_loser        (loser),
-    .close              (step && row_end),
+    .close              (table_step && row_end),
     .close_all          (input_frame_end),
     .close_tag          (band_tag),
     .close_offset       (row_offset),
