@@ -334,15 +334,23 @@ Labeler
   The run list holds the previous and the current row's runs in 80 slots.
   A push or a relabel reaches the slots one cycle after the labeler decides
   it, through a register of the operation, so each slot's clock gate decodes
-  registers only. The head read applies a relabel that is still pending. A
-  slot pushed in the last cycle belongs to the current row, which the head
-  reaches only after a row end, so the head never needs a pending push. The
-  statistics update takes its operation register on the same terms: the
-  register loads whenever the update could take an operation, and its busy
-  flag says whether it holds one. Neither change moves a cycle at the ports. It starts a band's first row only once
-  every record of the bands before it has been sent, so the entries those
-  records free are free for the new band whatever the pacing of
-  ``m_rec_tready``. In normal operation this never waits, because a band's
+  registers only. The statistics update takes its operation register on the
+  same terms: the register loads whenever the update could take an
+  operation, and its busy flag says whether it holds one.
+
+  The head's start, end and label are registers too. They are loaded one
+  cycle ahead, on a pop from the slot after the head and on a row end from a
+  copy of the current row's first slot, which takes the same writes and
+  relabels as that slot. A relabel still pending and a merge in the same
+  cycle are applied to the label on its way in. A slot pushed in the last
+  cycle belongs to the current row, which the head reaches only after a row
+  end, so the slot read never needs a pending push. The region table's
+  strobes wait only for the update's ready, because every table operation
+  also needs the update. None of this moves a cycle at the ports.
+
+  The labeler starts a band's first row only once every record of the bands
+  before it has been sent, so the entries those records free are free for
+  the new band whatever the pacing of ``m_rec_tready``. In normal operation this never waits, because a band's
   records leave at least 4,000 cycles before the next band's rows reach the
   labeler. During a long ``m_rec_tready`` stall the wait holds the row
   streamers, then the lanes' range buffers, and finally the input.

@@ -93,6 +93,22 @@ Changes after the freeze
      - run top-18 port-register skew at the slow corner: 0.796 ns against
        0.5 ns, 124 of 527 port registers over, worst the lane beat register
        ``rng_data[104]`` at 4.743 ns against a mean of 3.946 ns
+   * - c4d98f4
+     - the run list's head start, end and label are registers, loaded a
+       cycle ahead from the slot after the head (with the pending and the
+       same-cycle relabel) or, at a row end, from a copy of the current
+       row's first slot
+     - trial placement of the top after the run-list change: -0.37 ns from
+       ``u_run_list.head`` through the 80-way head read and the relabel
+       bypass to ``u_table.entry_tag`` and ``entry_offset``; run top-18
+       missed by up to -0.452 ns at the same entries after routing
+   * - 80db813
+     - the region table's allocate, seen, merge and close strobes take the
+       update's ``op_ready`` instead of the labeler's ``step``, which every
+       one of them implies
+     - the same two paths: the row end reached ``entry_tag``,
+       ``entry_offset`` and ``entry_closed`` only through the scan's
+       compares
 
 We checked the three changes on the RTL and on a fresh synthesis of the
 top (flow synthesis, lanes as black boxes). The bench passed all 16 items
@@ -180,3 +196,81 @@ the synchroniser's own flops take ``rst_n`` at theirs. The constraints time
 ``rst_n`` against clk with the test budget and bound every clk to tck path
 to one core period, so that check stays open until the constraints treat
 ``rst_n`` to the tck synchroniser as a reset crossing.
+
+Head read of the run list
+-------------------------
+
+A trial placement of the top after dffc359 (slow corner, 1.12 times the
+capacitance, ideal clocks) missed setup at the region table's entries. The
+worst path started at the run list's head pointer, went through the 80-way
+read of the head slot and the pending relabel's compare and multiplexer,
+then through the scan, the stall and ``step`` to the table's row-end
+strobe:
+
+.. code-block:: text
+
+   Startpoint: u_labeler.u_run_list.head[1]$_DFFE_PN0P_
+   Endpoint: u_labeler.u_table.entry_tag[5]$_DFFE_PP_
+                                     8.41   data arrival time
+                                    -0.37   slack (VIOLATED)
+
+Since c4d98f4 the head's fields are registers, so the scan compares the
+current run with registers and the 80-way read ends at those registers. The
+pointer still reaches the scan through ``head_valid``, a compare of the head
+with the mark. Since 80db813 the row end's strobe no longer waits for the
+scan, so the entries' row-end registers have no path from the head at all.
+
+Logic depth from the head to the table's entry registers, in cells from
+the launching register, measured with OpenSTA at the slow corner on the
+synthesized netlist with ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Before (commit 971d1b2)
+     - After (commit 80db813)
+   * - ``entry_tag``, ``entry_offset``, ``entry_closed``
+     - 26
+     - no path
+   * - ``entry_open``, ``entry_seen``, from the head pointer
+     - 28
+     - 18
+   * - ``entry_open``, ``entry_seen``, from the head's field registers
+     - (no such registers)
+     - 26
+   * - worst arrival at an entry register
+     - 24.03 ns
+     - 4.28 ns (slack 3.91 ns)
+
+The synthesized netlist holds no buffers, so the earlier arrival mostly
+shows ``head[0]`` driving 507 loads. The later one has no such net and is
+the better guide to the placed design. Synthesis gives 18,093 cells against
+19,052, with 44 more registers (the head's fields and the copy of the
+current row's first slot). The multiplexers of the old head read and its
+relabel bypass go away.
+
+We ran the bench on c4d98f4 once with the previous run list beside the new
+one and compared their head outputs in every cycle with a valid head. The
+12 runs compared 224,197 cycles without a difference.
+
+On 80db813 ``signoff run --only lock,design,bench,coverage,mutants``
+passes. The bench passes all 16 items with the figures unchanged
+(tile_cycles 405, record_latency_min and record_latency_max 8,192,
+stall_cycles 0, line_cycles 1,150). Lines are covered to 99.38% (1,928 of
+1,940) and branches to 98.84% (936 of 947). Mutants are caught 26 of 30
+over all modules and 18 of 20 in control, with the same six survivors as
+before.
+
+One new branch is not reached: a pop in the same cycle as a merge whose
+loser is also the label of the slot after the head. This takes a region
+whose previous-row runs are joined above (a U shape) and that a current run
+merges with a region on its left. No case holds one yet.
+
+Still open:
+
+- ``entry_open`` and ``entry_seen`` are reached from the head's field
+  registers through the scan's compares, the push and the allocate decision
+  (26 cells), and from the head pointer through ``head_valid`` (18 cells).
+- Setup at the table's entries has not been measured on a placed or routed
+  top since these changes.
