@@ -26,7 +26,7 @@ proc lane_pin_arrival {name} {
 
 proc eco_edits {} {
   set count 0
-  for {set round 0} {$round < 20} {incr round} {
+  for {set round 0} {$round < 30} {incr round} {
     sta::worst_slack -max
     set arrivals [dict create]
     foreach name $::lane_insts {
@@ -39,7 +39,8 @@ proc eco_edits {} {
       if {$latest - $arrival <= 0.05} {
         continue
       }
-      set cell [expr {$latest - $arrival > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+      # A delay cell adds about 0.6 ns here, a small buffer about 0.1 ns
+      set cell [expr {$latest - $arrival > 0.7 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
       lassign [[[ord::get_db_block] findInst clk_${name}_driver] getLocation] x y
       set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
       insert_buffer -buffer_cell $cell -load_pins [list $name/clk] \

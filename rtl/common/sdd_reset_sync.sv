@@ -1,4 +1,4 @@
-// Reset synchroniser: asynchronous assertion, release after two edges of its own clock.
+// Reset synchroniser: asynchronous assertion, release after two clk edges.
 module sdd_reset_sync (
   input  logic clk,
   input  logic rst_n,
