@@ -134,6 +134,59 @@ foreach name $lane_insts {
   [[$block findInst $name] findITerm clk] connect $net
 }
 
+# LANE RESETS
+# The lanes' rst_n pins sit on their south edges beside clk. Placement
+# repair left lane 3's reset buffer on the far side of the lane, and global
+# routing then crossed the lane on Metal2, where its abstract leaves no room
+# (301 overflows in a trial). The reset takes the clock's path instead: a
+# trunk down the strip, a tap at the west end of each lane's south channel
+# and a driver under the pin, all kept from repair.
+proc drop_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+set reset_net [$block findNet rst_core_n]
+if {$reset_net eq "NULL"} {
+  error "no rst_core_n net"
+}
+set reset_trunk [odb::dbNet_create $block rst_lane_trunk_net]
+clock_buffer rst_lane_root sg13g2_buf_8 8.0 [expr {$port_y - 14.0}] $reset_net $reset_trunk
+set reset_nets [list rst_lane_trunk_net]
+foreach name $lane_insts {
+  set term [[$block findInst $name] findITerm rst_n]
+  lassign [$term getAvgXY] ok x y
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
+  set old [$term getNet]
+  $term disconnect
+  drop_unloaded $old
+  set spoke [odb::dbNet_create $block rst_${name}_spoke_net]
+  clock_buffer rst_${name}_tap sg13g2_buf_8 [expr {$lane_x - 24.0}] [expr {$y - 20.0}] $reset_trunk $spoke
+  set net [odb::dbNet_create $block rst_${name}_net]
+  clock_buffer rst_${name}_driver sg13g2_buf_4 [expr {$x - 12.0}] [expr {$y - 20.0}] $spoke $net
+  $term connect $net
+  lappend reset_nets rst_${name}_spoke_net rst_${name}_net
+}
+set_dont_touch [get_nets $reset_nets]
+puts "CLOCK lane resets from the strip: [llength $reset_nets] nets kept from repair"
+
 # REGISTER BRANCHES
 # The clock gates of each side hang on a tree of their own, which starts
 # beside that side's register root. Hung from the register tree's leaves,
