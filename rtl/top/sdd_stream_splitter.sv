@@ -221,12 +221,14 @@ module sdd_stream_splitter (
   assign band_last_accept  = range_keep && range_beat_end && range_line_end;
 
   // The scheduler stamps the band two cycles after acceptance at the port and allows for them.
+  // A last beat that the port took in the cycle of a BIST start reaches the bank in the abort
+  // cycle, so it is dropped here like the rest of the band.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       band_last_beat <= 1'b0;
       band_frame_end <= 1'b0;
     end else begin
-      band_last_beat <= band_last_accept;
+      band_last_beat <= band_last_accept && !abort_inspection;
       band_frame_end <= range_band_end;
     end
   end
@@ -457,8 +459,8 @@ module sdd_stream_splitter (
   end
 
   // The lanes' copy drives only their configuration pins, which face the spine, so it can be
-  // placed there. It changes three cycles after the band's last beat is accepted, which is the
-  // earliest cycle in which a lane can take the next band's first beat.
+  // placed there. It changes four cycles after the band's last beat is accepted at the port,
+  // which is the earliest cycle in which a lane can take the next band's first beat.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_frame_bands   <= 8'd10;
