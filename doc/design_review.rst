@@ -135,3 +135,138 @@ flow's stages.
        with the band through the lanes, the labeler and the scheduler. The
        model stream's frames are tracked separately.
      - ``config`` run
+
+First full pass
+---------------
+
+Reading the runs of the first full pass (lane-13 and top-18) against the
+sign-off reports gave a second list. Each fault is a cause, and the covering
+run is the one whose figure shows it fixed. Runs lane-14 and top-19 are the
+second full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The flow extracted and estimated at nominal RC while sign-off scales
+       capacitance by 1.12 at the slow corner. Lane-13 met setup by 0.164 ns
+       in the flow and missed it by 0.242 ns at sign-off, with SRAM pin slew
+       and load over.
+     - high
+     - Every estimate and extraction of the flow takes sign-off's scaling per
+       corner, and a scripted ECO stage repairs the routed lane against its
+       own scaled extraction.
+     - runs/flow_parasitics.rst; lane-14 ECO and sign-off
+   * - P2
+     - The spine's 30 um TopMetal1 straps reached the Metal1 rails through
+       stacks as wide as the strap, which closed Metal2 to Metal5 under them
+       (3,513 of 3,547 routing violations in top-18, an LVS short and DRC
+       markers).
+     - high
+     - Four cuts a rail at each crossing, centred in the strap.
+     - Trial top-19a (detailed routing to 0 violations in five rounds);
+       top-19 routing, LVS and DRC
+   * - P3
+     - The top's route stage stopped at eight rounds and left antenna repair
+       out, so violations went on to sign-off.
+     - medium
+     - The top routes to convergence with antenna rounds, and the stage fails
+       on any violation left.
+     - top-19 route stage
+   * - P4
+     - About 30 logic levels from the run list's head to every slot's clock-gate
+       enable (-0.604 ns over 514 endpoints in top-18), and 26 from the head to
+       the region table.
+     - high
+     - Slot writes and relabels land a cycle after the decision, and the
+       head's fields are registers loaded a cycle ahead (runs/rtl_freeze.rst).
+     - Bench and mutants unchanged; top-19 slack
+   * - P5
+     - Port registers spread over 0.796 ns against 0.5 ns, because the lane
+       beat registers took the stream inputs along the strip.
+     - medium
+     - One bank of port registers by the west pins takes every stream input,
+       and the scheduler's offset allows for the added cycle.
+     - top-19 clocks check
+   * - P6
+     - Recovery failed in capture and shift through the test-mode reset
+       bypass, and in func from the reset synchroniser, and rst_n reached a
+       tck register's reset pin.
+     - high
+     - The reset protocol of each mode is in the specification, shift and
+       capture hold rst_n high, the flow times recovery and removal, the
+       lanes' resets get a planned trunk, and the TAP's start toggle has its
+       own tck reset synchroniser.
+     - top-19 slack, recovery and removal in five modes
+   * - P7
+     - Gated registers, among them the stream inputs' skid registers, came
+       about a gate and a tree later than the free ones (hold -0.085 ns).
+     - medium
+     - The clock gates of each side hang on a tree of their own, and the
+       branches are balanced by their registers' mean arrival.
+     - top-19 hold
+   * - P8
+     - Lane flops spread 0.904 ns over the four lanes at the slow corner,
+       because the router made lane 1's clock spoke twice as long as the
+       others (pins 0.48 ns apart).
+     - medium
+     - The top's ECO stage balances the lanes' clock pins on the extracted
+       wires.
+     - Layout targets on the top-19 finals
+   * - P9
+     - Lane utilization 56.4% routed against 52%.
+     - low
+     - The rows are sized for the routed area at 52% (growth 1.17 over the
+       synthesized area), within the 765 um height of the outline.
+     - lane-14 (52.5% routed)
+   * - P10
+     - The final-netlist BIST failed on 16 of 20 macros in the project's
+       harness and passed at sign-off.
+     - high
+     - The harness's copy of the cell models gives every flop a clock-to-output
+       delay with SCE low, which Icarus had dropped, so no race remains through
+       the clock tree (runs/production_test.rst).
+     - BIST from AHB-Lite and TAP, planted-fault run
+   * - P11
+     - The layout targets reported the TAP crossing's start synchroniser as
+       split on a chain.
+     - low
+     - The stitch had kept the pair together. The check now finds the second
+       stage by its data input, since synthesis names it after its output.
+     - Layout targets on the top-19 finals
+   * - P12
+     - Two whole sign-off runs of lane-13 disagreed on the RTL check, behind
+       two sized casts inside a concatenation.
+     - medium
+     - Both lines are plain concatenations, proven equal.
+     - lane-14 RTL check, run twice
+   * - P13
+     - The flat timing script counted 128 lane-pin exception lines as unread.
+     - low
+     - The lanes' scan exception is only set where the lanes are views.
+     - Flat timing on the top-19 finals
+   * - P14
+     - Slew and load misses on the top's reset and configuration trees.
+     - medium
+     - Repair aims 20% past the limits, and the flow repairs data nets to a
+       0.8 ns slew.
+     - top-19 electrical
+   * - P15
+     - The strip and spine had been widened from the plan without the
+       specification saying so.
+     - low
+     - The specification gives 160 um and 460 um with the runs behind them,
+       and the layout targets hold those.
+     - Layout targets
+   * - P16
+     - Three reachable lane mutants survived.
+     - medium
+     - Two new checks kill two of them. The third cannot be reached by any
+       stream the interface allows.
+     - tb/README.rst, lane mutants 27 of 30

@@ -58,3 +58,11 @@ top-18,sdd_top,5_route,-0.140,-0.26,not run,0,3547,171065,653146,27.0,cells with
 top-18,sdd_top,final,-0.219,-8.66,0.26,0,3547,171065,653146,27.0,extracted with the kit's RCX rules at nominal RC
 lane-13,sdd_lane,signoff,-0.242,-0.95,-0.005,0,0,52096,727607,56.4,whole sign-off in five modes: 25 checks pass; setup 8 endpoints and hold 1 endpoint; 3 SRAM input slews and 1 SRAM output load over; power 29.32 mW; drop 0.060%
 top-18,sdd_top,signoff,-0.604,-119.9,-0.085,0,3546,30704,653146,27.0,whole sign-off in five modes (func slow figures): 21 checks pass; routing shorts; LVS VDD-VSS short; 58 antenna nets; 15 DRC markers; recovery in shift and capture; port skew 0.796 ns; power 125.85 mW; drop 0.455%
+lane-14,sdd_lane,3_place,0.301,0.00,not run,not run,not run,50456,690345,49.5,145 rows (growth 1.17 at 52%, die 2551.20 x 763.56 um); slow corner at 1.12 times nominal capacitance from here on
+lane-14,sdd_lane,4_clock,0.404,0.00,not run,not run,not run,52345,729089,52.2,recovery and removal checks seen by repair
+lane-14,sdd_lane,5_groute,0.024,0.00,not run,0,not run,52587,732504,52.5,no overflow
+lane-14,sdd_lane,5_route,-0.135,-0.14,not run,0,0,125559,732510,52.5,cells with fill; 0 violations, one antenna round; 65 min at 8 threads beside other runs; slack on placement estimates
+lane-14,sdd_lane,5_eco,0.053,0.00,0.062,0,0,125558,732557,52.5,ECO on the routed lane against its own scaled extraction: started at +0.053 setup and +0.034 hold; 2 buffers and 2 hold buffers; 0 violations after rerouting 4 nets
+lane-14,sdd_lane,final,0.053,0.00,0.062,0,0,125558,732557,52.5,per-corner SPEF copies (capacitance 1.12 and 0.88)
+top-19a,sdd_top,5_route,not run,not run,not run,0,0,31009,661075,27.3,trial: top-18 netlist and lane-13 views with the four-cut grid; detailed routing 14308 / 4091 / 3208 / 71 / 0 violations in five rounds (top-18 left 3547 after eight); stopped during antenna rounds
+top-19b,sdd_top,4_clock,-0.008,-0.01,not run,not run,not run,32764,684034,28.3,trial: RTL with the port bank and registered run-list writes; gates on their own trees; 0.8 ns flow slew; global route then overflowed 301 times where lane 3's reset buffer sat beyond the lane
