@@ -4,18 +4,18 @@ sdd_lane,bench_record_latency_max,8192
 sdd_lane,bench_record_latency_min,8192
 sdd_lane,bench_stall_cycles,0
 sdd_lane,bench_tile_cycles,405
-sdd_lane,cell_area_um2,727607
-sdd_lane,core_area_um2,1.8192e+06
-sdd_lane,die_area_um2,1.84192e+06
+sdd_lane,cell_area_um2,732557
+sdd_lane,core_area_um2,1.92508e+06
+sdd_lane,die_area_um2,1.94799e+06
 sdd_lane,excepted_endpoints,128
 sdd_lane,exceptions,12
-sdd_lane,hold_slack_ns,-0.005231
+sdd_lane,hold_slack_ns,0.062006
 sdd_lane,period_ns,8.695
-sdd_lane,power_mw,29.322
-sdd_lane,setup_slack_ns,-0.242264
-sdd_lane,synth_cells,41422
+sdd_lane,power_mw,29.3324
+sdd_lane,setup_slack_ns,0.053478
+sdd_lane,synth_cells,41721
 sdd_lane,timed_endpoints,50208
-sdd_lane,wire_length_um,2.59779e+06
+sdd_lane,wire_length_um,2.55457e+06
 sdd_top,bench_line_cycles,1150
 sdd_top,bench_record_latency_max,8192
 sdd_top,bench_record_latency_min,8192

@@ -66,3 +66,4 @@ lane-14,sdd_lane,5_eco,0.053,0.00,0.062,0,0,125558,732557,52.5,ECO on the routed
 lane-14,sdd_lane,final,0.053,0.00,0.062,0,0,125558,732557,52.5,per-corner SPEF copies (capacitance 1.12 and 0.88)
 top-19a,sdd_top,5_route,not run,not run,not run,0,0,31009,661075,27.3,trial: top-18 netlist and lane-13 views with the four-cut grid; detailed routing 14308 / 4091 / 3208 / 71 / 0 violations in five rounds (top-18 left 3547 after eight); stopped during antenna rounds
 top-19b,sdd_top,4_clock,-0.008,-0.01,not run,not run,not run,32764,684034,28.3,trial: RTL with the port bank and registered run-list writes; gates on their own trees; 0.8 ns flow slew; global route then overflowed 301 times where lane 3's reset buffer sat beyond the lane
+lane-14,sdd_lane,signoff,0.053,0.00,0.062,0,0,52587,732557,52.5,whole sign-off in five modes: 26 checks pass; slack failed only on the two lane-13 pending rows that nothing fails under any more; open: one SRAM output load (A_DOUT[14] 65.5 fF against 64 fF) and the RTL check (265 registers, as in lane-13's second run); power 29.33 mW; drop 0.051%; die 1,947,990 um2
