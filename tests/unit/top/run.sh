@@ -110,6 +110,11 @@ m=$(mutate lane3_during_halt "$rtl/top/sdd_stream_splitter.sv" \
 run mutant_lane3_during_halt tb_stream_splitter $common "$rtl/top/sdd_skid_buffer.sv" "$m" "$bench/tb_stream_splitter.sv"
 expect_fail mutant_lane3_during_halt
 
+m=$(mutate last_beat_in_abort "$rtl/top/sdd_stream_splitter.sv" \
+    "band_last_beat <= band_last_accept && !abort_inspection;" "band_last_beat <= band_last_accept;")
+run mutant_last_beat_in_abort tb_stream_splitter $common "$rtl/top/sdd_skid_buffer.sv" "$m" "$bench/tb_stream_splitter.sv"
+expect_fail mutant_last_beat_in_abort
+
 m=$(mutate ready_in_reset "$rtl/top/sdd_ahb_front.sv" \
     "assign hreadyout = !error_first && !(data_active && !core_ready);" \
     "assign hreadyout = !error_first;")

@@ -215,8 +215,10 @@ module tb_stream_splitter;
   end
 
   // BAND LAST BEAT
-  // band_last_beat follows the acceptance by one cycle.
+  // band_last_beat follows the acceptance by two cycles, the first in the port bank. An abort in
+  // either cycle drops it.
   bit expected_last;
+  bit expected_last_bank = 0;
   bit expected_last_before = 0;
   always @(posedge clk) begin
     if (rst_n) begin
@@ -225,9 +227,11 @@ module tb_stream_splitter;
       if (scoreboard_on && (band_last_beat != expected_last_before)) begin
         fail($sformatf("band_last_beat %0b, expected %0b", band_last_beat, expected_last_before));
       end
-      expected_last_before = expected_last && !abort_inspection;
+      expected_last_before = expected_last_bank && !abort_inspection;
+      expected_last_bank   = expected_last && !abort_inspection;
     end else begin
       expected_last_before = 0;
+      expected_last_bank   = 0;
     end
   end
 
@@ -366,19 +370,19 @@ module tb_stream_splitter;
   end
 
   // BAND CONFIGURATION RULES
-  // The lanes' configuration changes three cycles after the band's last beat is accepted,
-  // two after band_last_beat, and holds the shadow of the cycle after acceptance.
+  // The lanes' configuration changes four cycles after the band's last beat is accepted,
+  // two after band_last_beat, and holds the shadow of the cycle of band_last_beat.
   logic [14:0] tolerance_before;
   logic [14:0] shadow_before [2];
   logic [7:0]  frame_bands_before;
   logic        last_before [2];
-  logic        frame_end_before [3];
+  logic        frame_end_before [4];
   logic        synced_before [2];
   always @(posedge clk) begin
     if (rst_n && synced_before[1]) begin
       if (cfg_tolerance != tolerance_before && !last_before[1]) fail("tolerance changed inside a band");
       if (last_before[1] && cfg_tolerance != shadow_before[1]) fail("band took a stale tolerance");
-      if (cfg_frame_bands != frame_bands_before && !(last_before[1] && frame_end_before[2])) fail("frame length changed inside a frame");
+      if (cfg_frame_bands != frame_bands_before && !(last_before[1] && frame_end_before[3])) fail("frame length changed inside a frame");
     end
     tolerance_before    <= cfg_tolerance;
     shadow_before[0]    <= shadow_tolerance;
@@ -389,6 +393,7 @@ module tb_stream_splitter;
     frame_end_before[0] <= (data_line(s_range_tdata) == 8 * int'(cfg_frame_bands) - 1);
     frame_end_before[1] <= frame_end_before[0];
     frame_end_before[2] <= frame_end_before[1];
+    frame_end_before[3] <= frame_end_before[2];
     synced_before[0]    <= dut.range_sync;
     synced_before[1]    <= synced_before[0];
   end
@@ -564,6 +569,31 @@ module tb_stream_splitter;
     repeat (600) @(posedge clk);
     if (band_in_flight) fail("band_in_flight high after the frame that followed the abort");
     if (dut.lane3_pending != 2'd0) fail("lane 3 band count off after the abort");
+
+    // ABORT AT A BAND'S LAST BEAT
+    // Halt rises in the cycle in which the port takes a band's last range beat. The beat reaches
+    // the port bank in the abort cycle, so it must be dropped without a band_last_beat.
+    reset_dut();
+    queue_frames(1, 2, 400, 4);
+    @(negedge clk);
+    while (!(s_range_tvalid && s_range_tready && range_synced && data_beat(s_range_tdata) == 239 &&
+             data_line(s_range_tdata) % 8 == 7))
+      @(negedge clk);
+    halt = 1'b1;
+    @(negedge clk) abort_inspection = 1'b1;
+    @(negedge clk) abort_inspection = 1'b0;
+    clear_expectations();
+    range_synced = 0;
+    model_synced = 0;
+    bands_accepted = 0;
+    repeat (100) @(posedge clk);
+    if (band_in_flight || dut.bands_unsent != 3'd0 || dut.lane3_pending != 2'd0)
+      fail("band state left after an abort at a band's last beat");
+    @(negedge clk) halt = 1'b0;
+    queue_frames(1, 2, 400, 4);
+    drain(40000);
+    $display("abort at a last beat: bands after %0d", bands_accepted);
+    if (bands_accepted != 2) fail("the frame after the abort at a last beat did not complete");
 
     // RESET IN MID-TRAFFIC
     // rst_n in mid-band; the next frame after it is routed exactly and accepted at once.
