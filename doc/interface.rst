@@ -115,6 +115,13 @@ when a lane has no free half in its range buffer, and for a band's last range
 beat until the lanes have finished the previous band's tiles and the record
 queue has a free place.
 
+While that last beat is held back, ``tready`` can also fall one cycle early.
+The design decides ``tready`` a cycle ahead, before it sees whether the beat
+before the last is being accepted. When beat 238 of the band's last line is
+due and the source has no beat in a cycle with ``tready`` high, ``tready`` is
+low in the next cycle, so beat 238 waits one cycle. Beat 238 sent in the cycle
+after beat 237 is accepted is not held this way.
+
 Records
 -------
 
@@ -319,7 +326,7 @@ Where requests meet
    * - BIST start while a band is in flight
      - Inspection stops: both streams stall, every band in flight and every record not yet sent is dropped without a trailer, and BIST_ABORT is set if any was dropped. After done, the streams wait for the next ``tuser`` on each stream.
    * - Configuration write during a band
-     - The band keeps the values it started with. The next band takes the new tolerance and threshold, the next frame the new length.
+     - The band keeps the values it started with. The next band takes the new tolerance and threshold, the next frame the new length. A write counts for the next band when its data phase is no later than the cycle after the one in which the band's last range beat was accepted, which can be the cycle in which the next band's first beat is accepted. A write one cycle later counts from the band after that. The frame length follows the same rule at a frame's last band.
    * - AHB-Lite write and the hardware setting a STATUS bit in the same cycle
      - The bit is set (the set wins over the clear).
    * - LONGEST_TILE write and a tile ending in the same cycle
