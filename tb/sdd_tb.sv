@@ -354,6 +354,8 @@ module sdd_tb;
   int  beat_due [2] = '{default: 0};
   bit  source_valid [2] = '{default: 0};
   logic [35:0] source_beat [2] = '{default: 0};
+  int  range_hold_index = -1;              // range beat that is not accepted before range_hold_cycle
+  int  range_hold_cycle = 0;
 
   // band and line bookkeeping of the accepted range beats
   int  band_accept [MAX_BANDS];
@@ -482,7 +484,8 @@ module sdd_tb;
 
     // next beats
     for (int s = 0; s < 2; s++) begin
-      if (!source_valid[s] && line_busy[s] && cycle >= beat_due[s]) begin
+      if (!source_valid[s] && line_busy[s] && cycle >= beat_due[s]
+          && !(s == RANGE && beat_index[s] == range_hold_index && cycle + 1 < range_hold_cycle)) begin
         source_valid[s] = 1;
         source_beat[s] = stream_beat(s, beat_index[s]);
       end
@@ -508,6 +511,7 @@ module sdd_tb;
     bands_accepted = 0;
     range_beats_accepted = 0;
     range_lines_started = 0;
+    range_hold_index = -1;
     source_enable = 1;
   endfunction
 
@@ -1119,6 +1123,29 @@ module sdd_tb;
       tap_update_counted = tap_update_time;
     end
   end
+
+  // The start toggle changes at the rising edge that leaves Update-DR, half a tck period later.
+  real tap_toggle_counted = 0.0;
+  int  tap_toggle_edge = 0;
+
+  always @(posedge clk) begin
+    if (tap_update_time + 25.0 != tap_toggle_counted && $realtime > tap_update_time + 25.0) begin
+      tap_toggle_edge = cycle;
+      tap_toggle_counted = tap_update_time + 25.0;
+    end
+  end
+
+  // A step whose rising tck edge is the first after rst_n rises, released as the fabric does.
+  task automatic tap_step_release(input logic mode);
+    @(negedge tck);
+    tms = mode;
+    tdi = 1'b0;
+    @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    @(posedge tck);
+    tap_driver_state = tap_next(tap_driver_state, mode);
+  endtask
 
   task automatic tap_check_idcode(input string when);
     logic [63:0] data;
@@ -2093,6 +2120,118 @@ module sdd_tb;
       fail($sformatf("STATUS 0x%08h after the restart, expected no abort, frame or lead error", status));
   endtask
 
+  // Streams the first frame and starts BIST so that the first cycle in which tready is low follows
+  // the cycle in which the band's last range beat can be accepted by 1 + shift cycles. With shift -1
+  // the beat waits at the port. The source holds that beat back until its planned cycle, so the
+  // bench decides the cycle and checks afterwards that the start met it.
+  task automatic bist_at_last_beat(input int band, input int shift, input bit from_tap, input bit model_ahead,
+                                   input int ahb_latency, input int toggle_latency, input real update_delay);
+    logic [31:0] status;
+    logic [63:0] unused;
+    int          last;
+    int          write_edge;
+    int          toggle_edge;
+    int          fall;
+    int          accept;
+    real         reference;
+    string       what;
+
+    what = from_tap ? "TAP" : "AHB-Lite";
+    what = $sformatf("%s start %0d cycles from band %0d's last beat", what, shift, band);
+    write_case_config();
+    @(negedge clk);
+    records_clear_statistics();
+    records_restart(case_bands);
+    sources_load(1, PACE_WORKLOAD, WORKLOAD_LINE_CYCLES);
+    if (model_ahead)
+      period_next = case_lead;
+    last = (band + 1) * BEATS_PER_BAND - 1;
+    if (from_tap)
+      tap_scan_ir(IR_MBIST_START);
+
+    // placement
+    if (!from_tap) begin
+      while (!(line_busy[RANGE] && beat_index[RANGE] >= last - 8))
+        @(negedge clk);
+      write_edge = cycle + 12;
+      fall = write_edge + ahb_latency;
+      accept = fall - 1 - shift;
+      range_hold_index = last;
+      range_hold_cycle = accept;
+      while (cycle < write_edge - 2)
+        @(negedge clk);
+      ahb_write(ADDR_BIST_CTRL, 32'h1);
+      if (ahb_last_edge != write_edge)
+        fail($sformatf("bench: BIST_CTRL write reached clk edge %0d, planned %0d", ahb_last_edge, write_edge));
+    end else begin
+      while (!(line_busy[RANGE] && beat_index[RANGE] >= last - 120))
+        @(negedge clk);
+      forever begin
+        @(negedge tck);
+        reference = $realtime;
+        @(negedge clk);
+        toggle_edge = edge_after(reference + update_delay + 25.0);
+        fall = toggle_edge + toggle_latency;
+        accept = fall - 1 - shift;
+        if (accept >= cycle + last - beat_index[RANGE] + 2)
+          break;
+      end
+      range_hold_index = last;
+      range_hold_cycle = accept;
+      tap_scan_dr(1, 64'h1, unused);
+    end
+
+    // the bands before this one must have left on time
+    if (record_band != band || bands_late != 0 || (band > 0 && (latency_min != RELEASE_CYCLES
+                                                               || latency_max != RELEASE_CYCLES)))
+      fail($sformatf("%s: %0d bands sent, %0d late, latency %0d to %0d before the start", what, record_band,
+                     bands_late, latency_min, latency_max));
+    clocks(16);
+    record_check_enable = 0;
+    sources_abandon();
+    if (from_tap && tap_toggle_edge != toggle_edge)
+      fail($sformatf("bench: the TAP start toggle reached clk edge %0d, predicted %0d", tap_toggle_edge,
+                     toggle_edge));
+    if (bist_ready_fall != fall)
+      fail($sformatf("bench: %s: tready fell at %0d, planned %0d", what, bist_ready_fall, fall));
+    if (shift >= 0 && (bands_accepted != band + 1 || band_accept[band] != accept))
+      fail($sformatf("bench: %s: the last beat was not accepted at %0d", what, accept));
+    if (shift < 0 && bands_accepted != band)
+      fail($sformatf("%s: the last beat was accepted with tready low", what));
+    $display("%s: last beat planned at cycle %0d, tready low from %0d", what, accept, fall);
+
+    // the band is dropped
+    bist_wait_done(cycle, status);
+    bist_check_result(status, !from_tap, from_tap, what);
+    ahb_read(ADDR_STATUS, status);
+    if (status[STATUS_BIST_ABORT] !== 1'b1 || status[STATUS_BIST_DONE] !== 1'b1 || status[STATUS_LATE] !== 1'b0)
+      fail($sformatf("%s: STATUS 0x%08h, expected BIST_DONE and BIST_ABORT without LATE", what, status));
+    ahb_write(ADDR_STATUS, (32'h1 << STATUS_BIST_DONE) | (32'h1 << STATUS_BIST_ABORT));
+    while (!(sources_idle()))
+      @(negedge clk);
+    clocks(40);
+  endtask
+
+  // The first frame in full after the starts above, with every band on time.
+  task automatic bist_last_beat_after();
+    logic [31:0] status;
+
+    @(negedge clk);
+    records_clear_statistics();
+    records_restart(frame_count > 1 ? frame_start_line[1] / LINES_PER_BAND : case_bands);
+    sources_load(1, PACE_WORKLOAD, WORKLOAD_LINE_CYCLES);
+    @(negedge clk);
+    wait_traffic_done(case_cycles(WORKLOAD_LINE_CYCLES), "frame after the starts at a last beat");
+    if (trailers_seen != record_band || bands_late != 0 || latency_min != RELEASE_CYCLES
+        || latency_max != RELEASE_CYCLES)
+      fail($sformatf("frame after the starts at a last beat: %0d trailers, %0d late, latency %0d to %0d",
+                     trailers_seen, bands_late, latency_min, latency_max));
+    ahb_read(ADDR_STATUS, status);
+    if (status[STATUS_LATE] || status[STATUS_FRAME_ERROR] || status[STATUS_LEAD_ERROR] || status[STATUS_BIST_DONE]
+        || status[STATUS_BIST_ABORT])
+      fail($sformatf("STATUS 0x%08h after the frame that follows the starts at a last beat", status));
+  endtask
+
   task automatic run_bist();
     logic [31:0] status;
     logic [21:0] tap_status;
@@ -2104,9 +2243,10 @@ module sdd_tb;
     real         reference;
     string       pattern;
     int          both_seen;
+    int          toggle_latency;
 
     load_case(case_name);
-    watchdog_cycles = 12 * BIST_MAX_CYCLES + 4 * case_cycles(WORKLOAD_LINE_CYCLES) + 40000;
+    watchdog_cycles = 16 * BIST_MAX_CYCLES + 9 * case_cycles(WORKLOAD_LINE_CYCLES) + 40000;
     reset_core_start();
     tap_reset_pin(2, 1'b0);
 
@@ -2148,6 +2288,7 @@ module sdd_tb;
     if (bist_ready_fall <= tap_update_edge)
       fail("tready did not fall after a BIST start from the TAP");
     tap_latency = bist_ready_fall - tap_update_edge;
+    toggle_latency = bist_ready_fall - tap_toggle_edge;
     begin
       int polls;
       polls = 0;
@@ -2215,6 +2356,14 @@ module sdd_tb;
     // starts while band 0's tiles run and while its rows go to the labeler, 15 tiles of the longest
     // allowed length after its last beat
     bist_during_band(2000, 1'b0, 1'b0);
+
+    // starts that meet the acceptance of a band's last range beat, each checked by the next frame
+    bist_at_last_beat(0, 0, 1'b0, 1'b1, ahb_latency, toggle_latency, update_delay);
+    bist_at_last_beat(1, -1, 1'b0, 1'b0, ahb_latency, toggle_latency, update_delay);
+    bist_at_last_beat(1, 1, 1'b0, 1'b0, ahb_latency, toggle_latency, update_delay);
+    bist_at_last_beat(1, 0, 1'b1, 1'b0, ahb_latency, toggle_latency, update_delay);
+    bist_last_beat_after();
+
     bist_during_band(TILES_PER_LANE * TILE_MAX_CYCLES, 1'b1, 1'b1);
   endtask
 
@@ -2236,7 +2385,7 @@ module sdd_tb;
     int          reset_band;
 
     load_case(case_name);
-    watchdog_cycles = 3 * case_cycles(WORKLOAD_LINE_CYCLES) + 4 * BIST_MAX_CYCLES + 40000;
+    watchdog_cycles = 3 * case_cycles(WORKLOAD_LINE_CYCLES) + 5 * BIST_MAX_CYCLES + 40000;
     reset_core_start();
     tap_reset_pin(2, 1'b0);
 
@@ -2369,6 +2518,47 @@ module sdd_tb;
     clocks(200);
     if (!s_range_tready)
       fail("tready low after rst_n stopped a BIST run");
+
+    // TAP starts that leave Update-DR on the edge-th rising tck edge after rst_n rises
+    for (int edge_number = 1; edge_number <= 3; edge_number++)
+      tap_start_at_release(edge_number);
+  endtask
+
+  task automatic tap_start_at_release(input int edge_number);
+    logic        unused;
+    logic [31:0] status;
+    logic        steps [3] = '{1'b1, 1'b1, 1'b0};   // Exit2-DR, Update-DR, Run-Test/Idle
+
+    // a DR scan with a 1, parked in Pause-DR while rst_n is low
+    tap_scan_ir(IR_MBIST_START);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b1, unused);
+    tap_step(1'b0, 1'b0, unused);
+    @(negedge clk);
+    rst_n = 1'b0;
+    clocks(20);
+    foreach (steps[i]) begin
+      if (i == 3 - edge_number)
+        tap_step_release(steps[i]);
+      else
+        tap_step(steps[i], 1'b0, unused);
+    end
+
+    clocks(60);
+    ahb_read(ADDR_BIST_STATUS, status);
+    if (edge_number <= SYNC_CYCLES) begin
+      if (status !== 32'h0 || !s_range_tready)
+        fail($sformatf("TAP start on tck edge %0d after rst_n rose: BIST_STATUS 0x%08h, expected the start lost",
+                       edge_number, status));
+    end else begin
+      if (!status[BIST_BUSY] || !status[BIST_FROM_TAP])
+        fail($sformatf("TAP start on tck edge %0d after rst_n rose: BIST_STATUS 0x%08h, expected a TAP run",
+                       edge_number, status));
+      bist_wait_done(cycle, status);
+      bist_check_result(status, 1'b0, 1'b1, $sformatf("TAP start on tck edge %0d after rst_n rose", edge_number));
+    end
   endtask
 
   task automatic run_reset_tap();
