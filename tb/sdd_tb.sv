@@ -2519,7 +2519,7 @@ module sdd_tb;
     if (!s_range_tready)
       fail("tready low after rst_n stopped a BIST run");
 
-    // TAP starts that leave Update-DR on the edge-th rising tck edge after rst_n rises
+    // TAP starts that leave Update-DR on the first three rising tck edges after rst_n rises
     for (int edge_number = 1; edge_number <= 3; edge_number++)
       tap_start_at_release(edge_number);
   endtask
