@@ -136,8 +136,8 @@ run mutant_short_drain tb_bist_tap $bist "$m" "$rtl/top/sdd_tap.sv" "$rtl/top/sd
 expect_fail mutant_short_drain
 
 m=$(mutate toggle_on_trst "$rtl/top/sdd_tck_crossing.sv" \
-    "  always_ff @(posedge tck or negedge rst_n) begin
-    if (!rst_n) begin
+    "  always_ff @(posedge tck or negedge tck_rst_n) begin
+    if (!tck_rst_n) begin
       start_toggle" "  always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       start_toggle")

@@ -66,8 +66,18 @@ module tb_bist_tap;
     .start_update, .bist_status (status_tck)
   );
 
+  // rst_n reaches the start toggle through its own synchroniser on tck, as in the top.
+  logic rst_tck_n;
+
+  sdd_reset_sync u_tck_reset_sync (
+    .clk        (tck),
+    .rst_n      (rst_n),
+    .test_mode  (1'b0),
+    .rst_n_sync (rst_tck_n)
+  );
+
   sdd_tck_crossing u_crossing (
-    .clk, .rst_n (rst_core_n), .tck, .trst_n,
+    .clk, .rst_n (rst_core_n), .tck, .tck_rst_n (rst_tck_n), .trst_n,
     .start_update, .start_pulse (start_tap),
     .status ({busy, done, fail}), .status_tck
   );
