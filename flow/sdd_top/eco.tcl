@@ -56,4 +56,10 @@ proc eco_edits {} {
   puts "ECO lane pins balanced with $count cells"
 }
 
+# ECO MARGINS
+# Small margins, since these are the wires that sign-off reads
+set eco_setup_margin 0.05
+set eco_slew_margin 10
+set eco_cap_margin 10
+
 eco_stage 5_route
