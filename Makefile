@@ -231,8 +231,16 @@ handoff-top: views-top gds-top
 CI := build/ci
 SIGNOFF_JOBS ?= 4
 
-.PHONY: ci ci-function ci-lane ci-early
-ci: ci-function ci-lane ci-early
+.PHONY: ci ci-function ci-unit ci-lane ci-early
+ci: ci-function ci-unit ci-lane ci-early
+
+# The unit benches of both levels, each against its broken copies
+ci-unit:
+	@mkdir -p $(CI)
+	bash tests/unit/top/run.sh > $(CI)/unit_top.log 2>&1 & top=$$!; \
+	bash tests/unit/lane/run.sh > $(CI)/unit_lane.log 2>&1; lane=$$?; \
+	wait $$top; top=$$?; tail -n 3 $(CI)/unit_top.log $(CI)/unit_lane.log; \
+	[ $$top -eq 0 ] && [ $$lane -eq 0 ]
 
 ci-function:
 	signoff run signoff/sdd_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/sdd_top_function
