@@ -40,3 +40,36 @@ Fix
   scaled extraction. A trial of it on the lane-13 routed database started
   from -0.242 ns setup, sign-off's figure, and -0.028 ns hold, where
   sign-off's fast corner read -0.005 ns.
+
+Result on lane-14
+-----------------
+
+Lane-14 was built with the scaled corners from placement on, and its ECO
+stage found little to do:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-13 (sign-off)
+     - lane-14 ECO, before
+     - lane-14 (sign-off)
+   * - Setup, slow corner
+     - -0.242 ns, 8 endpoints
+     - +0.053 ns
+     - +0.053 ns
+   * - Hold, fast corner
+     - -0.005 ns, 1 endpoint
+     - +0.034 ns
+     - +0.062 ns
+   * - SRAM input slew over the limit
+     - 3 pins
+     - 2 slew and 2 load misses on the flow's 10% margin
+     - 0
+   * - SRAM output load over the limit
+     - 1 pin (65.5 fF)
+     -
+     - 1 pin (``A_DOUT[14]``, 65.5 fF against 64 fF)
+
+The ECO added 2 buffers and 2 hold buffers and rerouted 4 nets to 0
+violations. The one output load it left is open in signoff/pending.
