@@ -67,3 +67,9 @@ lane-14,sdd_lane,final,0.053,0.00,0.062,0,0,125558,732557,52.5,per-corner SPEF c
 top-19a,sdd_top,5_route,not run,not run,not run,0,0,31009,661075,27.3,trial: top-18 netlist and lane-13 views with the four-cut grid; detailed routing 14308 / 4091 / 3208 / 71 / 0 violations in five rounds (top-18 left 3547 after eight); stopped during antenna rounds
 top-19b,sdd_top,4_clock,-0.008,-0.01,not run,not run,not run,32764,684034,28.3,trial: RTL with the port bank and registered run-list writes; gates on their own trees; 0.8 ns flow slew; global route then overflowed 301 times where lane 3's reset buffer sat beyond the lane
 lane-14,sdd_lane,signoff,0.053,0.00,0.062,0,0,52587,732557,52.5,whole sign-off in five modes: 26 checks pass; slack failed only on the two lane-13 pending rows that nothing fails under any more; open: one SRAM output load (A_DOUT[14] 65.5 fF against 64 fF) and the RTL check (265 registers, as in lane-13's second run); power 29.33 mW; drop 0.051%; die 1,947,990 um2
+top-19,sdd_top,3_place,-0.474,-0.64,not run,not run,not run,27521,578765,22.8,lane-14 views; die 3250.56 x 3223.50 um; four-cut grid (floorplan drop 0.52% at the planned draw); one endpoint over, lane 3's ready into s_model_tready
+top-19,sdd_top,4_clock,-1.445,-1.78,not run,not run,not run,30400,657627,25.9,gates on their own trees and lane resets from the strip; branch means 5.49 to 5.55 ns at the slow corner; lanes' pins 2.21 ns
+top-19,sdd_top,5_groute,-0.576,-0.58,-0.037,0,not run,30569,659299,26.0,no overflow; one endpoint over (lane 0's scan output into the model skid register in the flow's scan_en-free constraints)
+top-19,sdd_top,5_route,-1.468,-1.92,not run,0,0,178389,659778,26.0,cells with fill; 0 violations in seven rounds and two antenna rounds (14281 / 3699 / 3007 / 49 / 3 / 3 / 0); 39 min at 8 threads; slack on placement estimates
+top-19,sdd_top,5_eco,0.020,0.00,0.062,0,0,178405,661156,26.1,ECO against the scaled extraction: started at +0.404 setup and -0.190 hold; lanes' clock pins from 1.615-2.286 to 2.277-2.320 ns with 10 buffers; 75 hold buffers and 8 buffers; 0 violations after one antenna round
+top-19,sdd_top,final,0.020,0.00,0.062,0,0,178405,661156,26.1,per-corner SPEF copies
