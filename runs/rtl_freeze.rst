@@ -109,6 +109,23 @@ Changes after the freeze
      - the same two paths: the row end reached ``entry_tag``,
        ``entry_offset`` and ``entry_closed`` only through the scan's
        compares
+   * - f39dbe8
+     - the lane's range write and read addresses are plain concatenations
+       (``{cfg_half, error_index[5:3], tile, error_index[2]}`` and its read
+       twin) instead of sized sums inside a concatenation; proven equal
+       under ``read_slang`` (202 and 180 equivalence cells)
+     - the second whole sign-off of run lane-13 failed its RTL check on the
+       registers behind these two lines, which Yosys's two readers
+       elaborate differently
+   * - 8065250
+     - the splitter drops a band's last beat that reaches the port bank in
+       the abort cycle of a BIST start
+     - a directed run against the port register bank: a BIST start in the
+       cycle of a band's last beat left a band in the scheduler, and every
+       later band's records left after 6,338 cycles, flagged late; the
+       bench's bist run now starts BIST a cycle before, in and after that
+       cycle, from AHB-Lite and the TAP, and failed 20 checks on the RTL
+       before the fix
 
 We checked the three changes on the RTL and on a fresh synthesis of the
 top (flow synthesis, lanes as black boxes). The bench passed all 16 items
@@ -274,3 +291,28 @@ Still open:
   (26 cells), and from the head pointer through ``head_valid`` (18 cells).
 - Setup at the table's entries has not been measured on a placed or routed
   top since these changes.
+
+Reading against the specification
+---------------------------------
+
+The post-freeze changes of the top were read against the specification's
+top data flow, reset and TAP sections, with directed runs on the RTL for
+the corners the bench did not reach:
+
+- The port register bank left a band in the scheduler when a BIST start met
+  a band's last beat (fixed in 8065250, bench case added).
+- The splitter's unit bench still expected the one-cycle report and the
+  BIST and TAP unit bench lacked the tck reset; both were brought up to
+  date, and CI now runs the unit benches.
+- The interface document did not say that ``tready`` can fall a cycle
+  early while a band's last beat is held, nor the exact cycle from which a
+  configuration write counts for the next band. Both are stated now.
+- A TAP start on the first three tck edges after ``rst_n`` rises now has a
+  bench case (the first two are lost, as specified).
+- The run list's head registers were compared in lockstep with the run list
+  of 54d67bd over two million random cycles per seed, including 28,722
+  pops that met a merge whose loser was on the slot after the head, with no
+  difference. The same corner inside the full labeler still has no case.
+
+After all of these, the top's sign-off bench, coverage and mutants pass
+with unchanged figures (26 of 30 and 18 of 20 mutants).
