@@ -110,7 +110,7 @@ reason = "IEEE 1149.1 resets the TAP asynchronously, so its flops take trst_n di
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_tck_reset_sync.*"]
-modes = ["func"]
+modes = ["func", "bist", "tap"]
 reason = "rst_n also clears the TAP's start toggle, so that a TAP reset never reads as a start; its release reaches the toggle through a two-flop synchroniser on tck"
 
 # POWER
