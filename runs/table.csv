@@ -73,3 +73,4 @@ top-19,sdd_top,5_groute,-0.576,-0.58,-0.037,0,not run,30569,659299,26.0,no overf
 top-19,sdd_top,5_route,-1.468,-1.92,not run,0,0,178389,659778,26.0,cells with fill; 0 violations in seven rounds and two antenna rounds (14281 / 3699 / 3007 / 49 / 3 / 3 / 0); 39 min at 8 threads; slack on placement estimates
 top-19,sdd_top,5_eco,0.020,0.00,0.062,0,0,178405,661156,26.1,ECO against the scaled extraction: started at +0.404 setup and -0.190 hold; lanes' clock pins from 1.615-2.286 to 2.277-2.320 ns with 10 buffers; 75 hold buffers and 8 buffers; 0 violations after one antenna round
 top-19,sdd_top,final,0.020,0.00,0.062,0,0,178405,661156,26.1,per-corner SPEF copies
+top-19,sdd_top,5_eco,0.020,0.00,0.062,0,0,178417,661804,26.1,second ECO round (the committed stage): tck root split, delay cells at the 32 lane scan inputs from ports, trst_n repaired live; 0 violations after one antenna round
