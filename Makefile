@@ -203,10 +203,22 @@ gds-top: final-top gds-lane
 
 # SIGN-OFF
 # Both levels rebuilt to their GDS and views, then the whole sign-off of each
-# and the project's own checks on the final netlists.
-.PHONY: signoff
-signoff: lane top
-	SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff_all.sh
+# and the project's own checks on the final netlists. The lane's sign-off
+# runs beside the top's flow, and the own checks beside the top's sign-off;
+# every part runs to its end, and the summary fails if any part failed.
+.PHONY: signoff signoff-lane signoff-top signoff-own
+signoff:
+	-$(MAKE) -k -j3 signoff-lane signoff-top signoff-own
+	scripts/signoff_all.sh summary
+
+signoff-lane: lane
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff_all.sh lane
+
+signoff-top: top
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff_all.sh top
+
+signoff-own: lane top
+	scripts/signoff_all.sh own
 
 # TOP VIEWS AND HAND-OFF
 views-top: final-top

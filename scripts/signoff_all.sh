@@ -1,10 +1,17 @@
 #!/usr/bin/env bash
 # Whole sign-off of both levels, then the project's own checks on the final
 # netlists. Every step runs; the exit status is non-zero if any step failed.
+# With arguments it runs only the parts named (lane, top, own) and leaves
+# each part's failed steps in build/signoff_all/PART.status, so that the
+# parts can run beside each other; "summary" reads those files and fails if
+# any part failed or left no status.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-4}
+# SIGNOFF_ARGS=--release applies the release bars, under which a pending
+# item fails too.
+read -r -a extra <<< "${SIGNOFF_ARGS:-}"
 log=build/signoff_all
 mkdir -p "$log"
 failed=()
@@ -36,11 +43,43 @@ verdict() {
   fi
 }
 
-# SIGN-OFF
-verdict sdd_lane signoff run signoff/sdd_lane.toml -j "$jobs" --record
-verdict sdd_top signoff run signoff/sdd_top.toml -j "$jobs" --record
+parts=("$@")
+[ ${#parts[@]} -gt 0 ] || parts=(lane top own)
+
+if [ "${parts[*]}" = summary ]; then
+  status=0
+  for part in lane top own; do
+    if [ ! -f "$log/$part.status" ]; then
+      echo "signoff_all: part $part left no status"
+      status=1
+    elif [ -s "$log/$part.status" ]; then
+      echo "signoff_all: part $part failed: $(cat "$log/$part.status")"
+      status=1
+    else
+      echo "signoff_all: part $part passed"
+    fi
+  done
+  exit $status
+fi
+
+for part in "${parts[@]}"; do
+  rm -f "$log/$part.status"
+done
+
+run_part() {
+  local part=$1
+  local before=${#failed[@]}
+  case $part in
+    lane) verdict sdd_lane signoff run signoff/sdd_lane.toml -j "$jobs" --record ${extra[@]+"${extra[@]}"} ;;
+    top) verdict sdd_top signoff run signoff/sdd_top.toml -j "$jobs" --record ${extra[@]+"${extra[@]}"} ;;
+    own) own_checks ;;
+    *) echo "signoff_all: unknown part $part"; failed+=("$part") ;;
+  esac
+  printf '%s\n' "${failed[@]:$before}" | sed '/^$/d' > "$log/$part.status"
+}
 
 # OWN CHECKS ON THE FINAL NETLISTS
+own_checks() {
 top=build/sdd_top/final.v
 lane=build/sdd_lane/final.v
 step targets openroad -no_init -no_splash -exit scripts/check_targets.tcl
@@ -60,6 +99,11 @@ planted_fault() {
   [ "$status" -ne 0 ] && grep -q "^BIST PLANTED FAULT FOUND ONLY IN lane 2 model1" build/gate/bist_fault/run.log
 }
 step bist_planted_fault planted_fault
+}
+
+for part in "${parts[@]}"; do
+  run_part "$part"
+done
 
 if [ ${#failed[@]} -gt 0 ]; then
   echo "signoff_all: failed: ${failed[*]}"
