@@ -123,14 +123,24 @@ foreach term [$clk_net getITerms] {
 puts "CLOCK PLAN [llength $west_sinks] west sinks, [llength $east_sinks] east sinks, [llength $lane_insts] lanes"
 
 # LANE BRANCH
+# Each spoke runs about 1.3 mm along its channel from the tap to the
+# driver. Driven from one end, a spoke took 1.1 to 1.5 ns on the extracted
+# wires, and the lanes' flops came 5.278 ns after clk at the slow corner
+# against the 5.1 ns target (run top-19). A repeater halfway along each
+# spoke halves each segment's wire, whose delay goes with its length
+# squared.
 set trunk [clock_net clk_lane_trunk_net]
 clock_buffer clk_lane_root sg13g2_buf_16 8.0 $port_y $clk_net $trunk
 foreach name $lane_insts {
   lassign [dict get $lane_pins $name] x y
+  set tap_x [expr {$lane_x - 12.0}]
+  set driver_x [expr {$x - 10.0}]
   set spoke [clock_net clk_${name}_spoke_net]
-  clock_buffer clk_${name}_tap sg13g2_buf_16 [expr {$lane_x - 12.0}] [expr {$y - 12.0}] $trunk $spoke
+  clock_buffer clk_${name}_tap sg13g2_buf_16 $tap_x [expr {$y - 12.0}] $trunk $spoke
+  set far [clock_net clk_${name}_spoke_far_net]
+  clock_buffer clk_${name}_repeater sg13g2_buf_16 [expr {($tap_x + $driver_x) / 2.0}] [expr {$y - 12.0}] $spoke $far
   set net [clock_net clk_${name}_net]
-  clock_buffer clk_${name}_driver sg13g2_buf_8 [expr {$x - 10.0}] [expr {$y - 12.0}] $spoke $net
+  clock_buffer clk_${name}_driver sg13g2_buf_8 $driver_x [expr {$y - 12.0}] $far $net
   [[$block findInst $name] findITerm clk] connect $net
 }
 
@@ -397,6 +407,175 @@ for {set round 0} {$round < 60} {incr round} {
   estimate_parasitics -placement
 }
 puts "CLOCK balanced with $delay_count delay cells and buffers"
+
+# PORT REGISTERS
+# Sign-off holds every register on a port path of clk within 0.5 ns of
+# those registers' mean clock arrival (the limit with macros). The branches
+# above agree by their means, but the gated branches spread inside: 74 of
+# 427 port registers were over in run top-19, worst the splitter's model
+# beat register mdl_data[20] at 5.313 ns against a mean of 4.644 ns. The
+# late ones sit behind a gate and a deeper tree and cannot come earlier, so
+# the early ones get a buffer or a delay cell between their leaf net and
+# their clock pins, until all lie within the goal of the latest.
+set port_skew_goal 0.4
+set port_patterns {s_range_* s_model_* m_rec_* h* irq}
+
+# The flops that a port of these interfaces reaches through logic alone,
+# and those whose outputs reach such a port; a walk over the netlist, since
+# this timer has no fanout query
+proc cell_kind {inst} {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    return block
+  } elseif {[string match sg13g2_*df* $name]} {
+    return flop
+  } elseif {[string match sg13g2_*lgcp* $name] || [string match sg13g2_dl* $name]} {
+    return stop
+  }
+  return logic
+}
+
+proc port_path_registers {} {
+  set block [ord::get_db_block]
+  set forward {}
+  set backward {}
+  foreach pattern $::port_patterns {
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        continue
+      }
+      switch [$bterm getIoType] {
+        INPUT {lappend forward [$bterm getNet]}
+        OUTPUT {lappend backward [$bterm getNet]}
+      }
+    }
+  }
+  if {![llength $forward] || ![llength $backward]} {
+    error "no port of clk's interfaces found"
+  }
+  set names [dict create]
+  set seen [dict create]
+  while {[llength $forward]} {
+    set net [lindex $forward end]
+    set forward [lrange $forward 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      switch [cell_kind $inst] {
+        flop {
+          if {[[$term getMTerm] getName] ni {CLK RESET_B SET_B}} {
+            dict set names [$inst getName] 1
+          }
+        }
+        logic {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend forward [$out getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  set seen [dict create]
+  while {[llength $backward]} {
+    set net [lindex $backward end]
+    set backward [lrange $backward 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      switch [cell_kind $inst] {
+        flop {
+          dict set names [$inst getName] 1
+        }
+        logic {
+          foreach in [$inst getITerms] {
+            if {[$in isInputSignal] && [$in getNet] ne "NULL" && [[$in getNet] getSigType] eq "SIGNAL"} {
+              lappend backward [$in getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  # Their clock pins, as the timer names them
+  set found [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set term [sta::sta_to_db_pin $pin]
+    if {$term ne "NULL" && [dict exists $names [[$term getInst] getName]]} {
+      dict set found [get_full_name $pin] $term
+    }
+  }
+  if {![dict size $names] || [dict size $found] != [dict size $names]} {
+    error "port registers: [dict size $names] found, [dict size $found] clock pins"
+  }
+  return $found
+}
+
+set port_registers [port_path_registers]
+set port_delays 0
+for {set round 0} {$round < 8} {incr round} {
+  sta::worst_slack -max
+  set arrivals [dict create]
+  dict for {pin term} $port_registers {
+    dict set arrivals $pin [clock_arrival $pin max]
+  }
+  set values [dict values $arrivals]
+  set average [mean $values]
+  set latest [tcl::mathfunc::max {*}$values]
+  set earliest [tcl::mathfunc::min {*}$values]
+  puts [format "CLOCK port registers, round %d: %d, mean %.3f, earliest %.3f, latest %.3f" \
+    $round [llength $values] $average $earliest $latest]
+  if {$latest - $average <= $port_skew_goal && $average - $earliest <= $port_skew_goal} {
+    break
+  }
+  # Raise every register below this floor, one cell for each leaf net
+  set floor [expr {$latest - 1.6 * $port_skew_goal}]
+  set leaves [dict create]
+  dict for {pin arrival} $arrivals {
+    if {$arrival < $floor} {
+      set term [dict get $port_registers $pin]
+      set net [[$term getNet] getName]
+      dict lappend leaves $net [list $pin $term [expr {$floor - $arrival}]]
+    }
+  }
+  if {![dict size $leaves]} {
+    break
+  }
+  dict for {net loads} $leaves {
+    set gap [tcl::mathfunc::min {*}[lmap load $loads {lindex $load 2}]]
+    set cell [expr {$gap > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+    set xs {}
+    set ys {}
+    foreach load $loads {
+      lassign [[lindex $load 1] getAvgXY] ok x y
+      lappend xs [expr {$x / double($dbu)}]
+      lappend ys [expr {$y / double($dbu)}]
+    }
+    insert_buffer -buffer_cell $cell -load_pins [lmap load $loads {lindex $load 0}] \
+      -location [list [mean $xs] [mean $ys]] \
+      -buffer_name clk_port_delay_$port_delays -net_name clk_port_delay_${port_delays}_net
+    incr port_delays
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  # insert_buffer moved the loads to a new net
+  set port_registers [port_path_registers]
+}
+puts "CLOCK port registers trimmed with $port_delays cells"
 
 report_clock_latency -include_internal_latency > $build_dir/reports/4_1_tree.latency.rpt
 report_clock_skew -setup > $build_dir/reports/4_1_tree.skew.rpt

@@ -109,6 +109,103 @@ proc delay_lane_scan_inputs {} {
   puts "ECO delay cells on lane scan inputs from ports: $count"
 }
 
+# PATHS FROM THE LANES
+# Sign-off times the lanes by their views, and flat timing of both netlists
+# found hold 0.09 ns worse than the views gave on one path: u_lane2's
+# mdl_ready to the splitter's mdl_valid[2], -0.026 ns at the fast corner
+# (runs top-19 and lane-14). Every top flop that a lane output reaches
+# through logic, with less than lane_hold_goal of hold slack here and more
+# than a nanosecond of setup slack, gets a delay cell at its data pin.
+set lane_hold_goal 0.15
+
+proc lane_output_flops {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name $::lane_insts {
+    foreach term [[$block findInst $name] getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
+        lappend nets [$term getNet]
+      }
+    }
+  }
+  if {![llength $nets]} {
+    error "no lane outputs found"
+  }
+  set pins [dict create]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      set pin [[$term getMTerm] getName]
+      if {[string match sg13g2_*df* [$master getName]]} {
+        if {$pin in {D SCD}} {
+          dict set pins [$inst getName]/$pin $term
+        }
+      } elseif {![string match sg13g2_*lgcp* [$master getName]] && ![string match sg13g2_dl* [$master getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc delay_lane_output_paths {} {
+  sta::worst_slack -min
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  set read 0
+  set wanted [lane_output_flops]
+  foreach pin [all_registers -data_pins] {
+    set term [sta::sta_to_db_pin $pin]
+    if {$term eq "NULL"} {
+      continue
+    }
+    set name [[$term getInst] getName]/[[$term getMTerm] getName]
+    if {![dict exists $wanted $name]} {
+      continue
+    }
+    incr read
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $hold] || ![string is double -strict $setup]} {
+      continue
+    }
+    if {$hold >= $::lane_hold_goal || $setup < 1.0} {
+      continue
+    }
+    lassign [$term getAvgXY] ok x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list [get_full_name $pin]] \
+      -location [list [expr {$x / double($dbu) - 4.0}] [expr {$y / double($dbu)}]] \
+      -buffer_name lane_hold_delay_$count -net_name lane_hold_delay_${count}_net
+    puts [format "ECO lane output path: %s hold %.3f setup %.3f" $name $hold $setup]
+    incr count
+  }
+  if {!$read} {
+    error "top flops behind lane outputs: [dict size $wanted] found, none timed"
+  }
+  if {$read != [dict size $wanted]} {
+    puts "ECO note: [dict size $wanted] data pins behind lane outputs, $read of them timed"
+  }
+  puts "ECO delay cells on paths from lane outputs: $count of $read data pins"
+}
+
 proc eco_edits {} {
   split_clock_fanout
   delay_lane_scan_inputs
@@ -146,6 +243,9 @@ proc eco_edits {} {
     }
   }
   puts "ECO lane pins balanced with $count cells"
+
+  # With the lanes' clock pins settled
+  delay_lane_output_paths
 }
 
 # ECO MARGINS
