@@ -164,7 +164,7 @@ place-top: floorplan-top
 
 tree-top: place-top
 	$(call stage,$(TOP),4_1_tree,$(TOP)/4_1_tree.odb,\
-	  $(TOP)/3_place.hash $(LANE)/views.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/clock.tcl $(FLOW_LIB),,\
+	  $(TOP)/3_place.hash $(LANE)/views.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/clock.tcl flow/sdd_top/port_skew.tcl $(FLOW_LIB),,\
 	  $(OPENROAD_RUN) flow/sdd_top/clock.tcl)
 
 clock-top: tree-top
@@ -186,7 +186,7 @@ route-top: groute-top
 # against the parasitics that sign-off extracts
 eco-top: route-top
 	$(call stage,$(TOP),5_eco,$(TOP)/5_eco.odb,\
-	  $(TOP)/5_route.hash $(LANE)/views.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/eco.tcl flow/lib/eco.tcl $(ROUTE_LIB),ROUTE_THREADS=$(ROUTE_THREADS),\
+	  $(TOP)/5_route.hash $(LANE)/views.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/eco.tcl flow/sdd_top/port_skew.tcl flow/lib/eco.tcl $(ROUTE_LIB),ROUTE_THREADS=$(ROUTE_THREADS),\
 	  $(OPENROAD_ROUTE) flow/sdd_top/eco.tcl)
 
 final-top: eco-top

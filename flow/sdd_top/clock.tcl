@@ -361,8 +361,12 @@ for {set round 0} {$round < 20} {incr round} {
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
   puts "CLOCK lane pins, round $round: [dict map {name value} $arrivals {format %.3f $value}]"
   set added 0
+  # A buffer adds about 0.1 ns, so one goes in only where it cannot take
+  # the pin more than 0.03 ns past the latest: with a threshold of half a
+  # step the pins leapfrogged, and twenty rounds raised all four by 0.5 ns
+  # (trial top-21a)
   dict for {name arrival} $arrivals {
-    if {$latest - $arrival > 0.05} {
+    if {$latest - $arrival > 0.07} {
       lassign [inst_location clk_${name}_driver] x y
       add_delay sg13g2_buf_2 clk_${name}_driver/A [expr {$x - 6.0}] $y
       incr added
@@ -409,173 +413,11 @@ for {set round 0} {$round < 60} {incr round} {
 puts "CLOCK balanced with $delay_count delay cells and buffers"
 
 # PORT REGISTERS
-# Sign-off holds every register on a port path of clk within 0.5 ns of
-# those registers' mean clock arrival (the limit with macros). The branches
-# above agree by their means, but the gated branches spread inside: 74 of
-# 427 port registers were over in run top-19, worst the splitter's model
-# beat register mdl_data[20] at 5.313 ns against a mean of 4.644 ns. The
-# late ones sit behind a gate and a deeper tree and cannot come earlier, so
-# the early ones get a buffer or a delay cell between their leaf net and
-# their clock pins, until all lie within the goal of the latest.
-set port_skew_goal 0.4
-set port_patterns {s_range_* s_model_* m_rec_* h* irq}
-
-# The flops that a port of these interfaces reaches through logic alone,
-# and those whose outputs reach such a port; a walk over the netlist, since
-# this timer has no fanout query
-proc cell_kind {inst} {
-  set master [$inst getMaster]
-  set name [$master getName]
-  if {[$master isBlock]} {
-    return block
-  } elseif {[string match sg13g2_*df* $name]} {
-    return flop
-  } elseif {[string match sg13g2_*lgcp* $name] || [string match sg13g2_dl* $name]} {
-    return stop
-  }
-  return logic
-}
-
-proc port_path_registers {} {
-  set block [ord::get_db_block]
-  set forward {}
-  set backward {}
-  foreach pattern $::port_patterns {
-    foreach bterm [$block getBTerms] {
-      if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
-        continue
-      }
-      switch [$bterm getIoType] {
-        INPUT {lappend forward [$bterm getNet]}
-        OUTPUT {lappend backward [$bterm getNet]}
-      }
-    }
-  }
-  if {![llength $forward] || ![llength $backward]} {
-    error "no port of clk's interfaces found"
-  }
-  set names [dict create]
-  set seen [dict create]
-  while {[llength $forward]} {
-    set net [lindex $forward end]
-    set forward [lrange $forward 0 end-1]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        continue
-      }
-      set inst [$term getInst]
-      switch [cell_kind $inst] {
-        flop {
-          if {[[$term getMTerm] getName] ni {CLK RESET_B SET_B}} {
-            dict set names [$inst getName] 1
-          }
-        }
-        logic {
-          foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-              lappend forward [$out getNet]
-            }
-          }
-        }
-      }
-    }
-  }
-  set seen [dict create]
-  while {[llength $backward]} {
-    set net [lindex $backward end]
-    set backward [lrange $backward 0 end-1]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach term [$net getITerms] {
-      if {![$term isOutputSignal]} {
-        continue
-      }
-      set inst [$term getInst]
-      switch [cell_kind $inst] {
-        flop {
-          dict set names [$inst getName] 1
-        }
-        logic {
-          foreach in [$inst getITerms] {
-            if {[$in isInputSignal] && [$in getNet] ne "NULL" && [[$in getNet] getSigType] eq "SIGNAL"} {
-              lappend backward [$in getNet]
-            }
-          }
-        }
-      }
-    }
-  }
-  # Their clock pins, as the timer names them
-  set found [dict create]
-  foreach pin [all_registers -clock_pins] {
-    set term [sta::sta_to_db_pin $pin]
-    if {$term ne "NULL" && [dict exists $names [[$term getInst] getName]]} {
-      dict set found [get_full_name $pin] $term
-    }
-  }
-  if {![dict size $names] || [dict size $found] != [dict size $names]} {
-    error "port registers: [dict size $names] found, [dict size $found] clock pins"
-  }
-  return $found
-}
-
-set port_registers [port_path_registers]
-set port_delays 0
-for {set round 0} {$round < 8} {incr round} {
-  sta::worst_slack -max
-  set arrivals [dict create]
-  dict for {pin term} $port_registers {
-    dict set arrivals $pin [clock_arrival $pin max]
-  }
-  set values [dict values $arrivals]
-  set average [mean $values]
-  set latest [tcl::mathfunc::max {*}$values]
-  set earliest [tcl::mathfunc::min {*}$values]
-  puts [format "CLOCK port registers, round %d: %d, mean %.3f, earliest %.3f, latest %.3f" \
-    $round [llength $values] $average $earliest $latest]
-  if {$latest - $average <= $port_skew_goal && $average - $earliest <= $port_skew_goal} {
-    break
-  }
-  # Raise every register below this floor, one cell for each leaf net
-  set floor [expr {$latest - 1.6 * $port_skew_goal}]
-  set leaves [dict create]
-  dict for {pin arrival} $arrivals {
-    if {$arrival < $floor} {
-      set term [dict get $port_registers $pin]
-      set net [[$term getNet] getName]
-      dict lappend leaves $net [list $pin $term [expr {$floor - $arrival}]]
-    }
-  }
-  if {![dict size $leaves]} {
-    break
-  }
-  dict for {net loads} $leaves {
-    set gap [tcl::mathfunc::min {*}[lmap load $loads {lindex $load 2}]]
-    set cell [expr {$gap > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
-    set xs {}
-    set ys {}
-    foreach load $loads {
-      lassign [[lindex $load 1] getAvgXY] ok x y
-      lappend xs [expr {$x / double($dbu)}]
-      lappend ys [expr {$y / double($dbu)}]
-    }
-    insert_buffer -buffer_cell $cell -load_pins [lmap load $loads {lindex $load 0}] \
-      -location [list [mean $xs] [mean $ys]] \
-      -buffer_name clk_port_delay_$port_delays -net_name clk_port_delay_${port_delays}_net
-    incr port_delays
-  }
+source [file join [file dirname [info script]] port_skew.tcl]
+trim_port_registers CLOCK {
   detailed_placement
   estimate_parasitics -placement
-  # insert_buffer moved the loads to a new net
-  set port_registers [port_path_registers]
 }
-puts "CLOCK port registers trimmed with $port_delays cells"
 
 report_clock_latency -include_internal_latency > $build_dir/reports/4_1_tree.latency.rpt
 report_clock_skew -setup > $build_dir/reports/4_1_tree.skew.rpt

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. lib stage.tcl]
 source [file join [file dirname [info script]] .. lib route.tcl]
 source [file join [file dirname [info script]] .. lib eco.tcl]
+source [file join [file dirname [info script]] port_skew.tcl]
 
 # LANE CLOCK PINS
 # The tree stage balances the lanes' clock pins on estimated wires, and the
@@ -225,7 +226,8 @@ proc eco_edits {} {
     puts "ECO lane pins, round $round: [dict map {name value} $arrivals {format %.3f $value}]"
     set added 0
     dict for {name arrival} $arrivals {
-      if {$latest - $arrival <= 0.05} {
+      # Only where a buffer's step cannot take the pin past the latest
+      if {$latest - $arrival <= 0.07} {
         continue
       }
       # A delay cell adds about 0.6 ns here, a small buffer about 0.1 ns
@@ -244,7 +246,9 @@ proc eco_edits {} {
   }
   puts "ECO lane pins balanced with $count cells"
 
-  # With the lanes' clock pins settled
+  # With the lanes' clock pins settled: the port registers on the
+  # extracted wires, then hold on the paths from the lanes
+  trim_port_registers ECO {}
   delay_lane_output_paths
 }
 
