@@ -227,10 +227,44 @@ register at the mean clock arrival of the built tree.
 Reset protocol
 --------------
 
-.. Placeholder: this section follows the reset section of the specification.
+The tester and the system drive the resets as below (Taiko-SDD
+specification, section Reset protocol). Each mode's constraints in the
+hand-off folders time exactly what the protocol leaves free.
 
-The reset protocol of each mode is given in the reset section of the
-Taiko-SDD specification.
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``rst_n``
+     - ``trst_n``
+     - What is timed
+   * - func
+     - asserted at any time, released on a clk edge within the input budget
+       (40% of the period from the mean clock arrival)
+     - held low
+     - release through the core synchroniser to every core register, as
+       recovery and removal against clk, and ``rst_n`` straight to the
+       AHB-Lite front end as a port path
+   * - bist, tap
+     - as in func
+     - released within the TAP input budget (40% of the tck period) after a
+       rising tck edge, then held high for the access
+     - as in func, and ``trst_n`` to the TAP registers as recovery and
+       removal against tck, on both tck edges
+   * - shift, capture
+     - held high from before the first shift to after the last capture pulse
+     - free
+     - no release from ``rst_n``: with ``test_mode`` high the pin reaches the
+       registers directly, and the tester never toggles it during scan
+
+- The core synchroniser's output feeds a buffered reset tree. In the top
+  it runs from the synchroniser down the ingress strip to a tap at the west
+  end of each lane's south channel and a driver under the lane's ``rst_n``
+  pin, beside the lane's clock spoke.
+- ``rst_n`` reaches the tck synchroniser's two flops asynchronously; that
+  release is a crossing from clk to tck, and the two stages absorb it.
+- Reset is covered by the four-state reset check (no control output unknown
+  after reset) and by the functional testbench, not by scan patterns.
 
 Test protocol
 -------------
