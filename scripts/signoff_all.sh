@@ -9,9 +9,26 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-4}
-# SIGNOFF_ARGS=--release applies the release bars, under which a pending
-# item fails too.
+# SIGNOFF_ARGS=--release adds a run under the release bars, under which a
+# pending item fails too. signoff compares a release run's figures with the
+# record and will not write the record in the same run, so the recorded run
+# comes first and the release run follows with its own folder.
 read -r -a extra <<< "${SIGNOFF_ARGS:-}"
+release=0
+for arg in ${extra[@]+"${extra[@]}"}; do
+  [ "$arg" = --release ] && release=1
+done
+
+level_signoff() {
+  local level=$1
+  if [ $release -eq 1 ]; then
+    verdict "${level}_record" signoff run "signoff/$level.toml" -j "$jobs" --record
+    verdict "$level" signoff run "signoff/$level.toml" -j "$jobs" ${extra[@]+"${extra[@]}"} \
+      --out "build/signoff/${level}_release"
+  else
+    verdict "$level" signoff run "signoff/$level.toml" -j "$jobs" --record ${extra[@]+"${extra[@]}"}
+  fi
+}
 log=build/signoff_all
 mkdir -p "$log"
 failed=()
@@ -70,8 +87,8 @@ run_part() {
   local part=$1
   local before=${#failed[@]}
   case $part in
-    lane) verdict sdd_lane signoff run signoff/sdd_lane.toml -j "$jobs" --record ${extra[@]+"${extra[@]}"} ;;
-    top) verdict sdd_top signoff run signoff/sdd_top.toml -j "$jobs" --record ${extra[@]+"${extra[@]}"} ;;
+    lane) level_signoff sdd_lane ;;
+    top) level_signoff sdd_top ;;
     own) own_checks ;;
     *) echo "signoff_all: unknown part $part"; failed+=("$part") ;;
   esac
