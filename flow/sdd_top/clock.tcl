@@ -123,14 +123,24 @@ foreach term [$clk_net getITerms] {
 puts "CLOCK PLAN [llength $west_sinks] west sinks, [llength $east_sinks] east sinks, [llength $lane_insts] lanes"
 
 # LANE BRANCH
+# Each spoke runs about 1.3 mm along its channel from the tap to the
+# driver. Driven from one end, a spoke took 1.1 to 1.5 ns on the extracted
+# wires, and the lanes' flops came 5.278 ns after clk at the slow corner
+# against the 5.1 ns target (run top-19). A repeater halfway along each
+# spoke halves each segment's wire, whose delay goes with its length
+# squared.
 set trunk [clock_net clk_lane_trunk_net]
 clock_buffer clk_lane_root sg13g2_buf_16 8.0 $port_y $clk_net $trunk
 foreach name $lane_insts {
   lassign [dict get $lane_pins $name] x y
+  set tap_x [expr {$lane_x - 12.0}]
+  set driver_x [expr {$x - 10.0}]
   set spoke [clock_net clk_${name}_spoke_net]
-  clock_buffer clk_${name}_tap sg13g2_buf_16 [expr {$lane_x - 12.0}] [expr {$y - 12.0}] $trunk $spoke
+  clock_buffer clk_${name}_tap sg13g2_buf_16 $tap_x [expr {$y - 12.0}] $trunk $spoke
+  set far [clock_net clk_${name}_spoke_far_net]
+  clock_buffer clk_${name}_repeater sg13g2_buf_16 [expr {($tap_x + $driver_x) / 2.0}] [expr {$y - 12.0}] $spoke $far
   set net [clock_net clk_${name}_net]
-  clock_buffer clk_${name}_driver sg13g2_buf_8 [expr {$x - 10.0}] [expr {$y - 12.0}] $spoke $net
+  clock_buffer clk_${name}_driver sg13g2_buf_8 $driver_x [expr {$y - 12.0}] $far $net
   [[$block findInst $name] findITerm clk] connect $net
 }
 
@@ -351,8 +361,12 @@ for {set round 0} {$round < 20} {incr round} {
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
   puts "CLOCK lane pins, round $round: [dict map {name value} $arrivals {format %.3f $value}]"
   set added 0
+  # A buffer adds about 0.1 ns, so one goes in only where it cannot take
+  # the pin more than 0.03 ns past the latest: with a threshold of half a
+  # step the pins leapfrogged, and twenty rounds raised all four by 0.5 ns
+  # (trial top-21a)
   dict for {name arrival} $arrivals {
-    if {$latest - $arrival > 0.05} {
+    if {$latest - $arrival > 0.07} {
       lassign [inst_location clk_${name}_driver] x y
       add_delay sg13g2_buf_2 clk_${name}_driver/A [expr {$x - 6.0}] $y
       incr added
@@ -397,6 +411,13 @@ for {set round 0} {$round < 60} {incr round} {
   estimate_parasitics -placement
 }
 puts "CLOCK balanced with $delay_count delay cells and buffers"
+
+# PORT REGISTERS
+source [file join [file dirname [info script]] port_skew.tcl]
+trim_port_registers CLOCK {
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 report_clock_latency -include_internal_latency > $build_dir/reports/4_1_tree.latency.rpt
 report_clock_skew -setup > $build_dir/reports/4_1_tree.skew.rpt
