@@ -179,14 +179,14 @@ groute-top: clock-top
 
 route-top: groute-top
 	$(call stage,$(TOP),5_route,$(TOP)/5_route.odb,\
-	  $(TOP)/5_groute.hash flow/sdd_top/setup.tcl flow/sdd_top/route.tcl $(ROUTE_LIB),ROUTE_THREADS=$(ROUTE_THREADS),\
+	  $(TOP)/5_groute.hash flow/sdd_top/setup.tcl flow/sdd_top/route.tcl flow/sdd_top/antenna.tcl $(ROUTE_LIB),ROUTE_THREADS=$(ROUTE_THREADS),\
 	  $(OPENROAD_ROUTE) flow/sdd_top/route.tcl)
 
 # The lanes' clock pins balanced and the last repairs, on the routed top
 # against the parasitics that sign-off extracts
 eco-top: route-top
 	$(call stage,$(TOP),5_eco,$(TOP)/5_eco.odb,\
-	  $(TOP)/5_route.hash $(LANE)/views.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/eco.tcl flow/sdd_top/port_skew.tcl flow/lib/eco.tcl $(ROUTE_LIB),ROUTE_THREADS=$(ROUTE_THREADS),\
+	  $(TOP)/5_route.hash $(LANE)/views.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/eco.tcl flow/sdd_top/port_skew.tcl flow/sdd_top/antenna.tcl flow/lib/eco.tcl $(ROUTE_LIB),ROUTE_THREADS=$(ROUTE_THREADS),\
 	  $(OPENROAD_ROUTE) flow/sdd_top/eco.tcl)
 
 final-top: eco-top

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] .. lib stage.tcl]
 source [file join [file dirname [info script]] .. lib route.tcl]
 source [file join [file dirname [info script]] .. lib eco.tcl]
 source [file join [file dirname [info script]] port_skew.tcl]
+source [file join [file dirname [info script]] antenna.tcl]
 
 # LANE CLOCK PINS
 # The tree stage balances the lanes' clock pins on estimated wires, and the
