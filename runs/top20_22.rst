@@ -1,0 +1,84 @@
+Runs lane-15, top-20, top-21 and top-22
+=======================================
+
+These runs were made on a new machine with an empty build folder, by
+``make signoff`` from a clean checkout (lane-15 and top-20) and by ``make
+top`` in a second work tree that read lane-15's build (top-21). Every stage
+ran at four threads, routing at eight.
+
+Lane-15 (commit 7adc7e4)
+------------------------
+
+The lane's inputs were those of lane-14 but for the ECO stage, which now
+buffers every SRAM output whose net carries more than 90% of the kit's
+64 fF at the slow corner. Every stage before the ECO gave lane-14's figures
+again (placement +0.301 ns, tree +0.404 ns, global route +0.024 ns, 158 hold
+buffers at global route, routing 0 violations after one antenna round),
+which shows the flow repeats at a fixed thread count. The ECO read
+``A_DOUT[14]`` of model macro 3 at 65.5 fF, as sign-off had in lane-14, and
+``A_DOUT[17]`` at 59.2 fF, and put a buffer by each pin; it ended at
++0.053 ns setup and +0.062 ns hold on its own extraction. On this machine
+the lane took 46 minutes from synthesis to hand-off (routing 25 minutes).
+
+Top-20 (commit 7adc7e4): stopped in routing
+-------------------------------------------
+
+- The tree stage's loop that balances the lanes' clock pins added a buffer
+  (about 0.1 ns) to every pin more than 0.05 ns behind the latest. The pins
+  leapfrogged each other for all twenty rounds and ended at 2.380 to
+  2.505 ns, about 0.5 ns later than needed; the lanes' registers then
+  averaged 5.496 ns and the branches took 72 delay cells to meet them.
+  Top-19's tree, with the same loop, had stopped at 1.89 to 2.03 ns: the
+  loop converges or not by a few picoseconds of the lane's views.
+- Detailed routing reached 0 violations, and the antenna repair then
+  stopped with ODB-0373: it tried to put a diode on ``rst_lane_trunk_net``,
+  which the tree stage keeps from repair (dont_touch).
+
+Top-21 (commit 1b31e8f): the tree changes, stopped in routing
+-------------------------------------------------------------
+
+Changes, all in the top's tree and ECO stages:
+
+- a repeater (sg13g2_buf_16) halfway along each lane clock spoke;
+- the lane-pin loop adds a buffer only where the pin is more than 0.07 ns
+  behind the latest, so that one step cannot take it past;
+- a port-register trim (flow/sdd_top/port_skew.tcl) that raises the early
+  registers on port paths of clk toward the latest, in the tree stage on
+  estimated wires and again in the ECO stage on the extracted ones;
+- in the ECO, a delay cell at each top flop behind a lane output with less
+  than 0.15 ns of hold and more than 1 ns of setup slack.
+
+.. list-table:: Tree stage, slow corner, estimated wires
+   :header-rows: 1
+
+   * - Figure
+     - top-20
+     - top-21
+   * - Lane clock pins after balancing
+     - 2.380 to 2.505 ns (20 rounds, not converged)
+     - 1.851 to 1.921 ns (6 rounds)
+   * - Mean arrival at the lanes' registers
+     - 5.496 ns
+     - 4.865 ns
+   * - Delay cells and buffers to balance the branches
+     - 72
+     - 45
+   * - Port registers (395) about their mean
+     - not measured
+     - mean 5.030 ns, 4.764 to 5.367 ns: within 0.34 ns, no trim
+   * - Global route setup (flow's report)
+     - -0.594 ns
+     - -0.458 ns
+
+The spoke repeaters took the lanes' pins only about 0.05 ns earlier on
+estimated wires; their effect is on the routed spokes, which the ECO reads.
+Top-21's routing stopped at the same ODB-0373 as top-20's.
+
+Top-22 (commit 1261030)
+-----------------------
+
+Top-21's changes, and the antenna repair of the route and ECO stages
+releases the kept nets around each repair (flow/sdd_top/antenna.tcl). It
+was made in the build folder of the clean-checkout run, whose lane and
+whose top stages up to placement had unchanged inputs, so make started it
+at the tree stage.
