@@ -111,6 +111,33 @@ proc delay_lane_scan_inputs {} {
   puts "ECO delay cells on lane scan inputs from ports: $count"
 }
 
+# PORT REGISTERS ON THE EXTRACTED WIRES
+# Sign-off's port registers of clk (426 in func, top-22) include the last
+# flop of each scan chain, whose output is also scan_out: the splitter's
+# model beat register mdl_data[96] ends chain 0 and came at 4.624 ns against
+# a mean of 4.08 ns (port skew 0.544 ns), while the tree stage's walk, which
+# leaves the scan ports out, had 324 registers within 0.36 ns. The ECO
+# walks from scan_out as well.
+lappend port_patterns scan_out*
+
+# The tree stage's walk takes every sg13g2_dl* cell for a latch and stops
+# there, which the hold repair's delay cells (sg13g2_dlygate*) are not: the
+# ECO walks through them.
+proc cell_kind {inst} {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    return block
+  } elseif {[string match sg13g2_*df* $name]} {
+    return flop
+  } elseif {[string match sg13g2_dlygate* $name]} {
+    return logic
+  } elseif {[string match sg13g2_*lgcp* $name] || [string match sg13g2_dl* $name]} {
+    return stop
+  }
+  return logic
+}
+
 # PATHS FROM THE LANES
 # Sign-off times the lanes by their views, and flat timing of both netlists
 # found hold 0.09 ns worse than the views gave on one path: u_lane2's
