@@ -120,6 +120,13 @@ proc delay_lane_scan_inputs {} {
 # walks from scan_out as well.
 lappend port_patterns scan_out*
 
+# With a goal of 0.4 ns the trim stopped at 0.452 ns (latest 4.857 ns, mean
+# 4.405 ns; trial top-23a), since it raises only the registers more than 1.6
+# goals below the latest, and sign-off had read the same database 0.04 ns
+# worse than the ECO. A goal of 0.3 ns raises every register more than
+# 0.48 ns below the latest.
+set port_skew_goal 0.3
+
 # The tree stage's walk takes every sg13g2_dl* cell for a latch and stops
 # there, which the hold repair's delay cells (sg13g2_dlygate*) are not: the
 # ECO walks through them.
