@@ -270,3 +270,43 @@ second full pass.
      - Two new checks kill two of them. The third cannot be reached by any
        stream the interface allows.
      - tb/README.rst, lane mutants 27 of 30
+   * - P17
+     - One SRAM read-data output, ``A_DOUT[14]`` of model macro 3, carried
+       65.5 fF against the kit's 64 fF (lane-14), since the resizer does not
+       buffer a net that a macro drives.
+     - medium
+     - The lane's ECO stage buffers, by its pin, every SRAM output whose net
+       carries more than 90% of the limit on the scaled extraction.
+     - lane-15 electrical (47 of 47 items)
+   * - P18
+     - The tree stage's loop that balances the lanes' clock pins added a
+       0.1 ns buffer to every pin 0.05 ns behind the latest, so the pins
+       could leapfrog each other: in top-20 all four rose by about 0.5 ns
+       over twenty rounds, and with them the lanes' insertion delay.
+     - medium
+     - A buffer goes in only where the pin is more than 0.07 ns behind, in
+       the tree stage and the ECO stage; a repeater halves each lane spoke.
+     - top-21 and top-22 tree stages (pins 1.851 to 1.921 ns in six rounds);
+       layout targets on the top-22 finals
+   * - P19
+     - Port registers spread 0.669 ns about their mean in top-19 against
+       0.5 ns, the late ones behind clock gates and deeper trees.
+     - medium
+     - The tree and ECO stages raise the early port registers toward the
+       latest, the ECO on the extracted wires.
+     - top-22 clocks check
+   * - P20
+     - Flat timing of both netlists found hold 0.09 ns worse than the
+       lanes' views gave on one path (lane 2's ``mdl_ready`` to the
+       splitter's ``mdl_valid[2]``, -0.026 ns in top-19).
+     - low
+     - The top's ECO puts a delay cell at each top flop behind a lane output
+       with less than 0.15 ns of hold and over 1 ns of setup slack.
+     - Flat timing on the top-22 finals
+   * - P21
+     - The route stage's antenna repair stopped with ODB-0373 on the lanes'
+       reset trunk, which the tree stage keeps from repair (top-20, top-21).
+     - high
+     - Kept nets are released around each antenna repair in the top's route
+       and ECO stages.
+     - top-22 route stage
