@@ -1,5 +1,5 @@
-Runs lane-15, top-20, top-21 and top-22
-=======================================
+Runs lane-15 and top-20 to top-23
+=================================
 
 These runs were made on a new machine with an empty build folder, by
 ``make signoff`` from a clean checkout (lane-15 and top-20) and by ``make
@@ -81,4 +81,36 @@ Top-21's changes, and the antenna repair of the route and ECO stages
 releases the kept nets around each repair (flow/sdd_top/antenna.tcl). It
 was made in the build folder of the clean-checkout run, whose lane and
 whose top stages up to placement had unchanged inputs, so make started it
-at the tree stage.
+at the tree stage; its tree and global route repeated top-21's figures.
+
+- Routing: 0 violations after two antenna rounds, 27 minutes at eight
+  threads.
+- ECO, on the extracted wires: the lanes' clock pins came at 1.214 to
+  1.651 ns (top-19: 1.615 to 2.286 ns), and 13 buffers brought them to
+  1.802 to 1.945 ns. The trim found its 324 port registers within 0.36 ns
+  and added nothing. 71 of the 384 top flops behind lane outputs got a
+  delay cell. Setup -0.097 ns and hold +0.051 ns on the flow's
+  constraints; the setup miss is lane 0's scan output into the top's chain
+  at 115 MHz, which the flow times with scan_en free and sign-off's shift
+  mode times at 40 ns.
+- Own checks on its finals: layout targets pass (lane insertion 4.842 ns
+  flat at the slow corner against 5.1 ns, skew 0.373 ns), flat timing passes
+  in all five modes at both corners (worst hold +0.018 ns at the fast
+  corner, setup +0.053 ns).
+- Sign-off's clocks check alone (``--only clocks``): port skew 0.544 ns
+  against 0.5 ns, 75 of 426 registers over, worst ``mdl_data[96]`` at
+  4.624 ns against a mean of 4.08 ns. That register ends scan chain 0, so
+  its output is also ``scan_out[0]``, and sign-off counts it as a port
+  register; the trim's walk had left the scan ports out.
+
+Top-23 (commits 2ddfee0 and 2d91254): the ECO stage again
+---------------------------------------------------------
+
+The ECO's trim walks from ``scan_out`` as well, and through hold delay
+cells, and then finds 425 of sign-off's 426 port registers of clk. With a
+goal of 0.4 ns (trial top-23a, stopped) it raised 73 leaf groups and left
+0.452 ns; with 0.3 ns (top-23) it raised 173 and ended with the registers
+at 4.379 to 4.857 ns about a mean of 4.494 ns, 0.363 ns on the flow's
+extraction. The ECO ended at setup -0.097 ns (the same scan path) and hold
++0.031 ns, with 0 routing violations after one antenna round. Make
+rebuilt the top from the ECO stage on.
