@@ -209,7 +209,7 @@ gds-top: final-top gds-lane
 .PHONY: signoff signoff-lane signoff-top signoff-own
 signoff:
 	-$(MAKE) -k -j3 signoff-lane signoff-top signoff-own
-	scripts/signoff_all.sh summary
+	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff_all.sh summary
 
 signoff-lane: lane
 	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff_all.sh lane

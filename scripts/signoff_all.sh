@@ -3,8 +3,9 @@
 # netlists. Every step runs; the exit status is non-zero if any step failed.
 # With arguments it runs only the parts named (lane, top, own) and leaves
 # each part's failed steps in build/signoff_all/PART.status, so that the
-# parts can run beside each other; "summary" reads those files and fails if
-# any part failed or left no status.
+# parts can run beside each other; "summary" reads the levels' verdicts from
+# their sign-off logs and the own checks from their status file, and fails
+# if any failed or any part left no status.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -48,6 +49,29 @@ step() {
 
 # An OPEN verdict exits 0, so the verdict line is read as well: only PASS
 # signs a level off.
+# signoff's last line reads "SIGNOFF PASS NAME: ..."; only PASS signs off.
+passed_line() {
+  [[ "$1" =~ ^SIGNOFF\ PASS([[:space:]]|$) ]]
+}
+
+# The verdict of a level from its logs: the recorded run's and, where there
+# was one, the release run's.
+level_passed() {
+  local level=$1 name line found=0
+  for name in "${level}_record" "$level"; do
+    [ -f "$log/$name.log" ] || continue
+    found=1
+    line=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log/$name.log" | tail -n 1)
+    echo "signoff_all: $name: ${line:-no verdict line}"
+    passed_line "$line" || return 1
+  done
+  if [ $release -eq 1 ] && [ ! -f "$log/$level.log" ]; then
+    echo "signoff_all: $level: no release run"
+    return 1
+  fi
+  [ $found -eq 1 ]
+}
+
 verdict() {
   local name=$1
   shift
@@ -55,7 +79,7 @@ verdict() {
   local line
   line=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log/$name.log" | tail -n 1)
   echo "== $name: ${line:-no verdict line}"
-  if [ "$line" != "SIGNOFF PASS" ] && [[ " ${failed[*]} " != *" $name "* ]]; then
+  if ! passed_line "$line" && [[ " ${failed[*]} " != *" $name "* ]]; then
     failed+=("$name")
   fi
 }
@@ -65,10 +89,15 @@ parts=("$@")
 
 if [ "${parts[*]}" = summary ]; then
   status=0
+  # The levels from their sign-off logs, the own checks from their status
+  level_passed sdd_lane || status=1
+  level_passed sdd_top || status=1
   for part in lane top own; do
     if [ ! -f "$log/$part.status" ]; then
       echo "signoff_all: part $part left no status"
       status=1
+    elif [ "$part" != own ]; then
+      echo "signoff_all: part $part ran to its end"
     elif [ -s "$log/$part.status" ]; then
       echo "signoff_all: part $part failed: $(cat "$log/$part.status")"
       status=1
