@@ -9,13 +9,12 @@ a spine on the east. The chip sees only ``sdd_top``. The lane's views are
 handed over as well, for hierarchical timing and for checks that read the
 lane alone.
 
-The figures below come from lane run lane-13 and top run top-18, the first
-full pass through routing and sign-off. Neither level is signed off yet, and
-the layout is being rebuilt with a taller lane (at most 765 um, see the
-floorplan section of the specification), so outline, pin coordinates, clock
-figures and draw will change with the next build. Figures taken at the
-typical corner only, or from the SRAM's typical Liberty, are marked as
-estimates.
+The figures below come from lane run lane-15 and top run top-22, which was
+built on lane-15's views and layout. Each figure names its run, and a figure
+that these runs did not measure is marked as such. The sign-off status of
+each level is given in the README, section What is closed and what is open.
+Figures taken at the typical corner only, or from the SRAM's typical
+Liberty, are marked as estimates.
 
 Outline and pins
 ----------------
@@ -30,8 +29,8 @@ Outline and pins
      - 3,250.56 x 3,057.18
      - top-18
    * - ``sdd_lane``
-     - 2,551.20 x 721.98
-     - lane-13
+     - 2,551.20 x 763.56
+     - lane-15
 
 Every signal pin sits on the die edge with a pitch of four tracks. Pins are
 0.20 um wide and 0.90 um deep. Coordinates are pin centres, along the edge,
@@ -69,7 +68,7 @@ from the lower left corner.
      - y 1,472.10 to 1,584.66
      - 1.68
 
-.. list-table:: ``sdd_lane`` pins (run lane-13)
+.. list-table:: ``sdd_lane`` pins (run lane-15)
    :header-rows: 1
 
    * - Edge
@@ -79,13 +78,13 @@ from the lower left corner.
    * - West
      - Metal3
      - ``mdl_*``, ``rng_*``, ``cfg_edge_west``, ``cfg_edge_east``
-     - y 377.58 to 500.22
+     - y 419.16 to 541.80
    * - East
      - Metal3
      - ``run_*`` and ``sts_*``, then ``cfg_*``, ``bist_*``, ``test_mode``,
        ``scan_en``, ``scan_in``, ``scan_out``, north to south
-     - y 177.66 to 500.22 (``run_*`` and ``sts_*`` above 394, ``scan_*``
-       below 287)
+     - y 219.24 to 541.80 (``run_*`` and ``sts_*`` from 435.96 up,
+       ``scan_*`` at 326.76 and below)
    * - South
      - Metal2
      - ``clk`` at x 1,275.84, ``rst_n`` at x 1,271.04
@@ -129,7 +128,7 @@ below. The figures are sign-off's, with the parasitics it extracts.
      - Mean arrival, slow
      - Typical
      - Fast
-     - Clock skew
+     - Clock skew, slow
      - Port-register skew, slow
      - Run
    * - ``sdd_top``, clk
@@ -147,16 +146,32 @@ below. The figures are sign-off's, with the parasitics it extracts.
      - 0.027
      - top-18
    * - ``sdd_lane``, clk
-     - 2.896
-     - 1.821
-     - 1.228
-     - 0.373
-     - 0.160
-     - lane-13
+     - 2.952
+     - 1.856
+     - 1.248
+     - 0.367
+     - 0.152 (0.235 in shift, limit 1.2)
+     - lane-15
 
 The lane's Liberty views publish its insertion delay as clock-tree-path arcs
-on ``clk``: 2.62 to 3.20 ns at the slow corner, 1.72 to 2.09 ns typical and
-1.20 to 1.44 ns fast (run lane-13). Measured flat from the top's ``clk`` pin,
+on ``clk``, taken from the flow's own extraction (run lane-15).
+
+.. list-table:: ``sdd_lane`` clock-tree-path arcs on ``clk`` (ns, run lane-15)
+   :header-rows: 1
+
+   * - Corner
+     - Minimum, rise and fall
+     - Maximum, rise and fall
+   * - Slow
+     - 2.845 and 2.819
+     - 3.148 and 3.347
+   * - Typical
+     - 1.792 and 1.789
+     - 1.998 and 2.155
+   * - Fast
+     - 1.195 and 1.197
+     - 1.385 and 1.461
+ Measured flat from the top's ``clk`` pin,
 the latest lane flop sees 4.487 ns with 0.904 ns of skew at the slow corner,
 and 2.046 ns with 0.380 ns at the fast corner (runs top-18 and lane-13). The
 specification's limits are 5.1 ns and 0.8 ns, so the slow-corner skew is open.
@@ -303,8 +318,8 @@ Scan
   within one 40 ns cycle.
 - There are 32 chains. Chain i runs from ``scan_in[i]`` through lane 3,
   lane 2, lane 1 and lane 0, then the top's own flops, to ``scan_out[i]``.
-- Chains are 667 to 672 flops long, of which 126 or 127 in each lane
-  segment (runs lane-13 and top-18).
+- Chains are 674 to 679 flops long, of which 126 or 127 in each lane
+  segment (runs lane-15 and top-22).
 - Lockup latches (``sg13g2_dllrq_1``, transparent while the clock is low)
   end every lane segment and join the top's segments across clock branches:
   33 in each lane and 198 in the top (runs lane-13 and top-18). This gives
@@ -417,8 +432,8 @@ TopMetal1 straps run north-south: pairs 14 um wide in the ingress strip,
 30 um wide in the spine, and short links across the channels in line with
 the lanes' straps. The lane's supply pins are its own TopMetal1 straps,
 4 um wide and full height, 34 per rail at a pitch of 75.60 um (VSS from
-x 19.3 um, VDD 8 um east of it). Below them each lane has Metal5 straps
-east-west and Metal1 rails.
+x 19.3 um, VDD 8 um east of it, run lane-15). Below them each lane has
+Metal5 straps east-west and Metal1 rails.
 
 The static-drop limit is 2% per rail at 1.25 times peak draw, which is 1.6%
 at peak draw, shared as 0.6% for the lane and 1.0% for the top.
@@ -432,10 +447,10 @@ at peak draw, shared as 0.6% for the lane and 1.0% for the top.
      - Static drop, VDD and VSS
      - Runs
    * - ``sdd_lane``
-     - 29.32 mW
-     - 22.77 mW
-     - 0.060% and 0.058% (0.72 mV), at 29.32 mW
-     - lane-13, BIST lane-12
+     - 29.33 mW
+     - not measured in run lane-15 (22.77 mW in run lane-12)
+     - 0.045% (0.54 mV) and 0.051% (0.62 mV), at 29.33 mW
+     - lane-15, BIST lane-12
    * - ``sdd_top``, lanes included
      - 125.85 mW
      - 125.96 mW
@@ -469,7 +484,7 @@ chip wire may cross it. The chip reaches it only at its pins and taps.
      - Metal2 to Metal5
      - Metal1 rails, Metal5 straps, TopMetal1 pin straps
      - Metal1 to Metal5 over its whole outline, TopMetal1 at its straps
-     - Metal2 491, Metal3 954, Metal4 202, Metal5 951 (run lane-13)
+     - Metal2 500, Metal3 956, Metal4 212, Metal5 886 (run lane-15)
    * - ``sdd_top``
      - Metal2 to TopMetal1
      - Metal1 rails, TopMetal1 straps and links, TopMetal2 straps
@@ -488,12 +503,14 @@ the top crosses a lane on TopMetal1 in the gaps of 63.6 um between them.
    * - Item
      - Value
    * - Lane macros
-     - one row along the north edge, R0, 10 um from the die edge and 20 um
-       apart
+     - one row along the north edge, R0, 5.34 um below it, with the row's
+       ends about 10 um from the west and east edges and 20.16 um between
+       macros (run lane-15)
    * - Lane keep-out
      - 15 um under the macros' pin edge, 10 um beside each macro, no cells
+       (run lane-15)
    * - Lane core margins
-     - 2.40 um east and west, 3.78 um north and south
+     - 2.40 um east and west, 3.78 um north and south (run lane-15)
    * - Top margins
      - about 40 um around the strip, the lanes and the spine (39.90 um north
        of ``u_lane0`` and south of ``u_lane3``), 3.78 um from the die edge to
