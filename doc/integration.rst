@@ -26,8 +26,8 @@ Outline and pins
      - Outline (um)
      - Run
    * - ``sdd_top``
-     - 3,250.56 x 3,057.18
-     - top-18
+     - 3,250.56 x 3,223.50
+     - top-22
    * - ``sdd_lane``
      - 2,551.20 x 763.56
      - lane-15
@@ -36,7 +36,7 @@ Every signal pin sits on the die edge with a pitch of four tracks. Pins are
 0.20 um wide and 0.90 um deep. Coordinates are pin centres, along the edge,
 from the lower left corner.
 
-.. list-table:: ``sdd_top`` pins (run top-18)
+.. list-table:: ``sdd_top`` pins (run top-22)
    :header-rows: 1
 
    * - Edge
@@ -60,12 +60,12 @@ from the lower left corner.
    * - West
      - Metal5
      - ``rst_n``, ``s_model_*``, ``clk``, ``s_range_*``
-     - y 1,467.06 to 1,589.70 (``clk`` at 1,527.54)
+     - y 1,550.22 to 1,672.86 (``clk`` at 1,610.70)
      - 1.68
    * - East
      - Metal5
      - ``irq``, ``m_rec_*``
-     - y 1,472.10 to 1,584.66
+     - y 1,555.26 to 1,667.82
      - 1.68
 
 .. list-table:: ``sdd_lane`` pins (run lane-15)
@@ -171,10 +171,13 @@ on ``clk``, taken from the flow's own extraction (run lane-15).
    * - Fast
      - 1.195 and 1.197
      - 1.385 and 1.461
- Measured flat from the top's ``clk`` pin,
-the latest lane flop sees 4.487 ns with 0.904 ns of skew at the slow corner,
-and 2.046 ns with 0.380 ns at the fast corner (runs top-18 and lane-13). The
-specification's limits are 5.1 ns and 0.8 ns, so the slow-corner skew is open.
+
+Measured flat from the top's ``clk`` pin over the 16,260 flops of the four
+lanes, the latest lane flop sees 4.842 ns with 0.373 ns of skew at the slow
+corner, and 2.125 ns with 0.225 ns at the fast corner (runs top-22 and
+lane-15), inside the specification's limits of 5.1 ns and 0.8 ns. The
+lanes' clock pins arrive at 1.882 to 1.945 ns at the slow corner on the
+top's extracted wires (ECO stage of run top-22).
 
 Port budgets
 ------------
@@ -322,12 +325,12 @@ Scan
   segment (runs lane-15 and top-22).
 - Lockup latches (``sg13g2_dllrq_1``, transparent while the clock is low)
   end every lane segment and join the top's segments across clock branches:
-  33 in each lane and 198 in the top (runs lane-13 and top-18). This gives
+  33 in each lane and 203 in the top (runs lane-15 and top-22). This gives
   the lane crossings half a shift period of hold margin.
 - Scan flops are ``sg13g2_sdfrbp_1``. Clock gates are ``sg13g2_slgcp_1`` with
   their test enable on ``scan_en``.
-- The 103 flops on tck (the TAP and its side of the crossings) are not on
-  the chains (run top-18).
+- The 105 flops on tck (the TAP and its side of the crossings) are not on
+  the chains (run top-22).
 
 A shift simulation through all 32 chains, shift to capture included, passes
 on the final netlists of runs lane-13 and top-18.
@@ -393,7 +396,8 @@ DONE.
 A start stops inspection: both streams stall and every band in flight is
 dropped (BIST_ABORT is set when one was). Starts from both ports in one
 cycle give one run with both source bits set, and a start while BIST runs is
-ignored. A TAP start while the clk domain is in reset is lost.
+ignored. A TAP start is lost while ``rst_n`` is low and for the two tck
+cycles after it rises.
 
 On the final netlists of runs lane-13 and top-18 our own BIST check reports
 16 of 20 macros failing, while sign-off's gate-level run of the same test on
@@ -408,7 +412,7 @@ south edge. Each tap lies on the outermost TopMetal2 strap of its rail,
 where that strap crosses one of the rail's wide TopMetal1 straps: two in the
 ingress strip and three in the spine.
 
-.. list-table:: Taps of ``sdd_top`` (run top-18), TopMetal2
+.. list-table:: Taps of ``sdd_top`` (run top-22), TopMetal2
    :header-rows: 1
 
    * - Rail
@@ -419,18 +423,20 @@ ingress strip and three in the spine.
      - 93 to 107, 173 to 187, 2,850.87 to 2,880.87, 3,004.19 to 3,034.19,
        3,157.51 to 3,187.51
      - 22.78 to 32.78
-     - 3,038.28 to 3,048.28
+     - 3,204.37 to 3,214.37
    * - VSS
      - 53 to 67, 133 to 147, 2,774.21 to 2,804.21, 2,927.53 to 2,957.53,
        3,080.85 to 3,110.85
      - 5.78 to 15.78
-     - 3,021.28 to 3,031.28
+     - 3,187.37 to 3,197.37
 
-Inside the block, 10 um TopMetal2 straps run east-west at a pitch of
-60.31 um over the whole die and join every TopMetal1 strap they cross.
-TopMetal1 straps run north-south: pairs 14 um wide in the ingress strip,
-30 um wide in the spine, and short links across the channels in line with
-the lanes' straps. The lane's supply pins are its own TopMetal1 straps,
+Inside the block, 10 um TopMetal2 straps run east-west, 54 per rail at a
+pitch of 60.03 um over the whole die (run top-22), and join every TopMetal1
+strap they cross. TopMetal1 straps run north-south: pairs 14 um wide in the
+ingress strip, 30 um wide in the spine, and 4 um links across the channels
+in line with the lanes' straps. The wide straps reach the Metal1 rails
+through via arrays of at most four cuts at each crossing, so that signal
+tracks pass under them. The lane's supply pins are its own TopMetal1 straps,
 4 um wide and full height, 34 per rail at a pitch of 75.60 um (VSS from
 x 19.3 um, VDD 8 um east of it, run lane-15). Below them each lane has
 Metal5 straps east-west and Metal1 rails.
@@ -490,8 +496,8 @@ chip wire may cross it. The chip reaches it only at its pins and taps.
      - Metal1 rails, TopMetal1 straps and links, TopMetal2 straps
      - everything outside the lanes, TopMetal1 over the lanes between their
        straps, and TopMetal2 everywhere
-     - Metal2 661, Metal3 807, Metal4 816, Metal5 222, TopMetal1 72 (run
-       top-18)
+     - Metal2 878, Metal3 782, Metal4 702, Metal5 37, TopMetal1 18 (run
+       top-22)
 
 The lane's abstract blocks Metal1 to Metal5 over the whole lane and shows
 TopMetal1 as drawn. Each pair of lane straps blocks 12 um of TopMetal1, so
@@ -518,11 +524,11 @@ the top crosses a lane on TopMetal1 in the gaps of 63.6 um between them.
    * - Ingress strip and spine
      - 160 um and 460 um
    * - Channels between lanes
-     - 29.82 um, soft blockages, so that only clock and repair buffers are
-       placed there
+     - 29.82 um (run top-22), soft blockages, so that only clock and repair
+       buffers are placed there
    * - Lane origins
-     - x 199.68 um, y 2,295.30 (``u_lane0``), 1,543.50, 791.70 and 39.90 um
-       (``u_lane3``), orientation N (run top-18)
+     - x 199.68 um, y 2,420.04 (``u_lane0``), 1,626.66, 833.28 and 39.90 um
+       (``u_lane3``), orientation N (run top-22)
 
 Hand-off files
 --------------
