@@ -119,7 +119,9 @@ bounded to 8.695 ns with ``set_max_delay``.
 
 The chip must clock the registers that face the block's ports with the
 block's mean clock arrival, which is the reference of every port budget
-below. The figures are sign-off's, with the parasitics it extracts.
+below. The figures are sign-off's, with the parasitics it extracts. For
+run top-22 they come from a run of sign-off's clocks check alone, since the
+whole sign-off was not run on that database.
 
 .. list-table:: Published clock figures (ns)
    :header-rows: 1
@@ -132,19 +134,19 @@ below. The figures are sign-off's, with the parasitics it extracts.
      - Port-register skew, slow
      - Run
    * - ``sdd_top``, clk
-     - 3.946
-     - 2.520
-     - 1.717
-     - 1.513
-     - 0.796 (limit 0.5, open)
-     - top-18
+     - 4.080
+     - 2.599
+     - 1.770
+     - 1.285
+     - 0.544 (limit 0.5, open; 0.726 in shift, limit 1.2)
+     - top-22
    * - ``sdd_top``, tck
-     - 1.037
-     - 0.671
-     - 0.462
-     -
-     - 0.027
-     - top-18
+     - 0.927
+     - 0.610
+     - 0.425
+     - 0.058
+     - 0.046
+     - top-22
    * - ``sdd_lane``, clk
      - 2.952
      - 1.856
@@ -332,8 +334,11 @@ Scan
 - The 105 flops on tck (the TAP and its side of the crossings) are not on
   the chains (run top-22).
 
-A shift simulation through all 32 chains, shift to capture included, passes
-on the final netlists of runs lane-13 and top-18.
+On the final netlists of runs lane-15 and top-22 our scan check traced all
+32 chains from ``scan_in[i]`` through the four lanes to ``scan_out[i]`` and
+passed its check of every flop type. Its shift and capture simulation
+through the chains was stopped before its end, so scan shift and capture
+are not verified on these netlists.
 
 TAP
 ~~~
@@ -367,9 +372,11 @@ Memory BIST
 ~~~~~~~~~~~
 
 March C- runs on all 20 macros at once and takes 5,127 clk cycles, 10 x 512
-operations and the pipeline (bench ``bist`` on RTL, and our BIST check on
-the final netlists of runs lane-13 and top-18). It can be started from
-either port.
+operations and the pipeline. The bench's ``bist`` test reads this count in
+BIST_CYCLES after a start from either port, with every macro passing, on
+the RTL and with the lanes' final netlist in the sign-off of run lane-15.
+Our BIST check was not run on the final netlists of runs lane-15 and
+top-22.
 
 .. list-table::
    :header-rows: 1
@@ -398,10 +405,6 @@ dropped (BIST_ABORT is set when one was). Starts from both ports in one
 cycle give one run with both source bits set, and a start while BIST runs is
 ignored. A TAP start is lost while ``rst_n`` is low and for the two tck
 cycles after it rises.
-
-On the final netlists of runs lane-13 and top-18 our own BIST check reports
-16 of 20 macros failing, while sign-off's gate-level run of the same test on
-the lane passes. The cause is not found yet, and the item is open.
 
 Power grid
 ----------
@@ -458,19 +461,22 @@ at peak draw, shared as 0.6% for the lane and 1.0% for the top.
      - 0.045% (0.54 mV) and 0.051% (0.62 mV), at 29.33 mW
      - lane-15, BIST lane-12
    * - ``sdd_top``, lanes included
-     - 125.85 mW
-     - 125.96 mW
-     - 0.455% (5.46 mV) and 0.410%, at 125.9 mW from the taps alone
-     - top-18
+     - not measured in run top-22
+     - not measured in run top-22
+     - not measured in run top-22. Floorplan estimate: 0.52% (6.29 mV)
+       and 0.51% (6.08 mV), at a planned 156 mW from the taps alone
+     - top-22
 
 All draw figures, and the drops computed from them, are estimates: the power
 check runs at the typical corner only, takes its activity from a simulation
 without cell delays (glitch power left out), and reads the SRAMs' typical
-Liberty. At the top each lane counts with its own run's 29.32 mW, so the
-top's BIST figure holds only the top's own logic at its BIST activity
-(8.67 mW). With the lanes at their BIST draw of 22.77 mW the block draws
-about 99.8 mW on the BIST, so full-rate inspection is its peak. The two drops
-add to 0.515% at that draw, inside the 1.6%.
+Liberty. At the top the power check counts each lane with its own run's
+full-rate draw, so the top's figure on the BIST workload holds only the
+top's own logic at its BIST activity. The top's power and drop checks were
+not run on the database of run top-22, so the block's draw on either
+workload, which of the two is its peak, and the sum of the two levels'
+drops are not measured for these runs. The floorplan estimate spreads the
+planned 130 mA per rail over the lanes and feeds it from the taps alone.
 
 Routing layers and keep-outs
 ----------------------------
@@ -575,25 +581,33 @@ since the top reads the lane's views and layout.
 
 The folders are ``build/sdd_lane/handoff`` and ``build/sdd_top/handoff``.
 ``make all`` makes both, and ``make signoff`` rebuilds both levels and runs
-the whole sign-off and our own checks on the final netlists. The hand-offs
-of runs lane-13 and top-18 were made before the corner SPEF copies and the
-database joined the folder, so they hold ``final.spef`` alone, and their
-routed databases stay in ``build/sdd_lane/final.odb`` and
-``build/sdd_top/final.odb``.
+the whole sign-off and our own checks on the final netlists. The hand-off
+folders of runs lane-15 and top-22 hold every file in the table.
 
 Open items
 ----------
 
-The block is not signed off. Those items that the chip will see are:
+The sign-off status of each level is given in the README. For runs lane-15
+and top-22 these items are open or were not measured:
 
-- The top's detailed routing left 3,547 violations, nearly all shorts under
-  the spine's TopMetal1 straps, which also short VDD to VSS in LVS (run
-  top-18). The next floorplan joins those straps to the rails through
-  narrower straps.
-- Setup at the slow corner misses by 0.604 ns in the top (run top-18) and by
-  0.242 ns in the lane (run lane-13), and hold by 0.085 ns and 0.005 ns.
-- The top's port-register skew is 0.796 ns at the slow corner against
-  0.5 ns. 124 of 527 registers on port paths are over, the worst the
-  splitter's lane beat register ``rng_data[104]`` at 4.743 ns against a mean
-  of 3.946 ns (run top-18).
-- Recovery through the reset bypass fails in shift and capture at the top.
+- The top's port-register skew is 0.544 ns at the slow corner against
+  0.5 ns in func, capture, bist and tap. 75 of 426 registers on port paths
+  of clk are over, the worst ``mdl_data[96]`` at 4.624 ns against a mean of
+  4.080 ns. That flop is the last of scan chain 0 and drives
+  ``scan_out[0]`` (run top-22, clocks check).
+- The whole sign-off of the top was not run on the database of run top-22,
+  so its setup and hold at sign-off, routing, antenna, LVS, DRC, power and
+  static-drop checks were not measured. At the end of the ECO stage the
+  flow's own timing gives a worst setup slack of -0.097 ns and a worst hold
+  slack of +0.051 ns, with 0 routing violations (run top-22).
+- Our scan shift and capture simulation, BIST check, TAP check and
+  four-state reset check were not run to their end on the final netlists
+  of runs lane-15 and top-22. The layout targets, the lanes' scan inputs
+  and flat timing across both levels (setup at least +0.053 ns and hold at
+  least +0.018 ns in all five modes at both corners) pass on those
+  netlists.
+- The lane's draw on the BIST of all macros was not measured in run
+  lane-15.
+
+The sign-off of run lane-15 passed every check, in its recorded run and in
+a run under the release bars.
