@@ -525,8 +525,9 @@ the top crosses a lane on TopMetal1 in the gaps of 63.6 um between them.
      - 2.40 um east and west, 3.78 um north and south (run lane-15)
    * - Top margins
      - about 40 um around the strip, the lanes and the spine (39.90 um north
-       of ``u_lane0`` and south of ``u_lane3``), 3.78 um from the die edge to
-       the rows
+       of ``u_lane0`` and south of ``u_lane3``). From the die edge to the
+       rows 3.84 um west and east, 3.78 um south and 6.72 um north (run
+       top-22)
    * - Ingress strip and spine
      - 160 um and 460 um
    * - Channels between lanes
@@ -582,7 +583,8 @@ since the top reads the lane's views and layout.
 The folders are ``build/sdd_lane/handoff`` and ``build/sdd_top/handoff``.
 ``make all`` makes both, and ``make signoff`` rebuilds both levels and runs
 the whole sign-off and our own checks on the final netlists. The hand-off
-folders of runs lane-15 and top-22 hold every file in the table.
+folders of runs lane-15 and top-22 hold every file of the table that
+``make lane`` and ``make top`` write.
 
 Open items
 ----------
@@ -592,7 +594,7 @@ and top-22 these items are open or were not measured:
 
 - The top's port-register skew is 0.544 ns at the slow corner against
   0.5 ns in func, capture, bist and tap. 75 of 426 registers on port paths
-  of clk are over, the worst ``mdl_data[96]`` at 4.624 ns against a mean of
+  of clk (424 in capture) are over, the worst ``mdl_data[96]`` at 4.624 ns against a mean of
   4.080 ns. That flop is the last of scan chain 0 and drives
   ``scan_out[0]`` (run top-22, clocks check).
 - The whole sign-off of the top was not run on the database of run top-22,
