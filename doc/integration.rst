@@ -138,7 +138,7 @@ whole sign-off was not run on that database.
      - 2.599
      - 1.770
      - 1.285
-     - 0.544 (limit 0.5, open; 0.726 in shift, limit 1.2)
+     - 0.544 (limit 0.5, open), 0.726 in shift (limit 1.2)
      - top-22
    * - ``sdd_top``, tck
      - 0.927
@@ -152,7 +152,7 @@ whole sign-off was not run on that database.
      - 1.856
      - 1.248
      - 0.367
-     - 0.152 (0.235 in shift, limit 1.2)
+     - 0.152, 0.235 in shift (limit 1.2)
      - lane-15
 
 The lane's Liberty views publish its insertion delay as clock-tree-path arcs
@@ -281,7 +281,7 @@ hand-off folders time exactly what the protocol leaves free.
   it runs from the synchroniser down the ingress strip to a tap at the west
   end of each lane's south channel and a driver under the lane's ``rst_n``
   pin, beside the lane's clock spoke.
-- ``rst_n`` reaches the tck synchroniser's two flops asynchronously; that
+- ``rst_n`` reaches the tck synchroniser's two flops asynchronously. That
   release is a crossing from clk to tck, and the two stages absorb it.
 - Reset is covered by the four-state reset check (no control output unknown
   after reset) and by the functional testbench, not by scan patterns.
@@ -529,7 +529,7 @@ the top crosses a lane on TopMetal1 in the gaps of 63.6 um between them.
        rows 3.84 um west and east, 3.78 um south and 6.72 um north (run
        top-22)
    * - Ingress strip and spine
-     - 160 um and 460 um
+     - 160 um and 460 um (run top-22)
    * - Channels between lanes
      - 29.82 um (run top-22), soft blockages, so that only clock and repair
        buffers are placed there
