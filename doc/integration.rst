@@ -607,7 +607,8 @@ and top-22 these items are open or were not measured:
   of runs lane-15 and top-22. The layout targets, the lanes' scan inputs
   and flat timing across both levels (setup at least +0.053 ns and hold at
   least +0.018 ns in all five modes at both corners) pass on those
-  netlists.
+  netlists. The flat timing read no parasitics for 22,287 drivers and only
+  part of them for 835.
 - The lane's draw on the BIST of all macros was not measured in run
   lane-15.
 
