@@ -9,13 +9,12 @@ a spine on the east. The chip sees only ``sdd_top``. The lane's views are
 handed over as well, for hierarchical timing and for checks that read the
 lane alone.
 
-The figures below come from lane run lane-13 and top run top-18, the first
-full pass through routing and sign-off. Neither level is signed off yet, and
-the layout is being rebuilt with a taller lane (at most 765 um, see the
-floorplan section of the specification), so outline, pin coordinates, clock
-figures and draw will change with the next build. Figures taken at the
-typical corner only, or from the SRAM's typical Liberty, are marked as
-estimates.
+The figures below come from lane run lane-15 and top run top-22, which was
+built on lane-15's views and layout. Each figure names its run, and a figure
+that these runs did not measure is marked as such. The sign-off status of
+each level is given in the README, section What is closed and what is open.
+Figures taken at the typical corner only, or from the SRAM's typical
+Liberty, are marked as estimates.
 
 Outline and pins
 ----------------
@@ -27,17 +26,17 @@ Outline and pins
      - Outline (um)
      - Run
    * - ``sdd_top``
-     - 3,250.56 x 3,057.18
-     - top-18
+     - 3,250.56 x 3,223.50
+     - top-22
    * - ``sdd_lane``
-     - 2,551.20 x 721.98
-     - lane-13
+     - 2,551.20 x 763.56
+     - lane-15
 
 Every signal pin sits on the die edge with a pitch of four tracks. Pins are
 0.20 um wide and 0.90 um deep. Coordinates are pin centres, along the edge,
 from the lower left corner.
 
-.. list-table:: ``sdd_top`` pins (run top-18)
+.. list-table:: ``sdd_top`` pins (run top-22)
    :header-rows: 1
 
    * - Edge
@@ -61,15 +60,15 @@ from the lower left corner.
    * - West
      - Metal5
      - ``rst_n``, ``s_model_*``, ``clk``, ``s_range_*``
-     - y 1,467.06 to 1,589.70 (``clk`` at 1,527.54)
+     - y 1,550.22 to 1,672.86 (``clk`` at 1,610.70)
      - 1.68
    * - East
      - Metal5
      - ``irq``, ``m_rec_*``
-     - y 1,472.10 to 1,584.66
+     - y 1,555.26 to 1,667.82
      - 1.68
 
-.. list-table:: ``sdd_lane`` pins (run lane-13)
+.. list-table:: ``sdd_lane`` pins (run lane-15)
    :header-rows: 1
 
    * - Edge
@@ -79,13 +78,13 @@ from the lower left corner.
    * - West
      - Metal3
      - ``mdl_*``, ``rng_*``, ``cfg_edge_west``, ``cfg_edge_east``
-     - y 377.58 to 500.22
+     - y 419.16 to 541.80
    * - East
      - Metal3
      - ``run_*`` and ``sts_*``, then ``cfg_*``, ``bist_*``, ``test_mode``,
        ``scan_en``, ``scan_in``, ``scan_out``, north to south
-     - y 177.66 to 500.22 (``run_*`` and ``sts_*`` above 394, ``scan_*``
-       below 287)
+     - y 219.24 to 541.80 (``run_*`` and ``sts_*`` from 435.96 up,
+       ``scan_*`` at 326.76 and below)
    * - South
      - Metal2
      - ``clk`` at x 1,275.84, ``rst_n`` at x 1,271.04
@@ -120,7 +119,9 @@ bounded to 8.695 ns with ``set_max_delay``.
 
 The chip must clock the registers that face the block's ports with the
 block's mean clock arrival, which is the reference of every port budget
-below. The figures are sign-off's, with the parasitics it extracts.
+below. The figures are sign-off's, with the parasitics it extracts. For
+run top-22 they come from a run of sign-off's clocks check alone, since the
+whole sign-off was not run on that database.
 
 .. list-table:: Published clock figures (ns)
    :header-rows: 1
@@ -129,37 +130,56 @@ below. The figures are sign-off's, with the parasitics it extracts.
      - Mean arrival, slow
      - Typical
      - Fast
-     - Clock skew
+     - Clock skew, slow
      - Port-register skew, slow
      - Run
    * - ``sdd_top``, clk
-     - 3.946
-     - 2.520
-     - 1.717
-     - 1.513
-     - 0.796 (limit 0.5, open)
-     - top-18
+     - 4.080
+     - 2.599
+     - 1.770
+     - 1.285
+     - 0.544 (limit 0.5, open), 0.726 in shift (limit 1.2)
+     - top-22
    * - ``sdd_top``, tck
-     - 1.037
-     - 0.671
-     - 0.462
-     -
-     - 0.027
-     - top-18
+     - 0.927
+     - 0.610
+     - 0.425
+     - 0.058
+     - 0.046
+     - top-22
    * - ``sdd_lane``, clk
-     - 2.896
-     - 1.821
-     - 1.228
-     - 0.373
-     - 0.160
-     - lane-13
+     - 2.952
+     - 1.856
+     - 1.248
+     - 0.367
+     - 0.152, 0.235 in shift (limit 1.2)
+     - lane-15
 
 The lane's Liberty views publish its insertion delay as clock-tree-path arcs
-on ``clk``: 2.62 to 3.20 ns at the slow corner, 1.72 to 2.09 ns typical and
-1.20 to 1.44 ns fast (run lane-13). Measured flat from the top's ``clk`` pin,
-the latest lane flop sees 4.487 ns with 0.904 ns of skew at the slow corner,
-and 2.046 ns with 0.380 ns at the fast corner (runs top-18 and lane-13). The
-specification's limits are 5.1 ns and 0.8 ns, so the slow-corner skew is open.
+on ``clk``, taken from the flow's own extraction (run lane-15).
+
+.. list-table:: ``sdd_lane`` clock-tree-path arcs on ``clk`` (ns, run lane-15)
+   :header-rows: 1
+
+   * - Corner
+     - Minimum, rise and fall
+     - Maximum, rise and fall
+   * - Slow
+     - 2.845 and 2.819
+     - 3.148 and 3.347
+   * - Typical
+     - 1.792 and 1.789
+     - 1.998 and 2.155
+   * - Fast
+     - 1.195 and 1.197
+     - 1.385 and 1.461
+
+Measured flat from the top's ``clk`` pin over the 16,260 flops of the four
+lanes, the latest lane flop sees 4.842 ns with 0.373 ns of skew at the slow
+corner, and 2.125 ns with 0.225 ns at the fast corner (runs top-22 and
+lane-15), inside the specification's limits of 5.1 ns and 0.8 ns. The
+lanes' clock pins arrive at 1.882 to 1.945 ns at the slow corner on the
+top's extracted wires (ECO stage of run top-22).
 
 Port budgets
 ------------
@@ -261,7 +281,7 @@ hand-off folders time exactly what the protocol leaves free.
   it runs from the synchroniser down the ingress strip to a tap at the west
   end of each lane's south channel and a driver under the lane's ``rst_n``
   pin, beside the lane's clock spoke.
-- ``rst_n`` reaches the tck synchroniser's two flops asynchronously; that
+- ``rst_n`` reaches the tck synchroniser's two flops asynchronously. That
   release is a crossing from clk to tck, and the two stages absorb it.
 - Reset is covered by the four-state reset check (no control output unknown
   after reset) and by the functional testbench, not by scan patterns.
@@ -303,19 +323,22 @@ Scan
   within one 40 ns cycle.
 - There are 32 chains. Chain i runs from ``scan_in[i]`` through lane 3,
   lane 2, lane 1 and lane 0, then the top's own flops, to ``scan_out[i]``.
-- Chains are 667 to 672 flops long, of which 126 or 127 in each lane
-  segment (runs lane-13 and top-18).
+- Chains are 674 to 679 flops long, of which 126 or 127 in each lane
+  segment (runs lane-15 and top-22).
 - Lockup latches (``sg13g2_dllrq_1``, transparent while the clock is low)
   end every lane segment and join the top's segments across clock branches:
-  33 in each lane and 198 in the top (runs lane-13 and top-18). This gives
+  33 in each lane and 203 in the top (runs lane-15 and top-22). This gives
   the lane crossings half a shift period of hold margin.
 - Scan flops are ``sg13g2_sdfrbp_1``. Clock gates are ``sg13g2_slgcp_1`` with
   their test enable on ``scan_en``.
-- The 103 flops on tck (the TAP and its side of the crossings) are not on
-  the chains (run top-18).
+- The 105 flops on tck (the TAP and its side of the crossings) are not on
+  the chains (run top-22).
 
-A shift simulation through all 32 chains, shift to capture included, passes
-on the final netlists of runs lane-13 and top-18.
+On the final netlists of runs lane-15 and top-22 our scan check traced all
+32 chains from ``scan_in[i]`` through the four lanes to ``scan_out[i]`` and
+passed its check of every flop type. Its shift and capture simulation
+through the chains was stopped before its end, so scan shift and capture
+are not verified on these netlists.
 
 TAP
 ~~~
@@ -349,9 +372,11 @@ Memory BIST
 ~~~~~~~~~~~
 
 March C- runs on all 20 macros at once and takes 5,127 clk cycles, 10 x 512
-operations and the pipeline (bench ``bist`` on RTL, and our BIST check on
-the final netlists of runs lane-13 and top-18). It can be started from
-either port.
+operations and the pipeline. The bench's ``bist`` test reads this count in
+BIST_CYCLES after a start from either port, with every macro passing, on
+the RTL and with the lanes' final netlist in the sign-off of run lane-15.
+Our BIST check was not run on the final netlists of runs lane-15 and
+top-22.
 
 .. list-table::
    :header-rows: 1
@@ -378,11 +403,8 @@ DONE.
 A start stops inspection: both streams stall and every band in flight is
 dropped (BIST_ABORT is set when one was). Starts from both ports in one
 cycle give one run with both source bits set, and a start while BIST runs is
-ignored. A TAP start while the clk domain is in reset is lost.
-
-On the final netlists of runs lane-13 and top-18 our own BIST check reports
-16 of 20 macros failing, while sign-off's gate-level run of the same test on
-the lane passes. The cause is not found yet, and the item is open.
+ignored. A TAP start is lost while ``rst_n`` is low and for the two tck
+cycles after it rises.
 
 Power grid
 ----------
@@ -393,7 +415,7 @@ south edge. Each tap lies on the outermost TopMetal2 strap of its rail,
 where that strap crosses one of the rail's wide TopMetal1 straps: two in the
 ingress strip and three in the spine.
 
-.. list-table:: Taps of ``sdd_top`` (run top-18), TopMetal2
+.. list-table:: Taps of ``sdd_top`` (run top-22), TopMetal2
    :header-rows: 1
 
    * - Rail
@@ -404,21 +426,23 @@ ingress strip and three in the spine.
      - 93 to 107, 173 to 187, 2,850.87 to 2,880.87, 3,004.19 to 3,034.19,
        3,157.51 to 3,187.51
      - 22.78 to 32.78
-     - 3,038.28 to 3,048.28
+     - 3,204.37 to 3,214.37
    * - VSS
      - 53 to 67, 133 to 147, 2,774.21 to 2,804.21, 2,927.53 to 2,957.53,
        3,080.85 to 3,110.85
      - 5.78 to 15.78
-     - 3,021.28 to 3,031.28
+     - 3,187.37 to 3,197.37
 
-Inside the block, 10 um TopMetal2 straps run east-west at a pitch of
-60.31 um over the whole die and join every TopMetal1 strap they cross.
-TopMetal1 straps run north-south: pairs 14 um wide in the ingress strip,
-30 um wide in the spine, and short links across the channels in line with
-the lanes' straps. The lane's supply pins are its own TopMetal1 straps,
+Inside the block, 10 um TopMetal2 straps run east-west, 54 per rail at a
+pitch of 60.03 um over the whole die (run top-22), and join every TopMetal1
+strap they cross. TopMetal1 straps run north-south: pairs 14 um wide in the
+ingress strip, 30 um wide in the spine, and 4 um links across the channels
+in line with the lanes' straps. The wide straps reach the Metal1 rails
+through via arrays of at most four cuts at each crossing, so that signal
+tracks pass under them. The lane's supply pins are its own TopMetal1 straps,
 4 um wide and full height, 34 per rail at a pitch of 75.60 um (VSS from
-x 19.3 um, VDD 8 um east of it). Below them each lane has Metal5 straps
-east-west and Metal1 rails.
+x 19.3 um, VDD 8 um east of it, run lane-15). Below them each lane has
+Metal5 straps east-west and Metal1 rails.
 
 The static-drop limit is 2% per rail at 1.25 times peak draw, which is 1.6%
 at peak draw, shared as 0.6% for the lane and 1.0% for the top.
@@ -432,24 +456,27 @@ at peak draw, shared as 0.6% for the lane and 1.0% for the top.
      - Static drop, VDD and VSS
      - Runs
    * - ``sdd_lane``
-     - 29.32 mW
-     - 22.77 mW
-     - 0.060% and 0.058% (0.72 mV), at 29.32 mW
-     - lane-13, BIST lane-12
+     - 29.33 mW
+     - not measured in run lane-15 (22.77 mW in run lane-12)
+     - 0.045% (0.54 mV) and 0.051% (0.62 mV), at 29.33 mW
+     - lane-15, BIST lane-12
    * - ``sdd_top``, lanes included
-     - 125.85 mW
-     - 125.96 mW
-     - 0.455% (5.46 mV) and 0.410%, at 125.9 mW from the taps alone
-     - top-18
+     - not measured in run top-22
+     - not measured in run top-22
+     - not measured in run top-22. Floorplan estimate: 0.52% (6.29 mV)
+       and 0.51% (6.08 mV), at a planned 156 mW from the taps alone
+     - top-22
 
 All draw figures, and the drops computed from them, are estimates: the power
 check runs at the typical corner only, takes its activity from a simulation
 without cell delays (glitch power left out), and reads the SRAMs' typical
-Liberty. At the top each lane counts with its own run's 29.32 mW, so the
-top's BIST figure holds only the top's own logic at its BIST activity
-(8.67 mW). With the lanes at their BIST draw of 22.77 mW the block draws
-about 99.8 mW on the BIST, so full-rate inspection is its peak. The two drops
-add to 0.515% at that draw, inside the 1.6%.
+Liberty. At the top the power check counts each lane with its own run's
+full-rate draw, so the top's figure on the BIST workload holds only the
+top's own logic at its BIST activity. The top's power and drop checks were
+not run on the database of run top-22, so the block's draw on either
+workload, which of the two is its peak, and the sum of the two levels'
+drops are not measured for these runs. The floorplan estimate spreads the
+planned 130 mA per rail over the lanes and feeds it from the taps alone.
 
 Routing layers and keep-outs
 ----------------------------
@@ -469,14 +496,14 @@ chip wire may cross it. The chip reaches it only at its pins and taps.
      - Metal2 to Metal5
      - Metal1 rails, Metal5 straps, TopMetal1 pin straps
      - Metal1 to Metal5 over its whole outline, TopMetal1 at its straps
-     - Metal2 491, Metal3 954, Metal4 202, Metal5 951 (run lane-13)
+     - Metal2 500, Metal3 956, Metal4 212, Metal5 886 (run lane-15)
    * - ``sdd_top``
      - Metal2 to TopMetal1
      - Metal1 rails, TopMetal1 straps and links, TopMetal2 straps
      - everything outside the lanes, TopMetal1 over the lanes between their
        straps, and TopMetal2 everywhere
-     - Metal2 661, Metal3 807, Metal4 816, Metal5 222, TopMetal1 72 (run
-       top-18)
+     - Metal2 878, Metal3 782, Metal4 702, Metal5 37, TopMetal1 18 (run
+       top-22)
 
 The lane's abstract blocks Metal1 to Metal5 over the whole lane and shows
 TopMetal1 as drawn. Each pair of lane straps blocks 12 um of TopMetal1, so
@@ -488,24 +515,27 @@ the top crosses a lane on TopMetal1 in the gaps of 63.6 um between them.
    * - Item
      - Value
    * - Lane macros
-     - one row along the north edge, R0, 10 um from the die edge and 20 um
-       apart
+     - one row along the north edge, R0, 5.34 um below it, with the row's
+       ends about 10 um from the west and east edges and 20.16 um between
+       macros (run lane-15)
    * - Lane keep-out
      - 15 um under the macros' pin edge, 10 um beside each macro, no cells
+       (run lane-15)
    * - Lane core margins
-     - 2.40 um east and west, 3.78 um north and south
+     - 2.40 um east and west, 3.78 um north and south (run lane-15)
    * - Top margins
      - about 40 um around the strip, the lanes and the spine (39.90 um north
-       of ``u_lane0`` and south of ``u_lane3``), 3.78 um from the die edge to
-       the rows
+       of ``u_lane0`` and south of ``u_lane3``). From the die edge to the
+       rows 3.84 um west and east, 3.78 um south and 6.72 um north (run
+       top-22)
    * - Ingress strip and spine
-     - 160 um and 460 um
+     - 160 um and 460 um (run top-22)
    * - Channels between lanes
-     - 29.82 um, soft blockages, so that only clock and repair buffers are
-       placed there
+     - 29.82 um (run top-22), soft blockages, so that only clock and repair
+       buffers are placed there
    * - Lane origins
-     - x 199.68 um, y 2,295.30 (``u_lane0``), 1,543.50, 791.70 and 39.90 um
-       (``u_lane3``), orientation N (run top-18)
+     - x 199.68 um, y 2,420.04 (``u_lane0``), 1,626.66, 833.28 and 39.90 um
+       (``u_lane3``), orientation N (run top-22)
 
 Hand-off files
 --------------
@@ -552,25 +582,35 @@ since the top reads the lane's views and layout.
 
 The folders are ``build/sdd_lane/handoff`` and ``build/sdd_top/handoff``.
 ``make all`` makes both, and ``make signoff`` rebuilds both levels and runs
-the whole sign-off and our own checks on the final netlists. The hand-offs
-of runs lane-13 and top-18 were made before the corner SPEF copies and the
-database joined the folder, so they hold ``final.spef`` alone, and their
-routed databases stay in ``build/sdd_lane/final.odb`` and
-``build/sdd_top/final.odb``.
+the whole sign-off and our own checks on the final netlists. The hand-off
+folders of runs lane-15 and top-22 hold every file of the table that
+``make lane`` and ``make top`` write.
 
 Open items
 ----------
 
-The block is not signed off. Those items that the chip will see are:
+The sign-off status of each level is given in the README. For runs lane-15
+and top-22 these items are open or were not measured:
 
-- The top's detailed routing left 3,547 violations, nearly all shorts under
-  the spine's TopMetal1 straps, which also short VDD to VSS in LVS (run
-  top-18). The next floorplan joins those straps to the rails through
-  narrower straps.
-- Setup at the slow corner misses by 0.604 ns in the top (run top-18) and by
-  0.242 ns in the lane (run lane-13), and hold by 0.085 ns and 0.005 ns.
-- The top's port-register skew is 0.796 ns at the slow corner against
-  0.5 ns. 124 of 527 registers on port paths are over, the worst the
-  splitter's lane beat register ``rng_data[104]`` at 4.743 ns against a mean
-  of 3.946 ns (run top-18).
-- Recovery through the reset bypass fails in shift and capture at the top.
+- The top's port-register skew is 0.544 ns at the slow corner against
+  0.5 ns in func, capture, bist and tap. 75 of 426 registers on port paths
+  of clk (424 in capture) are over, the worst ``mdl_data[96]`` at 4.624 ns against a mean of
+  4.080 ns. That flop is the last of scan chain 0 and drives
+  ``scan_out[0]`` (run top-22, clocks check).
+- The whole sign-off of the top was not run on the database of run top-22,
+  so its setup and hold at sign-off, routing, antenna, LVS, DRC, power and
+  static-drop checks were not measured. At the end of the ECO stage the
+  flow's own timing gives a worst setup slack of -0.097 ns and a worst hold
+  slack of +0.051 ns, with 0 routing violations (run top-22).
+- Our scan shift and capture simulation, BIST check, TAP check and
+  four-state reset check were not run to their end on the final netlists
+  of runs lane-15 and top-22. The layout targets, the lanes' scan inputs
+  and flat timing across both levels (setup at least +0.053 ns and hold at
+  least +0.018 ns in all five modes at both corners) pass on those
+  netlists. The flat timing read no parasitics for 22,287 drivers and only
+  part of them for 835.
+- The lane's draw on the BIST of all macros was not measured in run
+  lane-15.
+
+The sign-off of run lane-15 passed every check, in its recorded run and in
+a run under the release bars.
