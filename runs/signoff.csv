@@ -4,33 +4,33 @@ sdd_lane,bench_record_latency_max,8192
 sdd_lane,bench_record_latency_min,8192
 sdd_lane,bench_stall_cycles,0
 sdd_lane,bench_tile_cycles,405
-sdd_lane,cell_area_um2,732557
+sdd_lane,cell_area_um2,732586
 sdd_lane,core_area_um2,1.92508e+06
 sdd_lane,die_area_um2,1.94799e+06
 sdd_lane,excepted_endpoints,128
 sdd_lane,exceptions,12
 sdd_lane,hold_slack_ns,0.062006
 sdd_lane,period_ns,8.695
-sdd_lane,power_mw,29.3324
+sdd_lane,power_mw,29.3328
 sdd_lane,setup_slack_ns,0.053478
 sdd_lane,synth_cells,41721
 sdd_lane,timed_endpoints,50208
-sdd_lane,wire_length_um,2.55457e+06
+sdd_lane,wire_length_um,2.5546e+06
 sdd_top,bench_line_cycles,1150
 sdd_top,bench_record_latency_max,8192
 sdd_top,bench_record_latency_min,8192
 sdd_top,bench_stall_cycles,0
 sdd_top,bench_tile_cycles,405
-sdd_top,cell_area_um2,653146
-sdd_top,core_area_um2,9.88002e+06
-sdd_top,die_area_um2,9.93755e+06
-sdd_top,excepted_endpoints,752
-sdd_top,exceptions,15
-sdd_top,hold_slack_ns,-0.084632
-sdd_top,max_delays_ns,8.695
+sdd_top,cell_area_um2,662271
+sdd_top,core_area_um2,1.04194e+07
+sdd_top,die_area_um2,1.04782e+07
+sdd_top,excepted_endpoints,760
+sdd_top,exceptions,18
+sdd_top,hold_slack_ns,-0.017759
+sdd_top,max_delays_ns,33.695
 sdd_top,period_ns,8.695
-sdd_top,power_mw,125.853
-sdd_top,setup_slack_ns,-18.1158
-sdd_top,synth_cells,18343
-sdd_top,timed_endpoints,67088
-sdd_top,wire_length_um,2.5777e+06
+sdd_top,power_mw,128.544
+sdd_top,setup_slack_ns,-0.097013
+sdd_top,synth_cells,18083
+sdd_top,timed_endpoints,68531
+sdd_top,wire_length_um,2.42007e+06
