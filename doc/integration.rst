@@ -9,12 +9,19 @@ a spine on the east. The chip sees only ``sdd_top``. The lane's views are
 handed over as well, for hierarchical timing and for checks that read the
 lane alone.
 
-The figures below come from lane run lane-15 and top run top-22, which was
-built on lane-15's views and layout. Each figure names its run, and a figure
-that these runs did not measure is marked as such. The sign-off status of
-each level is given in the README, section What is closed and what is open.
-Figures taken at the typical corner only, or from the SRAM's typical
-Liberty, are marked as estimates.
+The top is not signed off in run top-23: its sign-off misses setup by
+0.097 ns at 2 endpoints, hold by 0.018 ns at 6 endpoints, the port-register
+skew with 0.533 ns against 0.5 ns, and the load of one buffer on
+``trst_n`` with 337.2 fF against 300 fF. The sign-off status of each level
+is given in the README, section What is closed and what is open.
+
+The figures below come from lane run lane-15 and top run top-23, which was
+built on lane-15's views and layout. Top-23 reran only the ECO stage of
+top-22, on top-22's routed database, so its floorplan, pins, grid and clock
+tree are top-22's. Figures that we read again on top-23's final database
+name both runs. Each figure names its run, and a figure that these runs did
+not measure is marked as such. Figures taken at the typical corner only, or
+from the SRAM's typical Liberty, are marked as estimates.
 
 Outline and pins
 ----------------
@@ -27,7 +34,7 @@ Outline and pins
      - Run
    * - ``sdd_top``
      - 3,250.56 x 3,223.50
-     - top-22
+     - top-22 and top-23
    * - ``sdd_lane``
      - 2,551.20 x 763.56
      - lane-15
@@ -36,7 +43,7 @@ Every signal pin sits on the die edge with a pitch of four tracks. Pins are
 0.20 um wide and 0.90 um deep. Coordinates are pin centres, along the edge,
 from the lower left corner.
 
-.. list-table:: ``sdd_top`` pins (run top-22)
+.. list-table:: ``sdd_top`` pins (runs top-22 and top-23)
    :header-rows: 1
 
    * - Edge
@@ -119,9 +126,8 @@ bounded to 8.695 ns with ``set_max_delay``.
 
 The chip must clock the registers that face the block's ports with the
 block's mean clock arrival, which is the reference of every port budget
-below. The figures are sign-off's, with the parasitics it extracts. For
-run top-22 they come from a run of sign-off's clocks check alone, since the
-whole sign-off was not run on that database.
+below. The figures are sign-off's, with the parasitics it extracts, from the
+whole sign-off of each run.
 
 .. list-table:: Published clock figures (ns)
    :header-rows: 1
@@ -134,19 +140,19 @@ whole sign-off was not run on that database.
      - Port-register skew, slow
      - Run
    * - ``sdd_top``, clk
-     - 4.080
-     - 2.599
-     - 1.770
-     - 1.285
-     - 0.544 (limit 0.5, open), 0.726 in shift (limit 1.2)
-     - top-22
+     - 4.091
+     - 2.606
+     - 1.774
+     - 1.282
+     - 0.533 (limit 0.5, fails), 0.711 in shift (limit 1.2)
+     - top-23
    * - ``sdd_top``, tck
-     - 0.927
-     - 0.610
-     - 0.425
-     - 0.058
-     - 0.046
-     - top-22
+     - 0.926
+     - 0.609
+     - 0.424
+     - 0.056
+     - 0.045
+     - top-23
    * - ``sdd_lane``, clk
      - 2.952
      - 1.856
@@ -176,10 +182,10 @@ on ``clk``, taken from the flow's own extraction (run lane-15).
 
 Measured flat from the top's ``clk`` pin over the 16,260 flops of the four
 lanes, the latest lane flop sees 4.842 ns with 0.373 ns of skew at the slow
-corner, and 2.125 ns with 0.225 ns at the fast corner (runs top-22 and
+corner, and 2.125 ns with 0.225 ns at the fast corner (runs top-23 and
 lane-15), inside the specification's limits of 5.1 ns and 0.8 ns. The
 lanes' clock pins arrive at 1.882 to 1.945 ns at the slow corner on the
-top's extracted wires (ECO stage of run top-22).
+top's extracted wires (ECO stage of run top-23).
 
 Port budgets
 ------------
@@ -324,21 +330,21 @@ Scan
 - There are 32 chains. Chain i runs from ``scan_in[i]`` through lane 3,
   lane 2, lane 1 and lane 0, then the top's own flops, to ``scan_out[i]``.
 - Chains are 674 to 679 flops long, of which 126 or 127 in each lane
-  segment (runs lane-15 and top-22).
+  segment (runs lane-15 and top-23).
 - Lockup latches (``sg13g2_dllrq_1``, transparent while the clock is low)
   end every lane segment and join the top's segments across clock branches:
-  33 in each lane and 203 in the top (runs lane-15 and top-22). This gives
+  33 in each lane and 203 in the top (runs lane-15 and top-23). This gives
   the lane crossings half a shift period of hold margin.
 - Scan flops are ``sg13g2_sdfrbp_1``. Clock gates are ``sg13g2_slgcp_1`` with
   their test enable on ``scan_en``.
 - The 105 flops on tck (the TAP and its side of the crossings) are not on
-  the chains (run top-22).
+  the chains (run top-23).
 
-On the final netlists of runs lane-15 and top-22 our scan check traced all
+On the final netlists of runs lane-15 and top-23 our scan check traced all
 32 chains from ``scan_in[i]`` through the four lanes to ``scan_out[i]`` and
-passed its check of every flop type. Its shift and capture simulation
-through the chains was stopped before its end, so scan shift and capture
-are not verified on these netlists.
+passed its check of every flop type. Its simulation then shifted through
+every chain with one capture in between (2,166 shift cycles, capture at
+cycle 1,422) and found no mismatch and no unknown value in any chain.
 
 TAP
 ~~~
@@ -374,9 +380,11 @@ Memory BIST
 March C- runs on all 20 macros at once and takes 5,127 clk cycles, 10 x 512
 operations and the pipeline. The bench's ``bist`` test reads this count in
 BIST_CYCLES after a start from either port, with every macro passing, on
-the RTL and with the lanes' final netlist in the sign-off of run lane-15.
-Our BIST check was not run on the final netlists of runs lane-15 and
-top-22.
+the RTL and with the lanes' final netlist in the sign-off of run lane-15,
+and with the final netlist in the sign-off of run top-23. Our BIST check on
+the final netlists of runs lane-15 and top-23 started March C- once from
+AHB-Lite and once from the TAP. Both runs ended with DONE set, BIST_CYCLES
+at 5,127 and all 20 macros passing, in BIST_STATUS and in MBIST_STATUS.
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +423,7 @@ south edge. Each tap lies on the outermost TopMetal2 strap of its rail,
 where that strap crosses one of the rail's wide TopMetal1 straps: two in the
 ingress strip and three in the spine.
 
-.. list-table:: Taps of ``sdd_top`` (run top-22), TopMetal2
+.. list-table:: Taps of ``sdd_top`` (runs top-22 and top-23), TopMetal2
    :header-rows: 1
 
    * - Rail
@@ -434,15 +442,15 @@ ingress strip and three in the spine.
      - 3,187.37 to 3,197.37
 
 Inside the block, 10 um TopMetal2 straps run east-west, 54 per rail at a
-pitch of 60.03 um over the whole die (run top-22), and join every TopMetal1
-strap they cross. TopMetal1 straps run north-south: pairs 14 um wide in the
-ingress strip, 30 um wide in the spine, and 4 um links across the channels
-in line with the lanes' straps. The wide straps reach the Metal1 rails
-through via arrays of at most four cuts at each crossing, so that signal
-tracks pass under them. The lane's supply pins are its own TopMetal1 straps,
-4 um wide and full height, 34 per rail at a pitch of 75.60 um (VSS from
-x 19.3 um, VDD 8 um east of it, run lane-15). Below them each lane has
-Metal5 straps east-west and Metal1 rails.
+pitch of 60.03 um over the whole die (runs top-22 and top-23), and join
+every TopMetal1 strap they cross. TopMetal1 straps run north-south: pairs
+14 um wide in the ingress strip, 30 um wide in the spine, and 4 um links
+across the channels in line with the lanes' straps. The wide straps reach
+the Metal1 rails through via arrays of at most four cuts at each crossing,
+so that signal tracks pass under them. The lane's supply pins are its own
+TopMetal1 straps, 4 um wide and full height, 34 per rail at a pitch of
+75.60 um (VSS from x 19.3 um, VDD 8 um east of it, run lane-15). Below them
+each lane has Metal5 straps east-west and Metal1 rails.
 
 The static-drop limit is 2% per rail at 1.25 times peak draw, which is 1.6%
 at peak draw, shared as 0.6% for the lane and 1.0% for the top.
@@ -461,22 +469,23 @@ at peak draw, shared as 0.6% for the lane and 1.0% for the top.
      - 0.045% (0.54 mV) and 0.051% (0.62 mV), at 29.33 mW
      - lane-15, BIST lane-12
    * - ``sdd_top``, lanes included
-     - not measured in run top-22
-     - not measured in run top-22
-     - not measured in run top-22. Floorplan estimate: 0.52% (6.29 mV)
-       and 0.51% (6.08 mV), at a planned 156 mW from the taps alone
-     - top-22
+     - not measured in run top-23
+     - 128.54 mW, of which 11.21 mW is the top's own logic and 29.33 mW
+       each lane at full rate
+     - 0.667% (8.0 mV) and 0.625% (7.5 mV), at 128.54 mW
+     - top-23, lanes lane-15
 
 All draw figures, and the drops computed from them, are estimates: the power
 check runs at the typical corner only, takes its activity from a simulation
 without cell delays (glitch power left out), and reads the SRAMs' typical
 Liberty. At the top the power check counts each lane with its own run's
 full-rate draw, so the top's figure on the BIST workload holds only the
-top's own logic at its BIST activity. The top's power and drop checks were
-not run on the database of run top-22, so the block's draw on either
-workload, which of the two is its peak, and the sum of the two levels'
-drops are not measured for these runs. The floorplan estimate spreads the
-planned 130 mA per rail over the lanes and feeds it from the taps alone.
+top's own logic at its BIST activity. The top's own logic was not measured
+on the full-rate workload in run top-23, so it is not known whether
+128.54 mW is the block's peak draw. Each level's drop is inside its share.
+The top's worst drop on both rails is at hold buffers on the west edge of
+the ingress strip, level with the ``clk`` pin (x 6 um, y 1,610 um, run
+top-23).
 
 Routing layers and keep-outs
 ----------------------------
@@ -502,8 +511,8 @@ chip wire may cross it. The chip reaches it only at its pins and taps.
      - Metal1 rails, TopMetal1 straps and links, TopMetal2 straps
      - everything outside the lanes, TopMetal1 over the lanes between their
        straps, and TopMetal2 everywhere
-     - Metal2 878, Metal3 782, Metal4 702, Metal5 37, TopMetal1 18 (run
-       top-22)
+     - Metal2 876, Metal3 783, Metal4 706, Metal5 37, TopMetal1 18 (run
+       top-23)
 
 The lane's abstract blocks Metal1 to Metal5 over the whole lane and shows
 TopMetal1 as drawn. Each pair of lane straps blocks 12 um of TopMetal1, so
@@ -526,16 +535,16 @@ the top crosses a lane on TopMetal1 in the gaps of 63.6 um between them.
    * - Top margins
      - about 40 um around the strip, the lanes and the spine (39.90 um north
        of ``u_lane0`` and south of ``u_lane3``). From the die edge to the
-       rows 3.84 um west and east, 3.78 um south and 6.72 um north (run
-       top-22)
+       rows 3.84 um west and east, 3.78 um south and 6.72 um north (runs
+       top-22 and top-23)
    * - Ingress strip and spine
-     - 160 um and 460 um (run top-22)
+     - 160 um and 460 um (runs top-22 and top-23)
    * - Channels between lanes
-     - 29.82 um (run top-22), soft blockages, so that only clock and repair
-       buffers are placed there
+     - 29.82 um (runs top-22 and top-23), soft blockages, so that only
+       clock and repair buffers are placed there
    * - Lane origins
      - x 199.68 um, y 2,420.04 (``u_lane0``), 1,626.66, 833.28 and 39.90 um
-       (``u_lane3``), orientation N (run top-22)
+       (``u_lane3``), orientation N (runs top-22 and top-23)
 
 Hand-off files
 --------------
@@ -583,34 +592,63 @@ since the top reads the lane's views and layout.
 The folders are ``build/sdd_lane/handoff`` and ``build/sdd_top/handoff``.
 ``make all`` makes both, and ``make signoff`` rebuilds both levels and runs
 the whole sign-off and our own checks on the final netlists. The hand-off
-folders of runs lane-15 and top-22 hold every file of the table that
+folders of runs lane-15 and top-23 hold every file of the table that
 ``make lane`` and ``make top`` write.
 
 Open items
 ----------
 
-The sign-off status of each level is given in the README. For runs lane-15
-and top-22 these items are open or were not measured:
+The sign-off status of each level is given in the README. The whole
+sign-off of run top-23 fails on the four items below and passes its other
+27 checks, among them routing, antennas, DRC, LVS, equivalence, gate-level
+simulation, power and static drop.
 
-- The top's port-register skew is 0.544 ns at the slow corner against
-  0.5 ns in func, capture, bist and tap. 75 of 426 registers on port paths
-  of clk (424 in capture) are over, the worst ``mdl_data[96]`` at 4.624 ns against a mean of
-  4.080 ns. That flop is the last of scan chain 0 and drives
-  ``scan_out[0]`` (run top-22, clocks check).
-- The whole sign-off of the top was not run on the database of run top-22,
-  so its setup and hold at sign-off, routing, antenna, LVS, DRC, power and
-  static-drop checks were not measured. At the end of the ECO stage the
-  flow's own timing gives a worst setup slack of -0.097 ns and a worst hold
-  slack of +0.051 ns, with 0 routing violations (run top-22).
-- Our scan shift and capture simulation, BIST check, TAP check and
-  four-state reset check were not run to their end on the final netlists
-  of runs lane-15 and top-22. The layout targets, the lanes' scan inputs
-  and flat timing across both levels (setup at least +0.053 ns and hold at
-  least +0.018 ns in all five modes at both corners) pass on those
-  netlists. The flat timing read no parasitics for 22,287 drivers and only
-  part of them for 835.
-- The lane's draw on the BIST of all macros was not measured in run
-  lane-15.
+.. list-table:: Sign-off misses of ``sdd_top`` (run top-23)
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Limit
+     - Where
+   * - Setup, slow corner
+     - -0.097 ns, 2 endpoints
+     - 0 ns
+     - func, capture, bist and tap. ``u_lane0/scan_out[0]`` to the
+       scan-data pin of ``u_splitter.model_head[35]`` (-0.097 ns) and
+       ``u_lane0/scan_out[11]`` to that of
+       ``u_labeler.u_run_list.g_slot[16].label_q[0]`` (-0.012 ns)
+   * - Hold, fast corner
+     - -0.018 ns, 6 endpoints
+     - 0 ns
+     - all five modes. ``hready`` to ``access_index[1]`` to ``[3]``
+       (worst -0.018 ns), and ``hwdata[1]``, ``[3]`` and ``[7]`` to
+       ``shadow_frame_bands`` of the same bits (worst -0.006 ns)
+   * - Port-register skew on clk, slow corner
+     - 0.533 ns, 31 of 426 port registers over (424 in capture)
+     - 0.5 ns
+     - func, capture, bist and tap. The worst is ``mdl_data[96]`` at
+       4.624 ns against a mean of 4.091 ns. That flop is the last of scan
+       chain 0 and drives ``scan_out[0]``. Run top-22 had 0.544 ns with
+       75 over.
+   * - Capacitance
+     - 337.2 fF (slow), 302.2 fF (typical)
+     - 300 fF
+     - shift, capture, bist and tap. ``wire26448``, an ``sg13g2_buf_1``
+       on ``trst_n``. Func holds ``trst_n`` low and does not report it.
+
+For runs lane-15 and top-23 these items are open or were not measured:
+
+- Our TAP check and four-state reset check were not run to their end on
+  the final netlists of runs lane-15 and top-23. The layout targets, the
+  lanes' scan inputs, scan shift and capture, and the BIST check pass on
+  those netlists.
+- Flat timing across both levels passes in all five modes at both corners
+  on those netlists (setup at least +0.053 ns, hold at least +0.044 ns).
+  It does not show the setup and hold misses above, and it read no
+  parasitics for 22,287 drivers and only part of them for 835.
+- The top's own logic was not measured on the full-rate workload in run
+  top-23, and the lane's draw on the BIST of all macros was not measured in
+  run lane-15.
 
 The sign-off of run lane-15 passed every check, in its recorded run and in
 a run under the release bars.
