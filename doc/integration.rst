@@ -374,6 +374,11 @@ chip.
      - 1111 and every other code
      - 1 bit
 
+On the final netlists of runs lane-15 and top-23 our TAP check read IDCODE
+as 0x05DD_A0C1 after ``trst_n``, after Test-Logic-Reset and after loading
+the instruction, and Capture-IR gave 0001 each time. BYPASS and an unused
+code each returned the shifted data one bit later.
+
 Memory BIST
 ~~~~~~~~~~~
 
@@ -473,7 +478,7 @@ at peak draw, shared as 0.6% for the lane and 1.0% for the top.
      - 128.54 mW, of which 11.21 mW is the top's own logic and 29.33 mW
        each lane at full rate
      - 0.667% (8.0 mV) and 0.625% (7.5 mV), at 128.54 mW
-     - top-23, lanes lane-15
+     - top-23 (lanes from lane-15)
 
 All draw figures, and the drops computed from them, are estimates: the power
 check runs at the typical corner only, takes its activity from a simulation
@@ -638,10 +643,10 @@ simulation, power and static drop.
 
 For runs lane-15 and top-23 these items are open or were not measured:
 
-- Our TAP check and four-state reset check were not run to their end on
-  the final netlists of runs lane-15 and top-23. The layout targets, the
-  lanes' scan inputs, scan shift and capture, and the BIST check pass on
-  those netlists.
+- Our four-state reset check was not run to its end on the final netlists
+  of runs lane-15 and top-23. The layout targets, the lanes' scan inputs,
+  scan shift and capture, the BIST check and the TAP check pass on those
+  netlists.
 - Flat timing across both levels passes in all five modes at both corners
   on those netlists (setup at least +0.053 ns, hold at least +0.044 ns).
   It does not show the setup and hold misses above, and it read no
