@@ -17,11 +17,13 @@ is given in the README, section What is closed and what is open.
 
 The figures below come from lane run lane-15 and top run top-23, which was
 built on lane-15's views and layout. Top-23 reran only the ECO stage of
-top-22, on top-22's routed database, so its floorplan, pins, grid and clock
-tree are top-22's. Figures that we read again on top-23's final database
-name both runs. Each figure names its run, and a figure that these runs did
-not measure is marked as such. Figures taken at the typical corner only, or
-from the SRAM's typical Liberty, are marked as estimates.
+top-22, on top-22's routed database, so its floorplan, pins, grid, clock
+tree and routing up to the route stage are top-22's. Its ECO added 173 cells
+at the clock leaves of early port registers and delay cells on 72 paths from
+lane outputs. Figures that we read again on top-23's final database name
+both runs. Each figure names its run, and a figure that these runs did not
+measure is marked as such. Figures taken at the typical corner only, or from
+the SRAM's typical Liberty, are marked as estimates.
 
 Outline and pins
 ----------------
