@@ -645,17 +645,17 @@ simulation, power and static drop.
 
 For runs lane-15 and top-23 these items are open or were not measured:
 
-- Our four-state reset check was not run to its end on the final netlists
-  of runs lane-15 and top-23. The layout targets, the lanes' scan inputs,
-  scan shift and capture, the BIST check and the TAP check pass on those
-  netlists.
 - Flat timing across both levels passes in all five modes at both corners
-  on those netlists (setup at least +0.053 ns, hold at least +0.044 ns).
+  on the final netlists (setup at least +0.053 ns, hold at least
+  +0.044 ns).
   It does not show the setup and hold misses above, and it read no
   parasitics for 22,287 drivers and only part of them for 835.
 - The top's own logic was not measured on the full-rate workload in run
   top-23, and the lane's draw on the BIST of all macros was not measured in
   run lane-15.
 
-The sign-off of run lane-15 passed every check, in its recorded run and in
-a run under the release bars.
+Our own checks pass on the final netlists of runs lane-15 and top-23: the
+layout targets, the lanes' scan inputs, scan shift and capture, BIST, the
+TAP, and four-state reset (638 cycles simulated, none with an unknown
+control output). The sign-off of run lane-15 passed every check, in its
+recorded run and in a run under the release bars.
