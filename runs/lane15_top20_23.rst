@@ -87,7 +87,7 @@ at the tree stage; its tree and global route repeated top-21's figures.
   threads.
 - ECO, on the extracted wires: the lanes' clock pins came at 1.214 to
   1.651 ns (top-19: 1.615 to 2.286 ns), and 13 buffers brought them to
-  1.802 to 1.945 ns. The trim found its 324 port registers within 0.36 ns
+  1.882 to 1.945 ns. The trim found its 324 port registers within 0.36 ns
   and added nothing. 71 of the 384 top flops behind lane outputs got a
   delay cell. Setup -0.097 ns and hold +0.051 ns on the flow's
   constraints; the setup miss is lane 0's scan output into the top's chain

@@ -54,23 +54,44 @@ lane-13,sdd_lane,final,0.164,0.00,0.18,0,0,117671,727607,56.4,extracted with the
 top-18,sdd_top,3_place,-0.471,-17.96,not run,not run,not run,27731,569622,23.5,commit 8dd356d on lane-13 views; ideal clocks
 top-18,sdd_top,4_clock,-0.132,-0.24,not run,not run,not run,30480,649063,26.8,lane clock along the strip and each lane's south channel
 top-18,sdd_top,5_groute,-0.407,-55.14,not run,0,not run,30708,653146,27.0,no overflow; 5 hold buffers; worst paths end at the run list's clock-gate enables
-top-18,sdd_top,5_route,-0.140,-0.26,not run,0,3547,171065,653146,27.0,cells with fill; eight detailed rounds (the stage's limit): 3547 violations left, nearly all shorts on Metal3 and Metal2 against the supply vias under the spine's TopMetal1 straps; 59 min at 8 threads
+top-18,sdd_top,5_route,-0.140,-0.26,not run,0,3547,171065,653146,27.0,"cells with fill; eight detailed rounds (the stage's limit): 3547 violations left, nearly all shorts on Metal3 and Metal2 against the supply vias under the spine's TopMetal1 straps; 59 min at 8 threads"
 top-18,sdd_top,final,-0.219,-8.66,0.26,0,3547,171065,653146,27.0,extracted with the kit's RCX rules at nominal RC
 lane-13,sdd_lane,signoff,-0.242,-0.95,-0.005,0,0,52096,727607,56.4,whole sign-off in five modes: 25 checks pass; setup 8 endpoints and hold 1 endpoint; 3 SRAM input slews and 1 SRAM output load over; power 29.32 mW; drop 0.060%
 top-18,sdd_top,signoff,-0.604,-119.9,-0.085,0,3546,30704,653146,27.0,whole sign-off in five modes (func slow figures): 21 checks pass; routing shorts; LVS VDD-VSS short; 58 antenna nets; 15 DRC markers; recovery in shift and capture; port skew 0.796 ns; power 125.85 mW; drop 0.455%
-lane-14,sdd_lane,3_place,0.301,0.00,not run,not run,not run,50456,690345,49.5,145 rows (growth 1.17 at 52%, die 2551.20 x 763.56 um); slow corner at 1.12 times nominal capacitance from here on
+lane-14,sdd_lane,3_place,0.301,0.00,not run,not run,not run,50456,690345,49.5,"145 rows (growth 1.17 at 52%, die 2551.20 x 763.56 um); slow corner at 1.12 times nominal capacitance from here on"
 lane-14,sdd_lane,4_clock,0.404,0.00,not run,not run,not run,52345,729089,52.2,recovery and removal checks seen by repair
 lane-14,sdd_lane,5_groute,0.024,0.00,not run,0,not run,52587,732504,52.5,no overflow
-lane-14,sdd_lane,5_route,-0.135,-0.14,not run,0,0,125559,732510,52.5,cells with fill; 0 violations, one antenna round; 65 min at 8 threads beside other runs; slack on placement estimates
+lane-14,sdd_lane,5_route,-0.135,-0.14,not run,0,0,125559,732510,52.5,"cells with fill; 0 violations, one antenna round; 65 min at 8 threads beside other runs; slack on placement estimates"
 lane-14,sdd_lane,5_eco,0.053,0.00,0.062,0,0,125558,732557,52.5,ECO on the routed lane against its own scaled extraction: started at +0.053 setup and +0.034 hold; 2 buffers and 2 hold buffers; 0 violations after rerouting 4 nets
 lane-14,sdd_lane,final,0.053,0.00,0.062,0,0,125558,732557,52.5,per-corner SPEF copies (capacitance 1.12 and 0.88)
 top-19a,sdd_top,5_route,not run,not run,not run,0,0,31009,661075,27.3,trial: top-18 netlist and lane-13 views with the four-cut grid; detailed routing 14308 / 4091 / 3208 / 71 / 0 violations in five rounds (top-18 left 3547 after eight); stopped during antenna rounds
 top-19b,sdd_top,4_clock,-0.008,-0.01,not run,not run,not run,32764,684034,28.3,trial: RTL with the port bank and registered run-list writes; gates on their own trees; 0.8 ns flow slew; global route then overflowed 301 times where lane 3's reset buffer sat beyond the lane
-lane-14,sdd_lane,signoff,0.053,0.00,0.062,0,0,52587,732557,52.5,whole sign-off in five modes: 26 checks pass; slack failed only on the two lane-13 pending rows that nothing fails under any more; open: one SRAM output load (A_DOUT[14] 65.5 fF against 64 fF) and the RTL check (265 registers, as in lane-13's second run); power 29.33 mW; drop 0.051%; die 1,947,990 um2
-top-19,sdd_top,3_place,-0.474,-0.64,not run,not run,not run,27521,578765,22.8,lane-14 views; die 3250.56 x 3223.50 um; four-cut grid (floorplan drop 0.52% at the planned draw); one endpoint over, lane 3's ready into s_model_tready
+lane-14,sdd_lane,signoff,0.053,0.00,0.062,0,0,52587,732557,52.5,"whole sign-off in five modes: 26 checks pass; slack failed only on the two lane-13 pending rows that nothing fails under any more; open: one SRAM output load (A_DOUT[14] 65.5 fF against 64 fF) and the RTL check (265 registers, as in lane-13's second run); power 29.33 mW; drop 0.051%; die 1,947,990 um2"
+top-19,sdd_top,3_place,-0.474,-0.64,not run,not run,not run,27521,578765,22.8,"lane-14 views; die 3250.56 x 3223.50 um; four-cut grid (floorplan drop 0.52% at the planned draw); one endpoint over, lane 3's ready into s_model_tready"
 top-19,sdd_top,4_clock,-1.445,-1.78,not run,not run,not run,30400,657627,25.9,gates on their own trees and lane resets from the strip; branch means 5.49 to 5.55 ns at the slow corner; lanes' pins 2.21 ns
 top-19,sdd_top,5_groute,-0.576,-0.58,-0.037,0,not run,30569,659299,26.0,no overflow; one endpoint over (lane 0's scan output into the model skid register in the flow's scan_en-free constraints)
 top-19,sdd_top,5_route,-1.468,-1.92,not run,0,0,178389,659778,26.0,cells with fill; 0 violations in seven rounds and two antenna rounds (14281 / 3699 / 3007 / 49 / 3 / 3 / 0); 39 min at 8 threads; slack on placement estimates
 top-19,sdd_top,5_eco,0.020,0.00,0.062,0,0,178405,661156,26.1,ECO against the scaled extraction: started at +0.404 setup and -0.190 hold; lanes' clock pins from 1.615-2.286 to 2.277-2.320 ns with 10 buffers; 75 hold buffers and 8 buffers; 0 violations after one antenna round
 top-19,sdd_top,final,0.020,0.00,0.062,0,0,178405,661156,26.1,per-corner SPEF copies
-top-19,sdd_top,5_eco,0.020,0.00,0.062,0,0,178417,661804,26.1,second ECO round (the committed stage): tck root split, delay cells at the 32 lane scan inputs from ports, trst_n repaired live; 0 violations after one antenna round
+top-19,sdd_top,5_eco,0.020,0.00,0.062,0,0,178417,661804,26.1,"second ECO round (the committed stage): tck root split, delay cells at the 32 lane scan inputs from ports, trst_n repaired live; 0 violations after one antenna round"
+lane-15,sdd_lane,3_place,0.301,0.00,not run,not run,not run,50456,690345,49.5,release run from a clean checkout at 7adc7e4 on a new machine; every stage before the ECO repeats lane-14's figures
+lane-15,sdd_lane,4_clock,0.404,0.00,not run,not run,not run,52345,729089,52.2,
+lane-15,sdd_lane,5_groute,0.024,0.00,not run,0,not run,52587,732504,52.5,no overflow; 158 hold buffers
+lane-15,sdd_lane,5_route,-0.135,-0.14,not run,0,0,125559,732510,52.5,"cells with fill; 0 violations, one antenna round; 25 min at 8 threads"
+lane-15,sdd_lane,5_eco,0.053,0.00,0.062,0,0,125558,732586,52.5,ECO buffered A_DOUT[14] (65.5 fF) and A_DOUT[17] (59.2 fF) of model macro 3; 2 hold buffers
+lane-15,sdd_lane,final,0.053,0.00,0.062,0,0,125558,732586,52.5,46 min from synthesis to hand-off
+lane-15,sdd_lane,signoff,0.053,0.00,0.062,0,0,52589,732586,52.5,recorded whole run SIGNOFF PASS (29 checks; the first recorded run failed only on two pending rows that nothing failed under any more); release run SIGNOFF PASS (30 checks); power 29.33 mW; drop 0.051%
+top-20,sdd_top,3_place,-0.529,-1.61,not run,not run,not run,27491,578777,22.8,release run at 7adc7e4 with lane-15's views
+top-20,sdd_top,4_clock,-1.810,-4.78,not run,not run,not run,30345,655906,25.9,lane-pin balancing leapfrogged for 20 rounds: pins 2.380 to 2.505 ns; 72 branch delay cells
+top-20,sdd_top,5_groute,-0.594,-2.12,not run,0,not run,30431,657513,25.9,no overflow
+top-20,sdd_top,5_route,not run,not run,not run,0,0,not run,not run,not run,"stopped: 0 violations, then ODB-0373 when antenna repair put a diode on the kept rst_lane_trunk_net"
+top-21,sdd_top,4_clock,-1.794,-3.69,not run,not run,not run,30258,654735,25.8,1b31e8f: spoke repeaters; lane pins 1.851 to 1.921 ns in 6 rounds; 45 branch delay cells; 395 port registers within 0.34 ns
+top-21,sdd_top,5_groute,-0.458,-1.93,not run,0,not run,30407,656976,25.9,no overflow
+top-21,sdd_top,5_route,not run,not run,not run,0,0,not run,not run,not run,stopped at the same ODB-0373 as top-20
+top-22,sdd_top,5_route,-1.857,-5.50,not run,0,0,178322,657450,25.9,1261030 (kept nets released around antenna repair); tree and global route as top-21; 0 violations after two antenna rounds; 27 min at 8 threads
+top-22,sdd_top,5_eco,-0.097,-0.11,0.051,0,0,178360,660340,26.0,lane pins 1.214-1.651 ns extracted balanced to 1.882-1.945 ns with 13 buffers; 71 delay cells behind lane outputs; the setup miss is a scan path in the flow's scan_en-free constraints
+top-22,sdd_top,signoff,not run,not run,not run,0,0,not run,not run,not run,"clocks check alone: port skew 0.544 ns (75 of 426 over; worst mdl_data[96] at 4.624 ns, the end of scan chain 0); own checks: targets pass (lane insertion 4.842 ns) and flat timing pass"
+top-23a,sdd_top,5_eco,not run,not run,not run,0,not run,not run,not run,not run,2ddfee0: trim walks from scan_out; goal 0.4 ns left 0.452 ns on the flow's timing; stopped
+top-23,sdd_top,5_eco,-0.097,-0.11,0.031,0,0,178454,662271,26.1,2d91254: trim goal 0.3 ns raised 173 leaf groups (425 port registers 4.379 to 4.857 ns about 4.494 ns on the flow's timing); 72 delay cells behind lane outputs; 0 violations after one antenna round
+top-23,sdd_top,final,-0.097,-0.11,0.031,0,0,178454,662271,26.1,per-corner SPEF copies
+top-23,sdd_top,signoff,-0.097,-0.11,-0.018,0,0,30888,662271,26.1,recorded whole run SIGNOFF FAIL: 27 pass (DRC and LVS among them); slack (setup -0.097 ns 2 endpoints; hold -0.018 ns 6 endpoints); clocks (port skew 0.533 ns 31 of 426 over); electrical (trst_n buffer 337.2 fF against 300 fF); power 128.54 mW; drop 0.667%
