@@ -144,6 +144,60 @@ the last one, with the reset of the ``m_rec_tvalid`` register tied off,
 still passed, because that register loads a known value at the first clock
 edge.
 
+Release run: lane-15 and top-23 finals
+--------------------------------------
+
+The release run (runs/release_1_0.rst) ran every check above through
+scripts/signoff_all.sh on the final netlists of runs lane-15 and top-23
+(top md5 45b1bdc8661833046a76c5256d5eb68e, lane md5
+5b8cad615ec053d0f8fa59bf43427ac6), in the clone at commit ab82d57 whose
+only local change was the sign-off record. Run times are wall-clock beside
+the top's sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+     - Run time
+   * - BIST
+     - pass
+     - 5,127 cycles from either start (done seen 5,152 cycles after the
+       AHB-Lite start), fail bits 00000 in the AHB-Lite and TAP reports, 20
+       of 20 macros pass
+     - 415 s
+   * - BIST, planted fault
+     - fails as it must
+     - lane 2 model1 with a stuck cell: fail bits 00800 from the AHB-Lite
+       and the TAP start, lane 2 model1 FAIL and the other 19 macros pass
+     - about 13 minutes
+   * - TAP
+     - pass
+     - IDCODE 05dda0c1 after ``trst_n`` and after Test-Logic-Reset, 32 bits
+       from TDI to TDO behind it, BYPASS, Capture-IR 0001
+     - 247 s
+   * - Four-state reset
+     - pass
+     - 638 cycles, 0 with an unknown control output
+     - 223 s
+   * - Scan
+     - pass
+     - 32 chains of 674 to 679 flops (21,709 mapped for the capture; 105 of
+       the top's flops off the chains, the TCK domain), 2,166 cycles at
+       40 ns with the capture at cycle 1,422
+     - 1,292 s
+   * - Flat timing (scripts/flat_timing.tcl)
+     - pass
+     - worst setup +0.053 ns (slow), worst hold +0.044 ns (fast), in all
+       five modes
+     -
+   * - Lanes' scan inputs
+     - pass
+     - 32 scan_in ports reach 32 scan-data pins, each of a flop whose SCE is
+       scan_en
+     -
+
 What was not run or not checked
 -------------------------------
 
