@@ -287,14 +287,14 @@ second full pass.
      - A buffer goes in only where the pin is more than 0.07 ns behind, in
        the tree stage and the ECO stage; a repeater halves each lane spoke.
      - top-21 and top-22 tree stages (pins 1.851 to 1.921 ns in six rounds);
-       layout targets on the top-22 finals
+       layout targets on the top-23 finals (lane insertion 4.842 ns flat)
    * - P19
      - Port registers spread 0.669 ns about their mean in top-19 against
        0.5 ns, the late ones behind clock gates and deeper trees.
      - medium
      - The tree and ECO stages raise the early port registers toward the
        latest, the ECO on the extracted wires.
-     - top-22 clocks check
+     - top-23 clocks check: 0.533 ns, still over (signoff/pending)
    * - P20
      - Flat timing of both netlists found hold 0.09 ns worse than the
        lanes' views gave on one path (lane 2's ``mdl_ready`` to the
@@ -302,11 +302,11 @@ second full pass.
      - low
      - The top's ECO puts a delay cell at each top flop behind a lane output
        with less than 0.15 ns of hold and over 1 ns of setup slack.
-     - Flat timing on the top-22 finals
+     - Flat timing on the top-23 finals (worst hold +0.044 ns)
    * - P21
      - The route stage's antenna repair stopped with ODB-0373 on the lanes'
        reset trunk, which the tree stage keeps from repair (top-20, top-21).
      - high
      - Kept nets are released around each antenna repair in the top's route
        and ECO stages.
-     - top-22 route stage
+     - top-22 route stage (0 violations after two antenna rounds)
