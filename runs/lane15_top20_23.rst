@@ -114,3 +114,21 @@ at 4.379 to 4.857 ns about a mean of 4.494 ns, 0.363 ns on the flow's
 extraction. The ECO ended at setup -0.097 ns (the same scan path) and hold
 +0.031 ns, with 0 routing violations after one antenna round. Make
 rebuilt the top from the ECO stage on.
+
+Trial top-24: a second ECO round
+--------------------------------
+
+A second ECO round (flow/sdd_top/eco2.tcl on a trial branch, a session of
+its own) re-extracted top-23's routed database and repaired and trimmed on
+those wires. Run inside the first round's session it stopped with STA-0482
+(the kit is read once a session). In its own session it read the port
+registers at 4.377 to 4.855 ns about their own mean of 4.523 ns, within the
+0.3 ns goal, and trimmed nothing; it was stopped in its routing.
+
+That shows where the trim went wrong. Sign-off's port-skew mean (4.091 ns
+in top-23) is its clock_latency_ns, the mean arrival over all registers of
+clk, not the mean of the port registers. The trim raised the early port
+registers toward the latest, which moves the mean of all registers very
+little, and left the late ones, behind the splitter's clock gates, 0.533 ns
+after it. The next attempt brings the late port registers earlier instead.
+The trial's changes are not on main.
