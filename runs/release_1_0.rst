@@ -60,8 +60,8 @@ was not rerun had the same inputs at the final commit.
      - ab82d57
      - every step passes (scripts/signoff_all.sh part own)
 
-Tag v1.0 is on the commit that lands this record. The design inputs of
-both levels at that commit, and at every later
+Tag v1.0 is on the last commit of the landing that brought this record.
+The design inputs of both levels at that commit, and at every later
 commit of this record, are those of 2d91254; later commits change
 documents, records, the pending list and scripts/signoff_all.sh only.
 scripts/signoff_all.sh also read the verdict line of a level wrongly until
