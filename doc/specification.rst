@@ -552,17 +552,21 @@ Top
   The spine was widened from 340 um to 460 um because the global router
   could not clear its overflow around the labeler's run list (run top-11).
 
-  With the lanes of run lane-13 the die is 3,250.56 x 3,057.18 um (run
-  top-18). With lanes of up to 765 um it is at most about 3,251 x 3,230 um
+  With the lanes of run lane-13 the die was 3,250.56 x 3,057.18 um (run
+  top-18); with those of run lane-15 (763.56 um tall) it is 3,250.56 x
+  3,223.50 um, 10,478,180 um2 (run top-23). With lanes of up to 765 um it is at most about 3,251 x 3,230 um
   (2 x 39.9 + 4 x 765 + 3 x 29.82 = 3,229.26 um tall), so the top's die
   area is held at 10,500,000 um2 at most.
 
 Clock
   clk enters on the west edge at mid-height. The lane's tree starts at its
-  pin in the middle of the south edge (insertion 2.62 to 3.20 ns at the slow
-  corner, run lane-13). The top's tree runs down the ingress strip to a tap
-  at the west end of each lane's south channel, along that channel to the
-  lane's clock pin, and on to the spine. It is balanced to the lanes'
+  pin in the middle of the south edge (insertion 2.84 to 3.15 ns at the slow
+  corner in the lane's timing view, rising edge, run lane-15; 2.62 to
+  3.20 ns in run lane-13). The top's tree runs down the ingress strip to a
+  tap at the west end of each lane's south channel, along that channel
+  through a repeater at its middle to the lane's clock pin, and on to the
+  spine. Flat from clk, run top-23 gives the lanes' flops 4.842 ns at most
+  with 0.373 ns of skew at the slow corner. It is balanced to the lanes'
   internal latency, so that every lane flop sees at most 5.1 ns from clk
   with at most 0.8 ns of skew, measured flat.
 
