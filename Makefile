@@ -29,7 +29,7 @@ TOP_SYNTH_RTL := $(COMMON_RTL) $(TOP_RTL) $(LANE_RTL)
 
 .PHONY: all lane top handoff-lane views-top handoff-top synth-lane floorplan-lane place-lane clock-lane groute-lane route-lane eco-lane \
         final-lane gds-lane views-lane synth-top floorplan-top place-top tree-top clock-top \
-        groute-top route-top eco-top final-top gds-top check-floorplan
+        groute-top route-top eco-top eco2-top final-top gds-top check-floorplan
 
 all: lane top
 lane: handoff-lane
@@ -189,9 +189,16 @@ eco-top: route-top
 	  $(TOP)/5_route.hash $(LANE)/views.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/eco.tcl flow/sdd_top/port_skew.tcl flow/sdd_top/antenna.tcl flow/lib/eco.tcl $(ROUTE_LIB),ROUTE_THREADS=$(ROUTE_THREADS),\
 	  $(OPENROAD_ROUTE) flow/sdd_top/eco.tcl)
 
-final-top: eco-top
+# The second round, in a session of its own: the first round's routed
+# database extracted again and repaired on those wires
+eco2-top: eco-top
+	$(call stage,$(TOP),5_eco2,$(TOP)/5_eco2.odb,\
+	  $(TOP)/5_eco.hash $(LANE)/views.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/eco.tcl flow/sdd_top/eco2.tcl flow/sdd_top/port_skew.tcl flow/sdd_top/antenna.tcl flow/lib/eco.tcl $(ROUTE_LIB),ROUTE_THREADS=$(ROUTE_THREADS),\
+	  $(OPENROAD_ROUTE) flow/sdd_top/eco2.tcl)
+
+final-top: eco2-top
 	$(call stage,$(TOP),final,$(TOP)/final.odb,\
-	  $(TOP)/5_eco.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/final.tcl $(ROUTE_LIB),,\
+	  $(TOP)/5_eco2.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/final.tcl $(ROUTE_LIB),,\
 	  $(OPENROAD_RUN) flow/sdd_top/final.tcl)
 
 # The lanes go in as their own layout, which stream_gds reads like a cell's.

@@ -120,13 +120,6 @@ proc delay_lane_scan_inputs {} {
 # walks from scan_out as well.
 lappend port_patterns scan_out*
 
-# With a goal of 0.4 ns the trim stopped at 0.452 ns (latest 4.857 ns, mean
-# 4.405 ns; trial top-23a), since it raises only the registers more than 1.6
-# goals below the latest, and sign-off had read the same database 0.04 ns
-# worse than the ECO. A goal of 0.3 ns raises every register more than
-# 0.48 ns below the latest.
-set port_skew_goal 0.3
-
 # The tree stage's walk takes every sg13g2_dl* cell for a latch and stops
 # there, which the hold repair's delay cells (sg13g2_dlygate*) are not: the
 # ECO walks through them.
@@ -242,6 +235,230 @@ proc delay_lane_output_paths {} {
   puts "ECO delay cells on paths from lane outputs: $count of $read data pins"
 }
 
+# SCAN OUTPUTS OF THE HANDOVER LANE
+# Lane 0 hands the chains to the top's segments from its east edge, where
+# each scan_out is driven by the lane's end lockup latch, a small cell that
+# passes data on the falling edge. Chain 0's segment lies in the ingress
+# strip, 2.6 mm west, and the first buffer on that net stood 0.9 mm from the
+# pin: the latch drove 161 fF at a slew of 1.0 ns, and the path, which has
+# half a period, missed by 0.097 ns (run top-23). A buffer by each pin
+# takes the wire off the latch.
+proc buffer_lane_scan_outputs {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set handover [lindex $::lane_insts 0]
+  set count 0
+  foreach term [[$block findInst $handover] getITerms] {
+    if {![string match scan_out* [[$term getMTerm] getName]] || [$term getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach load [[$term getNet] getITerms] {
+      if {![$load isOutputSignal]} {
+        lappend loads [[$load getInst] getName]/[[$load getMTerm] getName]
+      }
+    }
+    if {![llength $loads]} {
+      error "$handover/[[$term getMTerm] getName] drives nothing"
+    }
+    lassign [$term getAvgXY] ok x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+      -location [list [expr {$x / double($dbu) + 4.0}] [expr {$y / double($dbu)}]] \
+      -buffer_name lane_scan_out_buffer_$count -net_name lane_scan_out_buffer_${count}_net
+    incr count
+  }
+  if {$count != 32} {
+    error "$handover: $count scan outputs buffered, 32 expected"
+  }
+  puts "ECO buffers on $handover's scan outputs: $count"
+}
+
+# REGISTER BRANCHES ON THE EXTRACTED WIRES
+# The tree stage balances its four register branches against the lanes'
+# registers on estimated wires, which take every clock wire at the kit's
+# clock resistance. Routed, the trunks ran on Metal3 at about two thirds of
+# it, and sign-off read the spine's registers 0.8 ns and the strip's 0.25 ns
+# ahead of the lanes' (run top-23: means 4.04 and 4.59 ns against the lanes'
+# 4.84 ns, slow corner). That left sign-off's port registers 0.533 ns from
+# the mean of all registers and the lanes' scan outputs half a period less
+# 0.75 ns to reach the strip. Here the early branches get buffers and delay
+# cells at their roots, as in the tree stage, until their registers' mean
+# arrival is within a buffer's step of the lanes' registers' (pin arrival
+# and the view's mean internal latency).
+proc lane_view_latency {} {
+  set channel [open [dict get $::lane_libs slow]]
+  set text [read $channel]
+  close $channel
+  set values {}
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      error "the lane's slow view has no ${kind}_clock_tree_path"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+set branch_roots {clk_west_root west clk_east_root east clk_west_gates_root west_gates clk_east_gates_root east_gates}
+
+proc register_branch {net} {
+  global branch_memo branch_roots
+  set name [$net getName]
+  if {[dict exists $branch_memo $name]} {
+    return [dict get $branch_memo $name]
+  }
+  set branch ""
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    if {[dict exists $branch_roots [$inst getName]]} {
+      set branch [dict get $branch_roots [$inst getName]]
+    } else {
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} {
+        set input [$inst findITerm CLK]
+      }
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set branch [register_branch [$input getNet]]
+      }
+    }
+  }
+  dict set branch_memo $name $branch
+  return $branch
+}
+
+proc branch_means {lane_latency} {
+  global branch_memo
+  set branch_memo [dict create]
+  sta::worst_slack -max
+  set found [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set term [sta::sta_to_db_pin $pin]
+    if {$term eq "NULL" || [[[$term getInst] getMaster] isBlock]} {
+      continue
+    }
+    set branch [register_branch [$term getNet]]
+    if {$branch ne ""} {
+      dict lappend found $branch [port_clock_arrival [get_full_name $pin]]
+    }
+  }
+  foreach name $::lane_insts {
+    dict lappend found lanes [expr {[lane_pin_arrival $name] + $lane_latency}]
+  }
+  foreach branch [concat [dict values $::branch_roots] lanes] {
+    if {![dict exists $found $branch]} {
+      error "no register arrivals on the $branch branch"
+    }
+  }
+  return [dict map {branch values} $found {port_mean $values}]
+}
+
+proc balance_register_branches {} {
+  set latency [lane_view_latency]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  for {set round 0} {$round < 20} {incr round} {
+    set means [branch_means $latency]
+    set target [dict get $means lanes]
+    puts "ECO branches, round $round: [dict map {branch value} $means {format %.3f $value}]"
+    set added 0
+    dict for {root branch} $::branch_roots {
+      set gap [expr {$target - [dict get $means $branch]}]
+      if {$gap > 0.9} {
+        set cell sg13g2_dlygate4sd3_1
+      } elseif {$gap > 0.35} {
+        set cell sg13g2_dlygate4sd1_1
+      } elseif {$gap > 0.08} {
+        set cell sg13g2_buf_4
+      } else {
+        continue
+      }
+      lassign [[[ord::get_db_block] findInst $root] getLocation] x y
+      insert_buffer -buffer_cell $cell -load_pins [list $root/A] \
+        -location [list [expr {$x / double($dbu) + 4.0 + 3.0 * $round}] [expr {$y / double($dbu)}]] \
+        -buffer_name clk_branch_delay_$count -net_name clk_branch_delay_${count}_net
+      incr count
+      incr added
+    }
+    if {!$added} {
+      break
+    }
+  }
+  puts "ECO branches balanced with $count cells"
+}
+
+# PORT REGISTERS AGAINST THE MEAN OF ALL REGISTERS
+# Sign-off holds each port register within 0.5 ns of the mean clock arrival
+# of all registers of clk, midway between early and late at each corner, as
+# the constraints' port budgets count it; the tree stage's trim compared the
+# port registers with their own mean. Here both come from the measure that
+# the constraints use. Once the branches agree, a port register more than
+# the goal before the mean gets a buffer between its leaf net and its clock
+# pin; one more than the goal after it is reported, since only its branch
+# could bring it earlier.
+set port_skew_goal 0.4
+
+proc port_register_offsets {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set registers [port_path_registers]
+  set offsets [dict create]
+  dict for {pin corners} $pins {
+    set pin_name [get_full_name $pin]
+    if {![dict exists $registers $pin_name]} {
+      continue
+    }
+    dict for {corner seconds} $corners {
+      dict set offsets $corner $pin_name [expr {1e9 * ($seconds - [dict get $means $corner])}]
+    }
+  }
+  if {[dict size [dict get $offsets slow]] != [dict size $registers]} {
+    error "port registers: [dict size $registers] found, [dict size [dict get $offsets slow]] measured"
+  }
+  return [list $registers $offsets $means]
+}
+
+proc trim_early_port_registers {tag} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set added 0
+  for {set round 0} {$round < 6} {incr round} {
+    lassign [port_register_offsets] registers offsets means
+    dict for {corner values} $offsets {
+      set early [tcl::mathfunc::min {*}[dict values $values]]
+      set late [tcl::mathfunc::max {*}[dict values $values]]
+      puts [format "%s port registers, round %d, %s: %d, mean of all registers %.3f ns, from %.3f to %+.3f ns" \
+        $tag $round $corner [dict size $values] [expr {1e9 * [dict get $means $corner]}] $early $late]
+    }
+    set leaves [dict create]
+    dict for {pin offset} [dict get $offsets slow] {
+      if {$offset < -$::port_skew_goal} {
+        set term [dict get $registers $pin]
+        dict lappend leaves [[$term getNet] getName] [list $pin $term]
+      }
+    }
+    if {![dict size $leaves]} {
+      break
+    }
+    dict for {net loads} $leaves {
+      set xs {}
+      set ys {}
+      foreach load $loads {
+        lassign [[lindex $load 1] getAvgXY] ok x y
+        lappend xs [expr {$x / double($dbu)}]
+        lappend ys [expr {$y / double($dbu)}]
+      }
+      set name [string tolower $tag]_port_delay_$::port_delay_count
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [lmap load $loads {lindex $load 0}] \
+        -location [list [port_mean $xs] [port_mean $ys]] -buffer_name $name -net_name ${name}_net
+      incr ::port_delay_count
+      incr added
+    }
+  }
+  puts "$tag port registers trimmed with $added cells"
+}
+
 proc eco_edits {} {
   split_clock_fanout
   delay_lane_scan_inputs
@@ -281,10 +498,25 @@ proc eco_edits {} {
   }
   puts "ECO lane pins balanced with $count cells"
 
-  # With the lanes' clock pins settled: the port registers on the
-  # extracted wires, then hold on the paths from the lanes
-  trim_port_registers ECO {}
+  # With the lanes' clock pins settled: the register branches to the
+  # lanes, the port registers against the mean, then hold on the paths
+  # from the lanes
+  buffer_lane_scan_outputs
+  balance_register_branches
+  trim_early_port_registers ECO
   delay_lane_output_paths
+}
+
+# SECOND ROUND
+# The first round times its edits on the parasitics extracted before them,
+# so a net that its repair made or moved has no wire in its view: a buffer
+# that it put on trst_n drove 337 fF at sign-off against 300 fF (run
+# top-23). The second round, a session of its own, extracts the first
+# round's routed database again and repairs on those wires; the first
+# round's one-off edits are not repeated.
+proc eco_edits_second {} {
+  unset_case_analysis [get_ports trst_n]
+  trim_early_port_registers ECO2
 }
 
 # ECO MARGINS
@@ -293,4 +525,131 @@ set eco_setup_margin 0.05
 set eco_slew_margin 10
 set eco_cap_margin 10
 
-eco_stage 5_route
+# THE STAGE
+# As flow/lib's ECO stage, with the constraints read once the extracted
+# wires are in: the port budgets take their reference register by the mean
+# clock arrival when they are read, and read before the wires they took a
+# register that the wires then put 0.05 ns late, so hold at hready read
+# +0.031 ns here and -0.018 ns at sign-off (run top-23).
+proc top_eco_stage {stage source_stage edits} {
+  global build_dir filler_cells hold_margin sdc_file macro_cells kit_dont_use
+  stage_start $stage
+  read_kit {slow fast} $macro_cells [level_view_lefs] [level_view_libs {slow fast}]
+  read_db $build_dir/$source_stage.odb
+  kit_set_rc
+  set_route_adjustments
+
+  # Extraction rewrites the wires that it reads, so it runs in a session
+  # of its own
+  set script $build_dir/${stage}_extract.tcl
+  set channel [open $script w]
+  puts $channel [list read_db $build_dir/$source_stage.odb]
+  puts $channel [list define_process_corner -ext_model_index 0 typical]
+  puts $channel [list extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules]
+  puts $channel [list write_spef $build_dir/${stage}_before.spef]
+  close $channel
+  exec openroad -threads 4 -no_init -no_splash -exit $script >@ stdout 2>@ stderr
+  foreach corner $::kit_loaded_corners {
+    kit_scaled_spef $build_dir/${stage}_before.spef $corner $build_dir/${stage}_before_$corner.spef
+    read_spef -corner $corner $build_dir/${stage}_before_$corner.spef
+  }
+
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  set_dont_use $kit_dont_use
+  unset_case_analysis [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/$stage.drv_before.rpt
+
+  remove_fillers
+  set before [placed_cells]
+  global_route -start_incremental
+  $edits
+  repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
+  repair_timing -setup -setup_margin $::eco_setup_margin -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
+
+  # Legalise only what the repair added or resized
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  set touched [dict create]
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    incr changed
+    foreach net [signal_nets $inst] {
+      dict set touched [$net getName] $net
+    }
+  }
+  # Nets that lost a removed buffer, or were made by the repair
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+  set cleared 0
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "ECO: $changed cells added, resized or moved, $cleared routed nets cleared"
+  global_route -end_incremental -congestion_report_file $build_dir/reports/$stage.congestion.rpt
+
+  filler_placement $filler_cells
+  check_placement -verbose
+  global_connect
+  set arguments [list -output_drc $build_dir/reports/$stage.drc.rpt \
+    -output_maze $build_dir/logs/$stage.maze.log -drc_report_iter_step 5 -verbose 1]
+  detailed_route {*}$arguments
+  set round 0
+  while {[check_antennas] && $round < 3} {
+    remove_fillers
+    repair_antennas
+    filler_placement $filler_cells
+    global_connect
+    detailed_route {*}$arguments
+    incr round
+  }
+  check_antennas -report_file $build_dir/reports/$stage.antennas.rpt
+  set drc_count [detailed_route_num_drvs]
+  puts "ECO ROUTE: $drc_count violations after the last iteration, $round antenna rounds"
+
+  stage_save
+  extract_corner_parasitics $build_dir/${stage}_after
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_stage slow
+  report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/$stage.drv_after.rpt
+  if {![design_is_routed]} {
+    error "$::design: nets left unrouted after the ECO"
+  }
+  if {$drc_count > 0} {
+    error "$::design: $drc_count routing violations left after the ECO"
+  }
+}
+
+if {[info exists eco_round] && $eco_round == 2} {
+  top_eco_stage 5_eco2 5_eco eco_edits_second
+} else {
+  top_eco_stage 5_eco 5_route eco_edits
+}
