@@ -293,8 +293,9 @@ second full pass.
        0.5 ns, the late ones behind clock gates and deeper trees.
      - medium
      - The tree and ECO stages raise the early port registers toward the
-       latest, the ECO on the extracted wires.
-     - top-23 clocks check: 0.533 ns, still over (signoff/pending)
+       latest, the ECO on the extracted wires. That was the wrong measure:
+       sign-off counts from the mean of all registers (see P22).
+     - top-23 clocks check: 0.533 ns, still over; closed by P22
    * - P20
      - Flat timing of both netlists found hold 0.09 ns worse than the
        lanes' views gave on one path (lane 2's ``mdl_ready`` to the
@@ -310,3 +311,40 @@ second full pass.
      - Kept nets are released around each antenna repair in the top's route
        and ECO stages.
      - top-22 route stage (0 violations after two antenna rounds)
+   * - P22
+     - The tree stage balanced its register branches to the lanes on
+       estimated wires, which take every clock wire at the kit's clock
+       resistance; routed, the spine's registers came 0.8 ns and the strip's
+       0.25 ns before the lanes' (top-23). Sign-off's mean of all registers
+       followed the spine, the strip's port registers sat 0.533 ns after it,
+       and lane 0's scan outputs had 0.75 ns less to reach the strip.
+     - high
+     - The top's ECO balances the branches to the lanes again on the
+       extracted wires (buffers and delay cells at the branch roots) and
+       measures port registers against the mean of all registers, as the
+       constraints do.
+     - top-25: port skew 0.369 ns, setup +0.209 ns
+       (runs/top25_eco_branches.rst)
+   * - P23
+     - The flow read its constraints before its parasitics, so the port
+       budgets took their reference register from arrivals without wires:
+       hold at ``hready`` read +0.031 ns in the top's ECO and -0.018 ns at
+       sign-off (top-23).
+     - medium
+     - The top's ECO reads the constraints after the extracted wires. The
+       lane's ECO is unchanged (it signs off).
+     - top-25: hold +0.049 ns at sign-off
+   * - P24
+     - Lane 0's end lockup latches drive its scan outputs, and the first
+       buffer on the net to the strip stood 0.9 mm away: the latch drove
+       161 fF at a slew of 1.0 ns on a half-period path (top-23, -0.097 ns).
+     - medium
+     - The top's ECO puts a buffer by each of lane 0's 32 scan outputs.
+     - top-25 setup
+   * - P25
+     - Nets that the ECO's repair made had no extracted wire in its view, so
+       a buffer on ``trst_n`` drove 337.2 fF against 300 fF (top-23).
+     - medium
+     - A second ECO round in a session of its own extracts the routed
+       database again and repairs on it.
+     - top-25 electrical (worst 275.4 fF)

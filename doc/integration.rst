@@ -9,21 +9,24 @@ a spine on the east. The chip sees only ``sdd_top``. The lane's views are
 handed over as well, for hierarchical timing and for checks that read the
 lane alone.
 
-The top is not signed off in run top-23: its sign-off misses setup by
-0.097 ns at 2 endpoints, hold by 0.018 ns at 6 endpoints, the port-register
-skew with 0.533 ns against 0.5 ns, and the load of one buffer on
-``trst_n`` with 337.2 fF against 300 fF. The sign-off status of each level
-is given in the README, section What is closed and what is open.
+The whole sign-off of top run top-25 passes every check but the
+comparison with the figures recorded from top-23, which its own recorded
+run replaces (runs/top25_eco_branches.rst); the sign-off status of each
+level, and the release run, are given in the README, section What is
+closed and what is open.
 
-The figures below come from lane run lane-15 and top run top-23, which was
-built on lane-15's views and layout. Top-23 reran only the ECO stage of
-top-22, on top-22's routed database, so its floorplan, pins, grid, clock
-tree and routing up to the route stage are top-22's. Its ECO added 173 cells
-at the clock leaves of early port registers and delay cells on 72 paths from
-lane outputs. Figures that we read again on top-23's final database name
-both runs. Each figure names its run, and a figure that these runs did not
-measure is marked as such. Figures taken at the typical corner only, or from
-the SRAM's typical Liberty, are marked as estimates.
+The figures below come from lane run lane-15 and top run top-25, which was
+built on lane-15's views and layout. Top-25 reran only the ECO stages on
+the routed database of top-22 (as top-23 had), so its floorplan, pins,
+grid, clock tree and routing up to the route stage are top-22's. Its ECO
+balanced the register branches to the lanes on the extracted wires (10
+cells at the branch roots), put a buffer by each of lane 0's scan outputs,
+and added delay cells on 72 paths from lane outputs; a second round on the
+re-extracted database added three cells. Figures of the floorplan, pins
+and grid, which the ECO leaves as they are, name runs top-22 to top-25.
+Each figure names its run, and a figure that these runs did not measure is
+marked as such. Figures taken at the typical corner only, or from the
+SRAM's typical Liberty, are marked as estimates.
 
 Outline and pins
 ----------------
@@ -36,7 +39,7 @@ Outline and pins
      - Run
    * - ``sdd_top``
      - 3,250.56 x 3,223.50
-     - top-22 and top-23
+     - top-22 to top-25
    * - ``sdd_lane``
      - 2,551.20 x 763.56
      - lane-15
@@ -45,7 +48,7 @@ Every signal pin sits on the die edge with a pitch of four tracks. Pins are
 0.20 um wide and 0.90 um deep. Coordinates are pin centres, along the edge,
 from the lower left corner.
 
-.. list-table:: ``sdd_top`` pins (runs top-22 and top-23)
+.. list-table:: ``sdd_top`` pins (runs top-22 to top-25)
    :header-rows: 1
 
    * - Edge
@@ -142,19 +145,19 @@ whole sign-off of each run.
      - Port-register skew, slow
      - Run
    * - ``sdd_top``, clk
-     - 4.091
-     - 2.606
-     - 1.774
-     - 1.282
-     - 0.533 (limit 0.5, fails), 0.711 in shift (limit 1.2)
-     - top-23
+     - 4.719
+     - 2.992
+     - 2.028
+     - 0.892
+     - 0.369 (limit 0.5), 0.396 in shift (limit 1.2)
+     - top-25
    * - ``sdd_top``, tck
-     - 0.926
-     - 0.609
-     - 0.424
-     - 0.056
-     - 0.045
-     - top-23
+     - 0.916
+     - 0.601
+     - 0.417
+     - 0.058
+     - 0.048
+     - top-25
    * - ``sdd_lane``, clk
      - 2.952
      - 1.856
@@ -183,11 +186,15 @@ on ``clk``, taken from the flow's own extraction (run lane-15).
      - 1.385 and 1.461
 
 Measured flat from the top's ``clk`` pin over the 16,260 flops of the four
-lanes, the latest lane flop sees 4.842 ns with 0.373 ns of skew at the slow
-corner, and 2.125 ns with 0.225 ns at the fast corner (runs top-23 and
+lanes, the latest lane flop sees 4.843 ns with 0.373 ns of skew at the slow
+corner, and 2.125 ns with 0.225 ns at the fast corner (runs top-25 and
 lane-15), inside the specification's limits of 5.1 ns and 0.8 ns. The
 lanes' clock pins arrive at 1.882 to 1.945 ns at the slow corner on the
-top's extracted wires (ECO stage of run top-23).
+top's extracted wires (ECO stage of run top-25). The top's own flops lie at
+4.593 to 5.371 ns flat (mean 4.968 ns) against a mean of 4.632 ns at the
+lanes' flops: the ECO balances the top's branches to the lanes' pin arrival
+plus the midpoint of the view's clock-tree-path arcs, which lies above the
+lanes' real mean.
 
 Port budgets
 ------------
@@ -430,7 +437,7 @@ south edge. Each tap lies on the outermost TopMetal2 strap of its rail,
 where that strap crosses one of the rail's wide TopMetal1 straps: two in the
 ingress strip and three in the spine.
 
-.. list-table:: Taps of ``sdd_top`` (runs top-22 and top-23), TopMetal2
+.. list-table:: Taps of ``sdd_top`` (runs top-22 to top-25), TopMetal2
    :header-rows: 1
 
    * - Rail
@@ -449,7 +456,7 @@ ingress strip and three in the spine.
      - 3,187.37 to 3,197.37
 
 Inside the block, 10 um TopMetal2 straps run east-west, 54 per rail at a
-pitch of 60.03 um over the whole die (runs top-22 and top-23), and join
+pitch of 60.03 um over the whole die (runs top-22 to top-25), and join
 every TopMetal1 strap they cross. TopMetal1 straps run north-south: pairs
 14 um wide in the ingress strip, 30 um wide in the spine, and 4 um links
 across the channels in line with the lanes' straps. The wide straps reach
@@ -476,11 +483,11 @@ at peak draw, shared as 0.6% for the lane and 1.0% for the top.
      - 0.045% (0.54 mV) and 0.051% (0.62 mV), at 29.33 mW
      - lane-15, BIST lane-12
    * - ``sdd_top``, lanes included
-     - not measured in run top-23
-     - 128.54 mW, of which 11.21 mW is the top's own logic and 29.33 mW
+     - not measured in run top-25
+     - 128.45 mW, of which 11.13 mW is the top's own logic and 29.33 mW
        each lane at full rate
-     - 0.667% (8.0 mV) and 0.625% (7.5 mV), at 128.54 mW
-     - top-23 (lanes from lane-15)
+     - 0.672% (8.06 mV) and 0.630% (7.56 mV), at 128.45 mW
+     - top-25 (lanes from lane-15)
 
 All draw figures, and the drops computed from them, are estimates: the power
 check runs at the typical corner only, takes its activity from a simulation
@@ -488,11 +495,11 @@ without cell delays (glitch power left out), and reads the SRAMs' typical
 Liberty. At the top the power check counts each lane with its own run's
 full-rate draw, so the top's figure on the BIST workload holds only the
 top's own logic at its BIST activity. The top's own logic was not measured
-on the full-rate workload in run top-23, so it is not known whether
-128.54 mW is the block's peak draw. Each level's drop is inside its share.
+on the full-rate workload in run top-25, so it is not known whether
+128.45 mW is the block's peak draw. Each level's drop is inside its share.
 The top's worst drop on both rails is at hold buffers on the west edge of
-the ingress strip, level with the ``clk`` pin (x 6 um, y 1,610 um, run
-top-23).
+the ingress strip, level with the ``clk`` pin (x 6 um, y 1,610 um, runs
+top-23 and top-25).
 
 Routing layers and keep-outs
 ----------------------------
@@ -518,8 +525,8 @@ chip wire may cross it. The chip reaches it only at its pins and taps.
      - Metal1 rails, TopMetal1 straps and links, TopMetal2 straps
      - everything outside the lanes, TopMetal1 over the lanes between their
        straps, and TopMetal2 everywhere
-     - Metal2 876, Metal3 783, Metal4 706, Metal5 37, TopMetal1 18 (run
-       top-23)
+     - Metal2 877, Metal3 782, Metal4 703, Metal5 36, TopMetal1 19 (run
+       top-25)
 
 The lane's abstract blocks Metal1 to Metal5 over the whole lane and shows
 TopMetal1 as drawn. Each pair of lane straps blocks 12 um of TopMetal1, so
@@ -543,15 +550,15 @@ the top crosses a lane on TopMetal1 in the gaps of 63.6 um between them.
      - about 40 um around the strip, the lanes and the spine (39.90 um north
        of ``u_lane0`` and south of ``u_lane3``). From the die edge to the
        rows 3.84 um west and east, 3.78 um south and 6.72 um north (runs
-       top-22 and top-23)
+       top-22 to top-25)
    * - Ingress strip and spine
-     - 160 um and 460 um (runs top-22 and top-23)
+     - 160 um and 460 um (runs top-22 to top-25)
    * - Channels between lanes
-     - 29.82 um (runs top-22 and top-23), soft blockages, so that only
+     - 29.82 um (runs top-22 to top-25), soft blockages, so that only
        clock and repair buffers are placed there
    * - Lane origins
      - x 199.68 um, y 2,420.04 (``u_lane0``), 1,626.66, 833.28 and 39.90 um
-       (``u_lane3``), orientation N (runs top-22 and top-23)
+       (``u_lane3``), orientation N (runs top-22 to top-25)
 
 Hand-off files
 --------------
@@ -606,11 +613,13 @@ Open items
 ----------
 
 The sign-off status of each level is given in the README. The whole
-sign-off of run top-23 fails on the four items below and passes its other
-27 checks, among them routing, antennas, DRC, LVS, equivalence, gate-level
-simulation, power and static drop.
+sign-off of run top-25 passes 30 checks, among them slack, clocks,
+electrical, routing, antennas, DRC, LVS, equivalence, gate-level
+simulation, power and static drop; its one failed check, record, compared
+its figures with those recorded from run top-23 (setup -0.097 ns then,
++0.209 ns now), which a recorded run replaces.
 
-.. list-table:: Sign-off misses of ``sdd_top`` (run top-23)
+.. list-table:: Closest margins of ``sdd_top`` (run top-25)
    :header-rows: 1
 
    * - Check
@@ -618,44 +627,32 @@ simulation, power and static drop.
      - Limit
      - Where
    * - Setup, slow corner
-     - -0.097 ns, 2 endpoints
+     - +0.209 ns
      - 0 ns
-     - func, capture, bist and tap. ``u_lane0/scan_out[0]`` to the
-       scan-data pin of ``u_splitter.model_head[35]`` (-0.097 ns) and
-       ``u_lane0/scan_out[11]`` to that of
-       ``u_labeler.u_run_list.g_slot[16].label_q[0]`` (-0.012 ns)
+     - ``hwdata[3]`` to ``shadow_frame_bands[1]``
    * - Hold, fast corner
-     - -0.018 ns, 6 endpoints
+     - +0.049 ns
      - 0 ns
-     - all five modes. ``hready`` to ``access_index[1]`` to ``[3]``
-       (worst -0.018 ns), and ``hwdata[1]``, ``[3]`` and ``[7]`` to
-       ``shadow_frame_bands`` of the same bits (worst -0.006 ns)
+     - ``hready`` to ``access_index[1]``
    * - Port-register skew on clk, slow corner
-     - 0.533 ns, 31 of 426 port registers over (424 in capture)
+     - 0.369 ns, 0 of 426 port registers over
      - 0.5 ns
-     - func, capture, bist and tap. The worst is ``mdl_data[96]`` at
-       4.624 ns against a mean of 4.091 ns. That flop is the last of scan
-       chain 0 and drives ``scan_out[0]``. Run top-22 had 0.544 ns with
-       75 over.
-   * - Capacitance
-     - 337.2 fF (slow), 302.2 fF (typical)
+     - ``u_labeler.u_table.entry_stats[259]``, the last flop of a scan
+       chain, at 5.088 ns against a mean of 4.719 ns
+   * - Capacitance, slow corner
+     - 275.4 fF
      - 300 fF
-     - shift, capture, bist and tap. ``wire26448``, an ``sg13g2_buf_1``
-       on ``trst_n``. Func holds ``trst_n`` low and does not report it.
+     - ``place19325``
 
-For runs lane-15 and top-23 these items are open or were not measured:
+For runs lane-15 and top-25 these items are open or were not measured:
 
-- Flat timing across both levels passes in all five modes at both corners
-  on the final netlists (setup at least +0.053 ns, hold at least
-  +0.044 ns).
-  It does not show the setup and hold misses above, and it read no
-  parasitics for 22,287 drivers and only part of them for 835.
+- Flat timing across both levels reads no parasitics for 22,287 drivers
+  and only part of them for 835 (top-25's finals, as on top-23's). A
+  one-off reading of top-25's finals in the func mode at the slow corner
+  found that none of the 22,287 drives a load (21,594 are unused Q_N
+  outputs, the rest unused gate outputs and unread ports); the 835 are
+  nets that cross a lane's edge, with the top's part and the lane's part
+  read from their own files. The check itself does not yet test either.
 - The top's own logic was not measured on the full-rate workload in run
-  top-23, and the lane's draw on the BIST of all macros was not measured in
+  top-25, and the lane's draw on the BIST of all macros was not measured in
   run lane-15.
-
-Our own checks pass on the final netlists of runs lane-15 and top-23: the
-layout targets, the lanes' scan inputs, scan shift and capture, BIST, the
-TAP, and four-state reset (638 cycles simulated, none with an unknown
-control output). The sign-off of run lane-15 passed every check, in its
-recorded run and in a run under the release bars.

@@ -565,10 +565,15 @@ Clock
   3.20 ns in run lane-13). The top's tree runs down the ingress strip to a
   tap at the west end of each lane's south channel, along that channel
   through a repeater at its middle to the lane's clock pin, and on to the
-  spine. Flat from clk, run top-23 gives the lanes' flops 4.842 ns at most
-  with 0.373 ns of skew at the slow corner. It is balanced to the lanes'
-  internal latency, so that every lane flop sees at most 5.1 ns from clk
-  with at most 0.8 ns of skew, measured flat.
+  spine. It is balanced to the lanes' internal latency, so that every lane
+  flop sees at most 5.1 ns from clk with at most 0.8 ns of skew, measured
+  flat: first in the tree stage on estimated wires, then in the ECO stage on
+  the extracted ones, where the top's register branches get delay at their
+  roots until they meet the lanes' registers. Flat from clk, run top-25
+  gives the lanes' flops 4.843 ns at most with 0.373 ns of skew at the slow
+  corner; sign-off's mean clock arrival over the top's registers, from
+  which the port budgets count, is 4.719 ns at the slow corner and
+  2.028 ns at the fast corner.
 
 Power
 -----

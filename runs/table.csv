@@ -95,3 +95,8 @@ top-23a,sdd_top,5_eco,not run,not run,not run,0,not run,not run,not run,not run,
 top-23,sdd_top,5_eco,-0.097,-0.11,0.031,0,0,178454,662271,26.1,2d91254: trim goal 0.3 ns raised 173 leaf groups (425 port registers 4.379 to 4.857 ns about 4.494 ns on the flow's timing); 72 delay cells behind lane outputs; 0 violations after one antenna round
 top-23,sdd_top,final,-0.097,-0.11,0.031,0,0,178454,662271,26.1,per-corner SPEF copies
 top-23,sdd_top,signoff,-0.097,-0.11,-0.018,0,0,30888,662271,26.1,recorded whole run SIGNOFF FAIL: 27 pass (DRC and LVS among them); slack (setup -0.097 ns 2 endpoints; hold -0.018 ns 6 endpoints); clocks (port skew 0.533 ns 31 of 426 over); electrical (trst_n buffer 337.2 fF against 300 fF); power 128.54 mW; drop 0.667%
+top-24,sdd_top,5_eco,-0.097,not run,0.031,not run,not run,not run,not run,not run,"trial on a side branch, not on main: a second ECO round on top-23's ECO database in a session of its own; port registers within 0.332 ns of their own mean, so no trim; 1 capacitance buffer and 6 hold buffers; stopped in detailed routing at the end of the session"
+top-25,sdd_top,5_eco,0.500,0.00,0.048,0,0,178375,660344,26.0,"1bc6a6a, from top-23's routed database: constraints read after the extracted wires; 32 buffers at lane 0's scan outputs; 10 cells at the register branch roots (spine 4.21 to 4.88 ns, strip 4.82 to 4.95 ns, lanes 4.91 ns, flow's late arrival); port registers -0.346 to +0.363 ns from the mean of all registers; 72 delay cells behind lane outputs; 0 violations after one antenna round"
+top-25,sdd_top,5_eco2,0.208,0.00,0.051,0,0,178383,660389,26.0,"second round on the first round's re-extracted database: 1 capacitance buffer and 2 hold buffers; 0 violations after one antenna round"
+top-25,sdd_top,final,0.219,0.00,not run,0,0,178383,660389,26.0,"per-corner SPEF copies; the final report reads the constraints before the wires"
+top-25,sdd_top,signoff (slack clocks electrical),0.209,not run,0.049,0,not run,not run,not run,not run,"signoff run --only slack,clocks,electrical: setup +0.209 ns, hold +0.049 ns, port skew 0.369 ns (0 of 426 over), capacitance worst 275.4 fF; failed only on the four pending rows with nothing under them, which were removed"

@@ -15,6 +15,7 @@ set top_netlist [setting TOP_NETLIST build/sdd_top/1_synth.v]
 set lane_netlist [setting LANE_NETLIST build/sdd_lane/1_synth.v]
 set top_spef [setting TOP_SPEF ""]
 set lane_spef [setting LANE_SPEF ""]                     ;# read once for each lane instance
+set lane_instances [setting LANE_INSTANCES {u_lane0 u_lane1 u_lane2 u_lane3}]
 set clock_tree [setting CLOCK_TREE [expr {$top_spef ne "" || $lane_spef ne ""}]]   ;# 1 propagates the clocks
 set modes [setting MODES {func shift capture bist tap}]
 set corners [setting CORNERS {slow fast}]
@@ -47,28 +48,90 @@ if {[info exists ::env(FLAT_SESSION)]} {
     }
   }
 
-  # PARASITICS
-  # The SDC sets port loads, and a load set after read_spef is timed wrongly
-  # until the SPEF is read again, so the top's SPEF is read once more after it.
-  set ::clock_tree_built $clock_tree
-  foreach lane $lanes {
-    if {$lane_spef ne ""} {
-      read_spef -path [get_full_name $lane] [string map [list "{corner}" $corner] $lane_spef]
-    }
+  if {[lsort [lmap lane $lanes {get_full_name $lane}]] ne [lsort $lane_instances]} {
+    error "lane instances [lmap lane $lanes {get_full_name $lane}], not $lane_instances"
   }
-  if {$top_spef ne ""} {
-    read_spef [string map [list "{corner}" $corner] $top_spef]
+
+  # PARASITICS
+  # With both files given, the session reads the merged SPEF that the main
+  # process wrote for its corner (scripts/merge_spef.py): read one after the
+  # other, each file annotates only its own side of a net that crosses a
+  # lane's edge, and the timer keeps one side. The SDC sets port loads, and
+  # a load set after read_spef is timed wrongly until the SPEF is read
+  # again, so the SPEF is read once more after it.
+  set ::clock_tree_built $clock_tree
+  set merged [setting MERGED_SPEF ""]
+  if {$merged ne ""} {
+    read_spef $merged
+  } else {
+    foreach lane $lanes {
+      if {$lane_spef ne ""} {
+        read_spef -path [get_full_name $lane] [string map [list "{corner}" $corner] $lane_spef]
+      }
+    }
+    if {$top_spef ne ""} {
+      read_spef [string map [list "{corner}" $corner] $top_spef]
+    }
   }
 
   read_sdc constraints/sdd_top/$mode.sdc
   if {$clock_tree} {
     set_propagated_clock [all_clocks]
   }
-  if {$top_spef ne ""} {
+  if {$merged ne ""} {
+    read_spef $merged
+  } elseif {$top_spef ne ""} {
     read_spef [string map [list "{corner}" $corner] $top_spef]
   }
   if {$top_spef ne "" || $lane_spef ne ""} {
     report_parasitic_annotation
+    # A driver without parasitics is harmless only where it drives nothing:
+    # count those that drive a pin or an output port.
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set listing [sta::redirect_string_end]
+    set section ""
+    set loaded 0
+    set examples {}
+    foreach line [split $listing "\n"] {
+      if {[regexp {^Found \d+ unannotated drivers} $line]} {
+        set section unannotated
+        continue
+      } elseif {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+        set section partial
+        continue
+      }
+      set name [string trim $line]
+      if {$section ne "unannotated" || $name eq ""} {
+        continue
+      }
+      if {[string first / $name] < 0} {
+        set net [get_nets -quiet $name]
+      } else {
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+      }
+      if {$net eq ""} {
+        continue
+      }
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+      if {$loads > 0} {
+        incr loaded
+        if {[llength $examples] < 5} {
+          lappend examples $name
+        }
+      }
+    }
+    if {$section eq ""} {
+      error "no unannotated-driver listing from report_parasitic_annotation"
+    }
+    puts "LOADED_UNANNOTATED $loaded $examples"
+    if {$merged ne ""} {
+      if {![regexp {Found (\d+) partially unannotated drivers} $listing -> partial]} {
+        error "no count of partially annotated drivers"
+      }
+      puts "PARTIALLY_ANNOTATED $partial"
+    }
   }
 
   report_checks -path_delay max -format full_clock -fields {slew capacitance fanout} -digits 3
@@ -106,6 +169,25 @@ file copy -force $lane_netlist $work/lane.v
 set ::env(TOP_NETLIST) $work/top.v
 set ::env(LANE_NETLIST) $work/lane.v
 
+# One SPEF of the flat design for each corner, where both levels' files are
+# given
+set merged_files [dict create]
+if {$top_spef ne "" && $lane_spef ne ""} {
+  foreach corner $corners {
+    set arguments [list --top [string map [list "{corner}" $corner] $top_spef]]
+    foreach lane $lane_instances {
+      lappend arguments --lane $lane=[string map [list "{corner}" $corner] $lane_spef]
+    }
+    set merged $work/merged_$corner.spef
+    if {[catch {exec python3 scripts/merge_spef.py {*}$arguments --out $merged 2>@1} output]} {
+      puts "flat_timing: merging the $corner SPEF failed: $output"
+      exit 1
+    }
+    puts "flat_timing: $corner: $output"
+    dict set merged_files $corner $merged
+  }
+}
+
 if {$top_spef eq "" && $lane_spef eq ""} {
   puts "flat_timing: no SPEF given, so nets carry only pin capacitance and wires have no delay"
 } else {
@@ -128,8 +210,9 @@ while {[llength $sessions]} {
   foreach session [lrange $sessions 0 [expr {$parallel_sessions - 1}]] {
     lassign $session mode corner
     set log $work/${mode}_$corner.log
-    set command [list env FLAT_SESSION=$session timeout $session_seconds [info nameofexecutable] \
-                   -no_init -no_splash -exit $script 2>@1]
+    set merged [expr {[dict exists $merged_files $corner] ? [dict get $merged_files $corner] : ""}]
+    set command [list env FLAT_SESSION=$session MERGED_SPEF=$merged timeout $session_seconds \
+                   [info nameofexecutable] -no_init -no_splash -exit $script 2>@1]
     lappend running [list $session $log [open |$command r]]
   }
   set sessions [lrange $sessions $parallel_sessions end]
@@ -149,12 +232,35 @@ while {[llength $sessions]} {
     }
     lappend results $result
 
-    # Nets that cross a lane's edge hold two parasitic networks, the top's up to
-    # the lane pin and the lane's from its port, and are reported as partially
-    # annotated. Unannotated drivers are mostly open outputs (Q_N) and unread ports.
+    # Read from the two files, a net that crosses a lane's edge holds only one
+    # side's network and is reported as partially annotated; merged, none
+    # may be. Unannotated drivers must drive nothing (open Q_N outputs,
+    # unread ports): each session counts those that drive a load.
     set counts {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers}
     if {[regexp $counts $output -> unannotated partial]} {
       puts "flat_timing: $session: $unannotated unannotated and $partial partially annotated drivers"
+    }
+    # With parasitics given, every driver that has a load must have them
+    if {$top_spef ne "" || $lane_spef ne ""} {
+      if {![regexp -line {^LOADED_UNANNOTATED (\d+)(.*)$} $output -> loaded examples]} {
+        puts "flat_timing: session $session gave no count of loaded drivers without parasitics"
+        set failed 1
+      } elseif {$loaded > 0} {
+        puts "flat_timing: $session: $loaded drivers with a load have no parasitics, such as$examples"
+        set failed 1
+      } else {
+        puts "flat_timing: $session: every driver without parasitics drives nothing"
+      }
+    }
+    # A merged SPEF leaves no net with one side annotated
+    if {[dict exists $merged_files [lindex $session 1]]} {
+      if {![regexp -line {^PARTIALLY_ANNOTATED (\d+)$} $output -> partial]} {
+        puts "flat_timing: session $session gave no count of partially annotated drivers"
+        set failed 1
+      } elseif {$partial > 0} {
+        puts "flat_timing: $session: $partial drivers are partially annotated in the merged SPEF"
+        set failed 1
+      }
     }
   }
 }

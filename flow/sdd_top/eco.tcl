@@ -235,42 +235,50 @@ proc delay_lane_output_paths {} {
   puts "ECO delay cells on paths from lane outputs: $count of $read data pins"
 }
 
-# SCAN OUTPUTS OF THE HANDOVER LANE
-# Lane 0 hands the chains to the top's segments from its east edge, where
-# each scan_out is driven by the lane's end lockup latch, a small cell that
-# passes data on the falling edge. Chain 0's segment lies in the ingress
-# strip, 2.6 mm west, and the first buffer on that net stood 0.9 mm from the
-# pin: the latch drove 161 fF at a slew of 1.0 ns, and the path, which has
-# half a period, missed by 0.097 ns (run top-23). A buffer by each pin
-# takes the wire off the latch.
+# SCAN OUTPUTS OF THE LANES
+# Each lane's scan_out is driven from the lane's end lockup latch, which
+# passes data on the falling edge, so the path to the next element has half
+# a period. Lane 0 hands the chains to the top's segments from its east
+# edge; chain 0's segment lies in the ingress strip, 2.6 mm west, and the
+# first buffer on that net stood 0.9 mm from the pin: the latch drove
+# 161 fF at a slew of 1.0 ns, and the path missed by 0.097 ns (run top-23).
+# Lanes 1 to 3 hand theirs to the next lane's scan_in across a channel:
+# flat timing with both levels' wires read as one (run top-25) had the
+# lane's small output buffer driving 259 fF at a slew of 1.6 ns, and these
+# paths missed by 1.03 ns in the modes that time them at 115 MHz, which the
+# lane's view did not show. A buffer by every lane's scan_out pin takes the
+# wire off the lane's output.
 proc buffer_lane_scan_outputs {} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set handover [lindex $::lane_insts 0]
   set count 0
-  foreach term [[$block findInst $handover] getITerms] {
-    if {![string match scan_out* [[$term getMTerm] getName]] || [$term getNet] eq "NULL"} {
-      continue
-    }
-    set loads {}
-    foreach load [[$term getNet] getITerms] {
-      if {![$load isOutputSignal]} {
-        lappend loads [[$load getInst] getName]/[[$load getMTerm] getName]
+  foreach lane $::lane_insts {
+    set found 0
+    foreach term [[$block findInst $lane] getITerms] {
+      if {![string match scan_out* [[$term getMTerm] getName]] || [$term getNet] eq "NULL"} {
+        continue
       }
+      set loads {}
+      foreach load [[$term getNet] getITerms] {
+        if {![$load isOutputSignal]} {
+          lappend loads [[$load getInst] getName]/[[$load getMTerm] getName]
+        }
+      }
+      if {![llength $loads]} {
+        error "$lane/[[$term getMTerm] getName] drives nothing"
+      }
+      lassign [$term getAvgXY] ok x y
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+        -location [list [expr {$x / double($dbu) + 4.0}] [expr {$y / double($dbu)}]] \
+        -buffer_name lane_scan_out_buffer_$count -net_name lane_scan_out_buffer_${count}_net
+      incr count
+      incr found
     }
-    if {![llength $loads]} {
-      error "$handover/[[$term getMTerm] getName] drives nothing"
+    if {$found != 32} {
+      error "$lane: $found scan outputs buffered, 32 expected"
     }
-    lassign [$term getAvgXY] ok x y
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
-      -location [list [expr {$x / double($dbu) + 4.0}] [expr {$y / double($dbu)}]] \
-      -buffer_name lane_scan_out_buffer_$count -net_name lane_scan_out_buffer_${count}_net
-    incr count
   }
-  if {$count != 32} {
-    error "$handover: $count scan outputs buffered, 32 expected"
-  }
-  puts "ECO buffers on $handover's scan outputs: $count"
+  puts "ECO buffers on the lanes' scan outputs: $count"
 }
 
 # REGISTER BRANCHES ON THE EXTRACTED WIRES
