@@ -357,18 +357,29 @@ if {[info exists ::env(TARGETS_SESSION)] && [lindex $::env(TARGETS_SESSION) 0] e
   }
 
   # PARASITICS
-  # The SDC sets port loads, and a load set after read_spef is timed wrongly
-  # until the SPEF is read again, so the top's SPEF is read once more after it.
+  # With both levels extracted, the session reads the SPEF of the flat
+  # design that joins each net crossing a lane's edge (scripts/merge_spef.py):
+  # read one after the other, the files annotate one side of such a net
+  # each, and the timer keeps one, which took the 76 fF of wire between each
+  # lane's clk pin and its first clock buffer off the lanes' clocks (0.34 ns
+  # early at the slow corner, run top-26). The SDC sets port loads, and a
+  # load set after read_spef is timed wrongly until the SPEF is read again,
+  # so the SPEF is read once more after it.
+  set merged [string map [list "{corner}" $corner] $::env(TARGETS_MERGED_PARASITICS)]
   set lane_parasitics [string map [list "{corner}" $corner] $::env(TARGETS_LANE_PARASITICS)]
   set top_parasitics [string map [list "{corner}" $corner] $::env(TARGETS_TOP_PARASITICS)]
-  foreach lane $lanes {
-    read_spef -path [get_full_name $lane] $lane_parasitics
+  if {$merged ne ""} {
+    read_spef $merged
+  } else {
+    foreach lane $lanes {
+      read_spef -path [get_full_name $lane] $lane_parasitics
+    }
+    read_spef $top_parasitics
   }
-  read_spef $top_parasitics
   set ::clock_tree_built 1
   read_sdc constraints/sdd_top/func.sdc
   set_propagated_clock [all_clocks]
-  read_spef $top_parasitics
+  read_spef [expr {$merged ne "" ? $merged : $top_parasitics}]
   report_parasitic_annotation
   sta::worst_slack_cmd max
 
@@ -703,13 +714,42 @@ check chains {
 # FLAT CLOCK
 set lane_parasitics [expr {$lane_spef eq "" ? "$work/lane.spef" : "$work/lane_{corner}.spef"}]
 set top_parasitics [expr {$top_spef eq "" ? "$work/top.spef" : "$work/top_{corner}.spef"}]
+set merged_parasitics ""
+if {$lane_spef ne "" && $top_spef ne ""} {
+  set merged_parasitics $work/merged_{corner}.spef
+  foreach corner $corners {
+    set arguments [list --top $work/top_$corner.spef]
+    foreach lane $lane_insts {
+      lappend arguments --lane $lane=$work/lane_$corner.spef
+    }
+    set merged [string map [list "{corner}" $corner] $merged_parasitics]
+    if {[catch {exec python3 scripts/merge_spef.py {*}$arguments --out $merged 2>@1} output]} {
+      judge "SPEF merge $corner" 0 $output
+      finish
+    }
+    note "SPEF merge $corner" [string map {"merge_spef: " ""} $output]
+  }
+} else {
+  note "SPEF merge" "not made: the flat clock reads the estimated SPEFs one after the other, and the\
+    timer keeps one side of each net that crosses a lane's edge"
+}
 set sessions {}
 foreach corner $corners {
   lappend sessions [list clock $corner] [list TARGETS_WORK=$work \
-    TARGETS_LANE_PARASITICS=$lane_parasitics TARGETS_TOP_PARASITICS=$top_parasitics]
+    TARGETS_LANE_PARASITICS=$lane_parasitics TARGETS_TOP_PARASITICS=$top_parasitics \
+    TARGETS_MERGED_PARASITICS=$merged_parasitics]
 }
 set outputs [run_sessions $sessions]
 foreach corner $corners {
+  if {$merged_parasitics ne ""} {
+    check "SPEF joined $corner" {
+      set output [dict get $outputs [list clock $corner]]
+      if {![regexp {Found (\d+) partially unannotated drivers} $output -> partial]} {
+        error "no count of partially annotated drivers"
+      }
+      judge "SPEF joined $corner" [expr {$partial == 0}] "$partial drivers partly annotated (limit 0)"
+    }
+  }
   check "SPEF read $corner" {
     set unread [regexp -all -inline -line {^Warning \d+: \S+ line \d+, .*$} [dict get $outputs [list clock $corner]]]
     judge "SPEF read $corner" [expr {[llength $unread] == 0}] \
