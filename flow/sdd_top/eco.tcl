@@ -9,9 +9,9 @@ source [file join [file dirname [info script]] antenna.tcl]
 # The tree stage balances the lanes' clock pins on estimated wires, and the
 # router then took lane 1's spoke twice as long as the others: its pin came
 # 0.48 ns after lane 3's (run top-18). Here the early lanes get a buffer
-# between their driver and the pin, on the extracted wires, until the pins
-# agree within 50 ps. The nets that the buffers make are a few microns long,
-# so their missing parasitics change little.
+# ahead of their driver, on the extracted wires, until the pins agree within
+# 70 ps. The nets that the buffers make are a few microns long, so their
+# missing parasitics change little.
 proc lane_pin_arrival {name} {
   set vertex [lindex [[get_pins $name/clk] vertices] 0]
   set paths [$vertex path_iterator rise max]
@@ -490,12 +490,17 @@ proc eco_edits {} {
       if {$latest - $arrival <= 0.07} {
         continue
       }
-      # A delay cell adds about 0.6 ns here, a small buffer about 0.1 ns
+      # A delay cell adds about 0.6 ns here, a small buffer about 0.1 ns.
+      # They go ahead of the lane's driver: between the driver and the pin
+      # a small buffer drove the pin's 117.7 fF and added up to 0.29 ns a
+      # step, so the pins leapfrogged to 1.88 to 1.95 ns where the latest
+      # had been 1.65 ns, and the lanes' latest flop came 5.18 ns after clk
+      # (run top-26, read flat with both levels' wires joined).
       set cell [expr {$latest - $arrival > 0.7 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
       lassign [[[ord::get_db_block] findInst clk_${name}_driver] getLocation] x y
       set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-      insert_buffer -buffer_cell $cell -load_pins [list $name/clk] \
-        -location [list [expr {$x / double($dbu) + 4.0 + 4.0 * $count}] [expr {$y / double($dbu)}]] \
+      insert_buffer -buffer_cell $cell -load_pins [list clk_${name}_driver/A] \
+        -location [list [expr {$x / double($dbu) - 4.0 - 4.0 * $count}] [expr {$y / double($dbu)}]] \
         -buffer_name clk_eco_delay_$count -net_name clk_eco_delay_${count}_net
       incr count
       incr added
