@@ -348,3 +348,35 @@ second full pass.
      - A second ECO round in a session of its own extracts the routed
        database again and repairs on it.
      - top-25 electrical (worst 275.4 fF)
+   * - P26
+     - Our flat-timing check read the top's SPEF and the lane's SPEF one
+       after the other, and the timer kept only one side of each net that
+       crosses a lane's edge: the lanes' clock pins lost 76 fF of wire, and
+       lane-to-top hold read -0.080 ns where it is +0.225 ns (top-25).
+     - medium
+     - The check joins both files into one SPEF of the flat design for each
+       corner (scripts/merge_spef.py) and fails on a loaded driver without
+       parasitics or a partly annotated driver; both failures were seen on
+       a SPEF with nets taken out.
+     - Flat timing on the release run's finals (runs/release_1_1.rst)
+   * - P27
+     - Lanes 1 to 3 hand their scan chains to the next lane through a small
+       buffer in the lane that drives 259 fF of wire, in half a period from
+       the end lockup latch: -1.03 ns at 115 MHz in flat timing, met in the
+       lanes' views (top-25).
+     - medium
+     - The top's ECO puts a buffer by every lane's scan_out pin.
+     - Flat timing on the release run's finals
+   * - P28
+     - The top's ECO balanced the lanes' clock pins with buffers between
+       each lane's driver and its pin, where a small buffer drove the pin's
+       117.7 fF and added up to 0.29 ns: the pins leapfrogged to
+       1.887 to 1.947 ns, and the lanes' latest flop came 5.180 ns after
+       clk against 5.1 ns (top-26, read with the parasitics joined). The
+       layout-target check read the two SPEFs apart and had put it at
+       4.839 ns.
+     - high
+     - The delays go ahead of each lane's driver, and the layout-target
+       check reads the joined SPEF and fails on any partly annotated
+       driver.
+     - top-27 layout targets: 4.793 ns (runs/top26_27_lane_insertion.rst)

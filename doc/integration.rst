@@ -9,21 +9,22 @@ a spine on the east. The chip sees only ``sdd_top``. The lane's views are
 handed over as well, for hierarchical timing and for checks that read the
 lane alone.
 
-The whole sign-off of top run top-25 passes every check but the
-comparison with the figures recorded from top-23, which its own recorded
-run replaces (runs/top25_eco_branches.rst); the sign-off status of each
-level, and the release run, are given in the README, section What is
-closed and what is open.
+Both levels sign off: the release run 1.1 (lane-16 and top-26) and the
+recorded sign-off of top run top-27, the design at the head of the tree,
+give SIGNOFF PASS; the README, section What is closed and what is open,
+gives the status of each level and what is left.
 
-The figures below come from lane run lane-15 and top run top-25, which was
-built on lane-15's views and layout. Top-25 reran only the ECO stages on
-the routed database of top-22 (as top-23 had), so its floorplan, pins,
-grid, clock tree and routing up to the route stage are top-22's. Its ECO
-balanced the register branches to the lanes on the extracted wires (10
-cells at the branch roots), put a buffer by each of lane 0's scan outputs,
-and added delay cells on 72 paths from lane outputs; a second round on the
-re-extracted database added three cells. Figures of the floorplan, pins
-and grid, which the ECO leaves as they are, name runs top-22 to top-25.
+The figures below come from lane run lane-15 (lane-16 of the release run
+gave the same) and top run top-27, which was built on lane-15's views and
+layout. Top-27 reran only the ECO stages on the routed database of top-22,
+so its floorplan, pins, grid, clock tree and routing up to the route stage
+are top-22's. Its ECO balanced the lanes' clock pins ahead of their drivers
+(9 cells), put a buffer by each of the lanes' 128 scan outputs, balanced
+the spine's register branches to the lanes on the extracted wires (4
+cells) and added delay cells on 72 paths from lane outputs; a second round
+on the re-extracted database added two hold buffers
+(runs/top26_27_lane_insertion.rst). Figures of the floorplan, pins and
+grid, which the ECO leaves as they are, name runs top-22 to top-27.
 Each figure names its run, and a figure that these runs did not measure is
 marked as such. Figures taken at the typical corner only, or from the
 SRAM's typical Liberty, are marked as estimates.
@@ -39,7 +40,7 @@ Outline and pins
      - Run
    * - ``sdd_top``
      - 3,250.56 x 3,223.50
-     - top-22 to top-25
+     - top-22 to top-27
    * - ``sdd_lane``
      - 2,551.20 x 763.56
      - lane-15
@@ -48,7 +49,7 @@ Every signal pin sits on the die edge with a pitch of four tracks. Pins are
 0.20 um wide and 0.90 um deep. Coordinates are pin centres, along the edge,
 from the lower left corner.
 
-.. list-table:: ``sdd_top`` pins (runs top-22 to top-25)
+.. list-table:: ``sdd_top`` pins (runs top-22 to top-27)
    :header-rows: 1
 
    * - Edge
@@ -145,19 +146,19 @@ whole sign-off of each run.
      - Port-register skew, slow
      - Run
    * - ``sdd_top``, clk
-     - 4.719
-     - 2.992
-     - 2.028
-     - 0.892
-     - 0.369 (limit 0.5), 0.396 in shift (limit 1.2)
-     - top-25
+     - 4.382
+     - 2.786
+     - 1.894
+     - 0.953
+     - 0.371 (limit 0.5), 0.421 in shift (limit 1.2)
+     - top-27
    * - ``sdd_top``, tck
-     - 0.916
-     - 0.601
-     - 0.417
-     - 0.058
-     - 0.048
-     - top-25
+     - 0.905
+     - 0.593
+     - 0.411
+     - 0.056
+     - 0.047
+     - top-27
    * - ``sdd_lane``, clk
      - 2.952
      - 1.856
@@ -186,15 +187,16 @@ on ``clk``, taken from the flow's own extraction (run lane-15).
      - 1.385 and 1.461
 
 Measured flat from the top's ``clk`` pin over the 16,260 flops of the four
-lanes, the latest lane flop sees 4.843 ns with 0.373 ns of skew at the slow
-corner, and 2.125 ns with 0.225 ns at the fast corner (runs top-25 and
-lane-15), inside the specification's limits of 5.1 ns and 0.8 ns. The
-lanes' clock pins arrive at 1.882 to 1.945 ns at the slow corner on the
-top's extracted wires (ECO stage of run top-25). The top's own flops lie at
-4.593 to 5.371 ns flat (mean 4.968 ns) against a mean of 4.632 ns at the
-lanes' flops: the ECO balances the top's branches to the lanes' pin arrival
-plus the midpoint of the view's clock-tree-path arcs, which lies above the
-lanes' real mean.
+lanes, with the parasitics of both levels joined into one SPEF
+(scripts/merge_spef.py), the latest lane flop sees 4.793 ns with 0.368 ns
+of skew at the slow corner, and 2.119 ns with 0.230 ns at the fast corner
+(runs top-27 and lane-15), inside the specification's limits of 5.1 ns and
+0.8 ns. The lanes' clock pins arrive at 1.587 to 1.651 ns at the slow
+corner on the top's extracted wires (ECO stage of run top-27). The top's
+own flops lie at 4.193 to 5.042 ns flat (mean 4.614 ns) against a mean of
+4.565 ns at the lanes' flops. In the release run's top-26 the lanes' pins
+came at 1.887 to 1.947 ns and the latest lane flop at 5.180 ns, over the
+limit (runs/top26_27_lane_insertion.rst).
 
 Port budgets
 ------------
@@ -339,17 +341,17 @@ Scan
 - There are 32 chains. Chain i runs from ``scan_in[i]`` through lane 3,
   lane 2, lane 1 and lane 0, then the top's own flops, to ``scan_out[i]``.
 - Chains are 674 to 679 flops long, of which 126 or 127 in each lane
-  segment (runs lane-15 and top-23).
+  segment (runs lane-15 to top-26).
 - Lockup latches (``sg13g2_dllrq_1``, transparent while the clock is low)
   end every lane segment and join the top's segments across clock branches:
-  33 in each lane and 203 in the top (runs lane-15 and top-23). This gives
+  33 in each lane and 203 in the top (runs lane-15 to top-26). This gives
   the lane crossings half a shift period of hold margin.
 - Scan flops are ``sg13g2_sdfrbp_1``. Clock gates are ``sg13g2_slgcp_1`` with
   their test enable on ``scan_en``.
 - The 105 flops on tck (the TAP and its side of the crossings) are not on
-  the chains (run top-23).
+  the chains (runs top-23 to top-26).
 
-On the final netlists of runs lane-15 and top-23 our scan check traced all
+On the final netlists of runs lane-16 and top-26 our scan check traced all
 32 chains from ``scan_in[i]`` through the four lanes to ``scan_out[i]`` and
 passed its check of every flop type. Its simulation then shifted through
 every chain with one capture in between (2,166 shift cycles, capture at
@@ -383,7 +385,7 @@ chip.
      - 1111 and every other code
      - 1 bit
 
-On the final netlists of runs lane-15 and top-23 our TAP check read IDCODE
+On the final netlists of runs lane-16 and top-26 our TAP check read IDCODE
 as 0x05DD_A0C1 after ``trst_n``, after Test-Logic-Reset and after loading
 the instruction, and Capture-IR gave 0001 each time. BYPASS and an unused
 code each returned the shifted data one bit later.
@@ -395,8 +397,8 @@ March C- runs on all 20 macros at once and takes 5,127 clk cycles, 10 x 512
 operations and the pipeline. The bench's ``bist`` test reads this count in
 BIST_CYCLES after a start from either port, with every macro passing, on
 the RTL and with the lanes' final netlist in the sign-off of run lane-15,
-and with the final netlist in the sign-off of run top-23. Our BIST check on
-the final netlists of runs lane-15 and top-23 started March C- once from
+and with the final netlist in the sign-off of run top-26. Our BIST check on
+the final netlists of runs lane-16 and top-26 started March C- once from
 AHB-Lite and once from the TAP. Both runs ended with DONE set, BIST_CYCLES
 at 5,127 and all 20 macros passing, in BIST_STATUS and in MBIST_STATUS.
 
@@ -437,7 +439,7 @@ south edge. Each tap lies on the outermost TopMetal2 strap of its rail,
 where that strap crosses one of the rail's wide TopMetal1 straps: two in the
 ingress strip and three in the spine.
 
-.. list-table:: Taps of ``sdd_top`` (runs top-22 to top-25), TopMetal2
+.. list-table:: Taps of ``sdd_top`` (runs top-22 to top-27), TopMetal2
    :header-rows: 1
 
    * - Rail
@@ -456,7 +458,7 @@ ingress strip and three in the spine.
      - 3,187.37 to 3,197.37
 
 Inside the block, 10 um TopMetal2 straps run east-west, 54 per rail at a
-pitch of 60.03 um over the whole die (runs top-22 to top-25), and join
+pitch of 60.03 um over the whole die (runs top-22 to top-27), and join
 every TopMetal1 strap they cross. TopMetal1 straps run north-south: pairs
 14 um wide in the ingress strip, 30 um wide in the spine, and 4 um links
 across the channels in line with the lanes' straps. The wide straps reach
@@ -550,15 +552,15 @@ the top crosses a lane on TopMetal1 in the gaps of 63.6 um between them.
      - about 40 um around the strip, the lanes and the spine (39.90 um north
        of ``u_lane0`` and south of ``u_lane3``). From the die edge to the
        rows 3.84 um west and east, 3.78 um south and 6.72 um north (runs
-       top-22 to top-25)
+       top-22 to top-27)
    * - Ingress strip and spine
-     - 160 um and 460 um (runs top-22 to top-25)
+     - 160 um and 460 um (runs top-22 to top-27)
    * - Channels between lanes
-     - 29.82 um (runs top-22 to top-25), soft blockages, so that only
+     - 29.82 um (runs top-22 to top-27), soft blockages, so that only
        clock and repair buffers are placed there
    * - Lane origins
      - x 199.68 um, y 2,420.04 (``u_lane0``), 1,626.66, 833.28 and 39.90 um
-       (``u_lane3``), orientation N (runs top-22 to top-25)
+       (``u_lane3``), orientation N (runs top-22 to top-27)
 
 Hand-off files
 --------------
@@ -606,7 +608,7 @@ since the top reads the lane's views and layout.
 The folders are ``build/sdd_lane/handoff`` and ``build/sdd_top/handoff``.
 ``make all`` makes both, and ``make signoff`` rebuilds both levels and runs
 the whole sign-off and our own checks on the final netlists. The hand-off
-folders of runs lane-15 and top-23 hold every file of the table that
+folders of runs lane-16 and top-26 hold every file of the table that
 ``make lane`` and ``make top`` write.
 
 Open items

@@ -198,6 +198,51 @@ the top's sign-off.
        scan_en
      -
 
+Release 1.1 run and run top-27
+------------------------------
+
+The release run 1.1 (runs/release_1_1.rst) ran every check through
+scripts/signoff_all.sh on the lane-16 and top-26 finals, at commit 723fbab:
+every step passed. The layout-target check there still read the two SPEFs
+one after the other; read with the parasitics joined (commit 9222794), it
+fails top-26 on the lanes' insertion, 5.180 ns against 5.1 ns.
+
+On the lane-15 and top-27 finals, at commit a5ebde0, the same steps ran in
+three streams side by side (targets, flat timing, lanes' scan inputs, TAP
+and four-state reset in one; scan in the second; BIST and the planted fault
+in the third), and every one passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release run (lane-16, top-26)
+     - Run top-27 (lane-15, top-27)
+   * - Layout targets
+     - pass as read then (lane insertion 4.839 ns); 5.180 ns joined, fails
+     - pass, joined: lane insertion 4.793 ns slow, 2.119 ns fast
+   * - Flat timing, one merged SPEF, five modes
+     - setup +0.053 ns, hold +0.032 ns
+     - setup +0.053 ns, hold +0.045 ns
+   * - March C- from AHB-Lite and the TAP
+     - 5,127 cycles, 20 of 20 macros pass
+     - 5,127 cycles, 20 of 20 macros pass
+   * - Planted fault in lane 2's model1
+     - found there alone, in all three reports
+     - found there alone, in all three reports
+   * - TAP
+     - IDCODE 0x05DDA0C1, Capture-IR 0001, BYPASS
+     - pass
+   * - Four-state reset
+     - 638 cycles, none unknown
+     - pass
+   * - Scan, 32 chains
+     - 674 to 679 flops, 2,166 cycles, capture at 1,422, 1,351 s
+     - pass, 2,166 cycles, capture at 1,422
+   * - Lanes' scan inputs
+     - 32 of 32
+     - 32 of 32
+
 What was not run or not checked
 -------------------------------
 

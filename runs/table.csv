@@ -100,3 +100,14 @@ top-25,sdd_top,5_eco,0.500,0.00,0.048,0,0,178375,660344,26.0,"1bc6a6a, from top-
 top-25,sdd_top,5_eco2,0.208,0.00,0.051,0,0,178383,660389,26.0,"second round on the first round's re-extracted database: 1 capacitance buffer and 2 hold buffers; 0 violations after one antenna round"
 top-25,sdd_top,final,0.219,0.00,not run,0,0,178383,660389,26.0,"per-corner SPEF copies; the final report reads the constraints before the wires"
 top-25,sdd_top,signoff (slack clocks electrical),0.209,not run,0.049,0,not run,not run,not run,not run,"signoff run --only slack,clocks,electrical: setup +0.209 ns, hold +0.049 ns, port skew 0.369 ns (0 of 426 over), capacitance worst 275.4 fF; failed only on the four pending rows with nothing under them, which were removed"
+top-25,sdd_top,signoff,0.209,0.00,0.049,0,0,30694,660389,26.0,"whole run without --record: SIGNOFF FAIL only on record (figures against top-23's recorded ones, setup -0.097 then); 30 checks pass, DRC and LVS among them; power 128.45 mW; drop 0.672%; port skew 0.369 ns"
+top-25,sdd_top,flat timing,-1.028,-5.09,0.225,not run,not run,not run,not run,not run,"func slow with one merged SPEF (scripts/merge_spef.py): 12 lane-to-lane scan endpoints 1.03 ns short; read from two files as before, hold -0.080 ns on 6 lane-to-top endpoints, since each crossing net kept one side only"
+lane-16,sdd_lane,signoff,0.053,0.00,0.062,0,0,52589,732586,52.5,"release 1.1 run from an empty build folder (723fbab): every stage report equal to lane-15's; recorded run SIGNOFF PASS (29 checks), release run SIGNOFF PASS (30 checks)"
+top-26,sdd_top,5_groute,-0.461,-1.94,not run,0,not run,30407,656976,25.9,"release 1.1 run from an empty build folder: same inputs as top-22's global route, which read -0.458 ns; the stage does not repeat exactly at eight threads"
+top-26,sdd_top,5_route,-1.857,-5.50,not run,0,0,178315,657422,25.9,"0 violations after three antenna rounds; 7 cells fewer than top-22's routed database"
+top-26,sdd_top,5_eco,0.370,0.00,0.040,0,0,178359,662530,26.1,"723fbab: 13 lane-pin cells (pins 1.887 to 1.947 ns), 128 buffers at the lanes' scan outputs, 10 branch cells, 67 delay cells behind lane outputs; 0 violations after one antenna round"
+top-26,sdd_top,5_eco2,0.304,0.00,0.047,0,0,178363,662595,26.1,"4 hold buffers on the re-extracted wires"
+top-26,sdd_top,signoff,0.301,0.00,0.045,0,0,30785,662595,26.1,"recorded run SIGNOFF PASS (30 checks), release run SIGNOFF PASS (31 checks); own checks pass in the run; lanes' latest flop 5.180 ns flat with the parasitics joined (4.839 ns as read in the run), over 5.1 ns"
+top-27,sdd_top,5_eco,0.517,0.00,0.061,0,0,not run,not run,not run,"a5ebde0, on top-22's routed database: lane-pin delays ahead of the drivers, 9 cells (pins 1.587 to 1.651 ns); 4 branch cells; 72 delay cells behind lane outputs; 0 violations after one antenna round"
+top-27,sdd_top,5_eco2,0.302,0.00,0.066,0,0,178357,662512,26.1,"2 hold buffers on the re-extracted wires"
+top-27,sdd_top,signoff,0.302,0.00,0.066,0,0,30777,662512,26.1,"recorded run SIGNOFF FAIL: 29 pass (DRC and LVS among them), electrical fails on cfg_tolerance[0]'s Q_N at 612.3 fF against 600 fF; port skew 0.371 ns; lanes' latest flop 4.793 ns flat with the parasitics joined; own checks all pass"

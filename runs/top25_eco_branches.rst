@@ -145,6 +145,56 @@ were balanced to the lanes' pin arrival plus the midpoint of the view's
 shortest and longest internal clock path (2.996 ns), which lies 0.34 ns
 above the lanes' actual mean.
 
+Flat timing on top-25's finals
+------------------------------
+
+Our flat-timing check (scripts/flat_timing.tcl) read both netlists with the
+top's SPEF and one copy of the lane's SPEF for each lane. On top-25's finals
+it failed: hold -0.080 ns at the slow corner in func, 6 endpoints, all from
+lane outputs to the labeler (``u_lane3/run_end[1]`` to
+``u_labeler.g_fifo[0].end_q[1]``), where sign-off, timing the lanes by
+their views, read the same paths at +0.63 ns (slow) and +0.18 ns (fast).
+
+Reading the check's paths showed why. A net that crosses a lane's edge
+has one part in each file, and the timer kept the top's part alone: the
+lanes' clock pins were driven with 32 fF where the lane's own extraction has
+76 fF of wire between its clk pin and its first clock buffer (117.7 fF with
+the two buffers' pins, the figure that the lane's view gives the pin). The
+lanes' clocks came 0.33 ns early in the flat reading, which made lane-to-top
+hold look that much worse. Checked on the same reading, none of the 22,287
+drivers without parasitics drives a load (21,594 are unused Q_N outputs);
+the 835 partially annotated drivers are the crossing nets.
+
+The check now joins the files into one SPEF of the flat design for each
+corner (scripts/merge_spef.py): each crossing net becomes one network,
+joined at the lane pin, and the check fails where a driver with a load has
+no parasitics or any driver is only partly annotated. Seen on top-25's
+finals, func mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - Slow corner
+     - Fast corner
+   * - Two files, as before
+     - setup +0.053 ns, hold -0.080 ns (6 endpoints, lane to top)
+     - not run in this mode alone
+   * - One merged file, 0 partially annotated drivers
+     - setup -1.028 ns (12 endpoints), hold +0.225 ns
+     - setup +2.188 ns, hold +0.026 ns (``hready`` to ``access_index[1]``)
+
+The merged reading shows what the two-file reading had hidden on the other
+side: the paths from one lane's scan_out to the next lane's scan_in, in half
+a period from the lane's end lockup latch, miss by 1.03 ns at 115 MHz. The
+lane's output buffer there (``scan_out_buffer_4``, an sg13g2_buf_1) drives
+259 fF of lane and top wire at a slew of 1.6 ns, and the next lane's first
+cell, a delay cell, then takes 1.15 ns. Sign-off, through the lanes' views,
+read these paths as met. They are timed in func, capture, bist and tap,
+where scan_en is held low and the scan-data pin is not selected, but sign-off
+times them, so they are fixed rather than excepted: the ECO of the next run
+puts a buffer by every lane's scan_out pin, lanes 1 to 3 as well as lane 0.
+
 Left open
 ---------
 
@@ -153,8 +203,10 @@ Left open
   the extracted wires. Estimating the trunks at the resistance of the layer
   they are routed on is the cause's own fix and has not been tried.
 - The branch target counts the lanes' internal latency as the view's
-  midpoint, 0.34 ns above the lanes' mean; the lanes' real mean would be
-  the better target.
+  midpoint, which the layout check read 0.34 ns above the lanes' mean; that
+  reading lost the lanes' clock-pin wires (see below and
+  runs/top26_27_lane_insertion.rst), and with the parasitics joined the
+  lanes and the top's registers agree within 0.007 ns (top-26).
 - The lane's ECO (flow/lib/eco.tcl) still reads its constraints before its
   extracted wires; the lane signs off (run lane-15) and was not rebuilt.
 - The flow's own reports after the ECO rounds and in the final stage read
