@@ -380,3 +380,11 @@ second full pass.
        check reads the joined SPEF and fails on any partly annotated
        driver.
      - top-27 layout targets: 4.793 ns (runs/top26_27_lane_insertion.rst)
+   * - P29
+     - On the re-extracted wires repair_design read the inverted output of
+       ``cfg_tolerance[0]`` at 612 fF against 600 fF, reported it repaired
+       and changed nothing, and the ECO ended with the miss (top-27).
+     - medium
+     - The ECO's second round buffers every driver that repair leaves over
+       its limit and fails if its own extraction still reads a miss.
+     - top-28 electrical (46 of 46 items, worst 283.2 fF)

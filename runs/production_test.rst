@@ -198,8 +198,8 @@ the top's sign-off.
        scan_en
      -
 
-Release 1.1 run and run top-27
-------------------------------
+Release 1.1 run and runs top-27 and top-28
+------------------------------------------
 
 The release run 1.1 (runs/release_1_1.rst) ran every check through
 scripts/signoff_all.sh on the lane-16 and top-26 finals, at commit 723fbab:
@@ -207,10 +207,11 @@ every step passed. The layout-target check there still read the two SPEFs
 one after the other; read with the parasitics joined (commit 9222794), it
 fails top-26 on the lanes' insertion, 5.180 ns against 5.1 ns.
 
-On the lane-15 and top-27 finals, at commit a5ebde0, the same steps ran in
-three streams side by side (targets, flat timing, lanes' scan inputs, TAP
+On the lane-15 and top-27 finals, at commit a5ebde0, and again on the
+lane-15 and top-28 finals, at commit 4951420, the same steps ran in three
+streams side by side (targets, flat timing, lanes' scan inputs, TAP
 and four-state reset in one; scan in the second; BIST and the planted fault
-in the third), and every one passed:
+in the third), and every one passed both times. Top-27's figures:
 
 .. list-table::
    :header-rows: 1

@@ -144,4 +144,6 @@ The checks that print a commit name 723fbab "with local changes": the one
 change in the clone was runs/signoff.csv, which the recorded runs write.
 
 Tag v1.1 was not set: the lanes' insertion, read correctly, misses its
-limit in top-26, and the fix (run top-27) has not had its own release run.
+limit in top-26, and the fix (runs top-27 and top-28,
+runs/top26_27_lane_insertion.rst; top-28 signs off in its recorded run)
+has not had its own release run.

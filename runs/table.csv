@@ -111,3 +111,5 @@ top-26,sdd_top,signoff,0.301,0.00,0.045,0,0,30785,662595,26.1,"recorded run SIGN
 top-27,sdd_top,5_eco,0.517,0.00,0.061,0,0,not run,not run,not run,"a5ebde0, on top-22's routed database: lane-pin delays ahead of the drivers, 9 cells (pins 1.587 to 1.651 ns); 4 branch cells; 72 delay cells behind lane outputs; 0 violations after one antenna round"
 top-27,sdd_top,5_eco2,0.302,0.00,0.066,0,0,178357,662512,26.1,"2 hold buffers on the re-extracted wires"
 top-27,sdd_top,signoff,0.302,0.00,0.066,0,0,30777,662512,26.1,"recorded run SIGNOFF FAIL: 29 pass (DRC and LVS among them), electrical fails on cfg_tolerance[0]'s Q_N at 612.3 fF against 600 fF; port skew 0.371 ns; lanes' latest flop 4.793 ns flat with the parasitics joined; own checks all pass"
+top-28,sdd_top,5_eco2,0.210,0.00,0.066,0,0,not run,662541,26.1,"4951420, on top-27's first round: a buffer by cfg_tolerance[0] for the 4 loads of its Q_N (612 fF against 600 fF), 2 hold buffers; no slew or load miss on its own extraction"
+top-28,sdd_top,signoff,0.210,0.00,0.067,0,0,30779,662541,26.1,"recorded run SIGNOFF PASS (30 checks); port skew 0.371 ns; worst load 283.2 fF; power 128.44 mW; drop 0.672%; own checks all pass (lanes' latest flop 4.793 ns joined, flat timing setup +0.053 ns hold +0.045 ns)"

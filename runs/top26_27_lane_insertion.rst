@@ -1,5 +1,5 @@
-Runs top-26 and top-27: the lanes' insertion delay read flat
-=============================================================
+Runs top-26 to top-28: the lanes' insertion delay read flat
+============================================================
 
 Top-26 is the top of the release 1.1 run (runs/release_1_1.rst), built from
 an empty build folder at commit 723fbab. Top-27 reran only the top's ECO
@@ -91,3 +91,33 @@ passed. Every own check passed on the lane-15 and top-27 finals
 The next round (flow/sdd_top/eco2.tcl) puts a buffer by every driver that
 repair_design leaves over its limit, and fails if its own extraction still
 reads a slew or load miss.
+
+Top-28
+------
+
+Top-28 reran only the ECO's second round (commit 4951420) on top-27's first
+round. After repair_design, the round buffers every driver that is still
+over its load limit on the re-extracted wires, and it fails if its own
+extraction reads a slew or load miss at its end. It put an sg13g2_buf_8 by
+``cfg_tolerance[0]`` for the 4 loads of its inverted output, with 2 hold
+buffers, in 542 s, and ended at setup +0.210 ns and hold +0.066 ns with no
+slew or load miss.
+
+Its recorded sign-off (10 cores) gives SIGNOFF PASS, 30 checks: setup
++0.210 ns (slow, ``hwdata[3]`` to ``shadow_frame_bands[1]``), hold
++0.067 ns (fast, ``hready`` to ``access_index[1]``), port-register skew
+0.371 ns from a mean of 4.382 ns (0 of 426 over), worst load 283.2 fF
+against 300 fF, all 46 electrical items, DRC, LVS, antennas, routing,
+power 128.44 mW (estimate) and static drop 0.672%. Its recorded figures are
+in runs/signoff.csv. Every own check passes on the lane-15 and top-28
+finals, run as the steps of scripts/signoff_all.sh part own in three
+streams side by side: layout targets with the parasitics joined (lanes'
+latest flop 4.793 ns slow and 2.119 ns fast, skew 0.368 ns; hold buffers
+0.81% of the top's cell area), flat timing with one merged SPEF in five
+modes (setup +0.053 ns, hold +0.045 ns), the lanes' scan inputs, scan
+(32 chains, 2,166 cycles, 1,328 s), March C- from AHB-Lite and the TAP
+(5,127 cycles, 20 of 20 macros) with the planted fault found in lane 2's
+model1 alone, the TAP and the four-state reset.
+
+Top-28 has had no run under the release bars and no rebuild from an empty
+build folder.
