@@ -147,3 +147,7 @@ Tag v1.1 was not set: the lanes' insertion, read correctly, misses its
 limit in top-26, and the fix (runs top-27 and top-28,
 runs/top26_27_lane_insertion.rst; top-28 signs off in its recorded run)
 has not had its own release run.
+
+CI (``bash .ci/run`` with an empty HOME, in a fresh clone) passed at
+commits 723fbab (25 minutes) and 4951420 (30 minutes). Later commits change
+only documents, records, the pending list and the layout picture.
