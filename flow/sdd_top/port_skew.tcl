@@ -3,7 +3,10 @@
 # extracted ones.
 #
 # Sign-off holds every register on a port path of clk within 0.5 ns of
-# those registers' mean clock arrival (the limit with macros). The branches
+# the mean clock arrival of all registers of clk (the limit with macros).
+# This stage, on estimated wires, compares the port registers with their
+# own mean only; the ECO stage (flow/sdd_top/eco.tcl) trims them again
+# against the mean of all registers on the extracted wires. The branches
 # above agree by their means, but the gated branches spread inside: 74 of
 # 427 port registers were over in run top-19, worst the splitter's model
 # beat register mdl_data[20] at 5.313 ns against a mean of 4.644 ns. The
