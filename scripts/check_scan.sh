@@ -7,14 +7,15 @@ source tests/gate/gate_sim.sh
 
 # A third argument corrupts the copied netlists to show that the check fails: swap exchanges
 # the scan inputs of two top flops on chains 3 and 4, break ties the scan input of one lane
-# flop on chain 7 low.
+# flop on chain 7 low, gate stops the capture edge of the top's busiest clock gate while its
+# enable reads high.
 top_netlist=${1:-build/sdd_top/final.v}
 lane_netlist=${2:-build/sdd_lane/final.v}
 corruption=${3:-none}
 case $corruption in
   none) work=$PWD/build/gate/scan ;;
-  swap | break) work=$PWD/build/gate/scan_$corruption ;;
-  *) gate_fail "unknown corruption $corruption, expected swap or break" ;;
+  swap | break | gate) work=$PWD/build/gate/scan_$corruption ;;
+  *) gate_fail "unknown corruption $corruption, expected swap, break or gate" ;;
 esac
 
 gate_require "$top_netlist" "$lane_netlist" $cell_models $sram_wrappers "$sram_core"
@@ -129,8 +130,8 @@ scan_trace() {
       }
     }
 
-    # Whether the clock of a flop comes through a clock gate.
-    function gated(module, instance,    net, steps, part, type) {
+    # The clock gate that drives the clock of a flop through the tree, or none.
+    function clock_gate(module, instance,    net, steps, part, type) {
       net = pin_net[module, instance, "CLK"]
       for (steps = 0; steps < 1000; steps++) {
         if ((module, net) in alias) {
@@ -138,16 +139,16 @@ scan_trace() {
           continue
         }
         if (!((module, net) in driver))
-          return 0
+          return ""
         split(driver[module, net], part, SUBSEP)
         type = cell[module, part[1]]
-        if (type ~ /^sg13g2_slgcp/)
-          return 1
+        if (type ~ /^sg13g2_s?lgcp/)
+          return part[1]
         if (type !~ /^sg13g2_(buf|inv|dlygate)/)
-          return 0
+          return ""
         net = pin_net[module, part[1], "A"]
       }
-      return 0
+      return ""
     }
 
     # Follows one segment of MODULE backwards from NET. Lane crossings use the lane results.
@@ -188,7 +189,8 @@ scan_trace() {
             inverted = 1 - inverted
           element[segment, ++listed] = instance
           element_parity[segment, listed] = inverted
-          element_gated[segment, listed] = gated(module, instance)
+          element_gate[segment, listed] = clock_gate(module, instance)
+          element_gated[segment, listed] = element_gate[segment, listed] != ""
           net = pin_net[module, instance, "SCD"]
         } else if (type ~ /^sg13g2_dll/) {
           lockups++
@@ -252,7 +254,8 @@ scan_trace() {
         lane_reached[chain] = reached
         lane_listed[chain] = listed
         for (k = 1; k <= listed; k++)
-          print "lane", chain, listed - k + 1, element["lane " chain, k] > elements_file
+          print "lane", chain, listed - k + 1, element["lane " chain, k], \
+            (element_gated["lane " chain, k] ? element_gate["lane " chain, k] : "-") > elements_file
       }
 
       # WHOLE CHAINS
@@ -270,25 +273,33 @@ scan_trace() {
         position = 0
         for (k = 1; k <= listed; k++) {
           if (element["top " chain, k] != "LANE") {
-            print "top", chain, top_flops - (++position) + 1, element["top " chain, k] > elements_file
+            print "top", chain, top_flops - (++position) + 1, element["top " chain, k], \
+              (element_gated["top " chain, k] ? element_gate["top " chain, k] : "-") > elements_file
           }
         }
 
-        # Positions count from scan_in. The map names each flop with its inversion to scan_out.
+        # Positions count from scan_in. The map names each flop with its inversion to scan_out,
+        # and a gated flop with its clock gate and that cell type.
         if (problem == "") {
           length_total = flops + lane_flops
           position = length_total
           for (k = 1; k <= listed; k++) {
             if (element["top " chain, k] != "LANE") {
-              printf "%d %d dut.\\%s %d %d\n", chain, position--, element["top " chain, k], \
-                element_parity["top " chain, k], element_gated["top " chain, k] > map_file
+              gate = element_gate["top " chain, k]
+              printf "%d %d dut.\\%s %d %d %s %s\n", chain, position--, element["top " chain, k], \
+                element_parity["top " chain, k], element_gated["top " chain, k], \
+                (gate == "" ? "-" : "dut.\\" gate), (gate == "" ? "-" : cell[top, gate]) > map_file
               continue
             }
             segment = "lane " element_port["top " chain, k]
-            for (j = 1; j <= lane_listed[element_port["top " chain, k]]; j++)
-              printf "%d %d dut.%s.\\%s %d %d\n", chain, position--, element_lane["top " chain, k], \
+            for (j = 1; j <= lane_listed[element_port["top " chain, k]]; j++) {
+              gate = element_gate[segment, j]
+              printf "%d %d dut.%s.\\%s %d %d %s %s\n", chain, position--, element_lane["top " chain, k], \
                 element[segment, j], (element_parity[segment, j] + element_parity["top " chain, k]) % 2, \
-                element_gated[segment, j] > map_file
+                element_gated[segment, j], \
+                (gate == "" ? "-" : "dut." element_lane["top " chain, k] ".\\" gate), \
+                (gate == "" ? "-" : cell[lane, gate]) > map_file
+            }
           }
         }
         printf "%-6d %7d %5d %5d %8d %8d  %s\n", chain, flops + lane_flops, lane_flops, flops, lockups, \
@@ -365,9 +376,67 @@ scan_rewire() {
   echo "$check: rewired $2 ${3:-to 0} in $netlist"
 }
 
+# gate_stall NETLIST GATE
+# Ties the enable of a clock gate high and feeds its clock input through an AND with its own
+# scan enable. The gate's flops still shift, but they see no capture edge while the bench
+# reads the gate as open.
+gate_stall() {
+  local netlist=$1
+  awk -v gate="$2" '
+    function bare(text) {
+      gsub(/^[ \t]+|[ \t]+$/, "", text)
+      sub(/^\\/, "", text)
+      return text
+    }
+    function pin(name,    at) {
+      at = index($0, "." name "(")
+      if (at == 0)
+        return ""
+      at += length(name) + 2
+      pin_at = at
+      return substr($0, at, index(substr($0, at), ")") - 1)
+    }
+    $1 ~ /^sg13g2_/ { instance = bare($2) }
+    instance == gate && $1 ~ /^sg13g2_slgcp/ && FNR != NR {
+      print "wire shift_only_clock;"
+      print " sg13g2_and2_1 shift_only_clock_and (.A(" clock "),"
+      print "    .B(" scan_enable "),"
+      print "    .X(shift_only_clock));"
+    }
+    instance == gate {
+      if (FNR == NR) {
+        if (pin("CLK") != "")
+          clock = pin("CLK")
+        if (pin("SCE") != "")
+          scan_enable = pin("SCE")
+      } else {
+        if ((net = pin("GATE")) != "") {
+          $0 = substr($0, 1, pin_at - 1) "1'"'"'b1" substr($0, pin_at + length(net))
+          changed++
+        }
+        if ((net = pin("CLK")) != "") {
+          $0 = substr($0, 1, pin_at - 1) "shift_only_clock" substr($0, pin_at + length(net))
+          changed++
+        }
+      }
+    }
+    /;[ \t]*$/ { instance = "" }
+    FNR != NR { print }
+    END { if (clock == "" || scan_enable == "" || changed != 2) exit 1 }
+  ' "$netlist" "$netlist" > "$netlist.corrupt" || gate_fail "could not stall clock gate $2 in $netlist"
+  mv "$netlist.corrupt" "$netlist"
+  echo "$check: clock gate $2 in $netlist has its enable tied high and its clock only in shift"
+}
+
 pick() {
   awk -v side="$1" -v chain="$2" -v position="$3" \
     '$1 == side && $2 == chain && $3 == position {print $4}' "$work/elements.txt"
+}
+
+# The top's clock gate with the most chained flops, the first in trace order on a tie.
+busiest_gate() {
+  awk '$1 == "top" && $5 != "-" && ++count[$5] > most {most = count[$5]; gate = $5} END {print gate}' \
+    "$work/elements.txt"
 }
 
 trace_status=0
@@ -377,6 +446,7 @@ if [ "$corruption" != none ]; then
   case $corruption in
     swap) scan_rewire "$work/top.v" "$(pick top 3 20)" "$(pick top 4 20)" ;;
     break) scan_rewire "$work/lane.v" "$(pick lane 7 60)" "" ;;
+    gate) gate_stall "$work/top.v" "$(busiest_gate)" ;;
   esac
   trace_status=0
   scan_trace "$work/lane.v" "$work/top.v" || trace_status=$?
@@ -392,8 +462,29 @@ awk '
     printf "mapped%s = 1;\nparity%s = %d;\ngated%s = %d;\n", at, at, $4, at, $5 > work "/capture_map.vh"
     printf "before_d%s = %s .D;\nbefore_q%s = %s .Q;\n", at, $3, at, $3 > work "/capture_before.vh"
     printf "after_q%s = %s .Q;\n", at, $3 > work "/capture_after.vh"
+  }
+
+  # clock gate enables
+  $5 == 1 {
+    if (!($6 in gate_index)) {
+      gate_index[$6] = gates++
+      enable = $6 " .GATE"
+      if ($7 ~ /^sg13g2_slgcp/)
+        enable = enable " | " $6 " .SCE"
+      printf "gate_enable[%d] = %s;\n", gate_index[$6], enable > work "/capture_gates.vh"
+    }
+    printf "gate_index%s = %d;\n", at, gate_index[$6] > work "/capture_map.vh"
+    gated_flops++
+  }
+
+  END {
+    printf "gate_count = %d;\n", gates > work "/capture_map.vh"
+    printf "%d %d\n", gated_flops, gates > work "/capture_gate_count.txt"
   }' work="$work" "$work/capture_map.txt"
-echo "$check: $(wc -l < "$work/capture_map.txt") chained flops mapped for the capture"
+touch "$work/capture_gates.vh"
+read -r gated_flops gate_count < "$work/capture_gate_count.txt"
+echo "$check: $(wc -l < "$work/capture_map.txt") chained flops mapped for the capture," \
+  "$gated_flops of them behind $gate_count clock gates"
 
 # SIMULATION
 sram_fill

@@ -8,6 +8,7 @@ module scan_tb;
   localparam int  MARGIN       = 64;
   localparam int  HISTORY      = 4096;
   localparam int  LONGEST      = 1024;
+  localparam int  GATE_LIMIT   = 1024;
 
   // PORTS
   logic        clk = 1'b0;
@@ -146,6 +147,12 @@ module scan_tb;
   bit   gated    [CHAINS][LONGEST+1];
   bit   mapped   [CHAINS][LONGEST+1];
 
+  // CLOCK GATES
+  // A gated flop names its clock gate, whose enable is GATE, or GATE | SCE on a scan gate.
+  int   gate_index [CHAINS][LONGEST+1];
+  logic gate_enable [GATE_LIMIT];
+  int   gate_count;
+
   task load_map();
 `include "capture_map.vh"
   endtask
@@ -154,17 +161,23 @@ module scan_tb;
 `include "capture_before.vh"
   endtask
 
+  task sample_gates();
+`include "capture_gates.vh"
+  endtask
+
   task sample_after();
 `include "capture_after.vh"
   endtask
 
-  // The flops' D and Q are read 2 ns before and 1 ns after the capture edge.
+  // The flops' D and Q and the gates' enables are read 2 ns before the capture edge, and Q
+  // again 1 ns after it.
   task capture_cycle_run();
     scan_en = 1'b0;
     scan_in = scan_in ^ ($urandom & $urandom & $urandom & $urandom);
     driven[cycle] = scan_in;
     #(SHIFT_HALF - 3.0);
     sample_before();
+    sample_gates();
     @(posedge clk);
     #1;
     sample_after();
@@ -203,6 +216,14 @@ module scan_tb;
   int capture_misses [CHAINS];
   int unload_misses [CHAINS];
   int held [CHAINS];
+  int open_flops [CHAINS];
+  int closed_flops [CHAINS];
+  int gate_misses [CHAINS];
+  int telling_open;
+  int telling_closed;
+  int gates_open;
+  int gates_closed;
+  logic enable;
   logic expected;
   bit chain_failed [CHAINS];
   int shortest;
@@ -215,6 +236,10 @@ module scan_tb;
   initial begin
 `include "scan_lengths.vh"
     load_map();
+    if (gate_count > GATE_LIMIT) begin
+      $display("SCAN CHECK FAIL: %0d clock gates do not fit the bench", gate_count);
+      $finish;
+    end
     longest_traced = 0;
     for (chain = 0; chain < CHAINS; chain++)
       if (traced_length[chain] > longest_traced)
@@ -273,6 +298,27 @@ module scan_tb;
         expected = after_q[chain][position] ^ parity[chain][position];
         if (captured !== expected)
           unload_misses[chain]++;
+
+        // gated flops against their gate
+        if (gated[chain][position]) begin
+          enable = gate_enable[gate_index[chain][position]];
+          if (enable === 1'b1) begin
+            open_flops[chain]++;
+            if (before_d[chain][position] !== before_q[chain][position])
+              telling_open++;
+            if (after_q[chain][position] !== before_d[chain][position])
+              gate_misses[chain]++;
+          end else if (enable === 1'b0) begin
+            closed_flops[chain]++;
+            if (before_d[chain][position] !== before_q[chain][position])
+              telling_closed++;
+            if (after_q[chain][position] !== before_q[chain][position])
+              gate_misses[chain]++;
+          end else begin
+            gate_misses[chain]++;
+          end
+        end
+
         if (after_q[chain][position] === before_d[chain][position])
           continue;
         if (gated[chain][position] && after_q[chain][position] === before_q[chain][position])
@@ -286,16 +332,17 @@ module scan_tb;
     end
 
     // REPORT
-    $display("%-6s %7s %7s %8s %6s %8s %8s %8s %6s  %s", "chain", "length", "traced", "changed", "held",
-             "capture", "unload", "unknown", "flush", "result");
+    $display("%-6s %7s %7s %8s %6s %6s %6s %8s %6s %8s %8s %6s  %s", "chain", "length", "traced", "changed",
+             "held", "open", "closed", "capture", "gate", "unload", "unknown", "flush", "result");
     shortest = length[0];
     longest = 0;
     for (chain = 0; chain < CHAINS; chain++) begin
       chain_failed[chain] = length[chain] == 0 || length[chain] != traced_length[chain] || unknown[chain] != 0
                             || changed[chain] == 0 || flush_misses[chain] != 0 || capture_misses[chain] != 0
-                            || unload_misses[chain] != 0;
-      $display("%-6d %7d %7d %8d %6d %8d %8d %8d %6d  %s", chain, length[chain], traced_length[chain],
-               changed[chain], held[chain], capture_misses[chain], unload_misses[chain], unknown[chain],
+                            || unload_misses[chain] != 0 || gate_misses[chain] != 0;
+      $display("%-6d %7d %7d %8d %6d %6d %6d %8d %6d %8d %8d %6d  %s", chain, length[chain],
+               traced_length[chain], changed[chain], held[chain], open_flops[chain], closed_flops[chain],
+               capture_misses[chain], gate_misses[chain], unload_misses[chain], unknown[chain],
                flush_misses[chain], chain_failed[chain] ? "FAIL" : "pass");
       if (chain_failed[chain])
         fail($sformatf("chain %0d", chain));
@@ -308,6 +355,16 @@ module scan_tb;
              capture_cycle);
     if (shortest == 0 || (longest - shortest) * 100 > 5 * shortest)
       fail($sformatf("chain lengths %0d to %0d differ by more than 5%%", shortest, longest));
+    for (c = 0; c < gate_count; c++) begin
+      if (gate_enable[c] === 1'b1)
+        gates_open++;
+      else if (gate_enable[c] === 1'b0)
+        gates_closed++;
+    end
+    $display("%0d clock gates at the capture: %0d open, %0d closed, %0d unknown", gate_count, gates_open,
+             gates_closed, gate_count - gates_open - gates_closed);
+    $display("gated flops whose D differed from Q: %0d behind open gates, %0d behind closed gates",
+             telling_open, telling_closed);
 
     if (errors == 0)
       $display("SCAN CHECK PASS");
