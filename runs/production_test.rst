@@ -244,6 +244,62 @@ in the third), and every one passed both times. Top-27's figures:
      - 32 of 32
      - 32 of 32
 
+Clock gates at the capture
+--------------------------
+
+Until now the scan check accepted a flop behind a clock gate that kept its
+value at the capture as held, without asking whether its gate was closed. The
+chain trace now follows each chained flop's clock back through the tree's
+buffers and inverters to the clock gate that drives it (``sg13g2_slgcp`` or
+``sg13g2_lgcp``). The bench reads that gate's enable, ``GATE`` or
+``GATE | SCE`` on a scan gate, 2 ns before the capture edge. A flop behind an open
+gate must take its D, a flop behind a closed gate must keep its Q, and an
+unknown enable is a miss. The per-chain report counts the flops judged open
+and closed and the misses in a ``gate`` column, and every other column is
+computed as before.
+
+We ran it on the lane-15 and top-28 finals (top md5
+243243cf976f965fe5a810e16e648378, lane md5
+5b8cad615ec053d0f8fa59bf43427ac6) at commit 7719632. The third argument
+``gate`` takes the top's clock gate with the most chained flops
+(``u_labeler.u_update.u_job_gate``, 192 flops), ties its enable high and
+clocks it through an AND with its own scan enable. Its flops still shift,
+but they see no capture edge while the gate reads open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlists
+     - Gates open / closed
+     - Gated flops open / closed
+     - Gate misses
+     - Result
+   * - top-28 and lane-15 finals
+     - 45 / 162
+     - 10,296 / 4,077
+     - 0
+     - pass in 1,287 s beside the ``gate`` run
+   * - the same, ``gate``
+     - 46 / 161
+     - 10,488 / 3,885
+     - 91 on chains 25 and 26
+     - ``SCAN CHECK FAIL: 2 errors``
+
+.. code-block:: text
+
+   chain   length  traced  changed   held   open closed  capture   gate   unload  unknown  flush  result
+   25         679     679      149     89    586     93        0     34        0        0      0  FAIL
+   26         679     679      130     80    629     50        0     57        0        0      0  FAIL
+   207 clock gates at the capture: 46 open, 161 closed, 0 unknown
+
+The 91 misses are the job gate's flops whose D differed from their Q. Every
+other column of chains 25 and 26 stays clean, and their held counts are
+those of the plain run, so the check as it stood would have passed this
+netlist. The 14,373 gated flops sit behind 207 gates, the top's 203 and
+each lane's engine gate. Only 5,435 of them had a D unlike their Q before
+the edge (3,448 behind open gates, 1,987 behind closed ones), and only those
+tell an open gate from a closed one in this single capture.
+
 What was not run or not checked
 -------------------------------
 
@@ -260,6 +316,9 @@ What was not run or not checked
 - The BIST runs use the kit's behavioural SRAM model, which has no timing.
 - 103 of the top's scan flops are off the chains, as planned for the TCK
   domain. The chain trace counts them but no run tests them.
-- Whether a clock gate was open at the capture is not checked, so a flop
-  behind a gate that held its value is not told from one that should have
-  taken its D.
+- The scan check makes one capture with one random pattern. Each lane's
+  engine gate was open and 162 of the top's 203 gates were closed, so most
+  of the top's gated flops were judged only as closed and the lanes' only as
+  open. No corruption was run for a flop that takes its D behind a closed
+  gate, and the netlists hold no ``sg13g2_lgcp`` cell, so that branch of
+  the trace has not run.
