@@ -472,25 +472,40 @@ awk '
       if ($7 ~ /^sg13g2_slgcp/)
         enable = enable " | " $6 " .SCE"
       printf "gate_enable[%d] = %s;\n", gate_index[$6], enable > work "/capture_gates.vh"
+      name = $6
+      sub(/^dut\./, "", name)
+      gsub(/\\/, "", name)
+      printf "gate_name[%d] = \"%s\";\n", gate_index[$6], name > work "/capture_map.vh"
     }
     printf "gate_index%s = %d;\n", at, gate_index[$6] > work "/capture_map.vh"
     gated_flops++
   }
 
+  # engine idle state
+  $3 ~ /^dut\.[A-Za-z_0-9]+\.\\(idle_cycles\[[0-2]\]|band_start|abort)\$/ {
+    printf "preset%s = 1;\npreset_value%s = %d;\n", at, at, ($3 ~ /idle_cycles/) > work "/capture_map.vh"
+    presets++
+  }
+
   END {
     printf "gate_count = %d;\n", gates > work "/capture_map.vh"
-    printf "%d %d\n", gated_flops, gates > work "/capture_gate_count.txt"
+    printf "%d %d %d\n", gated_flops, gates, presets > work "/capture_gate_count.txt"
   }' work="$work" "$work/capture_map.txt"
 touch "$work/capture_gates.vh"
-read -r gated_flops gate_count < "$work/capture_gate_count.txt"
-echo "$check: $(wc -l < "$work/capture_map.txt") chained flops mapped for the capture," \
+read -r gated_flops gate_count presets < "$work/capture_gate_count.txt"
+echo "$check: $(wc -l < "$work/capture_map.txt") chained flops mapped for the captures," \
   "$gated_flops of them behind $gate_count clock gates"
+
+# The idle load sets each lane's three idle count flops and clears its band_start and abort.
+lanes=$(awk '$1 == "sdd_lane"' "$work/top.v" | wc -l)
+[ "$presets" -eq $(( 5 * lanes )) ] ||
+  gate_fail "found $presets of the $(( 5 * lanes )) engine idle flops of $lanes lanes on the chains"
 
 # SIMULATION
 sram_fill
 gate_cell_models "$work" "$work/top.v" "$work/lane.v"
 gate_build "$work" tests/gate/scan_tb.sv "$work/top.v" "$work/lane.v" "$sram_core" 1200
-gate_run "$work" 7200 "SCAN CHECK PASS"
+gate_run "$work" 7200 "SCAN CHECK PASS" 48
 [ "$trace_status" -eq 0 ] || gate_fail "chain trace found problems, see $work/chains.txt"
 
 echo "$check: pass in $(( $(date +%s) - start )) s ($top_netlist, $lane_netlist)"

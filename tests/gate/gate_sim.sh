@@ -154,12 +154,12 @@ gate_build() {
   fi
 }
 
-# gate_run WORK SECONDS PASS_LINE
+# gate_run WORK SECONDS PASS_LINE [LINES]
 gate_run() {
-  local work=$1 seconds=$2 pass_line=$3
+  local work=$1 seconds=$2 pass_line=$3 lines=${4:-40}
   local status=0
   timeout "$seconds" vvp -n "$work/sim.vvp" > "$work/run.log" 2>&1 || status=$?
-  tail -n 40 "$work/run.log" || true
+  tail -n "$lines" "$work/run.log" || true
   [ "$status" -eq 124 ] && gate_fail "simulation timed out after $seconds s"
   [ "$status" -ne 0 ] && gate_fail "simulation ended with status $status"
   [ "$(grep -v '\$finish called' "$work/run.log" | tail -n 1)" = "$pass_line" ] || gate_fail "no $pass_line"

@@ -9,6 +9,24 @@ module scan_tb;
   localparam int  HISTORY      = 4096;
   localparam int  LONGEST      = 1024;
   localparam int  GATE_LIMIT   = 1024;
+  localparam int  CAPTURES     = 3;
+
+  // load kinds
+  localparam int  EVEN = 0;
+  localparam int  ONES = 1;
+  localparam int  IDLE = 2;
+
+  // tally columns
+  localparam int  CHANGED        = 0;
+  localparam int  HELD           = 1;
+  localparam int  OPEN           = 2;
+  localparam int  CLOSED         = 3;
+  localparam int  CAPTURE_MISSES = 4;
+  localparam int  GATE_MISSES    = 5;
+  localparam int  UNLOAD_MISSES  = 6;
+  localparam int  UNKNOWN        = 7;
+  localparam int  FLUSH_MISSES   = 8;
+  localparam int  COLUMNS        = 9;
 
   // PORTS
   logic        clk = 1'b0;
@@ -115,11 +133,9 @@ module scan_tb;
 
   // Inputs change and scan_out is sampled 1 ns after the falling edge, when every lockup
   // latch is open and settled.
-  // Each scan_in bit toggles in about one cycle of 16. The random run lengths still fix
-  // every chain's length, and the lower activity cuts the simulation time.
-  task clock_cycle(input logic enable);
-    scan_en = enable;
-    scan_in = scan_in ^ ($urandom & $urandom & $urandom & $urandom);
+  task shift_cycle(input logic [31:0] value);
+    scan_en = 1'b1;
+    scan_in = value;
     driven[cycle] = scan_in;
     @(posedge clk);
     @(negedge clk);
@@ -131,6 +147,12 @@ module scan_tb;
       $fflush;
     end
   endtask
+
+  // Each scan_in bit toggles in about one cycle of 16. The random run lengths still fix
+  // every chain's length, and the lower activity cuts the simulation time.
+  function automatic logic [31:0] even_step(input logic [31:0] value);
+    return value ^ ($urandom & $urandom & $urandom & $urandom);
+  endfunction
 
   task fill_macros();
     int address;
@@ -146,12 +168,15 @@ module scan_tb;
   bit   parity   [CHAINS][LONGEST+1];
   bit   gated    [CHAINS][LONGEST+1];
   bit   mapped   [CHAINS][LONGEST+1];
+  bit   preset   [CHAINS][LONGEST+1];
+  bit   preset_value [CHAINS][LONGEST+1];
 
   // CLOCK GATES
   // A gated flop names its clock gate, whose enable is GATE, or GATE | SCE on a scan gate.
-  int   gate_index [CHAINS][LONGEST+1];
-  logic gate_enable [GATE_LIMIT];
-  int   gate_count;
+  int    gate_index [CHAINS][LONGEST+1];
+  logic  gate_enable [GATE_LIMIT];
+  string gate_name [GATE_LIMIT];
+  int    gate_count;
 
   task load_map();
 `include "capture_map.vh"
@@ -169,11 +194,57 @@ module scan_tb;
 `include "capture_after.vh"
   endtask
 
+  // LOAD PATTERNS
+  // The first load is the length search's own pattern. Later loads are drawn as flop values,
+  // so that inversions on the scan path cannot undo a bias. A load that sets about eight
+  // flops in nine raises most valid and pending flags at once and so opens clock gates that
+  // an even load leaves closed. Runs of equal values stay about as long as in the first
+  // load, to keep the shift activity and the run time down.
+  // The idle load is even but gives the preset flops their values, the lanes' engine idle
+  // state. A random load seldom closes the engine clock gate, which needs the idle count at
+  // 7 with band_start and abort low.
+  int load_kind [CAPTURES];
+  bit level [CHAINS];
+
+  function automatic string load_name(input int kind);
+    case (kind)
+      ONES:    return "ones";
+      IDLE:    return "idle";
+      default: return "even";
+    endcase
+  endfunction
+
+  function automatic bit next_level(input int kind, input bit value);
+    int draw;
+    draw = $urandom % 32;
+    if (kind == ONES)
+      return value ? draw != 0 : draw < 8;
+    return value ^ (draw < 2);
+  endfunction
+
+  // The bit on scan_in at cycle c sits at position (capture - c) at the capture edge.
+  function automatic logic [31:0] load_step(input int kind, input int capture);
+    logic [31:0] value;
+    int          position;
+    position = capture - cycle;
+    for (int line = 0; line < CHAINS; line++) begin
+      level[line] = next_level(kind, level[line]);
+      value[line] = level[line];
+      if (position >= 1 && position <= LONGEST && mapped[line][position]) begin
+        if (kind == IDLE && preset[line][position])
+          value[line] = preset_value[line][position];
+        value[line] = value[line] ^ parity[line][position];
+      end
+      value[line] = value[line] ^ traced_inverted[line];
+    end
+    return value;
+  endfunction
+
   // The flops' D and Q and the gates' enables are read 2 ns before the capture edge, and Q
   // again 1 ns after it.
   task capture_cycle_run();
     scan_en = 1'b0;
-    scan_in = scan_in ^ ($urandom & $urandom & $urandom & $urandom);
+    scan_in = even_step(scan_in);
     driven[cycle] = scan_in;
     #(SHIFT_HALF - 3.0);
     sample_before();
@@ -204,34 +275,134 @@ module scan_tb;
     return 0;
   endfunction
 
-  // SEQUENCE
-  int longest_traced;
-  int shift_cycles;
-  int unload_cycles;
-  int capture_cycle;
-  int length [CHAINS];
-  int changed [CHAINS];
-  int unknown [CHAINS];
-  int flush_misses [CHAINS];
-  int capture_misses [CHAINS];
-  int unload_misses [CHAINS];
-  int held [CHAINS];
-  int open_flops [CHAINS];
-  int closed_flops [CHAINS];
-  int gate_misses [CHAINS];
-  int telling_open;
-  int telling_closed;
-  int gates_open;
-  int gates_closed;
+  // TALLIES
+  // Chain and capture figures are kept apart and summed for the report.
+  int   tally [CAPTURES][CHAINS][COLUMNS];
+  int   shift_unknown [CHAINS];
+  int   capture_at [CAPTURES];
+  int   gates_open [CAPTURES];
+  int   gates_closed [CAPTURES];
+  int   gates_unknown [CAPTURES];
+  int   decided_open [CAPTURES];
+  int   decided_closed [CAPTURES];
+  int   gate_open_captures [GATE_LIMIT];
+  int   gate_closed_captures [GATE_LIMIT];
+  int   gate_unknown_captures [GATE_LIMIT];
+  int   gate_decided_open [GATE_LIMIT];
+  int   gate_decided_closed [GATE_LIMIT];
+  bit   flop_decided_open [CHAINS][LONGEST+1];
+  bit   flop_decided_closed [CHAINS][LONGEST+1];
+  int   length [CHAINS];
+  int   chain;
+  int   position;
+  int   gate;
+  int   c;
+  logic captured;
   logic enable;
   logic expected;
-  bit chain_failed [CHAINS];
-  int shortest;
-  int longest;
-  int chain;
-  int position;
-  int c;
-  logic captured;
+
+  // JUDGEMENT
+  // Position p counts from scan_in. Before capture k it holds driven[capture_at[k] - p], and
+  // its captured value leaves at cycle capture_at[k] + length - p. The bits after those are
+  // the next load and must leave unchanged until the next capture, which is the current cycle.
+  task judge(input int k);
+    for (gate = 0; gate < gate_count; gate++) begin
+      if (gate_enable[gate] === 1'b1) begin
+        gates_open[k]++;
+        gate_open_captures[gate]++;
+      end else if (gate_enable[gate] === 1'b0) begin
+        gates_closed[k]++;
+        gate_closed_captures[gate]++;
+      end else begin
+        gates_unknown[k]++;
+        gate_unknown_captures[gate]++;
+      end
+    end
+
+    for (chain = 0; chain < CHAINS; chain++) begin
+      if (length[chain] == 0)
+        continue;
+      for (position = 1; position <= length[chain]; position++) begin
+        captured = sampled[capture_at[k] + length[chain] - position][chain];
+        if (captured !== 1'b0 && captured !== 1'b1)
+          tally[k][chain][UNKNOWN]++;
+        else if (captured !== (driven[capture_at[k] - position][chain] ^ traced_inverted[chain]))
+          tally[k][chain][CHANGED]++;
+
+        // captured values against the flops themselves
+        if (position > LONGEST || !mapped[chain][position]) begin
+          tally[k][chain][UNLOAD_MISSES]++;
+          continue;
+        end
+        if (after_q[chain][position] !== 1'b0 && after_q[chain][position] !== 1'b1)
+          tally[k][chain][UNKNOWN]++;
+        expected = after_q[chain][position] ^ parity[chain][position];
+        if (captured !== expected)
+          tally[k][chain][UNLOAD_MISSES]++;
+
+        // gated flops against their gate
+        if (gated[chain][position]) begin
+          gate = gate_index[chain][position];
+          enable = gate_enable[gate];
+          if (enable === 1'b1) begin
+            tally[k][chain][OPEN]++;
+            if (before_d[chain][position] !== before_q[chain][position]) begin
+              decided_open[k]++;
+              gate_decided_open[gate]++;
+              flop_decided_open[chain][position] = 1;
+            end
+            if (after_q[chain][position] !== before_d[chain][position])
+              tally[k][chain][GATE_MISSES]++;
+          end else if (enable === 1'b0) begin
+            tally[k][chain][CLOSED]++;
+            if (before_d[chain][position] !== before_q[chain][position]) begin
+              decided_closed[k]++;
+              gate_decided_closed[gate]++;
+              flop_decided_closed[chain][position] = 1;
+            end
+            if (after_q[chain][position] !== before_q[chain][position])
+              tally[k][chain][GATE_MISSES]++;
+          end else begin
+            tally[k][chain][GATE_MISSES]++;
+          end
+        end
+
+        if (after_q[chain][position] === before_d[chain][position])
+          continue;
+        if (gated[chain][position] && after_q[chain][position] === before_q[chain][position])
+          tally[k][chain][HELD]++;
+        else
+          tally[k][chain][CAPTURE_MISSES]++;
+      end
+      for (c = capture_at[k] + length[chain]; c < cycle; c++)
+        if (sampled[c][chain] !== (driven[c - length[chain] + 1][chain] ^ traced_inverted[chain]))
+          tally[k][chain][FLUSH_MISSES]++;
+      if (tally[k][chain][CHANGED] == 0)
+        fail($sformatf("chain %0d captured no change at capture %0d", chain, k + 1));
+    end
+  endtask
+
+  // SEQUENCE
+  int  longest_traced;
+  int  shift_cycles;
+  int  unload_cycles;
+  int  next_capture;
+  int  k;
+  int  column;
+  int  row [COLUMNS];
+  bit  chain_failed;
+  int  shortest;
+  int  longest;
+  int  gated_flops;
+  int  both_gates;
+  int  open_gates;
+  int  closed_gates;
+  int  both_flops;
+  int  open_flops;
+  int  closed_flops;
+  int  total_open;
+  int  total_closed;
+  string capture_list;
 
   initial begin
 `include "scan_lengths.vh"
@@ -246,10 +417,13 @@ module scan_tb;
         longest_traced = traced_length[chain];
     shift_cycles = 2 * longest_traced + MARGIN;
     unload_cycles = longest_traced + MARGIN;
-    if (longest_traced == 0 || shift_cycles + unload_cycles + 1 > HISTORY) begin
+    if (longest_traced == 0 || shift_cycles + CAPTURES * (unload_cycles + 1) > HISTORY) begin
       $display("SCAN CHECK FAIL: traced chain lengths up to %0d do not fit the bench", longest_traced);
       $finish;
     end
+    load_kind[0] = EVEN;
+    load_kind[1] = ONES;
+    load_kind[2] = IDLE;
 
     // reset in shift mode
     repeat (RESET_CYCLES)
@@ -257,114 +431,120 @@ module scan_tb;
     #1;
     rst_n = 1'b1;
 
-    // chain lengths
+    // chain lengths and first load
     repeat (shift_cycles)
-      clock_cycle(1'b1);
+      shift_cycle(even_step(scan_in));
     for (chain = 0; chain < CHAINS; chain++) begin
       length[chain] = measure(chain, 0, shift_cycles - 1);
       for (c = longest_traced; c < shift_cycles; c++)
         if (sampled[c][chain] === 1'bx || sampled[c][chain] === 1'bz)
-          unknown[chain]++;
+          shift_unknown[chain]++;
     end
 
-    // capture and unload
-    // The unload runs MARGIN cycles past the longest chain, so that the last bits compared
-    // have passed every flop of their chain after the capture.
-    fill_macros();
-    capture_cycle = cycle;
-    capture_cycle_run();
-    repeat (unload_cycles)
-      clock_cycle(1'b1);
-
-    // Position p counts from scan_in. Before the capture it holds driven[capture_cycle - p],
-    // and its captured value leaves at cycle capture_cycle + length - p.
-    for (chain = 0; chain < CHAINS; chain++) begin
-      if (length[chain] == 0)
-        continue;
-      for (position = 1; position <= length[chain]; position++) begin
-        captured = sampled[capture_cycle + length[chain] - position][chain];
-        if (captured !== 1'b0 && captured !== 1'b1)
-          unknown[chain]++;
-        else if (captured !== (driven[capture_cycle - position][chain] ^ traced_inverted[chain]))
-          changed[chain]++;
-
-        // captured values against the flops themselves
-        if (position > LONGEST || !mapped[chain][position]) begin
-          unload_misses[chain]++;
-          continue;
-        end
-        if (after_q[chain][position] !== 1'b0 && after_q[chain][position] !== 1'b1)
-          unknown[chain]++;
-        expected = after_q[chain][position] ^ parity[chain][position];
-        if (captured !== expected)
-          unload_misses[chain]++;
-
-        // gated flops against their gate
-        if (gated[chain][position]) begin
-          enable = gate_enable[gate_index[chain][position]];
-          if (enable === 1'b1) begin
-            open_flops[chain]++;
-            if (before_d[chain][position] !== before_q[chain][position])
-              telling_open++;
-            if (after_q[chain][position] !== before_d[chain][position])
-              gate_misses[chain]++;
-          end else if (enable === 1'b0) begin
-            closed_flops[chain]++;
-            if (before_d[chain][position] !== before_q[chain][position])
-              telling_closed++;
-            if (after_q[chain][position] !== before_q[chain][position])
-              gate_misses[chain]++;
-          end else begin
-            gate_misses[chain]++;
-          end
-        end
-
-        if (after_q[chain][position] === before_d[chain][position])
-          continue;
-        if (gated[chain][position] && after_q[chain][position] === before_q[chain][position])
-          held[chain]++;
+    // captures
+    // Each unload runs MARGIN cycles past the longest chain, so that the last bits compared
+    // have passed every flop of their chain after the capture. It loads the next pattern.
+    for (k = 0; k < CAPTURES; k++) begin
+      fill_macros();
+      capture_at[k] = cycle;
+      capture_cycle_run();
+      next_capture = cycle + unload_cycles;
+      repeat (unload_cycles)
+        if (k + 1 < CAPTURES)
+          shift_cycle(load_step(load_kind[k + 1], next_capture));
         else
-          capture_misses[chain]++;
-      end
-      for (c = capture_cycle + length[chain]; c < cycle; c++)
-        if (sampled[c][chain] !== (driven[c - length[chain] + 1][chain] ^ traced_inverted[chain]))
-          flush_misses[chain]++;
+          shift_cycle(even_step(scan_in));
+      judge(k);
+      $display("capture %0d at cycle %0d judged", k + 1, capture_at[k]);
     end
 
     // REPORT
+    // gate index, captures open, closed and unknown, gated flops decided open and closed
+    for (gate = 0; gate < gate_count; gate++)
+      $display("gate %0d %0s %0d %0d %0d %0d %0d", gate, gate_name[gate], gate_open_captures[gate],
+               gate_closed_captures[gate], gate_unknown_captures[gate], gate_decided_open[gate],
+               gate_decided_closed[gate]);
+
+    // chains over all captures
     $display("%-6s %7s %7s %8s %6s %6s %6s %8s %6s %8s %8s %6s  %s", "chain", "length", "traced", "changed",
              "held", "open", "closed", "capture", "gate", "unload", "unknown", "flush", "result");
     shortest = length[0];
     longest = 0;
     for (chain = 0; chain < CHAINS; chain++) begin
-      chain_failed[chain] = length[chain] == 0 || length[chain] != traced_length[chain] || unknown[chain] != 0
-                            || changed[chain] == 0 || flush_misses[chain] != 0 || capture_misses[chain] != 0
-                            || unload_misses[chain] != 0 || gate_misses[chain] != 0;
+      for (column = 0; column < COLUMNS; column++) begin
+        row[column] = 0;
+        for (k = 0; k < CAPTURES; k++)
+          row[column] += tally[k][chain][column];
+      end
+      row[UNKNOWN] += shift_unknown[chain];
+      chain_failed = length[chain] == 0 || length[chain] != traced_length[chain] || row[UNKNOWN] != 0
+                     || row[CHANGED] == 0 || row[FLUSH_MISSES] != 0 || row[CAPTURE_MISSES] != 0
+                     || row[UNLOAD_MISSES] != 0 || row[GATE_MISSES] != 0;
       $display("%-6d %7d %7d %8d %6d %6d %6d %8d %6d %8d %8d %6d  %s", chain, length[chain],
-               traced_length[chain], changed[chain], held[chain], open_flops[chain], closed_flops[chain],
-               capture_misses[chain], gate_misses[chain], unload_misses[chain], unknown[chain],
-               flush_misses[chain], chain_failed[chain] ? "FAIL" : "pass");
-      if (chain_failed[chain])
+               traced_length[chain], row[CHANGED], row[HELD], row[OPEN], row[CLOSED], row[CAPTURE_MISSES],
+               row[GATE_MISSES], row[UNLOAD_MISSES], row[UNKNOWN], row[FLUSH_MISSES],
+               chain_failed ? "FAIL" : "pass");
+      if (chain_failed)
         fail($sformatf("chain %0d", chain));
       if (length[chain] < shortest)
         shortest = length[chain];
       if (length[chain] > longest)
         longest = length[chain];
     end
-    $display("lengths %0d to %0d, %0d cycles shifted, capture at cycle %0d", shortest, longest, cycle,
-             capture_cycle);
+    capture_list = $sformatf("%0d", capture_at[0]);
+    for (k = 1; k < CAPTURES; k++)
+      capture_list = $sformatf("%0s, %0d", capture_list, capture_at[k]);
+    $display("lengths %0d to %0d, %0d cycles shifted, captures at cycles %0s", shortest, longest, cycle,
+             capture_list);
     if (shortest == 0 || (longest - shortest) * 100 > 5 * shortest)
       fail($sformatf("chain lengths %0d to %0d differ by more than 5%%", shortest, longest));
-    for (c = 0; c < gate_count; c++) begin
-      if (gate_enable[c] === 1'b1)
-        gates_open++;
-      else if (gate_enable[c] === 1'b0)
-        gates_closed++;
+
+    // captures over all chains
+    $display("%-7s %6s %6s %8s %6s %6s %6s %8s %6s %8s %8s %6s  %s", "capture", "cycle", "load", "changed",
+             "held", "open", "closed", "capture", "gate", "unload", "unknown", "flush",
+             "gates open/closed/unknown, decided open/closed");
+    for (k = 0; k < CAPTURES; k++) begin
+      for (column = 0; column < COLUMNS; column++) begin
+        row[column] = 0;
+        for (chain = 0; chain < CHAINS; chain++)
+          row[column] += tally[k][chain][column];
+      end
+      $display("%-7d %6d %6s %8d %6d %6d %6d %8d %6d %8d %8d %6d  %0d/%0d/%0d, %0d/%0d", k + 1, capture_at[k],
+               load_name(load_kind[k]), row[CHANGED], row[HELD], row[OPEN], row[CLOSED], row[CAPTURE_MISSES],
+               row[GATE_MISSES], row[UNLOAD_MISSES], row[UNKNOWN], row[FLUSH_MISSES], gates_open[k],
+               gates_closed[k], gates_unknown[k], decided_open[k], decided_closed[k]);
+      total_open += decided_open[k];
+      total_closed += decided_closed[k];
     end
-    $display("%0d clock gates at the capture: %0d open, %0d closed, %0d unknown", gate_count, gates_open,
-             gates_closed, gate_count - gates_open - gates_closed);
-    $display("gated flops whose D differed from Q: %0d behind open gates, %0d behind closed gates",
-             telling_open, telling_closed);
+
+    // gates and gated flops over all captures
+    for (gate = 0; gate < gate_count; gate++) begin
+      if (gate_open_captures[gate] > 0 && gate_closed_captures[gate] > 0)
+        both_gates++;
+      else if (gate_open_captures[gate] > 0)
+        open_gates++;
+      else if (gate_closed_captures[gate] > 0)
+        closed_gates++;
+    end
+    for (chain = 0; chain < CHAINS; chain++)
+      for (position = 1; position <= LONGEST; position++) begin
+        if (!mapped[chain][position] || !gated[chain][position])
+          continue;
+        gated_flops++;
+        if (flop_decided_open[chain][position] && flop_decided_closed[chain][position])
+          both_flops++;
+        else if (flop_decided_open[chain][position])
+          open_flops++;
+        else if (flop_decided_closed[chain][position])
+          closed_flops++;
+      end
+    $display("%0d clock gates over %0d captures: %0d seen open and closed, %0d only open, %0d only closed,",
+             gate_count, CAPTURES, both_gates, open_gates, closed_gates,
+             " %0d never known", gate_count - both_gates - open_gates - closed_gates);
+    $display("%0d gated flops had D unlike Q %0d times behind an open gate and %0d times behind a closed one",
+             gated_flops, total_open, total_closed);
+    $display("%0d gated flops decided open and closed, %0d only open, %0d only closed, %0d never", both_flops,
+             open_flops, closed_flops, gated_flops - both_flops - open_flops - closed_flops);
 
     if (errors == 0)
       $display("SCAN CHECK PASS");
