@@ -306,6 +306,7 @@ module scan_tb;
   // its captured value leaves at cycle capture_at[k] + length - p. The bits after those are
   // the next load and must leave unchanged until the next capture, which is the current cycle.
   task judge(input int k);
+    int due;
     for (gate = 0; gate < gate_count; gate++) begin
       if (gate_enable[gate] === 1'b1) begin
         gates_open[k]++;
@@ -322,6 +323,7 @@ module scan_tb;
     for (chain = 0; chain < CHAINS; chain++) begin
       if (length[chain] == 0)
         continue;
+      due = 0;
       for (position = 1; position <= length[chain]; position++) begin
         captured = sampled[capture_at[k] + length[chain] - position][chain];
         if (captured !== 1'b0 && captured !== 1'b1)
@@ -339,6 +341,10 @@ module scan_tb;
         expected = after_q[chain][position] ^ parity[chain][position];
         if (captured !== expected)
           tally[k][chain][UNLOAD_MISSES]++;
+
+        // flops due to change
+        if (!gated[chain][position] || gate_enable[gate_index[chain][position]] !== 1'b0)
+          due += before_d[chain][position] !== before_q[chain][position];
 
         // gated flops against their gate
         if (gated[chain][position]) begin
@@ -377,7 +383,9 @@ module scan_tb;
       for (c = capture_at[k] + length[chain]; c < cycle; c++)
         if (sampled[c][chain] !== (driven[c - length[chain] + 1][chain] ^ traced_inverted[chain]))
           tally[k][chain][FLUSH_MISSES]++;
-      if (tally[k][chain][CHANGED] == 0)
+      // A chain may capture no change when its flops sit behind closed gates or their D equal
+      // their Q, as every lane flop does at the idle load on some chains.
+      if (tally[k][chain][CHANGED] == 0 && due > 0)
         fail($sformatf("chain %0d captured no change at capture %0d", chain, k + 1));
     end
   endtask
