@@ -13,7 +13,8 @@ switches in zero time.
    * - Check
      - What it runs
    * - scripts/check_scan.sh
-     - chain trace, shift through all 32 chains at 40 ns, one capture, unload
+     - chain trace, shift through all 32 chains at 40 ns, three captures, each
+       unloaded while the next pattern loads
    * - scripts/check_bist.sh
      - March C- started from AHB-Lite and from the TAP, fail bits per macro
    * - scripts/check_tap.sh
@@ -300,14 +301,153 @@ each lane's engine gate. Only 5,435 of them had a D unlike their Q before
 the edge (3,448 behind open gates, 1,987 behind closed ones), and only those
 tell an open gate from a closed one in this single capture.
 
+Three captures
+--------------
+
+One capture with one random load left most of the top's gates closed and
+every lane's engine gate open, so most gated flops were judged one way only.
+The scan check now captures three times. After the length search it
+captures, unloads the chains while it loads the next pattern, captures
+again, and unloads once more after the third capture. Every judgement of the
+single capture applies at each capture, and the SRAM macros are filled again
+before each. At each capture a chain must show some change if one of its
+flops was due to change (D unlike Q and no closed gate), and over all
+captures every chain must show some change, as before.
+
+We chose the loads to move the gate enables:
+
+- capture 1 takes the length search's even pattern, so it repeats the single
+  capture above;
+- capture 2 sets about eight flops in nine, which raises most valid and
+  pending flags;
+- capture 3 is even, but every lane's three idle count flops are set and its
+  ``band_start`` and ``abort`` flops are cleared, so that the engine clock
+  gate closes.
+
+The later loads are drawn as flop values through the traced inversions, with
+runs about as long as those of the first load. The check finds the idle
+flops by name on the chains and fails unless it finds five in each lane. It
+was seen failing with ``band_start`` renamed in the lane netlist (16 of 20
+found). A first trial with the third load biased to zeros left the four
+engine gates open at every capture, because that gate closes only with the
+idle count at 7 and both ``band_start`` and ``abort`` low, which a random
+load seldom gives.
+
+We ran it on the lane-15 and top-28 finals (md5s as above). At commit
+7c59d2d the plain run failed with 11 errors. At the idle capture chains 13,
+14, 17 to 24 and 29 captured no change, because all their gated flops sat
+behind closed gates and their other flops had D equal to Q. Every flop had
+matched its D or held its Q as judged. Commit 059125b asks for a change only
+where a flop was due to change, and the plain run then passed in
+2,529 s beside the ``break`` run. Both runs drew the same loads, and
+the figures below are the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capture
+     - Load
+     - Gates open / closed
+     - Gated flops judged open / closed
+     - D unlike Q, open / closed
+     - Misses
+   * - 1 at cycle 1,422
+     - even
+     - 45 / 162
+     - 10,296 / 4,077
+     - 3,448 / 1,987
+     - 0
+   * - 2 at cycle 2,166
+     - mostly ones
+     - 74 / 133
+     - 10,512 / 3,861
+     - 4,593 / 655
+     - 0
+   * - 3 at cycle 2,910
+     - idle
+     - 9 / 198
+     - 668 / 13,705
+     - 355 / 5,363
+     - 0
+   * - all three
+     -
+     - 81 seen both ways, 5 only open, 121 only closed
+     - 21,476 / 21,643
+     - 8,396 / 8,005
+     - 0
+
+.. code-block:: text
+
+   lengths 674 to 679, 3654 cycles shifted, captures at cycles 1422, 2166, 2910
+   207 clock gates over 3 captures: 81 seen open and closed, 5 only open, 121 only closed, 0 never known
+   14373 gated flops had D unlike Q 8396 times behind an open gate and 8005 times behind a closed one
+   2604 gated flops decided open and closed, 4035 only open, 3982 only closed, 3752 never
+
+Every chain passed with no capture, gate, unload or flush miss and no
+unknown bit. Summed over the captures a chain changed 129 to 557 bits, and
+each gated flop behind a closed gate held its value (8,005 in all, one for
+each closed flop whose D differed from its Q). Against the single capture,
+the gated flops decided behind an open gate at least once rose from 3,448 to
+6,639, and behind a closed gate from 1,987 to 6,586. The lanes' flops were
+judged behind a closed gate for the first time.
+
+The gates seen one way only are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Seen
+   * - 79 of the run list's 80 span gates
+     - closed
+   * - 11 of the run list's 80 label gates
+     - closed
+   * - the region table's 12 statistics gates
+     - closed
+   * - the splitter's 8 lane gates and 6 buffer gates
+     - closed
+   * - 2 of the record queue's 4 slot gates, 1 of the labeler's 2 FIFO
+       gates, ``u_update.u_overflow_gate`` and ``u_scheduler.u_next_gate``
+     - closed
+   * - 1 run list label gate, ``u_update.u_op_gate``,
+       ``u_scheduler.u_output_gate``, ``u_bist.u_clock_gate`` and
+       ``u_ahb_regs.u_singular_gate``
+     - open
+
+A span gate and a statistics gate open only for the one slot or entry that
+a write names, so three captures cannot open most of them.
+
+The corruptions still fail:
+
+.. code-block:: text
+
+   gate, at 7c59d2d (u_labeler.u_update.u_job_gate, 192 flops)
+   chain   length  traced  changed   held   open closed  capture   gate   unload  unknown  flush  result
+   25         679     679      324    385   1251    786        0    117        0        0      0  FAIL
+   26         679     679      304    373   1365    672        0    185        0        0      0  FAIL
+   SCAN CHECK FAIL: 15 errors
+
+   break, at 059125b (u_band_writer.entry_data[1][17] on lane chain 7, scan input tied low)
+   7          171     0   171        5        0  lane u_lane0 scan_out[7] tied to 1'b0
+   chain   length  traced  changed   held   open closed  capture   gate   unload  unknown  flush  result
+   7            0       0        0      0      0      0        0      0        0        0      0  FAIL
+   ERROR chain lengths 0 to 679 differ by more than 5%
+   SCAN CHECK FAIL: 2 errors
+
+The ``gate`` run counts 302 gate misses, 91, 102 and 109 at the three
+captures. Its other 13 errors come from the change rule of 7c59d2d at the
+idle capture: the 11 chains of the plain run, and chains 25 and 26, whose
+job-gate flops were due to change and so still count under the narrowed
+rule. The ``gate`` run was not repeated at 059125b.
+
 What was not run or not checked
 -------------------------------
 
 - The scan check was not moved to Verilator, so it was not made faster.
   The kit's cell models are built on user-defined primitives, and the check
-  needs four-state values to report unknown captures. It still takes about
-  25 minutes, most of it in the shift, where every chain toggles the logic
-  behind it.
+  needs four-state values to report unknown captures. With three captures
+  it takes 38 to 42 minutes beside one other run, most of it in the shift, where every
+  chain toggles the logic behind it.
 - The capture runs at the 40 ns shift period, not at 115 MHz, and no run
   uses the extracted delays. Timing in every mode is left to static timing.
 - Each run simulates the whole chip. The lane's final netlist is never
@@ -316,9 +456,12 @@ What was not run or not checked
 - The BIST runs use the kit's behavioural SRAM model, which has no timing.
 - 103 of the top's scan flops are off the chains, as planned for the TCK
   domain. The chain trace counts them but no run tests them.
-- The scan check makes one capture with one random pattern. Each lane's
-  engine gate was open and 162 of the top's 203 gates were closed, so most
-  of the top's gated flops were judged only as closed and the lanes' only as
-  open. No corruption was run for a flop that takes its D behind a closed
-  gate, and the netlists hold no ``sg13g2_lgcp`` cell, so that branch of
-  the trace has not run.
+- The scan check makes three captures. 121 of the 207 gates were seen
+  only closed and 5 only open, and 3,752 of the 14,373 gated flops had D
+  equal to Q at every capture, so no capture told whether their gate
+  worked. Only 2,604 gated flops were decided both ways.
+- The idle load names the lane's idle count, ``band_start`` and ``abort``
+  flops. If they are renamed the check fails and the names must be updated.
+- No corruption was run for a flop that takes its D behind a closed gate,
+  and the netlists hold no ``sg13g2_lgcp`` cell, so that branch of the
+  trace has not run. The change rule of 059125b was not seen failing.
