@@ -379,7 +379,8 @@ second full pass.
      - The delays go ahead of each lane's driver, and the layout-target
        check reads the joined SPEF and fails on any partly annotated
        driver.
-     - top-27 layout targets: 4.793 ns (runs/top26_27_lane_insertion.rst)
+     - top-27 layout targets: 4.793 ns (runs/top26_27_lane_insertion.rst);
+       top-29 of the release run 1.2: 4.790 ns
    * - P29
      - On the re-extracted wires repair_design read the inverted output of
        ``cfg_tolerance[0]`` at 612 fF against 600 fF, reported it repaired
@@ -388,3 +389,14 @@ second full pass.
      - The ECO's second round buffers every driver that repair leaves over
        its limit and fails if its own extraction still reads a miss.
      - top-28 electrical (46 of 46 items, worst 283.2 fF)
+   * - P30
+     - Our scan check accepted a gated flop that kept its value at the
+       capture without asking whether its clock gate was closed, and its
+       one random capture left most gates one way (the lanes' engine gates
+       always open).
+     - low
+     - The chain trace names each gated flop's clock gate, the bench judges
+       the flop by that gate's enable, and three captures with chosen loads
+       move the enables, one of them closing the lanes' engine gates.
+     - Scan check on the top-28 and top-29 finals, and its ``gate``
+       corruption (runs/production_test.rst)

@@ -9,23 +9,21 @@ a spine on the east. The chip sees only ``sdd_top``. The lane's views are
 handed over as well, for hierarchical timing and for checks that read the
 lane alone.
 
-Both levels sign off: the release run 1.1 (lane-16 and top-26) and the
-recorded sign-off of top run top-28, the design at the head of the tree,
-give SIGNOFF PASS; the README, section What is closed and what is open,
-gives the status of each level and what is left.
+Both levels sign off: the release run 1.2 (lane-17 and top-29), rebuilt
+by make from an empty build folder, gives SIGNOFF PASS at both levels in
+its recorded runs and under the release bars; the README, section What is
+closed and what is open, gives the status of each level and what is left.
 
-The figures below come from lane run lane-15 (lane-16 of the release run
-gave the same) and top run top-28, which was built on lane-15's views and
-layout. Top-28 reran only the ECO stages on the routed database of top-22,
-so its floorplan, pins, grid, clock tree and routing up to the route stage
-are top-22's. Its ECO balanced the lanes' clock pins ahead of their drivers
-(9 cells), put a buffer by each of the lanes' 128 scan outputs, balanced
-the spine's register branches to the lanes on the extracted wires (4
-cells) and added delay cells on 72 paths from lane outputs; a second round
-on the re-extracted database added two hold buffers and a buffer for the
-loads of ``cfg_tolerance[0]``'s inverted output
-(runs/top26_27_lane_insertion.rst). Figures of the floorplan, pins and
-grid, which the ECO leaves as they are, name runs top-22 to top-28.
+The figures below come from lane run lane-15 (lane-16 and lane-17 of the
+release runs gave the same databases) and top run top-29 of the release
+run 1.2. Top-29's stages up to routing gave the same databases as top-26's
+of the release run 1.1. Its ECO balanced the lanes' clock pins ahead of
+their drivers (9 cells), put a buffer by each of the lanes' 128 scan
+outputs, balanced the spine's register branches to the lanes on the
+extracted wires (4 cells) and added delay cells on 71 paths from lane
+outputs; a second round on the re-extracted database added two hold
+buffers (runs/release_1_2.rst). Figures of the floorplan, pins and grid,
+which every top run since top-22 shares, name runs top-22 to top-29.
 Each figure names its run, and a figure that these runs did not measure is
 marked as such. Figures taken at the typical corner only, or from the
 SRAM's typical Liberty, are marked as estimates.
@@ -41,7 +39,7 @@ Outline and pins
      - Run
    * - ``sdd_top``
      - 3,250.56 x 3,223.50
-     - top-22 to top-28
+     - top-22 to top-29
    * - ``sdd_lane``
      - 2,551.20 x 763.56
      - lane-15
@@ -50,7 +48,7 @@ Every signal pin sits on the die edge with a pitch of four tracks. Pins are
 0.20 um wide and 0.90 um deep. Coordinates are pin centres, along the edge,
 from the lower left corner.
 
-.. list-table:: ``sdd_top`` pins (runs top-22 to top-28)
+.. list-table:: ``sdd_top`` pins (runs top-22 to top-29)
    :header-rows: 1
 
    * - Edge
@@ -147,19 +145,19 @@ whole sign-off of each run.
      - Port-register skew, slow
      - Run
    * - ``sdd_top``, clk
-     - 4.382
-     - 2.786
-     - 1.894
-     - 0.953
-     - 0.371 (limit 0.5), 0.421 in shift (limit 1.2)
-     - top-28
+     - 4.367
+     - 2.775
+     - 1.887
+     - 0.955
+     - 0.369 (limit 0.5), 0.422 in shift (limit 1.2)
+     - top-29
    * - ``sdd_top``, tck
-     - 0.905
-     - 0.593
-     - 0.411
+     - 0.904
+     - 0.591
+     - 0.409
      - 0.056
-     - 0.047
-     - top-28
+     - 0.046
+     - top-29
    * - ``sdd_lane``, clk
      - 2.952
      - 1.856
@@ -189,13 +187,13 @@ on ``clk``, taken from the flow's own extraction (run lane-15).
 
 Measured flat from the top's ``clk`` pin over the 16,260 flops of the four
 lanes, with the parasitics of both levels joined into one SPEF
-(scripts/merge_spef.py), the latest lane flop sees 4.793 ns with 0.368 ns
-of skew at the slow corner, and 2.119 ns with 0.230 ns at the fast corner
-(runs top-28 and lane-15), inside the specification's limits of 5.1 ns and
-0.8 ns. The lanes' clock pins arrive at 1.587 to 1.651 ns at the slow
-corner on the top's extracted wires (ECO stage of run top-28). The top's
-own flops lie at 4.193 to 5.042 ns flat (mean 4.614 ns) against a mean of
-4.565 ns at the lanes' flops. In the release run's top-26 the lanes' pins
+(scripts/merge_spef.py), the latest lane flop sees 4.790 ns with 0.360 ns
+of skew at the slow corner, and 2.131 ns with 0.234 ns at the fast corner
+(runs top-29 and lane-17), inside the specification's limits of 5.1 ns and
+0.8 ns. The lanes' clock pins arrive at 1.592 to 1.654 ns at the slow
+corner on the top's extracted wires (ECO stage of run top-29). The top's
+own flops lie at 4.174 to 5.028 ns flat (mean 4.599 ns) against a mean of
+4.564 ns at the lanes' flops. In the release run's top-26 the lanes' pins
 came at 1.887 to 1.947 ns and the latest lane flop at 5.180 ns, over the
 limit (runs/top26_27_lane_insertion.rst).
 
@@ -342,18 +340,18 @@ Scan
 - There are 32 chains. Chain i runs from ``scan_in[i]`` through lane 3,
   lane 2, lane 1 and lane 0, then the top's own flops, to ``scan_out[i]``.
 - Chains are 674 to 679 flops long, of which 126 or 127 in each lane
-  segment (runs lane-15 to top-28).
+  segment (runs lane-15 to top-29).
 - Lockup latches (``sg13g2_dllrq_1``, transparent while the clock is low)
   end every lane segment and join the top's segments across clock branches:
-  33 in each lane and 203 in the top (runs lane-15 to top-28). This gives
+  33 in each lane and 203 in the top (runs lane-15 to top-29). This gives
   the lane crossings half a shift period of hold margin.
 - Scan flops are ``sg13g2_sdfrbp_1``. Clock gates are ``sg13g2_slgcp_1`` with
   their test enable on ``scan_en``.
 - The 105 flops on tck (the TAP and its side of the crossings) are not on
-  the chains (runs top-23 to top-28).
+  the chains (runs top-23 to top-29).
 
-On the final netlists of runs lane-16 and top-26, and of runs lane-15 and
-top-28, our scan check traced all
+On the final netlists of runs lane-16 and top-26 (release run 1.1), and of
+runs lane-17 and top-29 (release run 1.2), our scan check traced all
 32 chains from ``scan_in[i]`` through the four lanes to ``scan_out[i]`` and
 passed its check of every flop type. Its simulation then shifted through
 every chain with one capture in between (2,166 shift cycles, capture at
@@ -387,8 +385,8 @@ chip.
      - 1111 and every other code
      - 1 bit
 
-On the final netlists of runs lane-16 and top-26, and of runs lane-15 and
-top-28, our TAP check read IDCODE
+On the final netlists of runs lane-16 and top-26, and of runs lane-17 and
+top-29, our TAP check read IDCODE
 as 0x05DD_A0C1 after ``trst_n``, after Test-Logic-Reset and after loading
 the instruction, and Capture-IR gave 0001 each time. BYPASS and an unused
 code each returned the shifted data one bit later.
@@ -400,9 +398,9 @@ March C- runs on all 20 macros at once and takes 5,127 clk cycles, 10 x 512
 operations and the pipeline. The bench's ``bist`` test reads this count in
 BIST_CYCLES after a start from either port, with every macro passing, on
 the RTL and with the lanes' final netlist in the sign-off of run lane-15,
-and with the final netlist in the sign-offs of runs top-26 and top-28. Our
-BIST check on the final netlists of runs lane-16 and top-26, and of runs
-lane-15 and top-28, started March C- once from
+and with the final netlist in the sign-offs of runs top-26, top-28 and
+top-29. Our BIST check on the final netlists of runs lane-16 and top-26,
+and of runs lane-17 and top-29, started March C- once from
 AHB-Lite and once from the TAP. Both runs ended with DONE set, BIST_CYCLES
 at 5,127 and all 20 macros passing, in BIST_STATUS and in MBIST_STATUS.
 
@@ -443,7 +441,7 @@ south edge. Each tap lies on the outermost TopMetal2 strap of its rail,
 where that strap crosses one of the rail's wide TopMetal1 straps: two in the
 ingress strip and three in the spine.
 
-.. list-table:: Taps of ``sdd_top`` (runs top-22 to top-28), TopMetal2
+.. list-table:: Taps of ``sdd_top`` (runs top-22 to top-29), TopMetal2
    :header-rows: 1
 
    * - Rail
@@ -462,7 +460,7 @@ ingress strip and three in the spine.
      - 3,187.37 to 3,197.37
 
 Inside the block, 10 um TopMetal2 straps run east-west, 54 per rail at a
-pitch of 60.03 um over the whole die (runs top-22 to top-28), and join
+pitch of 60.03 um over the whole die (runs top-22 to top-29), and join
 every TopMetal1 strap they cross. TopMetal1 straps run north-south: pairs
 14 um wide in the ingress strip, 30 um wide in the spine, and 4 um links
 across the channels in line with the lanes' straps. The wide straps reach
@@ -485,27 +483,30 @@ at peak draw, shared as 0.6% for the lane and 1.0% for the top.
      - Runs
    * - ``sdd_lane``
      - 29.33 mW
-     - not measured in run lane-15 (22.77 mW in run lane-12)
+     - 22.05 mW
      - 0.045% (0.54 mV) and 0.051% (0.62 mV), at 29.33 mW
-     - lane-15, BIST lane-12
+     - lane-15
    * - ``sdd_top``, lanes included
-     - not measured in run top-28
+     - 128.34 mW, of which 11.02 mW is the top's own logic and 29.33 mW
+       each lane
      - 128.44 mW, of which 11.12 mW is the top's own logic and 29.33 mW
        each lane at full rate
-     - 0.672% (8.06 mV) and 0.630% (7.56 mV), at 128.44 mW
-     - top-28 (lanes from lane-15)
+     - 0.667% (8.00 mV) and 0.627% (7.52 mV), at 128.44 mW
+     - top-29 (lanes from lane-15)
 
 All draw figures, and the drops computed from them, are estimates: the power
 check runs at the typical corner only, takes its activity from a simulation
 without cell delays (glitch power left out), and reads the SRAMs' typical
 Liberty. At the top the power check counts each lane with its own run's
 full-rate draw, so the top's figure on the BIST workload holds only the
-top's own logic at its BIST activity. The top's own logic was not measured
-on the full-rate workload in run top-28, so it is not known whether
-128.44 mW is the block's peak draw. Each level's drop is inside its share.
+top's own logic at its BIST activity. That logic draws a little less at
+full rate (11.02 mW against 11.12 mW), so the block draws 128.34 mW at full
+rate, and the power check's 128.44 mW, which joins the top's BIST activity
+to the lanes' full-rate draw, bounds it. Each level's drop is inside its
+share.
 The top's worst drop on both rails is at hold buffers on the west edge of
 the ingress strip, level with the ``clk`` pin (x 6 um, y 1,610 um, runs
-top-23 to top-28).
+top-23 to top-29).
 
 Routing layers and keep-outs
 ----------------------------
@@ -531,8 +532,8 @@ chip wire may cross it. The chip reaches it only at its pins and taps.
      - Metal1 rails, TopMetal1 straps and links, TopMetal2 straps
      - everything outside the lanes, TopMetal1 over the lanes between their
        straps, and TopMetal2 everywhere
-     - Metal2 878, Metal3 788, Metal4 702, Metal5 45, TopMetal1 21 (run
-       top-28)
+     - Metal2 877, Metal3 787, Metal4 702, Metal5 44, TopMetal1 23 (run
+       top-29)
 
 The lane's abstract blocks Metal1 to Metal5 over the whole lane and shows
 TopMetal1 as drawn. Each pair of lane straps blocks 12 um of TopMetal1, so
@@ -556,15 +557,15 @@ the top crosses a lane on TopMetal1 in the gaps of 63.6 um between them.
      - about 40 um around the strip, the lanes and the spine (39.90 um north
        of ``u_lane0`` and south of ``u_lane3``). From the die edge to the
        rows 3.84 um west and east, 3.78 um south and 6.72 um north (runs
-       top-22 to top-28)
+       top-22 to top-29)
    * - Ingress strip and spine
-     - 160 um and 460 um (runs top-22 to top-28)
+     - 160 um and 460 um (runs top-22 to top-29)
    * - Channels between lanes
-     - 29.82 um (runs top-22 to top-28), soft blockages, so that only
+     - 29.82 um (runs top-22 to top-29), soft blockages, so that only
        clock and repair buffers are placed there
    * - Lane origins
      - x 199.68 um, y 2,420.04 (``u_lane0``), 1,626.66, 833.28 and 39.90 um
-       (``u_lane3``), orientation N (runs top-22 to top-28)
+       (``u_lane3``), orientation N (runs top-22 to top-29)
 
 Hand-off files
 --------------
@@ -612,19 +613,22 @@ since the top reads the lane's views and layout.
 The folders are ``build/sdd_lane/handoff`` and ``build/sdd_top/handoff``.
 ``make all`` makes both, and ``make signoff`` rebuilds both levels and runs
 the whole sign-off and our own checks on the final netlists. The hand-off
-folders of runs lane-16 and top-26, and of runs lane-15 and top-28, hold
-every file of the table that
-``make lane`` and ``make top`` write.
+folders of runs lane-16 and top-26, and of runs lane-17 and top-29, hold
+every file of the table that ``make lane`` and ``make top`` write. Each
+timing view is written in an OpenROAD session of its own with only its
+corner loaded, so that the fast view carries the fast clock-to-output
+delays (the lane's rising-edge outputs start at 1.50 ns in the fast view
+and 3.56 ns in the slow one, run lane-15).
 
 Open items
 ----------
 
 The sign-off status of each level is given in the README. The recorded
-sign-off of run top-28 passes all 30 checks that apply, among them slack,
-clocks, electrical, routing, antennas, DRC, LVS, equivalence, gate-level
-simulation, power and static drop.
+and release sign-offs of run top-29 pass all 30 and 31 checks that apply,
+among them slack, clocks, electrical, routing, antennas, DRC, LVS,
+equivalence, gate-level simulation, power and static drop.
 
-.. list-table:: Closest margins of ``sdd_top`` (run top-28)
+.. list-table:: Closest margins of ``sdd_top`` (run top-29)
    :header-rows: 1
 
    * - Check
@@ -632,32 +636,29 @@ simulation, power and static drop.
      - Limit
      - Where
    * - Setup, slow corner
-     - +0.210 ns
+     - +0.276 ns
      - 0 ns
      - ``hwdata[3]`` to ``shadow_frame_bands[1]``
    * - Hold, fast corner
-     - +0.067 ns
+     - +0.064 ns
      - 0 ns
-     - ``hready`` to ``access_index[1]``
+     - ``s_range_tdata[15]`` to ``u_splitter.port_range_data[15]``
    * - Port-register skew on clk, slow corner
-     - 0.371 ns, 0 of 426 port registers over
+     - 0.369 ns, 0 of 426 port registers over
      - 0.5 ns
-     - ``u_labeler.u_run_list.g_slot[24].label_q[0]`` at 4.011 ns against
-       a mean of 4.382 ns
+     - ``u_labeler.u_run_list.g_slot[24].label_q[0]`` at 3.998 ns against
+       a mean of 4.367 ns
    * - Capacitance, slow corner
-     - 283.2 fF
+     - 282.4 fF
      - 300 fF
      - ``place19325``
    * - Lanes' latest flop, flat, slow corner
-     - 4.793 ns
+     - 4.790 ns
      - 5.1 ns
      - lane flops, both levels' parasitics joined
 
-For runs lane-15 and top-28 these items are open or were not measured:
+For runs lane-17 and top-29 these items are open or were not measured:
 
-- Top-28 has had a recorded sign-off but no run under the release bars and
-  no rebuild from an empty build folder; the release run 1.1 gave both to
-  top-26, whose lanes' latest flop is 5.180 ns after clk.
 - Flat timing joins both levels' parasitics into one SPEF per corner
   (scripts/merge_spef.py); 22,299 drivers have no parasitics, and the check
   fails if any of them drives a load (none does: they are unused Q_N
@@ -665,5 +666,6 @@ For runs lane-15 and top-28 these items are open or were not measured:
   is flat, and sign-off times them by their views: on the lane-to-lane
   scan paths the two disagreed by over 1 ns before the lanes' scan outputs
   were buffered (runs/top25_eco_branches.rst).
-- The top's own logic was not measured on the full-rate workload, and the
-  lane's draw on the BIST of all macros was not measured since run lane-12.
+- Capture in our scan check runs at 40 ns with zero-delay cells, so it
+  shows the captured logic values but not at-speed capture, which only
+  sign-off's capture mode times.

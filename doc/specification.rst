@@ -570,12 +570,12 @@ Clock
   flat: first in the tree stage on estimated wires, then in the ECO stage on
   the extracted ones, where the top's register branches get delay at their
   roots until they meet the lanes' registers. Measured flat with both
-  levels' parasitics joined into one SPEF, run top-28 gives the lanes'
-  flops 4.793 ns at most with 0.368 ns of skew at the slow corner (run
+  levels' parasitics joined into one SPEF, run top-29 gives the lanes'
+  flops 4.790 ns at most with 0.360 ns of skew at the slow corner (run
   top-26, whose ECO let the lanes' clock pins overshoot, 5.180 ns);
   sign-off's mean clock arrival over the top's registers, from which the
-  port budgets count, is 4.382 ns at the slow corner and 1.894 ns
-  at the fast corner (run top-28).
+  port budgets count, is 4.367 ns at the slow corner and 1.887 ns
+  at the fast corner (run top-29).
 
 Power
 -----

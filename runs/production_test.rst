@@ -245,6 +245,47 @@ in the third), and every one passed both times. Top-27's figures:
      - 32 of 32
      - 32 of 32
 
+Release 1.2 run: lane-17 and top-29 finals
+------------------------------------------
+
+The release run 1.2 (runs/release_1_2.rst) ran every check through
+scripts/signoff_all.sh on the lane-17 and top-29 finals, at commit 35aa4c4,
+one after the other beside the top's sign-off runs, and every step passed.
+The lane's final netlist is lane-15's (md5 5b8cad61), and the top's has md5
+f0dff757.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - Layout targets, parasitics joined
+     - pass
+     - lanes' latest flop 4.790 ns slow and 2.131 ns fast, skew 0.360 and
+       0.234 ns; hold buffers 2.56% and 0.81%; chains 674 to 679
+   * - Flat timing, one merged SPEF, five modes
+     - pass
+     - setup +0.053 ns (slow), hold +0.052 ns (fast)
+   * - Lanes' scan inputs
+     - pass
+     - 32 of 32
+   * - Scan, 32 chains, one capture (the check at 35aa4c4)
+     - pass
+     - 2,166 cycles, capture at 1,422, 1,432 s
+   * - March C- from AHB-Lite and the TAP
+     - pass
+     - 5,127 cycles, 20 of 20 macros, 523 s
+   * - Planted fault in lane 2's model1
+     - fails as it must
+     - found there alone, in all three reports
+   * - TAP
+     - pass
+     - IDCODE 0x05DDA0C1, Capture-IR 0001, BYPASS, 251 s
+   * - Four-state reset
+     - pass
+     - 638 cycles, none unknown, 173 s
+
 Clock gates at the capture
 --------------------------
 
@@ -440,13 +481,31 @@ idle capture: the 11 chains of the plain run, and chains 25 and 26, whose
 job-gate flops were due to change and so still count under the narrowed
 rule. The ``gate`` run was not repeated at 059125b.
 
+At commit 2102e7a both runs were repeated on the lane-17 and top-29 finals
+of the release run 1.2 (top md5 f0dff757), side by side. The plain run
+passed in 2,873 s with the same figures as on the top-28 finals (81 gates
+seen both ways, 5 only open, 121 only closed; 8,396 and 8,005 decided flops;
+no miss). The ``gate`` run failed:
+
+.. code-block:: text
+
+   ERROR chain 25 captured no change at capture 3
+   ERROR chain 26 captured no change at capture 3
+   25         679     679      324    385   1251    786        0    117        0        0      0  FAIL
+   26         679     679      304    373   1365    672        0    185        0        0      0  FAIL
+   SCAN CHECK FAIL: 4 errors
+
+Its 302 gate misses are 91, 102 and 109 at the three captures, and the
+narrowed no-change rule of 059125b fails chains 25 and 26 at the idle
+capture, where the job gate's flops were due to change.
+
 What was not run or not checked
 -------------------------------
 
 - The scan check was not moved to Verilator, so it was not made faster.
   The kit's cell models are built on user-defined primitives, and the check
   needs four-state values to report unknown captures. With three captures
-  it takes 38 to 42 minutes beside one other run, most of it in the shift, where every
+  it takes 38 to 48 minutes beside one other run, most of it in the shift, where every
   chain toggles the logic behind it.
 - The capture runs at the 40 ns shift period, not at 115 MHz, and no run
   uses the extracted delays. Timing in every mode is left to static timing.

@@ -21,16 +21,16 @@ sdd_top,bench_record_latency_max,8192
 sdd_top,bench_record_latency_min,8192
 sdd_top,bench_stall_cycles,0
 sdd_top,bench_tile_cycles,405
-sdd_top,cell_area_um2,662541
+sdd_top,cell_area_um2,662497
 sdd_top,core_area_um2,1.04194e+07
 sdd_top,die_area_um2,1.04782e+07
 sdd_top,excepted_endpoints,760
 sdd_top,exceptions,18
-sdd_top,hold_slack_ns,0.067152
+sdd_top,hold_slack_ns,0.064184
 sdd_top,max_delays_ns,33.695
 sdd_top,period_ns,8.695
-sdd_top,power_mw,128.436
-sdd_top,setup_slack_ns,0.209683
+sdd_top,power_mw,128.439
+sdd_top,setup_slack_ns,0.276271
 sdd_top,synth_cells,18083
 sdd_top,timed_endpoints,68531
-sdd_top,wire_length_um,2.43332e+06
+sdd_top,wire_length_um,2.43219e+06

@@ -113,3 +113,10 @@ top-27,sdd_top,5_eco2,0.302,0.00,0.066,0,0,178357,662512,26.1,"2 hold buffers on
 top-27,sdd_top,signoff,0.302,0.00,0.066,0,0,30777,662512,26.1,"recorded run SIGNOFF FAIL: 29 pass (DRC and LVS among them), electrical fails on cfg_tolerance[0]'s Q_N at 612.3 fF against 600 fF; port skew 0.371 ns; lanes' latest flop 4.793 ns flat with the parasitics joined; own checks all pass"
 top-28,sdd_top,5_eco2,0.210,0.00,0.066,0,0,not run,662541,26.1,"4951420, on top-27's first round: a buffer by cfg_tolerance[0] for the 4 loads of its Q_N (612 fF against 600 fF), 2 hold buffers; no slew or load miss on its own extraction"
 top-28,sdd_top,signoff,0.210,0.00,0.067,0,0,30779,662541,26.1,"recorded run SIGNOFF PASS (30 checks); port skew 0.371 ns; worst load 283.2 fF; power 128.44 mW; drop 0.672%; own checks all pass (lanes' latest flop 4.793 ns joined, flat timing setup +0.053 ns hold +0.045 ns)"
+top-28,sdd_top,signoff,0.210,0.00,0.067,0,0,30779,662541,26.1,"release bars on the working build (signoff run --release): SIGNOFF PASS (31 checks, record among them); no rebuild"
+lane-17,sdd_lane,signoff,0.053,0.00,0.062,0,0,52589,732586,52.5,"release 1.2 run from an empty build folder (35aa4c4): final database equal to lane-15's bit for bit; recorded run SIGNOFF PASS (29 checks), release run SIGNOFF PASS (30 checks)"
+top-29,sdd_top,5_groute,-0.461,-1.94,not run,0,not run,30407,656976,25.9,"release 1.2 run from an empty build folder: every database through this stage equal to top-26's bit for bit"
+top-29,sdd_top,5_route,-1.857,-5.50,not run,0,0,178315,657422,25.9,"equal to top-26's routed database bit for bit"
+top-29,sdd_top,5_eco,0.423,0.00,0.046,0,0,178354,662416,26.1,"35aa4c4: 9 lane-pin cells ahead of the drivers (pins 1.592 to 1.654 ns), 128 buffers at the lanes' scan outputs, 4 branch cells, 71 delay cells behind lane outputs; 0 violations after one antenna round"
+top-29,sdd_top,5_eco2,0.277,0.00,0.064,0,0,178359,662497,26.1,"no driver over its load limit; 2 hold buffers on the re-extracted wires"
+top-29,sdd_top,signoff,0.276,0.00,0.064,0,0,30777,662497,26.1,"recorded run SIGNOFF PASS (30 checks), release run SIGNOFF PASS (31 checks); port skew 0.369 ns; worst load 282.4 fF; power 128.44 mW (128.34 mW at full rate); drop 0.667%; own checks pass in the run (lanes' latest flop 4.790 ns flat, joined)"
