@@ -165,4 +165,8 @@ Beside the run
   128.44 mW on the BIST workload, each lane counted at its full-rate
   29.33 mW in both.
 
+CI (``bash .ci/run`` with an empty HOME, in a fresh clone) passed at
+commit 515bc7a in 26 minutes. Later commits of the landing change only the
+README and this record.
+
 Tag v1.2 is on the last commit of the landing that brought this record.
