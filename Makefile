@@ -251,7 +251,13 @@ CI := build/ci
 SIGNOFF_JOBS ?= 4
 
 .PHONY: ci ci-function ci-unit ci-lane ci-early
-ci: ci-function ci-unit ci-lane ci-early
+ci: ci-function ci-unit ci-lane ci-early ci-antenna
+
+# The strict antenna check on its own small layouts: it must fail on both
+# bad ones and pass on the good one.
+.PHONY: ci-antenna
+ci-antenna:
+	scripts/check_antenna.sh --self-test
 
 # The unit benches of both levels, each against its broken copies
 ci-unit:

@@ -120,3 +120,5 @@ top-29,sdd_top,5_route,-1.857,-5.50,not run,0,0,178315,657422,25.9,"equal to top
 top-29,sdd_top,5_eco,0.423,0.00,0.046,0,0,178354,662416,26.1,"35aa4c4: 9 lane-pin cells ahead of the drivers (pins 1.592 to 1.654 ns), 128 buffers at the lanes' scan outputs, 4 branch cells, 71 delay cells behind lane outputs; 0 violations after one antenna round"
 top-29,sdd_top,5_eco2,0.277,0.00,0.064,0,0,178359,662497,26.1,"no driver over its load limit; 2 hold buffers on the re-extracted wires"
 top-29,sdd_top,signoff,0.276,0.00,0.064,0,0,30777,662497,26.1,"recorded run SIGNOFF PASS (30 checks), release run SIGNOFF PASS (31 checks); port skew 0.369 ns; worst load 282.4 fF; power 128.44 mW (128.34 mW at full rate); drop 0.667%; own checks pass in the run (lanes' latest flop 4.790 ns flat, joined)"
+lane-18,sdd_lane,signoff,0.053,0.00,0.062,0,0,52589,732586,52.5,"rebuild of b999b63 from an empty build folder on a new machine: final netlist equal to lane-17's (md5 5b8cad61); recorded run SIGNOFF PASS (29 checks), release run SIGNOFF PASS (30 checks); strict antenna check on its GDS: 2 markers (runs/antenna_strict.rst)"
+top-30,sdd_top,signoff,0.276,0.00,0.064,0,0,30777,662497,26.1,"rebuild of b999b63 from an empty build folder on a new machine: final netlist equal to top-29's (md5 f0dff757); recorded run SIGNOFF PASS (30 checks), release run SIGNOFF PASS (31 checks); own checks pass; strict antenna check on its GDS: 200 markers, ANTENNA CHECK FAIL (runs/antenna_strict.rst)"

@@ -145,6 +145,10 @@ planted_fault() {
   [ "$status" -ne 0 ] && grep -q "^BIST PLANTED FAULT FOUND ONLY IN lane 2 model1" build/gate/bist_fault/run.log
 }
 step bist_planted_fault planted_fault
+
+# Antenna rules with a diode counted only from the layer that joins it, on
+# the top's GDS, which holds the four lanes
+step antenna scripts/check_antenna.sh build/sdd_top/final.gds sdd_top top 4
 }
 
 for part in "${parts[@]}"; do
