@@ -174,7 +174,7 @@ clock-top: tree-top
 
 groute-top: clock-top
 	$(call stage,$(TOP),5_groute,$(TOP)/5_groute.odb,\
-	  $(TOP)/4_clock.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/groute.tcl $(ROUTE_LIB),ROUTE_THREADS=$(ROUTE_THREADS),\
+	  $(TOP)/4_clock.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/groute.tcl flow/sdd_top/lane_diodes.tcl $(ROUTE_LIB),ROUTE_THREADS=$(ROUTE_THREADS),\
 	  $(OPENROAD_ROUTE) flow/sdd_top/groute.tcl)
 
 route-top: groute-top

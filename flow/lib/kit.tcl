@@ -27,6 +27,127 @@ proc kit_macro_file {cell kind corner} {
   error "no $kind view of $cell for corner $corner"
 }
 
+# MACRO ANTENNA MODELS
+# OpenROAD's antenna checker divides the routed metal on a macro input by
+# the pin's largest ANTENNAGATEAREA, whatever its layer, and leaves out the
+# macro's own metal behind the pin (ANTENNAPARTIALMETALAREA and
+# ANTENNAPARTIALCUTAREA), which the layout rules count: the strict antenna
+# check on run lane-18's GDS found an SRAM address pin at a cumulative
+# ratio of 247.9 (Metal2 69.7, Metal3 173.3) that the flow's checker had
+# passed, 60.5 of it the macro's own Metal2 and Metal3. The flow therefore
+# reads a run-time copy of each macro LEF in which every input pin carries
+# one gate area: the smallest, over the layers that its LEF gives a gate
+# area for, of G - P/R, where G is the gate area joined up to that layer,
+# P the macro's own metal on that layer and below, and R the smallest
+# cumulative ratio of the routing layers (200, SG13G2 Layout Rules,
+# section 7.1, Ant.b); w/(G - P/R) <= R exactly when (w + P)/G <= R. The
+# cut areas are taken likewise against each via layer's partial ratio
+# (Ant.d, 20). Only the flow reads the copy; the GDS and sign-off use the
+# kit's views.
+proc kit_antenna_lef {path} {
+  set tech [[ord::get_db] getTech]
+  set metal_limit 0.0
+  set cut_limits {}
+  foreach layer [$tech getLayers] {
+    if {![$layer hasDefaultAntennaRule]} {
+      continue
+    }
+    set rule [$layer getDefaultAntennaRule]
+    if {[$layer getType] eq "ROUTING" && [$rule getCAR] > 0} {
+      if {$metal_limit == 0.0 || [$rule getCAR] < $metal_limit} {
+        set metal_limit [$rule getCAR]
+      }
+    } elseif {[$layer getType] eq "CUT" && [$rule getPAR] > 0} {
+      dict set cut_limits [$layer getName] [$rule getPAR]
+    }
+  }
+  if {$metal_limit == 0.0} {
+    error "the technology has no cumulative antenna ratio for its routing layers"
+  }
+  set in [open $path]
+  set lines [split [read $in] "\n"]
+  close $in
+  # First pass: each pin's own metal and cut areas and its gate areas, by
+  # layer number
+  set pins {}
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+      dict set pins $pin {metal {} cut 0.0 gate {}}
+    } elseif {$pin ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    } elseif {$pin ne "" && [regexp {ANTENNA(PARTIALMETALAREA|PARTIALCUTAREA|GATEAREA)\s+(\S+)\s+LAYER\s+(\S+)} $line -> kind area layer_name]} {
+      set layer [$tech findLayer $layer_name]
+      if {$layer eq "NULL"} {
+        error "$path: pin $pin names an unknown layer $layer_name"
+      }
+      set level [$layer getNumber]
+      switch $kind {
+        PARTIALMETALAREA {dict set pins $pin metal $level $area}
+        GATEAREA {dict set pins $pin gate $level $area}
+        PARTIALCUTAREA {
+          if {![dict exists $cut_limits $layer_name]} {
+            error "$path: pin $pin has cut area on $layer_name, which has no antenna ratio"
+          }
+          set share [expr {$area / [dict get $cut_limits $layer_name]}]
+          dict set pins $pin cut [expr {max([dict get $pins $pin cut], $share)}]
+        }
+      }
+    }
+  }
+  # Each pin's one gate area
+  set effective {}
+  dict for {pin info} $pins {
+    set gates [dict get $info gate]
+    if {[dict size $gates] == 0} {
+      continue
+    }
+    set smallest ""
+    dict for {level area} $gates {
+      set metal 0.0
+      dict for {metal_level metal_area} [dict get $info metal] {
+        if {$metal_level <= $level} {
+          set metal [expr {$metal + $metal_area}]
+        }
+      }
+      set reduced [expr {$area - max($metal / $metal_limit, [dict get $info cut])}]
+      if {$smallest eq "" || $reduced < $smallest} {
+        set smallest $reduced
+      }
+    }
+    if {$smallest <= 0.0} {
+      error "$path: pin $pin has more own metal than its gate area allows"
+    }
+    dict set effective $pin $smallest
+  }
+  # Second pass: the copy, with each pin's gate area lines replaced by one
+  set out_lines {}
+  set pin ""
+  set changed 0
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+      set written 0
+    } elseif {$pin ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    } elseif {$pin ne "" && [regexp {^(\s*)ANTENNAGATEAREA\s} $line -> indent]} {
+      if {$written} {
+        continue
+      }
+      set line "${indent}ANTENNAGATEAREA [format %.6f [dict get $effective $pin]] ;"
+      set written 1
+      incr changed
+    }
+    lappend out_lines $line
+  }
+  set out [file tempfile copy antenna_[file rootname [file tail $path]].lef]
+  puts -nonewline $out [join $out_lines "\n"]
+  close $out
+  puts "Macro antenna model: $changed pins given one reduced gate area in a copy of [file tail $path]"
+  return $copy
+}
+
 # PARASITIC CORNERS
 # Sign-off extracts once and scales the capacitance of each corner's SPEF
 # (its C_UNIT line), resistance unchanged. The flow's estimates and its own

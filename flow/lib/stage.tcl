@@ -4,7 +4,9 @@ proc read_kit {corners macros {view_lefs {}} {view_libs {}}} {
   read_lef $kit_tech_lef
   read_lef $kit_cell_lef
   foreach cell $macros {
-    read_lef [kit_macro_file $cell lef ""]
+    set lef [kit_antenna_lef [kit_macro_file $cell lef ""]]
+    read_lef $lef
+    file delete $lef
   }
   foreach lef $view_lefs {
     read_lef $lef
