@@ -75,6 +75,33 @@ if {[info exists ::env(FLAT_SESSION)]} {
   }
 
   read_sdc constraints/sdd_top/$mode.sdc
+
+  # LANE SCAN INPUTS
+  # The specification (Timing exceptions) declares the path from a lane's
+  # scan_out to the next segment false in the modes that hold scan_en low,
+  # and the top's constraints declare it false to the lanes' scan_in pins
+  # where the lanes are views (constraints/sdd_top/lane_scan.tcl). Linked
+  # flat, the lanes are hierarchical and that branch is skipped, on the
+  # ground that case analysis reaches the scan flops; but the kit's setup
+  # arcs on SCD carry no condition, so case analysis on scan_en leaves
+  # them, and this session timed those paths at clk's period (finals of
+  # lane-19 and top-32: -0.006 ns from u_lane2's lockup latch to u_lane1's
+  # model_rd_data[67] in func, capture, bist and tap at the slow corner).
+  # The same exception stands here, through the pins, on the same proof:
+  # scripts/check_lane_scan_inputs.tcl shows that a lane's scan_in reaches
+  # only scan-data pins of flops whose SCE is scan_en, and with SCE low a
+  # scan flop's next state is D. The shift mode, which leaves scan_en free,
+  # times these paths at 40 ns.
+  if {$mode in {func capture bist tap}} {
+    set lane_scan_pins [get_pins -quiet u_lane*/scan_in*]
+    if {[llength $lane_scan_pins] != 128} {
+      error "expected 128 lane scan_in pins, found [llength $lane_scan_pins]"
+    }
+    set_false_path -through $lane_scan_pins
+  } elseif {$mode ne "shift"} {
+    error "mode $mode: no rule for the lanes' scan inputs"
+  }
+
   if {$clock_tree} {
     set_propagated_clock [all_clocks]
   }
