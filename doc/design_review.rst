@@ -400,3 +400,35 @@ second full pass.
        move the enables, one of them closing the lanes' engine gates.
      - Scan check on the top-28 and top-29 finals, and its ``gate``
        corruption (runs/production_test.rst)
+   * - P31
+     - The strict antenna check (the kit's deck with a diode counted only
+       from the layer that joins it) found 200 markers on the release 1.2
+       design (top-30): gates inside the lanes behind top wires that end at
+       lane inputs, up to a cumulative ratio of 2,420 against 200, which the
+       top's checker cannot see since the lane's abstract has no antenna
+       figures, and an SRAM address gate in each lane at 247.9, which the
+       lane's checker passed.
+     - high
+     - The top puts a diode beside every lane input and beside every top
+       gate that a lane output drives, before global routing; the lane flow
+       gives each SRAM input one gate area reduced by the macro's own
+       metal; ``make signoff`` runs the strict check on the top's GDS and
+       fails on any marker. The flow's checker still credits a driver that
+       only a higher metal joins, so the lane's part rests on that check.
+     - Strict antenna check on the lane-19 and top-32 GDS files: 0 markers
+       (runs/antenna_strict.rst)
+   * - P32
+     - Our flat timing check left out the false path to the lanes' scan
+       inputs that the specification declares and the top's constraints
+       apply where the lanes are views, on the ground that case analysis on
+       scan_en reaches the scan flops; the kit's setup arcs on SCD carry no
+       condition, so it timed those paths at clk's period in func, capture,
+       bist and tap, and read -0.006 ns on the lane-19 and top-32 finals.
+       The buffers of P27 answered the same reading.
+     - low
+     - The flat sessions of those modes take the same exception through
+       the lanes' 128 scan_in pins, on the proof of
+       scripts/check_lane_scan_inputs.tcl, and fail if the pins are not
+       found; shift still times the paths at 40 ns.
+     - Flat timing on the lane-19 and top-32 finals: pass, func +0.099 ns,
+       shift +1.428 ns (runs/antenna_strict.rst)

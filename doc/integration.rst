@@ -14,6 +14,19 @@ by make from an empty build folder, gives SIGNOFF PASS at both levels in
 its recorded runs and under the release bars; the README, section What is
 closed and what is open, gives the status of each level and what is left.
 
+Since that release the top puts an antenna diode beside each lane input
+pin and beside each top gate that a lane output drives (1,109 cells), and
+the lane flow reads the SRAM views with gate areas reduced by the macros'
+own metal (runs/antenna_strict.rst). Runs lane-19 and top-32, built so at
+commit 82617bb, sign off at both levels and pass every own check, the
+strict antenna check among them. The pins, outline, floorplan, grid and
+protocols below are unchanged in them. Their figures that differ from those
+below: lane setup +0.099 ns; top setup +0.346 ns and hold +0.052 ns,
+port-register skew 0.389 ns from a mean of 4.532 ns, worst load 276.4 fF,
+BIST-workload power 128.37 mW, static drop 0.678%, and the lanes' latest
+flop 4.959 ns and skew 0.442 ns flat at the slow corner (README, targets
+table).
+
 The figures below come from lane run lane-15 (lane-16 and lane-17 of the
 release runs gave the same databases) and top run top-29 of the release
 run 1.2. Top-29's stages up to routing gave the same databases as top-26's
@@ -669,3 +682,13 @@ For runs lane-17 and top-29 these items are open or were not measured:
 - Capture in our scan check runs at 40 ns with zero-delay cells, so it
   shows the captured logic values but not at-speed capture, which only
   sign-off's capture mode times.
+- Antennas at the block's pins: ``sdd_top``'s LEF, like the lane's
+  abstract, is written by write_abstract_lef and carries no antenna
+  figures (no gate area on inputs, no diffusion on outputs), and the block
+  has no diodes at its own pins. A chip wire that ends at one of its inputs
+  charges the gates behind it while the lower metals are etched, and the
+  chip's antenna check cannot see them. Put a diode beside each of the
+  block's inputs, and beside each chip gate that one of its outputs
+  drives, as the top does at its lanes' pins (1,109 diodes in run top-32;
+  the strict antenna check on its GDS finds no marker,
+  runs/antenna_strict.rst).

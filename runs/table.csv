@@ -122,3 +122,10 @@ top-29,sdd_top,5_eco2,0.277,0.00,0.064,0,0,178359,662497,26.1,"no driver over it
 top-29,sdd_top,signoff,0.276,0.00,0.064,0,0,30777,662497,26.1,"recorded run SIGNOFF PASS (30 checks), release run SIGNOFF PASS (31 checks); port skew 0.369 ns; worst load 282.4 fF; power 128.44 mW (128.34 mW at full rate); drop 0.667%; own checks pass in the run (lanes' latest flop 4.790 ns flat, joined)"
 lane-18,sdd_lane,signoff,0.053,0.00,0.062,0,0,52589,732586,52.5,"rebuild of b999b63 from an empty build folder on a new machine: final netlist equal to lane-17's (md5 5b8cad61); recorded run SIGNOFF PASS (29 checks), release run SIGNOFF PASS (30 checks); strict antenna check on its GDS: 2 markers (runs/antenna_strict.rst)"
 top-30,sdd_top,signoff,0.276,0.00,0.064,0,0,30777,662497,26.1,"rebuild of b999b63 from an empty build folder on a new machine: final netlist equal to top-29's (md5 f0dff757); recorded run SIGNOFF PASS (30 checks), release run SIGNOFF PASS (31 checks); own checks pass; strict antenna check on its GDS: 200 markers, ANTENNA CHECK FAIL (runs/antenna_strict.rst)"
+top-31,sdd_top,5_eco2,0.198,0.00,not read,0,0,not read,not read,not read,"working tree of 22569e6 on lane-18, from global routing: 664 diodes beside the lane inputs (largest displacement 42.1 um); global route -0.324 ns, routing 0 violations after three antenna rounds, ECO +0.431 ns; not signed off; strict antenna check on its GDS: 30 markers (runs/antenna_strict.rst)"
+lane-19,sdd_lane,signoff,0.099,0.00,0.062,0,0,52589,732586,52.5,"82617bb from an empty build folder: SRAM LEFs read through a copy with gate areas reduced by the macro's own metal; final netlist equal to lane-18's (md5 5b8cad61), routes differ (11 jumpers on 11 nets at global route); recorded run SIGNOFF PASS (29 checks), release run SIGNOFF PASS (30 checks); strict antenna check: 0 markers"
+top-32,sdd_top,5_groute,-0.285,-0.28,not read,0,not run,31506,663501,26.2,"82617bb on lane-19: 664 diodes beside the lane inputs and 445 beside top gates behind lane outputs before global routing (largest displacement 52.1 um)"
+top-32,sdd_top,5_route,-1.055,-1.67,not read,0,0,178871,663778,26.2,"0 violations after two antenna rounds"
+top-32,sdd_top,5_eco,0.234,0.00,not read,0,0,178933,668877,26.4,"0 violations after two antenna rounds; a first build stopped here on a diode named after a gate whose name SPEF escapes"
+top-32,sdd_top,5_eco2,0.347,0.00,not read,0,0,178939,668996,26.4,"0 violations after one antenna round"
+top-32,sdd_top,signoff,0.346,0.00,0.052,0,0,31868,668996,26.4,"recorded run SIGNOFF PASS (30 checks), release run SIGNOFF PASS (31 checks); port skew 0.389 ns; worst load 276.4 fF; power 128.37 mW (BIST workload); drop 0.678%; own checks on lane-19 and top-32 pass (flat timing with 3da507c's script: func +0.099 ns; the earlier script read -0.006 ns on a lane-to-lane scan path, design review P32); strict antenna check 0 markers (runs/antenna_strict.rst)"
