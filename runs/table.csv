@@ -129,3 +129,5 @@ top-32,sdd_top,5_route,-1.055,-1.67,not read,0,0,178871,663778,26.2,"0 violation
 top-32,sdd_top,5_eco,0.234,0.00,not read,0,0,178933,668877,26.4,"0 violations after two antenna rounds; a first build stopped here on a diode named after a gate whose name SPEF escapes"
 top-32,sdd_top,5_eco2,0.347,0.00,not read,0,0,178939,668996,26.4,"0 violations after one antenna round"
 top-32,sdd_top,signoff,0.346,0.00,0.052,0,0,31868,668996,26.4,"recorded run SIGNOFF PASS (30 checks), release run SIGNOFF PASS (31 checks); port skew 0.389 ns; worst load 276.4 fF; power 128.37 mW (BIST workload); drop 0.678%; own checks on lane-19 and top-32 pass (flat timing with 3da507c's script: func +0.099 ns; the earlier script read -0.006 ns on a lane-to-lane scan path, design review P32); strict antenna check 0 markers (runs/antenna_strict.rst)"
+lane-20,sdd_lane,signoff,0.099,0.00,0.062,0,0,52589,732586,52.5,"release 1.3 run from an empty build folder (3da507c): final netlist, DEF and SPEF equal to lane-19's (SPEF but for its date); databases differ only in the SRAM LEF copies' random file names; recorded run SIGNOFF PASS (29 checks), release run SIGNOFF PASS (30 checks)"
+top-33,sdd_top,signoff,0.346,0.00,0.052,0,0,31868,668996,26.4,"release 1.3 run from an empty build folder (3da507c): every database but the clock stage's (11 bytes, not traced) equal to top-32's, netlist and DEF too; recorded run SIGNOFF PASS (30 checks), release run SIGNOFF PASS (31 checks); own checks in the run: every step passes, the strict antenna check with 0 markers and flat timing func +0.099 ns; whole command 138 minutes"
