@@ -128,7 +128,7 @@ gds-lane: final-lane
 # slow corner's clock-to-output.
 views-lane: final-lane
 	$(call stage,$(LANE),views,$(LANE_VIEWS)/sdd_lane.lef,\
-	  $(LANE)/final.hash $(LANE_SDC) flow/sdd_lane/setup.tcl scripts/write_views.tcl $(FLOW_LIB),\
+	  $(LANE)/final.hash $(LANE_SDC) flow/sdd_lane/setup.tcl scripts/write_views.tcl scripts/pin_antenna.tcl $(FLOW_LIB),\
 	  SOURCE=final,\
 	  for corner in slow typ fast; do \
 	    CORNER=$$corner SOURCE=final $(OPENROAD_RUN) scripts/write_views.tcl || exit 1; done)
@@ -230,7 +230,7 @@ signoff-own: lane top
 # TOP VIEWS AND HAND-OFF
 views-top: final-top
 	$(call stage,$(TOP),views,$(TOP)/views/sdd_top.lef,\
-	  $(TOP)/final.hash $(LANE)/views.hash $(TOP_SDC) flow/sdd_top/setup.tcl scripts/write_views.tcl $(FLOW_LIB),\
+	  $(TOP)/final.hash $(LANE)/views.hash $(TOP_SDC) flow/sdd_top/setup.tcl scripts/write_views.tcl scripts/pin_antenna.tcl $(FLOW_LIB),\
 	  SOURCE=final,\
 	  for corner in slow typ fast; do \
 	    LEVEL=sdd_top CORNER=$$corner SOURCE=final $(OPENROAD_RUN) scripts/write_views.tcl || exit 1; done)

@@ -82,3 +82,22 @@ if {$corner eq "slow"} {
   close $file
   file delete $exact $bloated
 }
+
+# PIN ANTENNA FIGURES
+if {$corner eq "slow"} {
+  source [file join [file dirname [info script]] pin_antenna.tcl]
+  set areas [read_cell_antenna $kit_cell_lef]
+  foreach cell $macro_cells {
+    set areas [dict merge $areas [read_cell_antenna [kit_macro_file $cell lef ""]]]
+  }
+  if {$level eq "sdd_top"} {
+    set areas [dict merge $areas [read_block_antenna sdd_lane $lane_views/sdd_lane.antenna]]
+  }
+  set figures [pin_antenna_figures $areas]
+  write_pin_antenna $views/$design.antenna $figures
+  # The top's flow reads the lane's abstract as it was written, and puts its
+  # own diodes at the lane's pins; the block's abstract carries the figures.
+  if {$level eq "sdd_top"} {
+    add_pin_antenna $views/$design.lef $figures
+  }
+}

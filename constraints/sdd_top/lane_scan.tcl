@@ -1,6 +1,7 @@
 # LANE SCAN INPUTS
-# Flat timing links the lanes' netlists, where case analysis reaches the scan
-# flops and the scan_in pins are no endpoints, so it needs no exception.
+# Where the lanes are their timing views. Flat timing sets the same false
+# path itself (scripts/flat_timing.tcl), because the kit's scan flops keep
+# their SCD setup arcs under case analysis.
 if {![get_property [lindex [get_cells u_lane0] 0] is_hierarchical]} {
   # With scan_en held low, every lane's scan flops take their functional
   # data, so no register captures what a lane's scan_in carries. The lane's

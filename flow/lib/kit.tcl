@@ -141,7 +141,13 @@ proc kit_antenna_lef {path} {
     }
     lappend out_lines $line
   }
-  set out [file tempfile copy antenna_[file rootname [file tail $path]].lef]
+  # The database names the library after the file, so the copy keeps a
+  # fixed name, in a folder of its own for concurrent sessions.
+  close [file tempfile folder kit_lef]
+  file delete $folder
+  file mkdir $folder
+  set copy [file join $folder antenna_[file rootname [file tail $path]].lef]
+  set out [open $copy w]
   puts -nonewline $out [join $out_lines "\n"]
   close $out
   puts "Macro antenna model: $changed pins given one reduced gate area in a copy of [file tail $path]"

@@ -6,7 +6,7 @@ proc read_kit {corners macros {view_lefs {}} {view_libs {}}} {
   foreach cell $macros {
     set lef [kit_antenna_lef [kit_macro_file $cell lef ""]]
     read_lef $lef
-    file delete $lef
+    file delete -force [file dirname $lef]
   }
   foreach lef $view_lefs {
     read_lef $lef

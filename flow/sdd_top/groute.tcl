@@ -27,11 +27,13 @@ proc global_route {args} {
   global_route_strict {*}$args
 }
 
-# The lanes' inputs get their diodes before the first global route.
+# The block's and the lanes' inputs get their diodes before the first
+# global route.
 source [file join [file dirname [info script]] lane_diodes.tcl]
 rename load_stage load_stage_plain
 proc load_stage {source_stage} {
   load_stage_plain $source_stage
+  add_port_diodes
   add_lane_input_diodes
 }
 

@@ -1,3 +1,47 @@
+# DIODES AT THE BLOCK'S INPUTS
+# The chip's wires reach the block's input pins at the pin layer, after the
+# block's own layers, with only gates behind them. Each input that drives a
+# gate gets one sg13g2_antennanp beside its pin, inside the core, and the
+# block's abstract gives the chip the diode's area.
+proc add_port_diodes {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  if {$master eq "NULL"} {
+    error "no sg13g2_antennanp in the library"
+  }
+  set core [$block getCoreArea]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax] - $height) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+    set diode [odb::dbInst_create $block $master "port_diode_$count"]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$diode findITerm A] connect $net
+    $net setDoNotTouch $kept
+    incr count
+  }
+  puts "Input port diodes: $count placed"
+  if {$count == 0} {
+    error "no input port diode was placed"
+  }
+  return $count
+}
+
 # DIODES AT THE LANES' INPUTS
 # The lane's abstract carries no antenna figures, so the top's antenna check
 # and repair take a lane input for a pin without gate: a top wire that ends
