@@ -10,8 +10,12 @@ source [file join [file dirname [info script]] antenna.tcl]
 # router then took lane 1's spoke twice as long as the others: its pin came
 # 0.48 ns after lane 3's (run top-18). Here the early lanes get a buffer
 # ahead of their driver, on the extracted wires, until the pins agree within
-# 70 ps. The nets that the buffers make are a few microns long, so their
-# missing parasitics change little.
+# 70 ps. The nets that the buffers make have no wires in this session. With
+# every lane's buffers in one row west of the drivers, those wires were up
+# to 48 um long and made lanes 0, 2 and 3 up to 74 ps later than the first
+# round had timed them (run top-32), so each lane's buffers stand beside its
+# own driver, and the second round balances the pins again on its
+# extraction.
 proc lane_pin_arrival {name} {
   set vertex [lindex [[get_pins $name/clk] vertices] 0]
   set paths [$vertex path_iterator rise max]
@@ -24,6 +28,49 @@ proc lane_pin_arrival {name} {
     error "no clock arrival at $name/clk"
   }
   return [expr {1e9 * [tcl::mathfunc::max {*}$found]}]
+}
+
+proc balance_lane_pins {tag} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  for {set round 0} {$round < 30} {incr round} {
+    sta::worst_slack -max
+    set arrivals [dict create]
+    foreach name $::lane_insts {
+      dict set arrivals $name [lane_pin_arrival $name]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    puts "ECO lane pins ($tag), round $round: [dict map {name value} $arrivals {format %.3f $value}]"
+    set added 0
+    dict for {name arrival} $arrivals {
+      # Only where a buffer's step cannot take the pin past the latest
+      if {$latest - $arrival <= 0.07} {
+        continue
+      }
+      # A delay cell adds about 0.6 ns here, a small buffer about 0.1 ns.
+      # They go ahead of the lane's driver: between the driver and the pin
+      # a small buffer drove the pin's 117.7 fF and added up to 0.29 ns a
+      # step, so the pins leapfrogged to 1.88 to 1.95 ns where the latest
+      # had been 1.65 ns, and the lanes' latest flop came 5.18 ns after clk
+      # (run top-26, read flat with both levels' wires joined).
+      set cell [expr {$latest - $arrival > 0.7 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+      set index 0
+      while {[$block findInst clk_eco_delay_${name}_$index] ne "NULL"} {
+        incr index
+      }
+      lassign [[$block findInst clk_${name}_driver] getLocation] x y
+      insert_buffer -buffer_cell $cell -load_pins [list clk_${name}_driver/A] \
+        -location [list [expr {$x / double($dbu) - 4.0 - 4.0 * $index}] [expr {$y / double($dbu)}]] \
+        -buffer_name clk_eco_delay_${name}_$index -net_name clk_eco_delay_${name}_${index}_net
+      incr count
+      incr added
+    }
+    if {!$added} {
+      break
+    }
+  }
+  puts "ECO lane pins ($tag) balanced with $count cells"
 }
 
 # CLOCK FANOUT
@@ -475,41 +522,7 @@ proc eco_edits {} {
   # its 102 loads, which shift, capture and tap time live.
   unset_case_analysis [get_ports trst_n]
 
-  set count 0
-  for {set round 0} {$round < 30} {incr round} {
-    sta::worst_slack -max
-    set arrivals [dict create]
-    foreach name $::lane_insts {
-      dict set arrivals $name [lane_pin_arrival $name]
-    }
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    puts "ECO lane pins, round $round: [dict map {name value} $arrivals {format %.3f $value}]"
-    set added 0
-    dict for {name arrival} $arrivals {
-      # Only where a buffer's step cannot take the pin past the latest
-      if {$latest - $arrival <= 0.07} {
-        continue
-      }
-      # A delay cell adds about 0.6 ns here, a small buffer about 0.1 ns.
-      # They go ahead of the lane's driver: between the driver and the pin
-      # a small buffer drove the pin's 117.7 fF and added up to 0.29 ns a
-      # step, so the pins leapfrogged to 1.88 to 1.95 ns where the latest
-      # had been 1.65 ns, and the lanes' latest flop came 5.18 ns after clk
-      # (run top-26, read flat with both levels' wires joined).
-      set cell [expr {$latest - $arrival > 0.7 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
-      lassign [[[ord::get_db_block] findInst clk_${name}_driver] getLocation] x y
-      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-      insert_buffer -buffer_cell $cell -load_pins [list clk_${name}_driver/A] \
-        -location [list [expr {$x / double($dbu) - 4.0 - 4.0 * $count}] [expr {$y / double($dbu)}]] \
-        -buffer_name clk_eco_delay_$count -net_name clk_eco_delay_${count}_net
-      incr count
-      incr added
-    }
-    if {!$added} {
-      break
-    }
-  }
-  puts "ECO lane pins balanced with $count cells"
+  balance_lane_pins eco
 
   # With the lanes' clock pins settled: the register branches to the
   # lanes, the port registers against the mean, then hold on the paths
@@ -525,10 +538,11 @@ proc eco_edits {} {
 # so a net that its repair made or moved has no wire in its view: a buffer
 # that it put on trst_n drove 337 fF at sign-off against 300 fF (run
 # top-23). The second round, a session of its own, extracts the first
-# round's routed database again and repairs on those wires; the first
-# round's one-off edits are not repeated.
+# round's routed database again, balances the lanes' clock pins on those
+# wires and repairs; the first round's other edits are not repeated.
 proc eco_edits_second {} {
   unset_case_analysis [get_ports trst_n]
+  balance_lane_pins eco2
   trim_early_port_registers ECO2
 }
 
