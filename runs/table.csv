@@ -131,3 +131,4 @@ top-32,sdd_top,5_eco2,0.347,0.00,not read,0,0,178939,668996,26.4,"0 violations a
 top-32,sdd_top,signoff,0.346,0.00,0.052,0,0,31868,668996,26.4,"recorded run SIGNOFF PASS (30 checks), release run SIGNOFF PASS (31 checks); port skew 0.389 ns; worst load 276.4 fF; power 128.37 mW (BIST workload); drop 0.678%; own checks on lane-19 and top-32 pass (flat timing with 3da507c's script: func +0.099 ns; the earlier script read -0.006 ns on a lane-to-lane scan path, design review P32); strict antenna check 0 markers (runs/antenna_strict.rst)"
 lane-20,sdd_lane,signoff,0.099,0.00,0.062,0,0,52589,732586,52.5,"release 1.3 run from an empty build folder (3da507c): final netlist, DEF and SPEF equal to lane-19's (SPEF but for its date); databases differ only in the SRAM LEF copies' random file names; recorded run SIGNOFF PASS (29 checks), release run SIGNOFF PASS (30 checks)"
 top-33,sdd_top,signoff,0.346,0.00,0.052,0,0,31868,668996,26.4,"release 1.3 run from an empty build folder (3da507c): every database but the clock stage's (11 bytes, not traced) equal to top-32's, netlist and DEF too; recorded run SIGNOFF PASS (30 checks), release run SIGNOFF PASS (31 checks); own checks in the run: every step passes, the strict antenna check with 0 markers and flat timing func +0.099 ns; whole command 138 minutes"
+top-34,sdd_top,5_eco2,0.347,0.00,0.054,0,0,178938,669016,26.4,"replay of f5a6bb9's ECO on top-32's routed database at 4 threads in a scratch build, not signed off: lane pins 1.748 to 1.807 ns (top-32 1.717 to 1.840), flat lane skew 0.386 ns and latest lane flop 4.933 ns at the slow corner (top-32 0.442 and 4.959 ns) by scripts/check_targets.tcl; runs/top32_lane_clock_pins.rst"
