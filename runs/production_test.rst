@@ -524,3 +524,177 @@ What was not run or not checked
 - No corruption was run for a flop that takes its D behind a closed gate,
   and the netlists hold no ``sg13g2_lgcp`` cell, so that branch of the
   trace has not run. The change rule of 059125b was not seen failing.
+
+Few open gates on the top-32 and later finals
+---------------------------------------------
+
+On the top-32 finals and on the finals built at 0da82c6 (top md5
+ecf6af07ce60dfc831eea14ecfc0b51d, lane md5 5b8cad61 as lane-15) the three
+captures opened 9, 12 and 10 of the 207 gates, against 45, 74 and 9 on
+top-28 and top-29, and only 15 gates were seen both ways instead of 81. The
+lane netlist and the check were the same, so we looked at the load first.
+
+We read every mapped flop's Q 2 ns before the first two capture edges of the
+0da82c6 finals and compared it with the value that the load meant to give
+that flop. Every flop held its value, so the trace, the parities and the
+load are right:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capture
+     - Flops
+     - Q at 1
+     - Q unlike the load
+   * - 1, even, all flops
+     - 21,709
+     - 48.9%
+     - not recorded
+   * - 2, ones, all flops
+     - 21,709
+     - 88.7%
+     - 0
+   * - 2, ones, top
+     - 5,469
+     - 89.5%
+     - 0
+   * - 2, ones, lanes
+     - 16,240
+     - 88.4%
+     - 0
+
+The enables decode a few control flops that a whole family of gates shares,
+so one drawn bit opens or closes the family. At the ones capture we read the
+inputs of the enable cones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Enable
+     - Inputs at the ones capture
+     - Open
+   * - the run list's 80 label gates
+     - a write to the slot, or ``relabel_pending`` with the slot's
+       ``label_q`` equal to ``relabel_loser``
+     - ``write_pending`` 0, ``relabel_pending`` 1, ``relabel_loser`` 1110,
+       63 slots at 1111 and none at 1110
+     - 0
+   * - the splitter's 8 lane and 6 buffer gates
+     - a pop or push with ``halt`` low, where ``halt`` is ``bist_busy`` or
+       a BIST start
+     - ``bist_busy`` 1
+     - 0
+   * - the region table's 12 statistics gates
+     - a job in its statistics phase whose ``stats_write_index`` names the
+       entry
+     - ``stats_write_index`` 15, which names no entry
+     - 0
+   * - the record queue's 4 slot gates
+     - a job in its write phase whose ``write_slot`` names the slot
+     - ``write_slot`` 3
+     - 1
+
+At the even capture ``relabel_pending`` was 0 and both BIST starts were 1.
+With ``relabel_loser[0]`` at 1 (chain 4, position 584, a 1 in eight of nine
+draws) the 63 label gates at 1111 would have opened, which accounts for
+most of the 74 of top-28. The draws follow chain positions, and the
+stitching of the newer top puts these flops elsewhere. The check has no
+defect, so we left the three captures as they were.
+
+Fourth capture with an open load
+--------------------------------
+
+Most of the top's gates open for one slot, entry or lane only, or need a
+few shared flops at chosen values, so we added a fourth capture whose load
+is aimed at them. ``scripts/scan_open_load.py`` reads the top's netlist, the
+cell functions from the kit's Liberty file and the capture map. For each top
+gate it looks for values of the chained flops in the enable cone that raise
+the enable in three-valued evaluation, with lane outputs, flops off the
+chains and free ports unknown, and with the ports that the bench holds
+still at their capture values. Values found for one gate are kept for the next. It makes 20 passes
+in different orders and keeps the one that opens the most gates. The fourth
+load is even but for those flops, and the bench fails if a justified gate
+does not read open at the fourth capture. The first three captures draw the
+same loads as before and repeat their figures exactly.
+
+On the 0da82c6 finals the search takes about 40 s and sets 395 flops,
+which justify 104 of the 203 top gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capture
+     - Load
+     - Gates open / closed
+     - D unlike Q, open / closed
+   * - 1 at cycle 1,422
+     - even
+     - 9 / 198
+     - 3,327 / 2,065
+   * - 2 at cycle 2,166
+     - ones
+     - 12 / 195
+     - 4,344 / 994
+   * - 3 at cycle 2,910
+     - idle
+     - 10 / 197
+     - 304 / 5,363
+   * - 4 at cycle 3,654
+     - open
+     - 109 / 98
+     - 4,250 / 1,534
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Three captures
+     - Four captures
+   * - gates seen open and closed
+     - 15
+     - 110
+   * - gates seen only open / only closed
+     - 3 / 189
+     - 3 / 94
+   * - gated flops decided open and closed
+     - 2,483
+     - 3,400
+   * - gated flops never decided
+     - 3,766
+     - 2,625
+   * - run time
+     - 1,781 s
+     - 2,033 s beside the ``gate`` run
+
+.. code-block:: text
+
+   207 clock gates over 4 captures: 110 seen open and closed, 3 only open, 94 only closed, 0 never known
+   3400 gated flops decided open and closed, 4645 only open, 3703 only closed, 2625 never
+   104 of 104 justified gates read open at the open load
+   SCAN CHECK PASS
+   check_scan: pass in 2033 s
+
+The ``gate`` corruption took ``u_labeler.u_update.u_job_gate``, which these
+finals put on chains 21 and 22, and failed in 2,003 s with 335 gate
+misses (82, 80, 89 and 84 at the four captures):
+
+.. code-block:: text
+
+   ERROR chain 22 captured no change at capture 3
+   21         679     679      659    345   2020    696        0    106        0        0      0  FAIL
+   22         679     679      751    532   2040    676        0    229        0        0      0  FAIL
+   SCAN CHECK FAIL: 3 errors
+
+Not checked:
+
+- 78 span gates, 11 statistics gates and 2 record queue slots still open
+  for one slot or entry per load and stay closed. The labeler's FIFO gates
+  depend on the lanes' run outputs, which the search leaves unknown, and one
+  of them was never seen open. ``u_update.u_overflow_gate`` and
+  ``u_scheduler.u_next_gate`` were not justified in the kept pass.
+- The job gate, the BIST clock gate and ``u_ahb_regs.u_singular_gate``
+  were seen only open. The search aims gates open, never closed.
+- The lane's only gate, the engine gate, is left to the idle load. The
+  search reads the top netlist alone.
+- The ``swap`` and ``break`` corruptions were not run with four captures.

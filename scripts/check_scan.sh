@@ -501,6 +501,15 @@ lanes=$(awk '$1 == "sdd_lane"' "$work/top.v" | wc -l)
 [ "$presets" -eq $(( 5 * lanes )) ] ||
   gate_fail "found $presets of the $(( 5 * lanes )) engine idle flops of $lanes lanes on the chains"
 
+# OPEN LOAD
+# The fourth load sets the flops that open as many of the top's clock gates as
+# one load can. The bench holds these ports at the capture.
+command -v python3 > /dev/null || gate_fail "python3 is not installed"
+python3 scripts/scan_open_load.py "$work/top.v" "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib" \
+  "$work/capture_map.txt" "$work/capture_open.vh" rst_n=1 test_mode=1 scan_en=0 m_rec_tready=1 \
+  s_range_tvalid=0 s_model_tvalid=0 hsel=0 hready=1 tck=0 trst_n=0 ||
+  gate_fail "open load search failed"
+
 # SIMULATION
 sram_fill
 gate_cell_models "$work" "$work/top.v" "$work/lane.v"

@@ -6,15 +6,16 @@ module scan_tb;
   localparam int  CHAINS       = 32;
   localparam int  RESET_CYCLES = 4;
   localparam int  MARGIN       = 64;
-  localparam int  HISTORY      = 4096;
+  localparam int  HISTORY      = 8192;
   localparam int  LONGEST      = 1024;
   localparam int  GATE_LIMIT   = 1024;
-  localparam int  CAPTURES     = 3;
+  localparam int  CAPTURES     = 4;
 
   // load kinds
   localparam int  EVEN = 0;
   localparam int  ONES = 1;
   localparam int  IDLE = 2;
+  localparam int  OPENING = 3;
 
   // tally columns
   localparam int  CHANGED        = 0;
@@ -178,8 +179,26 @@ module scan_tb;
   string gate_name [GATE_LIMIT];
   int    gate_count;
 
+  // JUSTIFIED GATES
+  // The open load gives the flops of many enable cones the values that raise those
+  // enables whatever the other inputs are, so each gate named here must read open.
+  bit    open_preset [CHAINS][LONGEST+1];
+  bit    open_value [CHAINS][LONGEST+1];
+  string justified_name [GATE_LIMIT];
+  int    justified_count;
+  bit    justified [GATE_LIMIT];
+  int    justified_open;
+  int    justified_found;
+
   task load_map();
 `include "capture_map.vh"
+`include "capture_open.vh"
+    for (int g = 0; g < gate_count; g++)
+      for (int n = 0; n < justified_count; n++)
+        if (gate_name[g] == justified_name[n]) begin
+          justified[g] = 1;
+          justified_found++;
+        end
   endtask
 
   task sample_before();
@@ -203,6 +222,8 @@ module scan_tb;
   // The idle load is even but gives the preset flops their values, the lanes' engine idle
   // state. A random load seldom closes the engine clock gate, which needs the idle count at
   // 7 with band_start and abort low.
+  // The open load is even but for the flops that open the justified gates. Most top gates
+  // open for one slot, entry or lane only, and random loads leave them closed.
   int load_kind [CAPTURES];
   bit level [CHAINS];
 
@@ -210,6 +231,7 @@ module scan_tb;
     case (kind)
       ONES:    return "ones";
       IDLE:    return "idle";
+      OPENING: return "open";
       default: return "even";
     endcase
   endfunction
@@ -233,6 +255,8 @@ module scan_tb;
       if (position >= 1 && position <= LONGEST && mapped[line][position]) begin
         if (kind == IDLE && preset[line][position])
           value[line] = preset_value[line][position];
+        if (kind == OPENING && open_preset[line][position])
+          value[line] = open_value[line][position];
         value[line] = value[line] ^ parity[line][position];
       end
       value[line] = value[line] ^ traced_inverted[line];
@@ -317,6 +341,12 @@ module scan_tb;
       end else begin
         gates_unknown[k]++;
         gate_unknown_captures[gate]++;
+      end
+      if (load_kind[k] == OPENING && justified[gate]) begin
+        if (gate_enable[gate] === 1'b1)
+          justified_open++;
+        else
+          fail($sformatf("justified gate %0s reads %b at capture %0d", gate_name[gate], gate_enable[gate], k + 1));
       end
     end
 
@@ -419,6 +449,11 @@ module scan_tb;
       $display("SCAN CHECK FAIL: %0d clock gates do not fit the bench", gate_count);
       $finish;
     end
+    if (justified_found != justified_count) begin
+      $display("SCAN CHECK FAIL: %0d of %0d justified gates found on the chains", justified_found,
+               justified_count);
+      $finish;
+    end
     longest_traced = 0;
     for (chain = 0; chain < CHAINS; chain++)
       if (traced_length[chain] > longest_traced)
@@ -432,6 +467,7 @@ module scan_tb;
     load_kind[0] = EVEN;
     load_kind[1] = ONES;
     load_kind[2] = IDLE;
+    load_kind[3] = OPENING;
 
     // reset in shift mode
     repeat (RESET_CYCLES)
@@ -553,6 +589,7 @@ module scan_tb;
              gated_flops, total_open, total_closed);
     $display("%0d gated flops decided open and closed, %0d only open, %0d only closed, %0d never", both_flops,
              open_flops, closed_flops, gated_flops - both_flops - open_flops - closed_flops);
+    $display("%0d of %0d justified gates read open at the open load", justified_open, justified_count);
 
     if (errors == 0)
       $display("SCAN CHECK PASS");
