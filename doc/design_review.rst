@@ -399,7 +399,11 @@ second full pass.
        the flop by that gate's enable, and three captures with chosen loads
        move the enables, one of them closing the lanes' engine gates.
      - Scan check on the top-28 and top-29 finals, and its ``gate``
-       corruption (runs/production_test.rst)
+       corruption (runs/production_test.rst). On the top-32 and later
+       finals the three draws opened only 18 of 207 gates, so a fourth
+       capture loads the flops that a search of the top's enable cones
+       finds to open 104 of them: 110 gates seen both ways on the top-35
+       finals
    * - P31
      - The strict antenna check (the kit's deck with a diode counted only
        from the layer that joins it) found 200 markers on the release 1.2
@@ -432,3 +436,28 @@ second full pass.
        found; shift still times the paths at 40 ns.
      - Flat timing on the lane-19 and top-32 finals: pass, func +0.099 ns,
        shift +1.428 ns (runs/antenna_strict.rst)
+   * - P33
+     - The top's ECO timed the buffers that it puts ahead of the early
+       lanes' clock drivers on nets without wires, in one row for all
+       lanes, and its second round did not look at the lane pins again.
+       Routed, those wires made lanes 0, 2 and 3 up to 74 ps later than
+       timed, and the lanes' flat skew rose from 0.360 to 0.442 ns in
+       top-32 (runs/top32_lane_clock_pins.rst).
+     - low
+     - Each lane's buffers stand beside its own driver, and the second
+       round balances the pins again on its extraction.
+     - Run top-34 (replay on top-32's routed database): skew 0.386 ns;
+       release run 1.4 (top-35): skew 0.388 ns and latest lane flop
+       4.953 ns at the slow corner (runs/release_1_4.rst)
+   * - P34
+     - The block's own input pins had no diodes, and its abstract carried
+       no antenna figures, so a chip wire ending at an input would charge
+       the gates behind it unseen by the chip's antenna check.
+     - medium
+     - The top puts a diode beside each input pin that drives a gate
+       before global routing, and the block's abstract gives each signal
+       pin the gate and diffusion area on its net.
+     - Release run 1.4 (top-35): 144 diodes; every input that drives a
+       gate shows at least 2.0154 um2 of diffusion in sdd_top.lef, every
+       output its driver's; the strict antenna check on the GDS
+       (runs/release_1_4.rst). No chip-level check was run with the LEF.

@@ -9,23 +9,26 @@ a spine on the east. The chip sees only ``sdd_top``. The lane's views are
 handed over as well, for hierarchical timing and for checks that read the
 lane alone.
 
-Both levels sign off: the release run 1.2 (lane-17 and top-29), rebuilt
-by make from an empty build folder, gives SIGNOFF PASS at both levels in
-its recorded runs and under the release bars; the README, section What is
-closed and what is open, gives the status of each level and what is left.
+Both levels sign off: the release run 1.4 (lane-21 and top-35, commit
+f5a6bb9), rebuilt by make from an empty build folder, gives SIGNOFF PASS at
+both levels in its recorded runs and under the release bars; the README,
+section What is closed and what is open, gives the status of each level and
+what is left.
 
-Since that release the top puts an antenna diode beside each lane input
+Since the release 1.2 the top puts an antenna diode beside each lane input
 pin and beside each top gate that a lane output drives (1,109 cells), and
 the lane flow reads the SRAM views with gate areas reduced by the macros'
-own metal (runs/antenna_strict.rst). Runs lane-19 and top-32, built so at
-commit 82617bb, sign off at both levels and pass every own check, the
-strict antenna check among them. The pins, outline, floorplan, grid and
-protocols below are unchanged in them. Their figures that differ from those
-below: lane setup +0.099 ns; top setup +0.346 ns and hold +0.052 ns,
-port-register skew 0.389 ns from a mean of 4.532 ns, worst load 276.4 fF,
-BIST-workload power 128.37 mW, static drop 0.678%, and the lanes' latest
-flop 4.959 ns and skew 0.442 ns flat at the slow corner (README, targets
-table).
+own metal (runs/antenna_strict.rst). The release 1.4 adds a diode beside
+each of the block's input pins that drive a gate, gives the block's
+abstract antenna figures (section Antennas at the pins), and balances the
+lanes' clock pins again in the ECO's second round. The pins, outline,
+floorplan, grid and protocols below are unchanged. Figures of top-35 that
+differ from those below: top setup +0.317 ns and hold +0.052 ns,
+port-register skew 0.402 ns from a mean of 4.599 ns, worst load 275.5 fF,
+BIST-workload power 128.36 mW, static drop 0.680%, and the lanes' latest
+flop 4.953 ns and skew 0.388 ns flat at the slow corner (README, targets
+table). Lane-21's final netlist and DEF equal lane-19's, whose setup is
++0.099 ns.
 
 The figures below come from lane run lane-15 (lane-16 and lane-17 of the
 release runs gave the same databases) and top run top-29 of the release
@@ -580,6 +583,27 @@ the top crosses a lane on TopMetal1 in the gaps of 63.6 um between them.
      - x 199.68 um, y 2,420.04 (``u_lane0``), 1,626.66, 833.28 and 39.90 um
        (``u_lane3``), orientation N (runs top-22 to top-29)
 
+Antennas at the pins
+--------------------
+
+Each input of ``sdd_top`` that drives a gate has one ``sg13g2_antennanp``
+beside its pin, inside the core (144 diodes in run top-35; the 26 inputs
+that drive nothing have none). The diodes are placed before global routing,
+so that the router joins each one below the pin's layer. Inside the block,
+each lane input pin and each top gate behind a lane output carries a diode
+as well (664 and 445).
+
+``sdd_top.lef`` gives each signal pin the gate and diffusion area of the
+cells on its net, summed from the kit's cell LEF (``ANTENNAGATEAREA`` under
+``ANTENNAMODEL OXIDE1``, and ``ANTENNADIFFAREA``, without a layer). The
+block's own metal is left out, so the chip's checker counts the chip's wire
+alone. In run top-35 every input that drives a gate shows at least the
+diode's 2.0154 um2 of diffusion, and every output its driver's diffusion
+(0.2992 um2 or more). The lane's figures are written to
+``sdd_lane.antenna`` (pin, gate area, diffusion area, in um2), which the
+top's abstract reads for the lane pins on its nets; the lane's LEF is kept
+as the top's flow reads it, without antenna figures.
+
 Hand-off files
 --------------
 
@@ -596,7 +620,11 @@ since the top reads the lane's views and layout.
      - layout, with the lanes' in the top's and the SRAM macros' in the lane's
      - ``make lane``, ``make top``
    * - ``sdd_lane.lef``, ``sdd_top.lef``
-     - abstract with pins, supply straps and blockages
+     - abstract with pins, supply straps and blockages; ``sdd_top``'s pins
+       carry their antenna gate and diffusion areas
+     - ``make lane``, ``make top``
+   * - ``sdd_lane.antenna``, ``sdd_top.antenna``
+     - each signal pin's gate and diffusion area on its net, in um2
      - ``make lane``, ``make top``
    * - ``sdd_LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing views at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C,
@@ -682,13 +710,6 @@ For runs lane-17 and top-29 these items are open or were not measured:
 - Capture in our scan check runs at 40 ns with zero-delay cells, so it
   shows the captured logic values but not at-speed capture, which only
   sign-off's capture mode times.
-- Antennas at the block's pins: ``sdd_top``'s LEF, like the lane's
-  abstract, is written by write_abstract_lef and carries no antenna
-  figures (no gate area on inputs, no diffusion on outputs), and the block
-  has no diodes at its own pins. A chip wire that ends at one of its inputs
-  charges the gates behind it while the lower metals are etched, and the
-  chip's antenna check cannot see them. Put a diode beside each of the
-  block's inputs, and beside each chip gate that one of its outputs
-  drives, as the top does at its lanes' pins (1,109 diodes in run top-32;
-  the strict antenna check on its GDS finds no marker,
-  runs/antenna_strict.rst).
+- The antenna figures in ``sdd_top.lef`` leave out the block's own metal
+  on each pin's net, and no chip-level antenna check has been run with
+  them.

@@ -528,14 +528,15 @@ What was not run or not checked
 Few open gates on the top-32 and later finals
 ---------------------------------------------
 
-On the top-32 finals and on the finals built at 0da82c6 (top md5
-ecf6af07ce60dfc831eea14ecfc0b51d, lane md5 5b8cad61 as lane-15) the three
+On the top-32 finals and on the lane-21 and top-35 finals of the release
+run 1.4 (commit f5a6bb9, top md5 ecf6af07ce60dfc831eea14ecfc0b51d, lane
+md5 5b8cad61 as lane-15) the three
 captures opened 9, 12 and 10 of the 207 gates, against 45, 74 and 9 on
 top-28 and top-29, and only 15 gates were seen both ways instead of 81. The
 lane netlist and the check were the same, so we looked at the load first.
 
 We read every mapped flop's Q 2 ns before the first two capture edges of the
-0da82c6 finals and compared it with the value that the load meant to give
+top-35 finals and compared it with the value that the load meant to give
 that flop. Every flop held its value, so the trace, the parities and the
 load are right:
 
@@ -618,7 +619,7 @@ load is even but for those flops, and the bench fails if a justified gate
 does not read open at the fourth capture. The first three captures draw the
 same loads as before and repeat their figures exactly.
 
-On the 0da82c6 finals the search takes about 40 s and sets 395 flops,
+On the top-35 finals the search takes about 40 s and sets 395 flops,
 which justify 104 of the 203 top gates:
 
 .. list-table::
@@ -698,3 +699,8 @@ Not checked:
 - The lane's only gate, the engine gate, is left to the idle load. The
   search reads the top netlist alone.
 - The ``swap`` and ``break`` corruptions were not run with four captures.
+- No bad input was run in which a justified gate reads closed at the open
+  load, so that judgement has not been seen failing.
+- The release run 1.4 made the three-capture check of commit f5a6bb9; the
+  four-capture check ran on its finals afterwards, at commit 9fd3d2b,
+  whose scripts equal those of the commit that added this section.

@@ -132,3 +132,9 @@ top-32,sdd_top,signoff,0.346,0.00,0.052,0,0,31868,668996,26.4,"recorded run SIGN
 lane-20,sdd_lane,signoff,0.099,0.00,0.062,0,0,52589,732586,52.5,"release 1.3 run from an empty build folder (3da507c): final netlist, DEF and SPEF equal to lane-19's (SPEF but for its date); databases differ only in the SRAM LEF copies' random file names; recorded run SIGNOFF PASS (29 checks), release run SIGNOFF PASS (30 checks)"
 top-33,sdd_top,signoff,0.346,0.00,0.052,0,0,31868,668996,26.4,"release 1.3 run from an empty build folder (3da507c): every database but the clock stage's (11 bytes, not traced) equal to top-32's, netlist and DEF too; recorded run SIGNOFF PASS (30 checks), release run SIGNOFF PASS (31 checks); own checks in the run: every step passes, the strict antenna check with 0 markers and flat timing func +0.099 ns; whole command 138 minutes"
 top-34,sdd_top,5_eco2,0.347,0.00,0.054,0,0,178938,669016,26.4,"replay of f5a6bb9's ECO on top-32's routed database at 4 threads in a scratch build, not signed off: lane pins 1.748 to 1.807 ns (top-32 1.717 to 1.840), flat lane skew 0.386 ns and latest lane flop 4.933 ns at the slow corner (top-32 0.442 and 4.959 ns) by scripts/check_targets.tcl; runs/top32_lane_clock_pins.rst"
+lane-21,sdd_lane,signoff,0.099,0.00,0.062,0,0,52589,732586,52.5,"release 1.4 run from an empty build folder (f5a6bb9): final netlist and DEF equal to lane-19's; SRAM LEF copies under fixed names; recorded run SIGNOFF PASS (29 checks), release run SIGNOFF PASS (30 checks)"
+top-35,sdd_top,5_groute,-0.285,-0.29,not read,0,not run,31629,664170,26.2,"release 1.4 run (f5a6bb9) on lane-21: 144 diodes beside the block's input pins, 664 beside the lane inputs and 445 beside top gates behind lane outputs before global routing; antenna repair 37 diodes (top-32: 58)"
+top-35,sdd_top,5_route,-1.056,-1.68,not read,0,0,178981,664480,26.2,"0 violations after two antenna rounds"
+top-35,sdd_top,5_eco,0.309,0.00,not read,0,0,179014,669579,26.4,"lane clock-pin buffers beside each lane's driver (12 cells); 0 violations after one antenna round"
+top-35,sdd_top,5_eco2,0.319,0.00,not read,0,0,179029,669722,26.4,"lane pins balanced again on the second extraction (1 cell, lane pins 1.766 to 1.831 ns); 0 violations after one antenna round"
+top-35,sdd_top,signoff,0.317,0.00,0.052,0,0,31985,669722,26.4,"release 1.4 run from an empty build folder (f5a6bb9), 139 minutes: recorded run SIGNOFF PASS (30 checks), release run SIGNOFF PASS (31 checks); port skew 0.402 ns (mean 4.599 ns); worst load 275.5 fF; power 128.36 mW (BIST workload); drop 0.680%; lanes flat 4.953 ns latest, 0.388 ns skew; own checks pass, strict antenna check 0 markers; trst_n to tdo_en recovery +0.583 ns (top-32 +1.428)"
