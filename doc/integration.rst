@@ -654,8 +654,8 @@ since the top reads the lane's views and layout.
 The folders are ``build/sdd_lane/handoff`` and ``build/sdd_top/handoff``.
 ``make all`` makes both, and ``make signoff`` rebuilds both levels and runs
 the whole sign-off and our own checks on the final netlists. The hand-off
-folders of runs lane-16 and top-26, and of runs lane-17 and top-29, hold
-every file of the table that ``make lane`` and ``make top`` write. Each
+folders of runs lane-16 and top-26, of runs lane-17 and top-29, and of
+runs lane-21 and top-35, hold every file of the table that ``make lane`` and ``make top`` write. Each
 timing view is written in an OpenROAD session of its own with only its
 corner loaded, so that the fast view carries the fast clock-to-output
 delays (the lane's rising-edge outputs start at 1.50 ns in the fast view
