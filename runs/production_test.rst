@@ -698,9 +698,82 @@ Not checked:
   were seen only open. The search aims gates open, never closed.
 - The lane's only gate, the engine gate, is left to the idle load. The
   search reads the top netlist alone.
-- The ``swap`` and ``break`` corruptions were not run with four captures.
-- No bad input was run in which a justified gate reads closed at the open
-  load, so that judgement has not been seen failing.
 - The release run 1.4 made the three-capture check of commit f5a6bb9; the
   four-capture check ran on its finals afterwards, at commit 9fd3d2b,
   whose scripts equal those of the commit that added this section.
+
+Corruptions with four captures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We added an ``open`` corruption that ties low the GATE input of the
+justified top gate with the most chained flops, so that the gate reads
+closed at the open load while the chains and the shift clock stay intact.
+It is applied after the open-load search, which must see the intact enable
+to justify the gate. On the corrupted netlist the search would find a
+constant enable, drop the gate, and leave the bench nothing to judge.
+
+The three corruptions ran side by side on the top-35 and lane-21 finals
+(md5 ecf6af07 and 5b8cad61), with this section's script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corruption
+     - What it does
+     - Result
+     - Errors
+     - Time
+   * - ``swap``
+     - exchanges the scan inputs of two top flops on chains 3 and 4
+     - ``SCAN CHECK FAIL: 3 errors``
+     - chains 3 and 4 end at each other's scan input and are not mapped,
+       chain lengths 0 to 679 differ by more than 5%
+     - 1,952 s
+   * - ``break``
+     - ties low the scan input of ``u_band_writer.entry_data[1][17]`` on
+       lane chain 7
+     - ``SCAN CHECK FAIL: 2 errors``
+     - chain 7 traced to 0 flops, chain lengths 0 to 679 differ by more
+       than 5%
+     - 1,896 s
+   * - ``open``
+     - ties low the enable of ``u_labeler.u_update.u_job_gate`` (192
+       chained flops)
+     - ``SCAN CHECK FAIL: 1 errors``
+     - the job gate reads 0 at capture 4, 103 of 104 justified gates read
+       open
+     - 1,919 s
+
+.. code-block:: text
+
+   swap
+   ERROR chain 3
+   ERROR chain 4
+   ERROR chain lengths 0 to 679 differ by more than 5%
+   7 of 7 justified gates read open at the open load
+   SCAN CHECK FAIL: 3 errors
+
+   break
+   7          171     0   171        5        0  lane u_lane0 scan_out[7] tied to 1'b0
+   ERROR chain 7
+   ERROR chain lengths 0 to 679 differ by more than 5%
+   104 of 104 justified gates read open at the open load
+   SCAN CHECK FAIL: 2 errors
+
+   open
+   ERROR justified gate u_labeler.u_update.u_job_gate.u_cell reads 0 at capture 4
+   103 of 104 justified gates read open at the open load
+   SCAN CHECK FAIL: 1 errors
+
+The ``open`` run gives only the new judgement. The job gate's flops hold
+at every capture, as a closed gate asks, so no gate or capture miss is
+counted, and all 32 chains pass their capture and flush checks. The job
+gate was open at all four plain captures and now reads closed at each, so
+each capture sees one gate fewer open than the plain run (8, 11, 9 and 108
+against 9, 12, 10 and 109).
+
+The ``swap`` run's search justifies only 7 gates, because the flops of the
+two unmapped chains count as unknown and many enable cones need them. Its
+fourth capture therefore judges little, and the run fails on the trace
+alone. The ``break`` run loses only chain 7, and its search still
+justifies 104 of 199 gates.

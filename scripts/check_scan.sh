@@ -8,14 +8,14 @@ source tests/gate/gate_sim.sh
 # A third argument corrupts the copied netlists to show that the check fails: swap exchanges
 # the scan inputs of two top flops on chains 3 and 4, break ties the scan input of one lane
 # flop on chain 7 low, gate stops the capture edge of the top's busiest clock gate while its
-# enable reads high.
+# enable reads high, open ties low the enable of the justified top gate with the most flops.
 top_netlist=${1:-build/sdd_top/final.v}
 lane_netlist=${2:-build/sdd_lane/final.v}
 corruption=${3:-none}
 case $corruption in
   none) work=$PWD/build/gate/scan ;;
-  swap | break | gate) work=$PWD/build/gate/scan_$corruption ;;
-  *) gate_fail "unknown corruption $corruption, expected swap, break or gate" ;;
+  swap | break | gate | open) work=$PWD/build/gate/scan_$corruption ;;
+  *) gate_fail "unknown corruption $corruption, expected swap, break, gate or open" ;;
 esac
 
 gate_require "$top_netlist" "$lane_netlist" $cell_models $sram_wrappers "$sram_core"
@@ -428,6 +428,32 @@ gate_stall() {
   echo "$check: clock gate $2 in $netlist has its enable tied high and its clock only in shift"
 }
 
+# gate_close NETLIST GATE
+# Ties the GATE input of a clock gate low, so that it stays closed at every capture but
+# still passes the shift clock through SCE.
+gate_close() {
+  local netlist=$1
+  awk -v gate="$2" '
+    function bare(text) {
+      gsub(/^[ \t]+|[ \t]+$/, "", text)
+      sub(/^\\/, "", text)
+      return text
+    }
+    $1 ~ /^sg13g2_/ { instance = bare($2) }
+    instance == gate && (at = index($0, ".GATE(")) {
+      at += 6
+      net = substr($0, at, index(substr($0, at), ")") - 1)
+      $0 = substr($0, 1, at - 1) "1'"'"'b0" substr($0, at + length(net))
+      changed++
+    }
+    /;[ \t]*$/ { instance = "" }
+    { print }
+    END { if (changed != 1) exit 1 }
+  ' "$netlist" > "$netlist.corrupt" || gate_fail "could not close clock gate $2 in $netlist"
+  mv "$netlist.corrupt" "$netlist"
+  echo "$check: clock gate $2 in $netlist has its enable tied low"
+}
+
 pick() {
   awk -v side="$1" -v chain="$2" -v position="$3" \
     '$1 == side && $2 == chain && $3 == position {print $4}' "$work/elements.txt"
@@ -439,9 +465,24 @@ busiest_gate() {
     "$work/elements.txt"
 }
 
+# The justified top gate with the most chained flops.
+busiest_justified_gate() {
+  awk '
+    FNR == NR {
+      if (sub(/^justified_name\[[0-9]+\] = "/, "")) {
+        sub(/";$/, "")
+        justified[$0] = 1
+      }
+      next
+    }
+    $1 == "top" && ($5 in justified) && ++count[$5] > most {most = count[$5]; gate = $5}
+    END {print gate}
+  ' "$work/capture_open.vh" "$work/elements.txt"
+}
+
 trace_status=0
 scan_trace "$work/lane.v" "$work/top.v" || trace_status=$?
-if [ "$corruption" != none ]; then
+if [ "$corruption" != none ] && [ "$corruption" != open ]; then
   [ "$trace_status" -eq 0 ] || gate_fail "the netlists do not trace before the corruption"
   case $corruption in
     swap) scan_rewire "$work/top.v" "$(pick top 3 20)" "$(pick top 4 20)" ;;
@@ -509,6 +550,12 @@ python3 scripts/scan_open_load.py "$work/top.v" "$kit/sg13g2_stdcell/lib/sg13g2_
   "$work/capture_map.txt" "$work/capture_open.vh" rst_n=1 test_mode=1 scan_en=0 m_rec_tready=1 \
   s_range_tvalid=0 s_model_tvalid=0 hsel=0 hready=1 tck=0 trst_n=0 ||
   gate_fail "open load search failed"
+
+# The open corruption comes after the search, which must see the intact enable to justify the gate.
+if [ "$corruption" = open ]; then
+  [ "$trace_status" -eq 0 ] || gate_fail "the netlists do not trace before the corruption"
+  gate_close "$work/top.v" "$(busiest_justified_gate)"
+fi
 
 # SIMULATION
 sram_fill
