@@ -461,3 +461,15 @@ second full pass.
        gate shows at least 2.0154 um2 of diffusion in sdd_top.lef, every
        output its driver's; the strict antenna check on the GDS
        (runs/release_1_4.rst). No chip-level check was run with the LEF.
+   * - P35
+     - The flow holds ``trst_n`` low, so its 2.6 mm net from the south edge
+       to the TAP reached the ECO unbuffered, and repair there hung a
+       single-strength buffer and five levels of ``sg13g2_buf_1`` on it.
+       Recovery at ``tdo_en``, clocked by tck's falling edge, fell to
+       +0.583 ns in top-35 (top-32: +1.428 ns).
+     - low
+     - The ECO plans the tree before repair: four repeaters from the pin, a
+       root, two middle buffers and 16 leaf buffers over groups of at most
+       eight flops.
+     - Run top-36 (replay on top-35's routed database): recovery
+       +3.021 ns (runs/top36_test_reset_tree.rst)

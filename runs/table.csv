@@ -138,3 +138,6 @@ top-35,sdd_top,5_route,-1.056,-1.68,not read,0,0,178981,664480,26.2,"0 violation
 top-35,sdd_top,5_eco,0.309,0.00,not read,0,0,179014,669579,26.4,"lane clock-pin buffers beside each lane's driver (12 cells); 0 violations after one antenna round"
 top-35,sdd_top,5_eco2,0.319,0.00,not read,0,0,179029,669722,26.4,"lane pins balanced again on the second extraction (1 cell, lane pins 1.766 to 1.831 ns); 0 violations after one antenna round"
 top-35,sdd_top,signoff,0.317,0.00,0.052,0,0,31985,669722,26.4,"release 1.4 run from an empty build folder (f5a6bb9), 139 minutes: recorded run SIGNOFF PASS (30 checks), release run SIGNOFF PASS (31 checks); port skew 0.402 ns (mean 4.599 ns); worst load 275.5 fF; power 128.36 mW (BIST workload); drop 0.680%; lanes flat 4.953 ns latest, 0.388 ns skew; own checks pass, strict antenna check 0 markers; trst_n to tdo_en recovery +0.583 ns (top-32 +1.428)"
+top-36,sdd_top,5_eco,0.310,0.00,not read,0,0,178995,669722,26.4,"replay of the ECO on top-35's routed database with the planned trst_n tree (23 cells; repair added 15 buffers against 34)"
+top-36,sdd_top,5_eco2,0.324,0.00,not read,0,0,179012,669873,26.4,"second round as in top-35; 0 violations after one antenna round"
+top-36,sdd_top,signoff,0.323,0.00,0.030,0,0,179012,669873,26.4,"signoff --only timing,clocks,electrical: pass; trst_n to tdo_en recovery +3.021 ns (top-35 +0.583); port skew 0.403 ns; rest of sign-off and own checks not run"

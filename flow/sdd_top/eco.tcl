@@ -514,6 +514,120 @@ proc trim_early_port_registers {tag} {
   puts "$tag port registers trimmed with $added cells"
 }
 
+# TEST RESET TREE
+# The flow holds trst_n low, so its net reaches the ECO unbuffered: a
+# port on the south edge and 102 TAP and tck-crossing flops in the spine's
+# north end, 2.6 mm away. Repair then hung single-strength buffers on that
+# wire, and recovery at tdo_en, clocked by tck's falling edge, kept
+# +0.583 ns (run top-35). The tree is planned here: repeaters from the pin,
+# then a root, a middle level and leaf buffers over groups of at most
+# eight flops, the kit's fanout limit.
+proc split_by_position {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set x_spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_spread [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$x_spread > $y_spread ? 0 : 1}]
+  set sorted [lsort -real -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_position [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_position [lrange $sorted $half end] $limit]]
+}
+
+proc centre_of {items} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+proc tree_buffer {name master location input loads} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  lassign $location x y
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  foreach term $loads {
+    $term disconnect
+    $term connect $net
+  }
+  return $inst
+}
+
+proc plan_test_reset_tree {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set port_net [$block findNet trst_n]
+  if {[$block findInst trst_root] ne "NULL"} {
+    error "trst_n already has a planned tree"
+  }
+
+  # Flops by position; diodes stay on the port's net
+  set flops {}
+  foreach term [$port_net getITerms] {
+    if {[$term isOutputSignal]} {
+      error "trst_n is driven by [[$term getInst] getName]"
+    }
+    if {[[[$term getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      continue
+    }
+    lassign [$term getAvgXY] ok x y
+    lappend flops [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $term]
+  }
+  if {[llength $flops] < 64} {
+    error "trst_n reaches [llength $flops] flops, expected the TAP's and the tck crossing's"
+  }
+
+  # Leaves, middle level and root, built from a net that the repeaters
+  # later empty
+  set root_net [odb::dbNet_create $block trst_trunk_end_net]
+  set leaves {}
+  set index 0
+  foreach group [split_by_position $flops 8] {
+    set leaf [tree_buffer trst_leaf_$index sg13g2_buf_2 [centre_of $group] $root_net \
+      [lmap item $group {lindex $item 2}]]
+    lassign [[$leaf findITerm A] getAvgXY] ok x y
+    lappend leaves [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$leaf findITerm A]]
+    incr index
+  }
+  set middles {}
+  set index 0
+  foreach group [split_by_position $leaves 8] {
+    set middle [tree_buffer trst_middle_$index sg13g2_buf_4 [centre_of $group] $root_net \
+      [lmap item $group {lindex $item 2}]]
+    lappend middles [$middle findITerm A]
+    incr index
+  }
+  set root_location [centre_of $flops]
+  set root [tree_buffer trst_root sg13g2_buf_8 $root_location $root_net $middles]
+
+  # Repeaters from the pin, about 0.7 mm apart
+  set pin_box [[lindex [[$block findBTerm trst_n] getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  lassign $root_location root_x root_y
+  set length [expr {abs($root_x - $pin_x) + abs($root_y - $pin_y)}]
+  set count [expr {max(1, int(ceil($length / 700.0)))}]
+  set load [$root findITerm A]
+  for {set step [expr {$count - 1}]} {$step >= 0} {incr step -1} {
+    set fraction [expr {double($step) / $count}]
+    set x [expr {$pin_x + $fraction * ($root_x - $pin_x)}]
+    set y [expr {max($pin_y + 10.0, $pin_y + $fraction * ($root_y - $pin_y))}]
+    set repeater [tree_buffer trst_repeater_$step sg13g2_buf_8 [list $x $y] $port_net [list $load]]
+    set load [$repeater findITerm A]
+  }
+  odb::dbNet_destroy $root_net
+  global_connect
+  puts "ECO trst_n tree: [llength $flops] flops, [llength $leaves] leaves, [llength $middles] middle buffers, $count repeaters over [format %.0f $length] um"
+}
+
 proc eco_edits {} {
   split_clock_fanout
   delay_lane_scan_inputs
@@ -521,6 +635,7 @@ proc eco_edits {} {
   # trst_n is held low in the flow's constraints, so repair never buffered
   # its 102 loads, which shift, capture and tap time live.
   unset_case_analysis [get_ports trst_n]
+  plan_test_reset_tree
 
   balance_lane_pins eco
 
