@@ -8,14 +8,15 @@ source tests/gate/gate_sim.sh
 # A third argument corrupts the copied netlists to show that the check fails: swap exchanges
 # the scan inputs of two top flops on chains 3 and 4, break ties the scan input of one lane
 # flop on chain 7 low, gate stops the capture edge of the top's busiest clock gate while its
-# enable reads high, open ties low the enable of the justified top gate with the most flops.
+# enable reads high, open ties low the enable of the justified top gate with the most flops,
+# close ties high the enable of the top gate with the most flops that the reverse load closes.
 top_netlist=${1:-build/sdd_top/final.v}
 lane_netlist=${2:-build/sdd_lane/final.v}
 corruption=${3:-none}
 case $corruption in
   none) work=$PWD/build/gate/scan ;;
-  swap | break | gate | open) work=$PWD/build/gate/scan_$corruption ;;
-  *) gate_fail "unknown corruption $corruption, expected swap, break, gate or open" ;;
+  swap | break | gate | open | close) work=$PWD/build/gate/scan_$corruption ;;
+  *) gate_fail "unknown corruption $corruption, expected swap, break, gate, open or close" ;;
 esac
 
 gate_require "$top_netlist" "$lane_netlist" $cell_models $sram_wrappers "$sram_core"
@@ -428,12 +429,12 @@ gate_stall() {
   echo "$check: clock gate $2 in $netlist has its enable tied high and its clock only in shift"
 }
 
-# gate_close NETLIST GATE
-# Ties the GATE input of a clock gate low, so that it stays closed at every capture but
-# still passes the shift clock through SCE.
-gate_close() {
+# gate_tie NETLIST GATE VALUE
+# Ties the GATE input of a clock gate to 0 or 1, so that it stays closed or open at every
+# capture and still passes the shift clock through SCE.
+gate_tie() {
   local netlist=$1
-  awk -v gate="$2" '
+  awk -v gate="$2" -v value="$3" '
     function bare(text) {
       gsub(/^[ \t]+|[ \t]+$/, "", text)
       sub(/^\\/, "", text)
@@ -443,15 +444,15 @@ gate_close() {
     instance == gate && (at = index($0, ".GATE(")) {
       at += 6
       net = substr($0, at, index(substr($0, at), ")") - 1)
-      $0 = substr($0, 1, at - 1) "1'"'"'b0" substr($0, at + length(net))
+      $0 = substr($0, 1, at - 1) "1'"'"'b" value substr($0, at + length(net))
       changed++
     }
     /;[ \t]*$/ { instance = "" }
     { print }
     END { if (changed != 1) exit 1 }
-  ' "$netlist" > "$netlist.corrupt" || gate_fail "could not close clock gate $2 in $netlist"
+  ' "$netlist" > "$netlist.corrupt" || gate_fail "could not tie clock gate $2 in $netlist"
   mv "$netlist.corrupt" "$netlist"
-  echo "$check: clock gate $2 in $netlist has its enable tied low"
+  echo "$check: clock gate $2 in $netlist has its enable tied to $3"
 }
 
 pick() {
@@ -480,9 +481,31 @@ busiest_justified_gate() {
   ' "$work/capture_open.vh" "$work/elements.txt"
 }
 
+# The top gate with the most chained flops that the reverse load justifies closed.
+busiest_reversed_gate() {
+  awk '
+    FNR == NR {
+      if (match($0, /^reversed_name\[[0-9]+\] = "/)) {
+        name = substr($0, RLENGTH + 1)
+        sub(/";$/, "", name)
+        number = $1
+        gsub(/[^0-9]/, "", number)
+        named[number] = name
+      } else if (match($0, /^reversed_state\[[0-9]+\] = 0;/)) {
+        number = $1
+        gsub(/[^0-9]/, "", number)
+        closed[named[number]] = 1
+      }
+      next
+    }
+    $1 == "top" && ($5 in closed) && ++count[$5] > most {most = count[$5]; gate = $5}
+    END {print gate}
+  ' "$work/capture_open.vh" "$work/elements.txt"
+}
+
 trace_status=0
 scan_trace "$work/lane.v" "$work/top.v" || trace_status=$?
-if [ "$corruption" != none ] && [ "$corruption" != open ]; then
+if [ "$corruption" = swap ] || [ "$corruption" = break ] || [ "$corruption" = gate ]; then
   [ "$trace_status" -eq 0 ] || gate_fail "the netlists do not trace before the corruption"
   case $corruption in
     swap) scan_rewire "$work/top.v" "$(pick top 3 20)" "$(pick top 4 20)" ;;
@@ -542,19 +565,30 @@ lanes=$(awk '$1 == "sdd_lane"' "$work/top.v" | wc -l)
 [ "$presets" -eq $(( 5 * lanes )) ] ||
   gate_fail "found $presets of the $(( 5 * lanes )) engine idle flops of $lanes lanes on the chains"
 
-# OPEN LOAD
-# The fourth load sets the flops that open as many of the top's clock gates as
-# one load can. The bench holds these ports at the capture.
+# OPEN AND REVERSE LOADS
+# The fourth load sets the flops that open as many clock gates as one load can, the fifth
+# opens those that the fourth could not and closes those that it opened. The search reads
+# the lane netlist too, so lane outputs are known. The bench holds these ports at the
+# captures, and m_rec_tready low at the fifth.
 command -v python3 > /dev/null || gate_fail "python3 is not installed"
-python3 scripts/scan_open_load.py "$work/top.v" "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib" \
-  "$work/capture_map.txt" "$work/capture_open.vh" rst_n=1 test_mode=1 scan_en=0 m_rec_tready=1 \
-  s_range_tvalid=0 s_model_tvalid=0 hsel=0 hready=1 tck=0 trst_n=0 ||
+python3 scripts/scan_open_load.py "$work/top.v" "$work/lane.v" \
+  "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib" "$work/capture_map.txt" "$work/capture_open.vh" \
+  rst_n=1 test_mode=1 scan_en=0 m_rec_tready=1 s_range_tvalid=0 s_model_tvalid=0 hsel=0 hready=1 tck=0 \
+  trst_n=0 reverse m_rec_tready=0 ||
   gate_fail "open load search failed"
 
-# The open corruption comes after the search, which must see the intact enable to justify the gate.
-if [ "$corruption" = open ]; then
+# The open and close corruptions come after the search, which must see the intact enable.
+if [ "$corruption" = open ] || [ "$corruption" = close ]; then
   [ "$trace_status" -eq 0 ] || gate_fail "the netlists do not trace before the corruption"
-  gate_close "$work/top.v" "$(busiest_justified_gate)"
+  if [ "$corruption" = open ]; then
+    gate=$(busiest_justified_gate)
+    value=0
+  else
+    gate=$(busiest_reversed_gate)
+    value=1
+  fi
+  [ -n "$gate" ] || gate_fail "no gate for the $corruption corruption"
+  gate_tie "$work/top.v" "$gate" "$value"
 fi
 
 # SIMULATION

@@ -6,6 +6,7 @@ import sys
 ENUMERATE_LIMIT = 16
 SAMPLES = 1 << 14
 PASSES = 20
+TOP = ""
 
 
 class Rail:
@@ -71,46 +72,45 @@ def python_expression(function):
 
 
 # NETLIST
-def read_netlist(path, library):
-    cells = {}
-    driver = {}
-    alias = {}
-    text = open(path).read()
-    text = re.sub(r"//[^\n]*", "", text)
-    for statement in text.split(";"):
-        statement = statement.strip()
-        match = re.match(r"assign\s+(.*?)=(.*)$", statement, re.S)
-        if match:
-            alias[bare(match.group(1))] = bare(match.group(2))
-            continue
-        match = re.match(r"(sg13g2_\w+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, re.S)
-        if not match:
-            continue
-        kind = match.group(1)
-        instance = bare(match.group(2))
-        pins = {}
-        for pin in re.finditer(r"\.(\w+)\s*\(([^()]*)\)", match.group(3)):
-            pins[pin.group(1)] = bare(pin.group(2))
-        cells[instance] = (kind, pins)
-        for pin, net in pins.items():
-            if kind in library and pin in library[kind]["outputs"]:
-                driver[net] = (instance, pin)
-    return cells, driver, alias
-
-
-# CONE EVALUATION
-class Cone:
-    def __init__(self, net, cells, driver, alias, library, chained, ports):
-        self.ports = ports
-        self.cells = cells
-        self.driver = driver
-        self.alias = alias
-        self.library = library
-        self.chained = chained
-        self.order = []
-        self.leaves = {}
-        self.flops = []
-        self.root = self.visit(net, set())
+class Module:
+    def __init__(self, path, library, lane_name=None):
+        self.cells = {}
+        self.driver = {}
+        self.alias = {}
+        self.inputs = set()
+        self.outputs = set()
+        self.lanes = {}
+        text = open(path).read()
+        text = re.sub(r"//[^\n]*", "", text)
+        for statement in text.split(";"):
+            statement = statement.strip()
+            match = re.match(r"(input|output)\s+(\[(\d+):0\]\s*)?(\S+)$", statement)
+            if match:
+                width = int(match.group(3)) + 1 if match.group(2) else 0
+                bits = [match.group(4)] if width == 0 else ["%s[%d]" % (match.group(4), k) for k in range(width)]
+                (self.inputs if match.group(1) == "input" else self.outputs).update(bits)
+                continue
+            match = re.match(r"assign\s+(.*?)=(.*)$", statement, re.S)
+            if match:
+                self.alias[bare(match.group(1))] = bare(match.group(2))
+                continue
+            match = re.match(r"(sg13g2_\w+|%s)\s+(\\\S+|\S+)\s*\((.*)\)\s*$" % (lane_name or "sg13g2_\\w+"),
+                             statement, re.S)
+            if not match:
+                continue
+            kind = match.group(1)
+            instance = bare(match.group(2))
+            pins = {}
+            for pin in re.finditer(r"\.(\w+)\s*\(([^()]*)\)", match.group(3)):
+                pins[pin.group(1)] = pin.group(2)
+            if kind == lane_name:
+                self.lanes[instance] = pins
+                continue
+            pins = {name: bare(net) for name, net in pins.items()}
+            self.cells[instance] = (kind, pins)
+            for pin, net in pins.items():
+                if kind in library and pin in library[kind]["outputs"]:
+                    self.driver[net] = (instance, pin)
 
     def resolve(self, net):
         for _ in range(100):
@@ -119,53 +119,109 @@ class Cone:
             net = self.alias[net]
         return net
 
-    def visit(self, net, seen):
-        net = self.resolve(net)
-        if net in seen:
-            return net
-        seen.add(net)
-        if net in ("1'b0", "1'b1") or net not in self.driver:
-            self.leaves[net] = None
-            return net
-        instance, pin = self.driver[net]
-        kind, pins = self.cells[instance]
-        cell = self.library[kind]
-        if cell["sequential"]:
-            if instance in self.chained and pin in ("Q", "Q_N"):
-                self.leaves[net] = (instance, pin == "Q_N")
-                if instance not in self.flops:
-                    self.flops.append(instance)
+
+# LANE PORTS
+# Each lane instance pin is split into bits, so that a top net driven by a lane
+# output leads into that lane and a lane input leads back out to the top net.
+def join_lanes(top, lane):
+    width = {}
+    for bit in lane.inputs | lane.outputs:
+        name = bit.split("[")[0]
+        width[name] = max(width.get(name, 0), int(bit[len(name) + 1:-1]) + 1 if "[" in bit else 0)
+    lane_output = {}
+    lane_input = {}
+    for instance, pins in top.lanes.items():
+        for pin, value in pins.items():
+            value = value.strip()
+            if value.startswith("{"):
+                nets = [bare(net) for net in value.strip("{}").split(",")]
+                bits = ["%s[%d]" % (pin, len(nets) - 1 - k) for k in range(len(nets))]
+            elif width.get(pin, 0) > 0:
+                nets = ["%s[%d]" % (bare(value), k) for k in range(width[pin])]
+                bits = ["%s[%d]" % (pin, k) for k in range(width[pin])]
             else:
-                self.leaves[net] = None
-            return net
+                nets = [bare(value)]
+                bits = [pin]
+            for net, bit in zip(nets, bits):
+                if bit in lane.outputs:
+                    lane_output[top.resolve(net)] = (instance, bit)
+                else:
+                    lane_input[instance, bit] = net
+    return lane_output, lane_input
+
+
+# CONE EVALUATION
+# Nets and flops are named by scope and name, the scope being the lane instance
+# or empty for the top.
+class Cone:
+    def __init__(self, scope, net, design, chained, ports):
+        self.design = design
+        self.chained = chained
+        self.ports = ports
+        self.order = []
+        self.leaves = {}
+        self.flops = []
+        self.root = self.visit(scope, net, set())
+
+    def visit(self, scope, net, seen):
+        top, lane, library, lane_output, lane_input = self.design
+        module = top if scope == TOP else lane
+        net = module.resolve(net)
+        if scope == TOP and net in lane_output and net not in module.driver:
+            scope, net = lane_output[net]
+            module = lane
+            net = module.resolve(net)
+        if scope != TOP and net in lane.inputs and net not in module.driver:
+            return self.visit(TOP, lane_input.get((scope, net), "unconnected"), seen)
+        key = (scope, net)
+        if key in seen:
+            return key
+        seen.add(key)
+        if net in ("1'b0", "1'b1") or net not in module.driver:
+            self.leaves[key] = None
+            return key
+        instance, pin = module.driver[net]
+        kind, pins = module.cells[instance]
+        cell = library[kind]
+        if cell["sequential"]:
+            flop = (scope, instance)
+            if flop in self.chained and pin in ("Q", "Q_N"):
+                self.leaves[key] = (flop, pin == "Q_N")
+                if flop not in self.flops:
+                    self.flops.append(flop)
+            else:
+                self.leaves[key] = None
+            return key
         function = cell["outputs"].get(pin)
         inputs = {}
         for name in re.findall(r"[A-Za-z_]\w*", function or ""):
-            inputs[name] = self.visit(pins.get(name, "unconnected"), seen)
-        self.order.append((net, function, inputs))
-        return net
+            inputs[name] = self.visit(scope, pins.get(name, "unconnected"), seen)
+        self.order.append((key, function, inputs))
+        return key
 
     def evaluate(self, values, width):
         """values maps a flop to a Rail, width is the number of patterns."""
         full = (1 << width) - 1
         signal = {}
-        for net, leaf in self.leaves.items():
-            if net == "1'b1" or self.ports.get(net) == 1:
-                signal[net] = Rail(full, 0)
-            elif net == "1'b0" or self.ports.get(net) == 0:
-                signal[net] = Rail(0, full)
+        for key, leaf in self.leaves.items():
+            scope, net = key
+            port = self.ports.get(net) if scope == TOP else None
+            if net == "1'b1" or port == 1:
+                signal[key] = Rail(full, 0)
+            elif net == "1'b0" or port == 0:
+                signal[key] = Rail(0, full)
             elif leaf is None or leaf[0] not in values:
-                signal[net] = Rail(0, 0)
+                signal[key] = Rail(0, 0)
             else:
-                signal[net] = ~values[leaf[0]] if leaf[1] else values[leaf[0]]
-        for net, function, inputs in self.order:
+                signal[key] = ~values[leaf[0]] if leaf[1] else values[leaf[0]]
+        for key, function, inputs in self.order:
             if function is None:
-                signal[net] = Rail(0, 0)
+                signal[key] = Rail(0, 0)
                 continue
             scope = {name: signal[source] for name, source in inputs.items()}
             scope["TRUE"] = Rail(full, 0)
             scope["FALSE"] = Rail(0, full)
-            signal[net] = eval(python_expression(function), {}, scope)
+            signal[key] = eval(python_expression(function), {}, scope)
         return signal[self.root]
 
 
@@ -174,11 +230,15 @@ def constant(value, width):
     return Rail(full, 0) if value else Rail(0, full)
 
 
-def justify(cone, fixed, generator):
+def surely(rail, state):
+    return rail.one if state else rail.zero
+
+
+def justify(cone, fixed, generator, state):
     free = [flop for flop in cone.flops if flop not in fixed]
     values = {flop: constant(fixed[flop], 1) for flop in cone.flops if flop in fixed}
     if not free:
-        return {} if cone.evaluate(values, 1).one & 1 else None
+        return {} if surely(cone.evaluate(values, 1), state) & 1 else None
 
     # every pattern for a small cone, random ones for a large cone
     if len(free) <= ENUMERATE_LIMIT:
@@ -195,7 +255,7 @@ def justify(cone, fixed, generator):
             if pattern >> bit & 1:
                 one |= 1 << index
         wide[flop] = Rail(one, full & ~one)
-    found = cone.evaluate(wide, width).one
+    found = surely(cone.evaluate(wide, width), state)
     if found == 0:
         return None
     choices = [index for index in range(width) if found >> index & 1]
@@ -206,73 +266,129 @@ def justify(cone, fixed, generator):
     for flop in free:
         trial = dict(values)
         trial.update({other: constant(value, 1) for other, value in chosen.items() if other != flop})
-        if cone.evaluate(trial, 1).one & 1:
+        if surely(cone.evaluate(trial, 1), state) & 1:
             del chosen[flop]
     return chosen
 
 
-# scan_open_load.py TOP_NETLIST LIBERTY CAPTURE_MAP OUTPUT [PORT=VALUE ...]
-# Ports named on the command line hold that value at the capture. Every other
-# port, lane output and flop off the chains counts as unknown.
-def main():
-    netlist, liberty, map_file, output = sys.argv[1:5]
-    ports = {}
-    for setting in sys.argv[5:]:
-        name, value = setting.split("=")
-        ports[name] = int(value)
-    library = read_liberty(liberty)
-    cells, driver, alias = read_netlist(netlist, library)
+# GREEDY PASSES
+# Each target gate in turn gets values for the chained flops of its enable cone
+# that give the enable its wanted state whatever the unknown inputs are, and
+# keeps the values of the gates before it. Targets of an earlier group always
+# come first. The first pass takes the busiest gates first, the others random
+# orders, and the pass that meets the most targets, group by group, is kept.
+def search(groups, cones, generator):
+    best = None
+    for attempt in range(PASSES):
+        fixed = {}
+        met = []
+        score = []
+        for targets in groups:
+            order = list(targets)
+            if attempt > 0:
+                generator.shuffle(order)
+            count = 0
+            for gate, state in order:
+                chosen = justify(cones[gate], fixed, generator, state)
+                if chosen is None:
+                    continue
+                fixed.update(chosen)
+                met.append((gate, state))
+                count += 1
+            score.append(count)
+        if best is None or score > best[0]:
+            best = (score, fixed, met)
+    return best[1], best[2]
 
-    # chained top flops and their gates
+
+def gate_name(gate):
+    scope, instance = gate
+    return instance if scope == TOP else scope + "." + instance
+
+
+# scan_open_load.py TOP_NETLIST LANE_NETLIST LIBERTY CAPTURE_MAP OUTPUT PORT=VALUE ... [reverse PORT=VALUE ...]
+# Ports named on the command line hold that value at the capture, those after
+# the word reverse at the reverse capture alone. Every other port and every flop
+# off the chains counts as unknown.
+def main():
+    top_netlist, lane_netlist, liberty, map_file, output = sys.argv[1:6]
+    ports = {}
+    reverse_ports = {}
+    settings = ports
+    for setting in sys.argv[6:]:
+        if setting == "reverse":
+            settings = reverse_ports
+            continue
+        name, value = setting.split("=")
+        settings[name] = int(value)
+    reverse_ports = dict(ports, **reverse_ports)
+    sys.setrecursionlimit(100000)
+    library = read_liberty(liberty)
+    lane = Module(lane_netlist, library)
+    top = Module(top_netlist, library, "sdd_lane")
+    lane_output, lane_input = join_lanes(top, lane)
+    if not lane.cells or not lane_output or not lane_input:
+        sys.exit("no lane outputs or inputs joined: %d lane instances, %d lane cells" % (len(top.lanes), len(lane.cells)))
+    design = (top, lane, library, lane_output, lane_input)
+
+    # chained flops and their gates
     position = {}
     gated = {}
     for line in open(map_file):
         field = line.split()
-        if not field[2].startswith("dut.\\"):
-            continue
-        flop = field[2][len("dut.\\"):]
+        scope, instance = field[2][len("dut."):].split("\\", 1)
+        flop = (scope.rstrip("."), instance)
         position[flop] = (int(field[0]), int(field[1]))
         if field[4] == "1":
-            gate = field[5][len("dut.\\"):]
+            scope, instance = field[5][len("dut."):].split("\\", 1)
+            gate = (scope.rstrip("."), instance)
             gated[gate] = gated.get(gate, 0) + 1
 
     gates = sorted(gated, key=lambda gate: (-gated[gate], gate))
     cones = {}
+    reverse_cones = {}
     for gate in gates:
-        kind, pins = cells[gate]
-        cones[gate] = Cone(pins.get("GATE", "unconnected"), cells, driver, alias, library, position, ports)
+        kind, pins = (top if gate[0] == TOP else lane).cells[gate[1]]
+        cones[gate] = Cone(gate[0], pins.get("GATE", "unconnected"), design, position, ports)
+        reverse_cones[gate] = Cone(gate[0], pins.get("GATE", "unconnected"), design, position, reverse_ports)
 
-    # GREEDY PASSES
-    # Each gate in turn gets values for the chained flops of its enable cone that
-    # raise the enable whatever the unknown inputs are, and keeps the values of
-    # the gates before it. The first pass takes the busiest gates first, the
-    # others random orders, and the pass that opens the most gates is kept.
+    # OPEN LOAD
     generator = random.Random(1)
-    best = None
-    for attempt in range(PASSES):
-        order = list(gates)
-        if attempt > 0:
-            generator.shuffle(order)
-        fixed = {}
-        opened = []
-        for gate in order:
-            chosen = justify(cones[gate], fixed, generator)
-            if chosen is None:
-                continue
-            fixed.update(chosen)
-            opened.append(gate)
-        if best is None or len(opened) > len(best[1]):
-            best = (fixed, opened)
-    fixed, opened = best
+    fixed, opened = search([[(gate, 1) for gate in gates]], cones, generator)
+    opened = [gate for gate, state in opened]
+
+    # REVERSE LOAD
+    # The fifth load opens the gates that the open load could not, and then
+    # closes those that it opened, so that the two captures show every
+    # justified gate both ways whatever the random loads did.
+    groups = [[(gate, 1) for gate in gates if gate not in opened], [(gate, 0) for gate in gates if gate in opened]]
+    reverse_fixed, reversed_gates = search(groups, reverse_cones, generator)
 
     with open(output, "w") as handle:
         for flop, value in fixed.items():
             chain, place = position[flop]
             handle.write("open_preset[%d][%d] = 1;\nopen_value[%d][%d] = %d;\n" % (chain, place, chain, place, value))
         for number, gate in enumerate(opened):
-            handle.write('justified_name[%d] = "%s";\n' % (number, gate))
+            handle.write('justified_name[%d] = "%s";\n' % (number, gate_name(gate)))
         handle.write("justified_count = %d;\n" % len(opened))
-    print("%d of the top's %d clock gates justified open by %d flop values" % (len(opened), len(gates), len(fixed)))
+        for flop, value in reverse_fixed.items():
+            chain, place = position[flop]
+            handle.write("reverse_preset[%d][%d] = 1;\nreverse_value[%d][%d] = %d;\n"
+                         % (chain, place, chain, place, value))
+        for number, (gate, state) in enumerate(reversed_gates):
+            handle.write('reversed_name[%d] = "%s";\nreversed_state[%d] = %d;\n'
+                         % (number, gate_name(gate), number, state))
+        handle.write("reversed_count = %d;\n" % len(reversed_gates))
+    print("open load: %d of %d clock gates justified open by %d flop values" % (len(opened), len(gates), len(fixed)))
+    print("reverse load: %d more justified open, %d of the %d justified closed, by %d flop values"
+          % (sum(state for gate, state in reversed_gates), sum(1 - state for gate, state in reversed_gates),
+             len(opened), len(reverse_fixed)))
+    for gate, state in reversed_gates:
+        if state:
+            print("reverse load opens %s" % gate_name(gate))
+    for gate in opened:
+        if (gate, 0) not in reversed_gates:
+            print("reverse load leaves %s open or unknown" % gate_name(gate))
 
 
 if __name__ == "__main__":

@@ -9,13 +9,14 @@ module scan_tb;
   localparam int  HISTORY      = 8192;
   localparam int  LONGEST      = 1024;
   localparam int  GATE_LIMIT   = 1024;
-  localparam int  CAPTURES     = 4;
+  localparam int  CAPTURES     = 5;
 
   // load kinds
   localparam int  EVEN = 0;
   localparam int  ONES = 1;
   localparam int  IDLE = 2;
   localparam int  OPENING = 3;
+  localparam int  REVERSE = 4;
 
   // tally columns
   localparam int  CHANGED        = 0;
@@ -190,6 +191,20 @@ module scan_tb;
   int    justified_open;
   int    justified_found;
 
+  // REVERSED GATES
+  // The reverse load opens gates that the open load could not and closes those that it
+  // opened. The bench holds m_rec_tready low at that capture, because the scheduler's
+  // next gate opens only while the record port stalls.
+  bit    reverse_preset [CHAINS][LONGEST+1];
+  bit    reverse_value [CHAINS][LONGEST+1];
+  string reversed_name [GATE_LIMIT];
+  bit    reversed_state [GATE_LIMIT];
+  int    reversed_count;
+  bit    reversed [GATE_LIMIT];
+  bit    reversed_expected [GATE_LIMIT];
+  int    reversed_met;
+  int    reversed_found;
+
   task load_map();
 `include "capture_map.vh"
 `include "capture_open.vh"
@@ -198,6 +213,13 @@ module scan_tb;
         if (gate_name[g] == justified_name[n]) begin
           justified[g] = 1;
           justified_found++;
+        end
+    for (int g = 0; g < gate_count; g++)
+      for (int n = 0; n < reversed_count; n++)
+        if (gate_name[g] == reversed_name[n]) begin
+          reversed[g] = 1;
+          reversed_expected[g] = reversed_state[n];
+          reversed_found++;
         end
   endtask
 
@@ -224,6 +246,7 @@ module scan_tb;
   // 7 with band_start and abort low.
   // The open load is even but for the flops that open the justified gates. Most top gates
   // open for one slot, entry or lane only, and random loads leave them closed.
+  // The reverse load is even but for the flops that the reverse search sets.
   int load_kind [CAPTURES];
   bit level [CHAINS];
 
@@ -232,6 +255,7 @@ module scan_tb;
       ONES:    return "ones";
       IDLE:    return "idle";
       OPENING: return "open";
+      REVERSE: return "reverse";
       default: return "even";
     endcase
   endfunction
@@ -257,6 +281,8 @@ module scan_tb;
           value[line] = preset_value[line][position];
         if (kind == OPENING && open_preset[line][position])
           value[line] = open_value[line][position];
+        if (kind == REVERSE && reverse_preset[line][position])
+          value[line] = reverse_value[line][position];
         value[line] = value[line] ^ parity[line][position];
       end
       value[line] = value[line] ^ traced_inverted[line];
@@ -266,8 +292,9 @@ module scan_tb;
 
   // The flops' D and Q and the gates' enables are read 2 ns before the capture edge, and Q
   // again 1 ns after it.
-  task capture_cycle_run();
+  task capture_cycle_run(input int kind);
     scan_en = 1'b0;
+    m_rec_tready = kind != REVERSE;
     scan_in = even_step(scan_in);
     driven[cycle] = scan_in;
     #(SHIFT_HALF - 3.0);
@@ -276,6 +303,7 @@ module scan_tb;
     @(posedge clk);
     #1;
     sample_after();
+    m_rec_tready = 1'b1;
     @(negedge clk);
     #1;
     sampled[cycle] = scan_out;
@@ -347,6 +375,13 @@ module scan_tb;
           justified_open++;
         else
           fail($sformatf("justified gate %0s reads %b at capture %0d", gate_name[gate], gate_enable[gate], k + 1));
+      end
+      if (load_kind[k] == REVERSE && reversed[gate]) begin
+        if (gate_enable[gate] === reversed_expected[gate])
+          reversed_met++;
+        else
+          fail($sformatf("reversed gate %0s reads %b at capture %0d, expected %b", gate_name[gate],
+                         gate_enable[gate], k + 1, reversed_expected[gate]));
       end
     end
 
@@ -454,6 +489,11 @@ module scan_tb;
                justified_count);
       $finish;
     end
+    if (reversed_found != reversed_count) begin
+      $display("SCAN CHECK FAIL: %0d of %0d reversed gates found on the chains", reversed_found,
+               reversed_count);
+      $finish;
+    end
     longest_traced = 0;
     for (chain = 0; chain < CHAINS; chain++)
       if (traced_length[chain] > longest_traced)
@@ -468,6 +508,7 @@ module scan_tb;
     load_kind[1] = ONES;
     load_kind[2] = IDLE;
     load_kind[3] = OPENING;
+    load_kind[4] = REVERSE;
 
     // reset in shift mode
     repeat (RESET_CYCLES)
@@ -491,7 +532,7 @@ module scan_tb;
     for (k = 0; k < CAPTURES; k++) begin
       fill_macros();
       capture_at[k] = cycle;
-      capture_cycle_run();
+      capture_cycle_run(load_kind[k]);
       next_capture = cycle + unload_cycles;
       repeat (unload_cycles)
         if (k + 1 < CAPTURES)
@@ -590,6 +631,7 @@ module scan_tb;
     $display("%0d gated flops decided open and closed, %0d only open, %0d only closed, %0d never", both_flops,
              open_flops, closed_flops, gated_flops - both_flops - open_flops - closed_flops);
     $display("%0d of %0d justified gates read open at the open load", justified_open, justified_count);
+    $display("%0d of %0d reversed gates read as justified at the reverse load", reversed_met, reversed_count);
 
     if (errors == 0)
       $display("SCAN CHECK PASS");
