@@ -403,7 +403,8 @@ second full pass.
        finals the three draws opened only 18 of 207 gates, so a fourth
        capture loads the flops that a search of the top's enable cones
        finds to open 104 of them: 110 gates seen both ways on the top-35
-       finals
+       finals. A fifth capture closes them again and the search reads the
+       lanes too, which gives 116 (commit c1bb518)
    * - P31
      - The strict antenna check (the kit's deck with a diode counted only
        from the layer that joins it) found 200 markers on the release 1.2

@@ -777,3 +777,244 @@ two unmapped chains count as unknown and many enable cones need them. Its
 fourth capture therefore judges little, and the run fails on the trace
 alone. The ``break`` run loses only chain 7, and its search still
 justifies 104 of 199 gates.
+
+Fifth capture with a reverse load
+---------------------------------
+
+After the fourth capture 3 gates were seen only open and 94 only closed on
+the top-35 finals. We read the enable of each group before changing the
+check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Enable
+     - Why the four captures missed them
+   * - ``u_update.u_job_gate``, ``u_bist.u_clock_gate``,
+       ``u_ahb_regs.u_singular_gate``
+     - ``busy`` with the read port free, a BIST start or ``busy`` or
+       ``done_pulse``, any lane's ``sts_singular``
+     - each is the OR of a few flops, so every load opened it, and the
+       search only opens gates
+   * - the run list's 80 span gates
+     - ``write_pending`` with ``write_slot`` naming the slot
+     - one slot per load
+   * - the region table's 12 statistics gates, ``u_update.u_overflow_gate``
+       and the record queue's 4 slot gates
+     - a job writing the entry or the overflow entry, or a band end pushed
+       into the slot that the queue's ``write_slot`` names
+     - one of these 17 per load, because ``job_phase`` and
+       ``job_overflow`` choose between them
+   * - the labeler's 2 FIFO gates
+     - ``run_valid`` of the lane that ``lane`` names, with room in the
+       FIFO, into the slot that ``fifo_write_slot`` names
+     - ``run_valid`` and ``run_eor`` are lane outputs, which the search
+       left unknown
+   * - ``u_scheduler.u_next_gate``
+     - a record to emit while ``m_rec_tvalid`` is high and
+       ``m_rec_tready`` low
+     - the bench held ``m_rec_tready`` high at every capture
+
+The section above says that the next gate was not justified in the kept
+pass. In fact no pass could justify it, because the search held
+``m_rec_tready`` high as the bench did.
+
+We changed two things. ``scripts/scan_open_load.py`` now reads the lane
+netlist too. A top net driven by a lane output leads into that lane
+instance, and a lane input leads back out to the top net at its pin, so the
+lanes' chained flops take part in the cones and the four engine gates are
+searched like the top's gates. The open load then justifies 110 of the 207
+gates, among them the engine gates and FIFO gate 0. The search fails if it
+joins no lane output or input.
+
+The check then makes a fifth capture with a reverse load. Its search first
+opens the gates that the open load left out and then closes those that the
+open load opened, and it keeps the pass that opens the most and, after
+that, closes the most. The fourth and fifth captures then show every gate
+justified at the fourth both ways, whatever the random loads did. The bench
+holds ``m_rec_tready`` low at this capture alone, and the search is told the
+same on its command line. A reversed gate that does not read its justified
+state fails the check.
+
+On the top-35 finals the reverse load sets 73 flops. It opens span gate 0,
+FIFO gate 1, record queue slot 0 and the next gate, and it closes 108 of
+the 110 gates that the open load opened. Label gate 0 stays open, because
+span gate 0's write opens it too, and no pass closed ``u_update.u_op_gate``
+together with the job gate. The search takes about 2 minutes.
+
+We ran the check with the scripts of commit c1bb518 on the top-35 and
+lane-21 finals (md5 ecf6af07 and 5b8cad61). The plain and ``close`` runs
+printed commit 2e2407b, whose search lacked only the guard on the lane
+join, and on these netlists both searches write the same load byte for
+byte. The ``open`` and ``gate`` runs printed commit 7d7b8bb, whose files
+equal those of c1bb518. Both were folded into c1bb518 with these figures.
+The plain run passed in 2,579 s beside the ``close`` run. The first three
+captures repeat their figures. The fourth differs from the previous
+section's because its load now sets lane flops too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capture
+     - Load
+     - Gates open / closed
+     - D unlike Q, open / closed
+   * - 1 at cycle 1,422
+     - even
+     - 9 / 198
+     - 3,327 / 2,065
+   * - 2 at cycle 2,166
+     - ones
+     - 12 / 195
+     - 4,344 / 994
+   * - 3 at cycle 2,910
+     - idle
+     - 10 / 197
+     - 304 / 5,363
+   * - 4 at cycle 3,654
+     - open
+     - 110 / 97
+     - 4,112 / 1,531
+   * - 5 at cycle 4,398
+     - reverse
+     - 6 / 201
+     - 145 / 5,309
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Four captures (commit 953f74f)
+     - Five captures (commit c1bb518)
+   * - gates justified at the open load
+     - 104 of the top's 203
+     - 110 of 207
+   * - gates seen open and closed
+     - 110
+     - 116
+   * - gates seen only open / only closed
+     - 3 / 94
+     - 0 / 91
+   * - gated flops decided open and closed
+     - 3,400
+     - 4,953
+   * - gated flops never decided
+     - 2,625
+     - 1,910
+   * - cycles
+     - 4,398
+     - 5,142
+   * - run time
+     - 2,033 s beside the ``gate`` run
+     - 2,579 s beside the ``close`` run
+
+.. code-block:: text
+
+   open load: 110 of 207 clock gates justified open by 400 flop values
+   reverse load: 4 more justified open, 108 of the 110 justified closed, by 73 flop values
+   207 clock gates over 5 captures: 116 seen open and closed, 0 only open, 91 only closed, 0 never known
+   4953 gated flops decided open and closed, 3054 only open, 4456 only closed, 1910 never
+   110 of 110 justified gates read open at the open load
+   112 of 112 reversed gates read as justified at the reverse load
+   SCAN CHECK PASS
+   check_scan: pass in 2579 s
+
+The 91 gates seen only closed are 77 span gates, 11 statistics gates,
+record queue slots 1 and 2, and the overflow gate.
+
+Corruptions with five captures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new judgement got its own corruption. ``close`` ties high the GATE input
+of the top gate with the most chained flops that the reverse load closes,
+after the search, as ``open`` does. On these finals that is the job gate
+again. All five corruptions ran on the same finals, two at a time, with the
+scripts of commit c1bb518 (the ``swap`` and ``break`` runs with this
+record's text as the only local change). Times are wall-clock, read from
+the log files, on a machine shared with place-and-route runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corruption
+     - Result
+     - Errors
+     - Time
+   * - ``close``
+     - ``SCAN CHECK FAIL: 1 errors``
+     - the job gate reads 1 at capture 5, 111 of 112 reversed gates read
+       as justified, every chain passes
+     - 42 min
+   * - ``open``
+     - ``SCAN CHECK FAIL: 1 errors``
+     - the job gate reads 0 at capture 4, 109 of 110 justified gates read
+       open
+     - 40 min
+   * - ``gate``
+     - ``SCAN CHECK FAIL: 4 errors``
+     - 434 gate misses on chains 21 and 22 (82, 80, 89, 84 and 99 at the
+       five captures), chain 22 captured no change at captures 3 and 5
+     - 40 min
+   * - ``swap``
+     - ``SCAN CHECK FAIL: 3 errors``
+     - chains 3 and 4 end at each other's scan input, chain lengths 0 to
+       679 differ by more than 5%
+     - 39 min
+   * - ``break``
+     - ``SCAN CHECK FAIL: 2 errors``
+     - chain 7 traced to 0 flops, chain lengths 0 to 679 differ by more
+       than 5%
+     - 41 min
+
+.. code-block:: text
+
+   close
+   ERROR reversed gate u_labeler.u_update.u_job_gate.u_cell reads 1 at capture 5, expected 0
+   gate 185 u_labeler.u_update.u_job_gate.u_cell 5 0 0 433 0
+   110 of 110 justified gates read open at the open load
+   111 of 112 reversed gates read as justified at the reverse load
+   SCAN CHECK FAIL: 1 errors
+
+   open
+   ERROR justified gate u_labeler.u_update.u_job_gate.u_cell reads 0 at capture 4
+   109 of 110 justified gates read open at the open load
+   SCAN CHECK FAIL: 1 errors
+
+   gate
+   ERROR chain 22 captured no change at capture 3
+   ERROR chain 22 captured no change at capture 5
+   21         679     679      677    575   2123   1272        0    139        0        0      0  FAIL
+   22         679     679      751    855   2169   1226        0    295        0        0      0  FAIL
+   SCAN CHECK FAIL: 4 errors
+
+In the ``close`` run the job gate's flops took their D at all five
+captures, as an open gate asks, so only the new judgement fails. The
+``swap`` run's search justifies 12 gates at the open load and closes all 12
+at the reverse load, because the flops of the two unmapped chains count as
+unknown. The ``break`` run leaves
+chain 7 unmapped, so its bench knows 203 gates, and its search still
+justifies 110 of them.
+
+Not checked:
+
+- 77 span gates, 11 statistics gates, record queue slots 1 and 2 and the
+  overflow gate are still seen only closed. A load opens one span gate and
+  one of the other 17, so seeing them all would take about 80 captures,
+  and each capture adds 744 cycles.
+- The reverse load's choice inside a family is free. It took record queue
+  slot 0, which a random capture had already opened on these finals, so
+  one of its four openings added nothing. The search does not know what
+  the random loads open.
+- ``u_ahb_regs.u_singular_gate`` and ``u_ahb_regs.u_overflow_runs_gate``
+  are seen both ways, but no flop behind them ever had D unlike Q at a
+  closed capture. Each counter adds the very inputs whose OR is its
+  enable, so a closed gate always has D equal to Q, and no capture can
+  show its flops holding.
+- 1,910 gated flops had D equal to Q at every capture. The loads aim at
+  the enables, not at the data behind the gates.
+- ``m_rec_tready`` is low at the fifth capture in the bench and on the
+  search's command line. If the two disagree, the next gate reads closed
+  and the check fails.
+- The idle load still finds the lanes' idle flops by name. The engine
+  gates are now also opened by the fourth load and closed by the fifth.
