@@ -9,8 +9,8 @@ a spine on the east. The chip sees only ``sdd_top``. The lane's views are
 handed over as well, for hierarchical timing and for checks that read the
 lane alone.
 
-Both levels sign off: the release run 1.4 (lane-21 and top-35, commit
-f5a6bb9), rebuilt by make from an empty build folder, gives SIGNOFF PASS at
+Both levels sign off: the release run 1.5 (lane-22 and top-37, commit
+1f59e3b), rebuilt by make from an empty build folder, gives SIGNOFF PASS at
 both levels in its recorded runs and under the release bars; the README,
 section What is closed and what is open, gives the status of each level and
 what is left.
@@ -21,13 +21,15 @@ the lane flow reads the SRAM views with gate areas reduced by the macros'
 own metal (runs/antenna_strict.rst). The release 1.4 adds a diode beside
 each of the block's input pins that drive a gate, gives the block's
 abstract antenna figures (section Antennas at the pins), and balances the
-lanes' clock pins again in the ECO's second round. The pins, outline,
-floorplan, grid and protocols below are unchanged. Figures of top-35 that
-differ from those below: top setup +0.317 ns and hold +0.052 ns,
-port-register skew 0.402 ns from a mean of 4.599 ns, worst load 275.5 fF,
-BIST-workload power 128.36 mW, static drop 0.680%, and the lanes' latest
-flop 4.953 ns and skew 0.388 ns flat at the slow corner (README, targets
-table). Lane-21's final netlist and DEF equal lane-19's, whose setup is
+lanes' clock pins again in the ECO's second round. The release 1.5 plans
+the tree of ``trst_n`` in the top's ECO (section Reset protocol). The
+pins, outline, floorplan, grid and protocols below are unchanged. Figures
+of top-37 that differ from those below: top setup +0.323 ns and hold
++0.030 ns, port-register skew 0.403 ns from a mean of 4.610 ns, worst
+load 272.3 fF, BIST-workload power 128.37 mW (128.28 mW at full rate),
+static drop 0.680%, and the lanes' latest flop 4.953 ns and skew 0.388 ns
+flat at the slow corner (README, targets table). Lane-22's databases equal
+lane-21's, and its final netlist and DEF lane-19's, whose setup is
 +0.099 ns.
 
 The figures below come from lane run lane-15 (lane-16 and lane-17 of the
@@ -313,6 +315,10 @@ hand-off folders time exactly what the protocol leaves free.
   it runs from the synchroniser down the ingress strip to a tap at the west
   end of each lane's south channel and a driver under the lane's ``rst_n``
   pin, beside the lane's clock spoke.
+- ``trst_n`` has a tree of its own, planned in the top's ECO: four
+  repeaters over the 2.7 mm from its pin on the south edge to the TAP, then
+  a root, two middle buffers and 16 leaf buffers over its 102 flops (run
+  top-36, runs/top36_test_reset_tree.rst).
 - ``rst_n`` reaches the tck synchroniser's two flops asynchronously. That
   release is a crossing from clk to tck, and the two stages absorb it.
 - Reset is covered by the four-state reset check (no control output unknown
@@ -587,7 +593,7 @@ Antennas at the pins
 --------------------
 
 Each input of ``sdd_top`` that drives a gate has one ``sg13g2_antennanp``
-beside its pin, inside the core (144 diodes in run top-35; the 26 inputs
+beside its pin, inside the core (144 diodes in runs top-35 and top-37; the 26 inputs
 that drive nothing have none). The diodes are placed before global routing,
 so that the router joins each one below the pin's layer. Inside the block,
 each lane input pin and each top gate behind a lane output carries a diode
@@ -597,8 +603,8 @@ as well (664 and 445).
 cells on its net, summed from the kit's cell LEF (``ANTENNAGATEAREA`` under
 ``ANTENNAMODEL OXIDE1``, and ``ANTENNADIFFAREA``, without a layer). The
 block's own metal is left out, so the chip's checker counts the chip's wire
-alone. In run top-35 every input that drives a gate shows at least the
-diode's 2.0154 um2 of diffusion, and every output its driver's diffusion
+alone. In runs top-35 and top-37 every input that drives a gate shows at
+least the diode's 2.0154 um2 of diffusion, and every output its driver's diffusion
 (0.2992 um2 or more). The lane's figures are written to
 ``sdd_lane.antenna`` (pin, gate area, diffusion area, in um2), which the
 top's abstract reads for the lane pins on its nets; the lane's LEF is kept
@@ -654,8 +660,9 @@ since the top reads the lane's views and layout.
 The folders are ``build/sdd_lane/handoff`` and ``build/sdd_top/handoff``.
 ``make all`` makes both, and ``make signoff`` rebuilds both levels and runs
 the whole sign-off and our own checks on the final netlists. The hand-off
-folders of runs lane-16 and top-26, of runs lane-17 and top-29, and of
-runs lane-21 and top-35, hold every file of the table that ``make lane`` and ``make top`` write. Each
+folders of runs lane-16 and top-26, of runs lane-17 and top-29, of runs
+lane-21 and top-35, and of runs lane-22 and top-37, hold every file of
+the table that ``make lane`` and ``make top`` write. Each
 timing view is written in an OpenROAD session of its own with only its
 corner loaded, so that the fast view carries the fast clock-to-output
 delays (the lane's rising-edge outputs start at 1.50 ns in the fast view

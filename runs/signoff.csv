@@ -21,16 +21,16 @@ sdd_top,bench_record_latency_max,8192
 sdd_top,bench_record_latency_min,8192
 sdd_top,bench_stall_cycles,0
 sdd_top,bench_tile_cycles,405
-sdd_top,cell_area_um2,669722
+sdd_top,cell_area_um2,669873
 sdd_top,core_area_um2,1.04194e+07
 sdd_top,die_area_um2,1.04782e+07
 sdd_top,excepted_endpoints,760
 sdd_top,exceptions,18
-sdd_top,hold_slack_ns,0.052311
+sdd_top,hold_slack_ns,0.029998
 sdd_top,max_delays_ns,33.695
 sdd_top,period_ns,8.695
-sdd_top,power_mw,128.365
-sdd_top,setup_slack_ns,0.317453
+sdd_top,power_mw,128.37
+sdd_top,setup_slack_ns,0.323372
 sdd_top,synth_cells,18083
 sdd_top,timed_endpoints,68526
-sdd_top,wire_length_um,2.43493e+06
+sdd_top,wire_length_um,2.43476e+06

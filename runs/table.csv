@@ -141,3 +141,7 @@ top-35,sdd_top,signoff,0.317,0.00,0.052,0,0,31985,669722,26.4,"release 1.4 run f
 top-36,sdd_top,5_eco,0.310,0.00,not read,0,0,178995,669722,26.4,"replay of the ECO on top-35's routed database with the planned trst_n tree (23 cells; repair added 15 buffers against 34)"
 top-36,sdd_top,5_eco2,0.324,0.00,not read,0,0,179012,669873,26.4,"second round as in top-35; 0 violations after one antenna round"
 top-36,sdd_top,signoff,0.323,0.00,0.030,0,0,179012,669873,26.4,"signoff --only timing,clocks,electrical: pass; trst_n to tdo_en recovery +3.021 ns (top-35 +0.583); port skew 0.403 ns; rest of sign-off and own checks not run"
+lane-22,sdd_lane,signoff,0.099,0.00,0.062,0,0,52589,732586,52.5,"release 1.5 run from an empty build folder (1f59e3b; lane stages at dd21066, whose lane inputs are equal): every database equal to lane-21's bit for bit, GDS equal by strmcmp; recorded run SIGNOFF PASS (29 checks), release run SIGNOFF PASS (30 checks)"
+top-37,sdd_top,5_route,-1.056,-1.68,not read,0,0,178981,664480,26.2,"release 1.5 run: databases equal to top-35's through routing but two bytes of one net record in the clock stage's"
+top-37,sdd_top,5_eco2,0.324,0.00,not read,0,0,179012,669873,26.4,"ECO databases equal to top-36's bit for bit (planned trst_n tree)"
+top-37,sdd_top,signoff,0.323,0.00,0.030,0,0,31988,669873,26.4,"release 1.5 run from an empty build folder (1f59e3b), 123 minutes after the lane: recorded run SIGNOFF PASS (30 checks), release run SIGNOFF PASS (31 checks); trst_n to tdo_en recovery +3.021 ns; port skew 0.403 ns (mean 4.610 ns); worst load 272.3 fF; power 128.37 mW (BIST workload), 128.28 mW full rate; drop 0.680%; lanes flat 4.953 ns latest, 0.388 ns skew; own checks pass, strict antenna check 0 markers"
