@@ -1018,3 +1018,22 @@ Not checked:
   and the check fails.
 - The idle load still finds the lanes' idle flops by name. The engine
   gates are now also opened by the fourth load and closed by the fifth.
+
+Five captures on the release 1.5 finals
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run 1.5 made the four-capture check of commit 1f59e3b, which
+passed. The five-capture check of commit e2741a5 then ran on its finals,
+lane-22 and top-37 (md5 5b8cad61 and 2206059c), beside the local CI run
+and passed in 2,509 s with the figures of the top-35 finals:
+
+.. code-block:: text
+
+   5         4398 reverse     1125   5309    308  14065        0      0        0        0      0  6/201/0, 145/5309
+   207 clock gates over 5 captures: 116 seen open and closed, 0 only open, 91 only closed, 0 never known
+   4953 gated flops decided open and closed, 3054 only open, 4456 only closed, 1910 never
+   110 of 110 justified gates read open at the open load
+   112 of 112 reversed gates read as justified at the reverse load
+   SCAN CHECK PASS
+
+The corruptions were not run again on these finals.

@@ -143,3 +143,14 @@ lanes' flat insertion and skew are unchanged to the picosecond.
 The clean rebuild also settles the lane's repeatability with fixed names for
 the run-time SRAM LEF copies (commit d59ba16): lane-22's databases equal
 lane-21's at every stage.
+
+After the run
+-------------
+
+The five-capture scan check of commit e2741a5, merged after the release
+commit, ran on the lane-22 and top-37 finals and passed in 2,509 s with
+116 of 207 clock gates seen open and closed, as on the top-35 finals
+(runs/production_test.rst). The chip-level check of the abstract's antenna
+figures (scripts/check_abstract_antenna.tcl, commit ecc9d41) passes on
+top-37's ``sdd_top.lef`` and fails on a copy without its diffusion areas
+(runs/abstract_antenna.rst). ``make signoff`` has not run either of them.
