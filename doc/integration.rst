@@ -603,13 +603,13 @@ as well (664 and 445).
 cells on its net, summed from the kit's cell LEF (``ANTENNAGATEAREA`` under
 ``ANTENNAMODEL OXIDE1``, and ``ANTENNADIFFAREA``, without a layer). The
 block's own metal is left out, so the chip's checker counts the chip's wire
-alone. OpenROAD's checker reads these figures: on top-37's abstract a 2 mm
+alone. OpenROAD's checker reads these figures: on top-37's abstract a 4 mm
 chip stub on the pin's layer passes at seven pins on the four edges, held
-to the diode limit (40,308 for an input), and five of the six input stubs
-break Ant.b's 200 once the diffusion areas are removed. Only ``clk``, with
-3.12 um2 of gate, stays under it at 128 (runs/abstract_antenna.rst). In runs top-35 and top-37 every input that
-drives a gate shows at least the diode's 2.0154 um2 of diffusion, and every
-output its driver's diffusion (0.2992 um2 or more). The lane's figures are written to
+to the diode limit (40,308 for an input), and every stub breaks Ant.b's 200
+once the diffusion areas are removed (runs/abstract_antenna.rst). In runs
+top-35 and top-37 every input that drives a gate shows at least the diode's
+2.0154 um2 of diffusion, and every output its driver's diffusion
+(0.2992 um2 or more). The lane's figures are written to
 ``sdd_lane.antenna`` (pin, gate area, diffusion area, in um2), which the
 top's abstract reads for the lane pins on its nets; the lane's LEF is kept
 as the top's flow reads it, without antenna figures.

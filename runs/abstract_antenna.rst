@@ -13,9 +13,9 @@ What was run
 
 scripts/check_abstract_antenna.tcl models the chip side. It reads the kit's
 technology and cell LEFs and the abstract, makes a chip block of
-7,250.56 x 7,223.50 um with one ``sdd_top`` at (2,500, 2,500) um, and gives
-seven pins a net of their own. Each net has a single straight stub of
-2,000 um from the pin's centre outward across the block edge, on the pin's
+11,250.56 x 11,223.50 um with one ``sdd_top`` at (4,500, 4,500) um, and
+gives seven pins a net of their own. Each net has a single straight stub
+of 4,000 um from the pin's centre outward across the block edge, on the pin's
 layer at the layer's width (0.2 um), written with odb's wire encoder. The
 output ``tdo`` has no gate of its own, so its stub ends at the input of an
 ``sg13g2_buf_1`` through Via3, Via2 and Via1, and ``tdo``'s diffusion must
@@ -35,9 +35,9 @@ Each run takes about 0.2 s.
    ABSTRACT ANTENNA CHECK PASS plain: 7 nets, none over its limit
 
    check_abstract_antenna: 281 ANTENNADIFFAREA lines removed
-   [INFO ANT-0002] Found 6 net violations.
-   [INFO ANT-0001] Found 6 pin violations.
-   ABSTRACT ANTENNA CHECK FAIL nodiode: 6 of 7 nets over their limit (6 gate ratios, ...)
+   [INFO ANT-0002] Found 7 net violations.
+   [INFO ANT-0001] Found 7 pin violations.
+   ABSTRACT ANTENNA CHECK FAIL nodiode: 7 of 7 nets over their limit (7 gate ratios, ...)
 
 Result
 ------
@@ -45,8 +45,8 @@ Result
 The checker reads the input pins' diffusion and applies the diode limit
 of the technology LEF's table at 2.0154 um2 (40,308), so each input stub
 passes with a wide margin. Without the diffusion the limit falls to Ant.b's
-200 (SG13G2 Layout Rules, section 7.1), and five of the six input stubs
-break it.
+200 (SG13G2 Layout Rules, section 7.1), and every stub breaks it, the one
+behind ``tdo`` as well.
 
 .. list-table::
    :header-rows: 1
@@ -60,49 +60,51 @@ break it.
    * - ``clk``
      - west, Metal5
      - 3.1200
-     - 128.18
+     - 256.39
      - 40,308
-     - 200 (passes)
+     - 200 (over)
    * - ``rst_n``
      - west, Metal5
      - 0.7254
-     - 551.32
+     - 1,102.74
      - 40,308
      - 200 (over)
    * - ``s_range_tdata[0]``
      - west, Metal5
      - 0.1092
-     - 3,662.36
+     - 7,325.37
      - 40,308
      - 200 (over)
    * - ``haddr[10]``
      - north, Metal4
      - 0.1092
-     - 3,662.36
+     - 7,325.37
      - 40,308
      - 200 (over)
    * - ``tck``
      - south, Metal4
      - 1.4508
-     - 275.66
+     - 551.37
      - 40,308
      - 200 (over)
    * - ``m_rec_tready``
      - east, Metal5
      - 0.1807
-     - 2,213.23
+     - 4,426.84
      - 40,308
      - 200 (over)
    * - ``tdo`` (to the buffer's A)
      - south, Metal4
      - 0.1807
-     - 2,215.30 at Metal4
+     - 4,428.92 at Metal4
      - 14,172
      - 200 (over)
 
-``clk`` has the largest gate area, and a 2 mm stub at the minimum width
-stays under 200 even without the diode. It would take about 3.1 mm to break
-the limit. The buffer behind ``tdo`` is held to 200 at Metal2 and Metal3
+``clk`` has the largest gate area, and a first version with 2 mm stubs
+left it at 128.18 without the diode, under the limit, so only five of the
+six inputs failed there. The stubs are 4 mm since, and the ``nodiode`` step
+of scripts/signoff_all.sh now asks that every stub fail; with 2 mm stubs
+that step fails. The buffer behind ``tdo`` is held to 200 at Metal2 and Metal3
 (ratios 0.80 and 1.60) in both runs, and gets the limit of ``tdo``'s
 0.7086 um2 only at Metal4, where the stub joins the pin.
 
@@ -128,7 +130,7 @@ Every one of these runs prints a FAIL line and exits with status 1:
    * - ``rst_n`` without its gate area
      - ``FAIL, no gate found on net chip_rst_n for pin rst_n``
    * - the abstract without diffusion areas, plain mode
-     - ``ABSTRACT ANTENNA CHECK FAIL plain: 6 of 7 nets over their limit``
+     - ``ABSTRACT ANTENNA CHECK FAIL plain: 7 of 7 nets over their limit``
    * - the same, ``nodiode`` mode
      - ``FAIL, no ANTENNADIFFAREA line``
    * - ``ANTENNA_MODE=strict``
@@ -141,7 +143,7 @@ branches, since the report comes from the tool.
 
 Because the check is fast, scripts/signoff_all.sh runs it in its own part
 after the strict antenna check, once as it is and once in ``nodiode`` mode,
-which must fail with its FAIL line. We ran those two steps with the script's
+which must fail with its FAIL line on every net. We ran those two steps with the script's
 ``step`` function on the release 1.5 hand-off (both pass, and both fail
 when the abstract is missing). A whole ``make signoff`` was not run.
 

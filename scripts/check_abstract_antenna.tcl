@@ -62,7 +62,7 @@ if {$master eq "NULL"} {
   fail "no macro sdd_top in $lef"
 }
 set units [$tech getDbUnitsPerMicron]
-set stub_length 2000.0
+set stub_length 4000.0
 set margin [expr {round(($stub_length + 500.0) * $units)}]
 set chip [odb::dbChip_create $db $tech chip]
 set block [odb::dbBlock_create $chip chip]

@@ -150,15 +150,15 @@ step bist_planted_fault planted_fault
 # the top's GDS, which holds the four lanes
 step antenna scripts/check_antenna.sh build/sdd_top/final.gds sdd_top top 4
 
-# The abstract's pin figures under a 2 mm chip stub at a few pins; the same
-# stubs must fail on a copy of the abstract without its diffusion areas.
+# The abstract's pin figures under a 4 mm chip stub at a few pins; every
+# stub must fail on a copy of the abstract without its diffusion areas.
 abstract_check=(openroad -threads 2 -no_init -no_splash -exit scripts/check_abstract_antenna.tcl)
 step abstract_antenna "${abstract_check[@]}"
 abstract_antenna_without_diodes() {
   local output status=0
   output=$(ANTENNA_MODE=nodiode "${abstract_check[@]}" 2>&1) || status=$?
   echo "$output"
-  [ "$status" -ne 0 ] && grep -q "^ABSTRACT ANTENNA CHECK FAIL nodiode" <<< "$output"
+  [ "$status" -ne 0 ] && grep -q '^ABSTRACT ANTENNA CHECK FAIL nodiode: \([0-9][0-9]*\) of \1 nets' <<< "$output"
 }
 step abstract_antenna_nodiode abstract_antenna_without_diodes
 }
