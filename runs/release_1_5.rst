@@ -36,8 +36,8 @@ levels and "part own passed".
    * - top-37, synthesis to hand-off
      - 37.3 minutes of stages (routing 17.1, the two ECO rounds 12.2)
      - databases equal to top-35's through routing, but for two bytes of
-       one net's record (``clk_delay_3825569``) in the clock stage's, as in
-       release 1.3; from the ECO on equal to top-36's bit for bit (final
+       one net's record (``clk_delay_3825569``) in the clock stage's (11
+       bytes of that stage in release 1.3); from the ECO on equal to top-36's bit for bit (final
        netlist md5 2206059c)
    * - the lane's recorded run
      - 25 minutes (its longest check ended at 1,505 s)
@@ -153,4 +153,15 @@ commit, ran on the lane-22 and top-37 finals and passed in 2,509 s with
 (runs/production_test.rst). The chip-level check of the abstract's antenna
 figures (scripts/check_abstract_antenna.tcl, commit ecc9d41) passes on
 top-37's ``sdd_top.lef`` and fails on a copy without its diffusion areas
-(runs/abstract_antenna.rst). ``make signoff`` has not run either of them.
+(runs/abstract_antenna.rst).
+
+At commit eb38c0b, with both in its own part, ``make signoff-own`` ran
+every own check once more on the lane-22 and top-37 finals (make reported
+every stage of both levels unchanged) and passed: layout targets, flat
+timing, the lanes' scan inputs, scan shift and five captures (2,485 s),
+March C- from AHB-Lite and the TAP (303 s), the TAP (121 s), the
+four-state reset check (90 s), the planted fault, the strict antenna check
+(0 markers, 967 s) and the abstract antenna check, which passes on the
+abstract and fails on every one of its 7 stubs without the diffusion
+areas. The whole ``make signoff``, with the sign-off runs of both levels,
+was not run again.
