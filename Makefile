@@ -29,7 +29,7 @@ TOP_SYNTH_RTL := $(COMMON_RTL) $(TOP_RTL) $(LANE_RTL)
 
 .PHONY: all lane top handoff-lane views-top handoff-top synth-lane floorplan-lane place-lane clock-lane groute-lane route-lane eco-lane \
         final-lane gds-lane views-lane synth-top floorplan-top place-top tree-top clock-top \
-        groute-top route-top eco-top eco2-top final-top gds-top check-floorplan
+        groute-top route-top route-modes-top eco-top eco2-top final-top gds-top check-floorplan
 
 all: lane top
 lane: handoff-lane
@@ -87,7 +87,7 @@ floorplan-lane: synth-lane
 
 place-lane: floorplan-lane
 	$(call stage,$(LANE),3_place,$(LANE)/3_place.odb,\
-	  $(LANE)/2_floorplan.hash $(LANE_SDC) flow/sdd_lane/setup.tcl flow/sdd_lane/place.tcl $(FLOW_LIB) $(SCAN_SCRIPTS),,\
+	  $(LANE)/2_floorplan.hash $(LANE_SDC) flow/sdd_lane/setup.tcl flow/sdd_lane/place.tcl flow/lib/spares.tcl $(FLOW_LIB) $(SCAN_SCRIPTS),,\
 	  $(OPENROAD_RUN) flow/sdd_lane/place.tcl)
 
 clock-lane: place-lane
@@ -159,17 +159,17 @@ floorplan-top: synth-top views-lane
 
 place-top: floorplan-top
 	$(call stage,$(TOP),3_place,$(TOP)/3_place.odb,\
-	  $(TOP)/2_floorplan.hash $(LANE)/views.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/place.tcl $(FLOW_LIB) $(SCAN_SCRIPTS),,\
+	  $(TOP)/2_floorplan.hash $(LANE)/views.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/place.tcl flow/sdd_top/test_trees.tcl flow/lib/spares.tcl $(FLOW_LIB) $(SCAN_SCRIPTS),,\
 	  $(OPENROAD_RUN) flow/sdd_top/place.tcl)
 
 tree-top: place-top
 	$(call stage,$(TOP),4_1_tree,$(TOP)/4_1_tree.odb,\
-	  $(TOP)/3_place.hash $(LANE)/views.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/clock.tcl flow/sdd_top/port_skew.tcl $(FLOW_LIB),,\
+	  $(TOP)/3_place.hash $(LANE)/views.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/clock.tcl flow/sdd_top/clock_measure.tcl flow/sdd_top/test_trees.tcl flow/sdd_top/port_skew.tcl $(ROUTE_LIB),,\
 	  $(OPENROAD_RUN) flow/sdd_top/clock.tcl)
 
 clock-top: tree-top
 	$(call stage,$(TOP),4_clock,$(TOP)/4_clock.odb,\
-	  $(TOP)/4_1_tree.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/clock_repair.tcl $(FLOW_LIB),,\
+	  $(TOP)/4_1_tree.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/clock_repair.tcl $(ROUTE_LIB),,\
 	  $(OPENROAD_RUN) flow/sdd_top/clock_repair.tcl)
 
 groute-top: clock-top
@@ -182,9 +182,15 @@ route-top: groute-top
 	  $(TOP)/5_groute.hash flow/sdd_top/setup.tcl flow/sdd_top/route.tcl flow/sdd_top/antenna.tcl $(ROUTE_LIB),ROUTE_THREADS=$(ROUTE_THREADS),\
 	  $(OPENROAD_ROUTE) flow/sdd_top/route.tcl)
 
+# Every mode timed on the routed top before the ECO, one session a mode
+route-modes-top: route-top
+	$(call stage,$(TOP),5_route_modes,$(TOP)/reports/5_route.modes.txt,\
+	  $(TOP)/5_route.hash $(LANE)/views.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/clock_measure.tcl flow/lib/mode_timing.tcl flow/lib/mode_timing.sh $(FLOW_LIB),,\
+	  flow/lib/mode_timing.sh sdd_top 5_route $(OPENROAD) $(MODES))
+
 # The lanes' clock pins balanced and the last repairs, on the routed top
 # against the parasitics that sign-off extracts
-eco-top: route-top
+eco-top: route-modes-top
 	$(call stage,$(TOP),5_eco,$(TOP)/5_eco.odb,\
 	  $(TOP)/5_route.hash $(LANE)/views.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/eco.tcl flow/sdd_top/port_skew.tcl flow/sdd_top/antenna.tcl flow/lib/eco.tcl $(ROUTE_LIB),ROUTE_THREADS=$(ROUTE_THREADS),\
 	  $(OPENROAD_ROUTE) flow/sdd_top/eco.tcl)

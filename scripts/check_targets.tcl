@@ -2,6 +2,7 @@ set script [file normalize [info script]]
 cd [file dirname [file dirname $script]]
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
+source flow/lib/spares.tcl
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -57,6 +58,8 @@ set ingress_width [setting TARGETS_INGRESS_UM 160.0]   ;# widened for global-rou
 set spine_width [setting TARGETS_SPINE_UM 460.0]       ;# widened for global-route overflow, run top-11
 set edge_tolerance [setting TARGETS_EDGE_TOLERANCE_UM 0.48]   ;# one track, the die is snapped to it
 set chain_spread_limit [setting TARGETS_CHAIN_SPREAD 0.05]
+set spare_group_minimum [dict create lane [setting TARGETS_LANE_SPARE_GROUPS 40] top [setting TARGETS_TOP_SPARE_GROUPS 35]]
+set spare_distance_limit [dict create lane [setting TARGETS_LANE_SPARE_UM 300.0] top [setting TARGETS_TOP_SPARE_UM 375.0]]
 
 # Register names of the synchronisers' first stages (sdd_sync2 and sdd_reset_sync)
 set first_stage_pattern {_sync\.(meta|stage1)(\$|_reg|$)}
@@ -258,6 +261,74 @@ proc level_session {level} {
       puts "PIECE $level [list $end {*}[trace_piece $net]]"
     }
   }
+
+  # SPARE CELLS
+  # A group is whole when it has every cell of the mix and each of their
+  # inputs is on the net of its own tie cell.
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_[a-z]+_\d+$} [$inst getName] -> index]} {
+      dict lappend groups $index $inst
+    }
+  }
+  set incomplete {}
+  set middles {}
+  dict for {index insts} $groups {
+    set whole [expr {[llength $insts] == [llength [spare_cells_of_group $index]]}]
+    foreach {kind master count} $::spare_mix {
+      for {set n 0} {$n < $count} {incr n} {
+        set inst [$block findInst spare_${index}_${kind}_$n]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+          set whole 0
+        }
+      }
+    }
+    set tie [$block findInst spare_${index}_tie_0]
+    set low [expr {$tie eq "NULL" ? "NULL" : [[$tie findITerm L_LO] getNet]}]
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && ($low eq "NULL" || [$iterm getNet] ne $low)} {
+          set whole 0
+        }
+      }
+      set box [$inst getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    if {!$whole} {
+      lappend incomplete $index
+    }
+    lappend middles [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+  }
+  set farthest 0.0
+  set farthest_cell none
+  if {[llength $middles]} {
+    foreach inst [$block getInsts] {
+      if {![spare_logic_cell $inst]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      set nearest ""
+      foreach middle $middles {
+        set distance [expr {abs($x - [lindex $middle 0]) + abs($y - [lindex $middle 1])}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest > $farthest} {
+        set farthest $nearest
+        set farthest_cell [$inst getName]
+      }
+    }
+  }
+  puts "FIGURE $level spare_groups [dict size $groups]"
+  puts "FIGURE $level spare_incomplete [lsort -integer $incomplete]"
+  puts [format "FIGURE %s spare_distance %.1f" $level [expr {[llength $middles] ? $farthest / $dbu : -1}]]
+  puts "FIGURE $level spare_farthest $farthest_cell"
 
   # NETLIST AND PARASITICS
   # sta reads a SPEF node such as clk_east_feed:0 as a pin of the instance of
@@ -709,6 +780,27 @@ check chains {
   judge "synchroniser first stages" [expr {[llength $first_stages] == 0}] \
     "[llength $first_stages] on the chains not followed by their own second stage (limit 0)[expr {[llength $first_stages] ? ": [join [lrange $first_stages 0 3] {, }]" : ""}]"
   judge "scan enables" [expr {$loose == 0}] "$loose chain flops with SCE not driven from scan_en"
+}
+
+# SPARE CELLS
+foreach level {lane top} {
+  check "spare groups $level" {
+    set found [dict get $levels $level]
+    set groups [figure $found $level spare_groups]
+    set incomplete [figure $found $level spare_incomplete]
+    set minimum [dict get $spare_group_minimum $level]
+    judge "spare groups $level" [expr {$groups >= $minimum && [llength $incomplete] == 0}] \
+      [format "%d groups, %d of them incomplete%s (limit at least %d, none incomplete)" $groups [llength $incomplete] \
+        [expr {[llength $incomplete] ? ", first spare_[lindex $incomplete 0]" : ""}] $minimum]
+  }
+  check "spare distance $level" {
+    set found [dict get $levels $level]
+    set distance [figure $found $level spare_distance]
+    set limit [dict get $spare_distance_limit $level]
+    judge "spare distance $level" [expr {$distance >= 0 && $distance <= $limit}] \
+      [expr {$distance < 0 ? "no spare group" : [format "%.1f um Manhattan from %s to the nearest group (limit %.0f um)" \
+        $distance [figure $found $level spare_farthest] $limit]}]
+  }
 }
 
 # FLAT CLOCK

@@ -184,11 +184,27 @@ proc source_port {net} {
 
 check scan {
   set scan_flops 0
+  set spare_flops 0
   set plain {}
   set loose {}
   foreach inst $cells {
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $master]} {
+    if {[string match spare_*_flop_* [$inst getName]]} {
+      # Spare flops stay off the chains with their scan enable tied low
+      incr spare_flops
+      set tied 0
+      set net [[$inst findITerm SCE] getNet]
+      if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        lappend loose [$inst getName]
+      }
+    } elseif {[string match sg13g2_sdf* $master]} {
       incr scan_flops
       if {[source_port [[$inst findITerm SCE] getNet]] ne "scan_en"} {
         lappend loose [$inst getName]
@@ -198,7 +214,8 @@ check scan {
     }
   }
   result scan [expr {$scan_flops > 0 && [llength $plain] == 0 && [llength $loose] == 0}] \
-    [format "%d scan flops, %d plain flops, %d scan enables not from scan_en%s" $scan_flops [llength $plain] [llength $loose] \
+    [format "%d scan flops, %d spare flops, %d plain flops, %d scan enables not from scan_en or a spare's tie cell%s" \
+      $scan_flops $spare_flops [llength $plain] [llength $loose] \
       [expr {[llength $plain] ? " (first plain [lindex $plain 0])" : ""}]]
 }
 

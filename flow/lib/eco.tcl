@@ -23,9 +23,11 @@ proc signal_nets {inst} {
 }
 
 proc eco_stage {source_stage} {
-  global build_dir filler_cells hold_margin
+  global build_dir filler_cells hold_margin sdc_file macro_cells kit_dont_use
   stage_start 5_eco
-  load_stage $source_stage
+  read_kit {slow fast} $macro_cells [level_view_lefs] [level_view_libs {slow fast}]
+  read_db $build_dir/$source_stage.odb
+  kit_set_rc
   set_route_adjustments
 
   # Extraction rewrites the wires that it reads, and the router then stopped
@@ -43,6 +45,15 @@ proc eco_stage {source_stage} {
     kit_scaled_spef $build_dir/5_eco_before.spef $corner $build_dir/5_eco_before_$corner.spef
     read_spef -corner $corner $build_dir/5_eco_before_$corner.spef
   }
+
+  # The port budgets take their reference register by the mean clock
+  # arrival when the constraints are read, so they are read on the
+  # extracted wires.
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  set_dont_use $kit_dont_use
+  unset_case_analysis [get_ports scan_en]
+  set_propagated_clock [all_clocks]
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/5_eco.drv_before.rpt

@@ -109,10 +109,17 @@ proc detail_route_stage {} {
 
   set drc_count [detailed_route_num_drvs]
   puts "DETAILED ROUTE: $drc_count violations after the last iteration, $round antenna rounds"
-  estimate_parasitics -placement
-  report_stage slow
   stage_save
   save_layout_image $build_dir/reports/5_route.png
+
+  # The routed wires are read as sign-off extracts them. Estimated from
+  # placement, long nets on the upper layers read at the signal layers'
+  # mean resistance, and the top's routed database read -1.056 ns where
+  # its extraction reads +0.123 ns (run top-37).
+  extract_corner_parasitics $build_dir/5_route
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_stage slow
 
   # Saved first, so that a failed route can be read
   if {![design_is_routed]} {

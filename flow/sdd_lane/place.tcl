@@ -27,6 +27,11 @@ global_placement -timing_driven -density $place_density
 source scripts/scan_stitch.tcl
 estimate_parasitics -placement
 
+# SPARE CELLS
+# Placed after the chains, so that no spare flop is stitched
+source [file join [file dirname [info script]] .. lib spares.tcl]
+place_spare_groups 240 120 {u_engine.u_sequencer.* u_input_receiver.* band_* rows_* tile_* idle_cycles* abort* sts_* bist_*}
+
 # REPAIR
 # The tie cells from synthesis each feed many pins.
 split_tie_nets

@@ -1,5 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. lib stage.tcl]
+source [file join [file dirname [info script]] .. lib route.tcl]
+source [file join [file dirname [info script]] clock_measure.tcl]
+source [file join [file dirname [info script]] test_trees.tcl]
 stage_start 4_1_tree
 
 # The tree is balanced with the slow corner alone. Timing is repaired with
@@ -35,40 +38,6 @@ proc clock_buffer {name master x y input output} {
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output
   return $inst
-}
-
-# Arrival of the clock's rising edge at a pin, the latest or earliest path
-proc clock_arrival {pin_name side} {
-  set vertex [lindex [[get_pins $pin_name] vertices] 0]
-  set paths [$vertex path_iterator rise $side]
-  set found {}
-  while {[$paths has_next]} {
-    lappend found [[$paths next] arrival]
-  }
-  $paths finish
-  if {![llength $found]} {
-    error "no clock arrival at $pin_name"
-  }
-  return [expr {1e9 * [tcl::mathfunc::$side {*}$found]}]
-}
-
-# The lane's own insertion delay, earliest and latest, from its timing view
-proc lane_latency {lib_file} {
-  set channel [open $lib_file]
-  set text [read $channel]
-  close $channel
-  foreach kind {min max} {
-    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
-    if {![regexp $pattern $text -> value]} {
-      error "$lib_file has no ${kind}_clock_tree_path"
-    }
-    set latency($kind) $value
-  }
-  return [list $latency(min) $latency(max)]
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
 # PLAN
@@ -269,8 +238,29 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -balance_levels -obstruction_aware -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# TEST TREES
+split_clock_fanout
+buffer_lane_scan_outputs
 detailed_placement
-estimate_parasitics -placement
+
+# ROUTED ESTIMATES
+# The balance below reads wires on the layers that the global router gives
+# them, at each layer's resistance and capacitance. Estimated from placement
+# at the kit's one clock resistance (2.49 ohm/um), the lane trunk's 1.2 mm
+# on Metal4 (0.63 ohm/um) and the spokes on Metal3 (1.54 ohm/um) read up to
+# 0.7 ns late, and the lanes' pins came 0.54 ns apart once routed (run
+# top-37).
+set_route_adjustments
+global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $build_dir/reports/4_1_tree.congestion.rpt
+estimate_parasitics -global_routing
+
+proc settle_edits {} {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 
 # BALANCE
 # First the lanes' pins among themselves, by buffers ahead of the early
@@ -288,69 +278,6 @@ proc add_delay {cell pin x y} {
   incr delay_count
 }
 
-proc lane_pin_arrivals {} {
-  sta::worst_slack -max
-  set found {}
-  foreach name $::lane_insts {
-    dict set found $name [clock_arrival $name/clk max]
-  }
-  return $found
-}
-
-# The branch root that a clock net hangs from, through buffers and gates
-set branch_roots {clk_west_root west clk_east_root east clk_west_gates_root west_gates clk_east_gates_root east_gates}
-set branch_of_net [dict create]
-proc branch_of {net} {
-  global branch_of_net branch_roots
-  set name [$net getName]
-  if {[dict exists $branch_of_net $name]} {
-    return [dict get $branch_of_net $name]
-  }
-  set branch ""
-  foreach term [$net getITerms] {
-    if {![$term isOutputSignal]} {
-      continue
-    }
-    set inst [$term getInst]
-    if {[dict exists $branch_roots [$inst getName]]} {
-      set branch [dict get $branch_roots [$inst getName]]
-    } else {
-      set input [$inst findITerm A]
-      if {$input eq "NULL"} {
-        set input [$inst findITerm CLK]
-      }
-      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-        set branch [branch_of [$input getNet]]
-      }
-    }
-  }
-  dict set branch_of_net $name $branch
-  return $branch
-}
-
-# Latest clock arrival at each top register, sorted by branch
-proc register_arrivals {} {
-  global branch_of_net
-  sta::worst_slack -max
-  set branch_of_net [dict create]
-  set found [dict create]
-  foreach branch [dict values $::branch_roots] {
-    dict set found $branch {}
-  }
-  foreach pin [all_registers -clock_pins] {
-    set term [sta::sta_to_db_pin $pin]
-    if {$term eq "NULL" || [[[$term getInst] getMaster] isBlock]} {
-      continue
-    }
-    set branch [branch_of [$term getNet]]
-    if {$branch eq ""} {
-      continue
-    }
-    dict lappend found $branch [clock_arrival [get_full_name $pin] max]
-  }
-  return [dict filter $found script {branch values} {expr {[llength $values] > 0}}]
-}
-
 proc inst_location {name} {
   lassign [[$::block findInst $name] getLocation] x y
   return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
@@ -360,64 +287,65 @@ for {set round 0} {$round < 20} {incr round} {
   set arrivals [lane_pin_arrivals]
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
   puts "CLOCK lane pins, round $round: [dict map {name value} $arrivals {format %.3f $value}]"
-  set added 0
+
   # A buffer adds about 0.1 ns, so one goes in only where it cannot take
   # the pin more than 0.03 ns past the latest: with a threshold of half a
   # step the pins leapfrogged, and twenty rounds raised all four by 0.5 ns
   # (trial top-21a)
-  dict for {name arrival} $arrivals {
-    if {$latest - $arrival > 0.07} {
-      lassign [inst_location clk_${name}_driver] x y
-      add_delay sg13g2_buf_2 clk_${name}_driver/A [expr {$x - 6.0}] $y
-      incr added
-    }
-  }
-  if {!$added} {
+  set early [dict keys [dict filter $arrivals script {name arrival} {expr {$latest - $arrival > 0.07}}]]
+  if {![llength $early]} {
     break
   }
-  detailed_placement
-  estimate_parasitics -placement
+  global_route -start_incremental
+  foreach name $early {
+    lassign [inst_location clk_${name}_driver] x y
+    add_delay sg13g2_buf_2 clk_${name}_driver/A [expr {$x - 6.0}] $y
+  }
+  settle_edits
 }
 
 set branch_pins [dict create lanes clk_lane_root/A west clk_west_root/A east clk_east_root/A \
   west_gates clk_west_gates_root/A east_gates clk_east_gates_root/A]
 for {set round 0} {$round < 60} {incr round} {
-  set means [register_arrivals]
-  dict set means lanes [lmap value [dict values [lane_pin_arrivals]] {expr {$value + [mean $latency]}}]
-  set means [dict map {branch values} $means {mean $values}]
+  set means [branch_means $latency]
   set target [tcl::mathfunc::max {*}[dict values $means]]
   puts "CLOCK branches, round $round: [dict map {branch value} $means {format %.3f $value}]"
-  set added 0
+  set edits {}
   dict for {branch pin} $branch_pins {
     if {![dict exists $means $branch]} {
       continue
     }
     set gap [expr {$target - [dict get $means $branch]}]
     if {$gap > 1.0} {
-      set cell sg13g2_dlygate4sd3_1
+      lappend edits sg13g2_dlygate4sd3_1 $pin
     } elseif {$gap > 0.08} {
-      set cell sg13g2_buf_4
-    } else {
-      continue
+      lappend edits sg13g2_buf_4 $pin
     }
-    lassign [inst_location [file dirname $pin]] x y
-    add_delay $cell $pin [expr {$x + 4.0}] $y
-    incr added
   }
-  if {!$added} {
+  if {![llength $edits]} {
     break
   }
-  detailed_placement
-  estimate_parasitics -placement
+  global_route -start_incremental
+  foreach {cell pin} $edits {
+    lassign [inst_location [file dirname $pin]] x y
+    add_delay $cell $pin [expr {$x + 4.0}] $y
+  }
+  settle_edits
 }
 puts "CLOCK balanced with $delay_count delay cells and buffers"
 
 # PORT REGISTERS
 source [file join [file dirname [info script]] port_skew.tcl]
+global_route -start_incremental
 trim_port_registers CLOCK {
-  detailed_placement
-  estimate_parasitics -placement
+  settle_edits
+  global_route -start_incremental
 }
+settle_edits
+
+# The figures that the routed database is held to (runs/table.csv)
+puts "CLOCK estimate, lane pins: [dict map {name value} [lane_pin_arrivals] {format %.3f $value}]"
+puts "CLOCK estimate, branches: [dict map {branch value} [branch_means $latency] {format %.3f $value}]"
 
 report_clock_latency -include_internal_latency > $build_dir/reports/4_1_tree.latency.rpt
 report_clock_skew -setup > $build_dir/reports/4_1_tree.skew.rpt

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. lib stage.tcl]
+source [file join [file dirname [info script]] .. lib route.tcl]
 stage_start 4_clock
 
 read_kit {slow fast} $macro_cells [list $lane_lef] [dict create slow [dict get $lane_libs slow] fast [dict get $lane_libs fast]]
@@ -13,7 +14,13 @@ kit_set_rc
 set_dont_use $kit_dont_use
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# The tree stage balanced the clock on global routes, so repair reads the
+# same wires.
+set_route_adjustments
+global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $build_dir/reports/4_clock.congestion.rpt
+estimate_parasitics -global_routing
 
 # REPAIR WITH THE TREE
 # The top misses setup at the splitter's inputs by more than repair can
@@ -24,10 +31,12 @@ estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -max_iterations 3000 -skip_buffering -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+global_route -start_incremental
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-estimate_parasitics -placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 # REPORTS
 report_stage slow

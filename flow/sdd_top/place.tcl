@@ -95,6 +95,14 @@ foreach entry $held {
 source scripts/scan_stitch.tcl
 estimate_parasitics -placement
 
+# TEST RESET TREE
+source [file join [file dirname [info script]] test_trees.tcl]
+plan_test_reset_tree
+
+# SPARE CELLS
+source [file join [file dirname [info script]] .. lib spares.tcl]
+place_spare_groups 300 240 {u_labeler.* u_scheduler.* u_ahb_regs.* u_ahb_front.* u_tap.* u_tck_crossing.* u_bist.* bist_*}
+
 # REPAIR
 # The tie cells from synthesis each feed many pins.
 split_tie_nets
