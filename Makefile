@@ -192,14 +192,14 @@ route-modes-top: route-top
 # against the parasitics that sign-off extracts
 eco-top: route-modes-top
 	$(call stage,$(TOP),5_eco,$(TOP)/5_eco.odb,\
-	  $(TOP)/5_route.hash $(LANE)/views.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/eco.tcl flow/sdd_top/port_skew.tcl flow/sdd_top/antenna.tcl flow/lib/eco.tcl $(ROUTE_LIB),ROUTE_THREADS=$(ROUTE_THREADS),\
+	  $(TOP)/5_route.hash $(LANE)/views.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/eco.tcl flow/sdd_top/port_skew.tcl flow/sdd_top/antenna.tcl flow/sdd_top/test_trees.tcl flow/lib/eco.tcl $(ROUTE_LIB),ROUTE_THREADS=$(ROUTE_THREADS),\
 	  $(OPENROAD_ROUTE) flow/sdd_top/eco.tcl)
 
 # The second round, in a session of its own: the first round's routed
 # database extracted again and repaired on those wires
 eco2-top: eco-top
 	$(call stage,$(TOP),5_eco2,$(TOP)/5_eco2.odb,\
-	  $(TOP)/5_eco.hash $(LANE)/views.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/eco.tcl flow/sdd_top/eco2.tcl flow/sdd_top/port_skew.tcl flow/sdd_top/antenna.tcl flow/lib/eco.tcl $(ROUTE_LIB),ROUTE_THREADS=$(ROUTE_THREADS),\
+	  $(TOP)/5_eco.hash $(LANE)/views.hash $(TOP_SDC) flow/sdd_top/setup.tcl flow/sdd_top/eco.tcl flow/sdd_top/eco2.tcl flow/sdd_top/port_skew.tcl flow/sdd_top/antenna.tcl flow/sdd_top/test_trees.tcl flow/lib/eco.tcl $(ROUTE_LIB),ROUTE_THREADS=$(ROUTE_THREADS),\
 	  $(OPENROAD_ROUTE) flow/sdd_top/eco2.tcl)
 
 final-top: eco2-top

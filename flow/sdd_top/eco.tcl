@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. lib route.tcl]
 source [file join [file dirname [info script]] .. lib eco.tcl]
 source [file join [file dirname [info script]] port_skew.tcl]
 source [file join [file dirname [info script]] antenna.tcl]
+source [file join [file dirname [info script]] test_trees.tcl]
 
 # LANE CLOCK PINS
 # The tree stage balances the lanes' clock pins on estimated wires, and the
@@ -383,7 +384,75 @@ proc trim_early_port_registers {tag} {
   puts "$tag port registers trimmed with $added cells"
 }
 
+# LONG NETS
+# Repair buffers a long net that misses its slew or load limit by a buffer
+# beside the driver, which then drives the same wire: in trial top-38 two
+# 2.6 mm nets from the ingress strip to the spine left a buffer driving
+# 0.48 pF against 0.30 pF in both ECO rounds. A two-pin net that misses
+# either limit on the extracted wires gets repeaters every 0.7 mm along it
+# instead.
+set repeater_pitch 700.0
+
+proc violating_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set term [sta::sta_to_db_pin [get_pins $pin_name]]
+    if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+      dict set nets [[$term getNet] getName] [$term getNet]
+    }
+  }
+  return [dict values $nets]
+}
+
+proc repeat_long_nets {tag} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  foreach net [violating_nets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      } else {
+        lappend loads $term
+      }
+    }
+    if {$driver eq "" || [llength $loads] != 1} {
+      puts "$tag long net [$net getName]: [llength $loads] loads, left to repair"
+      continue
+    }
+    set load [lindex $loads 0]
+    lassign [$driver getAvgXY] ok x0 y0
+    lassign [$load getAvgXY] ok x1 y1
+    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    set steps [expr {int(ceil($length / $::repeater_pitch))}]
+    if {$steps < 2} {
+      continue
+    }
+    for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
+      set fraction [expr {double($step) / $steps}]
+      set x [expr {($x0 + $fraction * ($x1 - $x0)) / double($dbu)}]
+      set y [expr {($y0 + $fraction * ($y1 - $y0)) / double($dbu)}]
+      set repeater [tree_buffer [string tolower $tag]_repeater_$count sg13g2_buf_4 [list $x $y] $net [list $load]]
+      set load [$repeater findITerm A]
+      incr count
+    }
+    puts [format "%s long net %s: %.0f um, %d repeaters" $tag [$net getName] $length [expr {$steps - 1}]]
+  }
+  puts "$tag repeaters on long nets: $count"
+}
+
 proc eco_edits {} {
+  repeat_long_nets ECO
   balance_lane_pins eco
 
   # With the lanes' clock pins settled: the register branches to the
@@ -402,6 +471,7 @@ proc eco_edits {} {
 # round's routed database again, balances the lanes' clock pins on those
 # wires and repairs; the first round's other edits are not repeated.
 proc eco_edits_second {} {
+  repeat_long_nets ECO2
   balance_lane_pins eco2
   trim_early_port_registers ECO2
 }
