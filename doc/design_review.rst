@@ -474,3 +474,130 @@ second full pass.
        eight flops.
      - Run top-36 (replay on top-35's routed database): recovery
        +3.021 ns (runs/top36_test_reset_tree.rst)
+   * - P36
+     - Neither level carried spare cells, so a logic fix after tape-out
+       would need every mask.
+     - medium
+     - Spare groups of 12 cells (two inverters, two NAND2, two NOR2, an
+       AOI21, an OAI21, a MUX2, a buffer, a scan flop with reset and the
+       group's tie cell) are placed by query in the place stage, after the
+       chains are stitched, denser over control logic (Spare cells in the
+       specification).
+     - Layout targets check (spare groups, largest distance), seen failing
+       on the release 1.5 finals with no spares; trial run lane-23: 45
+       groups, largest distance 214.2 um against 300 um; trial run top-38:
+       38 groups (runs/lane23_top38_trials.rst)
+   * - P37
+     - The top's layout stages read the func mode with ``scan_en`` free, so
+       ``trst_n`` reached the ECO unbuffered, tck's root kept 16 loads and
+       the lanes' scan pins were false; the ECO then built the ``trst_n``
+       tree, 32 delay cells at the lanes' scan inputs and 128 buffers at
+       their scan outputs on the routed database (289 cells changed in
+       top-37).
+     - medium
+     - One merged flow SDC with ``trst_n`` live and the scan paths at four
+       functional cycles (Flow constraints in the specification); the
+       ``trst_n`` tree is planned in the place stage, tck's root split and
+       the lanes' scan outputs buffered in the tree stage.
+     - Trial run top-38: the first ECO round changed 60 cells and the
+       second none, ending at setup +0.357 ns and hold +0.051 ns
+       (runs/lane23_top38_trials.rst). Not yet signed off in a release
+       run.
+   * - P38
+     - The top's routed database read setup -1.056 ns at detailed route
+       against -0.285 ns at global route (top-37), taken for a loss in
+       routing.
+     - low
+     - The route stage reported on placement estimates; its own
+       extraction of the same database reads +0.123 ns. The route stage now
+       extracts and reports as sign-off reads, and every mode is timed on
+       the routed database before the ECO (stage 5_route_modes).
+     - Top-37's routed database: setup +0.123 ns in func, capture, bist and
+       tap, +2.419 ns in shift, hold -0.082 ns (fast) in all five; trial
+       run top-38: +0.207 ns and -0.262 ns
+   * - P39
+     - The top's tree stage balanced on placement estimates and its
+       balance was off by up to 0.8 ns once routed. The platform's layer
+       values (setRC.tcl) give Metal2 2.54 and Metal3 1.54 ohm/um, where a
+       fit to the kit's extraction of top-37 (2,253 nets over 150 um)
+       gives 1.16 and 0.65 ohm/um; Metal4 and Metal5 agree within 15%.
+     - medium
+     - The tree stage now balances on global routes, with each wire on the
+       router's layers. The layer resistances still come from setRC.tcl,
+       so the fix is incomplete: the flow's layer values must come from the
+       extraction rules.
+     - Open. Trial run top-38: lanes' clock pins 0.27 to 0.50 ns and the
+       east branches 0.65 to 0.70 ns earlier than the tree stage's
+       estimate once routed (top-37: 0.33 to 0.72 ns and 0.79 ns)
+   * - P40
+     - The lane's ECO read its constraints before its extracted wires, so
+       its port budgets counted from a mean clock arrival on estimated
+       wires.
+     - low
+     - The lane's ECO reads its constraints once the extracted wires are
+       in, as the top's does.
+     - Trial run lane-23: ECO from +0.038 ns setup and +0.073 ns hold to
+       +0.062 ns and +0.075 ns
+   * - P41
+     - The README carried the run history in over 400 lines, and a reader
+       could not find the state of the block in it.
+     - low
+     - A short README with the targets table and the closed and open
+       items; the history moved to runs/history.rst.
+     - README.rst
+   * - P42
+     - The layout targets check held the lane's utilization within 3
+       points of 52%, a band that the specification did not state.
+     - low
+     - The specification states the band and its reason (Floorplan,
+       Utilization); the figure counts the spare cells.
+     - Layout targets check; trial run lane-23: 53.0% routed
+   * - P43
+     - Release 1.5's lane stages were built at another commit before the
+       release command ran.
+     - low
+     - A release is one ``make signoff SIGNOFF_ARGS=--release`` from a clean
+       checkout with an empty build folder at the release commit, started
+       early in a session.
+     - Open: release 1.6 has not been run
+   * - P44
+     - A reading of the flow constraints, spare cells and utilization band
+       against the requirements found that the first merged flow SDC took
+       lane 0's ``scan_out`` and the chains' last flops over four cycles,
+       which func times at 115 MHz (top-23 had missed the first by
+       0.097 ns), and gave port and lockup-latch starts more time than
+       shift does.
+     - high
+     - The multicycle now covers ``scan_en`` (three cycles) and the paths
+       into the lanes' ``scan_in`` pins (two cycles), no looser than shift
+       for any start; lane 0's ``scan_out`` and the chains' ends keep the
+       functional period.
+     - Flow constraints in the specification. Trial run top-38 ran with the
+       first form and was not repeated with this one.
+   * - P45
+     - The same reading found that the specification puts the TAP at the
+       spine's south end, while the placer puts its 102 flops at the
+       north end, 2.7 mm from the south ``trst_n`` pin (run top-36).
+     - low
+     - None yet. The ``trst_n`` tree is planned from the flops where they
+       are placed, so the text is wrong, not the layout.
+     - Open
+   * - P46
+     - Spare cells serve no function of the block, and the requirements
+       ask that every cell serve the function.
+     - low
+     - Kept: a block handed to chip integration needs metal-only fixes
+       after tape-out. The spares are dont-touch, named ``spare_*``,
+       counted apart in the specification and the integration notes, and
+       about 1% of each level's cells.
+     - Layout targets check (spare groups)
+   * - P47
+     - Repair put its buffer for a 2.6 mm two-pin net beside the driver,
+       timed on a wire-load model, and once routed that buffer drove the
+       same wire: 0.48 pF against 0.30 pF, in both ECO rounds of trial
+       top-38, whose second round then failed at -0.320 ns.
+     - medium
+     - Both ECO rounds put a repeater every 0.7 mm on each two-pin net that
+       misses a slew or load limit on the extracted wires, ahead of repair.
+     - Trial top-38's ECO rerun: 6 repeaters on 2 nets, no limit missed
+       after either round

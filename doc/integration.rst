@@ -614,6 +614,79 @@ top-35 and top-37 every input that drives a gate shows at least the diode's
 top's abstract reads for the lane pins on its nets; the lane's LEF is kept
 as the top's flow reads it, without antenna figures.
 
+Spare cells
+-----------
+
+Each level carries groups of spare cells for metal-only fixes. The
+specification gives the mix, the pattern and the distance bound. The place
+stage lists each level's groups in ``reports/3_place.spares.txt`` of the
+level's build folder, with the group's index, its planned centre and the
+part of the logic that it serves. The legalized places are in the level's
+DEF and database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Cell of group g
+     - ``spare_<g>_<kind>_<n>``, kind one of ``inv``, ``nand``, ``nor``,
+       ``aoi``, ``oai``, ``mux``, ``buf``, ``flop``, ``tie``
+   * - Tie cell of group g
+     - ``spare_<g>_tie_0`` (``sg13g2_tielo``)
+   * - Tie net of group g
+     - ``spare_<g>_low``
+
+A query such as ``get_cells spare_*_mux_*`` finds every spare multiplexer,
+and ``spare_<g>_*`` one whole group. The place-stage trial from the release
+1.5 floorplans placed these groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Area, um2
+     - Farthest logic cell from a group
+   * - ``sdd_lane``
+     - 45, 20 of them at the control pitch
+     - 540
+     - 7,675
+     - 214.2 um
+   * - ``sdd_top``
+     - 39, 33 of them at the control pitch
+     - 468
+     - 6,652
+     - 227.0 um
+
+Metal-only fix
+~~~~~~~~~~~~~~
+
+The base layers, contacts and every cell stay as they are. A fix changes
+the signal wiring and vias only, Metal1 to Metal5 in a lane and Metal1 to
+TopMetal1 in the top. The supply grid stays. We take the nearest group that
+has the cells the fix needs and, for each spare input used:
+
+- cut its Metal1 link to the tie net at the pin and wire it to the new
+  driver,
+- wire its output to the loads that the fix moves, after cutting them off
+  their old driver,
+- leave every unused input on the tie net, so that no input floats.
+
+A spare flop joins the clock tree at the output of the nearest leaf buffer
+of clk, whose other loads are flops of the same branch. The extra wire
+adds to that branch's insertion delay, so the fix is extracted and timed
+again against the lane's insertion and skew limits. RESET_B goes to the
+local reset net of the logic being fixed, D to the new logic.
+
+To keep the flop under test, it is put on a chain between two neighbouring
+chain flops of the same clock branch. The Q of the upstream flop then
+drives the spare's SCD, the spare's Q drives the downstream flop's SCD, and
+SCE goes to the nearest ``scan_en`` buffer. That chain grows by one flop,
+so the test patterns are generated again. A spare flop left with SCE low is
+off the chains and is counted as such by the scan check.
+
 Hand-off files
 --------------
 

@@ -498,6 +498,46 @@ unknown after reset) and by the functional testbench, not by scan patterns.
   release is a crossing from clk to tck, bounded like the other crossings,
   and the two stages absorb it.
 
+Flow constraints
+~~~~~~~~~~~~~~~~
+
+Sign-off times each mode with its own file, but the top's layout stages read
+one merged file (constraints/sdd_top/flow.sdc), so that what only the test
+modes time is built before routing. It is the func mode with these changes:
+
+- ``scan_en`` and ``trst_n`` are free. Repair buffers ``scan_en`` to every
+  scan flop and mends hold on the chains, and ``trst_n`` is timed as
+  recovery and removal at the TAP's flops, as in the tap mode.
+- ``scan_en`` switches only at the shift period (40 ns), so its setup is
+  taken over three functional cycles (26.09 ns), and the paths into the
+  lanes' ``scan_in`` pins over two (17.39 ns). Neither is looser than
+  shift for any start: from a port, shift leaves 24 ns after the 16 ns
+  port budget, and from a lane's lockup latch, which launches on the
+  falling edge, 20 ns. Hold stays at the usual edge.
+- The lanes' ``scan_in`` pins are timed, where the func mode declares them
+  false (Timing exceptions), so placement and hold repair build the delay
+  that shift needs there. With ``scan_en`` low no lane register captures a
+  lane's ``scan_in`` (scripts/check_lane_scan_inputs.tcl), so only shift
+  uses these paths, and sign-off times them there at 40 ns.
+- Lane 0's ``scan_out`` pins, which feed the top's own chain segments, and
+  the chains' last flops, which feed the ``scan_out`` ports, keep the
+  functional period, since the func mode times them so.
+
+The trees that only the test modes need are planned before routing:
+
+- ``trst_n`` gets its tree in the place stage, before repair: repeaters
+  about 0.7 mm apart from the south pin to the TAP's flops, which the
+  placer puts at the spine's north end (2.7 mm, four repeaters in run
+  top-36), a root, two middle buffers and a leaf buffer for each group of
+  at most eight of its 102 flops.
+- In the tree stage every tree buffer that the builder left over the
+  fanout limit of 8 gets a clone beside it that takes half its loads
+  (tck's root in run top-19).
+- Each lane ``scan_out`` gets a ``sg13g2_buf_8`` beside its pin in the tree
+  stage, since repair does not buffer a net that a hardened block drives.
+
+The ECO stages then only size, buffer and trim on the extracted wires.
+
 Floorplan
 ---------
 
@@ -528,11 +568,21 @@ Lane
   past 765 um.
 
 Utilization
-  The 52% target is held on the routed standard-cell area, fill, decap and
-  taps excluded, over the row area, which is the core less the macros and
-  their keep-outs. Run lane-13 reads 53.3% placed and 56.4% routed on its
-  134 rows. The sign-off command's figure counts the macros as well and
-  reads 65.8% for the same lane.
+  The 52% target is held on the routed standard-cell area, spare cells
+  included and fill, decap and taps excluded, over the row area, which is
+  the core less the macros and their keep-outs. Run lane-13 reads 53.3%
+  placed and 56.4% routed on its 134 rows. The sign-off command's figure
+  counts the macros as well and reads 65.8% for the same lane.
+
+  The layout targets check holds the routed figure within 3 points of 52%
+  (49% to 55%). The rows are fixed before placement, in whole rows, from the
+  synthesized area and the growth factor of 1.17 measured on run lane-13,
+  and the outline limit leaves no room for a further row (a 146th row
+  makes the lane 767.3 um tall). The band covers the error of that factor
+  on a later netlist and the spare cells, which the rows do not count and
+  which add about 0.5 points (run lane-23: 53.0% routed). A figure outside
+  it means that the growth factor no longer holds for the netlist and the
+  rows must be sized again.
 
 Top
   A 160 um ingress strip on the west holds the stream splitter, the four
@@ -567,9 +617,16 @@ Clock
   through a repeater at its middle to the lane's clock pin, and on to the
   spine. It is balanced to the lanes' internal latency, so that every lane
   flop sees at most 5.1 ns from clk with at most 0.8 ns of skew, measured
-  flat: first in the tree stage on estimated wires, then in the ECO stage on
-  the extracted ones, where the top's register branches get delay at their
-  roots until they meet the lanes' registers. Measured flat with both
+  flat. The tree stage balances on global routes: each wire is estimated on
+  the layers that the global router gives it, at that layer's resistance
+  and capacitance with sign-off's scaling, where a placement estimate takes
+  every clock wire at the kit's clock value of 2.49 ohm/um. The goal is a
+  routed database within 0.10 ns of the tree stage's estimate at the
+  lanes' clock pins and at each register branch's mean. It is not met yet:
+  the layer values that the flow takes from the platform give Metal2 and
+  Metal3 2.2 to 2.4 times the resistance that the kit's extraction gives
+  them, and in trial run top-38 the routed pins came 0.27 to 0.50 ns before
+  the estimate. The ECO stage trims what is left on the extracted wires. Measured flat with both
   levels' parasitics joined into one SPEF, run top-29 gives the lanes'
   flops 4.790 ns at most with 0.360 ns of skew at the slow corner (run
   top-26, whose ECO let the lanes' clock pins overshoot, 5.180 ns);
@@ -700,6 +757,160 @@ accepted value and the count nearest the planned 14,000.
 The labeler holds most of the top: exact run labeling needs the previous and
 current rows' runs (up to 80) with their labels, and each entry costs about
 270 cells.
+
+Spare cells
+-----------
+
+Both levels carry groups of unused cells, so that a late logic fix can be
+made in the metal layers alone. A group is placed in the place stage,
+after the scan chains are stitched and before repair, so that no spare flop
+is ever on a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Area, um2
+   * - inverter
+     - ``sg13g2_inv_2``
+     - 2
+     - 14.52
+   * - NAND
+     - ``sg13g2_nand2_1``
+     - 2
+     - 14.52
+   * - NOR
+     - ``sg13g2_nor2_1``
+     - 2
+     - 14.52
+   * - AND-OR-invert
+     - ``sg13g2_a21oi_1``
+     - 1
+     - 9.07
+   * - OR-AND-invert
+     - ``sg13g2_o21ai_1``
+     - 1
+     - 9.07
+   * - multiplexer
+     - ``sg13g2_mux2_1``
+     - 1
+     - 18.14
+   * - buffer
+     - ``sg13g2_buf_4``
+     - 1
+     - 14.52
+   * - scan flop with reset
+     - ``sg13g2_sdfrbp_1``
+     - 1
+     - 68.95
+   * - tie low
+     - ``sg13g2_tielo``
+     - 1
+     - 7.26
+
+A group has 12 cells and 170.55 um2. The mix covers the usual repairs of
+control logic: an inverted or gated enable, a missing term, a select, a
+stronger driver and one extra state bit. Every input of the group (25 pins)
+is on the net of the group's own tie cell and every output is left open.
+The flop has D, SCD, SCE, CLK and RESET_B low, so it is held in reset and
+reads 0 on Q in a gate-level simulation. Every spare cell except the flop,
+and every spare tie net, is dont-touch, so repair and the ECO stages leave
+them alone. The flop is left free because the clock tree builder stops on a
+dont-touch sink (ODB-0370). Its clock is constant, so it is no sink of the
+tree either.
+
+Pattern
+~~~~~~~
+
+We count as logic every standard cell except buffers, inverters, delay
+cells, tie cells and physical cells, since repair and the clock tree add the
+former anywhere. The logic of each level is cut into parts, each part
+getting one group:
+
+- A part is split first across any empty stretch wider than the pitch p,
+  which keeps the macros, the lanes inside the top and empty core out of
+  every part.
+- Otherwise its longer side is cut into equal strips of at most p, until
+  the part fits in a square of side p.
+- A part that holds 8 or more cells of control logic is split on to the
+  control pitch, which makes the groups denser there.
+- The group is centred on the logic cell nearest the middle of its part,
+  and the place stage's detailed placement legalizes its cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - p
+     - Control pitch
+     - Control logic (instance names)
+   * - Lane
+     - 240 um
+     - 120 um
+     - tile sequencer (``u_engine.u_sequencer``), input receiver
+       (``u_input_receiver``), the lane's band, row, tile, idle, abort, status and
+       BIST registers
+   * - Top
+     - 300 um
+     - 240 um
+     - labeler (``u_labeler``), record scheduler (``u_scheduler``),
+       AHB-Lite front and registers (``u_ahb_front``, ``u_ahb_regs``), TAP
+       (``u_tap``, ``u_tck_crossing``), BIST controller (``u_bist``)
+
+The lane's pitch is held at 240 um because the lane is over its utilization
+target. The top's spine is nearly all control logic, so most of its groups
+stand at the control pitch, and the ingress strip gets the coarse one.
+
+Distance bound
+~~~~~~~~~~~~~~
+
+Every cell of a part lies within p/2 + p/2 = p of the part's middle,
+measured Manhattan, since a fix is wired in horizontal and vertical
+segments. The group's centre may stand off that middle, by up to 26.8 um in
+the lane and 44.0 um in the top at the trial below, and detailed placement
+moves each cell by a few microns (29.2 um at most over the lane). We allow
+p/4 for both and for the later moves of repair and the clock stage, so the
+bound is D = 1.25 p, measured from every logic cell to the mean position of
+the nearest group's cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups, at least
+     - D, Manhattan
+     - Trial groups
+     - Trial cells
+     - Trial distance
+   * - Lane
+     - 40
+     - 300 um
+     - 45
+     - 540
+     - 214.2 um
+   * - Top
+     - 35
+     - 375 um
+     - 39
+     - 468
+     - 227.0 um
+
+The count of parts follows the placement, so the least count stands about
+10% below the trial's. The construction does not guarantee D: a part whose
+cells sit in two clusters at opposite corners keeps one group, which snaps
+to one of them. D is therefore a limit that the layout targets check holds
+on every layout. The check fails when a group lacks a cell of the mix, has an input off
+its own tie net, when a level has fewer groups than the least count, or
+when a logic cell is farther than D from every group.
+
+The trial runs lane-23 and top-38 placed both levels from the release 1.5
+floorplans (runs/lane23_top38_trials.rst). The spares take 1.06% of the
+lane's placed cells and about 1.4% of the top's, in area 7,675 um2 in the
+lane (placed utilization 49.5% to 50.0%, routed 53.0%). The table's top
+figures come from a place stage without the planned ``trst_n`` tree, and
+top-38 with it placed 38 groups.
 
 Corners and parasitics
 ----------------------

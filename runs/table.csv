@@ -145,3 +145,16 @@ lane-22,sdd_lane,signoff,0.099,0.00,0.062,0,0,52589,732586,52.5,"release 1.5 run
 top-37,sdd_top,5_route,-1.056,-1.68,not read,0,0,178981,664480,26.2,"release 1.5 run: databases equal to top-35's through routing but two bytes of one net record in the clock stage's"
 top-37,sdd_top,5_eco2,0.324,0.00,not read,0,0,179012,669873,26.4,"ECO databases equal to top-36's bit for bit (planned trst_n tree)"
 top-37,sdd_top,signoff,0.323,0.00,0.030,0,0,31988,669873,26.4,"release 1.5 run from an empty build folder (1f59e3b), 123 minutes after the lane: recorded run SIGNOFF PASS (30 checks), release run SIGNOFF PASS (31 checks); trst_n to tdo_en recovery +3.021 ns; port skew 0.403 ns (mean 4.610 ns); worst load 272.3 fF; power 128.37 mW (BIST workload), 128.28 mW full rate; drop 0.680%; lanes flat 4.953 ns latest, 0.388 ns skew; own checks pass, strict antenna check 0 markers"
+lane-23,sdd_lane,3_place,0.301,0.00,not run,not run,not run,50996,698020,50.0,"trial in a scratch build folder: 45 spare groups (540 cells), largest distance 214.2 um"
+lane-23,sdd_lane,4_clock,0.403,0.00,not run,not run,not run,52888,736806,52.8,trial
+lane-23,sdd_lane,5_groute,0.164,0.00,not run,0,not run,53129,740226,53.0,trial
+lane-23,sdd_lane,5_route,0.060,0.00,0.062,0,0,125434,740232,53.0,"trial; figures from the route stage's own extraction"
+lane-23,sdd_lane,5_eco,0.062,0.00,0.075,0,0,125434,740284,53.0,"trial; ECO reads its constraints after the extracted wires: from +0.038 ns setup, 7 cells changed"
+top-38,sdd_top,3_place,-0.111,-0.92,not run,not run,not run,27995,585362,23.1,"trial against lane-22's views: merged flow constraints, trst_n tree planned (18 placer buffers replaced), 38 spare groups"
+top-38,sdd_top,4_clock,-0.257,-4.05,not run,not run,not run,30816,667108,26.3,"trial; tree balanced on global routes, repair on global routes"
+top-38,sdd_top,5_groute,-0.150,-0.97,0.065,0,not run,32105,674452,26.6,trial
+top-38,sdd_top,5_route,0.207,0.00,-0.262,0,0,178764,674714,26.6,"trial; extracted, every mode: setup +0.207 ns (shift +2.575), hold -0.262 ns; lane pins 0.27 to 0.50 ns before the tree stage's estimate"
+top-38,sdd_top,5_eco,0.187,0.00,0.051,0,0,178781,675497,26.6,"trial; 56 cells changed (top-37: 289)"
+top-38,sdd_top,5_eco2,-0.320,not read,0.051,0,0,178786,not read,not read,"trial; failed: two 2.6 mm two-pin nets from the strip to the spine left 0.45 to 0.48 pF on repair's buffers in both rounds"
+lane-23,sdd_lane,signoff,0.062,0.00,0.075,0,0,53131,740284,53.0,"trial: whole signoff run in the scratch folder, SIGNOFF PASS (29 checks; lock not compared there, since no lock folder lies beside the scratch copy); power 29.32 mW; drop 0.052%; skew at port registers 0.269 ns"
+top-38,sdd_top,5_eco2,0.357,0.00,0.051,0,0,not read,not read,not read,"trial rerun of both ECO rounds from top-38's routed database with repeaters on long two-pin nets (6 on 2 nets of 2.6 mm): first round 60 cells, second round 0, no slew or load limit missed"
