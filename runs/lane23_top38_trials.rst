@@ -213,10 +213,16 @@ slew or load limit on the extracted wires a ``sg13g2_buf_4`` repeater every
 The rerun also read the narrowed scan multicycle of the flow constraints
 (design review P44), which the stages before the ECO had not.
 
+On the rerun's final database, ``signoff run --only slack,clocks,electrical``
+passes all three groups in the five modes (105, 40 and 46 items): setup
++0.357 ns, hold +0.051 ns, port-register skew 0.371 ns from a mean of
+4.297 ns. The other sign-off checks were not run on top-38.
+
 What was not run
 ----------------
 
 - Top-38's stages before the ECO ran with the first, wider form of the
-  scan multicycle. Neither trial went through ``make signoff`` or the own
+  scan multicycle. Top-38 passed only sign-off's slack, clocks and
+  electrical groups. Neither trial went through ``make signoff`` or the own
   checks, and the release run 1.6 has not been made.
 - The top was not built with lane-23's views.

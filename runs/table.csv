@@ -158,3 +158,4 @@ top-38,sdd_top,5_eco,0.187,0.00,0.051,0,0,178781,675497,26.6,"trial; 56 cells ch
 top-38,sdd_top,5_eco2,-0.320,not read,0.051,0,0,178786,not read,not read,"trial; failed: two 2.6 mm two-pin nets from the strip to the spine left 0.45 to 0.48 pF on repair's buffers in both rounds"
 lane-23,sdd_lane,signoff,0.062,0.00,0.075,0,0,53131,740284,53.0,"trial: whole signoff run in the scratch folder, SIGNOFF PASS (29 checks; lock not compared there, since no lock folder lies beside the scratch copy); power 29.32 mW; drop 0.052%; skew at port registers 0.269 ns"
 top-38,sdd_top,5_eco2,0.357,0.00,0.051,0,0,not read,not read,not read,"trial rerun of both ECO rounds from top-38's routed database with repeaters on long two-pin nets (6 on 2 nets of 2.6 mm): first round 60 cells, second round 0, no slew or load limit missed"
+top-38,sdd_top,signoff,0.357,0.00,0.051,0,0,not read,not read,not read,"trial: signoff run --only slack,clocks,electrical on the ECO rerun's final database: all three pass in five modes; port skew 0.371 ns (mean 4.297 ns); other checks not run"
