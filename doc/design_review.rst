@@ -517,18 +517,31 @@ second full pass.
        run top-38: +0.207 ns and -0.262 ns
    * - P39
      - The top's tree stage balanced on placement estimates and its
-       balance was off by up to 0.8 ns once routed. The platform's layer
-       values (setRC.tcl) give Metal2 2.54 and Metal3 1.54 ohm/um, where a
-       fit to the kit's extraction of top-37 (2,253 nets over 150 um)
-       gives 1.16 and 0.65 ohm/um; Metal4 and Metal5 agree within 15%.
+       balance was off by up to 0.8 ns once routed. On global routes the
+       flow took the platform's layer values (setRC.tcl): Metal2 2.54,
+       Metal3 1.54, Metal4 0.63 and Metal5 0.68 ohm/um, 2 ohm a cut, and
+       nothing for TopMetal1. A least-squares fit of trial top-38's
+       extracted nets with the cuts counted apart
+       (scripts/fit_layer_rc.py, 15,712 nets) gives 0.44 ohm/um on Metal2
+       to Metal5 and 19 to 21 ohm a cut: the extraction rules' and the
+       technology LEF's own values. An earlier fit without the cuts had
+       folded them into Metal2 and Metal3 (1.16 and 0.65 ohm/um).
      - medium
-     - The tree stage now balances on global routes, with each wire on the
-       router's layers. The layer resistances still come from setRC.tcl,
-       so the fix is incomplete: the flow's layer values must come from the
-       extraction rules.
-     - Open. Trial run top-38: lanes' clock pins 0.27 to 0.50 ns and the
-       east branches 0.65 to 0.70 ns earlier than the tree stage's
-       estimate once routed (top-37: 0.33 to 0.72 ns and 0.79 ns)
+     - The flow's layer resistance is the extraction rules' and its cut
+       resistance the technology LEF's, read from the kit at every stage
+       of both levels; the layer capacitance is the fit's, TopMetal1
+       included; the corners scale capacitance as sign-off does
+       (kit_set_rc in flow/lib/kit.tcl). The tree stage balances on global
+       routes with these values.
+     - Trial runs top-39 (rules' resistance) and top-40 (and the fit's
+       capacitance), against lane-23's views: lanes' clock pins within
+       -0.012 to -0.143 ns of the tree stage's estimate once routed and
+       register branches within -0.024 to -0.141 ns (top-38: -0.27 to
+       -0.50 ns and up to -0.70 ns). The goal of 0.10 ns is not met at
+       lanes 2 and 3 and two branches: their routed nets carry about half
+       the estimated capacitance (lane 3's spoke 0.07 pF routed, 0.14 pF
+       estimated), for a cause not found. Release run in
+       runs/release_1_6.rst
    * - P40
      - The lane's ECO read its constraints before its extracted wires, so
        its port budgets counted from a mean clock arrival on estimated
@@ -601,3 +614,33 @@ second full pass.
        misses a slew or load limit on the extracted wires, ahead of repair.
      - Trial top-38's ECO rerun: 6 repeaters on 2 nets, no limit missed
        after either round
+   * - P48
+     - The ECO rounds took a cell as unchanged when its master, place and
+       orientation were, so a gate whose inputs repair swapped kept its
+       routed wires on the old pins; and repair timed the swap on the
+       extracted parasitics of the old pins, without the wire that the swap
+       moves. In trial top-39 a swap timed at +0.128 ns read -0.219 ns once
+       routed and extracted; lane-24 and lane-25 swapped two gates each.
+       Release 1.5's ECO rounds swapped none.
+     - high
+     - A cell's connections count among its state, so that a reconnected
+       gate's nets are cleared and routed again, and the ECO rounds of both
+       levels repair setup without pin swaps (``-skip_pin_swap``).
+     - Trial top-39's ECO with both changes reads -0.243 ns where it had
+       predicted -0.213 ns; lane-25's ECO rerun closes at +0.053 ns setup
+       and +0.052 ns hold with 5 resized cells and no swap. Release run
+       in runs/release_1_6.rst
+   * - P49
+     - With the rules' layer values, trial runs top-39 and top-40 missed
+       setup by 0.24 and 0.40 ns before the ECO at the singular-event
+       counter (``u_ahb_regs.singular``), whose next value adds the four
+       lanes' ``sts_singular`` bits through a 32-bit carry chain, with no
+       size left to gain and 1.9 ns of slack on every path it launches.
+     - medium
+     - Both ECO rounds delay the clock of a register group behind one clock
+       gate that misses setup, by buffers at the gate's output, when every
+       path that the group launches keeps the delay plus 0.10 ns and no
+       port register in it passes the port skew goal (useful skew, with its
+       reason in flow/sdd_top/eco.tcl).
+     - Trial top-40's ECO: three buffers, setup -0.402 to +0.124 ns after
+       the first round. Release run in runs/release_1_6.rst

@@ -618,15 +618,18 @@ Clock
   spine. It is balanced to the lanes' internal latency, so that every lane
   flop sees at most 5.1 ns from clk with at most 0.8 ns of skew, measured
   flat. The tree stage balances on global routes: each wire is estimated on
-  the layers that the global router gives it, at that layer's resistance
-  and capacitance with sign-off's scaling, where a placement estimate takes
+  the layers that the global router gives it, at the extraction rules'
+  resistance of that layer (0.44 ohm/um on Metal2 to Metal5) and the
+  technology's resistance a cut (20 ohm), and at a capacitance fitted to
+  the extraction of a routed top (0.147 to 0.171 fF/um on Metal2 to Metal4),
+  scaled for each corner as sign-off scales it; a placement estimate takes
   every clock wire at the kit's clock value of 2.49 ohm/um. The goal is a
   routed database within 0.10 ns of the tree stage's estimate at the
-  lanes' clock pins and at each register branch's mean. It is not met yet:
-  the layer values that the flow takes from the platform give Metal2 and
-  Metal3 2.2 to 2.4 times the resistance that the kit's extraction gives
-  them, and in trial run top-38 the routed pins came 0.27 to 0.50 ns before
-  the estimate. The ECO stage trims what is left on the extracted wires. Measured flat with both
+  lanes' clock pins and at each register branch's mean. In trial run
+  top-40 the routed pins came within 0.012 to 0.143 ns and the branches
+  within 0.024 to 0.141 ns before the estimate, so the goal is met at lanes
+  0 and 1 and three branches and missed elsewhere (with the platform's
+  layer values, run top-38: 0.27 to 0.50 ns). The ECO stage trims what is left on the extracted wires. Measured flat with both
   levels' parasitics joined into one SPEF, run top-29 gives the lanes'
   flops 4.790 ns at most with 0.360 ns of skew at the slow corner (run
   top-26, whose ECO let the lanes' clock pins overshoot, 5.180 ns);

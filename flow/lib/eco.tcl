@@ -3,10 +3,23 @@
 # extracts. Cells that were there before stay locked while the new and the
 # resized ones are legalised, and only nets whose pins changed or moved lose
 # their wires before the router runs again.
+# A cell's master, place and connections. Connections count, since
+# repair_timing swaps a gate's commutative inputs without moving it: in
+# trial top-39 a swap that repair timed at +0.128 ns left the routed wires
+# on the old pins, and the routed database read -0.219 ns.
+proc cell_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+}
+
 proc placed_cells {} {
   set cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    dict set cells [$inst getName] [cell_state $inst]
   }
   return $cells
 }
@@ -65,7 +78,12 @@ proc eco_stage {source_stage} {
     eco_edits
   }
   repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
-  repair_timing -setup -setup_margin $::eco_setup_margin -verbose
+  # No pin swaps: the extracted parasitics of a swapped gate's nets keep
+  # their nodes at the old pins, so repair times the swap without the wire
+  # that it moves (trial top-39: a swap timed at +0.128 ns read -0.219 ns
+  # once routed and extracted). Resizing keeps the pins and is timed on the
+  # extracted wires.
+  repair_timing -setup -setup_margin $::eco_setup_margin -skip_pin_swap -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
 
   # Legalise only what the repair added or resized
@@ -87,7 +105,7 @@ proc eco_stage {source_stage} {
   set changed 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set now [cell_state $inst]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} {
       continue
     }
@@ -109,7 +127,7 @@ proc eco_stage {source_stage} {
       incr cleared
     }
   }
-  puts "ECO: $changed cells added, resized or moved, $cleared routed nets cleared"
+  puts "ECO: $changed cells added, resized, moved or reconnected, $cleared routed nets cleared"
   global_route -end_incremental -congestion_report_file $build_dir/reports/5_eco.congestion.rpt
 
   filler_placement $filler_cells

@@ -161,19 +161,107 @@ proc kit_antenna_lef {path} {
 set kit_cap_scale {slow 1.12 typ 1.0 fast 0.88}
 set kit_loaded_corners {}
 
-# The platform's layer and wire values, set for each loaded corner
+# The flow's wire values, set for each loaded corner.
+# Layer values (estimates on global routes): each routing layer's resistance
+# is the extraction rules' own (RESOVER at the layer's least width) and each
+# cut layer's the technology LEF's resistance a cut, which is what the
+# extraction gives the routed wires. The platform's correlation values
+# (setRC.tcl) gave Metal2 2.54 and Metal3 1.54 ohm/um and 2 ohm a cut; a
+# least-squares fit of trial top-38's extracted nets (15,712 routed nets,
+# scripts/fit_layer_rc.py) gave 0.44 ohm/um on Metal2 to Metal5 and 19 to
+# 21 ohm a cut, so the top's tree, balanced on global routes with the
+# platform's values, came 0.27 to 0.70 ns early once routed. Each routing
+# layer's capacitance is the same fit's (the platform gave Metal2 15% and
+# Metal3 8% more, and TopMetal1 nothing), scaled for each corner as sign-off
+# scales it.
+# Wire values (estimates before global routing, no layers known) keep the
+# platform's correlation values, which fold the vias of short nets into
+# their resistance: 2.07 ohm/um for signals and 2.49 for clocks, against
+# 1.85 and 2.08 ohm/um of total extracted resistance over total length in
+# top-38 and 2.34 and 2.74 in lane-23.
+proc kit_rule_resistance {} {
+  global kit_platform
+  set file [open $kit_platform/rcx_patterns.rules]
+  set lines [split [read $file] "\n"]
+  close $file
+  set values {}
+  for {set i 0} {$i < [llength $lines]} {incr i} {
+    if {[regexp {^Metal (\d+) RESOVER 0\s*$} [lindex $lines $i] -> index]} {
+      if {![regexp {^DIST count \d+ width ([\d.]+)} [lindex $lines [expr {$i + 1}]] -> width]
+          || [scan [lindex $lines [expr {$i + 2}]] "%f %f %f %f" a b c value] != 4
+          || $value <= 0} {
+        error "extraction rules: no resistance after line [expr {$i + 1}]"
+      }
+      dict set values $index $value
+    }
+  }
+  # The rules count the routing layers from Metal1 up.
+  set names {1 Metal1 2 Metal2 3 Metal3 4 Metal4 5 Metal5 6 TopMetal1 7 TopMetal2}
+  set result {}
+  dict for {index name} $names {
+    if {![dict exists $values $index]} {
+      error "extraction rules: no resistance for layer $index ($name)"
+    }
+    dict set result $name [dict get $values $index]
+  }
+  return $result
+}
+
+proc kit_cut_resistance {name} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  if {$layer eq "NULL"} {
+    error "technology has no cut layer $name"
+  }
+  set value [$layer getResistance]
+  if {$value <= 0} {
+    error "technology LEF gives cut layer $name no resistance"
+  }
+  # LEF ohm a cut; the flow's units are kohm.
+  return [expr {$value / 1000.0}]
+}
+
+# Layer capacitance in pF/um at nominal RC: a least-squares fit of the
+# extracted wire capacitance of trial top-38's 15,712 routed nets over
+# 20 um (scripts/fit_layer_rc.py, written by hand from its output).
+set kit_layer_cap {
+  Metal2 1.47e-04
+  Metal3 1.69e-04
+  Metal4 1.71e-04
+  Metal5 1.17e-04
+  TopMetal1 1.41e-04
+}
+
 proc kit_set_rc {} {
   global kit_platform kit_cap_scale kit_loaded_corners
+  set rule_r [kit_rule_resistance]
   set file [open $kit_platform/setRC.tcl]
   set lines [split [read $file] "\n"]
   close $file
   set count 0
+  set replaced 0
   foreach line $lines {
     set line [string trim $line]
     if {![regexp {^(set_layer_rc|set_wire_rc)\s} $line]} {
       continue
     }
     set words [lrange $line 1 end]
+    set layer ""
+    set via ""
+    if {[set at [lsearch -exact $words -layer]] >= 0} {
+      set layer [lindex $words [expr {$at + 1}]]
+    }
+    if {[set at [lsearch -exact $words -via]] >= 0} {
+      set via [lindex $words [expr {$at + 1}]]
+    }
+    set resistance ""
+    if {$layer ne ""} {
+      if {![dict exists $rule_r $layer]} {
+        error "setRC.tcl names layer $layer, which the extraction rules do not"
+      }
+      set resistance [dict get $rule_r $layer]
+    } elseif {$via ne ""} {
+      set resistance [kit_cut_resistance $via]
+    }
     foreach corner $kit_loaded_corners {
       set arguments {}
       for {set i 0} {$i < [llength $words]} {incr i} {
@@ -186,14 +274,29 @@ proc kit_set_rc {} {
         if {$word eq "-capacitance"} {
           set value [expr {$value * [dict get $kit_cap_scale $corner]}]
         }
+        if {$word eq "-resistance" && $resistance ne ""} {
+          set value $resistance
+        }
         lappend arguments $word $value
       }
       [lindex $line 0] {*}$arguments -corner $corner
     }
+    if {$resistance ne ""} {
+      incr replaced
+    }
     incr count
   }
-  if {$count < 10} {
-    error "setRC.tcl gave $count parasitic settings"
+  # The platform gives TopMetal1, the top's highest signal layer, no
+  # values, so that its wires counted neither resistance nor capacitance.
+  # Every routing layer's capacitance is the fit's (kit_layer_cap).
+  dict for {layer capacitance} $::kit_layer_cap {
+    foreach corner $kit_loaded_corners {
+      set_layer_rc -layer $layer -resistance [dict get $rule_r $layer] \
+        -capacitance [expr {$capacitance * [dict get $kit_cap_scale $corner]}] -corner $corner
+    }
+  }
+  if {$count < 10 || $replaced < 11} {
+    error "setRC.tcl gave $count parasitic settings, $replaced layers given extracted resistance"
   }
 }
 

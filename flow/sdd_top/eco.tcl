@@ -451,6 +451,205 @@ proc repeat_long_nets {tag} {
   puts "$tag repeaters on long nets: $count"
 }
 
+# CAPTURE DELAY BEHIND A CLOCK GATE
+# A register group behind one clock gate that misses setup and has slack on
+# every path it launches takes its clock later, by delay cells between the
+# gate's output and the group's tree (useful skew). In trial runs top-39 and
+# top-40 the singular-event counter (u_ahb_regs.singular, 32 flops behind
+# its own gate) missed setup by 0.24 to 0.40 ns on the path from a lane's
+# sts_singular through the four-bit sum and the 32-bit carry chain, where
+# sizing had nothing left and repair's pin swaps were timed without their
+# wires; its paths to hrdata had 1.92 ns and its own increment 1.55 ns. A
+# group is delayed only when its worst launched path to another register
+# or port keeps the delay plus 0.10 ns, and no port register in it comes
+# past the port skew goal; hold into it is left to the hold repair.
+set capture_delay_margin 0.05
+set capture_port_bound 0.45
+
+proc gate_above {term} {
+  # The clock gate whose output tree reaches this clock pin, through
+  # buffers alone
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      return $driver
+    }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dly* $master]} {
+      return ""
+    }
+    set term [$driver findITerm A]
+  }
+  return ""
+}
+
+proc gate_group_registers {gate} {
+  # Every clock pin of a register in the gate's output tree
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dly* $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[$term isClocked]} {
+        lappend pins "[$inst getName]/[[$term getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+
+proc worst_launched_slack {registers} {
+  # Worst setup slack, slow corner, of paths that the group launches to
+  # anything outside the group
+  set inside [dict create]
+  foreach pin $registers {
+    dict set inside [file dirname $pin] 1
+  }
+  set worst 1e9
+  set ends [find_timing_paths -from [get_cells [dict keys $inside]] -path_delay max \
+    -corner slow -group_path_count 200 -endpoint_path_count 1]
+  foreach end $ends {
+    set pin [get_full_name [$end pin]]
+    set inst [file dirname $pin]
+    if {[dict exists $inside $inst]} {
+      continue
+    }
+    set worst [expr {min($worst, 1e9 * [$end slack])}]
+  }
+  return $worst
+}
+
+proc delay_capture_groups {tag} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  set done [dict create]
+  for {set round 0} {$round < 5} {incr round} {
+    set groups [dict create]
+    foreach end [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+                   -group_path_count 200 -endpoint_path_count 1] {
+      set pin [sta::sta_to_db_pin [$end pin]]
+      if {$pin eq "NULL"} {
+        continue
+      }
+      set inst [$pin getInst]
+      set clock_term ""
+      foreach term [$inst getITerms] {
+        if {[$term isClocked]} {
+          set clock_term $term
+        }
+      }
+      if {$clock_term eq ""} {
+        continue
+      }
+      set gate [gate_above $clock_term]
+      if {$gate eq ""} {
+        continue
+      }
+      set slack [expr {1e9 * [$end slack]}]
+      set name [$gate getName]
+      if {![dict exists $groups $name] || $slack < [dict get $groups $name]} {
+        dict set groups $name $slack
+      }
+    }
+    set added 0
+    dict for {name slack} $groups {
+      set gate [$block findInst $name]
+      set registers [gate_group_registers $gate]
+      set need [expr {$::capture_delay_margin - $slack}]
+      set launched [worst_launched_slack $registers]
+      # Port registers by their pin names as the timer spells them, with
+      # the escapes taken out
+      lassign [port_register_offsets] port_regs offsets means
+      set late_offsets [dict create]
+      foreach corner {slow fast} {
+        dict for {pin offset} [dict get $offsets $corner] {
+          dict set late_offsets $corner [string map {\\ ""} $pin] $offset
+        }
+      }
+      set late -1e9
+      set ports 0
+      foreach pin $registers {
+        set key [string map {\\ ""} $pin]
+        foreach corner {slow fast} {
+          if {[dict exists $late_offsets $corner $key]} {
+            set late [expr {max($late, [dict get $late_offsets $corner $key])}]
+            incr ports
+          }
+        }
+      }
+      # The delay is bounded by sign-off's port skew rule (0.5 ns) less
+      # 0.05 ns; a fast-corner offset counts at the same delay, which is
+      # pessimistic, since delay cells are faster there.
+      set room [expr {$late > -1e8 ? $::capture_port_bound - $late : 1e9}]
+      set verdict ""
+      if {$launched < $need + 0.10} {
+        set verdict "launched paths keep [format %.3f $launched] ns"
+      } elseif {$room < 0.08} {
+        set verdict "its port registers lie [format %.3f $late] ns after the mean"
+      } elseif {$room < $need} {
+        set verdict ""
+        set need $room
+      }
+      puts [format "%s capture group %s: %d port register pins, latest %.3f ns after the mean, delay wanted up to %.3f ns" \
+        $tag $name $ports [expr {$late > -1e8 ? $late : 0.0}] $need]
+      puts [format "%s capture group %s: %d registers, setup %.3f ns, launched %.3f ns%s" \
+        $tag $name [llength $registers] $slack $launched [expr {$verdict eq "" ? "" : ", left: $verdict"}]]
+      if {$verdict ne ""} {
+        continue
+      }
+      if {$need < 0.08} {
+        continue
+      }
+      # A buffer a round, about 0.15 ns (buf_4) or 0.09 ns (buf_1) at the
+      # slow corner, so that the port bound is met step by step
+      if {$need > 0.15} {
+        set cell sg13g2_buf_4
+      } else {
+        set cell sg13g2_buf_1
+      }
+      set output [[$gate findITerm GCLK] getNet]
+      set loads {}
+      foreach term [$output getITerms] {
+        if {![$term isOutputSignal]} {
+          lappend loads "[[$term getInst] getName]/[[$term getMTerm] getName]"
+        }
+      }
+      lassign [$gate getLocation] x y
+      set buffer [string tolower $tag]_capture_delay_$count
+      insert_buffer -buffer_cell $cell -load_pins $loads \
+        -location [list [expr {$x / double($dbu) + 6.0 + 3.0 * $round}] [expr {$y / double($dbu)}]] \
+        -buffer_name $buffer -net_name ${buffer}_net
+      incr count
+      incr added
+    }
+    if {!$added} {
+      break
+    }
+  }
+  puts "$tag capture groups delayed with $count cells"
+}
+
 proc eco_edits {} {
   repeat_long_nets ECO
   balance_lane_pins eco
@@ -460,6 +659,7 @@ proc eco_edits {} {
   # from the lanes
   balance_register_branches
   trim_early_port_registers ECO
+  delay_capture_groups ECO
   delay_lane_output_paths
 }
 
@@ -474,6 +674,7 @@ proc eco_edits_second {} {
   repeat_long_nets ECO2
   balance_lane_pins eco2
   trim_early_port_registers ECO2
+  delay_capture_groups ECO2
 }
 
 # ECO MARGINS
@@ -525,7 +726,12 @@ proc top_eco_stage {stage source_stage edits} {
   global_route -start_incremental
   $edits
   repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
-  repair_timing -setup -setup_margin $::eco_setup_margin -verbose
+  # No pin swaps: the extracted parasitics of a swapped gate's nets keep
+  # their nodes at the old pins, so repair times the swap without the wire
+  # that it moves (trial top-39: a swap timed at +0.128 ns read -0.219 ns
+  # once routed and extracted). Resizing keeps the pins and is timed on the
+  # extracted wires.
+  repair_timing -setup -setup_margin $::eco_setup_margin -skip_pin_swap -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
 
   # Legalise only what the repair added or resized
@@ -547,7 +753,7 @@ proc top_eco_stage {stage source_stage edits} {
   set changed 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set now [cell_state $inst]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} {
       continue
     }
@@ -569,7 +775,7 @@ proc top_eco_stage {stage source_stage edits} {
       incr cleared
     }
   }
-  puts "ECO: $changed cells added, resized or moved, $cleared routed nets cleared"
+  puts "ECO: $changed cells added, resized, moved or reconnected, $cleared routed nets cleared"
   global_route -end_incremental -congestion_report_file $build_dir/reports/$stage.congestion.rpt
 
   filler_placement $filler_cells
