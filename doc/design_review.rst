@@ -626,8 +626,8 @@ second full pass.
      - A cell's connections count among its state, so that a reconnected
        gate's nets are cleared and routed again, and the ECO rounds of both
        levels repair setup without pin swaps (``-skip_pin_swap``).
-     - Trial top-39's ECO with both changes reads -0.243 ns where it had
-       predicted -0.213 ns; lane-25's ECO rerun closes at +0.053 ns setup
+     - Trial top-39's ECO with both changes reads -0.243 ns, as repair
+       finds nothing to gain by sizing; lane-25's ECO rerun closes at +0.053 ns setup
        and +0.052 ns hold with 5 resized cells and no swap. Release run
        in runs/release_1_6.rst
    * - P49
@@ -642,5 +642,7 @@ second full pass.
        path that the group launches keeps the delay plus 0.10 ns and no
        port register in it passes the port skew goal (useful skew, with its
        reason in flow/sdd_top/eco.tcl).
-     - Trial top-40's ECO: three buffers, setup -0.402 to +0.124 ns after
-       the first round. Release run in runs/release_1_6.rst
+     - Trial top-40's ECO: three buffers, setup -0.402 ns before and
+       +0.028 ns after both rounds, hold +0.050 ns, the latest port register
+       0.447 ns after the mean (unbounded, the delay had taken one to
+       0.621 ns). Release run in runs/release_1_6.rst

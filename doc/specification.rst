@@ -629,7 +629,14 @@ Clock
   top-40 the routed pins came within 0.012 to 0.143 ns and the branches
   within 0.024 to 0.141 ns before the estimate, so the goal is met at lanes
   0 and 1 and three branches and missed elsewhere (with the platform's
-  layer values, run top-38: 0.27 to 0.50 ns). The ECO stage trims what is left on the extracted wires. Measured flat with both
+  layer values, run top-38: 0.27 to 0.50 ns). The ECO stage trims what is left on the extracted wires.
+  It may also delay the clock of a register group behind one clock gate
+  that misses setup, by buffers at the gate's output, where every path that
+  the group launches keeps the delay plus 0.10 ns and no port register in
+  the group comes more than 0.45 ns after the mean clock arrival (0.05 ns
+  inside sign-off's 0.5 ns). The singular-event counter, which adds the four
+  lanes' ``sts_singular`` bits through a 32-bit carry chain, is the group
+  that needed it in trial run top-40 (three buffers). Measured flat with both
   levels' parasitics joined into one SPEF, run top-29 gives the lanes'
   flops 4.790 ns at most with 0.360 ns of skew at the slow corner (run
   top-26, whose ECO let the lanes' clock pins overshoot, 5.180 ns);

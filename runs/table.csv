@@ -159,3 +159,9 @@ top-38,sdd_top,5_eco2,-0.320,not read,0.051,0,0,178786,not read,not read,"trial;
 lane-23,sdd_lane,signoff,0.062,0.00,0.075,0,0,53131,740284,53.0,"trial: whole signoff run in the scratch folder, SIGNOFF PASS (29 checks; lock not compared there, since no lock folder lies beside the scratch copy); power 29.32 mW; drop 0.052%; skew at port registers 0.269 ns"
 top-38,sdd_top,5_eco2,0.357,0.00,0.051,0,0,not read,not read,not read,"trial rerun of both ECO rounds from top-38's routed database with repeaters on long two-pin nets (6 on 2 nets of 2.6 mm): first round 60 cells, second round 0, no slew or load limit missed"
 top-38,sdd_top,signoff,0.357,0.00,0.051,0,0,not read,not read,not read,"trial: signoff run --only slack,clocks,electrical on the ECO rerun's final database: all three pass in five modes; port skew 0.371 ns (mean 4.297 ns); other checks not run"
+lane-24,sdd_lane,5_eco,0.046,0.00,0.065,0,0,125364,741649,53.1,"trial: layer and cut resistance from the extraction rules and the LEF; ECO 12 cells, 2 swapped gates not rerouted (stock ECO script)"
+top-39,sdd_top,5_route,-0.236,-0.65,-0.077,0,not read,178719,670753,26.5,"trial against lane-23's views, rules' resistance: lane pins 0.02 to 0.18 ns and branches 0.05 to 0.17 ns before the tree estimate (top-38: up to 0.50 and 0.70)"
+top-39,sdd_top,5_eco2,-0.219,-0.58,0.051,0,0,178760,673318,26.6,"trial: stock ECO; a pin swap timed at +0.128 ns left its wires on the old pins"
+lane-25,sdd_lane,5_eco,0.053,0.00,0.052,0,0,125342,740781,53.1,"trial: and layer capacitance from the fit; ECO rerun without pin swaps, 5 resized cells"
+top-40,sdd_top,5_route,-0.402,-1.33,-0.063,0,not read,178833,670397,26.4,"trial against lane-23's views, rules' resistance and fitted capacitance: lane pins -0.14 to +0.06 ns and branches -0.02 to -0.14 ns from the tree estimate; setup misses only at u_ahb_regs.singular[28:31]"
+top-40,sdd_top,5_eco2,0.028,0.00,0.050,0,0,178880,672756,26.5,"trial: ECO of c1f9c33 (no pin swaps, capture delay behind the counter's gate bounded by port skew): 3 capture buffers, latest port register +0.447 ns from the mean"
