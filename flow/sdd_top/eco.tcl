@@ -410,6 +410,75 @@ proc violating_nets {} {
   return [dict values $nets]
 }
 
+# Repeaters along a two-pin net from DRIVER to LOAD, one every repeater
+# pitch; returns how many
+proc repeat_net {tag load driver net} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [$driver getAvgXY] ok x0 y0
+  lassign [$load getAvgXY] ok x1 y1
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  set steps [expr {int(ceil($length / $::repeater_pitch))}]
+  if {$steps < 2} {
+    return 0
+  }
+  for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
+    set fraction [expr {double($step) / $steps}]
+    set x [expr {($x0 + $fraction * ($x1 - $x0)) / double($dbu)}]
+    set y [expr {($y0 + $fraction * ($y1 - $y0)) / double($dbu)}]
+    set name [string tolower $tag]_repeater_$::repeater_count
+    incr ::repeater_count
+    set repeater [tree_buffer $name sg13g2_buf_4 [list $x $y] $net [list $load]]
+    set load [$repeater findITerm A]
+  }
+  puts [format "%s long net %s: %.0f um, %d repeaters" $tag [$net getName] $length [expr {$steps - 1}]]
+  return [expr {$steps - 1}]
+}
+set repeater_count 0
+
+# After repair_design: its buffers for a long net stand by the driver and,
+# once routed, drive the whole wire. In the release 1.6 run, round 1's
+# repair put buf_1 and buf_2 cells at the ingress strip on three 2 mm nets
+# to the spine, and round 2 ended with one of them at 0.39 pF against
+# 0.30 pF. Every two-pin signal net longer than two repeater pitches gets
+# repeaters along it, whether or not it misses a limit yet.
+set long_net_length 1400.0
+
+proc repeat_all_long_nets {tag} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set terms [$net getITerms]
+    if {[llength $terms] != 2} {
+      continue
+    }
+    set driver ""
+    set load ""
+    foreach term $terms {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      } elseif {[$term isInputSignal]} {
+        set load $term
+      }
+    }
+    if {$driver eq "" || $load eq ""} {
+      continue
+    }
+    if {[[[$load getInst] getMaster] getType] ne "CORE" || [[[$driver getInst] getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [$driver getAvgXY] ok x0 y0
+    lassign [$load getAvgXY] ok x1 y1
+    if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) <= $::long_net_length} {
+      continue
+    }
+    incr count [repeat_net $tag $load $driver $net]
+  }
+  puts "$tag repeaters on two-pin nets over $::long_net_length um after repair: $count"
+}
+
 proc repeat_long_nets {tag} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set count 0
@@ -430,23 +499,8 @@ proc repeat_long_nets {tag} {
       puts "$tag long net [$net getName]: [llength $loads] loads, left to repair"
       continue
     }
-    set load [lindex $loads 0]
-    lassign [$driver getAvgXY] ok x0 y0
-    lassign [$load getAvgXY] ok x1 y1
-    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-    set steps [expr {int(ceil($length / $::repeater_pitch))}]
-    if {$steps < 2} {
-      continue
-    }
-    for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
-      set fraction [expr {double($step) / $steps}]
-      set x [expr {($x0 + $fraction * ($x1 - $x0)) / double($dbu)}]
-      set y [expr {($y0 + $fraction * ($y1 - $y0)) / double($dbu)}]
-      set repeater [tree_buffer [string tolower $tag]_repeater_$count sg13g2_buf_4 [list $x $y] $net [list $load]]
-      set load [$repeater findITerm A]
-      incr count
-    }
-    puts [format "%s long net %s: %.0f um, %d repeaters" $tag [$net getName] $length [expr {$steps - 1}]]
+    set added [repeat_net $tag [lindex $loads 0] $driver $net]
+    incr count $added
   }
   puts "$tag repeaters on long nets: $count"
 }
@@ -726,6 +780,7 @@ proc top_eco_stage {stage source_stage edits} {
   global_route -start_incremental
   $edits
   repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
+  repeat_all_long_nets [expr {$stage eq "5_eco2" ? "ECO2" : "ECO"}]
   # No pin swaps: the extracted parasitics of a swapped gate's nets keep
   # their nodes at the old pins, so repair times the swap without the wire
   # that it moves (trial top-39: a swap timed at +0.128 ns read -0.219 ns
