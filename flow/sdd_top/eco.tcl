@@ -435,15 +435,23 @@ proc repeat_net {tag load driver net} {
 }
 set repeater_count 0
 
-# After repair_design: its buffers for a long net stand by the driver and,
-# once routed, drive the whole wire. In the release 1.6 run, round 1's
-# repair put buf_1 and buf_2 cells at the ingress strip on three 2 mm nets
-# to the spine, and round 2 ended with one of them at 0.39 pF against
-# 0.30 pF. Every two-pin signal net longer than two repeater pitches gets
-# repeaters along it, whether or not it misses a limit yet.
+# WEAK DRIVERS OF LONG NETS
+# Round 1's repair_design buffers a long net by a small buffer beside its
+# driver, timed without the wire: in the release 1.6 run it put buf_1 and
+# buf_2 cells at the ingress strip on three 2 mm nets to the spine, and the
+# second round ended with one at 0.39 pF against 0.30 pF once it had been
+# routed again. After repair in the second round, the driver of every
+# two-pin signal net longer than two repeater pitches that is a buffer
+# smaller than buf_8 becomes a buf_8, in place: no cell moves, and the
+# rerouted nets are the ones that it touches. A run in which repeaters went
+# on all 59 such nets in round 1 read -0.547 ns after it (release 1.6 run,
+# second attempt), so the first round is left as it was.
 set long_net_length 1400.0
 
-proc repeat_all_long_nets {tag} {
+proc strengthen_long_net_drivers {tag} {
+  set db [ord::get_db]
+  set strong [$db findMaster sg13g2_buf_8]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set count 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
@@ -465,18 +473,22 @@ proc repeat_all_long_nets {tag} {
     if {$driver eq "" || $load eq ""} {
       continue
     }
-    if {[[[$load getInst] getMaster] getType] ne "CORE" || [[[$driver getInst] getMaster] getType] ne "CORE"} {
+    set master [[[$driver getInst] getMaster] getName]
+    if {$master ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
       continue
     }
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     lassign [$driver getAvgXY] ok x0 y0
     lassign [$load getAvgXY] ok x1 y1
-    if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) <= $::long_net_length} {
+    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    if {$length <= $::long_net_length} {
       continue
     }
-    incr count [repeat_net $tag $load $driver $net]
+    [$driver getInst] swapMaster $strong
+    puts [format "%s long net %s: %.0f um, driver %s from %s to sg13g2_buf_8" \
+      $tag [$net getName] $length [[$driver getInst] getName] $master]
+    incr count
   }
-  puts "$tag repeaters on two-pin nets over $::long_net_length um after repair: $count"
+  puts "$tag drivers of two-pin nets over $::long_net_length um strengthened: $count"
 }
 
 proc repeat_long_nets {tag} {
@@ -545,6 +557,9 @@ proc gate_above {term} {
       return ""
     }
     set term [$driver findITerm A]
+    if {$term eq "NULL"} {
+      return ""
+    }
   }
   return ""
 }
@@ -552,7 +567,11 @@ proc gate_above {term} {
 proc gate_group_registers {gate} {
   # Every clock pin of a register in the gate's output tree
   set pins {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
+  set output [$gate findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return {}
+  }
+  set nets [list [$output getNet]]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -563,7 +582,10 @@ proc gate_group_registers {gate} {
       set inst [$term getInst]
       set master [[$inst getMaster] getName]
       if {[string match sg13g2_buf_* $master] || [string match sg13g2_dly* $master]} {
-        lappend nets [[$inst findITerm X] getNet]
+        set output [$inst findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
       } elseif {[$term isClocked]} {
         lappend pins "[$inst getName]/[[$term getMTerm] getName]"
       }
@@ -630,6 +652,9 @@ proc delay_capture_groups {tag} {
     dict for {name slack} $groups {
       set gate [$block findInst $name]
       set registers [gate_group_registers $gate]
+      if {![llength $registers]} {
+        continue
+      }
       set need [expr {$::capture_delay_margin - $slack}]
       set launched [worst_launched_slack $registers]
       # Port registers by their pin names as the timer spells them, with
@@ -780,7 +805,6 @@ proc top_eco_stage {stage source_stage edits} {
   global_route -start_incremental
   $edits
   repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
-  repeat_all_long_nets [expr {$stage eq "5_eco2" ? "ECO2" : "ECO"}]
   # No pin swaps: the extracted parasitics of a swapped gate's nets keep
   # their nodes at the old pins, so repair times the swap without the wire
   # that it moves (trial top-39: a swap timed at +0.128 ns read -0.219 ns

@@ -11,6 +11,7 @@ set eco_round 2
 rename repair_design kit_repair_design
 proc repair_design {args} {
   kit_repair_design {*}$args
+  strengthen_long_net_drivers ECO2
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   sta::redirect_string_begin
   report_check_types -max_capacitance -violators
