@@ -768,6 +768,47 @@ set eco_cap_margin 10
 # clock arrival when they are read, and read before the wires they took a
 # register that the wires then put 0.05 ns late, so hold at hready read
 # +0.031 ns here and -0.018 ns at sign-off (run top-23).
+# NETS WHOSE EXTRACTION IS IN PIECES
+# The detailed router may join two parts of a net through a cell's pin
+# shape; the layout then connects, but extraction ends each part at the pin
+# and leaves the loads behind it without a path from the driver. In the
+# release 1.6 run the tie net of a top spare group (spare_6_low, 25 loads)
+# came out of routing so, and sign-off's parasitics check failed it. Each
+# ECO round clears the wires of every net whose driver the extracted
+# parasitics annotate only in part, so that the router routes it again.
+proc partially_annotated_nets {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  set nets [dict create]
+  set inside 0
+  set found -1
+  foreach line [split $report "\n"] {
+    if {[regexp {^Found (\d+) partially unannotated drivers} $line -> found]} {
+      set inside 1
+      continue
+    }
+    if {[regexp {^Found } $line]} {
+      set inside 0
+      continue
+    }
+    if {$inside && [regexp {^ (\S+)$} $line -> pin_name]} {
+      set term [sta::sta_to_db_pin [get_pins $pin_name]]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        error "partly annotated driver $pin_name has no net"
+      }
+      dict set nets [[$term getNet] getName] [$term getNet]
+    }
+  }
+  if {$found < 0} {
+    error "no count of partly annotated drivers"
+  }
+  if {[dict size $nets] != $found} {
+    error "$found partly annotated drivers reported, [dict size $nets] read"
+  }
+  return $nets
+}
+
 proc top_eco_stage {stage source_stage edits} {
   global build_dir filler_cells hold_margin sdc_file macro_cells kit_dont_use
   stage_start $stage
@@ -800,6 +841,8 @@ proc top_eco_stage {stage source_stage edits} {
   report_worst_slack -min -digits 3
   report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/$stage.drv_before.rpt
 
+  set pieces [partially_annotated_nets]
+  puts "ECO nets extracted in pieces: [dict size $pieces] [dict keys $pieces]"
   remove_fillers
   set before [placed_cells]
   global_route -start_incremental
@@ -828,7 +871,7 @@ proc top_eco_stage {stage source_stage edits} {
     $inst setPlacementStatus PLACED
   }
 
-  set touched [dict create]
+  set touched $pieces
   set changed 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
