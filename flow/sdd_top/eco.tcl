@@ -809,6 +809,59 @@ proc partially_annotated_nets {} {
   return $nets
 }
 
+# A tie net extracted in pieces is split: its flop pins keep their tie
+# cell and the other loads get a second tie cell of the same kind beside
+# the first. In the release 1.6 run, clearing spare_6_low and routing it
+# again gave the same join through spare_6_buf_0/A in both ECO rounds,
+# with the tie cell and the flop's five pins on one side of it and the 19
+# gate pins on the other.
+proc split_tie_nets {pieces} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set made [dict create]
+  dict for {name net} $pieces {
+    set driver ""
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      } else {
+        lappend loads $term
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+      continue
+    }
+    set moved {}
+    foreach term $loads {
+      if {![string match sg13g2_sdf* [[[$term getInst] getMaster] getName]]} {
+        lappend moved $term
+      }
+    }
+    if {![llength $moved] || [llength $moved] == [llength $loads]} {
+      set moved [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
+    }
+    set tie_name [[$driver getInst] getName]_split
+    set inst [odb::dbInst_create $block $master $tie_name]
+    lassign [[$driver getInst] getLocation] x y
+    $inst setLocation [expr {$x + round(4.0 * $dbu)}] $y
+    $inst setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block ${tie_name}_net]
+    [$inst findITerm [[$driver getMTerm] getName]] connect $new_net
+    foreach term $moved {
+      $term disconnect
+      $term connect $new_net
+    }
+    puts "ECO tie net $name split: [llength $moved] of [llength $loads] loads on $tie_name"
+    dict set made ${tie_name}_net $new_net
+  }
+  return $made
+}
+
 proc top_eco_stage {stage source_stage edits} {
   global build_dir filler_cells hold_margin sdc_file macro_cells kit_dont_use
   stage_start $stage
@@ -846,6 +899,7 @@ proc top_eco_stage {stage source_stage edits} {
   remove_fillers
   set before [placed_cells]
   global_route -start_incremental
+  split_tie_nets $pieces
   $edits
   repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
   # No pin swaps: the extracted parasitics of a swapped gate's nets keep
