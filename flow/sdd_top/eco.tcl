@@ -852,9 +852,18 @@ proc split_tie_nets {pieces} {
     $inst setPlacementStatus PLACED
     set new_net [odb::dbNet_create $block ${tie_name}_net]
     [$inst findITerm [[$driver getMTerm] getName]] connect $new_net
+    # Spare cells are dont_touch, which also bars reconnecting their pins:
+    # lifted for the move and set again
     foreach term $moved {
+      set load_inst [$term getInst]
+      set kept [$load_inst isDoNotTouch]
+      $load_inst setDoNotTouch 0
       $term disconnect
       $term connect $new_net
+      $load_inst setDoNotTouch $kept
+    }
+    if {[[$driver getInst] isDoNotTouch]} {
+      $inst setDoNotTouch 1
     }
     puts "ECO tie net $name split: [llength $moved] of [llength $loads] loads on $tie_name"
     dict set made ${tie_name}_net $new_net
