@@ -854,6 +854,8 @@ proc split_tie_nets {pieces} {
     [$inst findITerm [[$driver getMTerm] getName]] connect $new_net
     # Spare cells are dont_touch, which also bars reconnecting their pins:
     # lifted for the move and set again
+    set net_kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     foreach term $moved {
       set load_inst [$term getInst]
       set kept [$load_inst isDoNotTouch]
@@ -862,6 +864,8 @@ proc split_tie_nets {pieces} {
       $term connect $new_net
       $load_inst setDoNotTouch $kept
     }
+    $net setDoNotTouch $net_kept
+    $new_net setDoNotTouch $net_kept
     if {[[$driver getInst] isDoNotTouch]} {
       $inst setDoNotTouch 1
     }
