@@ -646,3 +646,25 @@ second full pass.
        +0.028 ns after both rounds, hold +0.050 ns, the latest port register
        0.447 ns after the mean (unbounded, the delay had taken one to
        0.621 ns). Release run in runs/release_1_6.rst
+   * - P50
+     - The top ECO's first round repaired three 2 mm nets from the ingress
+       strip to the spine with buf_1 and buf_2 cells beside their drivers,
+       timed without wire, and once routed again one drove 0.39 pF against
+       0.30 pF at the end of round 2 (release 1.6 run, first attempt).
+       Repeaters on every such net in round 1 lost 0.55 ns of setup.
+     - medium
+     - After repair in round 2, the driver of each two-pin signal net over
+       1.4 mm that is a buffer below buf_8 becomes a buf_8 in place.
+     - Release 1.6 run: 12 drivers, no slew or load limit missed after
+       round 2
+   * - P51
+     - The detailed router joined the 25-load tie net of top spare group 6
+       through a buffer's pin shape; extraction then gave 19 loads no path
+       from the tie cell, and sign-off's parasitics check failed the top
+       while LVS passed (release 1.6 run, third attempt). Cleared and routed
+       again, the net came out the same way.
+     - medium
+     - Each ECO round finds every net whose extracted parasitics reach its
+       loads only in part, splits such a tie net (the flop's pins keep the
+       tie cell, the gate pins take a second one) and routes it again.
+     - Release 1.6 run, seventh attempt (runs/release_1_6.rst)

@@ -165,3 +165,6 @@ top-39,sdd_top,5_eco2,-0.219,-0.58,0.051,0,0,178760,673318,26.6,"trial: stock EC
 lane-25,sdd_lane,5_eco,0.053,0.00,0.052,0,0,125342,740781,53.1,"trial: and layer capacitance from the fit; ECO rerun without pin swaps, 5 resized cells"
 top-40,sdd_top,5_route,-0.402,-1.33,-0.063,0,not read,178833,670397,26.4,"trial against lane-23's views, rules' resistance and fitted capacitance: lane pins -0.14 to +0.06 ns and branches -0.02 to -0.14 ns from the tree estimate; setup misses only at u_ahb_regs.singular[28:31]"
 top-40,sdd_top,5_eco2,0.028,0.00,0.050,0,0,178880,672756,26.5,"trial: ECO of c1f9c33 (no pin swaps, capture delay behind the counter's gate bounded by port skew): 3 capture buffers, latest port register +0.447 ns from the mean"
+lane-26,sdd_lane,signoff,0.059,0.00,0.052,0,0,53169,740781,53.1,"release 1.6 run at c1f9c33: SIGNOFF PASS recorded (29 checks) and under the release bars (30); same databases as lane-25's ECO rerun"
+top-41,sdd_top,5_route,-0.018,-0.02,0.037,0,not read,178850,674102,26.6,"release 1.6 run: before the ECO, every mode (shift +2.768); lane pins 0.012 to 0.126 ns and branches 0.018 to 0.170 ns before the tree estimate"
+top-41,sdd_top,signoff,0.066,0.00,0.055,0,0,not read,not read,not read,"release 1.6 run, seventh attempt at 58eab4a: SIGNOFF FAIL (grid, ir): the split tie cell spare_6_tie_0_split left off the supply nets; ECO 134 cells (top-37: 306)"

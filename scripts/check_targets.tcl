@@ -283,13 +283,20 @@ proc level_session {level} {
         }
       }
     }
-    set tie [$block findInst spare_${index}_tie_0]
-    set low [expr {$tie eq "NULL" ? "NULL" : [[$tie findITerm L_LO] getNet]}]
+    # The group's tie cell, and a second one where the top's ECO split a
+    # tie net that extraction read in pieces (design review P51)
+    set lows {}
+    foreach tie_name [list spare_${index}_tie_0 spare_${index}_tie_0_split] {
+      set tie [$block findInst $tie_name]
+      if {$tie ne "NULL"} {
+        lappend lows [[$tie findITerm L_LO] getNet]
+      }
+    }
     set x 0.0
     set y 0.0
     foreach inst $insts {
       foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && ($low eq "NULL" || [$iterm getNet] ne $low)} {
+        if {[$iterm isInputSignal] && [$iterm getNet] ni $lows} {
           set whole 0
         }
       }
