@@ -852,6 +852,17 @@ proc split_tie_nets {pieces} {
     $inst setPlacementStatus PLACED
     set new_net [odb::dbNet_create $block ${tie_name}_net]
     [$inst findITerm [[$driver getMTerm] getName]] connect $new_net
+    # The supply pins take the first tie cell's nets here: global_connect
+    # skips a dont_touch cell, and the release 1.6 run's fourth attempt
+    # left spare_6_tie_0_split/VDD and VSS on no net (sign-off grid and ir)
+    foreach term [[$driver getInst] getITerms] {
+      if {[$term getSigType] in {POWER GROUND}} {
+        if {[$term getNet] eq "NULL"} {
+          error "tie cell [[$driver getInst] getName] pin [[$term getMTerm] getName] is on no net"
+        }
+        [$inst findITerm [[$term getMTerm] getName]] connect [$term getNet]
+      }
+    }
     # Spare cells are dont_touch, which also bars reconnecting their pins:
     # lifted for the move and set again
     set net_kept [$net isDoNotTouch]
