@@ -46,7 +46,16 @@ hierarchy -check -top $design
 yosys proc
 memory_collect
 memory_map
-synth -top $design -flatten -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# synth's own ABC pass (abc -fast) maps the Kogge-Stone carry that
+# -extra-map gives back to a ripple where its cone is not the deepest, and
+# ABC's map then keeps the ripple. A level sets synth_noabc in its setup to
+# leave that pass out, so that its adders reach the mapping below with
+# their prefix trees.
+set synth_args {}
+if {[info exists synth_noabc] && $synth_noabc} {
+  lappend synth_args -noabc
+}
+synth -top $design -flatten {*}$synth_args -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
 # Registers take the names of the RTL signals that they drive, so that

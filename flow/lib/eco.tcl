@@ -35,6 +35,84 @@ proc signal_nets {inst} {
   return $nets
 }
 
+# Buffers that repair adds on the routed database drive new nets, which
+# have no parasitics, so repair times them on wire-load models without
+# wire and picks the smallest. In run lane-27 repair split a 13-load net
+# for the kit's fanout limit of 8 (ten of the loads antenna diodes) with
+# two sg13g2_buf_1, one of which then drove 0.132 pF over 550 um once
+# routed: 1.107 ns at u_model_sram3.u_macro/A_BIST_ADDR[2] against
+# 0.595 ns. Each added buffer is sized here for the wire that its net
+# will carry: the pins' half perimeter, times 1.5 for the router's detours
+# (that net: 0.118 pF routed over a 550 um half perimeter, 1.3 times at
+# the largest layer capacitance), times the largest layer capacitance of
+# kit_layer_cap, plus 5 fF a load. The smallest buffer whose load limit
+# takes it is chosen; the limits give about 0.3 ns at the output in the
+# slow corner (sg13g2_buf_1 gave 0.830 ns at 0.132 pF, about 6.3 ns/pF,
+# and the stronger buffers are taken to scale with their drive), which
+# leaves the rest of the macros' 0.595 ns limit to the wire.
+set eco_buffer_loads {sg13g2_buf_1 0.048 sg13g2_buf_2 0.095 sg13g2_buf_4 0.19 sg13g2_buf_8 0.38}
+
+proc size_added_buffers {before} {
+  set db [ord::get_db]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set per_um 0.0
+  dict for {layer capacitance} $::kit_layer_cap {
+    set per_um [expr {max($per_um, $capacitance)}]
+  }
+  set count 0
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before [$inst getName]] || ![dict exists $::eco_buffer_loads $master]} {
+      continue
+    }
+    incr count
+    set output ""
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal]} {
+        set output $term
+      }
+    }
+    if {$output eq "" || [$output getNet] eq "NULL"} {
+      error "added buffer [$inst getName] drives no net"
+    }
+    set xs {}
+    set ys {}
+    set loads 0
+    foreach term [[$output getNet] getITerms] {
+      lassign [$term getAvgXY] ok x y
+      if {!$ok} {
+        lassign [[$term getInst] getLocation] x y
+      }
+      lappend xs $x
+      lappend ys $y
+      if {![$term isOutputSignal]} {
+        incr loads
+      }
+    }
+    set half [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set load [expr {1.5 * $half * $per_um + 0.005 * $loads}]
+    set chosen ""
+    dict for {cell limit} $::eco_buffer_loads {
+      if {$load <= $limit} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      set chosen sg13g2_buf_8
+    }
+    if {$chosen ne $master && [dict get $::eco_buffer_loads $chosen] > [dict get $::eco_buffer_loads $master]} {
+      $inst swapMaster [$db findMaster $chosen]
+      puts [format "ECO added buffer %s: %.0f um, %d loads, %.3f pF estimated, %s to %s" \
+        [$inst getName] $half $loads $load $master $chosen]
+      incr resized
+    }
+  }
+  puts "ECO added buffers: $count, sized up for their wire: $resized"
+}
+
 proc eco_stage {source_stage} {
   global build_dir filler_cells hold_margin sdc_file macro_cells kit_dont_use
   stage_start 5_eco
@@ -85,6 +163,7 @@ proc eco_stage {source_stage} {
   # extracted wires.
   repair_timing -setup -setup_margin $::eco_setup_margin -skip_pin_swap -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
+  size_added_buffers $before
 
   # Legalise only what the repair added or resized
   set held {}
@@ -155,6 +234,9 @@ proc eco_stage {source_stage} {
   report_worst_slack -min -digits 3
   report_stage slow
   report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/5_eco.drv_after.rpt
+  if {[file size $build_dir/reports/5_eco.drv_after.rpt] > 0} {
+    error "$::design: slew or load limits missed after the ECO ($build_dir/reports/5_eco.drv_after.rpt)"
+  }
   if {![design_is_routed]} {
     error "$::design: nets left unrouted after the ECO"
   }

@@ -13,6 +13,15 @@ set views_sdc_file constraints/sdd_top/views.sdc
 
 # SYNTHESIS
 # REGION_ENTRIES stays at the RTL's default unless make sets it.
+# The singular-event counter adds the lanes' sts_singular bits to 32 bits
+# behind the lanes' clock-to-output. With synth's own ABC pass its carry
+# was a ripple of 34 cells, and the path missed setup by 0.68 ns at the
+# routed database before the ECO (run top-42) and by 0.32 ns at placement.
+# Without that pass the carry keeps its prefix tree: 15 cells, and the
+# placed path reads +0.73 ns (trial on top-42's lane views), for 3.5% more
+# synthesized area (423,343 against 408,758 um2) and 20,155 cells against
+# 18,087.
+set synth_noabc 1
 set blackbox_modules {sdd_lane}
 set blackbox_cells {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}   ;# inside the lane's RTL
 set parameters [list REGION_ENTRIES [expr {[info exists ::env(REGION_ENTRIES)] ? $::env(REGION_ENTRIES) : ""}]]
