@@ -486,7 +486,9 @@ second full pass.
      - Layout targets check (spare groups, largest distance), seen failing
        on the release 1.5 finals with no spares; trial run lane-23: 45
        groups, largest distance 214.2 um against 300 um; trial run top-38:
-       38 groups (runs/lane23_top38_trials.rst)
+       38 groups (runs/lane23_top38_trials.rst); release 1.6 run: lane-28
+       45 groups within 215.1 um, top-44 44 groups within 325.6 um against
+       375 um, both signed off
    * - P37
      - The top's layout stages read the func mode with ``scan_en`` free, so
        ``trst_n`` reached the ECO unbuffered, tck's root kept 16 loads and
@@ -501,8 +503,9 @@ second full pass.
        the lanes' scan outputs buffered in the tree stage.
      - Trial run top-38: the first ECO round changed 60 cells and the
        second none, ending at setup +0.357 ns and hold +0.051 ns
-       (runs/lane23_top38_trials.rst). Not yet signed off in a release
-       run.
+       (runs/lane23_top38_trials.rst). Release 1.6 run, top-44: before the
+       ECO -0.122 ns setup (one endpoint) and +0.013 ns hold in every mode,
+       126 ECO cells, signed off
    * - P38
      - The top's routed database read setup -1.056 ns at detailed route
        against -0.285 ns at global route (top-37), taken for a loss in
@@ -540,8 +543,9 @@ second full pass.
        -0.50 ns and up to -0.70 ns). The goal of 0.10 ns is not met at
        lanes 2 and 3 and two branches: their routed nets carry about half
        the estimated capacitance (lane 3's spoke 0.07 pF routed, 0.14 pF
-       estimated), for a cause not found. Release run in
-       runs/release_1_6.rst
+       estimated); the cause is coupling capacitance (P55). Release 1.6
+       run, top-44: lanes' pins 0.052 to 0.177 ns early, branches 0.030 to
+       0.137 ns (runs/release_1_6.rst)
    * - P40
      - The lane's ECO read its constraints before its extracted wires, so
        its port budgets counted from a mean clock arrival on estimated
@@ -572,7 +576,8 @@ second full pass.
      - A release is one ``make signoff SIGNOFF_ARGS=--release`` from a clean
        checkout with an empty build folder at the release commit, started
        early in a session.
-     - Open: release 1.6 has not been run
+     - Release 1.6 run: lane-28 and top-44 from an empty build folder at
+       commit 77915dc (runs/release_1_6.rst)
    * - P44
      - A reading of the flow constraints, spare cells and utilization band
        against the requirements found that the first merged flow SDC took
@@ -586,7 +591,8 @@ second full pass.
        for any start; lane 0's ``scan_out`` and the chains' ends keep the
        functional period.
      - Flow constraints in the specification. Trial run top-38 ran with the
-       first form and was not repeated with this one.
+       first form; the release 1.6 run (top-44) ran with this one and signs
+       off
    * - P45
      - The same reading found that the specification puts the TAP at the
        spine's south end, while the placer puts its 102 flops at the
@@ -628,8 +634,8 @@ second full pass.
        levels repair setup without pin swaps (``-skip_pin_swap``).
      - Trial top-39's ECO with both changes reads -0.243 ns, as repair
        finds nothing to gain by sizing; lane-25's ECO rerun closes at +0.053 ns setup
-       and +0.052 ns hold with 5 resized cells and no swap. Release run
-       in runs/release_1_6.rst
+       and +0.052 ns hold with 5 resized cells and no swap. Release 1.6
+       run: lane-28 and top-44 sign off
    * - P49
      - With the rules' layer values, trial runs top-39 and top-40 missed
        setup by 0.24 and 0.40 ns before the ECO at the singular-event
@@ -645,7 +651,8 @@ second full pass.
      - Trial top-40's ECO: three buffers, setup -0.402 ns before and
        +0.028 ns after both rounds, hold +0.050 ns, the latest port register
        0.447 ns after the mean (unbounded, the delay had taken one to
-       0.621 ns). Release run in runs/release_1_6.rst
+       0.621 ns). In top-42 the bound held the delay, and the counter
+       failed sign-off by 0.081 ns (P54); top-44 needs no delay (0 cells)
    * - P50
      - The top ECO's first round repaired three 2 mm nets from the ingress
        strip to the spine with buf_1 and buf_2 cells beside their drivers,
@@ -655,8 +662,8 @@ second full pass.
      - medium
      - After repair in round 2, the driver of each two-pin signal net over
        1.4 mm that is a buffer below buf_8 becomes a buf_8 in place.
-     - Release 1.6 run: 12 drivers, no slew or load limit missed after
-       round 2
+     - Release 1.6 run of the last session: 12 drivers, no slew or load
+       limit missed after round 2; top-44: 12 drivers, none missed
    * - P51
      - The detailed router joined the 25-load tie net of top spare group 6
        through a buffer's pin shape; extraction then gave 19 loads no path
@@ -667,4 +674,62 @@ second full pass.
      - Each ECO round finds every net whose extracted parasitics reach its
        loads only in part, splits such a tie net (the flop's pins keep the
        tie cell, the gate pins take a second one) and routes it again.
-     - Release 1.6 run, seventh attempt (runs/release_1_6.rst)
+     - Release 1.6 run of the last session, seventh attempt: no net
+       extracted in pieces after it; its split tie cell then failed grid
+       and ir (P52)
+   * - P52
+     - The tie cell that the split of P51 adds was made dont_touch before
+       the stage's ``global_connect``, which passes a dont_touch cell over,
+       so ``spare_6_tie_0_split/VDD`` and ``VSS`` were on no net and
+       sign-off's grid and ir checks failed the top (release 1.6 run,
+       seventh attempt).
+     - medium
+     - The split connects the new tie cell's supply pins to the first tie
+       cell's supply nets when it makes the cell.
+     - No net was extracted in pieces in runs top-42 to top-44, so the
+       split has not run since the fix
+   * - P53
+     - The lane's ECO split a 13-load net (ten antenna diodes among the
+       loads) for the kit's fanout limit of 8 with two sg13g2_buf_1, timed
+       on wire-load models since the new nets have no parasitics; once
+       routed one drove 0.132 pF over 550 um, and sign-off's electrical
+       check failed the lane at ``u_model_sram3.u_macro/A_BIST_ADDR[2]``
+       (1.107 ns against 0.595 ns, run lane-27).
+     - high
+     - Each buffer that the lane's ECO repair adds is sized for the wire
+       that its net will carry (half perimeter times 1.5, at the largest
+       layer capacitance), and the stage fails when any slew or load limit
+       is missed on its extracted wires.
+     - Rerun of lane-27's ECO and run lane-28: fanout22184 to buf_4,
+       fanout22183 to buf_2, no limit missed after the ECO
+   * - P54
+     - The singular-event counter adds the lanes' ``sts_singular`` bits to
+       32 bits behind the lanes' clock-to-output. synth's own ABC pass
+       mapped the Kogge-Stone carry that the flow gives back to a ripple of
+       34 cells, since that cone was not ABC's deepest, and the path read
+       -0.681 ns on the routed top before its ECO and -0.081 ns at
+       sign-off (run top-42; P49's capture delay was held by the port skew
+       bound).
+     - high
+     - The top is synthesized without synth's own ABC pass; the flow's
+       ABC mapping alone keeps the prefix tree (15 cells on the path), for
+       3.5% more synthesized area (Sizing in the specification).
+     - Trial top-43 on lane-27's views: the placed path from -0.32 to
+       +0.73 ns; the routed top before the ECO at -0.122 ns on another path
+       (``queue_full``), +0.073 ns after both ECO rounds; release 1.6 run,
+       top-44: the same, and sign-off's worst setup path no longer ends at
+       the counter
+   * - P55
+     - The tree stage's estimate of the lanes' spokes came 0.15 to 0.18 ns
+       late at lanes 0, 2 and 3 and 0.05 ns at lane 1 (trial top-43). The
+       extraction of those spokes has no coupling capacitance (0.05 pF each,
+       all to ground), and lane 1's has 0.03 pF of coupling in 0.09 pF; over
+       the whole routed top coupling is 41% of the capacitance, and the
+       flow's layer capacitance, a fit over all routed nets, carries that
+       share. A spoke routed with no neighbour thus carries about 0.6 of the
+       estimate.
+     - medium
+     - None yet. The clock nets' estimate needs a capacitance without the
+       coupling share (or the spokes a spaced rule that keeps neighbours
+       off, estimated so).
+     - Open (the goal of 0.10 ns is missed at three lanes' pins)

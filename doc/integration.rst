@@ -638,8 +638,8 @@ DEF and database.
      - ``spare_<g>_low``
 
 A query such as ``get_cells spare_*_mux_*`` finds every spare multiplexer,
-and ``spare_<g>_*`` one whole group. The place-stage trial from the release
-1.5 floorplans placed these groups.
+and ``spare_<g>_*`` one whole group. The release 1.6 run (lane-28 and
+top-44) placed these groups.
 
 .. list-table::
    :header-rows: 1
@@ -653,12 +653,12 @@ and ``spare_<g>_*`` one whole group. The place-stage trial from the release
      - 45, 20 of them at the control pitch
      - 540
      - 7,675
-     - 214.2 um
+     - 215.1 um
    * - ``sdd_top``
-     - 39, 33 of them at the control pitch
-     - 468
-     - 6,652
-     - 227.0 um
+     - 44, 38 of them at the control pitch
+     - 528
+     - 7,505
+     - 325.6 um
 
 Metal-only fix
 ~~~~~~~~~~~~~~

@@ -768,6 +768,17 @@ The labeler holds most of the top: exact run labeling needs the previous and
 current rows' runs (up to 80) with their labels, and each entry costs about
 270 cells.
 
+From release 1.6 the top is synthesized without synth's own ABC pass
+(``synth_noabc`` in flow/sdd_top/setup.tcl), and the lane as before. That
+pass had mapped the Kogge-Stone carry of the singular-event counter, which
+adds the four lanes' ``sts_singular`` bits to 32 bits behind the lanes'
+clock-to-output, back to a ripple of 34 cells, and the path missed setup by
+0.681 ns on the routed top before its ECO and by 0.081 ns at sign-off (run
+top-42). Without it the carry keeps its prefix tree (15 cells on the path)
+and the placed path gains 1.05 ns. The top then has 20,155 cells and
+423,343 um2 after synthesis, against 18,087 cells and 408,758 um2 with the
+pass (runs top-42 and top-43, same RTL).
+
 Spare cells
 -----------
 
@@ -919,8 +930,10 @@ on every layout. The check fails when a group lacks a cell of the mix, has an in
 its own tie net, when a level has fewer groups than the least count, or
 when a logic cell is farther than D from every group.
 
-The trial runs lane-23 and top-38 placed both levels from the release 1.5
-floorplans (runs/lane23_top38_trials.rst). The spares take 1.06% of the
+The release 1.6 run placed 45 groups (540 cells) in the lane, largest
+distance 215.1 um, and 44 groups (528 cells) in the top, largest distance
+325.6 um (runs lane-28 and top-44). The trial runs lane-23 and top-38 placed
+both levels from the release 1.5 floorplans (runs/lane23_top38_trials.rst). The spares take 1.06% of the
 lane's placed cells and about 1.4% of the top's, in area 7,675 um2 in the
 lane (placed utilization 49.5% to 50.0%, routed 53.0%). The table's top
 figures come from a place stage without the planned ``trst_n`` tree, and

@@ -38,6 +38,10 @@ run that decided something has its own record.
      - 1f59e3b
      - lane-22
      - top-37
+   * - 1.6
+     - 77915dc
+     - lane-28
+     - top-44
 
 Before release 1.0
 ------------------
@@ -197,3 +201,28 @@ After release 1.5
 - At commit eb38c0b, ``make signoff-own`` ran every own check on the
   lane-22 and top-37 finals, these two among them, and all passed. The
   whole ``make signoff`` was not run again.
+
+Release 1.6
+-----------
+
+- One ``make signoff SIGNOFF_ARGS=--release NUM_THREADS=4 ROUTE_THREADS=8
+  SIGNOFF_JOBS=6`` from a clean checkout with an empty build folder at the
+  release commit, the first release built so (record Release 1.6 run).
+- Spare-cell groups at both levels (45 in the lane, 44 in the top), one
+  merged flow SDC for the top's layout stages with ``trst_n`` and tck live
+  and the scan paths timed, the kit's layer values in every stage, ECO
+  rounds that clear reconnected cells, repair without pin swaps and size
+  the buffers that repair adds for their wires, and a top synthesized
+  without synth's own ABC pass (design review P36 to P55).
+- Against top-37, top-44's setup went from +0.323 to +0.073 ns and hold
+  from +0.030 to +0.053 ns; the routed database before the ECO from
+  +0.123 ns setup and -0.082 ns hold to -0.122 and +0.013 ns; the ECO
+  changed 126 cells against 306. Port-register skew went from 0.403 to
+  0.339 ns, the lanes' flat insertion from 4.953 to 4.571 ns and their
+  flat skew from 0.388 to 0.566 ns, BIST-workload power from 128.37 to
+  128.58 mW and static drop from 0.680% to 0.754% (VDD).
+- The runs before it on this machine, lane-27 and top-42 at 5bd45fe, failed
+  the lane's electrical check and the top's slack check, and trial top-43
+  tried the synthesis change; the release 1.6 run of the session before
+  (lane-26, top-41) had failed the top's grid and ir checks.
+

@@ -4,125 +4,192 @@ Release 1.6 run
 What was run
 ------------
 
-On this machine, in a fresh clone of commit c1f9c33 with an empty build
+On this machine, in a fresh clone of commit 77915dc with an empty build
 folder::
 
     make signoff NUM_THREADS=4 ROUTE_THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--release
 
-started at 19:17 UTC, beside a CI run of the same commit for its first 19
-minutes. It rebuilt the lane as run lane-26, which gave SIGNOFF PASS in its
-recorded run and under the release bars, and the top as run top-41, whose
-second ECO round stopped the command. The top's ECO was then fixed four
-times in commits, and each time the top's part went on in the same clone
-and build folder with::
-
-    make -k -j3 signoff-top signoff-own NUM_THREADS=4 ROUTE_THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--release
-    SIGNOFF_ARGS=--release scripts/signoff_all.sh summary
-
-Make reruns a stage only when the content of its inputs changes
-(scripts/stage_hash.sh). Every fix changed flow/sdd_top/eco.tcl or eco2.tcl
-alone, which no lane stage and no top stage before the ECO reads, so make
-reported every lane stage and the top's stages through 5_route_modes with
-their inputs unchanged, and the lane's sign-off verdicts stand for the final
-commit. So the release is not the single command from an empty build folder
-that was planned: like release 1.0, it is one build folder carried through
-fixes of the stages that failed.
+started at 03:22 UTC, beside a trial of the top (top-43, below) for its
+first 48 minutes and a CI run of the same commit from 04:50. It rebuilt the
+lane as run lane-28 and the top as run top-44. The command was still running its own checks when this record was written; the
+summary reads SIGNOFF PASS for the recorded and release runs of both levels.
 
 .. list-table::
    :header-rows: 1
 
-   * - Attempt
-     - Commit
-     - What happened
-   * - 1
-     - c1f9c33
-     - lane-26 built (39 minutes of stages) and signed off; top-41 through
-       routing and both ECO rounds, setup +0.076 ns and hold +0.051 ns
-       after round 2, which then stopped: ``wire26242/X`` drove 0.39 pF
-       against 0.30 pF. Round 1's repair had put buf_1 and buf_2 cells by
-       the drivers of three 2 mm nets from the ingress strip to the spine.
-   * - 2
-     - 840afa3
-     - buf_4 repeaters on every two-pin net over 1.4 mm after repair in
-       both rounds (128 on 59 nets): round 1 read -0.547 ns after it, and
-       round 2 stopped on an error in the capture-delay walk
-   * - 3
-     - 2721c8a
-     - round 1 as in attempt 1; round 2 makes the driver of each two-pin
-       net over 1.4 mm a buf_8 when it is a smaller buffer (12 drivers):
-       setup +0.093 ns, hold +0.050 ns, no limit missed. The top's
-       recorded sign-off run failed one check, parasitics: spare_6_low
-       "has no or partial parasitics (unrouted or open?)"; every other
-       check passed, LVS among them. The own layout-targets check failed
-       on the same net (one driver partly annotated in the joined SPEF).
-       The detailed router had joined the tie net of top spare group 6
-       through ``spare_6_buf_0/A``'s pin shape, so extraction gave the tie
-       cell and the flop's 5 pins one network and the 19 gate pins
-       another, from the route stage on.
-   * - 4
-     - ad48dfb
-     - both rounds clear the wires of every net extracted in pieces;
-       routed again, spare_6_low came out joined the same way in both
-       rounds, and the run was stopped
-   * - 5 and 6
-     - 4c3597e, 1979e89
-     - the split of such a tie net stopped at once on the spare cells'
-       and the net's dont_touch
-   * - 7
-     - 58eab4a
-     - the tie net is split (spare_6_low keeps its tie cell and the flop's
-       5 pins, spare_6_tie_0_split takes the other 20)
+   * - Step
+     - Time on this machine
+     - Result
+   * - lane-28, synthesis to hand-off
+     - 35.9 minutes of stages (routing 22.0, ECO 6.7)
+     - the ECO sized two buffers that its repair added (fanout22184 to
+       buf_4, fanout22183 to buf_2) and missed no slew or load limit
+   * - top-44, synthesis to hand-off
+     - 58.8 minutes of stages (routing 24.1, the two ECO rounds 22.5)
+     - databases as trial top-43's through the ECO: before the ECO
+       -0.122 ns setup and +0.013 ns hold in every mode, after it
+       +0.073 ns setup and +0.053 ns hold, no net extracted in pieces, no capture delay
+   * - the lane's recorded run
+     - 30 minutes, beside top-43 and the top's stages
+     - SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels,
+       faults, record
+   * - the lane's release run
+     - 18 minutes
+     - SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, levels,
+       faults
+   * - the top's recorded run
+     - 31 minutes, beside the own checks
+     - SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, faults, record
+   * - the top's release run
+     - 31 minutes (05:27 to 05:58)
+     - SIGNOFF PASS: 31 passed (record among them: every recorded figure measured again); not applicable: frozen, rebuilt, faults
+   * - own checks on the lane-28 and top-44 finals
+     - from 04:56, beside the top's sign-off runs
+     - layout targets (224 s), flat timing and the lanes' scan inputs pass; the scan check and the rest were running
 
-Outcome
--------
+Runs before this one
+--------------------
 
-Release 1.6 was not made. After the seventh attempt (commit 58eab4a) the
-top's ECO ended at setup +0.066 ns and hold +0.055 ns with no net extracted
-in pieces, and its sign-off runs gave SIGNOFF FAIL (recorded run: 28 passed;
-release run: 29 passed; failed in both: grid and ir). The grid check reads
-``spare_6_tie_0_split/VDD`` and ``VSS`` on no supply net: the split gives the
-new tie cell dont_touch before the stage's ``global_connect``, which then
-passes it over. Making it dont_touch after ``global_connect`` is the fix; it
-was not made or run in this session.
+The release 1.6 run of the last session (lane-26 and top-41, commit c1f9c33
+carried to 58eab4a in one build folder) failed the top's grid and ir
+checks. Its fix (commit 5bd45fe: the split tie cell's supply pins are
+connected when it is made) was run first thing in this session, on a new
+machine, from an empty build folder, as runs lane-27 and top-42:
 
-Own checks in that attempt: layout targets failed on ``spare groups top``
-(the check held every spare input to the group's first tie cell; commit
-after this record lets a group's split tie cell stand, and that form has
-not been run on these finals), BIST passed (March C- from AHB-Lite and the
-TAP, the planted fault failing as it must), the rest were still running or
-not read when the session ended.
+- lane-27 differed from lane-26, whose inputs were the same, from routing
+  on (setup +0.163 ns against +0.059 ns at sign-off): the machine was
+  replaced between the sessions, and on this machine the lane's stages
+  repeat bit for bit (lane-28's global routes equal lane-27's). Its ECO
+  split a 13-load net (ten antenna diodes among the loads) for the kit's
+  fanout limit of 8 with two sg13g2_buf_1, timed on wire-load models; once
+  routed one drove 0.132 pF over 550 um, and sign-off's electrical check
+  failed the lane: ``u_model_sram3.u_macro/A_BIST_ADDR[2]`` 1.107 ns against
+  0.595 ns (slow), 0.647 ns against 0.476 ns (typical). Design review P53.
+- top-42, on lane-27's views, read -0.681 ns of setup before its ECO, from
+  ``u_lane3/sts_singular`` through the singular-event counter's carry, a
+  ripple of 34 cells, to ``u_ahb_regs.singular[30]``; after both ECO rounds
+  and at sign-off -0.081 ns. Every other check of its recorded sign-off run
+  passed, grid and ir among them (no tie net was split). Design review
+  P54.
 
-Figures of the lane (lane-26, SIGNOFF PASS recorded and under the release
-bars at commit c1f9c33; its inputs are unchanged at 58eab4a): setup
-+0.059 ns (slow), hold +0.052 ns (fast), 53,169 cells placed, 740,781 um2 of
-cells, 53.1% of the rows, 29.32 mW, 0.055% static drop, port skew 0.269 ns,
-worst slew 0.582 ns against 0.595 ns, 45 spare groups within 215.1 um.
+Commit 77915dc sizes the buffers that the lane's ECO repair adds for the
+wire of their nets, and synthesizes the top without synth's own ABC pass.
+Before the release command, lane-27's ECO was rerun with the first change
+(no limit missed), and the top, synthesized with the second, was placed on
+lane-27's views (the singular path from -0.32 to +0.73 ns at placement) and
+then taken through both ECO rounds as trial top-43. Top-44 repeats top-43's
+databases through the ECO.
 
-Figures of the top before its ECO (top-41, stage 5_route_modes), the
-release's test of the tree and the flow constraints:
+Figures of the run
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane-28
+     - Top-44
+   * - Cells after synthesis
+     - 41,721
+     - 20,151 (without synth's ABC pass; top-42 with it: 18,083)
+   * - Cells placed and routed (sign-off's count)
+     - 53,184
+     - 34,447 (1,377 antenna diodes among them)
+   * - Spare groups (cells), largest distance from a logic cell
+     - 45 (540), 215.1 um against 300 um
+     - 44 (528), 325.6 um against 375 um
+   * - Die
+     - 2,551.20 x 763.56 um, 1,947,994 um2
+     - 3,250.56 x 3,223.50 um, 10,478,180 um2
+   * - Setup, worst
+     - +0.163 ns (slow)
+     - +0.073 ns (slow), ``u_lane0/scan_out[0]`` to
+       ``u_splitter.model_head[42]`` (SCD)
+   * - Hold, worst
+     - +0.053 ns (fast)
+     - +0.053 ns (fast), ``u_labeler.u_update.overflow_band_runs[8]`` to
+       ``u_labeler.u_queue.g_slot[0].data_q[10]``
+   * - Recovery from ``trst_n`` to ``tdo``, shift, slow
+     -
+     - +2.967 ns
+   * - Port-register skew, slow, func
+     - 0.271 ns
+     - 0.339 ns, 0 of 427 over 0.5 ns, mean 3.994 ns
+   * - Worst load or slew, slow
+     - slew 0.586 ns against 0.595 ns (``u_model_sram2`` A_DIN[13])
+     - load 270.2 fF against 300 fF (``place18550``), slew 2.009 ns
+       against 2.507 ns (``place18536/A``)
+   * - Power (typical corner, estimate)
+     - 29.32 mW, full-rate workload
+     - 128.58 mW, BIST workload with each lane at its full-rate figure
+   * - Static drop
+     - 0.055% (VSS), 0.049% (VDD)
+     - 0.754% (VDD), 0.695% (VSS)
+   * - Utilization of the rows, spares counted
+     - 53.1% (check_targets.tcl, 52% within 3 points)
+     - 27.3%
+   * - Lanes' latest flop and skew, flat, slow
+     -
+     - 4.571 ns and 0.566 ns (limits 5.1 and 0.8 ns)
+   * - Lanes' latest flop and skew, flat, fast
+     -
+     - 2.015 ns and 0.281 ns
+   * - Hold-buffer share
+     - 2.56% of cell area
+     - 0.52% of cell area
+   * - Flat timing, worst setup and hold
+     -
+     - func +0.163 ns (slow), shift +2.564 ns (slow); hold +0.053 ns
+       (fast)
+   * - Coverage, lines and branches
+     - 98.85% and 97.84%
+     - 99.38% and 98.84%
+   * - Mutants caught, all and control
+     - 27 of 30, 19 of 20
+     - 26 of 30, 18 of 20
+
+The top before its ECO
+----------------------
+
+The figures of the routed top before its ECO (stage 5_route_modes), the
+release's test of the flow constraints and the tree:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - top-37 (release 1.5)
-     - top-41
+     - top-44
    * - Setup before the ECO, func, capture, bist and tap (slow)
      - +0.123 ns
-     - -0.018 ns (goal -0.10: met)
+     - -0.122 ns, one endpoint (``queue_full``, next +0.15 ns); goal
+       -0.10 ns: not met
    * - Setup before the ECO, shift (slow)
      - +2.419 ns
-     - +2.768 ns
+     - +2.564 ns
    * - Hold before the ECO, every mode (fast)
      - -0.082 ns
-     - +0.037 ns (goal -0.05: met)
-   * - Lanes' clock pins, routed less tree estimate
+     - +0.013 ns (goal -0.05 ns: met)
+   * - Lanes' clock pins, routed less tree estimate (lanes 0 to 3)
      - 0.33 to 0.72 ns early
-     - 0.012 to 0.126 ns early (goal 0.10: not met at lanes 2 and 3)
-   * - Register branches, routed less estimate
+     - -0.152, -0.052, -0.163, -0.177 ns (goal 0.10 ns: not met at lanes
+       0, 2 and 3)
+   * - Register branches, routed less estimate (west, east, west gates,
+       east gates, lanes)
      - up to 0.79 ns early
-     - 0.018 to 0.170 ns early (not met at east and east_gates)
-   * - ECO cells added, resized or moved over both rounds
+     - -0.108, -0.047, -0.030, -0.067, -0.137 ns (not met at west and
+       lanes)
+   * - ECO cells added, resized, moved or reconnected over both rounds
        (scripts/eco_cell_count.tcl)
      - 306
-     - 134 (seventh attempt; 129 in the third)
+     - 126: 109 added, 17 resized, none moved or removed (5_route to 5_eco2)
+
+The spokes to the lanes' clock pins explain the early lanes. Extracted on
+top-44's routed database, the spokes of lanes 0, 2 and 3 carry 0.050 to
+0.052 pF each, all of it to ground, while lane 1's two carry 0.089 and
+0.092 pF, of which 0.026 and 0.030 pF is coupling. Over the whole routed top
+coupling is 41% of the capacitance (171 of 413 pF), and the flow's layer
+capacitance is a fit over all routed nets, so it carries that share: a
+spoke routed with no neighbour gets about 0.6 of its estimate (design
+review P55). The clock nets' estimate needs a capacitance without the
+coupling share; that is not done.

@@ -168,3 +168,11 @@ top-40,sdd_top,5_eco2,0.028,0.00,0.050,0,0,178880,672756,26.5,"trial: ECO of c1f
 lane-26,sdd_lane,signoff,0.059,0.00,0.052,0,0,53169,740781,53.1,"release 1.6 run at c1f9c33: SIGNOFF PASS recorded (29 checks) and under the release bars (30); same databases as lane-25's ECO rerun"
 top-41,sdd_top,5_route,-0.018,-0.02,0.037,0,not read,178850,674102,26.6,"release 1.6 run: before the ECO, every mode (shift +2.768); lane pins 0.012 to 0.126 ns and branches 0.018 to 0.170 ns before the tree estimate"
 top-41,sdd_top,signoff,0.066,0.00,0.055,0,0,not read,not read,not read,"release 1.6 run, seventh attempt at 58eab4a: SIGNOFF FAIL (grid, ir): the split tie cell spare_6_tie_0_split left off the supply nets; ECO 134 cells (top-37: 306)"
+lane-27,sdd_lane,signoff,0.163,0.00,0.053,0,0,53169,740870,53.1,"release 1.6 rerun at 5bd45fe from an empty build folder on a new machine: SIGNOFF FAIL (electrical): u_model_sram3 A_BIST_ADDR[2] 1.107 ns against 0.595 ns behind a buf_1 that the ECO added for the fanout limit"
+top-42,sdd_top,5_route,-0.681,-2.06,-0.087,0,not read,178725,671185,26.5,"same run: before the ECO, every mode (shift +2.773); the singular-event counter's carry, a ripple of 34 cells"
+top-42,sdd_top,signoff,-0.081,-0.13,0.040,0,0,178740,673053,26.5,"same run: recorded sign-off SIGNOFF FAIL (slack: u_lane3/sts_singular to u_ahb_regs.singular[30]), every other check passed; lane-27's views"
+top-43,sdd_top,5_route,-0.122,-0.12,0.013,0,not read,,,,"trial at 77915dc on lane-27's views: top synthesized without synth's ABC pass; before the ECO, every mode (shift +2.564), worst path to queue_full; lane pins 0.052 to 0.177 ns and branches 0.030 to 0.137 ns before the tree estimate"
+top-43,sdd_top,5_eco2,0.073,0.00,0.053,0,0,180815,692927,27.3,"trial: after both ECO rounds"
+lane-28,sdd_lane,signoff,0.163,0.00,0.053,0,0,53184,740881,53.1,"release 1.6 run at 77915dc, one make signoff from an empty build folder: SIGNOFF PASS recorded (29 checks) and under the release bars (30); ECO sized 2 added buffers"
+top-44,sdd_top,5_route,-0.122,-0.12,0.013,0,not read,,,,"same run: before the ECO, every mode (shift +2.564); as trial top-43"
+top-44,sdd_top,signoff,0.073,0.00,0.053,0,0,34447,692927,27.3,"same run: SIGNOFF PASS recorded (30 checks) and under the release bars (31); ECO 126 cells (top-37: 306)"
