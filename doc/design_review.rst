@@ -662,7 +662,7 @@ second full pass.
      - medium
      - After repair in round 2, the driver of each two-pin signal net over
        1.4 mm that is a buffer below buf_8 becomes a buf_8 in place.
-     - Release 1.6 run of the last session: 12 drivers, no slew or load
+     - First release 1.6 run (top-41): 12 drivers, no slew or load
        limit missed after round 2; top-44: 12 drivers, none missed
    * - P51
      - The detailed router joined the 25-load tie net of top spare group 6
@@ -674,7 +674,7 @@ second full pass.
      - Each ECO round finds every net whose extracted parasitics reach its
        loads only in part, splits such a tie net (the flop's pins keep the
        tie cell, the gate pins take a second one) and routes it again.
-     - Release 1.6 run of the last session, seventh attempt: no net
+     - First release 1.6 run (top-41), seventh attempt: no net
        extracted in pieces after it; its split tie cell then failed grid
        and ir (P52)
    * - P52

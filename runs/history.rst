@@ -223,6 +223,6 @@ Release 1.6
   128.58 mW and static drop from 0.680% to 0.754% (VDD).
 - The runs before it on this machine, lane-27 and top-42 at 5bd45fe, failed
   the lane's electrical check and the top's slack check, and trial top-43
-  tried the synthesis change; the release 1.6 run of the session before
+  tried the synthesis change; the first release 1.6 run
   (lane-26, top-41) had failed the top's grid and ir checks.
 

@@ -50,16 +50,18 @@ summary reads SIGNOFF PASS for the recorded and release runs of both levels.
 Runs before this one
 --------------------
 
-The release 1.6 run of the last session (lane-26 and top-41, commit c1f9c33
+The first release 1.6 run (lane-26 and top-41, commit c1f9c33
 carried to 58eab4a in one build folder) failed the top's grid and ir
 checks. Its fix (commit 5bd45fe: the split tie cell's supply pins are
-connected when it is made) was run first thing in this session, on a new
+connected when it is made) was run next, on a new
 machine, from an empty build folder, as runs lane-27 and top-42:
 
-- lane-27 differed from lane-26, whose inputs were the same, from routing
-  on (setup +0.163 ns against +0.059 ns at sign-off): the machine was
-  replaced between the sessions, and on this machine the lane's stages
-  repeat bit for bit (lane-28's global routes equal lane-27's). Its ECO
+- lane-27's figures differ from lane-26's, whose inputs were the same
+  (setup +0.163 ns against +0.059 ns at sign-off, the same 53,169 cells at
+  global route): the machine was replaced between the two runs, and
+  lane-26's databases were not kept, so the stage where they part was not
+  found. On this machine the lane's stages repeat bit for bit (lane-28's
+  netlist and global routes equal lane-27's). Its ECO
   split a 13-load net (ten antenna diodes among the loads) for the kit's
   fanout limit of 8 with two sg13g2_buf_1, timed on wire-load models; once
   routed one drove 0.132 pF over 550 um, and sign-off's electrical check
