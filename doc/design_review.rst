@@ -598,9 +598,12 @@ second full pass.
        spine's south end, while the placer puts its 102 flops at the
        north end, 2.7 mm from the south ``trst_n`` pin (run top-36).
      - low
-     - None yet. The ``trst_n`` tree is planned from the flops where they
-       are placed, so the text is wrong, not the layout.
-     - Open
+     - The text is wrong, not the layout: the ``trst_n`` tree is planned
+       from the flops where they are placed. The specification now puts
+       the TAP and the BIST controller in the spine's north quarter, south
+       of the AHB-Lite registers.
+     - Run top-44's final placement (Registers, TAP and BIST in the
+       specification)
    * - P46
      - Spare cells serve no function of the block, and the requirements
        ask that every cell serve the function.

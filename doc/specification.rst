@@ -376,8 +376,11 @@ Record scheduler
   not ``m_rec_tready`` is high.
 
 Registers, TAP and BIST
-  The AHB-Lite slave sits at the north end of the spine, the TAP and the BIST
-  controller at the south end. March C- runs on all 20 macros at once through
+  The AHB-Lite slave sits at the north end of the spine, and the TAP and the
+  BIST controller just south of it, in the spine's north quarter, where the
+  placer puts them beside the registers that they read and write (run
+  top-44: the TAP's cells at a mean height of 2,600 um and the BIST
+  controller's at 2,670 to 2,740 um, of 3,223.5 um). March C- runs on all 20 macros at once through
   their BIST ports: 10 x 512 = 5,120 operations and a pipeline of a few cycles.
 
 Clocks and resets
@@ -589,7 +592,7 @@ Top
   lanes are stacked north to south (``u_lane0`` north) with 29.82 um channels
   (at most 30 um, rounded down to the 0.42 um track pitch), and a 460 um
   spine on the east holds the labeler, the record scheduler, the registers
-  at its north end and the TAP and BIST controller at its south end. The
+  and the TAP and BIST controller in its north quarter. The
   margins are 40 um. AHB-Lite pins are on the north edge over the spine,
   streams and clk on the west, records and irq on the east, and test and
   TAP pins on the south near the spine.
