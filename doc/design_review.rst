@@ -736,3 +736,16 @@ second full pass.
        coupling share (or the spokes a spaced rule that keeps neighbours
        off, estimated so).
      - Open (the goal of 0.10 ns is missed at three lanes' pins)
+   * - P56
+     - The strict antenna check failed the release 1.6 finals with 28
+       markers inside the lane (Metal3 to TopMetal2), two of the three
+       places at the x of ``u_model_sram2`` and ``u_model_sram3``
+       A_BIST_ADDR[2]. That net's 13 loads, ten of them antenna diodes,
+       passed the kit's fanout limit of 8 in OpenROAD, and the lane's ECO
+       split it with two buffers; sign-off does not count diodes as
+       fanout.
+     - medium
+     - None yet. Candidates: keep the ECO from splitting a net whose
+       fanout is over the limit only by its diodes, or place the diodes
+       again on the split nets.
+     - Open (release 1.6 run, runs/release_1_6.rst)

@@ -225,4 +225,6 @@ Release 1.6
   the lane's electrical check and the top's slack check, and trial top-43
   tried the synthesis change; the first release 1.6 run
   (lane-26, top-41) had failed the top's grid and ir checks.
-
+- Every own check passed on the lane-28 and top-44 finals but the strict
+  antenna check: 28 markers inside the lane, against 0 on release 1.5's
+  finals (design review P56).

@@ -11,8 +11,9 @@ folder::
 
 started at 03:22 UTC, beside a trial of the top (top-43, below) for its
 first 48 minutes and a CI run of the same commit from 04:50. It rebuilt the
-lane as run lane-28 and the top as run top-44. The command was still running its own checks when this record was written; the
-summary reads SIGNOFF PASS for the recorded and release runs of both levels.
+lane as run lane-28 and the top as run top-44. The command ended at 06:50 with exit status 2; the summary reads SIGNOFF
+PASS for the recorded and release runs of both levels and "part own
+failed: antenna".
 
 .. list-table::
    :header-rows: 1
@@ -44,8 +45,16 @@ summary reads SIGNOFF PASS for the recorded and release runs of both levels.
      - 31 minutes (05:27 to 05:58)
      - SIGNOFF PASS: 31 passed (record among them: every recorded figure measured again); not applicable: frozen, rebuilt, faults
    * - own checks on the lane-28 and top-44 finals
-     - from 04:56, beside the top's sign-off runs
-     - layout targets (224 s), flat timing and the lanes' scan inputs pass; the scan check and the rest were running
+     - 114 minutes (04:56 to 06:50), one after the other, beside the
+       top's sign-off runs for the first 62
+     - every step passes but one: layout targets (224 s), flat timing,
+       the lanes' scan inputs, scan shift and five captures (3,237 s; 113
+       of 207 gates seen open and closed, 1 only open, 93 only closed),
+       March C- from AHB-Lite and the TAP (5,127 cycles, all 20 macros,
+       371 s), the TAP (161 s), the four-state reset check (102 s), the
+       planted fault (found in lane 2's model1 alone) and the abstract
+       antenna check, with and without diodes as it must. The strict
+       antenna check FAILS: 28 markers (below)
 
 Runs before this one
 --------------------
@@ -195,3 +204,18 @@ capacitance is a fit over all routed nets, so it carries that share: a
 spoke routed with no neighbour gets about 0.6 of its estimate (design
 review P55). The clock nets' estimate needs a capacitance without the
 coupling share; that is not done.
+
+The strict antenna check
+------------------------
+
+scripts/check_antenna.sh on the top-44 GDS (1,453 s) gives 28 markers,
+against 0 on release 1.5's finals: Ant.b on Metal3 (4), Metal4, Metal5,
+TopMetal1 and TopMetal2 (6 each), all in cell sdd_lane, at three places of
+the lane, (1,095.0, 610.0 to 612.6), (1,531.8, 610.0 to 612.6) and
+(1,731.9 to 1,733.4, 318.0 to 320.8) um. The first two lie at the x of
+``u_model_sram2`` and ``u_model_sram3`` A_BIST_ADDR[2], whose net the lane's
+ECO split for the kit's fanout limit, ten antenna diodes being counted as
+loads; the third was not traced. Sign-off's antenna check, which passes,
+does not count diodes as fanout. The markers were not read further, and
+no fix was run (design review P56).
+

@@ -175,4 +175,4 @@ top-43,sdd_top,5_route,-0.122,-0.12,0.013,0,not read,,,,"trial at 77915dc on lan
 top-43,sdd_top,5_eco2,0.073,0.00,0.053,0,0,180815,692927,27.3,"trial: after both ECO rounds"
 lane-28,sdd_lane,signoff,0.163,0.00,0.053,0,0,53184,740881,53.1,"release 1.6 run at 77915dc, one make signoff from an empty build folder: SIGNOFF PASS recorded (29 checks) and under the release bars (30); ECO sized 2 added buffers"
 top-44,sdd_top,5_route,-0.122,-0.12,0.013,0,not read,,,,"same run: before the ECO, every mode (shift +2.564); as trial top-43"
-top-44,sdd_top,signoff,0.073,0.00,0.053,0,0,34447,692927,27.3,"same run: SIGNOFF PASS recorded (30 checks) and under the release bars (31); ECO 126 cells (top-37: 306)"
+top-44,sdd_top,signoff,0.073,0.00,0.053,0,0,34447,692927,27.3,"same run: SIGNOFF PASS recorded (30 checks) and under the release bars (31); ECO 126 cells (top-37: 306); own strict antenna check FAIL, 28 markers inside the lane"
