@@ -103,9 +103,15 @@ one, or a missing one, sets the frame error status, and the counters keep to
 the configured length.
 
 The model stream leads the range stream by 8 lines (4 to 12 work, see the
-specification). A lead outside 4 to 12 lines when a range line starts sets the
-lead error status. The design keeps running, and its records are then not
-defined until the next frame.
+specification). The lead is the number of model lines begun minus the number of
+range lines begun, counting the range line that starts and a model line that
+starts in the same cycle. A lead outside 4 to 12 lines when a range line starts
+sets the lead error status. The design keeps running, and its records are then
+not defined until the next frame. After a frame error the records are those of
+the lines where the counters place them.
+
+The model stream's ``tuser`` is not checked. A model beat with ``tuser`` at a
+line start begins a model frame, and a missing or extra one sets no status.
 
 Both streams stall together: ``s_range_tready`` and ``s_model_tready`` are
 equal in every cycle. At the input rate of one line per 1,150 cycles or slower,
@@ -171,11 +177,14 @@ of the band joined the overflow entry, and a trailer beat with ``tlast``.
    * - 31:24
      - records in the band, the overflow record included
    * - 47:32
-     - runs that joined the overflow entry in this band (saturating)
+     - runs that joined the overflow entry in this band (saturating), each
+       counted once at the end of its row when its region is then the overflow
+       entry, and runs joined across a lane edge as one
    * - 61:48
      - zero
    * - 62
-     - sticky late status at the time of the trailer
+     - sticky late status when the trailer is offered, or 1 when this band
+       was late
    * - 63
      - this band was late
 
@@ -192,7 +201,9 @@ offered. The sticky LATE status is set by the missed release, so a late band's
 own trailer shows bit 62 set. Record contents never depend on the pacing of
 either stream or of ``m_rec_tready``.
 For the overflow record the bounding box, area and volume cover the runs that
-joined the overflow entry in this band.
+joined the overflow entry in this band. A region touched by such a run merges
+into the overflow entry with all its statistics, so the overflow record can
+cover rows of earlier bands.
 
 Registers
 ---------
@@ -220,12 +231,15 @@ used. Bits not listed read as zero.
      - CTRL
      - RW
      - 0
-     - 0 IRQ_LATE_EN, 1 IRQ_ERROR_EN, 2 IRQ_BIST_EN
+     - 0 IRQ_LATE_EN, 1 IRQ_ERROR_EN, 2 IRQ_BIST_EN. ``irq`` is high while
+       LATE and IRQ_LATE_EN, FRAME_ERROR or LEAD_ERROR and IRQ_ERROR_EN, or
+       BIST_DONE and IRQ_BIST_EN are set. OVERFLOW and BIST_ABORT raise no
+       interrupt.
    * - 0x008
      - FRAME_BANDS
      - RW
      - 10
-     - 7:0 bands per frame, 2 to 255 (smaller writes are taken as 2)
+     - 7:0 bands per frame, 2 to 255 (smaller writes are stored, and read back, as 2)
    * - 0x00C
      - TOLERANCE
      - RW
@@ -275,7 +289,7 @@ used. Bits not listed read as zero.
      - BIST_STATUS
      - RO
      - 0
-     - 19:0 fail bits, bit 5k + m for macro m of lane k (m = 0 to 3 the model macros, 4 the range macro), 24 DONE, 25 BUSY, 26 started from AHB-Lite, 27 started from the TAP
+     - 19:0 fail bits, bit 5k + m for macro m of lane k (m = 0 to 3 the model macros, 4 the range macro), 24 DONE (cleared when a run starts), 25 BUSY, 26 started from AHB-Lite, 27 started from the TAP
    * - 0x034
      - BIST_CYCLES
      - RO
@@ -284,7 +298,12 @@ used. Bits not listed read as zero.
 
 Configuration registers (FRAME_BANDS, TOLERANCE, DET_THRESHOLD) are shadowed:
 a write takes effect at the next band boundary, and the frame length at the next
-frame. A read returns the last value written.
+frame. After reset or BIST, until the range stream's first ``tuser`` beat, the
+band configuration follows the registers, so the first frame takes the values
+written before it. A read returns the last value written.
+
+BANDS, RECORDS, OVERFLOW_RUNS and STATUS.OVERFLOW change when a band's trailer
+is sent.
 
 TAP
 ---
@@ -303,7 +322,7 @@ belongs to the chip.
      - 32 bits, 0x05DD_A0C1 (loaded at reset)
    * - MBIST_START
      - 1000
-     - 1 bit; Update-DR with a 1 shifted in starts March C-
+     - 1 bit; Capture-DR loads 0, and Update-DR with a 1 shifted in starts March C-
    * - MBIST_STATUS
      - 1001
      - 22 bits, captured in Capture-DR: 19:0 fail bits, 20 DONE, 21 BUSY
@@ -336,7 +355,7 @@ Where requests meet
    * - ``trst_n`` low in mid-traffic
      - The TAP alone resets to Test-Logic-Reset with IDCODE selected. Inspection and a running BIST continue.
    * - First AHB-Lite access after ``rst_n`` rises
-     - Its address phase is captured. The data phase waits with ``hreadyout`` low until the synchronised reset has ended (two cycles) and then completes normally.
+     - Its address phase is captured. The data phase has one wait state (``hreadyout`` low) while the synchronised reset ends, and completes at the third rising clk edge after ``rst_n`` rises.
    * - First stream beat after ``rst_n`` rises
      - ``tready`` rises once the synchronised reset has ended. Beats are then accepted and dropped until ``tuser``.
    * - First TAP access after ``trst_n`` rises
