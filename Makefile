@@ -228,11 +228,15 @@ gds-top: final-top gds-lane
 # Both levels rebuilt to their GDS and views, then the whole sign-off of each
 # and the project's own checks on the final netlists. The lane's sign-off
 # runs beside the top's flow, and the own checks beside the top's sign-off;
-# every part runs to its end, and the summary fails if any part failed.
+# every part runs to its end, and the summary fails if any part failed. The
+# start clears every part's status and log, so a level that fails to build
+# leaves no verdict, and the summary takes none older than the start.
 .PHONY: signoff signoff-lane signoff-top signoff-own
 signoff:
-	-$(MAKE) -k -j3 signoff-lane signoff-top signoff-own
-	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff_all.sh summary
+	scripts/signoff_all.sh start
+	$(MAKE) -k -j3 signoff-lane signoff-top signoff-own; built=$$?; \
+	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff_all.sh summary; summary=$$?; \
+	[ $$built -eq 0 ] && [ $$summary -eq 0 ]
 
 signoff-lane: lane
 	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff_all.sh lane

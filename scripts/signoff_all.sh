@@ -60,6 +60,7 @@ level_passed() {
   local level=$1 name line found=0
   for name in "${level}_record" "$level"; do
     [ -f "$log/$name.log" ] || continue
+    fresh "$log/$name.log" || return 1
     found=1
     line=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log/$name.log" | tail -n 1)
     echo "signoff_all: $name: ${line:-no verdict line}"
@@ -87,6 +88,28 @@ verdict() {
 parts=("$@")
 [ ${#parts[@]} -gt 0 ] || parts=(lane top own)
 
+# "start" clears every verdict, status and log of an earlier run and stamps
+# the start, and "summary" takes only what was written after that stamp.
+stamp=$log/started
+if [ "${parts[*]}" = start ]; then
+  rm -rf "${log:?}"/* build/signoff/sdd_lane_release build/signoff/sdd_top_release
+  git rev-parse HEAD > "$stamp" 2>/dev/null || date > "$stamp"
+  echo "signoff_all: started at $(date -u '+%Y-%m-%d %H:%M:%S') on $(cat "$stamp")"
+  exit 0
+fi
+
+# A file that the summary reads must come from this run.
+fresh() {
+  if [ ! -f "$stamp" ]; then
+    echo "signoff_all: no start stamp, so no verdict can be trusted"
+    return 1
+  fi
+  if [ ! -f "$1" ] || [ ! "$1" -nt "$stamp" ]; then
+    echo "signoff_all: $1 is missing or older than the start of this run"
+    return 1
+  fi
+}
+
 if [ "${parts[*]}" = summary ]; then
   status=0
   # The levels from their sign-off logs, the own checks from their status
@@ -95,6 +118,8 @@ if [ "${parts[*]}" = summary ]; then
   for part in lane top own; do
     if [ ! -f "$log/$part.status" ]; then
       echo "signoff_all: part $part left no status"
+      status=1
+    elif ! fresh "$log/$part.status"; then
       status=1
     elif [ "$part" != own ]; then
       echo "signoff_all: part $part ran to its end"
