@@ -10,7 +10,7 @@ in place, and the summary passed on them.
 We planted a passing run's files in an empty build folder (an empty status
 file for lane, top and own, and "SIGNOFF PASS" as the last line of both
 levels' logs) and ran ``make signoff YOSYS=false``, so that both syntheses
-fail at once. Commit d0adc53's parent, with the old target:
+fail at once. At commit bea01f3, with the old target:
 
 .. code-block:: text
 
