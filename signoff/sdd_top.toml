@@ -84,8 +84,18 @@ reason = "the TAP toggles this tck flop once for each BIST start, and two clk fl
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["bist_busy", "bist_done", "u_tck_crossing.g_status[*].u_status_sync.d"]
-reason = "BIST busy, done and fail bits change only at a run's start and end, and each has two tck flops of its own for the TAP's status capture"
+from = ["u_tck_crossing.request_toggle"]
+reason = "the clk side toggles this flop once for each BIST status word that it holds for the TAP, and two tck flops take it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tck_crossing.request_seen"]
+reason = "the tck side toggles this flop as it loads a BIST status word, and two clk flops take it as the acknowledgement that lets the clk side hold the next word"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tck_crossing.status_held"]
+reason = "BIST busy, done and fail bits cross as one held word: tck loads all 22 bits only when the synchronised request toggle changes, and the clk side keeps the word until that load is acknowledged, so it is stable for at least two tck periods before it is taken"
 
 [[crossing]]
 scheme = "reset"

@@ -4,7 +4,6 @@ module sdd_tck_crossing (
   input  logic        rst_n,
   input  logic        tck,
   input  logic        tck_rst_n,    // rst_n released on tck
-  input  logic        trst_n,
 
   // TCK TO CLK
   input  logic        start_update,
@@ -48,15 +47,54 @@ module sdd_tck_crossing (
     end
   end
 
-  // STATUS
-  // Quasi-static bits, each synchronised on its own; a capture during a run may mix old and new.
-  for (genvar i = 0; i < 22; i++) begin : g_status
-    sdd_sync2 u_status_sync (
-      .clk   (tck),
-      .rst_n (trst_n),
-      .d     (status[i]),
-      .q     (status_tck[i])
-    );
+  // STATUS WORD
+  // BUSY, DONE and the fail bits cross as one word, so that a capture never mixes two
+  // states of the controller. The clk side holds the word and toggles a request, and
+  // changes the word again only after tck has acknowledged its load, so every bit is
+  // stable for at least two tck periods before tck takes it.
+  logic [21:0] status_held;
+  logic        request_toggle;
+  logic        request_sync;
+  logic        request_seen;
+  logic        acknowledge_sync;
+  logic        transfer_idle;
+
+  assign transfer_idle = acknowledge_sync == request_toggle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_held    <= '0;
+      request_toggle <= 1'b0;
+    end else if (transfer_idle && status != status_held) begin
+      status_held    <= status;
+      request_toggle <= !request_toggle;
+    end
   end
+
+  sdd_sync2 u_request_sync (
+    .clk   (tck),
+    .rst_n (tck_rst_n),
+    .d     (request_toggle),
+    .q     (request_sync)
+  );
+
+  // The tck copy is cleared by rst_n with the controller and kept through trst_n, so a
+  // TAP reset never hides a result that is not sent again.
+  always_ff @(posedge tck or negedge tck_rst_n) begin
+    if (!tck_rst_n) begin
+      request_seen <= 1'b0;
+      status_tck   <= '0;
+    end else if (request_sync != request_seen) begin
+      request_seen <= request_sync;
+      status_tck   <= status_held;
+    end
+  end
+
+  sdd_sync2 u_acknowledge_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (request_seen),
+    .q     (acknowledge_sync)
+  );
 
 endmodule

@@ -588,7 +588,6 @@ module sdd_top #(
     .rst_n        (rst_core_n),
     .tck          (tck),
     .tck_rst_n    (rst_tck_n),
-    .trst_n       (trst_n),
     .start_update (tap_start_update),
     .start_pulse  (bist_start_tap),
     .status       ({bist_busy, bist_done, bist_result}),

@@ -83,6 +83,8 @@ check ahb
 run bist_tap tb_bist_tap $bist "$rtl/top/sdd_bist_controller.sv" "$rtl/top/sdd_tap.sv" \
     "$rtl/top/sdd_tck_crossing.sv" "$bench/tb_bist_tap.sv"
 check bist_tap
+run tck_crossing tb_tck_crossing $common "$rtl/top/sdd_tck_crossing.sv" "$bench/tb_tck_crossing.sv"
+check tck_crossing
 run top tb_top $cells $rtl/common/*.sv $rtl/top/*.sv "$bench/stub_lane.sv" "$bench/tb_top.sv"
 check top
 sram=$kit/sg13g2_sram/verilog
@@ -135,14 +137,11 @@ run mutant_short_drain tb_bist_tap $bist "$m" "$rtl/top/sdd_tap.sv" "$rtl/top/sd
     "$bench/tb_bist_tap.sv"
 expect_fail mutant_short_drain
 
-m=$(mutate toggle_on_trst "$rtl/top/sdd_tck_crossing.sv" \
-    "  always_ff @(posedge tck or negedge tck_rst_n) begin
-    if (!tck_rst_n) begin
-      start_toggle" "  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      start_toggle")
-run mutant_toggle_on_trst tb_bist_tap $bist "$rtl/top/sdd_bist_controller.sv" "$rtl/top/sdd_tap.sv" "$m" \
-    "$bench/tb_bist_tap.sv"
-expect_fail mutant_toggle_on_trst
+# The crossing has no trst_n, so the broken copy is the bench's hookup, as a top that wired it in.
+m=$(mutate crossing_on_trst "$bench/tb_bist_tap.sv" \
+    ".tck_rst_n (rst_tck_n)," ".tck_rst_n (rst_tck_n && trst_n),")
+run mutant_crossing_on_trst tb_bist_tap $bist "$rtl/top/sdd_bist_controller.sv" "$rtl/top/sdd_tap.sv" \
+    "$rtl/top/sdd_tck_crossing.sv" "$m"
+expect_fail mutant_crossing_on_trst
 
 exit $status

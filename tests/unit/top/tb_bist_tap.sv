@@ -77,7 +77,7 @@ module tb_bist_tap;
   );
 
   sdd_tck_crossing u_crossing (
-    .clk, .rst_n (rst_core_n), .tck, .tck_rst_n (rst_tck_n), .trst_n,
+    .clk, .rst_n (rst_core_n), .tck, .tck_rst_n (rst_tck_n),
     .start_update, .start_pulse (start_tap),
     .status ({busy, done, fail}), .status_tck
   );
