@@ -259,12 +259,15 @@ module sdd_record_scheduler (
       output_sticky     <= 1'b0;
       next_valid        <= 1'b0;
     end else if (abort) begin
-      m_rec_tvalid      <= 1'b0;
-      m_rec_tlast       <= 1'b0;
-      output_record_end <= 1'b0;
-      output_late       <= 1'b0;
-      output_sticky     <= 1'b0;
-      next_valid        <= 1'b0;
+      // A beat already offered stays until it transfers, and only the beats behind it are dropped.
+      if (!m_rec_tvalid || m_rec_tready) begin
+        m_rec_tvalid      <= 1'b0;
+        m_rec_tlast       <= 1'b0;
+        output_record_end <= 1'b0;
+        output_late       <= 1'b0;
+        output_sticky     <= 1'b0;
+      end
+      next_valid <= 1'b0;
     end else begin
       // A trailer's sticky bit is taken as it enters the output register. The
       // status register shows a missed release two cycles after it is found

@@ -213,6 +213,27 @@ module tb_top;
     end
   end
 
+  // RECORD HANDSHAKE
+  // An offered beat keeps tvalid, tdata and tlast until it transfers; only reset may end it.
+  logic        offered = 1'b0;
+  logic [63:0] offered_data;
+  logic        offered_last;
+  int          withdrawn = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      offered <= 1'b0;
+    end else begin
+      if (offered && (!m_rec_tvalid || m_rec_tdata != offered_data || m_rec_tlast != offered_last)) begin
+        withdrawn++;
+        fail($sformatf("record beat %h last %0b withdrawn or changed before its transfer", offered_data, offered_last));
+      end
+      offered      <= m_rec_tvalid && !m_rec_tready;
+      offered_data <= m_rec_tdata;
+      offered_last <= m_rec_tlast;
+    end
+  end
+
   task automatic wait_bist_done(output logic [31:0] status);
     int polls;
     polls = 0;
@@ -312,6 +333,28 @@ module tb_top;
     $display("after BIST: trailers %0d, latency %0d to %0d", trailers, latency_min, latency_max);
     if (trailers != 2) fail($sformatf("%0d trailers after BIST, expected the second frame's 2", trailers));
     if (latency_min != 8192 || latency_max != 8192) fail("record latency not 8,192 after BIST");
+
+    // BIST START WITH A RECORD BEAT OFFERED
+    // The first beat of a band waits with tready low across the start and transfers after it;
+    // the beats behind it are dropped.
+    write_reg(12'h014, 32'h3F);
+    queue_frames(1, 2, 1150, 8);
+    @(negedge clk) m_rec_tready = 1'b0;
+    wait (m_rec_tvalid);
+    repeat (5) @(posedge clk);
+    write_reg(12'h02C, 32'h1);
+    repeat (100) @(posedge clk);
+    if (!m_rec_tvalid) fail("offered record beat gone 100 cycles after the BIST start");
+    @(negedge clk) m_rec_tready = 1'b1;
+    @(posedge clk);
+    @(negedge clk);
+    for (int i = 0; i < 200; i++) begin
+      if (m_rec_tvalid) fail("record beat offered after the BIST start");
+      @(negedge clk);
+    end
+    wait_bist_done(data);
+    $display("offered beat across BIST: withdrawn %0d", withdrawn);
+    wait (range_queue.size() == 0 && model_queue.size() == 0);
 
     // RST_N IN MID-TRAFFIC
     // Streams and records stop at once and the registers return to their reset values.
