@@ -370,15 +370,31 @@ module sdd_tile_engine (
     .tile_end       (tile_end)
   );
 
+`ifndef SYNTHESIS
+  // HISTORY SINCE RESET
+  // disable iff does not clear the $past history, and the gated clock can carry samples
+  // from before a reset into the next band. Each rule below looks back only over
+  // cycles counted here, so none sees across a reset.
+  logic [4:0] history;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history <= 5'd0;
+    end else if (history != 5'd20) begin
+      history <= history + 5'd1;
+    end
+  end
+
   // PORT RULES
   // The ring writer owns every model macro cycle that reads leave free, so no
   // macro may be read on more than 3 of any 8 consecutive cycles.
   for (genvar m = 0; m < 4; m++) begin : read_window
     read_rate: assert property (@(posedge clk) disable iff (!rst_n)
-      model_rd_en[m] |-> $countones({$past(model_rd_en[m], 1), $past(model_rd_en[m], 2),
-                                     $past(model_rd_en[m], 3), $past(model_rd_en[m], 4),
-                                     $past(model_rd_en[m], 5), $past(model_rd_en[m], 6),
-                                     $past(model_rd_en[m], 7)}) <= 2);
+      model_rd_en[m] && history >= 5'd7 |->
+        $countones({$past(model_rd_en[m], 1), $past(model_rd_en[m], 2),
+                    $past(model_rd_en[m], 3), $past(model_rd_en[m], 4),
+                    $past(model_rd_en[m], 5), $past(model_rd_en[m], 6),
+                    $past(model_rd_en[m], 7)}) <= 2);
   end
 
   range_read_phase: assert property (@(posedge clk) disable iff (!rst_n)
@@ -397,7 +413,7 @@ module sdd_tile_engine (
   assign pass_last = sample_valid && sample_index == 6'd63 && !sample_residual;
 
   turnaround: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(pass_last, 20) |->
+    history == 5'd20 && $past(pass_last, 20) |->
       pass_first || $past(pass_first, 1) || $past(pass_first, 2) || $past(pass_first, 3)
       || $past(pass_first, 4) || $past(pass_first, 5) || $past(pass_first, 6)
       || $past(pass_first, 7) || $past(pass_first, 8) || $past(pass_first, 9)
@@ -410,5 +426,6 @@ module sdd_tile_engine (
       || $past(abort, 11) || $past(abort, 12) || $past(abort, 13) || $past(abort, 14)
       || $past(abort, 15) || $past(abort, 16) || $past(abort, 17) || $past(abort, 18)
       || $past(abort, 19));
+`endif
 
 endmodule
