@@ -823,3 +823,37 @@ second full pass.
        no delay cell takes the long wire's slew, or the isolated nets read
        from an extraction of their own routes.
      - Open (trial top-48; release 1.6 run)
+
+Faults found in the RTL
+-----------------------
+
+Faults of the RTL that a concrete case shows, with the fix and the test that
+covers each. A unit bench covers a fault that the port view cannot show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A March C- run ends with macro 7 failing. BUSY, DONE and the fail
+       bits change at one clk edge, and each crossed into tck through its own
+       synchroniser. With DONE arriving 1 ns and the fail bits 3 ns after
+       that edge, a tck edge 2 ns after it gives one tck period in which
+       MBIST_STATUS reads DONE 1, BUSY 0 and fail 00000. A start can show the
+       previous DONE with the cleared fail bits, and an end with DONE late
+       shows DONE 0 with BUSY 0. A production test that takes the fail bits
+       from its first DONE capture passes the failing part.
+     - high
+     - The 22 bits cross as one word. The clk side holds them and toggles a
+       request, tck loads all of them when the synchronised toggle changes
+       and acknowledges the load, and the clk side holds a new word only
+       after the acknowledgement.
+     - Unit bench ``tb_tck_crossing`` (run ``tck_crossing`` of the top's
+       unit benches): tck edges at every 0.25 ns of its period at a run's
+       start and end with unequal path delays, and a start two cycles after
+       DONE

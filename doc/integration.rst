@@ -444,9 +444,14 @@ at 5,127 and all 20 macros passing, in BIST_STATUS and in MBIST_STATUS.
 
 A start from the TAP crosses into the clk domain as a toggle through a
 two-flop synchroniser and reaches the controller three to four clk cycles
-after Update-DR. The status bits that the TAP reads are synchronised one by
-one, so a capture during a run may mix old and new bits. Read them after
-DONE.
+after Update-DR. The status that the TAP reads crosses back as one word. The
+clk side holds BUSY, DONE and the fail bits and toggles a request, tck loads
+all 22 bits when the synchronised toggle changes, and the clk side holds a
+new word only after tck has acknowledged the load. A capture therefore never
+mixes two states of the controller: one with DONE set holds that run's fail
+bits, so a test can poll MBIST_STATUS until DONE and take the fail bits from
+that capture. The tck copy is cleared by ``rst_n`` and kept through
+``trst_n``.
 
 A start stops inspection: both streams stall and every band in flight is
 dropped (BIST_ABORT is set when one was). Starts from both ports in one

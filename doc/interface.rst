@@ -306,7 +306,7 @@ belongs to the chip.
      - 1 bit; Update-DR with a 1 shifted in starts March C-
    * - MBIST_STATUS
      - 1001
-     - 22 bits, captured in Capture-DR: 19:0 fail bits, 20 DONE, 21 BUSY
+     - 22 bits, captured in Capture-DR: 19:0 fail bits, 20 DONE, 21 BUSY. The bits cross from clk as one word, so every capture shows BUSY, DONE and the fail bits of one clk cycle. A capture with DONE 1 holds that run's fail bits, and once a start has been captured none shows DONE 0 with BUSY 0. A change is captured at the latest at the fifth rising tck edge after the clk edge that makes it, or at the eighth when it follows the previous change within that time (a start just after DONE).
    * - BYPASS
      - 1111 and every other code
      - 1 bit
@@ -324,7 +324,7 @@ Where requests meet
    * - AHB-Lite and TAP start BIST in the same cycle
      - One run starts and both source bits are set. A start from either side while BIST runs is ignored.
    * - BIST start while a band is in flight
-     - Inspection stops: both streams stall, every band in flight and every record not yet sent is dropped without a trailer, and BIST_ABORT is set if any was dropped. After done, the streams wait for the next ``tuser`` on each stream.
+     - Inspection stops: both streams stall, every band in flight and every record beat not yet offered is dropped without a trailer, and BIST_ABORT is set if any was dropped. A record beat already offered stays offered, with its ``tdata`` and ``tlast``, until it transfers. A beat can still be offered for the first time in the cycle after the start reaches the controller (the second cycle after the BIST_CTRL data phase), and from the cycle after that no further beat of the dropped records is offered. After done, the streams wait for the next ``tuser`` on each stream.
    * - Configuration write during a band
      - The band keeps the values it started with. The next band takes the new tolerance and threshold, the next frame the new length. A write counts for the next band when its data phase is no later than the cycle after the one in which the band's last range beat was accepted, which can be the cycle in which the next band's first beat is accepted. A write one cycle later counts from the band after that. The frame length follows the same rule at a frame's last band.
    * - AHB-Lite write and the hardware setting a STATUS bit in the same cycle
