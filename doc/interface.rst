@@ -306,7 +306,7 @@ belongs to the chip.
      - 1 bit; Update-DR with a 1 shifted in starts March C-
    * - MBIST_STATUS
      - 1001
-     - 22 bits, captured in Capture-DR: 19:0 fail bits, 20 DONE, 21 BUSY. The bits cross from clk as one word, so every capture shows BUSY, DONE and the fail bits of one clk cycle. A capture with DONE 1 holds that run's fail bits, and once a start has been captured none shows DONE 0 with BUSY 0. A change is captured at the latest at the fifth rising tck edge after the clk edge that makes it, or at the eighth when it follows the previous change within that time (a start just after DONE).
+     - 22 bits, captured in Capture-DR: 19:0 fail bits, 20 DONE, 21 BUSY. The bits cross from clk as one word, so every capture shows BUSY, DONE and the fail bits of one clk cycle. A capture with DONE 1 holds that run's fail bits, and once a start has been captured none shows DONE 0 with BUSY 0. A change is captured within six tck periods of the clk edge that makes it, or within nine when it follows the previous change within that time (a start just after DONE).
    * - BYPASS
      - 1111 and every other code
      - 1 bit

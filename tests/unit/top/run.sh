@@ -137,6 +137,12 @@ run mutant_short_drain tb_bist_tap $bist "$m" "$rtl/top/sdd_tap.sv" "$rtl/top/sd
     "$bench/tb_bist_tap.sv"
 expect_fail mutant_short_drain
 
+m=$(mutate abort_withdraws "$rtl/top/sdd_record_scheduler.sv" \
+    "      if (!m_rec_tvalid || m_rec_tready) begin" "      if (1'b1) begin")
+run mutant_abort_withdraws tb_top $cells $rtl/common/*.sv $(ls $rtl/top/*.sv | grep -v sdd_record_scheduler) "$m" \
+    "$bench/stub_lane.sv" "$bench/tb_top.sv"
+expect_fail mutant_abort_withdraws
+
 # The crossing has no trst_n, so the broken copy is the bench's hookup, as a top that wired it in.
 m=$(mutate crossing_on_trst "$bench/tb_bist_tap.sv" \
     ".tck_rst_n (rst_tck_n)," ".tck_rst_n (rst_tck_n && trst_n),")

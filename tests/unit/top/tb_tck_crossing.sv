@@ -7,8 +7,10 @@ module tb_tck_crossing;
   localparam real TCK_PERIOD = 50.0;
   localparam int  RUN_CYCLES = 80;       // clk cycles from start to done, and from done to the next start
   localparam real PHASE_STEP = 0.25;     // tck phase step between trials
-  localparam int  LATENCY    = 5;        // rising tck edges from a change to its capture
-  localparam int  LATENCY_RESTART = 8;   // the same for a start that follows a done at once
+  // Rising tck edges from a change to its capture. The interface allows one more for each
+  // synchroniser that resolves late, which the simulation never shows.
+  localparam int  LATENCY         = 5;
+  localparam int  LATENCY_RESTART = 7;   // a start that follows a done at once
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
