@@ -144,7 +144,8 @@ Clocks
      - 0.26 ns and 0.05 ns
 
 Both levels are timed with 5% on-chip variation on cell and net delays.
-Crossings between tck and clk go through two-flop synchronisers and are
+Crossings between tck and clk go through two-flop synchronisers (the BIST
+status as one held word behind a request and acknowledge toggle) and are
 bounded to 8.695 ns with ``set_max_delay``.
 
 The chip must clock the registers that face the block's ports with the

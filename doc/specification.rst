@@ -409,16 +409,20 @@ by ``rst_n`` directly, so a transfer whose address phase is in the first cycle
 after ``rst_n`` rises is captured, and its data phase waits with ``hreadyout``
 low until the synchronised reset has ended. ``trst_n`` resets the TAP alone.
 
-The TAP's start toggle is the one tck register that ``rst_n`` clears, so that
-a core reset never reads as a start. It is reset through a second two-stage
-synchroniser clocked by tck, which ``test_mode`` bypasses like the core's, so
-its release is timed in the tck domain and no path runs from ``rst_n`` to its
-reset pin. A TAP start is lost while ``rst_n`` is low and for the two tck
+The tck registers of the crossing (the TAP's start toggle, the status word
+and its acknowledge toggle) are cleared by ``rst_n``, so that a core reset
+never reads as a start and the status word restarts with the controller. They
+are reset through a second two-stage synchroniser clocked by tck, which
+``test_mode`` bypasses like the core's, so their release is timed in the tck
+domain and no path runs from ``rst_n`` to their reset pins. A TAP start is lost while ``rst_n`` is low and for the two tck
 cycles after it rises.
 
 Crossings between tck and clk use two-flop synchronisers behind the
-``sdd_sync2`` wrapper: a toggle for each TAP start and quasi-static status bits
-for the TAP's reads. Each crossing is bounded by ``set_max_delay``.
+``sdd_sync2`` wrapper: a toggle for each TAP start, and a request and an
+acknowledge toggle for the BIST status word. The clk side holds the 22 status
+bits in one register and changes it only after tck has acknowledged the last
+word, so tck loads all 22 bits at once from a word that has been stable for at
+least two tck periods. Each crossing is bounded by ``set_max_delay``.
 
 Modes
 ~~~~~

@@ -1,7 +1,9 @@
 # TCK AND CLK
-# TAP starts and BIST status cross between the two unrelated clocks through
-# two-flop synchronisers, and the core reset also clears the TAP's start
-# toggle, whose release comes through a synchroniser of its own on tck.
+# TAP starts cross between the two unrelated clocks through a two-flop
+# synchroniser, and the BIST status as one held word behind a synchronised
+# request and acknowledge toggle. The core reset also clears the TAP's start
+# toggle and the status word's tck registers, whose release comes through a
+# synchroniser of its own on tck.
 # These paths are bounded to one core period instead of being timed against
 # the other clock.
 set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] 8.695
