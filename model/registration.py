@@ -138,8 +138,13 @@ def register_tile(heights, model, band, tile, frame_lines, tolerance, det_thresh
         sums_log.append(sums)
 
         # SHIFT
+        # The first pass's error and gradients still hold the part's offset and
+        # tilt, so its increment is not applied. The second pass then runs at
+        # the same shift, net of the plane and gradient plane of the first.
         incx, incy, is_singular = solve(sums, det_threshold)
         singular += is_singular
+        if pass_index == 0:
+            incx = incy = 0
         new_sx = clamp(sx + incx, SHIFT_MIN, SHIFT_MAX)
         new_sy = clamp(sy + incy, SHIFT_MIN, SHIFT_MAX)
         dx, dy = new_sx - sx, new_sy - sy

@@ -280,10 +280,24 @@ module sdd_solver (
   assign resolved_x = 36'(product_sum[0]) + 36'(product_carry[0]);
   assign resolved_y = 36'(product_sum[1]) + 36'(product_carry[1]);
 
+  // The first pass's sums still hold the part's offset and tilt, so its
+  // increment is dropped. Its singular test still counts.
+  logic first_pass;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_pass <= 1'b1;
+    end else if (tile_start) begin
+      first_pass <= 1'b1;
+    end else if (step[9]) begin
+      first_pass <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (step[8]) begin
-      increment_x <= det_singular ? 10'sd0 : increment(resolved_x, amount_x);
-      increment_y <= det_singular ? 10'sd0 : increment(resolved_y, amount_y);
+      increment_x <= det_singular || first_pass ? 10'sd0 : increment(resolved_x, amount_x);
+      increment_y <= det_singular || first_pass ? 10'sd0 : increment(resolved_y, amount_y);
     end
   end
 

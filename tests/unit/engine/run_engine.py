@@ -9,6 +9,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", "..")
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import registration  # noqa: E402
+import sdd_model  # noqa: E402
 
 TILES = 15
 RTL = os.path.join(ROOT, "rtl", "lane")
@@ -74,9 +75,13 @@ def build_run(rng, model, band, lines, tiles, tolerance=5, threshold=1, abort_af
     range_words = [rng.getrandbits(64) for _ in range(512)]
     expected = [0] * 241
     singular = 0
+    shifts = []
+    flagged = 0
     for tile, heights in enumerate(tiles):
         result = registration.register_tile(heights, model, band, tile, lines, tolerance, threshold)
         singular += result["singular"]
+        shifts.append(result["shifts"][-1])
+        flagged += sum(1 for line in result["entries"] for entry in line if entry & 0x8000)
         for y in range(8):
             for part in range(2):
                 word = 2 * tile + part
@@ -89,7 +94,47 @@ def build_run(rng, model, band, lines, tiles, tolerance=5, threshold=1, abort_af
     config = [half, band, lines, base, tolerance, threshold, rng.randrange(4),
               (abort_after << 16) | rng.randrange(8)]
     return {"model": [w for macro in words for w in macro], "range": range_words,
-            "config": config, "expected": expected}
+            "config": config, "expected": expected, "shifts": shifts, "flagged": flagged}
+
+
+def clean_part(model_height, part_height, bands, band, lane):
+    lines = 8 * bands
+    model_rows = [[model_height(row, column) for column in range(480)] for row in range(lines)]
+    model = sdd_model.lane_model(model_rows, lane)
+    tiles = [[[part_height(8 * band + y, 120 * lane + 8 * tile + x) for x in range(8)] for y in range(8)]
+             for tile in range(TILES)]
+    return model, tiles, lines
+
+
+def clean_parts(rng):
+    # parts that differ from their model by an offset or a tilt only, so every
+    # tile must keep the true shift of zero and flag nothing
+    def waves(row, column):
+        return round(30000 + 1000 * math.sin(2 * math.pi * column / 60) + 1000 * math.sin(2 * math.pi * row / 60))
+
+    ripple = 160 / (2 * math.pi)
+
+    def rippled_ramp(row, column):
+        return round(4000 + 100 * column + ripple * math.sin(2 * math.pi * column / 16)
+                     + ripple * math.sin(2 * math.pi * row / 16))
+
+    # The tilt gain 12483 / 2^20 is just under 1/84, so the tilt of the first
+    # plane is 1/64 LSB per unit of XC short and the shift may move by 1/64 pixel.
+    parts = [("waves, offset 300, band 0 of lane 0", waves, lambda r, c: waves(r, c) + 300, 0, 0, 25, 0),
+             ("waves, offset 300, band 2 of lane 3", waves, lambda r, c: waves(r, c) + 300, 2, 3, 25, 0),
+             ("rippled ramp, offset 100, band 2 of lane 3", rippled_ramp,
+              lambda r, c: rippled_ramp(r, c) + 100, 2, 3, 5, 0),
+             ("rippled ramp, offset 100, band 0 of lane 0", rippled_ramp,
+              lambda r, c: rippled_ramp(r, c) + 100, 0, 0, 5, 0),
+             ("rippled ramp, offset 100 and tilt 5 per pixel, band 1 of lane 1", rippled_ramp,
+              lambda r, c: rippled_ramp(r, c) + 100 + 5 * (c - 240) + 5 * (r - 12), 1, 1, 5, 1)]
+    runs = []
+    for name, model_height, part_height, band, lane, tolerance, drift in parts:
+        model, tiles, lines = clean_part(model_height, part_height, 3, band, lane)
+        run = build_run(rng, model, band, lines, tiles, tolerance, 1)
+        run["drift"] = drift
+        runs.append((name, run))
+    return runs
 
 
 def cases(rng):
@@ -153,7 +198,7 @@ def cases(rng):
     flat = lambda row, column: 20000  # noqa: E731
     tiles = [[[20000 + rng.randrange(-3, 4) for _ in range(8)] for _ in range(8)] for _ in range(TILES)]
     runs.append(("flat model", build_run(rng, flat, 6, lines, tiles, 2, 1)))
-    return runs
+    return runs + clean_parts(rng)
 
 
 def write_cases(directory, runs):
@@ -201,8 +246,16 @@ def main():
     rng = random.Random(arguments.seed)
     runs = cases(rng)
     write_cases(arguments.build, runs)
-    for index, (name, _) in enumerate(runs):
+    clean = True
+    for index, (name, run) in enumerate(runs):
         print("run %d: %s" % (index, name))
+        if "drift" in run:
+            moved = [(tile, shift) for tile, shift in enumerate(run["shifts"])
+                     if max(abs(shift[0]), abs(shift[1])) > run["drift"]]
+            if moved or run["flagged"]:
+                print("run %d FAIL: %d heights flagged, %d tiles off the true shift %s" % (
+                    index, run["flagged"], len(moved), moved[:4]))
+                clean = False
 
     sources = sorted(os.path.join(arguments.rtl, name) for name in os.listdir(arguments.rtl)
                      if name.startswith("sdd_") and name.endswith(".sv"))
@@ -211,7 +264,7 @@ def main():
     count = write_reciprocal_cases(arguments.build, rng)
     reciprocal = simulate(arguments, "tb_reciprocal", "tb_reciprocal.sv",
                           ["+dir=" + arguments.build, "+cases=%d" % count], sources)
-    passed = (engine.returncode == 0 and "ENGINE PASS" in engine.stdout
+    passed = (clean and engine.returncode == 0 and "ENGINE PASS" in engine.stdout
               and reciprocal.returncode == 0 and "RECIPROCAL PASS" in reciprocal.stdout)
     return 0 if passed else 1
 
