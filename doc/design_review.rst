@@ -5,7 +5,7 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. The faults that could be
 shown with a failing case are listed here with the fix that the plan took and
 the test or run that covers each. A second reading of the plan later added S1
-to S4. Run names refer to the top-level testbench (``+test=NAME``) and to the
+to S4, and a clean part that failed on the design added S5. Run names refer to the top-level testbench (``+test=NAME``) and to the
 flow's stages.
 
 .. list-table::
@@ -105,7 +105,8 @@ flow's stages.
        so the tile is flagged.
      - high
      - The gradients are taken net of their own plane fit from the previous
-       pass before the 2x2 sums are formed. No turnaround cycle is added.
+       pass before the 2x2 sums are formed, and the first pass's shift
+       increment is not applied (S5). No turnaround cycle is added.
      - Model self-check, ``registration`` run
    * - S2
      - Port registers balanced to the lanes' latency of up to 5.1 ns miss the
@@ -135,6 +136,29 @@ flow's stages.
        with the band through the lanes, the labeler and the scheduler. The
        model stream's frames are tracked separately.
      - ``config`` run
+   * - S5
+     - Clean parts that differ from their model by an offset only. The model
+       of 60-pixel waves of 1,000 LSB plus 300 LSB (TOLERANCE 25) gives 26
+       records and 663 defect heights, and the rippled ramp of S1 plus 100 LSB
+       (TOLERANCE 5) gives a region of eight heights in its last corner tile.
+       In the first pass both planes are zero, so U and V carry the offset
+       times the raw gradients, and a nearly singular tile moves up to 4
+       pixels, which the later passes do not undo.
+     - high
+     - The first pass's shift increment is not applied. It fits the plane and
+       the gradient plane, and the second pass, at the same shift, solves with
+       the offset and tilt eliminated. This departs from the requirements,
+       since only passes two to four move the shift, although every pass
+       still solves and counts singular passes. An exact correction within the
+       first pass needs six products of 22- to 25-bit sums after its last
+       sample, which do not fit the 20-cycle turnaround on the shared
+       multipliers, and a gradient plane from the model alone needs the
+       tile's window read before the pass, for which the model macros' read
+       rule and the 420-cycle tile leave no room. A tile whose model is planar
+       along one axis is now singular and keeps a zero shift.
+     - Engine unit bench (clean-part runs of both surfaces, with an offset and
+       with a tilt, at the frame's first and last bands and outer lanes),
+       model test, ``offset_part`` and ``ramp_part`` runs
 
 First full pass
 ---------------

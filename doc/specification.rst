@@ -184,10 +184,18 @@ Sample at tile position (x, y), 0 to 7, of tile t in band k:
 - ``gpx = sat16(gx - ax - ((bx XC + cx YC) >>> 4))`` and
   ``gpy = sat16(gy - ay - ((by XC + cy YC) >>> 4))``.
 
-The gradients are taken net of their own plane, fitted in the previous pass,
-before the 2x2 sums are formed. A part offset or tilt then no longer leaks into
-the shift. In the first pass the coefficients are zero, and the second pass
-corrects what the first pass leaked.
+The error is taken net of the plane and the gradients net of the gradient
+plane, both fitted in the previous pass, before the sums are formed. In the
+first pass both planes are still zero, so U and V hold the part's offset and
+tilt times the raw gradients. Its shift increments are therefore not applied
+(step 6 below), and the first pass only fits the two planes. The second pass
+samples at the same shift, so its error and gradients are net of their own
+planes up to rounding, and its 2x2 system is the least-squares system of the
+shift with the offset and tilt eliminated. A part offset or tilt then stays out
+of the shift, and passes two to four move it. Only the part of the gradients
+outside their plane enters the system, so a tile whose model is planar along
+one axis (a ramp with a ridge across it) is singular in every pass after the
+first, and its shift stays at zero.
 
 Sums over the 64 samples of a pass:
 
@@ -244,7 +252,9 @@ Solve, after each of the first four passes:
    ``z = 10 + k + s - t - q``, and the increment is ``(nm R) >>> z`` when z is
    not negative and ``(nm R) << -z`` otherwise, saturated to -512 to 511.
 6. The new shift is the old shift plus the increment, clamped to -256 to 255.
-   ``dx`` and ``dy`` below are the increments actually applied.
+   After the first pass the increments are zero whatever steps 4 and 5 give,
+   but a singular first pass still counts. ``dx`` and ``dy`` below are the
+   increments actually applied.
 
 Plane and gradient plane, after the solve of each of the first four passes:
 

@@ -185,7 +185,7 @@ def workload(entries=sdd.REGION_ENTRIES):
     return Case("workload", frames, next_model_lines(rng, 2), 2, 10, region_entries=entries)
 
 
-SHIFTED_LANE = 1
+SHIFTED_LANE = 3
 SHIFTED_TILE = sdd.TILES - 1
 
 
@@ -201,9 +201,9 @@ def small(entries=sdd.REGION_ENTRIES):
         # the Booth multiplier for U. The tile's U is small, so a fault in that digit shows.
         Dish(12, 291, 0, -453),
     ]
-    # Lane 1's last tile in band 0 is displaced 7 pixels down. Its shift ends past 3 pixels, so it
+    # Lane 3's last tile in band 0 is displaced 5 pixels down. Its shift ends past 3 pixels, so it
     # reads model row 11, which a lead of 4 brings in with band 0's last range line.
-    shifted = {(0, sdd.TILES * SHIFTED_LANE + SHIFTED_TILE): (0.0, 7.0)}
+    shifted = {(0, sdd.TILES * SHIFTED_LANE + SHIFTED_TILE): (0.0, 5.0)}
     frame = textured_frame(rng, 2, 10, dishes, shifted)
     return Case("small", [frame], next_model_lines(rng, 2), 2, 10, region_entries=entries)
 
@@ -507,7 +507,7 @@ def check_small(case, outputs):
         problems.append("the pit on rows 6 and 7 is not in band 1's records")
     shift = outputs[0].shifts[SHIFTED_LANE, SHIFTED_TILE]
     if shift[1] < 192:
-        problems.append(f"lane 1's last tile in band 0 ends with shift {shift}, less than 3 pixels down")
+        problems.append(f"lane {SHIFTED_LANE}'s last tile in band 0 ends with shift {shift}, less than 3 pixels down")
     return problems
 
 

@@ -1,4 +1,5 @@
 import dataclasses
+import math
 import unittest
 
 import gen_cases
@@ -32,6 +33,39 @@ def label(rows, region_entries=sdd.REGION_ENTRIES, frame_lines=16):
 
 def box(region):
     return (region.first_column, region.last_column, region.first_row, region.last_row, region.area)
+
+
+def clean_part(model_height, offset, tolerance, bands=3):
+    lines = sdd.BAND_LINES * bands
+    model_rows = [[model_height(row, column) for column in range(sdd.COLUMNS)] for row in range(lines)]
+    range_rows = [[height + offset(row, column) for column, height in enumerate(line)]
+                  for row, line in enumerate(model_rows)]
+    return sdd.Frame(model_rows, range_rows, [tolerance] * bands, [1] * bands)
+
+
+class RegistrationTest(unittest.TestCase):
+    def check_clean(self, frame, drift=0):
+        beats, outputs = sdd.run([frame])
+        self.assertEqual(sum(output.result.records for output in outputs), 0)
+        for output in outputs:
+            for (lane, tile), shift in output.shifts.items():
+                self.assertLessEqual(max(map(abs, shift)), drift, f"band {output.band} lane {lane} tile {tile}")
+
+    def test_offset_leaves_the_shift_at_zero(self):
+        def waves(row, column):
+            return round(30000 + 1000 * math.sin(2 * math.pi * column / 60) + 1000 * math.sin(2 * math.pi * row / 60))
+        self.check_clean(clean_part(waves, lambda row, column: 300, 25))
+        self.check_clean(clean_part(waves, lambda row, column: 300, 5))
+
+    def test_rippled_ramp_with_offset_and_tilt(self):
+        ripple = 160 / (2 * math.pi)
+
+        def ramp(row, column):
+            return round(4000 + 100 * column + ripple * math.sin(2 * math.pi * column / 16)
+                         + ripple * math.sin(2 * math.pi * row / 16))
+        self.check_clean(clean_part(ramp, lambda row, column: 100, 5))
+        # the tilt gain is just under 1/84, so the shift may move by up to 2/64 pixel
+        self.check_clean(clean_part(ramp, lambda row, column: 100 + 5 * (column - 240) + 5 * (row - 12), 5), 2)
 
 
 class LaneTest(unittest.TestCase):

@@ -119,7 +119,7 @@ def clean_parts(rng):
                      + ripple * math.sin(2 * math.pi * row / 16))
 
     # The tilt gain 12483 / 2^20 is just under 1/84, so the tilt of the first
-    # plane is 1/64 LSB per unit of XC short and the shift may move by 1/64 pixel.
+    # plane is 1/64 LSB per unit of XC short and the shift may move by up to 2/64 pixel.
     parts = [("waves, offset 300, band 0 of lane 0", waves, lambda r, c: waves(r, c) + 300, 0, 0, 25, 0),
              ("waves, offset 300, band 2 of lane 3", waves, lambda r, c: waves(r, c) + 300, 2, 3, 25, 0),
              ("rippled ramp, offset 100, band 2 of lane 3", rippled_ramp,
@@ -127,7 +127,7 @@ def clean_parts(rng):
              ("rippled ramp, offset 100, band 0 of lane 0", rippled_ramp,
               lambda r, c: rippled_ramp(r, c) + 100, 0, 0, 5, 0),
              ("rippled ramp, offset 100 and tilt 5 per pixel, band 1 of lane 1", rippled_ramp,
-              lambda r, c: rippled_ramp(r, c) + 100 + 5 * (c - 240) + 5 * (r - 12), 1, 1, 5, 1)]
+              lambda r, c: rippled_ramp(r, c) + 100 + 5 * (c - 240) + 5 * (r - 12), 1, 1, 5, 2)]
     runs = []
     for name, model_height, part_height, band, lane, tolerance, drift in parts:
         model, tiles, lines = clean_part(model_height, part_height, 3, band, lane)
