@@ -155,7 +155,9 @@ flow's stages.
        multipliers, and a gradient plane from the model alone needs the
        tile's window read before the pass, for which the model macros' read
        rule and the 420-cycle tile leave no room. A tile whose model is planar
-       along one axis is now singular and keeps a zero shift.
+       along one axis is now singular and keeps a zero shift, so the model
+       self-check's ramps with a ridge, displaced by (1.3, 0.4) pixel, leave
+       33 LSB where the leaking first pass left 1 LSB. That case is open.
      - Engine unit bench (clean-part runs of both surfaces, with an offset and
        with a tilt, at the frame's first and last bands and outer lanes),
        model test, ``offset_part`` and ``ramp_part`` runs
