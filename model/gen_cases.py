@@ -233,13 +233,20 @@ def config_change(entries=sdd.REGION_ENTRIES):
 REGISTRATION_LANES = ("ramp 20 with ridge", "ramp 5 with ridge", "rippled ramp 100", "clamp")
 TILT_TILE = 7
 TILT_BAND = 1
+HALO_BUMP_COLUMNS = 6
 
 
 def tilt_flank(column, row):
-    # twisted flank under lane 2's tilt tile, 7,000 LSB per pixel in x
+    # curved flank under lane 2's tilt tile, 4,800 LSB per pixel in x at its middle
     u = column - (2 * sdd.LANE_COLUMNS + 8 * TILT_TILE + 3.5)
     v = row - (sdd.BAND_LINES * TILT_BAND + 3.5)
-    return 32768 + 7000 * u + 2000 * u * v
+    return 32768 + 4800 * u - 800 * u * u - 80 * u * v - 750 * v
+
+
+def tilt_range(x, y):
+    u = x - 3.5
+    v = y - 3.5
+    return 32768 - 8300 * u - 5500 * v + 1700 * u * v
 
 
 def tilt_columns():
@@ -263,15 +270,24 @@ def registration_model(lines):
     for column in range(1, sdd.COLUMNS):
         ramp.append(ramp[-1] + sum(weight(column - 0.5, lane) * slopes[lane] for lane in range(sdd.LANES)))
 
+    def cubic(row):
+        # level 1.5 rows outside the frame, so that the clamped rows continue it without a kink
+        middle = (lines - 1) / 2
+        if row <= middle:
+            return 15 * (row + 1.5) ** 3
+        return 15 * (2 * (middle + 1.5) ** 3 - (lines - 1 + 1.5 - row) ** 3)
+
     def surface(column, row):
         crest = sdd.BAND_LINES * (row // sdd.BAND_LINES) + 4
         ridge = 400 - 100 * abs(row - crest)
         ripple = 5 * (-1) ** column + 5 * (-1) ** row
-        wave = 150 * math.sin(2 * math.pi * column / 16) + 150 * math.sin(2 * math.pi * row / 20 + 0.5)
         value = 8000 + ramp[column]
         value += (weight(column, 0) + weight(column, 1)) * ridge
         value += weight(column, 2) * ripple
-        value += weight(column, 3) * wave
+        value += weight(column, 3) * (150 * math.sin(2 * math.pi * column / 16) + cubic(row))
+        # a bump on lane 0's first six columns, level at the west edge like the halo
+        if column < HALO_BUMP_COLUMNS:
+            value += 200 * math.sin(math.pi * column / HALO_BUMP_COLUMNS) ** 2
         return value
 
     rows = grid(surface, lines)
@@ -285,8 +301,14 @@ def registration(entries=sdd.REGION_ENTRIES):
     bands = 2
     lines = sdd.BAND_LINES * bands
     model_rows = registration_model(lines)
-    clamp_shifts = ((0.3, -3.7), (-0.2, 3.7), (3.6, -3.6), (-3.6, 3.6), (0.0, -6.0), (0.0, 6.0),
-                    (0.0, -3.0), (0.0, 3.0))
+    # lane 3's tiles 1 to 14: up in the first band and down in the last, so that the rows
+    # outside the frame are clamped, and past 4 pixels in y or x to reach the shift limits
+    clamp_shifts = (((0.3, -3.7), (0.0, -3.0), (3.6, -3.6), (1.0, -3.2), (0.0, -6.0), (0.0, -4.5),
+                     (2.0, -3.0), (-3.6, -3.6), (-0.2, -3.7), (0.0, -3.5), (-6.0, -6.0), (-1.0, -3.2),
+                     (6.0, -3.0), (0.3, -3.7)),
+                    ((0.0, 3.0), (0.3, 3.7), (0.0, 3.5), (1.0, 3.2), (0.0, 6.0), (0.0, 4.5),
+                     (0.0, 2.75), (3.6, 3.6), (-3.6, 3.6), (-0.2, 3.7), (-1.0, 3.2), (6.0, 3.0),
+                     (-6.0, 6.0), (0.0, 6.0)))
 
     range_rows = [[0] * sdd.COLUMNS for _ in range(lines)]
     for band in range(bands):
@@ -298,10 +320,11 @@ def registration(entries=sdd.REGION_ENTRIES):
                 offset = 0
                 first = sdd.LANE_COLUMNS * lane + 8 * tile
                 if lane == 2 and tile == TILT_TILE and band == TILT_BAND:
-                    # a range that falls 10,000 LSB per pixel drives the tilt past its negative limit
+                    # The fourth pass steps x by more than 5 pixels across the flank's curvature, and
+                    # that step's share of the error's tilt drives the tilt past its negative limit.
                     for y in range(sdd.BAND_LINES):
                         range_rows[sdd.BAND_LINES * band + y][first:first + 8] = [
-                            height(32768 - 10000 * (x - 3.5)) for x in range(8)]
+                            height(tilt_range(x, y)) for x in range(8)]
                     continue
                 if guard:
                     dx, dy = 0.0, 0.0
@@ -311,7 +334,7 @@ def registration(entries=sdd.REGION_ENTRIES):
                     dx, dy = 0.0, 0.0
                     offset = 100
                 else:
-                    dx, dy = clamp_shifts[(tile - 1) % len(clamp_shifts)]
+                    dx, dy = clamp_shifts[band][tile - 1]
                 for y in range(sdd.BAND_LINES):
                     row = sdd.BAND_LINES * band + y
                     for column in range(first, first + 8):
@@ -430,10 +453,13 @@ def check_registration(case, outputs):
             problems.append("band 0: no clamp tile shifted up by 2.75 pixels or more")
         if output.band == 1 and max(clamp_rows) < 176:
             problems.append("band 1: no clamp tile shifted down by 2.75 pixels or more")
-    limits = [sy for output in outputs for (lane, tile), (sx, sy) in output.shifts.items()
-              if lane == 3 and sy in (-256, 255)]
-    if not limits:
-        problems.append("no clamp tile ends at a shift limit")
+        if output.band == 1 and output.shifts[0, 0][0] >= 0:
+            problems.append(f"band 1: lane 0's first tile ends with shift {output.shifts[0, 0]}, "
+                            "so it reads no halo column")
+        # the first band reads up to the shift's negative limit and the last band down to its positive one
+        limit = -256 if output.band == 0 else 255
+        if limit not in clamp_rows:
+            problems.append(f"band {output.band}: no clamp tile ends at the shift limit {limit}")
 
     frame = case.frames[0]
     first = 2 * sdd.LANE_COLUMNS + 8 * TILT_TILE
