@@ -158,9 +158,16 @@ flow's stages.
        along one axis is now singular and keeps a zero shift, so the model
        self-check's ramps with a ridge, displaced by (1.3, 0.4) pixel, leave
        33 LSB where the leaking first pass left 1 LSB. That case is open.
+       On a texture drawn like the workload's, every pass after the first is
+       now singular, so its tiles keep a zero shift and the plane takes up
+       displacements of up to 3 pixels with at most 5 LSB of residual. On
+       waves of 16 to 32 pixels the three solves capture what four did up to
+       2 pixels (the specification's capture range table). The registration
+       case's frame-edge tiles lie on a cubic surface, on which three solves
+       capture up to 3.7 pixels at the frame's first and last rows.
      - Engine unit bench (clean-part runs of both surfaces, with an offset and
        with a tilt, at the frame's first and last bands and outer lanes),
-       model test, ``offset_part`` and ``ramp_part`` runs
+       model test, ``registration``, ``offset_part`` and ``ramp_part`` runs
 
 First full pass
 ---------------

@@ -270,6 +270,85 @@ Plane and gradient plane, after the solve of each of the first four passes:
 Residual pass (the fifth): ``res = (E64 + 32) >>> 6``, ``mag = min(|res|, 32767)``,
 defect when ``mag > TOLERANCE``.
 
+Capture range
+~~~~~~~~~~~~~
+
+The table gives, from the reference model, how many of 39 tiles end within
+1/64 pixel of their displacement, with the first pass's increment applied
+(four solves) and with the rule above (three solves). The tiles are tiles 1 to
+13 of lane 1 in band 2 of a 5-band frame, each displaced in x, in y and along
+the diagonal. Their range is the bilinear interpolation of the model grid,
+rounded to whole LSB, with no offset or noise, and THRESHOLD is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model surface
+     - 0.25
+     - 0.5
+     - 1
+     - 1.5
+     - 2
+     - 2.5
+     - 3
+     - 3.5 pixels
+   * - Waves of 16 pixels, 150 LSB
+     - 39 / 39
+     - 39 / 39
+     - 39 / 39
+     - 39 / 39
+     - 39 / 39
+     - 6 / 6
+     - 18 / 32
+     - 0 / 0
+   * - Waves of 24 pixels, 300 LSB
+     - 39 / 39
+     - 31 / 31
+     - 39 / 39
+     - 39 / 39
+     - 39 / 39
+     - 0 / 5
+     - 0 / 17
+     - 0 / 0
+   * - Waves of 32 pixels, 400 LSB
+     - 32 / 32
+     - 33 / 26
+     - 39 / 39
+     - 36 / 33
+     - 35 / 33
+     - 0 / 0
+     - 0 / 6
+     - 0 / 0
+   * - Waves of 60 pixels, 1,000 LSB
+     - 14 / 11
+     - 12 / 15
+     - 33 / 36
+     - 9 / 9
+     - 29 / 10
+     - 0 / 0
+     - 5 / 4
+     - 0 / 0
+   * - Workload texture
+     - 20 / 0
+     - 7 / 0
+     - 26 / 0
+     - 2 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+
+The waves are ``A sin(2 pi c / L) + A sin(2 pi r / L)``, and the texture is
+one drawn as the workload case draws its surfaces. On waves of 16 to 32 pixels
+the rule captures what four solves did up to 2 pixels, and more at 3 pixels.
+Within 1/8 pixel both capture 37 or more of 39 tiles up to 1 pixel on the
+60-pixel waves. The texture's gradients are close to planar over a tile, so
+under the rule above every pass after the first is singular and the shift
+stays at zero. With four solves it was mostly the first pass's increment that
+moved it. The plane takes up the displacement instead: the worst residual is
+1, 2, 3 and 5 LSB at 0.5, 1, 2 and 3 pixels (1, 1, 2 and 3 LSB with four
+solves).
+
 Turnaround budget
 ~~~~~~~~~~~~~~~~~
 

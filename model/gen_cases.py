@@ -271,7 +271,7 @@ def registration_model(lines):
         ramp.append(ramp[-1] + sum(weight(column - 0.5, lane) * slopes[lane] for lane in range(sdd.LANES)))
 
     def cubic(row):
-        # level 1.5 rows outside the frame, so that the clamped rows continue it without a kink
+        # Level 1.5 rows outside the frame, so it is nearly level where the clamped rows continue it.
         middle = (lines - 1) / 2
         if row <= middle:
             return 15 * (row + 1.5) ** 3
