@@ -161,8 +161,8 @@ flow's stages.
        On a texture drawn like the workload's, every pass after the first is
        now singular, so its tiles keep a zero shift and the plane takes up
        displacements of up to 3 pixels with at most 5 LSB of residual. On
-       waves of 16 to 32 pixels the three solves capture what four did up to
-       2 pixels (the specification's capture range table). The registration
+       waves of 16 and 24 pixels the three solves capture what four did up
+       to 2 pixels (the specification's capture range table). The registration
        case's frame-edge tiles lie on a cubic surface, on which three solves
        capture up to 3.7 pixels at the frame's first and last rows.
      - Engine unit bench (clean-part runs of both surfaces, with an offset and

@@ -339,15 +339,18 @@ rounded to whole LSB, with no offset or noise, and THRESHOLD is 1.
      - 0 / 0
 
 The waves are ``A sin(2 pi c / L) + A sin(2 pi r / L)``, and the texture is
-one drawn as the workload case draws its surfaces. On waves of 16 to 32 pixels
-the rule captures what four solves did up to 2 pixels, and more at 3 pixels.
-Within 1/8 pixel both capture 37 or more of 39 tiles up to 1 pixel on the
-60-pixel waves. The texture's gradients are close to planar over a tile, so
-under the rule above every pass after the first is singular and the shift
-stays at zero. With four solves it was mostly the first pass's increment that
-moved it. The plane takes up the displacement instead: the worst residual is
-1, 2, 3 and 5 LSB at 0.5, 1, 2 and 3 pixels (1, 1, 2 and 3 LSB with four
-solves).
+one drawn as the workload case draws its surfaces. On waves of 16 and 24
+pixels the rule captures what four solves did up to 2 pixels, and more at 3
+pixels. On 32-pixel waves it leaves up to 7 more tiles than four solves did
+outside 1/64 pixel at 0.5 to 2 pixels, and the same number within 1/8 pixel.
+On 60-pixel waves both capture 37 or more of 39 tiles within 1/8 pixel up to
+1 pixel.
+
+The texture's gradients are close to planar over a tile, so under the rule
+above every pass after the first is singular and the shift stays at zero.
+With four solves it was mostly the first pass's increment that moved it. The
+plane takes up the displacement instead: the worst residual is 1, 2, 3 and 5
+LSB at 0.5, 1, 2 and 3 pixels (1, 1, 2 and 3 LSB with four solves).
 
 Turnaround budget
 ~~~~~~~~~~~~~~~~~
