@@ -184,10 +184,18 @@ Sample at tile position (x, y), 0 to 7, of tile t in band k:
 - ``gpx = sat16(gx - ax - ((bx XC + cx YC) >>> 4))`` and
   ``gpy = sat16(gy - ay - ((by XC + cy YC) >>> 4))``.
 
-The gradients are taken net of their own plane, fitted in the previous pass,
-before the 2x2 sums are formed. A part offset or tilt then no longer leaks into
-the shift. In the first pass the coefficients are zero, and the second pass
-corrects what the first pass leaked.
+The error is taken net of the plane and the gradients net of the gradient
+plane, both fitted in the previous pass, before the sums are formed. In the
+first pass both planes are still zero, so U and V hold the part's offset and
+tilt times the raw gradients. Its shift increments are therefore not applied
+(step 6 below), and the first pass only fits the two planes. The second pass
+samples at the same shift, so its error and gradients are net of their own
+planes up to rounding, and its 2x2 system is the least-squares system of the
+shift with the offset and tilt eliminated. A part offset or tilt then stays out
+of the shift, and passes two to four move it. Only the part of the gradients
+outside their plane enters the system, so a tile whose model is planar along
+one axis (a ramp with a ridge across it) is singular in every pass after the
+first, and its shift stays at zero.
 
 Sums over the 64 samples of a pass:
 
@@ -244,7 +252,9 @@ Solve, after each of the first four passes:
    ``z = 10 + k + s - t - q``, and the increment is ``(nm R) >>> z`` when z is
    not negative and ``(nm R) << -z`` otherwise, saturated to -512 to 511.
 6. The new shift is the old shift plus the increment, clamped to -256 to 255.
-   ``dx`` and ``dy`` below are the increments actually applied.
+   After the first pass the increments are zero whatever steps 4 and 5 give,
+   but a singular first pass still counts. ``dx`` and ``dy`` below are the
+   increments actually applied.
 
 Plane and gradient plane, after the solve of each of the first four passes:
 
@@ -259,6 +269,88 @@ Plane and gradient plane, after the solve of each of the first four passes:
 
 Residual pass (the fifth): ``res = (E64 + 32) >>> 6``, ``mag = min(|res|, 32767)``,
 defect when ``mag > TOLERANCE``.
+
+Capture range
+~~~~~~~~~~~~~
+
+The table gives, from the reference model, how many of 39 tiles end within
+1/64 pixel of their displacement, with the first pass's increment applied
+(four solves) and with the rule above (three solves). The tiles are tiles 1 to
+13 of lane 1 in band 2 of a 5-band frame, each displaced in x, in y and along
+the diagonal. Their range is the bilinear interpolation of the model grid,
+rounded to whole LSB, with no offset or noise, and THRESHOLD is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model surface
+     - 0.25
+     - 0.5
+     - 1
+     - 1.5
+     - 2
+     - 2.5
+     - 3
+     - 3.5 pixels
+   * - Waves of 16 pixels, 150 LSB
+     - 39 / 39
+     - 39 / 39
+     - 39 / 39
+     - 39 / 39
+     - 39 / 39
+     - 6 / 6
+     - 18 / 32
+     - 0 / 0
+   * - Waves of 24 pixels, 300 LSB
+     - 39 / 39
+     - 31 / 31
+     - 39 / 39
+     - 39 / 39
+     - 39 / 39
+     - 0 / 5
+     - 0 / 17
+     - 0 / 0
+   * - Waves of 32 pixels, 400 LSB
+     - 32 / 32
+     - 33 / 26
+     - 39 / 39
+     - 36 / 33
+     - 35 / 33
+     - 0 / 0
+     - 0 / 6
+     - 0 / 0
+   * - Waves of 60 pixels, 1,000 LSB
+     - 14 / 11
+     - 12 / 15
+     - 33 / 36
+     - 9 / 9
+     - 29 / 10
+     - 0 / 0
+     - 5 / 4
+     - 0 / 0
+   * - Workload texture
+     - 20 / 0
+     - 7 / 0
+     - 26 / 0
+     - 2 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+
+The waves are ``A sin(2 pi c / L) + A sin(2 pi r / L)``, and the texture is
+one drawn as the workload case draws its surfaces. On waves of 16 and 24
+pixels the rule captures what four solves did up to 2 pixels, and more at 3
+pixels. On 32-pixel waves it leaves up to 7 more tiles than four solves did
+outside 1/64 pixel at 0.5 to 2 pixels, and the same number within 1/8 pixel.
+On 60-pixel waves both capture 37 or more of 39 tiles within 1/8 pixel up to
+1 pixel.
+
+The texture's gradients are close to planar over a tile, so under the rule
+above every pass after the first is singular and the shift stays at zero.
+With four solves it was mostly the first pass's increment that moved it. The
+plane takes up the displacement instead: the worst residual is 1, 2, 3 and 5
+LSB at 0.5, 1, 2 and 3 pixels (1, 1, 2 and 3 LSB with four solves).
 
 Turnaround budget
 ~~~~~~~~~~~~~~~~~
