@@ -241,8 +241,8 @@ Solve, after each of the first four passes:
    ``b = B >>> s``, ``c = C >>> s``. ``t = max(0, bitlen(max(|U|, |V|)) - 17)``
    and ``u = U >>> t``, ``v = V >>> t``.
 2. ``det = a c - b b``, ``nx = c u - b v``, ``ny = a v - b u``.
-3. If ``det < THRESHOLD x 2^18`` (which includes ``det <= 0``) the tile is
-   singular in this pass: the shift increments are zero and the singular count
+3. If ``det <= 0`` or ``det < THRESHOLD x 2^18`` the tile is singular in
+   this pass: the shift increments are zero and the singular count
    rises by one.
 4. Otherwise ``k = bitlen(det) - 1`` and ``D = floor(det x 2^16 / 2^k)``
    (65,536 to 131,071). ``Yh = D >> 9`` (128 to 255),
