@@ -384,6 +384,32 @@ def regions(entries=sdd.REGION_ENTRIES):
     return Case("regions", frames, model_next, 4, 60, defects=[first, second], region_entries=entries)
 
 
+# DENSE RUNS
+
+DENSE_STEP = 7
+DENSE_DEPTH = 700
+
+
+def dense_defect(column, row):
+    # 16 single heights in every lane row, signed so that each tile's mean and tilts cancel
+    lane_column = column % sdd.LANE_COLUMNS
+    if lane_column % DENSE_STEP or lane_column >= DENSE_STEP * sdd.LANE_RUNS:
+        return 0
+    raised = ((column // 2 + row) % 2 == 1) == ((column // 4) % 2 == 1)
+    return DENSE_DEPTH if raised else -DENSE_DEPTH
+
+
+def dense_runs(entries=sdd.REGION_ENTRIES):
+    bands = 2
+    lines = sdd.BAND_LINES * bands
+    frames = []
+    for _ in range(2):
+        model_rows = grid(lambda c, r: 30000, lines)
+        range_rows = grid(lambda c, r: 30000 + dense_defect(c, r), lines)
+        frames.append(sdd.Frame(model_rows, range_rows, [200] * bands, [1] * bands))
+    return Case("dense_runs", frames, grid(lambda c, r: 30000, LEAD), bands, 200, region_entries=entries)
+
+
 # EXPECTATIONS
 
 def defect_map(outputs, frame_number):
@@ -533,8 +559,25 @@ def check_config(case, outputs):
     return problems
 
 
+def check_dense_runs(case, outputs):
+    problems = []
+    for number, frame in enumerate(case.frames):
+        pixels = {(r, c) for r in range(len(frame.range_rows)) for c in range(sdd.COLUMNS) if dense_defect(c, r)}
+        if defect_map(outputs, number) != pixels:
+            problems.append(f"frame {number}: the defect map is not the defect columns")
+    for output in outputs:
+        for y in range(sdd.BAND_LINES):
+            for lane in range(sdd.LANES):
+                runs = sdd.lane_runs(output.entries[y][sdd.LANE_COLUMNS * lane:sdd.LANE_COLUMNS * (lane + 1)])
+                if len(runs) != sdd.LANE_RUNS or any(run.overflow or run.count != 1 for run in runs):
+                    problems.append(f"band {output.band} row {y} lane {lane}: not {sdd.LANE_RUNS} single heights")
+        if output.singular != 4 * sdd.LANES * sdd.TILES:
+            problems.append(f"band {output.band}: {output.singular} singular passes")
+    return problems
+
+
 CHECKS = {"registration": check_registration, "regions": check_regions,
-          "small": check_small, "config": check_config}
+          "small": check_small, "config": check_config, "dense_runs": check_dense_runs}
 
 
 # FILES
@@ -614,6 +657,7 @@ CASE_BUILDERS = {
     "regions": regions,
     "config": config_change,
     "small": small,
+    "dense_runs": dense_runs,
 }
 
 
