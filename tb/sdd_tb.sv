@@ -204,6 +204,7 @@ module sdd_tb;
   string case_name = "";
   int    error_count = 0;
   int    watchdog_cycles = 400000;
+  int    watchdog_start = 0;            // cycle at which the current run of a chain began
 
   function automatic void fail(string message);
     error_count++;
@@ -227,8 +228,8 @@ module sdd_tb;
   endtask
 
   always @(posedge clk) begin
-    if (watchdog_cycles > 0 && cycle >= watchdog_cycles) begin
-      fail($sformatf("watchdog: run %s still busy after %0d cycles", test_name, cycle));
+    if (watchdog_cycles > 0 && cycle - watchdog_start >= watchdog_cycles) begin
+      fail($sformatf("watchdog: run %s still busy after %0d cycles", test_name, cycle - watchdog_start));
       finish_run();
     end
   end
@@ -550,6 +551,18 @@ module sdd_tb;
     line_junk[MODEL] = 1;
   endfunction
 
+  // Drops whatever the sources hold, which is legal only while rst_n is low.
+  function automatic void sources_reset();
+    source_enable = 0;
+    source_stop = 0;
+    period_busy = 0;
+    line_busy = '{default: 0};
+    line_junk = '{default: 0};
+    source_valid = '{default: 0};
+    range_hold_index = -1;
+    pause_period = -1;
+  endfunction
+
   function automatic bit sources_idle();
     return !line_busy[RANGE] && !line_busy[MODEL] && !source_valid[RANGE] && !source_valid[MODEL];
   endfunction
@@ -583,6 +596,10 @@ module sdd_tb;
   bit          ready_level = 1;
   bit          valid_seen_while_not_ready = 0;
   bit          gap_reported = 0;
+  int          band_latency [MAX_BANDS];   // cycles from the last range beat to the first record beat taken
+  bit          records_may_stop = 0;       // after a BIST start, beats not yet offered may be dropped
+  bit          regions_unexpected = 0;     // a defect-free part: every band is its trailer alone
+  int          region_beats_seen = 0;
 
   function automatic void records_restart(int bands);
     record_index = 0;
@@ -707,7 +724,7 @@ module sdd_tb;
           fail($sformatf("records of band %0d offered %0d cycles after its last range beat, before %0d",
                          record_band, cycle - band_accept[record_band], RELEASE_CYCLES));
       end
-    end else if (record_sending && !gap_reported) begin
+    end else if (record_sending && !gap_reported && !records_may_stop) begin
       fail($sformatf("gap in the records of band %0d after beat %0d", record_band, record_in_band));
       gap_reported = 1;
     end
@@ -726,9 +743,18 @@ module sdd_tb;
         latency_min = latency;
       if (latency > latency_max)
         latency_max = latency;
+      band_latency[record_band] = latency;
       record_sending = 1;
       record_in_band = 0;
       gap_reported = 0;
+    end
+
+    if (regions_unexpected && !m_rec_tlast) begin
+      if (record_in_band == 0)
+        fail($sformatf("band %0d: region record 0x%016h on a defect-free part", record_band, m_rec_tdata));
+      region_beats_seen++;
+      record_in_band++;
+      return;
     end
 
     compare_record(m_rec_tdata, m_rec_tlast);
@@ -1224,14 +1250,15 @@ module sdd_tb;
   endfunction
 
   // Register checks once every band of the case has left.
-  task automatic check_counters(input bit bist_ran);
+  task automatic check_counters(input bit bist_ran, input bit singular_known = 1'b1);
     logic [31:0] data;
     logic [31:0] status;
 
     ahb_expect(ADDR_BANDS, trailers_seen, "BANDS");
     ahb_expect(ADDR_RECORDS, records_counted, "RECORDS");
     ahb_expect(ADDR_OVERFLOW_RUNS, overflow_runs_counted[31:0], "OVERFLOW_RUNS");
-    ahb_expect(ADDR_SINGULAR, case_config[7], "SINGULAR");
+    if (singular_known)
+      ahb_expect(ADDR_SINGULAR, case_config[7], "SINGULAR");
     ahb_read(ADDR_STATUS, status);
     expect_equal("STATUS.LATE", status[STATUS_LATE], late_set_cycle >= 0);
     expect_equal("STATUS.FRAME_ERROR", status[STATUS_FRAME_ERROR], 0);
@@ -2635,26 +2662,203 @@ module sdd_tb;
     check_counters(1'b1);
   endtask
 
-  // MAIN
-  initial begin
-    int seed;
-    void'($value$plusargs("test=%s", test_name));
-    if (!$value$plusargs("case=%s", case_name)) begin
-      case (test_name)
-        "registration": case_name = "registration";
-        "regions": case_name = "regions";
-        "config": case_name = "config";
-        "bist", "reset_core", "reset_tap": case_name = "small";
-        "frame": case_name = "flat";
-        default: case_name = "workload";
-      endcase
-    end
-    trace = $test$plusargs("trace");
-    if ($value$plusargs("seed=%d", seed))
-      random_state = 32'h2545_F491 ^ seed;
-    $display("run %s on case %s, clk period %0.3f ns", test_name, case_name, clock_period_ns);
+  // DENSE RUNS AND CLEAN PARTS
+  // Every band must leave exactly at its release, whatever the number of its runs.
+  task automatic check_bands_on_time(input string what);
+    for (int b = 0; b < record_band; b++)
+      if (band_late[b])
+        fail($sformatf("%s: band %0d of the case offered its first record beat %0d cycles after its last range beat, %0d cycles late",
+                       what, b, band_latency[b], band_latency[b] - RELEASE_CYCLES));
+  endtask
 
-    case (test_name)
+  task automatic run_dense(input bit full_rate);
+    load_case(case_name);
+    if (full_rate)
+      watchdog_cycles = 2 * (case_bands + 2) * 7000 + 4 * case_cycles(BEATS_PER_LINE) + 20000;
+    else
+      watchdog_cycles = 2 * case_cycles(WORKLOAD_LINE_CYCLES) + 20000;
+    reset_core_start();
+    write_case_config();
+    if (full_rate)
+      run_case(0, PACE_FAST, BEATS_PER_LINE, test_name);
+    else
+      run_case(0, PACE_WORKLOAD, WORKLOAD_LINE_CYCLES, test_name);
+    check_counters(1'b0);
+    check_bands_on_time(test_name);
+    print_latency();
+    if (!full_rate)
+      check_no_stall(test_name);
+  endtask
+
+  // A part that differs from its model by an offset alone. Its records are its trailers, and
+  // SINGULAR is not predicted.
+  task automatic run_clean_part();
+    load_case(case_name);
+    watchdog_cycles = 2 * (case_bands + 2) * 7000 + 4 * case_cycles(FAST_LINE_CYCLES) + 20000;
+    reset_core_start();
+    write_case_config();
+    regions_unexpected = 1;
+    region_beats_seen = 0;
+    run_case(0, PACE_FAST, FAST_LINE_CYCLES, test_name);
+    regions_unexpected = 0;
+    if (region_beats_seen != 0)
+      fail($sformatf("%s: %0d region records on a defect-free part", test_name, region_beats_seen / 2));
+    check_counters(1'b0, 1'b0);
+    ahb_expect(ADDR_BANDS, case_bands, "BANDS of a defect-free part");
+    ahb_expect(ADDR_RECORDS, 32'h0, "RECORDS of a defect-free part");
+    ahb_expect(ADDR_OVERFLOW_RUNS, 32'h0, "OVERFLOW_RUNS of a defect-free part");
+    print_latency();
+  endtask
+
+  // BIST START WITH A BEAT OFFERED
+  // Band 0's first beat is offered and held by m_rec_tready, and BIST starts a few cycles later.
+  // The beat must stay on the port until it transfers. Later beats may be dropped, and those that
+  // come must follow in order.
+  task automatic run_bist_abort_record();
+    logic [31:0] status;
+    logic [31:0] singular_before;
+    logic [31:0] singular_after;
+    logic [63:0] held_data;
+    logic        held_last;
+    int          offer;
+    int          write_edge;
+    int          hold;
+
+    load_case(case_name);
+    watchdog_cycles = 3 * case_cycles(WORKLOAD_LINE_CYCLES) + 3 * BIST_MAX_CYCLES + 40000;
+    reset_core_start();
+    write_case_config();
+    ready_pattern = READY_HOLD;
+    @(negedge clk);
+    records_clear_statistics();
+    records_restart(case_bands);
+    sources_load(1, PACE_WORKLOAD, WORKLOAD_LINE_CYCLES);
+    while (!(bands_accepted >= 1 && m_rec_tvalid))
+      @(negedge clk);
+    offer = cycle;
+    held_data = m_rec_tdata;
+    held_last = m_rec_tlast;
+    if (band_late[0])
+      fail("bist_abort_record: band 0 was not offered at its release");
+    clocks(3);
+
+    ahb_write(ADDR_BIST_CTRL, 32'h1);
+    write_edge = ahb_last_edge;
+    records_may_stop = 1;
+    sources_abandon();
+    hold = 20 + random_below(181);
+    clocks(hold);
+    $display("beat 0x%016h (tlast %b) offered at cycle %0d, BIST_CTRL written at %0d, m_rec_tready high from %0d",
+             held_data, held_last, offer, write_edge, cycle);
+    ready_pattern = READY_HIGH;
+    clocks(4);
+    if (record_index == 0)
+      fail($sformatf("bist_abort_record: the beat offered at cycle %0d before the BIST start never transferred",
+                     offer));
+
+    bist_wait_done(write_edge, status);
+    ahb_read(ADDR_STATUS, status);
+    if (status[STATUS_BIST_ABORT] !== 1'b1 || status[STATUS_BIST_DONE] !== 1'b1 || status[STATUS_LATE] !== 1'b0)
+      fail($sformatf("bist_abort_record: STATUS 0x%08h, expected BIST_DONE and BIST_ABORT without LATE", status));
+    ahb_write(ADDR_STATUS, (32'h1 << STATUS_BIST_DONE) | (32'h1 << STATUS_BIST_ABORT));
+    while (!(sources_idle()))
+      @(negedge clk);
+    clocks(40);
+
+    // the frame again, numbered from 0 after the BIST run
+    records_may_stop = 0;
+    ahb_read(ADDR_SINGULAR, singular_before);
+    @(negedge clk);
+    records_clear_statistics();
+    records_restart(case_bands);
+    sources_load(1, PACE_WORKLOAD, WORKLOAD_LINE_CYCLES);
+    @(negedge clk);
+    wait_traffic_done(case_cycles(WORKLOAD_LINE_CYCLES), "frame after the BIST start");
+    if (trailers_seen != case_bands || bands_late != 0)
+      fail($sformatf("bist_abort_record: %0d trailers and %0d late bands in the frame after BIST", trailers_seen,
+                     bands_late));
+    ahb_read(ADDR_SINGULAR, singular_after);
+    expect_equal("SINGULAR over the frame after BIST", singular_after - singular_before, case_config[7]);
+    ahb_read(ADDR_STATUS, status);
+    if (status != 32'h0)
+      fail($sformatf("bist_abort_record: STATUS 0x%08h after the frame that follows BIST", status));
+  endtask
+
+  // RESET IN MID-TILE
+  // rst_n falls while band 0's tiles run, is held for three cycles and rises on a clk edge, and the
+  // next frame's tiles must then run clean. A reset within about 13 cycles after a registration
+  // pass's last sample in some lane is the hazard. Those windows leave gaps of at most 26 cycles
+  // among the four lanes, so the first resets step by 10 cycles over 50 cycles to meet at least
+  // one. The rest fall at random.
+  localparam int RESET_SWEEP_FIRST = 440;
+  localparam int RESET_SWEEP_STEP = 10;
+  localparam int RESET_SWEEP_COUNT = 6;
+  localparam int RESET_RANDOM_COUNT = 2;
+
+  task automatic run_reset_mid_tile();
+    int offset;
+    int total;
+
+    load_case(case_name);
+    total = RESET_SWEEP_COUNT + RESET_RANDOM_COUNT;
+    watchdog_cycles = total * (case_cycles(BEATS_PER_LINE) + 6000) + 2 * case_cycles(BEATS_PER_LINE) + 40000;
+    reset_core_start();
+    for (int k = 0; k < total; k++) begin
+      offset = (k < RESET_SWEEP_COUNT) ? RESET_SWEEP_FIRST + RESET_SWEEP_STEP * k : 10 + random_below(5991);
+      write_case_config();
+      @(negedge clk);
+      records_clear_statistics();
+      records_restart(case_bands);
+      sources_load(1, PACE_FAST, BEATS_PER_LINE);
+      while (!(bands_accepted >= 1 && cycle >= band_accept[0] + offset))
+        @(negedge clk);
+      rst_n = 1'b0;
+      record_check_enable = 0;
+      sources_reset();
+      $display("rst_n low at cycle %0d, %0d cycles after band 0's last range beat", cycle, cycle - band_accept[0]);
+      clocks(3);
+      release_rst_n();
+      clocks(SYNC_CYCLES + 3);
+    end
+
+    // a whole frame after the last reset
+    write_case_config();
+    run_case(1, PACE_FAST, BEATS_PER_LINE, "frame after the resets");
+    check_counters(1'b0);
+    print_latency();
+  endtask
+
+  // MAIN
+  function automatic string default_case(string name);
+    case (name)
+      "registration", "regions", "config", "dense_runs", "offset_part", "ramp_part": return name;
+      "dense_runs_fast": return "dense_runs";
+      "bist", "reset_core", "reset_tap", "bist_abort_record", "reset_mid_tile": return "small";
+      "frame": return "flat";
+      default: return "workload";
+    endcase
+  endfunction
+
+  // A later run of a chain starts from rst_n low with the bench's own state cleared.
+  task automatic chain_restart();
+    @(negedge clk);
+    rst_n = 1'b0;
+    sources_reset();
+    record_check_enable = 0;
+    records_may_stop = 0;
+    regions_unexpected = 0;
+    ready_pattern = READY_HIGH;
+    irq_expectation = IRQ_LOW;
+    irq_grace = 0;
+    test_mode = 1'b0;
+    hsel = 1'b0;
+    htrans = HTRANS_IDLE;
+    hwrite = 1'b0;
+    watchdog_start = cycle;
+  endtask
+
+  task automatic run_one(input string name);
+    case (name)
       "workload": run_workload();
       "registration": run_model_case(PACE_RANDOM);
       "regions": run_model_case(PACE_RANDOM);
@@ -2667,8 +2871,47 @@ module sdd_tb;
       "bist": run_bist();
       "reset_core": run_reset_core();
       "reset_tap": run_reset_tap();
-      default: fail($sformatf("unknown test %s", test_name));
+      "dense_runs": run_dense(1'b0);
+      "dense_runs_fast": run_dense(1'b1);
+      "offset_part", "ramp_part": run_clean_part();
+      "bist_abort_record": run_bist_abort_record();
+      "reset_mid_tile": run_reset_mid_tile();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // +test takes one run or several joined by commas, which follow each other in one simulation.
+  initial begin
+    int    seed;
+    string chain;
+    string given_case;
+    string names [$];
+    int    start;
+
+    void'($value$plusargs("test=%s", chain));
+    if (chain == "")
+      chain = test_name;
+    start = 0;
+    for (int i = 0; i <= chain.len(); i++)
+      if (i == chain.len() || chain[i] == ",") begin
+        names.push_back(chain.substr(start, i - 1));
+        start = i + 1;
+      end
+    given_case = "";
+    void'($value$plusargs("case=%s", given_case));
+    trace = $test$plusargs("trace");
+    if ($value$plusargs("seed=%d", seed))
+      random_state = 32'h2545_F491 ^ seed;
+
+    foreach (names[i]) begin
+      if (i > 0)
+        chain_restart();
+      test_name = names[i];
+      case_name = (given_case != "") ? given_case : default_case(test_name);
+      $display("run %s on case %s, clk period %0.3f ns, from cycle %0d", test_name, case_name, clock_period_ns, cycle);
+      run_one(test_name);
+    end
+    test_name = chain;
     finish_run();
   end
 
