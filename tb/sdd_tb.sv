@@ -2766,11 +2766,11 @@ module sdd_tb;
     clocks(40);
 
     // the frame again, numbered from 0 after the BIST run
-    records_may_stop = 0;
     ahb_read(ADDR_SINGULAR, singular_before);
     @(negedge clk);
     records_clear_statistics();
     records_restart(case_bands);
+    records_may_stop = 0;
     sources_load(1, PACE_WORKLOAD, WORKLOAD_LINE_CYCLES);
     @(negedge clk);
     wait_traffic_done(case_cycles(WORKLOAD_LINE_CYCLES), "frame after the BIST start");
