@@ -67,14 +67,14 @@
     "plusargs": [
       "+test=workload",
       "+test=bist",
-      "+test=registration",
-      "+test=regions",
+      "+test=registration,offset_part,ramp_part",
+      "+test=regions,dense_runs",
       "+test=config",
-      "+test=reset_core",
+      "+test=reset_core,reset_mid_tile",
       "+test=reset_tap",
       "+test=ahb",
-      "+test=fast_input",
-      "+test=stall",
+      "+test=fast_input,dense_runs_fast",
+      "+test=stall,bist_abort_record",
       "+test=burst",
       "+test=frame"
     ],
