@@ -343,7 +343,7 @@ Where requests meet
    * - AHB-Lite and TAP start BIST in the same cycle
      - One run starts and both source bits are set. A start from either side while BIST runs is ignored.
    * - BIST start while a band is in flight
-     - Inspection stops: both streams stall, every band in flight and every record beat not yet offered is dropped without a trailer, and BIST_ABORT is set if any was dropped. A record beat already offered stays offered, with its ``tdata`` and ``tlast``, until it transfers. A beat can still be offered for the first time in the cycle after the start reaches the controller (the second cycle after the BIST_CTRL data phase), and from the cycle after that no further beat of the dropped records is offered. After done, the streams wait for the next ``tuser`` on each stream.
+     - Inspection stops: both streams stall, every band in flight and every record beat not yet offered is dropped without a trailer, and BIST_ABORT is set if any was dropped. A record beat already offered stays offered, with its ``tdata`` and ``tlast``, until it transfers. A beat can still be offered for the first time in the cycle after the start reaches the controller (the second cycle after the BIST_CTRL data phase), and from the cycle after that no further beat of the dropped records is offered. A band is in flight from its first range beat until its trailer has been sent, and model lines alone are not a band in flight. After done, each stream waits for its own next ``tuser``. The model stream runs 4 to 12 lines ahead, so when BIST starts after it has begun the next frame, the first range frame after BIST has no model frame: that frame sets LEAD_ERROR and its records are not defined. After BIST both streams should therefore start again from the same frame.
    * - Configuration write during a band
      - The band keeps the values it started with. The next band takes the new tolerance and threshold, the next frame the new length. A write counts for the next band when its data phase is no later than the cycle after the one in which the band's last range beat was accepted, which can be the cycle in which the next band's first beat is accepted. A write one cycle later counts from the band after that. The frame length follows the same rule at a frame's last band.
    * - AHB-Lite write and the hardware setting a STATUS bit in the same cycle
