@@ -356,6 +356,7 @@ module sdd_lane (
   sdd_row_streamer u_row_streamer (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (scan_en),
     .abort         (abort),
     .start         (rows_start),
     .start_half    (rows_half),

@@ -2,6 +2,7 @@
 module sdd_row_streamer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        abort,
 
   // band hand-over
@@ -33,6 +34,7 @@ module sdd_row_streamer (
 );
 
   localparam int RUNS_PER_ROW = 16;
+  localparam int QUEUE_SLOTS  = 15;
 
   typedef struct packed {
     logic        eor;
@@ -46,6 +48,17 @@ module sdd_row_streamer (
     logic        edge_east;
     logic        overflow;
   } run_beat_t;
+
+  // Queued form of a beat. A row end has no columns, so its band and frame end
+  // flags ride in bits 0 and 1 of first. The edge flags follow from the columns,
+  // and so does the height count of every run but a merged 16th run.
+  typedef struct packed {
+    logic        eor;
+    logic [6:0]  first;
+    logic [6:0]  last;
+    logic [21:0] total;
+    logic        overflow;
+  } run_entry_t;
 
   typedef enum logic [1:0] {
     ENCODE_IDLE,
@@ -143,7 +156,7 @@ module sdd_row_streamer (
   encode_state_t encode_state;
   logic [2:0]    encode_row;
   logic [5:0]    pair;
-  logic          out_space;
+  logic          queue_space;
   logic          step;
   logic [63:0]   word;
 
@@ -165,17 +178,17 @@ module sdd_row_streamer (
   logic          next_gap;
   logic          next_merged;
   logic          pair_emit;
-  run_beat_t     pair_beat;
+  run_entry_t    pair_entry;
   logic          push;
-  run_beat_t     push_beat;
+  run_entry_t    push_entry;
 
   assign word = word_entry[word_read_pointer];
 
   always_comb begin
     case (encode_state)
-      ENCODE_PAIRS: step = out_space && word_count != 2'd0;
-      ENCODE_CLOSE: step = out_space;
-      ENCODE_EOR:   step = out_space;
+      ENCODE_PAIRS: step = queue_space && word_count != 2'd0;
+      ENCODE_CLOSE: step = queue_space;
+      ENCODE_EOR:   step = queue_space;
       default:      step = 1'b0;
     endcase
   end
@@ -196,7 +209,7 @@ module sdd_row_streamer (
     next_gap     = run_gap;
     next_merged  = run_merged;
     pair_emit    = 1'b0;
-    pair_beat    = '0;
+    pair_entry   = '0;
 
     for (int k = 0; k < 2; k++) begin
       entry  = word[32 * pair[0] + 16 * k +: 16];
@@ -223,11 +236,9 @@ module sdd_row_streamer (
           next_gap = 1'b1;
         end else begin
           pair_emit           = 1'b1;
-          pair_beat.first     = next_first;
-          pair_beat.last      = next_last;
-          pair_beat.heights   = next_heights;
-          pair_beat.total     = next_total;
-          pair_beat.edge_west = next_first == 7'd0;
+          pair_entry.first    = next_first;
+          pair_entry.last     = next_last;
+          pair_entry.total    = next_total;
           next_in_run         = 1'b0;
         end
       end
@@ -235,28 +246,25 @@ module sdd_row_streamer (
   end
 
   always_comb begin
-    push      = 1'b0;
-    push_beat = '0;
+    push       = 1'b0;
+    push_entry = '0;
     case (encode_state)
       ENCODE_PAIRS: begin
-        push      = step && pair_emit;
-        push_beat = pair_beat;
+        push       = step && pair_emit;
+        push_entry = pair_entry;
       end
       ENCODE_CLOSE: begin
         push                = step && in_run;
-        push_beat.first     = run_first;
-        push_beat.last      = run_last;
-        push_beat.heights   = run_heights;
-        push_beat.total     = run_total;
-        push_beat.edge_west = run_first == 7'd0;
-        push_beat.edge_east = run_last == 7'd119;
-        push_beat.overflow  = run_merged;
+        push_entry.first    = run_first;
+        push_entry.last     = run_last;
+        push_entry.total    = run_total;
+        push_entry.overflow = run_merged;
       end
       ENCODE_EOR: begin
         push                = step;
-        push_beat.eor       = 1'b1;
-        push_beat.band_end  = encode_row == 3'd7;
-        push_beat.frame_end = encode_row == 3'd7 && band_frame_last;
+        push_entry.eor      = 1'b1;
+        push_entry.first[0] = encode_row == 3'd7;
+        push_entry.first[1] = encode_row == 3'd7 && band_frame_last;
       end
       default: begin
         push = 1'b0;
@@ -344,43 +352,121 @@ module sdd_row_streamer (
     end
   end
 
-  // RUN OUTPUT QUEUE
-  // Two places: the head drives the run ports from its register, and the second place takes a
-  // beat while the head waits. A beat moves into the head as the head leaves.
-  run_beat_t out_head;
-  run_beat_t out_next;
-  logic      out_head_valid;
-  logic      out_next_valid;
-  logic      out_pop;
-  logic      head_load;
-  logic      head_from_next;
+  // RUN QUEUE
+  // The queue holds 16 beats, the head and 15 slots, so the encoder can take a
+  // whole row of 16 runs while the labeler serves the other lanes. Only its row
+  // end then waits, and it follows as soon as the labeler takes the row's first
+  // run. A pushed beat waits one cycle in the stage register and is then
+  // written to its slot, so every slot's gate decodes registers only. The head
+  // drives the run ports from its register and loads the oldest beat, from a
+  // slot or straight from the stage.
+  logic                   stage_valid;
+  run_entry_t             stage_entry;
+  logic [6:0]             merged_heights;
+  logic [3:0]             write_pointer;
+  logic [3:0]             read_pointer;
+  logic [3:0]             slots_used;
+  run_entry_t             slot_entry [QUEUE_SLOTS];
+  run_entry_t             oldest;
+  logic                   oldest_valid;
+  logic [6:0]             oldest_heights;
+  run_beat_t              out_head;
+  logic                   out_head_valid;
+  logic                   head_load;
 
-  assign out_space      = !out_next_valid;
-  assign out_pop        = out_head_valid && run_ready;
-  assign head_from_next = out_pop && out_next_valid;
-  assign head_load      = push && (!out_head_valid || (out_pop && !out_next_valid));
-
-  always_ff @(posedge clk) begin
-    if (head_from_next) begin
-      out_head <= out_next;
-    end else if (head_load) begin
-      out_head <= push_beat;
-    end
-    if (push && !head_load) begin
-      out_next <= push_beat;
-    end
-  end
+  // A step can push one beat, and the pops of this cycle are not counted.
+  assign queue_space = 5'(out_head_valid) + 5'(stage_valid) + 5'(slots_used) <= 5'd15;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_head_valid <= 1'b0;
-      out_next_valid <= 1'b0;
+      stage_valid <= 1'b0;
     end else if (abort) begin
-      out_head_valid <= 1'b0;
-      out_next_valid <= 1'b0;
+      stage_valid <= 1'b0;
     end else begin
-      out_head_valid <= push || (out_head_valid && !(out_pop && !out_next_valid));
-      out_next_valid <= (push && !head_load) || (out_next_valid && !out_pop);
+      stage_valid <= push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_entry <= push_entry;
+  end
+
+  // A merged run is a row's last run, so the 16 places never hold two of them.
+  always_ff @(posedge clk) begin
+    if (push && push_entry.overflow) begin
+      merged_heights <= run_heights;
+    end
+  end
+
+  for (genvar s = 0; s < QUEUE_SLOTS; s++) begin : g_slot
+    logic       slot_clk;
+    run_entry_t entry_q;
+
+    sdd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_valid && write_pointer == 4'(s)),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      entry_q <= stage_entry;
+    end
+
+    assign slot_entry[s] = entry_q;
+  end
+
+  assign oldest_valid = slots_used != 4'd0 || stage_valid;
+  assign oldest       = (slots_used != 4'd0) ? slot_entry[read_pointer] : stage_entry;
+  assign head_load    = oldest_valid && (!out_head_valid || run_ready);
+
+  always_comb begin
+    if (oldest.eor) begin
+      oldest_heights = 7'd0;
+    end else if (oldest.overflow) begin
+      oldest_heights = merged_heights;
+    end else begin
+      oldest_heights = oldest.last - oldest.first + 7'd1;
+    end
+  end
+
+  // The stage is written to its slot even when the head takes it directly, and
+  // the read pointer then passes that slot in the same cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer  <= 4'd0;
+      read_pointer   <= 4'd0;
+      slots_used     <= 4'd0;
+      out_head_valid <= 1'b0;
+    end else if (abort) begin
+      write_pointer  <= 4'd0;
+      read_pointer   <= 4'd0;
+      slots_used     <= 4'd0;
+      out_head_valid <= 1'b0;
+    end else begin
+      if (stage_valid) begin
+        write_pointer <= (write_pointer == 4'(QUEUE_SLOTS - 1)) ? 4'd0 : write_pointer + 4'd1;
+      end
+      if (head_load) begin
+        read_pointer <= (read_pointer == 4'(QUEUE_SLOTS - 1)) ? 4'd0 : read_pointer + 4'd1;
+      end
+      slots_used     <= slots_used + 4'(stage_valid) - 4'(head_load);
+      out_head_valid <= head_load || (out_head_valid && !run_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      out_head.eor       <= oldest.eor;
+      out_head.band_end  <= oldest.eor && oldest.first[0];
+      out_head.frame_end <= oldest.eor && oldest.first[1];
+      out_head.first     <= oldest.eor ? 7'd0 : oldest.first;
+      out_head.last      <= oldest.last;
+      out_head.heights   <= oldest_heights;
+      out_head.total     <= oldest.total;
+      out_head.edge_west <= !oldest.eor && oldest.first == 7'd0;
+      out_head.edge_east <= !oldest.eor && oldest.last == 7'd119;
+      out_head.overflow  <= oldest.overflow;
     end
   end
 
@@ -396,6 +482,6 @@ module sdd_row_streamer (
   assign run_edge_east = out_head.edge_east;
   assign run_overflow  = out_head.overflow;
 
-  assign busy = encode_state != ENCODE_IDLE || out_head_valid;
+  assign busy = encode_state != ENCODE_IDLE || oldest_valid || out_head_valid;
 
 endmodule

@@ -203,7 +203,8 @@ module tb_labeler;
       end
       if (bands_issued < stream_bands && !queue_full && cycle >= next_allowed && !band_last_beat) begin
         band_last_beat <= 1'b1;
-        last_beat_cycle[bands_issued] = cycle + 1;
+        // the splitter reports the port's acceptance two cycles late
+        last_beat_cycle[bands_issued] = cycle - 1;
         stream_start[bands_issued] = cycle + 1 + tile;
         next_allowed = cycle + 1 + ((period > tile) ? period : tile);
         if (bands_issued + 1 == delay_band) begin

@@ -53,6 +53,10 @@ run_case traffic_east   +test=traffic +lane=3 +seed=13
 run_case fast_middle +test=traffic +lane=2 +seed=21 +period=300 +gaps=1 +backpressure=1 +frames=2 +stall_limit=1000000
 run_case fast_east   +test=traffic +lane=3 +seed=22 +period=300 +gaps=1 +backpressure=1 +frames=2 +stall_limit=1000000
 
+# every row held back until the lane has had time to extract it whole, at the rated and at a fast line period
+run_case held_rows +test=traffic +lane=1 +seed=61 +hold_rows=200
+run_case held_fast +test=traffic +lane=3 +seed=62 +hold_rows=200 +period=300 +gaps=1 +frames=2 +stall_limit=1000000
+
 # lead limits and frame errors
 run_case lead_4      +test=traffic +lane=1 +seed=31 +lead=4 +frames=2
 run_case lead_12     +test=traffic +lane=0 +seed=32 +lead=12 +frames=2

@@ -12,6 +12,7 @@ module tb_lane;
   int          period = 1150;
   int          gaps = 0;
   int          backpressure = 0;
+  int          hold_rows = 0;
   int          stall_limit = 0;
   int          lead_errors_expected = 0;
   int          inject_frame_errors = 0;
@@ -291,6 +292,7 @@ module tb_lane;
   run_beat_t expected [200000];
   int        expected_write = 0;
   int        expected_read = 0;
+  int        expected_rows = 0;
 
   function automatic run_beat_t make_beat(bit eor, bit band_end, bit frame_end, int first, int last, int count, int sum, bit overflow);
     return {eor, band_end, frame_end, 7'(first), 7'(last), 7'(count), 22'(sum), first == 0 && !eor, last == 119 && !eor, overflow};
@@ -326,6 +328,7 @@ module tb_lane;
       expected[expected_write++] = make_beat(0, 0, 0, starts[i], last, count, sum, i == 15 && runs > 16);
     end
     expected[expected_write++] = make_beat(1, band_end, frame_end, 0, 0, 0, 0, 0);
+    expected_rows++;
   endtask
 
   task automatic expect_band(int f, int band, bit frame_last);
@@ -359,9 +362,37 @@ module tb_lane;
     if (rst_n === 1'b0 && (rng_ready !== 1'b0 || mdl_ready !== 1'b0)) fail("ready high in reset");
   end
 
+  // HELD ROWS
+  // run_ready stays low until a row's first beat has been offered for
+  // hold_rows cycles, and the row must then follow in consecutive cycles up to
+  // its row end, so the lane has extracted the whole row without run_ready.
+  bit row_taking = 1'b0;
+  int row_waited = 0;
+  int held_rows_seen = 0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && hold_rows != 0) begin
+      if (row_taking) begin
+        if (!run_valid) begin
+          fail($sformatf("gap in held row %0d", held_rows_seen));
+          row_taking = 1'b0;
+          row_waited = 0;
+        end else if (run_eor) begin
+          row_taking = 1'b0;
+          row_waited = 0;
+          held_rows_seen++;
+        end
+      end else if (run_valid) begin
+        row_waited++;
+        if (row_waited >= hold_rows) row_taking = 1'b1;
+      end
+    end
+  end
+
   always @(posedge clk) begin
     #1;
-    run_ready = (backpressure != 0) ? ($urandom % 3 != 0) : 1'b1;
+    if (hold_rows != 0) run_ready = row_taking;
+    else run_ready = (backpressure != 0) ? ($urandom % 3 != 0) : 1'b1;
   end
 
   // longest tile: a clear in the same cycle as a tile leaves that tile's count
@@ -560,6 +591,7 @@ module tb_lane;
     void'($value$plusargs("period=%d", period));
     void'($value$plusargs("gaps=%d", gaps));
     void'($value$plusargs("backpressure=%d", backpressure));
+    void'($value$plusargs("hold_rows=%d", hold_rows));
     void'($value$plusargs("band_cycles=%d", stub_band_cycles));
     void'($value$plusargs("frame_errors=%d", inject_frame_errors));
     void'($value$plusargs("abort_after_runs=%d", abort_after_rows));
@@ -646,6 +678,7 @@ module tb_lane;
     if (stub_check_model && u_lane.u_engine.model_checks == 0) fail("no ring reads checked");
     if (u_lane.u_engine.range_checks == 0) fail("no range reads checked");
     if (expected_write == 0) fail("no runs expected");
+    if (hold_rows != 0 && held_rows_seen != expected_rows) fail($sformatf("%0d held rows taken, expected %0d", held_rows_seen, expected_rows));
 
     $display("RESULT test %0d lane %0d: %0d bands, %0d ring checks, %0d range checks, %0d run beats (%0d overflow), %0d stall cycles, %0d lead and %0d frame pulses, tile max %0d",
              test_mode, lane_index, u_lane.u_engine.bands_done, u_lane.u_engine.model_checks, u_lane.u_engine.range_checks,
