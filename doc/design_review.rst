@@ -823,3 +823,19 @@ second full pass.
        no delay cell takes the long wire's slew, or the isolated nets read
        from an extraction of their own routes.
      - Open (trial top-48; release 1.6 run)
+   * - P60
+     - A band with 16 one-height runs in every lane row (512 runs) at
+       TOLERANCE 200. The labeler takes runs from one lane at a time and
+       each row streamer read only two range words ahead of its run
+       ports, so the lanes' rows reached the labeler one after another at
+       the range port's read rate, about 94 cycles a lane row. Every
+       band's first record beat came 405 to 565 cycles late at one line
+       per 1,150 cycles and 383 to 407 cycles late at the full input
+       rate.
+     - high
+     - Each row streamer extracts its runs into a queue of 16 beats, a
+       whole row, while the labeler serves the other lanes. The labeling
+       budget in the specification bounds the labeling at 1,766 of the
+       1,879 cycles available.
+     - ``dense_runs`` run; lane unit runs ``held_rows`` and ``held_fast``
+       (a row held back by ``run_ready`` follows without a gap)

@@ -184,9 +184,11 @@ beat) exactly 8,192 cycles after the cycle in which the band's last range beat
 (beat 239 of its last line) was accepted, and with ``m_rec_tready`` high it
 transfers in that cycle. The beats of one band follow in consecutive cycles
 while ``m_rec_tready`` is high. A band is late when its first beat is not
-offered in its release cycle, because an earlier band is still sending (for
-example after ``m_rec_tready`` was held low) or its labeling has not ended. A
-late band is sent as soon as it can. A band offered on time and then held by
+offered in its release cycle. This happens only after ``m_rec_tready`` held
+back an earlier band's records: that band is still sending, or the band
+cannot start labeling before the earlier records have left. The number and
+position of a band's runs and the pacing of the streams never make a band
+late. A late band is sent as soon as it can. A band offered on time and then held by
 ``m_rec_tready`` is not late, since its data cannot change while it is
 offered. The sticky LATE status is set by the missed release, so a late band's
 own trailer shows bit 62 set. Record contents never depend on the pacing of
@@ -493,7 +495,9 @@ valid and ready pair.
      - scan controls
 
 A lane run stream sends, for each row of a band in order, its runs in column
-order and then a row end. The row streamer waits for ``run_ready``.
+order and then a row end. The lane goes on extracting runs while
+``run_ready`` is low until 16 beats wait. Once the lane has read a row whole,
+its beats can be taken in consecutive cycles up to its row end.
 
 The BIST step reaches the macros two cycles after it appears on the bist
 ports and the compare happens two cycles after the macro read, so the

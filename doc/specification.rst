@@ -150,6 +150,17 @@ Row streamer
   are sent. Further defect heights of the row join the 16th run, which is
   flagged and whose end moves to the last defect height.
 
+  The runs go into a queue of 16 beats whose head drives the run ports from a
+  register. The streamer stops only while 16 beats wait, so it extracts a
+  whole row of 16 runs while the labeler serves the other lanes, and only the
+  row end then waits until the labeler takes the row's first run. It reads
+  one range word in each odd phase that the band writer leaves free and
+  encodes two columns a cycle, so a row takes 62 cycles, and two more for
+  each word that the band writer writes meanwhile. A pushed beat spends a
+  cycle in a stage register before its slot is written, so the 15 slot clock
+  gates decode registers only. The band's half of the range buffer is freed
+  when its last row end enters the queue.
+
 BIST collar
   Registers the broadcast March C- step, drives the five macros' ``A_BIST_*``
   pins, registers ``A_DOUT``, compares it and keeps a sticky fail bit for each
@@ -368,12 +379,14 @@ Record scheduler
   Timestamps each band's last accepted range beat and sends that band's
   records exactly 8,192 cycles later: two 64-bit beats per closed region, one
   overflow record if the band used the overflow entry, and the trailer with
-  ``tlast``. When a release time is missed for any cause (an earlier band
-  still sending because ``m_rec_tready`` was held low, labeling not
-  finished), the records go out as soon as they can, the trailer's late bit
-  is set and the sticky late status is set. The outputs come straight from
-  registers, and the first beat is offered in the release cycle whether or
-  not ``m_rec_tready`` is high.
+  ``tlast``. Labeling ends before the release whatever the number and
+  position of a band's runs and the pacing of the streams (Labeling budget).
+  A release is missed only when ``m_rec_tready`` held back an earlier band's
+  records, which are then still being sent, or which the labeler waits for
+  before it starts the band. The records then go out as soon as they can,
+  the trailer's late bit is set and the sticky late status is set. The
+  outputs come straight from registers, and the first beat is offered in the
+  release cycle whether or not ``m_rec_tready`` is high.
 
 Registers, TAP and BIST
   The AHB-Lite slave sits at the north end of the spine, and the TAP and the
@@ -382,6 +395,59 @@ Registers, TAP and BIST
   top-44: the TAP's cells at a mean height of 2,600 um and the BIST
   controller's at 2,670 to 2,740 um, of 3,223.5 um). March C- runs on all 20 macros at once through
   their BIST ports: 10 x 512 = 5,120 operations and a pipeline of a few cycles.
+
+Labeling budget
+~~~~~~~~~~~~~~~
+
+Let E be the cycle in which a band's last range beat is accepted. That beat
+belongs to lane 3, which starts the band's tiles 6 cycles later. Its 15 tiles
+take at most 15 x 420 cycles and its row streamer starts 2 cycles after the
+last one, so by E + 6,308 every lane is streaming the band. The record queue,
+the record reader and the scheduler's registered launch take 5 cycles after
+the band's last row end has been labeled, so labeling must end by E + 8,187.
+That leaves 1,879 cycles for the rows that are not yet labeled.
+
+We count the labeler's own work per row. A row of n lane runs whose scan
+passes p runs of the row above takes one cycle per run and per run passed,
+at most two stall cycles per merge, and five more for its first run, its row
+end and the three lane row ends. A row has at most ``REGION_ENTRIES`` merges,
+since each one removes one of the at most 13 labels of the row above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Cycles
+   * - Budget from the last row streamer's start to the last row end
+     - 1,879
+   * - Labeler work for a row of 64 runs below 64 runs (n + p + 24 + 5)
+     - 157
+   * - Labeler work for a band of 512 runs (8 rows)
+     - 1,256
+   * - Reading of a lane row, no write competing (30 odd phases, close, row end)
+     - 62
+   * - Reading of a lane row that meets a full-rate burst of the lane's 30
+       words of a next-band line (bursts are at least 240 cycles apart)
+     - 122
+   * - First row of a band, with the read latency
+     - 125
+
+Each lane's queue holds a whole row, so once the labeler has taken a lane's
+row end, that lane's next row is read within 122 cycles. The labeler waits at
+a lane only for the part of this that the three lane rows labeled since did
+not use, and each of those took at least a cycle for each of its runs, each
+run of the row above that it passed, and its row end. A round of four lane
+rows therefore takes at most its work plus that uncovered wait, and only
+the first round can wait a whole 125 cycles. Summing the rounds with every
+lane row empty, half full or full, every run of the row above passed by
+whichever lane row would shorten the waits least, and a write burst in every
+row read, gives at most 1,766 cycles, which rows alternating between full
+and nearly empty ones reach. That is 113 cycles inside the budget. Without
+competing writes the bound is 1,343 cycles, and with 64 runs in every row
+1,381. In simulation of the top with 16 one-height runs in every lane row
+the labeling ended 1,049 to 1,112 cycles before the release, at one line per
+1,150 cycles, at the full input rate and with the next band's lines arriving
+at full rate during the labeling.
 
 Clocks and resets
 -----------------
