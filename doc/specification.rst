@@ -361,10 +361,14 @@ Labeler
 
   The labeler starts a band's first row only once every record of the bands
   before it has been sent, so the entries those records free are free for
-  the new band whatever the pacing of ``m_rec_tready``. In normal operation this never waits, because a band's
-  records leave at least 4,000 cycles before the next band's rows reach the
-  labeler. During a long ``m_rec_tready`` stall the wait holds the row
-  streamers, then the lanes' range buffers, and finally the input.
+  the new band whatever the pacing of ``m_rec_tready``. With
+  ``m_rec_tready`` high this never waits. A band's last range beat waits
+  until the previous band's tiles are done, and 15 tiles take at least
+  4,800 cycles, so the next band's first row reaches the labeler at least
+  9,400 cycles after the previous band's last range beat, about 1,200 cycles
+  after its records have left (about 5,600 at the rated line period). During
+  a long ``m_rec_tready`` stall the wait holds the row streamers, then the
+  lanes' range buffers, and finally the input.
 
 Band records
   A band's records are the regions that its rows close. A region on a band's
