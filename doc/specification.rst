@@ -537,8 +537,10 @@ rows therefore takes at most its work plus that uncovered wait, and only
 the first round can wait a whole 125 cycles. Summing the rounds with every
 lane row empty, half full or full, every run of the row above passed by
 whichever lane row would shorten the waits least, and a write burst in every
-row read, gives at most 1,766 cycles, which rows alternating between full
-and nearly empty ones reach. That is 113 cycles inside the budget. Without
+row read, gives at most 1,766 cycles (``model/labeling_bound.py``), which rows
+alternating between full and nearly empty ones reach. That is 113 cycles
+inside the budget. The bound is an estimate: it rests on the cycle costs
+above, not on a simulation of every case. Without
 competing writes the bound is 1,343 cycles, and with 64 runs in every row
 1,381. In simulation of the top with 16 one-height runs in every lane row
 the labeling ended 1,049 to 1,112 cycles before the release, at one line per
