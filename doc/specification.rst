@@ -428,11 +428,14 @@ Labeler
   region table of ``REGION_ENTRIES`` entries (12, chosen at the first synthesis from the 12 to 20 allowed),
   each with bounding box, area and volume (sum of residual magnitudes). Two
   regions that a run joins merge into the entry with the lower index, and a
-  new region takes the lowest free entry. A region that no run of
+  new region takes the lowest free entry. An entry that a merge frees is free
+  at once, for a later run of the same row. A region that no run of
   the current row continues is closed, tagged with its band, and waits in its
   entry for its record. A run that finds no free entry joins the reserved
-  overflow entry, and so does every run that touches an overflow run. The
-  labeler never waits for an entry.
+  overflow entry, and so does every run that touches an overflow run. A
+  region touched by a run that joins the overflow entry merges into the
+  overflow entry with all its statistics, so the overflow record can cover
+  rows of earlier bands. The labeler never waits for an entry.
 
   The run list holds the previous and the current row's runs in 80 slots.
   A push or a relabel reaches the slots one cycle after the labeler decides
