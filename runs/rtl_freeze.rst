@@ -126,6 +126,37 @@ Changes after the freeze
        bench's bist run now starts BIST a cycle before, in and after that
        cycle, from AHB-Lite and the TAP, and failed 20 checks on the RTL
        before the fix
+   * - 6f145ea
+     - the solver applies no shift increment in a tile's first pass; the
+       offset and tilt of that pass go into the plane only
+     - a defect-free part 300 LSB above a sinusoidal model reported 26
+       records (663 heights); the offset drove nearly singular tiles' shift
+       to the clamp in the first pass. Runs ``offset_part`` and
+       ``ramp_part`` failed before the fix (design review S5)
+   * - b4ca8ff
+     - the BIST status crosses into tck as one held word with a request and
+       acknowledge toggle pair, instead of 22 separate synchronisers
+     - a unit bench of the crossing with unequal path delays read DONE 1,
+       BUSY 0 and no fail bits for one tck period at the end of a run with
+       macro 7 failing (``tb_tck_crossing``; design review F1)
+   * - cfb3261
+     - the record scheduler keeps an offered beat across a BIST start until
+       it transfers
+     - ``m_rec_tvalid`` fell one or two cycles after a write to BIST_CTRL
+       with ``m_rec_tready`` low; run ``bist_abort_record`` failed before
+       the fix
+   * - 5618694
+     - the tile engine's assertions count engine cycles since reset and
+       look back only over those
+     - ``turnaround`` fired at the next band after a reset within 20 engine
+       cycles of a pass's last sample; run ``reset_mid_tile`` failed
+       before the fix
+   * - 1e0e3dc
+     - each row streamer extracts a lane row's runs into a 16-beat queue
+       without waiting for the labeler
+     - a band with 16 one-height runs in every lane row sent its first
+       record beat 405 to 565 cycles late; run ``dense_runs`` failed before
+       the fix (design review F2)
 
 We checked the three changes on the RTL and on a fresh synthesis of the
 top (flow synthesis, lanes as black boxes). The bench passed all 16 items
