@@ -544,8 +544,9 @@ row read, gives at most 1,766 cycles (``model/labeling_bound.py``), which rows
 alternating between full and nearly empty ones reach. That is 113 cycles
 inside the budget. The bound is an estimate: it rests on the cycle costs
 above, not on a simulation of every case. Without
-competing writes the bound is 1,343 cycles, and with 64 runs in every row
-1,381. In simulation of the top with 16 one-height runs in every lane row
+competing writes (``--row-read 62 --first-row-read 65``) the bound is 1,343
+cycles, and with 64 runs in every row (``--counts 16 --last 64``) 1,686, or
+1,332 without competing writes. In simulation of the top with 16 one-height runs in every lane row
 the labeling ended 1,049 to 1,112 cycles before the release, at one line per
 1,150 cycles, at the full input rate and with the next band's lines arriving
 at full rate during the labeling.

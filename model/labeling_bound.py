@@ -18,9 +18,6 @@ FIRST_ROW_READ = 125    # the band's first row, with the read latency
 ROW_OVERHEAD = 29       # merges (24), first run, row end and lane row ends (5)
 BUDGET = 8192 - 5 - 6308
 
-PATTERNS = list(itertools.product((0, 8, 16), repeat=4))
-
-
 def pass_options(above, row):
     # The runs above lane L are passed in lane row L if it has runs, or by the
     # next lane row with runs when they lie right of its own, or never.
@@ -45,12 +42,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--row-read", type=int, default=ROW_READ)
     parser.add_argument("--first-row-read", type=int, default=FIRST_ROW_READ)
+    parser.add_argument("--counts", type=int, nargs="+", default=[0, 8, 16],
+                        help="runs a lane row may hold")
+    parser.add_argument("--last", type=int, nargs="+", default=[0, 32, 64],
+                        help="runs the previous band's last row may hold")
     args = parser.parse_args()
     ROW_READ, FIRST_ROW_READ = args.row_read, args.first_row_read
+    patterns = list(itertools.product(args.counts, repeat=4))
     # The previous band's last row is passed in round 0 at worst.
     best = {}
-    for row in PATTERNS:
-        for last in (0, 32, 64):
+    for row in patterns:
+        for last in args.last:
             cycles = sum(row) + last + ROW_OVERHEAD + FIRST_ROW_READ
             key = (row, (last, 0, 0, 0) if sum(row) else (0, 0, 0, 0))
             best[key] = max(best.get(key, -1), cycles)
@@ -58,7 +60,7 @@ def main():
     for _ in range(1, 8):
         following = {}
         for (above, above_passed), cycles in best.items():
-            for row in PATTERNS:
+            for row in patterns:
                 for passed in pass_options(above, row):
                     wait = 0
                     for lane in range(4):
