@@ -176,3 +176,10 @@ top-43,sdd_top,5_eco2,0.073,0.00,0.053,0,0,180815,692927,27.3,"trial: after both
 lane-28,sdd_lane,signoff,0.163,0.00,0.053,0,0,53184,740881,53.1,"release 1.6 run at 77915dc, one make signoff from an empty build folder: SIGNOFF PASS recorded (29 checks) and under the release bars (30); ECO sized 2 added buffers"
 top-44,sdd_top,5_route,-0.122,-0.12,0.013,0,not read,,,,"same run: before the ECO, every mode (shift +2.564); as trial top-43"
 top-44,sdd_top,signoff,0.073,0.00,0.053,0,0,34447,692927,27.3,"same run: SIGNOFF PASS recorded (30 checks) and under the release bars (31); ECO 126 cells (top-37: 306); own strict antenna check FAIL, 28 markers inside the lane"
+lane-29,sdd_lane,signoff,0.162,0.00,0.053,0,0,not read,not read,not read,"trial on lane-28's routed database: ECO of 0bc66d6 (9 cells, 16 nets) and the strict antenna stage (28 markers, 22 diodes, 0 after one round); SIGNOFF PASS (30 checks), 29.32 mW"
+top-45,sdd_top,5_route,0.058,not read,-0.025,0,not read,not read,not read,not read,"trial on lane-28's views: eleven strip and channel clock nets on a spaced rule, all at 0.47 of the fitted capacitance in the tree estimate; lanes' pins 0.107 to 0.164 ns after the estimate, east branches 0.261 to 0.299 ns before it"
+top-46,sdd_top,5_route,-0.089,not read,-0.120,0,not read,not read,not read,not read,"trial on lane-29's views: each isolated net at its own share; east branches 0.138 to 0.175 ns early (short nets of the balance's own cells read at a cell's length of wire, design review P58); stopped in its ECO"
+top-48,sdd_top,5_route,-0.120,not read,-0.114,0,not read,not read,not read,not read,"trial at 0345cb7 on lane-29's views: balance nets at 1.5 times their half perimeter; lanes' pins and three branches within 0.045 ns, east branches 0.155 and 0.180 ns early (design review P59); not taken through its ECO"
+lane-30,sdd_lane,signoff,not read,not read,not read,0,0,not read,not read,not read,"release run of 0bc66d6, stopped at 09:23 in the top's routing: the clock stage mirrored one cell more than lane-28's from an equal placement; strict antenna stage 28 markers to 0; recorded sign-off SIGNOFF PASS (29 checks)"
+lane-31,sdd_lane,signoff,0.162,0.00,0.053,0,0,not read,not read,not read,"release run of 0345cb7 from an empty build folder: SIGNOFF PASS recorded (29) and release (30); strict antenna stage 28 markers, 22 diodes, 0 after one round; 41,721 cells after synthesis"
+top-49,sdd_top,signoff,-1.152,not read,0.049,0,0,not read,not read,not read,"same run: before the ECO -0.120 ns setup, -0.114 ns hold; the ECO's second round left three buf_1 on abort_inspection's net timed without wire; SIGNOFF FAIL (slack only, 31 endpoints), flat timing -1.149 ns; 128.35 mW"
