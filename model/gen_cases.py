@@ -124,9 +124,10 @@ class Case:
     region_entries: int = sdd.REGION_ENTRIES
 
 
-def textured_frame(rng, bands, tolerance, dishes, tile_shifts=None):
+def textured_frame(rng, bands, tolerance, dishes, tile_shifts=None, bumps=()):
     lines = sdd.BAND_LINES * bands
     surface = Texture(rng, lines)
+    surface.bumps.extend(bumps)
     model_rows = grid(surface, lines)
 
     # part offset and tilt, displacement per five-tile area, sensor noise
@@ -185,7 +186,6 @@ def workload(entries=sdd.REGION_ENTRIES):
     return Case("workload", frames, next_model_lines(rng, 2), 2, 10, region_entries=entries)
 
 
-SHIFTED_LANE = 3
 SHIFTED_TILE = sdd.TILES - 1
 
 
@@ -201,10 +201,12 @@ def small(entries=sdd.REGION_ENTRIES):
         # the Booth multiplier for U. The tile's U is small, so a fault in that digit shows.
         Dish(12, 291, 0, -453),
     ]
-    # Lane 3's last tile in band 0 is displaced 5 pixels down. Its shift ends past 3 pixels, so it
-    # reads model row 11, which a lead of 4 brings in with band 0's last range line.
-    shifted = {(0, sdd.TILES * SHIFTED_LANE + SHIFTED_TILE): (0.0, 5.0)}
-    frame = textured_frame(rng, 2, 10, dishes, shifted)
+    # The last tile of every lane in band 0 is displaced down. Its shift ends past 3 pixels, so it
+    # reads model rows 10 and 11, which a lead of 4 brings in with band 0's last range line. Lanes 0
+    # to 2 need a bump under the tile, since their texture alone leaves every pass singular there.
+    shifted = {(0, sdd.TILES * lane + SHIFTED_TILE): (0.0, 3.5 if lane < 3 else 5.0) for lane in range(sdd.LANES)}
+    bumps = [(sdd.LANE_COLUMNS * lane + 116, 10, 5, 400) for lane in range(3)]
+    frame = textured_frame(rng, 2, 10, dishes, shifted, bumps)
     return Case("small", [frame], next_model_lines(rng, 2), 2, 10, region_entries=entries)
 
 
@@ -557,9 +559,10 @@ def check_small(case, outputs):
            if region.first_column == 300 and output.band == 1]
     if len(pit) != 1 or (pit[0].first_row, pit[0].last_row) != (6, 7):
         problems.append("the pit on rows 6 and 7 is not in band 1's records")
-    shift = outputs[0].shifts[SHIFTED_LANE, SHIFTED_TILE]
-    if shift[1] < 192:
-        problems.append(f"lane {SHIFTED_LANE}'s last tile in band 0 ends with shift {shift}, less than 3 pixels down")
+    for lane in range(sdd.LANES):
+        shift = outputs[0].shifts[lane, SHIFTED_TILE]
+        if shift[1] < 192:
+            problems.append(f"lane {lane}'s last tile in band 0 ends with shift {shift}, less than 3 pixels down")
     return problems
 
 

@@ -2127,9 +2127,9 @@ module sdd_tb;
       case_lead = LEAD_MIN_LINES;
     sources_load(1, PACE_WORKLOAD, WORKLOAD_LINE_CYCLES);
 
-    // With the shortest lead, model row 11 is the last row in the ring when band 0 ends, and band 0's
-    // tiles read it. Both streams then pause until those tiles are done, so a model word still queued
-    // in a lane is never pushed out by the next line.
+    // With the shortest lead, model rows 10 and 11 are the last rows of their parity in the ring when
+    // band 0 ends, and the last tile of every lane reads them. Both streams then pause until those
+    // tiles are done, so a model word still queued in a lane is never pushed out by the next line.
     if (short_lead) begin
       pause_period = case_lead + LINES_PER_BAND - 1;
       pause_cycles = TILES_PER_LANE * TILE_MAX_CYCLES;
