@@ -3,6 +3,7 @@ import math
 import unittest
 
 import gen_cases
+import registration
 import sdd_model as sdd
 
 DEFECT = 0x8000
@@ -67,6 +68,12 @@ class RegistrationTest(unittest.TestCase):
         # the tilt gain is just under 1/84, so the shift may move by up to 2/64 pixel
         self.check_clean(clean_part(ramp, lambda row, column: 100 + 5 * (column - 240) + 5 * (row - 12), 5), 2)
 
+
+    def test_reciprocal_is_at_least_32767(self):
+        # A nonzero nm R then has a one at bit 14 or above, which the solver's
+        # overflow mask holds for every shift amount up to 15.
+        smallest = min(registration.reciprocal(det)[0] for det in range(1 << 16, 1 << 17))
+        self.assertEqual(smallest, 32767)
 
 class LaneTest(unittest.TestCase):
     def test_halo_repeats_edge_heights(self):
