@@ -265,11 +265,11 @@ proc eco_stage {source_stage} {
   }
   size_added_buffers $before
 
-  # Legalise only what the repair added or resized
+  # Legalise only what the edits and the repair added, resized or moved
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq [lrange [cell_state $inst] 0 1]
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst

@@ -66,8 +66,62 @@ proc buffer_macro_outputs {} {
   puts "ECO macro outputs: $checked read, $count buffered"
 }
 
+# DELAY CELLS AT MACRO INPUTS
+# Hold repair in the route stage puts a delay cell halfway along the wire
+# that it delays. In run lane-32 sg13g2_dlygate4sd3_1 hold21920 drove
+# u_model_sram1's A_DIN[25] over 224 um, 0.63 ns against the macro's
+# 0.60 ns, and repair_design left it. A delay cell that alone drives a macro
+# input over its slew limit is moved beside the pin, so that the stronger
+# driver before it takes the long wire.
+proc move_delay_cells_to_macro_pins {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set file [open $::build_dir/reports/5_eco.drv_before.rpt]
+  set lines [split [read $file] "\n"]
+  close $file
+  set moved 0
+  foreach line $lines {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set term [$inst findITerm $pin_name]
+    if {$term eq "NULL" || [$term getNet] eq "NULL" || ![$term isInputSignal]} {
+      continue
+    }
+    set terms [[$term getNet] getITerms]
+    if {[llength $terms] != 2} {
+      continue
+    }
+    set driver ""
+    foreach other $terms {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_dlygate* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$term getAvgXY] ok x y
+    set box [$inst getBBox]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - 3 * $dbu}]
+    } else {
+      set y [expr {[$box yMax] + 3 * $dbu}]
+    }
+    $driver setLocation $x $y
+    puts "ECO delay cell [$driver getName] moved beside $inst_name/$pin_name"
+    incr moved
+  }
+  puts "ECO delay cells moved to macro inputs: $moved"
+}
+
 proc eco_edits {} {
   buffer_macro_outputs
+  move_delay_cells_to_macro_pins
 }
 
 eco_stage 5_route
