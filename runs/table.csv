@@ -183,3 +183,4 @@ top-48,sdd_top,5_route,-0.120,not read,-0.114,0,not read,not read,not read,not r
 lane-30,sdd_lane,signoff,not read,not read,not read,0,0,not read,not read,not read,"release run of 0bc66d6, stopped at 09:23 in the top's routing: the clock stage mirrored one cell more than lane-28's from an equal placement; strict antenna stage 28 markers to 0; recorded sign-off SIGNOFF PASS (29 checks)"
 lane-31,sdd_lane,signoff,0.162,0.00,0.053,0,0,not read,not read,not read,"release run of 0345cb7 from an empty build folder: SIGNOFF PASS recorded (29) and release (30); strict antenna stage 28 markers, 22 diodes, 0 after one round; 41,721 cells after synthesis"
 top-49,sdd_top,signoff,-1.152,not read,0.049,0,0,not read,not read,not read,"same run: before the ECO -0.120 ns setup, -0.114 ns hold; the ECO's second round left three buf_1 on abort_inspection's net timed without wire; SIGNOFF FAIL (slack only, 31 endpoints), flat timing -1.149 ns; 128.35 mW"
+lane-32,sdd_lane,5_eco,0.169,0.00,0.054,0,not read,124670,799566,57.3,"release 1.7 run of 780cdbd from an empty build folder: the ECO stopped on u_model_sram1 A_DIN[25], 0.63 ns against 0.60 ns, driven by a delay cell 224 um away; the top was not built"
