@@ -704,7 +704,7 @@ The trees that only the test modes need are planned before routing:
   about 0.7 mm apart from the south pin to the TAP's flops, which the
   placer puts at the spine's north end (2.7 mm, four repeaters in run
   top-36), a root, two middle buffers and a leaf buffer for each group of
-  at most eight of its 102 flops.
+  at most eight of its 58 flops, the TAP's.
 - In the tree stage every tree buffer that the builder left over the
   fanout limit of 8 gets a clone beside it that takes half its loads
   (tck's root in run top-19).

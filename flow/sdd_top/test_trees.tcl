@@ -86,8 +86,9 @@ proc buffer_lane_scan_outputs {} {
 }
 
 # TEST RESET TREE
-# trst_n runs from a port on the south edge to 102 TAP and tck-crossing
-# flops in the spine's north end, 2.6 mm away. Left to repair, it got
+# trst_n runs from a port on the south edge to the TAP's 58 flops in the
+# spine's north end, 2.6 mm away. The tck crossing's flops are reset by
+# rst_n, released on tck, so that a TAP reset keeps MBIST_STATUS. Left to repair, it got
 # single-strength buffers on that wire, and recovery at tdo_en, clocked by
 # tck's falling edge, kept +0.583 ns (run top-35). The tree is planned
 # instead: repeaters from the pin, then a root, a middle level and leaf
@@ -166,8 +167,8 @@ proc plan_test_reset_tree {} {
       lappend flops [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $term]
     }
   }
-  if {[llength $flops] < 64} {
-    error "trst_n reaches [llength $flops] flops, expected the TAP's and the tck crossing's"
+  if {[llength $flops] < 50} {
+    error "trst_n reaches [llength $flops] flops, expected the TAP's 58"
   }
 
   # Leaves, middle level and root, built from a net that the repeaters
