@@ -209,6 +209,126 @@ proc size_added_buffers {before} {
   puts "ECO added buffers: $count, sized up for their wire: $resized"
 }
 
+# The detailed router may join two parts of a net through a cell's pin
+# shape; the layout then connects, but extraction ends each part at the pin
+# and leaves the loads behind it without a path from the driver. In the
+# release 1.6 run the tie net of a top spare group (spare_6_low, 25 loads)
+# came out of routing so, and sign-off's parasitics check failed it. Each
+# ECO round clears the wires of every net whose driver the extracted
+# parasitics annotate only in part, so that the router routes it again.
+# In the release 1.7 run the lane's spare_30_low came out of routing so
+# (spare_30_aoi_0/A1 unannotated), and sign-off's parasitics check failed
+# the lane.
+proc partially_annotated_nets {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  set nets [dict create]
+  set inside 0
+  set found -1
+  foreach line [split $report "\n"] {
+    if {[regexp {^Found (\d+) partially unannotated drivers} $line -> found]} {
+      set inside 1
+      continue
+    }
+    if {[regexp {^Found } $line]} {
+      set inside 0
+      continue
+    }
+    if {$inside && [regexp {^ (\S+)$} $line -> pin_name]} {
+      set term [sta::sta_to_db_pin [get_pins $pin_name]]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        error "partly annotated driver $pin_name has no net"
+      }
+      dict set nets [[$term getNet] getName] [$term getNet]
+    }
+  }
+  if {$found < 0} {
+    error "no count of partly annotated drivers"
+  }
+  if {[dict size $nets] != $found} {
+    error "$found partly annotated drivers reported, [dict size $nets] read"
+  }
+  return $nets
+}
+
+# A tie net extracted in pieces is split: its flop pins keep their tie
+# cell and the other loads get a second tie cell of the same kind beside
+# the first. In the release 1.6 run, clearing spare_6_low and routing it
+# again gave the same join through spare_6_buf_0/A in both ECO rounds,
+# with the tie cell and the flop's five pins on one side of it and the 19
+# gate pins on the other.
+proc split_tie_nets {pieces} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set made [dict create]
+  dict for {name net} $pieces {
+    set driver ""
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      } else {
+        lappend loads $term
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+      continue
+    }
+    set moved {}
+    foreach term $loads {
+      if {![string match sg13g2_sdf* [[[$term getInst] getMaster] getName]]} {
+        lappend moved $term
+      }
+    }
+    if {![llength $moved] || [llength $moved] == [llength $loads]} {
+      set moved [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
+    }
+    set tie_name [[$driver getInst] getName]_split
+    set inst [odb::dbInst_create $block $master $tie_name]
+    lassign [[$driver getInst] getLocation] x y
+    $inst setLocation [expr {$x + round(4.0 * $dbu)}] $y
+    $inst setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block ${tie_name}_net]
+    [$inst findITerm [[$driver getMTerm] getName]] connect $new_net
+    # The supply pins take the first tie cell's nets here: global_connect
+    # skips a dont_touch cell, and the release 1.6 run's fourth attempt
+    # left spare_6_tie_0_split/VDD and VSS on no net (sign-off grid and ir)
+    foreach term [[$driver getInst] getITerms] {
+      if {[$term getSigType] in {POWER GROUND}} {
+        if {[$term getNet] eq "NULL"} {
+          error "tie cell [[$driver getInst] getName] pin [[$term getMTerm] getName] is on no net"
+        }
+        [$inst findITerm [[$term getMTerm] getName]] connect [$term getNet]
+      }
+    }
+    # Spare cells are dont_touch, which also bars reconnecting their pins:
+    # lifted for the move and set again
+    set net_kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach term $moved {
+      set load_inst [$term getInst]
+      set kept [$load_inst isDoNotTouch]
+      $load_inst setDoNotTouch 0
+      $term disconnect
+      $term connect $new_net
+      $load_inst setDoNotTouch $kept
+    }
+    $net setDoNotTouch $net_kept
+    $new_net setDoNotTouch $net_kept
+    if {[[$driver getInst] isDoNotTouch]} {
+      $inst setDoNotTouch 1
+    }
+    puts "ECO tie net $name split: [llength $moved] of [llength $loads] loads on $tie_name"
+    dict set made ${tie_name}_net $new_net
+  }
+  return $made
+}
+
 proc eco_stage {source_stage} {
   global build_dir filler_cells hold_margin sdc_file macro_cells kit_dont_use
   stage_start 5_eco
@@ -245,9 +365,12 @@ proc eco_stage {source_stage} {
   report_worst_slack -min -digits 3
   report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/5_eco.drv_before.rpt
 
+  set pieces [partially_annotated_nets]
+  puts "ECO nets extracted in pieces: [dict size $pieces] [dict keys $pieces]"
   remove_fillers
   set before [placed_cells]
   global_route -start_incremental
+  split_tie_nets $pieces
   if {[info procs eco_edits] ne ""} {
     eco_edits
   }
@@ -281,6 +404,7 @@ proc eco_stage {source_stage} {
   }
 
   lassign [eco_touched_nets $before] changed touched
+  set touched [dict merge $pieces $touched]
   set cleared 0
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
