@@ -759,6 +759,13 @@ Utilization
   it means that the growth factor no longer holds for the netlist and the
   rows must be sized again.
 
+  The row streamers' run queues (16 beats in each lane) brought the
+  netlist to 666,514 um2 of cells as the floorplan reads them, which at 52%
+  needs 156 rows. The outline limit allows 145, so the floorplan drops 11
+  rows and plans 55.9%, and run lane-33 reads 57.1% after its ECO. The
+  utilization target and the outline limit cannot both be met with this
+  netlist, and the utilization stands as a miss in signoff/pending.
+
 Top
   A 160 um ingress strip on the west holds the stream splitter, the four
   lanes are stacked north to south (``u_lane0`` north) with 29.82 um channels
