@@ -184,3 +184,7 @@ lane-30,sdd_lane,signoff,not read,not read,not read,0,0,not read,not read,not re
 lane-31,sdd_lane,signoff,0.162,0.00,0.053,0,0,not read,not read,not read,"release run of 0345cb7 from an empty build folder: SIGNOFF PASS recorded (29) and release (30); strict antenna stage 28 markers, 22 diodes, 0 after one round; 41,721 cells after synthesis"
 top-49,sdd_top,signoff,-1.152,not read,0.049,0,0,not read,not read,not read,"same run: before the ECO -0.120 ns setup, -0.114 ns hold; the ECO's second round left three buf_1 on abort_inspection's net timed without wire; SIGNOFF FAIL (slack only, 31 endpoints), flat timing -1.149 ns; 128.35 mW"
 lane-32,sdd_lane,5_eco,0.169,0.00,0.054,0,not read,124670,799566,57.3,"release 1.7 run of 780cdbd from an empty build folder: the ECO stopped on u_model_sram1 A_DIN[25], 0.63 ns against 0.60 ns, driven by a delay cell 224 um away; the top was not built"
+lane-33,sdd_lane,signoff,0.169,0.00,0.054,0,0,55440,799582,57.3,"release 1.7 run at 34fac81 (stages from the first start at bc7a0c6, same inputs): ECO moved the delay cell beside A_DIN[25]; strict antenna stage 4 diodes; SIGNOFF FAIL (parasitics: spare_30_low in two pieces) recorded (28 passed) and release (29); 30.05 mW; 42,835 cells after synthesis"
+top-50,sdd_top,3_place,not read,not read,not run,not run,not run,not read,not read,not read,"release 1.7 run at bc7a0c6: place stage stopped, trst_n reaches the TAP's 58 flops against a sanity bound of 64"
+top-51,sdd_top,5_route,0.030,not read,-0.024,0,not read,,,,"release 1.7 run at 34fac81: before the ECO, func, capture, bist and tap (shift +2.656); placement -1.142 ns (ideal clocks) from u_scheduler.stamp_head into the labeler's region update, tree stage -0.057, global route +0.097"
+top-51,sdd_top,signoff,0.088,0.00,0.060,0,0,34284,693162,27.3,"same run: SIGNOFF FAIL recorded (28 passed): slack on the stale pending row sdd_top:slack (105 of 106 items pass) and levels (the lane fails); ECO 320 and 28 cells; 131.24 mW"
