@@ -42,6 +42,10 @@ run that decided something has its own record.
      - 77915dc
      - lane-28
      - top-44
+   * - 1.7
+     - 34fac81 (lane stages from the same folder's start at bc7a0c6)
+     - lane-33
+     - top-51
 
 Before release 1.0
 ------------------
@@ -228,3 +232,25 @@ Release 1.6
 - Every own check passed on the lane-28 and top-44 finals but the strict
   antenna check: 28 markers inside the lane, against 0 on release 1.5's
   finals (design review P56).
+
+Release 1.7
+-----------
+
+- The five RTL fixes after the freeze and the harness that clears every
+  verdict at its start (record Release 1.7 run). The row streamers' run
+  queues took the lane from 41,721 to 42,835 cells after synthesis and from
+  53.1% to 57.3% of its rows, over the utilization target, since the
+  outline limit allows no further row.
+- Against lane-28, lane-33's setup went from +0.163 to +0.169 ns and hold
+  from +0.053 to +0.054 ns, power from 29.32 to 30.05 mW. Against top-44,
+  top-51's setup went from +0.073 to +0.088 ns and hold from +0.053 to
+  +0.060 ns, port-register skew from 0.339 to 0.360 ns, the lanes' flat
+  insertion from 4.571 to 5.021 ns and their flat skew from 0.566 to
+  0.817 ns (over 0.80 ns), BIST-workload power from 128.58 to 131.24 mW
+  and static drop from 0.754% to 0.633% (VDD).
+- Lane-32 (commit 780cdbd) stopped in its ECO on a delay cell that drove an
+  SRAM input over 224 um, and top-50 in its place stage on the test reset
+  tree's sanity bound.
+- The lane failed sign-off's parasitics check on a spare tie net in two
+  pieces, which the top's ECO already split and the lane's did not.
+
