@@ -103,7 +103,8 @@ Sign-off
        (105 of 106 items pass), and levels failed with the lane's release
        run
    * - top, release bars
-     - TOP_RELEASE
+     - SIGNOFF FAIL: 29 passed (record among them: every recorded figure
+       measured again); slack and levels failed as in the recorded run
 
 The lane's tie net ``spare_30_low`` (25 loads) was in two pieces in the
 extraction of every database from routing on: ``spare_30_aoi_0/A1`` had no
@@ -181,4 +182,38 @@ Figures of the run
 Own checks
 ----------
 
-OWN_TABLE
+All ran on the lane-33 and top-51 finals, beside the top's sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Layout targets (scripts/check_targets.tcl)
+     - FAIL: lane utilization 57.3% of 1,395,682 um2 of rows (52% within 3
+       points), the lanes' flat skew 0.817 ns at the slow corner (0.80 ns),
+       and 4 drivers partly annotated in the joined parasitics at both
+       corners (the four lanes' ``spare_30_low``); the rest pass (spare
+       groups 46 and 43, largest distances 210.6 and 301.0 um, channels
+       29.82 um, chains of 747 to 752 flops, hold buffers 1.97% and 0.59%)
+   * - Flat timing (scripts/flat_timing.tcl)
+     - FAIL on the same 4 partly annotated drivers; every mode meets setup
+       and hold at both corners (func +0.088 ns slow, hold +0.052 ns fast,
+       shift +2.655 ns slow)
+   * - The lanes' scan inputs
+     - pass
+   * - Scan shift and five captures (scripts/check_scan.sh)
+     - pass in 3,066 s; 126 of 267 clock gates seen open and closed, 141
+       only closed
+   * - March C- from AHB-Lite and the TAP (scripts/check_bist.sh)
+     - pass in 406 s, BIST_CYCLES 5,127 from both, all 20 macros pass
+   * - TAP (scripts/check_tap.sh)
+     - pass in 152 s
+   * - Four-state reset (scripts/check_x.sh)
+     - pass in 105 s
+   * - Planted fault
+     - pass
+   * - Strict antenna check on the top's GDS (scripts/check_antenna.sh)
+     - STRICT_RESULT
+   * - Abstract antenna check
+     - ABSTRACT_RESULT
