@@ -214,6 +214,11 @@ All ran on the lane-33 and top-51 finals, beside the top's sign-off runs.
    * - Planted fault
      - pass
    * - Strict antenna check on the top's GDS (scripts/check_antenna.sh)
-     - STRICT_RESULT
+     - FAIL in 1,288 s: 12 markers (Ant.b on Metal2 to TopMetal2, 2 each),
+       all in the top cell at two gates at (2,996.3, 518.5) and (2,996.3,
+       520.4) um, none inside sdd_lane; not traced
    * - Abstract antenna check
-     - ABSTRACT_RESULT
+     - pass; without diodes it fails, as it must (7 of 7 nets over)
+
+The summary of ``make signoff`` read "part own failed: targets flat_timing
+antenna" and exit status 2.
