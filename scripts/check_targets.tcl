@@ -462,11 +462,17 @@ if {[info exists ::env(TARGETS_SESSION)] && [lindex $::env(TARGETS_SESSION) 0] e
   sta::worst_slack_cmd max
 
   # ARRIVALS
+  # The requirements bound the lane flops' insertion delay and skew. The
+  # timer counts the SRAMs' A_CLK pins among its registers, so those are
+  # left out of the flops and given as a figure of their own.
   set lane_arrivals {}
   set top_arrivals {}
   set macro_arrivals {}
   foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
     set arrival [clock_arrival $pin]
     if {$arrival eq ""} {
       error "no arrival of clk at $name"
