@@ -856,6 +856,45 @@ second full pass.
        no delay cell takes the long wire's slew, or the isolated nets read
        from an extraction of their own routes.
      - Open (trial top-48; release 1.6 run)
+   * - P60
+     - The lane's ECO lacked P51's split: in run lane-33 the router joined
+       the 25-load tie net ``spare_30_low`` through a pin shape,
+       ``spare_30_aoi_0/A1`` had no extracted path from the tie cell, and
+       the lane failed sign-off's parasitics check, the top's levels check
+       with it, and the joined parasitics of the targets and flat timing
+       checks (release 1.7 run).
+     - medium
+     - The split of P51 is in the ECO script that both levels share, so
+       each lane ECO round splits such a tie net too.
+     - Copy of lane-33's routed database: 20 of 25 loads on a second tie
+       cell, 0 partly annotated drivers. Release 1.8 run (lane-35): the
+       net split in the ECO, 0 of 55,172 loaded nets with partial
+       parasitics, SIGNOFF PASS (runs/release_1_8.rst)
+   * - P61
+     - The layout targets check counted the SRAMs' ``A_CLK`` pins among
+       the lane flops, since the timer lists them among its registers: the
+       lanes' flat skew read 0.817 ns at the slow corner in the release
+       1.7 run (lane-33, top-51) where the flops alone spread 0.800 ns, and
+       the latest sink, at 5.021 ns, was an SRAM clock pin. The
+       requirements bound the flops.
+     - low
+     - The check leaves the SRAM clock pins out of the flops and gives
+       them as a figure of their own.
+     - Rerun of the check on lane-33 and top-51: 18,556 flops, 0.800 ns
+       (4.205 to 5.005 ns), SRAM pins 4.552 to 5.021 ns. Release 1.8 run:
+       0.782 ns, SRAM pins 4.632 to 5.084 ns
+   * - P62
+     - Top-51's 12 strict antenna markers are the two gates of one input,
+       ``hold26177/A`` (``sg13g2_dlygate4sd3_1``, from the clock stage's
+       hold repair, about 120 um from its driver), on
+       ``u_labeler.u_run_list.g_slot[51].start_q[5]``. The flow's checker
+       read its Metal2 ratio at 199.90 against 200 and left it; the strict
+       deck held it over the limit. The detailed-route and ECO antenna
+       rounds repair only what the flow's checker marks, with no margin.
+     - low
+     - None yet. Candidate: the detailed-route and ECO rounds repair with
+       a ratio margin, as global routing does (20%).
+     - Open; the release 1.8 run (top-52) gives 0 markers
 
 Faults found in the RTL
 -----------------------

@@ -654,6 +654,10 @@ DEF and database.
      - ``spare_<g>_tie_0`` (``sg13g2_tielo``)
    * - Tie net of group g
      - ``spare_<g>_low``
+   * - Second tie cell and net of group g, where an ECO split the tie net
+       (specification, Spare cells)
+     - ``spare_<g>_tie_0_split`` on ``spare_<g>_tie_0_split_net``; the
+       release 1.8 run has one, in the lane's group 30
 
 A query such as ``get_cells spare_*_mux_*`` finds every spare multiplexer,
 and ``spare_<g>_*`` one whole group. The release 1.6 run (lane-28 and

@@ -1031,9 +1031,9 @@ control logic: an inverted or gated enable, a missing term, a select, a
 stronger driver and one extra state bit. Every input of the group (25 pins)
 is on the net of the group's own tie cell and every output is left open.
 Where the router joins a tie net through a pin shape so that extraction
-reads it in pieces, the top's ECO splits it: the flop's pins keep the tie
-cell and the other inputs take a second one, ``spare_N_tie_0_split``
-(design review P51; group 6 of the top in release 1.6).
+reads it in pieces, the ECO of either level splits it: the flop's pins keep
+the tie cell and the other inputs take a second one,
+``spare_N_tie_0_split`` (design review P51 and P60).
 The flop has D, SCD, SCE, CLK and RESET_B low, so it is held in reset and
 reads 0 on Q in a gate-level simulation. Every spare cell except the flop,
 and every spare tie net, is dont-touch, so repair and the ECO stages leave
