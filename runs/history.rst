@@ -254,3 +254,24 @@ Release 1.7
 - The lane failed sign-off's parasitics check on a spare tie net in two
   pieces, which the top's ECO already split and the lane's did not.
 
+
+Release 1.8
+-----------
+
+- The design of release 1.7 laid out again, with the lane ECO's split of a
+  tie net in pieces and the targets check's flop set (record Release 1.8
+  run). Both levels give SIGNOFF PASS; the own checks fail on the lane's
+  utilization alone (57.3%).
+- Against lane-33, lane-35 differs only by the split tie net: setup
+  +0.169 ns and hold +0.054 ns as before, 0 partial parasitics against 1
+  net. Against top-51, top-52's setup went from +0.088 to +0.191 ns and
+  hold from +0.060 to +0.056 ns, port-register skew from 0.360 to
+  0.346 ns, BIST-workload power from 131.24 to 131.44 mW and static drop
+  from 0.633% to 0.669% (VDD). The lane flops' flat insertion went from
+  5.005 to 5.067 ns and their skew from 0.800 to 0.782 ns (lane-33 and
+  top-51 read again with the flop set of c4a603f; 0.817 ns with the SRAM
+  clock pins).
+- The strict antenna check went from 12 markers (top-51, one hold buffer's
+  input at 199.90 of 200 by the flow's checker) to 0.
+- Lane-34, the first start at 9aa09a2, was stopped by hand in its route
+  stage to take in the targets check's change.

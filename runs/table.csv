@@ -188,3 +188,7 @@ lane-33,sdd_lane,signoff,0.169,0.00,0.054,0,0,55440,799582,57.3,"release 1.7 run
 top-50,sdd_top,3_place,not read,not read,not run,not run,not run,not read,not read,not read,"release 1.7 run at bc7a0c6: place stage stopped, trst_n reaches the TAP's 58 flops against a sanity bound of 64"
 top-51,sdd_top,5_route,0.030,not read,-0.024,0,not read,,,,"release 1.7 run at 34fac81: before the ECO, func, capture, bist and tap (shift +2.656); placement -1.142 ns (ideal clocks) from u_scheduler.stamp_head into the labeler's region update, tree stage -0.057, global route +0.097"
 top-51,sdd_top,signoff,0.088,0.00,0.060,0,0,34284,693162,27.3,"same run: SIGNOFF FAIL recorded (28 passed): slack on the stale pending row sdd_top:slack (105 of 106 items pass) and levels (the lane fails); ECO 320 and 28 cells; 131.24 mW"
+lane-34,sdd_lane,5_route,not read,not read,not read,not read,not read,not read,not read,not read,"release 1.8 first start at 9aa09a2 from an empty build folder: stopped by hand eight minutes in, in the route stage, to take in the targets check's flop set (c4a603f); no result used"
+lane-35,sdd_lane,signoff,0.169,0.00,0.054,0,0,55440,799590,57.3,"release 1.8 run at c4a603f from an empty build folder: ECO split spare_30_low (20 of 25 loads on a second tie cell); strict antenna stage 4 diodes; SIGNOFF PASS recorded (29 passed) and release (30); 0 partial parasitics; 30.05 mW; 42,835 cells after synthesis"
+top-52,sdd_top,5_route,0.191,0.00,0.030,0,0,,,,"release 1.8 run at c4a603f: before the ECO, every mode (shift +2.695); placement -0.086 ns (ideal clocks), tree stage +0.005, global route +0.084"
+top-52,sdd_top,signoff,0.191,0.00,0.056,0,0,34262,691987,27.3,"same run: SIGNOFF PASS recorded (30 passed, levels on the lane's release run) and release (31); ECO 299 cells; 131.44 mW; strict antenna 0 markers; own checks fail on lane utilization alone"
