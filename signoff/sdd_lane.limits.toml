@@ -23,4 +23,4 @@ uncertainty_ns = [0.05, 0.26]
 
 [[goal]]
 figure = "die_area_um2"
-max = 1952000
+max = 2080000

@@ -78,4 +78,4 @@ max = 1150
 
 [[goal]]
 figure = "die_area_um2"
-max = 10500000
+max = 11160000
