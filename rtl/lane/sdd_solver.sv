@@ -5,6 +5,7 @@ module sdd_solver (
   input  logic                abort,
   input  logic                tile_start,
   input  logic [15:0]         threshold,
+  output logic                first_pass,
 
   // sums of the pass
   input  logic                sums_ready,
@@ -35,8 +36,10 @@ module sdd_solver (
   output logic signed [15:0]  solver_y2,
   output logic signed [15:0]  solver_x3,
   output logic signed [15:0]  solver_y3,
-  input  logic [3:0][37:0]    product_sum,
-  input  logic [3:0][37:0]    product_carry,
+  input  logic [5:0][37:0]    product_sum,     // the first pass's plane products at sums_ready
+  input  logic [5:0][37:0]    product_carry,
+  input  logic [4:0]          plane_shift_u,
+  input  logic [4:0]          plane_shift_v,
 
   // shift and plane
   output logic signed [8:0]   shift_x,
@@ -57,7 +60,7 @@ module sdd_solver (
   // SCHEDULE
   // step[n] is n + 1 cycles after the sums are valid, which is when their
   // lengths are taken:
-  //   0 a, b, c                  1 u, v; ac, bb            2 det; cu, bv
+  //   0 a, b, c; u, v lengths    1 u, v; ac, bb            2 det; cu, bv
   //   3 det normalised; nx; av, bu                         4 table; ny; nx length
   //   5 wT; ny length; nx short  6 R; ny short; amounts    7 nx R, ny R
   //   8 increments               9 new shift               10 to 12 plane products
@@ -104,6 +107,54 @@ module sdd_solver (
     return position >= 6'd17 ? 5'(position - 6'd16) : 5'd0;
   endfunction
 
+  // FIRST-PASS VECTOR
+  // U - ((64 GX E + 3 (GXX EX + GXY EY)) << shift) >>> 12 on the moments
+  // brought into 18 bits, and V likewise. The true values stay within 38
+  // bits, so the sum may wrap.
+  logic [5:0][37:0]   plane_product;
+  logic signed [45:0] plane_u;
+  logic signed [45:0] plane_v;
+  logic signed [61:0] scaled_u;
+  logic signed [61:0] scaled_v;
+  logic signed [37:0] vector_u;
+  logic signed [37:0] vector_v;
+
+  for (genvar i = 0; i < 6; i++) begin : g_plane_product
+    assign plane_product[i] = product_sum[i] + product_carry[i];
+  end
+
+  assign plane_u  = (46'(signed'(plane_product[0])) <<< 6)
+                    + 46'sd3 * (46'(signed'(plane_product[2])) + 46'(signed'(plane_product[3])));
+  assign plane_v  = (46'(signed'(plane_product[1])) <<< 6)
+                    + 46'sd3 * (46'(signed'(plane_product[4])) + 46'(signed'(plane_product[5])));
+  assign scaled_u = 62'(plane_u) <<< plane_shift_u;
+  assign scaled_v = 62'(plane_v) <<< plane_shift_v;
+
+  always_ff @(posedge clk) begin
+    if (sums_ready) begin
+      vector_u <= first_pass ? sum_u - scaled_u[49:12] : sum_u;
+      vector_v <= first_pass ? sum_v - scaled_v[49:12] : sum_v;
+    end
+  end
+
+  // ONE-AXIS SYSTEMS
+  // Where A is below C / 4096 the x shift is left alone and y is solved by
+  // itself: a takes c, and b and u are zero. Steps 2 to 6 then run unchanged.
+  // The same holds with x and y swapped. Such a pass is singular when the one
+  // sum is below THRESHOLD x 2^18.
+  logic y_alone;
+  logic x_alone;
+  logic axis_weak;
+
+  always_ff @(posedge clk) begin
+    if (sums_ready) begin
+      y_alone <= {sum_a, 12'd0} < {12'd0, sum_c};
+      x_alone <= {sum_c, 12'd0} < {12'd0, sum_a};
+      axis_weak <= ({sum_a, 12'd0} < {12'd0, sum_c} && sum_c < 38'({threshold, 18'd0}))
+                   || ({sum_c, 12'd0} < {12'd0, sum_a} && sum_a < 38'({threshold, 18'd0}));
+    end
+  end
+
   // NORMALISE THE SUMS
   // The lengths are taken first and the shifts follow a cycle later, a, b and
   // c before u and v, so that two of the three shifters serve u and v.
@@ -126,30 +177,40 @@ module sdd_solver (
   );
 
   sdd_leading_one #(.WIDTH(39)) u_vector_length (
-    .value    (magnitude(sum_u) | magnitude(sum_v)),
+    .value    (magnitude(vector_u) | magnitude(vector_v)),
     .position (vector_position)
   );
 
   always_ff @(posedge clk) begin
-    if (sums_ready) begin
-      matrix_shift <= excess(matrix_position);
-      vector_shift <= excess(vector_position);
-    end
+    if (sums_ready) matrix_shift <= excess(matrix_position);
+    if (step[0]) vector_shift <= excess(vector_position);
   end
 
-  assign shifted0 = step[0] ? 18'(sum_a >>> matrix_shift) : 18'(sum_u >>> vector_shift);
-  assign shifted1 = step[0] ? 18'(sum_b >>> matrix_shift) : 18'(sum_v >>> vector_shift);
+  assign shifted0 = step[0] ? 18'(sum_a >>> matrix_shift) : 18'(vector_u >>> vector_shift);
+  assign shifted1 = step[0] ? 18'(sum_b >>> matrix_shift) : 18'(vector_v >>> vector_shift);
   assign shifted2 = 18'(sum_c >>> matrix_shift);
+
+  logic signed [17:0] taken_a;
+  logic signed [17:0] taken_b;
+  logic signed [17:0] taken_c;
+  logic signed [17:0] taken_u;
+  logic signed [17:0] taken_v;
+
+  assign taken_a = y_alone ? shifted2 : shifted0;
+  assign taken_b = y_alone || x_alone ? 18'sd0 : shifted1;
+  assign taken_c = x_alone ? shifted0 : shifted2;
+  assign taken_u = y_alone ? 18'sd0 : shifted0;
+  assign taken_v = x_alone ? 18'sd0 : shifted1;
 
   always_ff @(posedge clk) begin
     if (step[0]) begin
-      a <= shifted0;
-      b <= shifted1;
-      c <= shifted2;
+      a <= taken_a;
+      b <= taken_b;
+      c <= taken_c;
     end
     if (step[1]) begin
-      u <= shifted0;
-      v <= shifted1;
+      u <= taken_u;
+      v <= taken_v;
     end
   end
 
@@ -236,8 +297,9 @@ module sdd_solver (
   end
 
   // DENORMALISE
-  // The increment is floor(nm R / 2^z). It is taken as (nm R 2^10) >>> (z + 10)
-  // with z + 10 clamped to 0..46, so that one right shift covers both signs of z.
+  // The increment is floor(nm R / 2^z + 1/2). It is taken as
+  // ((nm R 2^11) >>> (z + 10) + 1) >>> 1 with z + 10 clamped to 0..46, so that
+  // one right shift covers both signs of z.
   function automatic logic [5:0] shift_range(input logic signed [8:0] scale);
     if (scale < 0) return 6'd0;
     if (scale > 9'sd46) return 6'd46;
@@ -254,22 +316,26 @@ module sdd_solver (
     end
   end
 
-  // Only the 10 low bits of the shift are formed. The shift overflows when the
+  // The floor is formed at 11 bits and rounded. It overflows when the
   // product's one's complement magnitude has a one at bit max(amount, 1) - 1 or
   // above, or for any negative product when the amount is 0. The mask of those
-  // bits depends on the amount alone, so it is ready before the product.
+  // bits depends on the amount alone, so it is ready before the product. Only
+  // the rounding of 511.5 and above then leaves the range.
   function automatic logic signed [9:0] increment(input logic signed [35:0] product, input logic [5:0] amount);
     logic [35:0]        size;
     logic [35:0]        mask;
     logic               overflow;
-    logic signed [45:0] shifted;
+    logic signed [46:0] shifted;
+    logic signed [11:0] rounded;
 
     size = product[35] ? ~product : product;
     for (int i = 0; i < 36; i++) mask[i] = i + 1 >= int'(amount);
     overflow = |(size & mask) || (product[35] && amount == 6'd0);
-    shifted = (46'(product) <<< 10) >>> amount;
+    shifted = (47'(product) <<< 11) >>> amount;
+    rounded = (12'($signed(shifted[10:0])) + 12'sd1) >>> 1;
     if (overflow) return product[35] ? -10'sd512 : 10'sd511;
-    return shifted[9:0];
+    if (rounded == 12'sd512) return 10'sd511;
+    return rounded[9:0];
   endfunction
 
   logic signed [35:0] resolved_x;
@@ -279,10 +345,6 @@ module sdd_solver (
 
   assign resolved_x = 36'(product_sum[0]) + 36'(product_carry[0]);
   assign resolved_y = 36'(product_sum[1]) + 36'(product_carry[1]);
-
-  // The first pass's sums still hold the part's offset and tilt, so its
-  // increment is dropped. Its singular test still counts.
-  logic first_pass;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -296,8 +358,8 @@ module sdd_solver (
 
   always_ff @(posedge clk) begin
     if (step[8]) begin
-      increment_x <= det_singular || first_pass ? 10'sd0 : increment(resolved_x, amount_x);
-      increment_y <= det_singular || first_pass ? 10'sd0 : increment(resolved_y, amount_y);
+      increment_x <= det_singular || axis_weak ? 10'sd0 : increment(resolved_x, amount_x);
+      increment_y <= det_singular || axis_weak ? 10'sd0 : increment(resolved_y, amount_y);
     end
   end
 
@@ -324,7 +386,7 @@ module sdd_solver (
       shift_y <= '0;
       singular <= 1'b0;
     end else begin
-      singular <= step[9] && det_singular;
+      singular <= step[9] && (det_singular || axis_weak);
       if (tile_start) begin
         shift_x <= '0;
         shift_y <= '0;
@@ -367,8 +429,8 @@ module sdd_solver (
     .piece_x_low   (piece_x_low),
     .piece_y_high  (piece_y_high),
     .piece_y_low   (piece_y_low),
-    .product_sum   (product_sum),
-    .product_carry (product_carry),
+    .product_sum   (product_sum[3:0]),
+    .product_carry (product_carry[3:0]),
     .offset        (offset),
     .tilt_x        (tilt_x),
     .tilt_y        (tilt_y),
@@ -392,25 +454,26 @@ module sdd_solver (
   assign applied_held = step[10] || step[11];
 
   always_ff @(posedge clk) begin
-    solver_x0 <= ({18{step[0]}} & shifted0)
+    solver_x0 <= ({18{step[0]}} & taken_a)
                  | ({18{step[1]}} & c)
                  | ({18{step[2]}} & a)
                  | ({18{step[4]}} & 18'({1'b0, remainder}))
                  | ({18{step[5]}} & numerator_short)
                  | ({18{step[6]}} & solver_x0)
                  | ({18{pieces_next}} & 18'(piece_x_high));
-    solver_y0 <= ({18{step[0]}} & shifted2)
-                 | ({18{step[1]}} & shifted0)
+    solver_y0 <= ({18{step[0]}} & taken_c)
+                 | ({18{step[1]}} & taken_u)
                  | ({18{step[2]}} & v)
                  | ({18{step[4]}} & 18'({1'b0, table_value}))
                  | ({18{step[6]}} & 18'({1'b0, reciprocal}))
                  | ({18{step[9]}} & 18'(applied_x))
                  | ({18{applied_held}} & solver_y0);
-    solver_x1 <= ({18{step[0]}} & shifted1)
+    solver_x1 <= ({18{step[0]}} & taken_b)
                  | ({18{step[1] || step[2]}} & b)
                  | ({18{step[6]}} & numerator_short)
                  | ({18{pieces_next}} & 18'(piece_x_low));
-    solver_y1 <= ({18{step[0] || step[1]}} & shifted1)
+    solver_y1 <= ({18{step[0]}} & taken_b)
+                 | ({18{step[1]}} & taken_v)
                  | ({18{step[2]}} & u)
                  | ({18{step[6]}} & 18'({1'b0, reciprocal}))
                  | ({18{step[9]}} & 18'(applied_x))
