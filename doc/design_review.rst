@@ -105,8 +105,8 @@ flow's stages.
        so the tile is flagged.
      - high
      - The gradients are taken net of their own plane fit from the previous
-       pass before the 2x2 sums are formed, and the first pass's shift
-       increment is not applied (S5). No turnaround cycle is added.
+       pass before the 2x2 sums are formed, and the first pass takes U and V
+       net of the error's plane (S5). No turnaround cycle is added.
      - Model self-check, ``registration`` run
    * - S2
      - Port registers balanced to the lanes' latency of up to 5.1 ns miss the
@@ -138,36 +138,32 @@ flow's stages.
      - ``config`` run
    * - S5
      - Clean parts that differ from their model by an offset only. The model
-       of 60-pixel waves of 1,000 LSB plus 300 LSB (TOLERANCE 25) gives 26
+       of 60-pixel waves of 1,000 LSB plus 300 LSB (TOLERANCE 25) gave 26
        records and 663 defect heights, and the rippled ramp of S1 plus 100 LSB
-       (TOLERANCE 5) gives a region of eight heights in its last corner tile.
-       In the first pass both planes are zero, so U and V carry the offset
-       times the raw gradients, and a nearly singular tile moves up to 4
-       pixels, which the later passes do not undo.
+       (TOLERANCE 5) a region of eight heights in its last corner tile. In the
+       first pass both planes are zero, so U and V carried the offset times the
+       raw gradients, and a nearly singular tile moved up to 4 pixels. Dropping
+       the first pass's increment instead left parts displaced on a ramp with
+       a ridge, or on a ridge alone, singular in every pass that could move the
+       shift (3,311, 472, 5,664 and 3,360 defect heights on four such parts).
      - high
-     - The first pass's shift increment is not applied. It fits the plane and
-       the gradient plane, and the second pass, at the same shift, solves with
-       the offset and tilt eliminated. This departs from the requirements,
-       since only passes two to four move the shift, although every pass
-       still solves and counts singular passes. An exact correction within the
-       first pass needs six products of 22- to 25-bit sums after its last
-       sample, which do not fit the 20-cycle turnaround on the shared
-       multipliers, and a gradient plane from the model alone needs the
-       tile's window read before the pass, for which the model macros' read
-       rule and the 420-cycle tile leave no room. A tile whose model is planar
-       along one axis is now singular and keeps a zero shift, so the model
-       self-check's ramps with a ridge, displaced by (1.3, 0.4) pixel, leave
-       33 LSB where the leaking first pass left 1 LSB. That case is open.
-       On a texture drawn like the workload's, every pass after the first is
-       now singular, so its tiles keep a zero shift and the plane takes up
-       displacements of up to 3 pixels with at most 5 LSB of residual. On
-       waves of 16 and 24 pixels the three solves capture what four did up
-       to 2 pixels (the specification's capture range table). The registration
-       case's frame-edge tiles lie on a cubic surface, on which three solves
-       capture up to 3.7 pixels at the frame's first and last rows.
-     - Engine unit bench (clean-part runs of both surfaces, with an offset and
-       with a tilt, at the frame's first and last bands and outer lanes),
-       model test, ``registration``, ``offset_part`` and ``ramp_part`` runs
+     - The first pass takes U and V net of the error's plane, from products of
+       the pass's own moments formed in the cycle after its last sample, so no
+       turnaround cycle is added. A pass whose A is below C / 4096 solves y
+       alone (and the mirror for x), singular when that sum is below THRESHOLD
+       x 2^18. Increments are rounded to nearest. The first pass still uses
+       the raw A, B and C, so where raw gradients are far from planar only at a
+       clamped frame row, a cluster of defects can move the first shift by
+       pixels: the regions case's planar model, at THRESHOLD 1, moved the tile
+       under the cluster at columns 345 to 348 by over 3 pixels, and that case
+       now runs at THRESHOLD 16. The registration case's clamp lane, displaced
+       3 to 6 pixels on a cubic surface, flags 1,823 heights where release 1.8
+       flagged 1,071. That lane is outside the capture range and is
+       not checked for defects.
+     - Engine unit bench (clean-part runs with an offset and with a tilt, at
+       the frame's first and last bands and outer lanes), model self-check and
+       test, ``shift_a`` to ``shift_d``, ``offset_part``, ``ramp_part`` and
+       ``ramp_tilt_part`` runs
 
 First full pass
 ---------------

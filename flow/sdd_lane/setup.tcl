@@ -18,10 +18,10 @@ set macro_cells [list $model_macro $range_macro]
 # FLOORPLAN
 # The rows hold the routed standard-cell area at 52%. Run lane-13 routed
 # 727,607 um2 from 618,150 um2 synthesized, so the rows are sized for 1.17
-# times the synthesized area. The outline's height stays within 765 um.
+# times the synthesized area. The outline's height stays within 815 um.
 set utilization 0.52
 set repair_growth 1.17
-set max_die_height 765.0
+set max_die_height 815.0
 set utilization_band {0.44 0.52}              ;# global placement, before repair
 set macro_side_margin 10.0               ;# die edge to the outer macros
 set macro_gap 20.0
