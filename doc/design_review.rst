@@ -105,8 +105,8 @@ flow's stages.
        so the tile is flagged.
      - high
      - The gradients are taken net of their own plane fit from the previous
-       pass before the 2x2 sums are formed, and the first pass takes U and V
-       net of the error's plane (S5). No turnaround cycle is added.
+       pass before the 2x2 sums are formed, and the first pass's shift
+       increment is not applied (S5). No turnaround cycle is added.
      - Model self-check, ``registration`` run
    * - S2
      - Port registers balanced to the lanes' latency of up to 5.1 ns miss the
@@ -142,28 +142,31 @@ flow's stages.
        records and 663 defect heights, and the rippled ramp of S1 plus 100 LSB
        (TOLERANCE 5) a region of eight heights in its last corner tile. In the
        first pass both planes are zero, so U and V carried the offset times the
-       raw gradients, and a nearly singular tile moved up to 4 pixels. Dropping
-       the first pass's increment instead left parts displaced on a ramp with
-       a ridge, or on a ridge alone, singular in every pass that could move the
+       raw gradients, and a nearly singular tile moved up to 4 pixels. With the
+       first pass's increment dropped, parts displaced on a ramp with a ridge,
+       or on a ridge alone, were singular in every pass that could move the
        shift (3,311, 472, 5,664 and 3,360 defect heights on four such parts).
      - high
-     - The first pass takes U and V net of the error's plane, from products of
-       the pass's own moments formed in the cycle after its last sample, so no
-       turnaround cycle is added. A pass whose A is below C / 4096 solves y
-       alone (and the mirror for x), singular when that sum is below THRESHOLD
-       x 2^18. Increments are rounded to nearest. The first pass still uses
-       the raw A, B and C, so where raw gradients are far from planar only at a
-       clamped frame row, a cluster of defects can move the first shift by
-       pixels: the regions case's planar model, at THRESHOLD 1, moved the tile
-       under the cluster at columns 345 to 348 by over 3 pixels, and that case
-       now runs at THRESHOLD 16. The registration case's clamp lane, displaced
-       3 to 6 pixels on a cubic surface, flags 1,823 heights where release 1.8
-       flagged 1,071. That lane is outside the capture range and is
-       not checked for defects.
+     - The first pass's shift increment is not applied. It fits the plane and
+       the gradient plane, and the second pass, at the same shift, solves with
+       the offset and tilt eliminated. A pass whose A is below C / 65536 solves
+       y alone (and the mirror for x), and increments are rounded to nearest.
+       This departs from the requirements, since only passes two to four move
+       the shift, although every pass still solves and counts singular passes.
+       A first pass that moves the shift net of the error's plane was built and
+       measured in trials: its six products of the pass's moments and the
+       subtraction from U and V added about 50,000 um2 of cells to the lane in
+       synthesis (an estimated 57% lane utilization in the 815 um outline), an
+       18-bit form of it missed timing at placement by 4.7 ns, and on 16
+       textured parts with a tilt of up to 5 LSB per
+       pixel, an offset and a displacement of up to 1 pixel it left 71 false
+       heights in one part where this rule leaves 9. After a first pass that
+       moves, the second pass is net of a gradient plane fitted at another
+       shift.
      - Engine unit bench (clean-part runs with an offset and with a tilt, at
-       the frame's first and last bands and outer lanes), model self-check and
-       test, ``shift_a`` to ``shift_d``, ``offset_part``, ``ramp_part`` and
-       ``ramp_tilt_part`` runs
+       the frame's first and last bands and outer lanes, ramps with a ridge in
+       either direction), model self-check and test, ``shift_a`` to
+       ``shift_d``, ``offset_part``, ``ramp_part`` and ``ramp_tilt_part`` runs
 
 First full pass
 ---------------

@@ -197,14 +197,16 @@ Sample at tile position (x, y), 0 to 7, of tile t in band k:
 
 The error is taken net of the plane and the gradients net of the gradient
 plane, both fitted in the previous pass, before the sums are formed. In the
-first pass both planes are still zero, so U and V would hold the part's offset
-and tilt times the raw gradients. The first pass therefore takes U and V net
-of the error's own plane, from the moments of the same pass (the first-pass
-vector below), and a part offset or tilt stays out of its shift. From the
-second pass on, only the part of the gradients outside their plane enters the
-system. A tile whose model is planar along one axis (a ramp with a ridge
-across it, or a ridge alone) then has A and B close to zero, and the pass
-solves the y shift by itself (step 2 below), and likewise for x.
+first pass both planes are still zero, so U and V hold the part's offset and
+tilt times the raw gradients. Its shift increments are therefore not applied
+(step 7 below), and the first pass only fits the two planes. The second pass
+samples at the same shift, so its error and gradients are net of their own
+planes up to rounding, and its 2x2 system is the least-squares system of the
+shift with the offset and tilt eliminated. A part offset or tilt then stays out
+of the shift, and passes two to four move it. Only the part of the gradients
+outside their plane enters the system, so a tile whose model is planar along
+one axis (a ramp with a ridge across it, or a ridge alone) has A and B at or
+near zero. Such a pass solves the other axis alone (step 2 below).
 
 Sums over the 64 samples of a pass:
 
@@ -244,47 +246,37 @@ Sums over the 64 samples of a pass:
      - EY
      - e YC
 
-First-pass vector, after the first pass only. For a group of three moments,
-``g`` is the least of 0, 4 and 8 for which each moment ``>>> g`` fits in a
-signed 18-bit value. With ``ge`` the shift of (E, EX, EY), ``gu`` that of
-(GX, GXX, GXY) and ``gv`` that of (GY, GYX, GYY), and each moment shifted by
-its group's amount (``E~ = E >>> ge`` and so on):
-
-- ``PU = 64 GX~ E~ + 3 (GXX~ EX~ + GXY~ EY~)`` and
-  ``PV = 64 GY~ E~ + 3 (GYX~ EX~ + GYY~ EY~)``.
-- ``U = U - ((PU << (gu + ge)) >>> 12)`` and ``V = V - ((PV << (gv + ge)) >>> 12)``.
-
-The subtracted terms are the sums of the gradients' plane times the error,
-``GX E / 64 + (GXX EX + GXY EY) / 1344``, with 3 / 4096 in place of 1 / 1344
-(1.6% short). By the Cauchy-Schwarz bound the new U and V stay within signed
-38 bits.
-
 Solve, after each of the first four passes:
 
 1. ``s = max(0, bitlen(max(|A|, |B|, |C|)) - 17)`` and ``a = A >>> s``,
    ``b = B >>> s``, ``c = C >>> s``. ``t = max(0, bitlen(max(|U|, |V|)) - 17)``
    and ``u = U >>> t``, ``v = V >>> t``.
-2. If ``4096 A < C``, y is solved alone: the pass is singular when
-   ``C < THRESHOLD x 2^18``, and otherwise ``a = c`` and ``b = u = 0``. If
-   ``4096 C < A``, x is solved alone in the same way, with ``c = a`` and
-   ``b = v = 0``.
-3. ``det = a c - b b``, ``nx = c u - b v``, ``ny = a v - b u``. If
-   ``det <= 0`` or ``det < THRESHOLD x 2^18`` the pass is singular. A
-   singular pass has zero increments, and the singular count rises by one.
-4. Otherwise ``k = bitlen(det) - 1`` and ``D = floor(det x 2^16 / 2^k)``
+2. If ``65536 A < C``, y is solved alone: ``a = c`` and ``b = u = 0``. If
+   ``65536 C < A``, x is solved alone: ``c = a`` and ``b = v = 0``.
+3. ``det = a c - b b``, ``nx = c u - b v``, ``ny = a v - b u``.
+4. If ``det <= 0`` or ``det < THRESHOLD x 2^18`` the tile is singular in
+   this pass: the shift increments are zero and the singular count
+   rises by one.
+5. Otherwise ``k = bitlen(det) - 1`` and ``D = floor(det x 2^16 / 2^k)``
    (65,536 to 131,071). ``Yh = D >> 9`` (128 to 255),
    ``T = floor(2^31 / Yh^2)``, ``R = ((1024 Yh - D) T) >> 17``. R is the
    reciprocal of ``D / 2^16`` scaled by 2^16.
-5. For n in (nx, ny): ``q = max(0, bitlen(n) - 17)``, ``nm = n >>> q``,
+6. For n in (nx, ny): ``q = max(0, bitlen(n) - 17)``, ``nm = n >>> q``,
    ``z = 10 + k + s - t - q``, and the increment is
    ``(nm R + 2^(z-1)) >>> z`` when z is positive and ``(nm R) << -z``
    otherwise, saturated to -512 to 511.
-6. The new shift is the old shift plus the increment, clamped to -256 to 255.
-   ``dx`` and ``dy`` below are the increments actually applied.
+7. The new shift is the old shift plus the increment, clamped to -256 to 255.
+   After the first pass the increments are zero whatever steps 5 and 6 give,
+   but a singular first pass still counts. ``dx`` and ``dy`` below are the
+   increments actually applied.
 
-With step 2, a pass that solves y alone gives ``64 V / C`` in 1/64 pixel, and
-the 4096 ratio keeps the full system wherever its condition allows it. Only the
-sums A and C are compared, so the choice is made when the sums are ready.
+A pass that solves y alone moves it by ``64 V / C`` in 1/64 pixel, through the
+same steps 3 to 7. Only A and C are compared, so the choice is made when the
+sums are ready and costs no turnaround cycle. With a ratio of 65,536 the
+one-axis solve is taken only where A is negligible beside C, and every other
+tile keeps the full system. The
+increment is rounded to nearest, so a solution below half a step in size
+leaves the shift where it is.
 
 Plane and gradient plane, after the solve of each of the first four passes:
 
@@ -329,7 +321,7 @@ or noise, and THRESHOLD is 1.
      - 39 / 39
      - 39 / 39
      - 6 / 6
-     - 20 / 20
+     - 26 / 26
      - 0 / 6
    * - Waves of 24 pixels, 300 LSB
      - 39 / 39
@@ -337,48 +329,47 @@ or noise, and THRESHOLD is 1.
      - 39 / 39
      - 39 / 39
      - 39 / 39
-     - 9 / 13
-     - 9 / 17
+     - 5 / 13
+     - 17 / 17
      - 0 / 0
    * - Waves of 32 pixels, 400 LSB
      - 32 / 39
-     - 29 / 39
+     - 32 / 39
      - 39 / 39
      - 36 / 36
-     - 36 / 39
+     - 39 / 39
      - 0 / 0
      - 3 / 3
      - 0 / 0
    * - Waves of 60 pixels, 1,000 LSB
      - 16 / 38
-     - 11 / 38
-     - 36 / 39
-     - 10 / 32
-     - 17 / 29
+     - 12 / 38
+     - 34 / 38
+     - 9 / 30
+     - 10 / 29
      - 0 / 0
-     - 5 / 9
+     - 3 / 9
      - 0 / 0
    * - Workload texture
-     - 0 / 1
      - 0 / 2
-     - 3 / 3
+     - 0 / 1
+     - 1 / 2
      - 0 / 0
-     - 1 / 1
+     - 0 / 0
      - 0 / 0
      - 0 / 0
      - 0 / 0
 
 The waves are ``A sin(2 pi c / L) + A sin(2 pi r / L)``, and the texture is
-one drawn as the workload case draws its surfaces. On waves of 16 to 32 pixels
-all 39 tiles, or 36 on 32-pixel waves, end within 1/8 pixel up to 2 pixels.
-On 60-pixel waves 29 or more do so up to 2 pixels. Past 2 pixels at most 20
-tiles are captured on any surface.
+one drawn as the workload case draws its surfaces. On waves of 16 and 24
+pixels all 39 tiles end within 1/8 pixel up to 2 pixels, on 32-pixel waves 36
+or more, and on 60-pixel waves 29 or more. Past 2 pixels at most 26 tiles are
+captured on any surface.
 
-The texture's gradients are close to planar over a tile, so after the first
-pass 35 to 37 of its 39 tiles are singular in every pass, and only the first
-pass moves the shift, by little, because a displacement over a planar gradient
-looks like an offset. The plane takes up the displacement instead: the worst
-residual is 1, 2, 3 and 5 LSB at 0.5, 1, 2 and 3 pixels.
+The texture's gradients are close to planar over a tile, so 37 of its 39 tiles
+are singular in every pass after the first and keep a zero shift. The plane
+takes up the displacement instead: the worst residual is 1, 2, 3 and 5 LSB at
+0.5, 1, 2 and 3 pixels.
 
 Turnaround budget
 ~~~~~~~~~~~~~~~~~
@@ -386,11 +377,6 @@ Turnaround budget
 The shift is the only value on the path from one pass's last sample to the next
 pass's first sample. The plane and gradient plane are needed only when the first
 new sample reaches the error stage, so their updates run beside the reciprocal.
-The moments are complete a cycle before the products, so the first-pass vector's
-six products are formed in the second cycle of the first step, on the
-accumulators' multipliers, and subtracted as the sums become ready. The
-lengths of u and v are then taken a cycle after those of a, b and c, in the
-cycle where their shifts waited already.
 
 .. list-table::
    :header-rows: 1

@@ -64,7 +64,7 @@ def measure(model_rows, displacement):
             # The model counts singular passes only in total, so the fourth solve is repeated
             # from its own sums to tell whether it was singular.
             sums = result["sums"][-1]
-            singular += solve(sums, THRESHOLD, [sums["U"], sums["V"]])[2]
+            singular += solve(sums, THRESHOLD)[2]
 
     return fine, coarse, singular, worst
 

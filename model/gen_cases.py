@@ -405,13 +405,10 @@ def regions(entries=sdd.REGION_ENTRIES):
         range_rows = [list(row) for row in model_rows]
         add_pixels(range_rows, pixels, -depth)
         bands = len(model_rows) // sdd.BAND_LINES
-        frames.append(sdd.Frame(model_rows, range_rows, [60] * bands, [16] * bands))
+        frames.append(sdd.Frame(model_rows, range_rows, [60] * bands, [1] * bands))
 
-    # The planar models give nothing to register. At THRESHOLD 1 the first pass moves the tile
-    # under the cluster at columns 345 to 348, on the frame's clamped last row, by over 3 pixels.
     model_next = grid(lambda c, r: 22000 + c + r, LEAD)
-    return Case("regions", frames, model_next, 4, 60, det_threshold=16, defects=[first, second],
-                region_entries=entries)
+    return Case("regions", frames, model_next, 4, 60, defects=[first, second], region_entries=entries)
 
 
 # DENSE RUNS

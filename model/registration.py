@@ -4,7 +4,7 @@ SHIFT_MIN = -256
 SHIFT_MAX = 255
 PASSES = 5
 PLANE_GAIN = 12483
-AXIS_RATIO = 12
+AXIS_RATIO = 16
 TABLE = [(1 << 31) // (index * index) for index in range(128, 256)]
 
 
@@ -62,20 +62,16 @@ def interpolate(model, band, tile, frame_lines, x, y, sx, sy):
     return i, gx, gy
 
 
-def solve(sums, threshold, vector):
+def solve(sums, threshold):
     a, s = normalise_group([sums["A"], sums["B"], sums["C"]])
-    u, t = normalise_group(vector)
+    u, t = normalise_group([sums["U"], sums["V"]])
     a, b, c = a
     u, v = u
 
     # ONE-AXIS SYSTEMS
     if sums["A"] << AXIS_RATIO < sums["C"]:
-        if sums["C"] < threshold << 18:
-            return 0, 0, True
         a, b, u = c, 0, 0
     elif sums["C"] << AXIS_RATIO < sums["A"]:
-        if sums["A"] < threshold << 18:
-            return 0, 0, True
         c, b, v = a, 0, 0
 
     det = a * c - b * b
@@ -90,34 +86,6 @@ def solve(sums, threshold, vector):
         z = 10 + k + s - t - q
         increments.append(saturate(scale(nm * r, z), 10))
     return increments[0], increments[1], False
-
-
-def coarse_shift(values):
-    # the least of 0, 4 and 8 that brings every value into 18 bits
-    for amount in (0, 4, 8):
-        if all(-(1 << 17) <= value >> amount < (1 << 17) for value in values):
-            return amount
-    raise ValueError("moment wider than 26 bits")
-
-
-def first_pass_vector(sums):
-    se = coarse_shift([sums["E"], sums["EX"], sums["EY"]])
-    e, ex, ey = (sums[name] >> se for name in ("E", "EX", "EY"))
-    vector = []
-    for total, mean, tilt_x, tilt_y in (("U", "GX", "GXX", "GXY"), ("V", "GY", "GYX", "GYY")):
-        sg = coarse_shift([sums[mean], sums[tilt_x], sums[tilt_y]])
-        g, gx, gy = (sums[name] >> sg for name in (mean, tilt_x, tilt_y))
-        plane = 64 * g * e + 3 * (gx * ex + gy * ey)
-        vector.append(within_bits(sums[total] - ((plane << (sg + se)) >> 12), 38))
-    return vector
-
-
-def within_bits(value, bits):
-    # the true value stays within the width, as the hardware's wrapping sum assumes
-    wrapped = (value + (1 << (bits - 1))) % (1 << bits) - (1 << (bits - 1))
-    if wrapped != value:
-        raise ValueError(f"first-pass vector {value} outside {bits} bits")
-    return wrapped
 
 
 def normalise_group(values):
@@ -178,11 +146,13 @@ def register_tile(heights, model, band, tile, frame_lines, tolerance, det_thresh
         sums_log.append(sums)
 
         # SHIFT
-        # The first pass's error still holds the part's offset and tilt, so
-        # its U and V are taken net of their plane.
-        vector = first_pass_vector(sums) if pass_index == 0 else [sums["U"], sums["V"]]
-        incx, incy, is_singular = solve(sums, det_threshold, vector)
+        # The first pass's error and gradients still hold the part's offset and
+        # tilt, so its increment is not applied. The second pass then runs at
+        # the same shift, net of the plane and gradient plane of the first.
+        incx, incy, is_singular = solve(sums, det_threshold)
         singular += is_singular
+        if pass_index == 0:
+            incx = incy = 0
         new_sx = clamp(sx + incx, SHIFT_MIN, SHIFT_MAX)
         new_sy = clamp(sy + incy, SHIFT_MIN, SHIFT_MAX)
         dx, dy = new_sx - sx, new_sy - sy

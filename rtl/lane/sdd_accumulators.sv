@@ -5,7 +5,6 @@ module sdd_accumulators (
   input  logic                abort,
   input  logic                tile_start,
   input  logic                sums_released,   // the solve has read the sums for the last time
-  input  logic                first_pass,
 
   // error sample
   input  logic                error_valid,
@@ -30,10 +29,8 @@ module sdd_accumulators (
   input  logic signed [15:0]  solver_y2,
   input  logic signed [15:0]  solver_x3,
   input  logic signed [15:0]  solver_y3,
-  output logic [5:0][37:0]    product_sum,
-  output logic [5:0][37:0]    product_carry,
-  output logic [4:0]          plane_shift_u,   // shifts of the first pass's plane products
-  output logic [4:0]          plane_shift_v,
+  output logic [3:0][37:0]    product_sum,
+  output logic [3:0][37:0]    product_carry,
 
   // sums
   output logic                sums_ready,
@@ -95,130 +92,52 @@ module sdd_accumulators (
     end
   end
 
-  // FIRST-PASS PLANE PRODUCTS
-  // In the cycle after the first pass's last sample the multipliers take the
-  // moments, each group brought into 18 bits by a shift of 0, 4 or 8, so that
-  // the solve can take U and V net of the part's offset and tilt without a
-  // turnaround cycle.
-  function automatic logic fits(input logic signed [24:0] value, input int high);
-    logic [24:0] bits;
-    bits = value ^ {25{value[24]}};
-    return (bits >> high) == '0;
-  endfunction
-
-  function automatic logic [1:0] coarse_shift(input logic signed [24:0] first, input logic signed [24:0] second,
-                                              input logic signed [24:0] third);
-    if (fits(first, 17) && fits(second, 17) && fits(third, 17)) return 2'd0;
-    if (fits(first, 21) && fits(second, 21) && fits(third, 21)) return 2'd1;
-    return 2'd2;
-  endfunction
-
-  function automatic logic signed [17:0] coarse(input logic signed [24:0] value, input logic [1:0] amount);
-    case (amount)
-      2'd0:    return value[17:0];
-      2'd1:    return value[21:4];
-      default: return {value[24], value[24:8]};
-    endcase
-  endfunction
-
-  logic               correcting;
-  logic [1:0]         shift_e;
-  logic [1:0]         shift_gx;
-  logic [1:0]         shift_gy;
-  logic signed [17:0] moment_e;
-  logic signed [17:0] moment_ex;
-  logic signed [17:0] moment_ey;
-  logic signed [17:0] moment_gx;
-  logic signed [17:0] moment_gxx;
-  logic signed [17:0] moment_gxy;
-  logic signed [17:0] moment_gy;
-  logic signed [17:0] moment_gyx;
-  logic signed [17:0] moment_gyy;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      correcting <= 1'b0;
-    end else begin
-      correcting <= take && !abort && first_pass && error_index == 6'd63;
-    end
-  end
-
-  assign shift_e  = coarse_shift(25'(sum_e), sum_ex, sum_ey);
-  assign shift_gx = coarse_shift(25'(sum_gx), sum_gxx, sum_gxy);
-  assign shift_gy = coarse_shift(25'(sum_gy), sum_gyx, sum_gyy);
-
-  assign moment_e   = coarse(25'(sum_e), shift_e);
-  assign moment_ex  = coarse(sum_ex, shift_e);
-  assign moment_ey  = coarse(sum_ey, shift_e);
-  assign moment_gx  = coarse(25'(sum_gx), shift_gx);
-  assign moment_gxx = coarse(sum_gxx, shift_gx);
-  assign moment_gxy = coarse(sum_gxy, shift_gx);
-  assign moment_gy  = coarse(25'(sum_gy), shift_gy);
-  assign moment_gyx = coarse(sum_gyx, shift_gy);
-  assign moment_gyy = coarse(sum_gyy, shift_gy);
-
-  // The products are read a cycle later, with the moments unchanged.
-  always_ff @(posedge clk) begin
-    if (correcting) begin
-      plane_shift_u <= 5'({shift_gx, 2'b00}) + 5'({shift_e, 2'b00});
-      plane_shift_v <= 5'({shift_gy, 2'b00}) + 5'({shift_e, 2'b00});
-    end
-  end
-
   // MULTIPLIERS
-  logic [5:0][37:0] sums;
-  logic [5:0][37:0] carries;
+  logic [4:0][37:0] sums;
+  logic [4:0][37:0] carries;
 
   sdd_multiplier #(.WIDTH(18)) u_multiplier_a (
     .clk   (clk),
-    .x     (solver_active ? solver_x0 : correcting ? moment_gx : 18'(error_gpx)),
-    .y     (solver_active ? solver_y0 : correcting ? moment_e : 18'(error_gpx)),
+    .x     (solver_active ? solver_x0 : 18'(error_gpx)),
+    .y     (solver_active ? solver_y0 : 18'(error_gpx)),
     .sum   (sums[0]),
     .carry (carries[0])
   );
 
   sdd_multiplier #(.WIDTH(18)) u_multiplier_b (
     .clk   (clk),
-    .x     (solver_active ? solver_x1 : correcting ? moment_gy : 18'(error_gpx)),
-    .y     (solver_active ? solver_y1 : correcting ? moment_e : 18'(error_gpy)),
+    .x     (solver_active ? solver_x1 : 18'(error_gpx)),
+    .y     (solver_active ? solver_y1 : 18'(error_gpy)),
     .sum   (sums[1]),
     .carry (carries[1])
   );
 
-  sdd_multiplier #(.WIDTH(18)) u_multiplier_c (
+  sdd_multiplier #(.WIDTH(16)) u_multiplier_c (
     .clk   (clk),
-    .x     (plane_active ? 18'(solver_x2) : correcting ? moment_gxx : 18'(error_gpy)),
-    .y     (plane_active ? 18'(solver_y2) : correcting ? moment_ex : 18'(error_gpy)),
+    .x     (plane_active ? solver_x2 : error_gpy),
+    .y     (plane_active ? solver_y2 : error_gpy),
     .sum   (sums[2]),
     .carry (carries[2])
   );
 
-  sdd_multiplier #(.WIDTH(18)) u_multiplier_u (
+  sdd_multiplier #(.WIDTH(16)) u_multiplier_u (
     .clk   (clk),
-    .x     (plane_active ? 18'(solver_x3) : correcting ? moment_gxy : 18'(error_gpx)),
-    .y     (plane_active ? 18'(solver_y3) : correcting ? moment_ey : 18'(error)),
+    .x     (plane_active ? solver_x3 : error_gpx),
+    .y     (plane_active ? solver_y3 : error),
     .sum   (sums[3]),
     .carry (carries[3])
   );
 
-  sdd_multiplier #(.WIDTH(18)) u_multiplier_v (
+  sdd_multiplier #(.WIDTH(16)) u_multiplier_v (
     .clk   (clk),
-    .x     (correcting ? moment_gyx : 18'(error_gpy)),
-    .y     (correcting ? moment_ex : 18'(error)),
+    .x     (error_gpy),
+    .y     (error),
     .sum   (sums[4]),
     .carry (carries[4])
   );
 
-  sdd_multiplier #(.WIDTH(18)) u_multiplier_w (
-    .clk   (clk),
-    .x     ({18{correcting}} & moment_gyy),
-    .y     ({18{correcting}} & moment_ey),
-    .sum   (sums[5]),
-    .carry (carries[5])
-  );
-
-  assign product_sum = sums;
-  assign product_carry = carries;
+  assign product_sum = sums[3:0];
+  assign product_carry = carries[3:0];
 
   // MOMENTS
   always_ff @(posedge clk) begin

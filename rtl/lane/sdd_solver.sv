@@ -5,7 +5,6 @@ module sdd_solver (
   input  logic                abort,
   input  logic                tile_start,
   input  logic [15:0]         threshold,
-  output logic                first_pass,
 
   // sums of the pass
   input  logic                sums_ready,
@@ -36,10 +35,8 @@ module sdd_solver (
   output logic signed [15:0]  solver_y2,
   output logic signed [15:0]  solver_x3,
   output logic signed [15:0]  solver_y3,
-  input  logic [5:0][37:0]    product_sum,     // the first pass's plane products at sums_ready
-  input  logic [5:0][37:0]    product_carry,
-  input  logic [4:0]          plane_shift_u,
-  input  logic [4:0]          plane_shift_v,
+  input  logic [3:0][37:0]    product_sum,
+  input  logic [3:0][37:0]    product_carry,
 
   // shift and plane
   output logic signed [8:0]   shift_x,
@@ -60,7 +57,7 @@ module sdd_solver (
   // SCHEDULE
   // step[n] is n + 1 cycles after the sums are valid, which is when their
   // lengths are taken:
-  //   0 a, b, c; u, v lengths    1 u, v; ac, bb            2 det; cu, bv
+  //   0 a, b, c                  1 u, v; ac, bb            2 det; cu, bv
   //   3 det normalised; nx; av, bu                         4 table; ny; nx length
   //   5 wT; ny length; nx short  6 R; ny short; amounts    7 nx R, ny R
   //   8 increments               9 new shift               10 to 12 plane products
@@ -107,51 +104,17 @@ module sdd_solver (
     return position >= 6'd17 ? 5'(position - 6'd16) : 5'd0;
   endfunction
 
-  // FIRST-PASS VECTOR
-  // U - ((64 GX E + 3 (GXX EX + GXY EY)) << shift) >>> 12 on the moments
-  // brought into 18 bits, and V likewise. The true values stay within 38
-  // bits, so the sum may wrap.
-  logic [5:0][37:0]   plane_product;
-  logic signed [45:0] plane_u;
-  logic signed [45:0] plane_v;
-  logic signed [61:0] scaled_u;
-  logic signed [61:0] scaled_v;
-  logic signed [37:0] vector_u;
-  logic signed [37:0] vector_v;
-
-  for (genvar i = 0; i < 6; i++) begin : g_plane_product
-    assign plane_product[i] = product_sum[i] + product_carry[i];
-  end
-
-  assign plane_u  = (46'(signed'(plane_product[0])) <<< 6)
-                    + 46'sd3 * (46'(signed'(plane_product[2])) + 46'(signed'(plane_product[3])));
-  assign plane_v  = (46'(signed'(plane_product[1])) <<< 6)
-                    + 46'sd3 * (46'(signed'(plane_product[4])) + 46'(signed'(plane_product[5])));
-  assign scaled_u = 62'(plane_u) <<< plane_shift_u;
-  assign scaled_v = 62'(plane_v) <<< plane_shift_v;
-
-  always_ff @(posedge clk) begin
-    if (sums_ready) begin
-      vector_u <= first_pass ? sum_u - scaled_u[49:12] : sum_u;
-      vector_v <= first_pass ? sum_v - scaled_v[49:12] : sum_v;
-    end
-  end
-
   // ONE-AXIS SYSTEMS
-  // Where A is below C / 4096 the x shift is left alone and y is solved by
+  // Where A is below C / 65536 the x shift is left alone and y is solved by
   // itself: a takes c, and b and u are zero. Steps 2 to 6 then run unchanged.
-  // The same holds with x and y swapped. Such a pass is singular when the one
-  // sum is below THRESHOLD x 2^18.
+  // The same holds with x and y swapped.
   logic y_alone;
   logic x_alone;
-  logic axis_weak;
 
   always_ff @(posedge clk) begin
     if (sums_ready) begin
-      y_alone <= {sum_a, 12'd0} < {12'd0, sum_c};
-      x_alone <= {sum_c, 12'd0} < {12'd0, sum_a};
-      axis_weak <= ({sum_a, 12'd0} < {12'd0, sum_c} && sum_c < 38'({threshold, 18'd0}))
-                   || ({sum_c, 12'd0} < {12'd0, sum_a} && sum_a < 38'({threshold, 18'd0}));
+      y_alone <= {sum_a, 16'd0} < {16'd0, sum_c};
+      x_alone <= {sum_c, 16'd0} < {16'd0, sum_a};
     end
   end
 
@@ -177,17 +140,19 @@ module sdd_solver (
   );
 
   sdd_leading_one #(.WIDTH(39)) u_vector_length (
-    .value    (magnitude(vector_u) | magnitude(vector_v)),
+    .value    (magnitude(sum_u) | magnitude(sum_v)),
     .position (vector_position)
   );
 
   always_ff @(posedge clk) begin
-    if (sums_ready) matrix_shift <= excess(matrix_position);
-    if (step[0]) vector_shift <= excess(vector_position);
+    if (sums_ready) begin
+      matrix_shift <= excess(matrix_position);
+      vector_shift <= excess(vector_position);
+    end
   end
 
-  assign shifted0 = step[0] ? 18'(sum_a >>> matrix_shift) : 18'(vector_u >>> vector_shift);
-  assign shifted1 = step[0] ? 18'(sum_b >>> matrix_shift) : 18'(vector_v >>> vector_shift);
+  assign shifted0 = step[0] ? 18'(sum_a >>> matrix_shift) : 18'(sum_u >>> vector_shift);
+  assign shifted1 = step[0] ? 18'(sum_b >>> matrix_shift) : 18'(sum_v >>> vector_shift);
   assign shifted2 = 18'(sum_c >>> matrix_shift);
 
   logic signed [17:0] taken_a;
@@ -346,6 +311,10 @@ module sdd_solver (
   assign resolved_x = 36'(product_sum[0]) + 36'(product_carry[0]);
   assign resolved_y = 36'(product_sum[1]) + 36'(product_carry[1]);
 
+  // The first pass's sums still hold the part's offset and tilt, so its
+  // increment is dropped. Its singular test still counts.
+  logic first_pass;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_pass <= 1'b1;
@@ -358,8 +327,8 @@ module sdd_solver (
 
   always_ff @(posedge clk) begin
     if (step[8]) begin
-      increment_x <= det_singular || axis_weak ? 10'sd0 : increment(resolved_x, amount_x);
-      increment_y <= det_singular || axis_weak ? 10'sd0 : increment(resolved_y, amount_y);
+      increment_x <= det_singular || first_pass ? 10'sd0 : increment(resolved_x, amount_x);
+      increment_y <= det_singular || first_pass ? 10'sd0 : increment(resolved_y, amount_y);
     end
   end
 
@@ -386,7 +355,7 @@ module sdd_solver (
       shift_y <= '0;
       singular <= 1'b0;
     end else begin
-      singular <= step[9] && (det_singular || axis_weak);
+      singular <= step[9] && det_singular;
       if (tile_start) begin
         shift_x <= '0;
         shift_y <= '0;
@@ -429,8 +398,8 @@ module sdd_solver (
     .piece_x_low   (piece_x_low),
     .piece_y_high  (piece_y_high),
     .piece_y_low   (piece_y_low),
-    .product_sum   (product_sum[3:0]),
-    .product_carry (product_carry[3:0]),
+    .product_sum   (product_sum),
+    .product_carry (product_carry),
     .offset        (offset),
     .tilt_x        (tilt_x),
     .tilt_y        (tilt_y),

@@ -238,11 +238,8 @@ module sdd_tile_engine (
   logic signed [15:0]  solver_y2;
   logic signed [15:0]  solver_x3;
   logic signed [15:0]  solver_y3;
-  logic [5:0][37:0]    product_sum;
-  logic [5:0][37:0]    product_carry;
-  logic                first_pass;
-  logic [4:0]          plane_shift_u;
-  logic [4:0]          plane_shift_v;
+  logic [3:0][37:0]    product_sum;
+  logic [3:0][37:0]    product_carry;
   logic                sums_ready;
   logic signed [37:0]  sum_a;
   logic signed [37:0]  sum_b;
@@ -265,7 +262,6 @@ module sdd_tile_engine (
     .abort          (abort),
     .tile_start     (tile_start),
     .sums_released  (sums_released),
-    .first_pass     (first_pass),
     .error_valid    (error_valid),
     .error_index    (error_index),
     .error_residual (error_residual),
@@ -288,8 +284,6 @@ module sdd_tile_engine (
     .solver_y3      (solver_y3),
     .product_sum    (product_sum),
     .product_carry  (product_carry),
-    .plane_shift_u  (plane_shift_u),
-    .plane_shift_v  (plane_shift_v),
     .sums_ready     (sums_ready),
     .sum_a          (sum_a),
     .sum_b          (sum_b),
@@ -314,7 +308,6 @@ module sdd_tile_engine (
     .abort         (abort),
     .tile_start    (tile_start),
     .threshold     (cfg_threshold),
-    .first_pass    (first_pass),
     .sums_ready    (sums_ready),
     .sums_released (sums_released),
     .sum_a         (sum_a),
@@ -343,8 +336,6 @@ module sdd_tile_engine (
     .solver_y3     (solver_y3),
     .product_sum   (product_sum),
     .product_carry (product_carry),
-    .plane_shift_u (plane_shift_u),
-    .plane_shift_v (plane_shift_v),
     .shift_x       (shift_x),
     .shift_y       (shift_y),
     .shift_next    (shift_next),

@@ -151,6 +151,13 @@ def cases(rng):
         tiles = [displaced(model, band, t, shifts[t], 0, (0, 0), rng, 0, 0) for t in range(TILES)]
         runs.append(("ramp %d LSB per pixel" % slope, build_run(rng, model, band, lines, tiles)))
 
+    # the same turned a quarter, a ramp in y with ridges across x, so that x is solved alone
+    def turned(row, column):
+        return 12000 + 20 * row + 400 - 100 * abs((column - 4) % 8 - 4)
+    band = 3
+    tiles = [displaced(turned, band, t, shifts[t][::-1], 0, (0, 0), rng, 0, 0) for t in range(TILES)]
+    runs.append(("turned ramp 20 LSB per pixel", build_run(rng, turned, band, lines, tiles)))
+
     # rippled ramp, true shift 0 and part offset 100
     band = 5
     tiles = []

@@ -1,7 +1,7 @@
 // Unit bench of the registration engine with behavioural model and range macros.
 module tb_engine;
 
-  localparam int MAX_RUNS = 16;
+  localparam int MAX_RUNS = 24;
   localparam int MODEL_WORDS = 4 * 512;
   localparam int RANGE_WORDS = 512;
   localparam int CONFIG_WORDS = 8;
