@@ -2690,8 +2690,8 @@ module sdd_tb;
       check_no_stall(test_name);
   endtask
 
-  // A part that differs from its model by an offset alone. Its records are its trailers, and
-  // SINGULAR is not predicted.
+  // A part that differs from its model only by a displacement within the shift range, an offset or
+  // a tilt. Its records are its trailers, and SINGULAR is not predicted.
   task automatic run_clean_part();
     load_case(case_name);
     watchdog_cycles = 2 * (case_bands + 2) * 7000 + 4 * case_cycles(FAST_LINE_CYCLES) + 20000;
@@ -2831,7 +2831,8 @@ module sdd_tb;
   // MAIN
   function automatic string default_case(string name);
     case (name)
-      "registration", "regions", "config", "dense_runs", "offset_part", "ramp_part": return name;
+      "registration", "regions", "config", "dense_runs", "offset_part", "ramp_part", "ramp_tilt_part",
+        "shift_a", "shift_b", "shift_c", "shift_d": return name;
       "dense_runs_fast": return "dense_runs";
       "bist", "reset_core", "reset_tap", "bist_abort_record", "reset_mid_tile": return "small";
       "frame": return "flat";
@@ -2873,7 +2874,8 @@ module sdd_tb;
       "reset_tap": run_reset_tap();
       "dense_runs": run_dense(1'b0);
       "dense_runs_fast": run_dense(1'b1);
-      "offset_part", "ramp_part": run_clean_part();
+      "offset_part", "ramp_part", "ramp_tilt_part", "shift_a", "shift_b", "shift_c", "shift_d":
+        run_clean_part();
       "bist_abort_record": run_bist_abort_record();
       "reset_mid_tile": run_reset_mid_tile();
       default: fail($sformatf("unknown test %s", name));

@@ -1,11 +1,17 @@
 """Defect-free parts for the testbench: python3 tests/cases/make_clean_parts.py
 
-Each part is its model plus a constant offset, with no shift, so every band's
-records are its trailer alone. The records follow from that rule, so no
-reference model is needed. SINGULAR (config word 7) is not predicted and is
-written as 0.
+Each part is its model displaced by less than the shift range, plus a constant
+offset or a tilt along the columns, so every band's records are its trailer
+alone. The records follow from that rule, so no reference model is needed.
+SINGULAR (config word 7) is not predicted and is written as 0.
+
+A displaced range height is the bilinear interpolation of the rounded model
+grid at (row + dy, column + dx), rounded to whole LSB. The row is clamped to
+the frame and the column to 0..479, so the interpolation reads no height
+outside the frame. Fractions keep the weights and the rounding exact.
 """
 import math
+from fractions import Fraction
 from pathlib import Path
 
 CASES = Path(__file__).resolve().parent
@@ -28,20 +34,68 @@ def ramp_model(column, row):
         + amplitude * math.sin(2 * math.pi * row / 16)
 
 
+def ramp_wave_model(column, row):
+    return 12000 + 50 * column + 600 * math.sin(2 * math.pi * row / 24)
+
+
+def ramp_short_wave_model(column, row):
+    return 12000 + 20 * column + 400 * math.sin(2 * math.pi * row / 16)
+
+
+def ramp_ridge_model(column, row):
+    return 12000 + 20 * column + 400 - 100 * abs(row % 8 - 4)
+
+
+def row_wave_model(column, row):
+    return 12000 + 600 * math.sin(2 * math.pi * row / 24)
+
+
+NO_SHIFT = (Fraction(0), Fraction(0))
+
 PARTS = {
-    # name: (model, offset, FRAME_BANDS, TOLERANCE, DET_THRESHOLD)
-    "offset_part": (offset_model, 300, 3, 25, 1),
-    "ramp_part": (ramp_model, 100, 3, 5, 1),
+    # name: (model, offset, tilt per column, (dx, dy), FRAME_BANDS, TOLERANCE, DET_THRESHOLD)
+    "offset_part": (offset_model, 300, 0, NO_SHIFT, 3, 25, 1),
+    "ramp_part": (ramp_model, 100, 0, NO_SHIFT, 3, 5, 1),
+    "ramp_tilt_part": (ramp_model, 0, 5, NO_SHIFT, 3, 5, 1),
+    "shift_a": (ramp_wave_model, 0, 0, (Fraction("-0.6"), Fraction("0.8")), 5, 25, 1),
+    "shift_b": (ramp_short_wave_model, 0, 0, (Fraction("1.3"), Fraction("0.4")), 5, 25, 1),
+    "shift_c": (ramp_ridge_model, 0, 0, (Fraction("1.3"), Fraction("0.4")), 5, 25, 1),
+    "shift_d": (row_wave_model, 0, 0, (Fraction("0.3"), Fraction("0.8")), 5, 25, 1),
 }
 
 
-def rows(model, lines, offset):
-    return [[int(math.floor(model(column, row) + 0.5)) + offset for column in range(COLUMNS)] for row in range(lines)]
+def rounded(value):
+    return int(math.floor(value + Fraction(1, 2)))
+
+
+def model_grid(model, lines):
+    return [[int(math.floor(model(column, row) + 0.5)) for column in range(COLUMNS)] for row in range(lines)]
+
+
+def corners(position, last):
+    position = min(max(position, 0), last)
+    low = math.floor(position)
+    return low, min(low + 1, last), position - low
+
+
+def displaced(grid, dx, dy):
+    result = []
+    for row in range(len(grid)):
+        y0, y1, fy = corners(row + dy, len(grid) - 1)
+        heights = []
+        for column in range(COLUMNS):
+            x0, x1, fx = corners(column + dx, COLUMNS - 1)
+            upper = grid[y0][x0] * (1 - fx) + grid[y0][x1] * fx
+            lower = grid[y1][x0] * (1 - fx) + grid[y1][x1] * fx
+            heights.append(rounded(upper * (1 - fy) + lower * fy))
+        result.append(heights)
+    return result
 
 
 def beats(frames):
     for lines in frames:
         for index, heights in enumerate(lines):
+            assert 0 <= min(heights) and max(heights) < 1 << 16, "height outside 16 bits"
             for beat in range(BEATS):
                 data = heights[2 * beat] | heights[2 * beat + 1] << 16
                 yield int(index == 0 and beat == 0) << 33 | int(beat == BEATS - 1) << 32 | data
@@ -52,10 +106,11 @@ def write(path, lines):
 
 
 def main():
-    for name, (model, offset, bands, tolerance, threshold) in PARTS.items():
+    for name, (model, offset, tilt, (dx, dy), bands, tolerance, threshold) in PARTS.items():
         lines = BAND_LINES * bands
-        model_rows = rows(model, lines, 0)
-        range_rows = rows(model, lines, offset)
+        model_rows = model_grid(model, lines)
+        range_rows = [[height + offset + tilt * column for column, height in enumerate(heights)]
+                      for heights in displaced(model_rows, dx, dy)]
         range_beats = list(beats([range_rows]))
         model_beats = list(beats([model_rows, model_rows[:LEAD]]))
         trailers = [1 << 64 | band << 16 for band in range(bands)]
