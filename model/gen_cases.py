@@ -203,9 +203,9 @@ def small(entries=sdd.REGION_ENTRIES):
     ]
     # The last tile of every lane in band 0 is displaced down. Its shift ends past 3 pixels, so it
     # reads model rows 10 and 11, which a lead of 4 brings in with band 0's last range line. Lanes 0
-    # to 2 need a bump under the tile, since their texture alone leaves every pass singular there.
-    # The bump is steep enough that a stale ring word in any of the four macros moves the shift
-    # far enough to change the flagged heights.
+    # to 2 need a bump under the tile, since their texture alone leaves every pass after the first
+    # singular there. The bump is steep enough that a stale ring word in any of the four macros
+    # moves the shift far enough to change the flagged heights.
     shifted = {(0, sdd.TILES * lane + SHIFTED_TILE): (0.0, 3.5 if lane < 3 else 5.0) for lane in range(sdd.LANES)}
     bumps = [(sdd.LANE_COLUMNS * lane + 116, 10, 4, 1000) for lane in range(3)]
     frame = textured_frame(rng, 2, 10, dishes, shifted, bumps)
@@ -418,7 +418,7 @@ DENSE_DEPTH = 700
 
 
 def dense_defect(column, row):
-    # 16 single heights in every lane row, signed so that each tile's mean and tilts cancel
+    # 16 single heights in every lane row, signed so that each tile's mean and x tilt cancel
     lane_column = column % sdd.LANE_COLUMNS
     if lane_column % DENSE_STEP or lane_column >= DENSE_STEP * sdd.LANE_RUNS:
         return 0
