@@ -162,7 +162,14 @@ flow's stages.
        pixel, an offset and a displacement of up to 1 pixel it left 71 false
        heights in one part where this rule leaves 9. After a first pass that
        moves, the second pass is net of a gradient plane fitted at another
-       shift.
+       shift. Passes three and four are net of planes fitted at the previous
+       shift in any case, so on the registration case's clamp lane (3 to 6
+       pixels on a cubic surface) the third pass throws y back by 1.1 to 2.7
+       pixels where it is not singular. A one-axis pass also solves where the
+       other axis has no gradient at all, so at THRESHOLD 1 a defect can pull
+       such a tile far: in the workload case a pit of -89 LSB pulls two tiles
+       to the shift limits and adds about 46 heights to one record. Both
+       stay open.
      - Engine unit bench (clean-part runs with an offset and with a tilt, at
        the frame's first and last bands and outer lanes, ramps with a ridge in
        either direction), model self-check and test, ``shift_a`` to
@@ -255,7 +262,7 @@ second full pass.
      - Lane utilization 56.4% routed against 52%.
      - low
      - The rows are sized for the routed area at 52% (growth 1.17 over the
-       synthesized area), within the 765 um height of the outline.
+       synthesized area), within the height that the outline limit allows (815 um).
      - lane-14 (52.5% routed)
    * - P10
      - The final-netlist BIST failed on 16 of 20 macros in the project's

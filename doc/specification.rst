@@ -734,21 +734,20 @@ Lane
   status, BIST and scan pins leave on the east edge, and clk sits at the
   middle of the south edge.
 
-  The height follows from the routed standard-cell area. Run lane-13 routed
-  727,607 um2 of cells in 134 logic rows of 2,546.40 um, a die of
-  2,551.2 x 721.98 um, which is 56.4% of the row area. Held at 52%, the
-  same cells need 1,399,244 um2 of rows, or 549.5 um of rows. With
-  206.34 um for the macro row and its keep-out and 7.56 um of core margins
-  the lane is at most about 765 um tall, so its die area is held at
-  1,952,000 um2 at most.
+  The height follows from the routed standard-cell area. The netlist reads
+  667,558 um2 of cells as the floorplan reads them (run lane-38), about
+  781,000 um2 once grown by the factor below. Held at 52%, those cells need
+  about 1,502,000 um2 of rows, 157 rows of 2,546.40 um or 593.5 um. With
+  206.34 um for the macro row and its keep-out, rounded up to whole rows,
+  and 7.56 um of core margins, the lane is at most about 815 um tall, so its
+  die area is held at 2,080,000 um2 at most.
 
   The floorplan sizes the rows before placement. It takes the netlist's
-  cell area as it reads it (scan flops in, ABC's buffers out, 618,150 um2
-  in run lane-13), multiplies it by a growth factor of 1.17, which is the
-  routed over the synthesized area of run lane-13, and divides by 52%. For
-  the netlist of run lane-13 this gives 145 rows and a lane of
-  2,551.2 x 763.56 um. A row is dropped when rounding would take the outline
-  past 765 um.
+  cell area as it reads it (scan flops in, ABC's buffers out), multiplies it
+  by a growth factor of 1.17, which is the routed over the synthesized area
+  of run lane-13, and divides by 52%. For the netlist of run lane-38 this
+  gives 157 rows and a lane of 2,551.2 x 808.92 um. A row is dropped when
+  rounding would take the outline past 815 um.
 
 Utilization
   The 52% target is held on the routed standard-cell area, spare cells
@@ -759,20 +758,12 @@ Utilization
 
   The layout targets check holds the routed figure within 3 points of 52%
   (49% to 55%). The rows are fixed before placement, in whole rows, from the
-  synthesized area and the growth factor of 1.17 measured on run lane-13,
-  and the outline limit leaves no room for a further row (a 146th row
-  makes the lane 767.3 um tall). The band covers the error of that factor
-  on a later netlist and the spare cells, which the rows do not count and
-  which add about 0.5 points (run lane-23: 53.0% routed). A figure outside
-  it means that the growth factor no longer holds for the netlist and the
-  rows must be sized again.
-
-  The row streamers' run queues (16 beats in each lane) brought the
-  netlist to 666,514 um2 of cells as the floorplan reads them, which at 52%
-  needs 156 rows. The outline limit allows 145, so the floorplan drops 11
-  rows and plans 55.9%, and run lane-33 reads 57.1% after its ECO. The
-  utilization target and the outline limit cannot both be met with this
-  netlist, and the utilization stands as a miss in signoff/pending.
+  synthesized area and the growth factor of 1.17 measured on run lane-13.
+  The band covers the error of that factor on a later netlist and the spare
+  cells, which the rows do not count and which add about 0.5 points (run
+  lane-23: 53.0% routed). A figure outside it means that the growth factor
+  no longer holds for the netlist and the rows must be sized again. Run
+  lane-38 reads 53.3% after global routing on its 157 rows.
 
 Top
   A 160 um ingress strip on the west holds the stream splitter, the four
@@ -792,11 +783,10 @@ Top
   The spine was widened from 340 um to 460 um because the global router
   could not clear its overflow around the labeler's run list (run top-11).
 
-  With the lanes of run lane-13 the die was 3,250.56 x 3,057.18 um (run
-  top-18); with those of run lane-15 (763.56 um tall) it is 3,250.56 x
-  3,223.50 um, 10,478,180 um2 (run top-23). With lanes of up to 765 um it is at most about 3,251 x 3,230 um
-  (2 x 39.9 + 4 x 765 + 3 x 29.82 = 3,229.26 um tall), so the top's die
-  area is held at 10,500,000 um2 at most.
+  With lanes of up to 815 um the die is at most about 3,251 x 3,430 um
+  (2 x 39.9 + 4 x 815 + 3 x 29.82 = 3,429.26 um tall), so the top's die area
+  is held at 11,160,000 um2 at most. With the lanes of run lane-38
+  (808.92 um tall) it is 3,250.56 x 3,404.94 um, 11,067,962 um2.
 
 Clock
   clk enters on the west edge at mid-height. The lane's tree starts at its

@@ -192,3 +192,6 @@ lane-34,sdd_lane,5_route,not read,not read,not read,not read,not read,not read,n
 lane-35,sdd_lane,signoff,0.169,0.00,0.054,0,0,55440,799590,57.3,"release 1.8 run at c4a603f from an empty build folder: ECO split spare_30_low (20 of 25 loads on a second tie cell); strict antenna stage 4 diodes; SIGNOFF PASS recorded (29 passed) and release (30); 0 partial parasitics; 30.05 mW; 42,835 cells after synthesis"
 top-52,sdd_top,5_route,0.191,0.00,0.030,0,0,,,,"release 1.8 run at c4a603f: before the ECO, every mode (shift +2.695); placement -0.086 ns (ideal clocks), tree stage +0.005, global route +0.084"
 top-52,sdd_top,signoff,0.191,0.00,0.056,0,0,34262,691987,27.3,"same run: SIGNOFF PASS recorded (30 passed, levels on the lane's release run) and release (31); ECO 299 cells; 131.44 mW; strict antenna 0 markers; own checks fail on lane utilization alone"
+lane-36,sdd_lane,3_place,-4.701,-260.83,not run,not run,not run,67925,902366,59.3,"trial at 040d320 (first pass moving the shift with U and V net of the error's plane, 18-bit operands): 742,489 um2 synthesized (666,514 at release 1.8), 158 rows at the 815 um cap; worst path from the plane products to the solver's vector register; stopped by hand in the tree stage, design taken out"
+lane-37,sdd_lane,5_route,0.148,0.00,not read,0,0,55294,799430,53.2,"trial of the 815 um outline on the release 1.8 netlist (483199a): 156 rows, 2,551.20 x 805.14 um; global route +0.117 ns; tree stage latency 3.25 to 4.08 ns (release 1.8: 3.25 to 4.09); stopped by hand in the ECO stage"
+lane-38,sdd_lane,5_groute,0.154,0.00,not run,not read,not run,55864,805724,53.3,"trial at a8e0588 (one-axis solves, rounded increments): 667,558 um2 synthesized, 157 rows, 2,551.20 x 808.92 um; placement +0.293 ns, tree stage +0.267 ns"
