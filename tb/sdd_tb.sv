@@ -1352,9 +1352,11 @@ module sdd_tb;
   endfunction
 
   // FLAT CASE
-  // Model and range are one surface that is constant along each column, so every pass is singular
-  // (no y gradient) and the shift stays zero. The residuals then follow from the plane fit alone,
-  // which the bench works out. The model lines past the frame carry another surface.
+  // The frame's model is one constant height, so both gradients and the determinant are zero in
+  // every pass, every pass is singular and the shift stays zero. The residuals then follow from the
+  // plane fit alone, which the bench works out. The model lines past the frame lie at least 2,000 LSB
+  // higher, so a tile that read past the frame's last row would get a y gradient and a pass that is
+  // not singular.
   localparam int REGION_ENTRIES = 12;           // the design's table, for which the cases are laid out
   localparam int SPIKE_HEIGHT = 3000;
   localparam int SPIKE_TOLERANCE = 1000;
@@ -1375,7 +1377,7 @@ module sdd_tb;
   int lane_tiles = 15;
 
   function automatic logic [15:0] flat_height(int column, bit next_frame);
-    return next_frame ? 16'(3000 + (column * 53) % 701) : 16'(1000 + (column * 29) % 389);
+    return next_frame ? 16'(3000 + (column * 53) % 701) : 16'(1000);
   endfunction
 
   // Band 1 holds a bar over lane 0 with 12 teeth below it, one region of 13 runs. In band 2, every
