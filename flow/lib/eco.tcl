@@ -258,7 +258,7 @@ proc partially_annotated_nets {} {
 # again gave the same join through spare_6_buf_0/A in both ECO rounds,
 # with the tie cell and the flop's five pins on one side of it and the 19
 # gate pins on the other.
-proc split_tie_nets {pieces} {
+proc split_tie_nets {pieces {per_cell 0}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set made [dict create]
@@ -285,48 +285,88 @@ proc split_tie_nets {pieces} {
         lappend moved $term
       }
     }
-    if {![llength $moved] || [llength $moved] == [llength $loads]} {
-      set moved [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
-    }
-    set tie_name [[$driver getInst] getName]_split
-    set inst [odb::dbInst_create $block $master $tie_name]
-    lassign [[$driver getInst] getLocation] x y
-    $inst setLocation [expr {$x + round(4.0 * $dbu)}] $y
-    $inst setPlacementStatus PLACED
-    set new_net [odb::dbNet_create $block ${tie_name}_net]
-    [$inst findITerm [[$driver getMTerm] getName]] connect $new_net
-    # The supply pins take the first tie cell's nets here: global_connect
-    # skips a dont_touch cell, and the release 1.6 run's fourth attempt
-    # left spare_6_tie_0_split/VDD and VSS on no net (sign-off grid and ir)
-    foreach term [[$driver getInst] getITerms] {
-      if {[$term getSigType] in {POWER GROUND}} {
-        if {[$term getNet] eq "NULL"} {
-          error "tie cell [[$driver getInst] getName] pin [[$term getMTerm] getName] is on no net"
-        }
-        [$inst findITerm [[$term getMTerm] getName]] connect [$term getNet]
+    if {$per_cell} {
+      # each load cell on a tie cell of its own, the first one kept where
+      # every load is a gate pin
+      set groups [dict create]
+      foreach term $moved {
+        dict lappend groups [[$term getInst] getName] $term
       }
+      if {[llength $moved] == [llength $loads]} {
+        set groups [dict remove $groups [lindex [dict keys $groups] 0]]
+      }
+    } else {
+      if {![llength $moved] || [llength $moved] == [llength $loads]} {
+        set moved [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
+      }
+      set groups [dict create {} $moved]
     }
-    # Spare cells are dont_touch, which also bars reconnecting their pins:
-    # lifted for the move and set again
-    set net_kept [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    foreach term $moved {
-      set load_inst [$term getInst]
-      set kept [$load_inst isDoNotTouch]
-      $load_inst setDoNotTouch 0
-      $term disconnect
-      $term connect $new_net
-      $load_inst setDoNotTouch $kept
+    set index 0
+    dict for {load_name moved} $groups {
+      set tie_name [[$driver getInst] getName]_split[expr {$per_cell ? "_$index" : ""}]
+      incr index
+      set inst [odb::dbInst_create $block $master $tie_name]
+      if {$per_cell} {
+        lassign [[[lindex $moved 0] getInst] getLocation] x y
+      } else {
+        lassign [[$driver getInst] getLocation] x y
+      }
+      $inst setLocation [expr {$x + round(4.0 * $dbu)}] $y
+      $inst setPlacementStatus PLACED
+      set new_net [odb::dbNet_create $block ${tie_name}_net]
+      [$inst findITerm [[$driver getMTerm] getName]] connect $new_net
+      # The supply pins take the first tie cell's nets here: global_connect
+      # skips a dont_touch cell, and the release 1.6 run's fourth attempt
+      # left spare_6_tie_0_split/VDD and VSS on no net (sign-off grid and ir)
+      foreach term [[$driver getInst] getITerms] {
+        if {[$term getSigType] in {POWER GROUND}} {
+          if {[$term getNet] eq "NULL"} {
+            error "tie cell [[$driver getInst] getName] pin [[$term getMTerm] getName] is on no net"
+          }
+          [$inst findITerm [[$term getMTerm] getName]] connect [$term getNet]
+        }
+      }
+      # Spare cells are dont_touch, which also bars reconnecting their pins:
+      # lifted for the move and set again
+      set net_kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      foreach term $moved {
+        set load_inst [$term getInst]
+        set kept [$load_inst isDoNotTouch]
+        $load_inst setDoNotTouch 0
+        $term disconnect
+        $term connect $new_net
+        $load_inst setDoNotTouch $kept
+      }
+      $net setDoNotTouch $net_kept
+      $new_net setDoNotTouch $net_kept
+      if {[[$driver getInst] isDoNotTouch]} {
+        $inst setDoNotTouch 1
+      }
+      puts "ECO tie net $name split: [llength $moved] of [llength $loads] loads on $tie_name"
+      dict set made ${tie_name}_net $new_net
     }
-    $net setDoNotTouch $net_kept
-    $new_net setDoNotTouch $net_kept
-    if {[[$driver getInst] isDoNotTouch]} {
-      $inst setDoNotTouch 1
-    }
-    puts "ECO tie net $name split: [llength $moved] of [llength $loads] loads on $tie_name"
-    dict set made ${tie_name}_net $new_net
   }
   return $made
+}
+
+# The routed database extracted in a session of its own, as at the stage's
+# start, and its nets whose drivers the parasitics annotate only in part.
+proc routed_pieces {prefix} {
+  write_db $prefix.odb
+  set script $prefix.tcl
+  set channel [open $script w]
+  puts $channel [list read_db $prefix.odb]
+  puts $channel [list define_process_corner -ext_model_index 0 typical]
+  puts $channel [list extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules]
+  puts $channel [list write_spef $prefix.spef]
+  close $channel
+  exec openroad -threads 4 -no_init -no_splash -exit $script >@ stdout 2>@ stderr
+  foreach corner $::kit_loaded_corners {
+    kit_scaled_spef $prefix.spef $corner ${prefix}_$corner.spef
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+  return [partially_annotated_nets]
 }
 
 proc eco_stage {source_stage} {
@@ -430,6 +470,51 @@ proc eco_stage {source_stage} {
     detailed_route {*}$arguments
     incr round
   }
+
+  # TIE NETS STILL IN PIECES
+  # The split tie net can itself come out of the router joined through a
+  # pin shape (run lane-39: spare_12_tie_0_split_net, 20 gate pins), so the
+  # routed database is extracted again and every tie net still in pieces is
+  # split once more, one tie cell for each load cell, and routed again.
+  for {set retry 0} {1} {incr retry} {
+    set left [routed_pieces $build_dir/5_eco_check$retry]
+    puts "ECO nets extracted in pieces after routing: [dict size $left] [dict keys $left]"
+    if {![dict size $left]} {
+      break
+    }
+    if {$retry == 2} {
+      error "$::design: nets extracted in pieces after the ECO: [dict keys $left]"
+    }
+    remove_fillers
+    set placed [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set placed [$inst getName] 1
+    }
+    global_route -start_incremental
+    set made [split_tie_nets $left 1]
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    dict for {name net} [dict merge $left $made] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    filler_placement $filler_cells
+    check_placement -verbose
+    global_connect
+    detailed_route {*}$arguments
+  }
+
   check_antennas -report_file $build_dir/reports/5_eco.antennas.rpt
   set drc_count [detailed_route_num_drvs]
   puts "ECO ROUTE: $drc_count violations after the last iteration, $round antenna rounds"
