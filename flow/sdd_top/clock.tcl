@@ -43,9 +43,10 @@ proc clock_buffer {name master x y input output} {
 # PLAN
 # The clock enters at mid-height on the west edge, in the channel between
 # lanes 1 and 2. Three branches leave a root buffer there:
-#   lanes: a trunk along the ingress strip to a tap at the west end of each
-#          lane's south channel, and from each tap along that channel to a
-#          driver under the lane's pin. A hub under the pins, as first
+#   lanes: two trunks, north and south of the port, along the ingress strip
+#          to a tap at the west end of each lane's south channel, and from
+#          each tap along that channel to a driver under the lane's pin.
+#          A hub under the pins, as first
 #          planned, sent three spokes across lanes, and the global router
 #          took them round the lanes: 1.03 pF on the hub, and lane 3's pin
 #          3.7 ns later than placement had estimated (run top-17);
@@ -98,10 +99,19 @@ puts "CLOCK PLAN [llength $west_sinks] west sinks, [llength $east_sinks] east si
 # against the 5.1 ns target (run top-19). A repeater halfway along each
 # spoke halves each segment's wire, whose delay goes with its length
 # squared.
-set trunk [clock_net clk_lane_trunk_net]
-clock_buffer clk_lane_root sg13g2_buf_16 8.0 $port_y $clk_net $trunk
+# The trunk is split at the port into a north and a south net, each with a
+# root of its own. One trunk over the strip's whole height put the south
+# lane's tap 1.7 mm from the root, and with lanes of 809 um the lanes' flops
+# came 5.210 ns after clk at the slow corner (run top-53; 5.086 ns split,
+# trial top-54).
+set trunks [dict create]
+foreach side {north south} root {clk_lane_root clk_lane_root_south} offset {0.0 -18.0} {
+  dict set trunks $side [clock_net clk_lane_trunk_${side}_net]
+  clock_buffer $root sg13g2_buf_16 8.0 [expr {$port_y + $offset}] $clk_net [dict get $trunks $side]
+}
 foreach name $lane_insts {
   lassign [dict get $lane_pins $name] x y
+  set trunk [dict get $trunks [expr {$y > $port_y ? "north" : "south"}]]
   set tap_x [expr {$lane_x - 12.0}]
   set driver_x [expr {$x - 10.0}]
   set spoke [clock_net clk_${name}_spoke_net]
@@ -231,7 +241,8 @@ estimate_parasitics -placement
 # 0.47 and the lane trunk 0.77 (down the strip, under its crossing wires).
 # The rule is kept through routing.
 set isolated_spacing 1.17   ;# 0.21 um, the layers' spacing, and two 0.48 um tracks
-set isolated_cap_share {clk_lane_trunk_net 0.77 clk_east_feed_net 0.57 clk_east_middle_net 0.47}
+set isolated_cap_share {clk_lane_trunk_north_net 0.77 clk_lane_trunk_south_net 0.77 clk_east_feed_net 0.57
+  clk_east_middle_net 0.47}
 foreach name $lane_insts {
   dict set isolated_cap_share clk_${name}_spoke_net 0.48
   dict set isolated_cap_share clk_${name}_spoke_far_net 0.48
@@ -426,22 +437,24 @@ for {set round 0} {$round < 20} {incr round} {
   settle_edits
 }
 
-set branch_pins [dict create lanes clk_lane_root/A west clk_west_root/A east clk_east_root/A \
-  west_gates clk_west_gates_root/A east_gates clk_east_gates_root/A]
+set branch_pins [dict create lanes {clk_lane_root/A clk_lane_root_south/A} west clk_west_root/A \
+  east clk_east_root/A west_gates clk_west_gates_root/A east_gates clk_east_gates_root/A]
 for {set round 0} {$round < 60} {incr round} {
   set means [branch_means $latency]
   set target [tcl::mathfunc::max {*}[dict values $means]]
   puts "CLOCK branches, round $round: [dict map {branch value} $means {format %.3f $value}]"
   set edits {}
-  dict for {branch pin} $branch_pins {
+  dict for {branch pins} $branch_pins {
     if {![dict exists $means $branch]} {
       continue
     }
     set gap [expr {$target - [dict get $means $branch]}]
-    if {$gap > 1.0} {
-      lappend edits sg13g2_dlygate4sd3_1 $pin
-    } elseif {$gap > 0.08} {
-      lappend edits sg13g2_buf_4 $pin
+    foreach pin $pins {
+      if {$gap > 1.0} {
+        lappend edits sg13g2_dlygate4sd3_1 $pin
+      } elseif {$gap > 0.08} {
+        lappend edits sg13g2_buf_4 $pin
+      }
     }
   }
   if {![llength $edits]} {
