@@ -42,14 +42,14 @@ proc clock_buffer {name master x y input output} {
 
 # PLAN
 # The clock enters at mid-height on the west edge, in the channel between
-# lanes 1 and 2. Three branches leave a root buffer there:
+# lanes 1 and 2. Three branches leave their root buffers there:
 #   lanes: two trunks, north and south of the port, along the ingress strip
 #          to a tap at the west end of each lane's south channel, and from
 #          each tap along that channel to a driver under the lane's pin.
-#          A hub under the pins, as first
-#          planned, sent three spokes across lanes, and the global router
-#          took them round the lanes: 1.03 pF on the hub, and lane 3's pin
-#          3.7 ns later than placement had estimated (run top-17);
+#          A hub under the pins, as first planned, sent three spokes across
+#          lanes, and the global router took them round the lanes: 1.03 pF
+#          on the hub, and lane 3's pin 3.7 ns later than placement had
+#          estimated (run top-17);
 #   west:  the ingress strip's registers, a tree of its own;
 #   east:  along the same channel to the spine's west edge, where the
 #          spine's tree starts.
