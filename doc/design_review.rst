@@ -901,6 +901,33 @@ second full pass.
      - None yet. Candidate: the detailed-route and ECO rounds repair with
        a ratio margin, as global routing does (20%).
      - Open; the release 1.8 run (top-52) gives 0 markers
+   * - P63
+     - The split of P51 can itself come out of the router joined through a
+       pin shape: in the release 1.9 run lane-39's ECO split
+       ``spare_12_low`` (20 of 25 loads on ``spare_12_tie_0_split``), and
+       ``spare_12_tie_0_split_net`` was then extracted in pieces. The lane
+       failed sign-off's parasitics check, the top's levels check with it,
+       and the targets and flat-timing checks read 4 partly annotated
+       drivers in the joined parasitics.
+     - medium
+     - The ECO extracts its routed database again in a session of its own
+       and splits every tie net still in pieces, one tie cell for each load
+       cell, then routes again, up to twice.
+     - Copy of lane-39's build (trial lane-40): split over 8 tie cells, no
+       net in pieces after the second route; sign-off's parasitics, grid,
+       IR, routing, placement, DRC, LVS, electrical and slack checks pass.
+       Not yet in a release run
+   * - P64
+     - With lanes of 808.92 um the top is 181 um taller, and its single
+       lane trunk put lane 3's tap 1.7 mm from the root. The tree stage
+       balanced the lanes' pins to the late lane 3, and the latest lane flop
+       came 5.210 ns after clk at the slow corner against 5.1 ns (release 1.9
+       run, top-53).
+     - high
+     - The trunk is split at the port into a north and a south net, each
+       with its own root.
+     - Trial top-54 (top-53's placement, lane-39's views): 5.086 ns, skew
+       0.732 ns. Not yet in a release run; 14 ps of margin
 
 Faults found in the RTL
 -----------------------

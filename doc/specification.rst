@@ -792,8 +792,9 @@ Clock
   clk enters on the west edge at mid-height. The lane's tree starts at its
   pin in the middle of the south edge (insertion 2.84 to 3.15 ns at the slow
   corner in the lane's timing view, rising edge, run lane-15; 2.62 to
-  3.20 ns in run lane-13). The top's tree runs down the ingress strip to a
-  tap at the west end of each lane's south channel, along that channel
+  3.20 ns in run lane-13). The top's tree runs down the ingress strip, on
+  two trunks from the port (north and south), to a tap at the west end of
+  each lane's south channel, along that channel
   through a repeater at its middle to the lane's clock pin, and on to the
   spine. It is balanced to the lanes' internal latency, so that every lane
   flop sees at most 5.1 ns from clk with at most 0.8 ns of skew, measured

@@ -195,3 +195,7 @@ top-52,sdd_top,signoff,0.191,0.00,0.056,0,0,34262,691987,27.3,"same run: SIGNOFF
 lane-36,sdd_lane,3_place,-4.701,-260.83,not run,not run,not run,67925,902366,59.3,"trial at 040d320 (first pass moving the shift with U and V net of the error's plane, 18-bit operands): 742,489 um2 synthesized (666,514 at release 1.8), 158 rows at the 815 um cap; worst path from the plane products to the solver's vector register; stopped by hand in the tree stage, design taken out"
 lane-37,sdd_lane,5_route,0.148,0.00,not read,0,0,55294,799430,53.2,"trial of the 815 um outline on the release 1.8 netlist (483199a): 156 rows, 2,551.20 x 805.14 um; global route +0.117 ns; tree stage latency 3.25 to 4.08 ns (release 1.8: 3.25 to 4.09); stopped by hand in the ECO stage"
 lane-38,sdd_lane,5_groute,0.154,0.00,not run,not read,not run,55864,805724,53.3,"trial at a8e0588 (one-axis solves, rounded increments): 667,558 um2 synthesized, 157 rows, 2,551.20 x 808.92 um; placement +0.293 ns, tree stage +0.267 ns"
+lane-39,sdd_lane,signoff,0.269,0.00,0.054,0,0,55875,805940,53.3,"release 1.9 run at c8eb4ef from an empty build folder: 157 rows, 2,551.20 x 808.92 um; ECO split spare_12_low (20 of 25 loads on spare_12_tie_0_split) and the new net came out of routing in pieces: SIGNOFF FAIL on parasitics alone (29 passed, recorded and release); strict antenna clean after 0 rounds; 30.05 mW; 42,878 cells after synthesis"
+top-53,sdd_top,signoff,0.248,0.00,0.050,0,0,,694175,,"same run: SIGNOFF FAIL on levels alone (the lane's release run fails; 29 passed recorded, 30 release); 3,250.56 x 3,404.94 um; ECO lane pins 1.33 to 1.39 ns; latest lane flop 5.210 ns flat (targets FAIL), skew 0.723 ns; 131.6 mW"
+lane-40,sdd_lane,5_eco,0.269,0.00,0.054,0,0,55884,806005,53.3,"trial at 3f6193b on a copy of lane-39's build: the ECO found spare_12_tie_0_split_net in pieces after its route, split it over 8 tie cells and routed again, 0 nets in pieces; sign-off parasitics, grid, IR, routing, placement, DRC, LVS, electrical and slack pass"
+top-54,sdd_top,final,0.060,0.00,not read,0,not run,,693400,26.1,"trial of the split lane trunk (72f35dc) from top-53's placement with lane-39's views: ECO lane pins 1.22 to 1.29 ns, latest lane flop 5.086 ns flat and skew 0.732 ns at the slow corner (check_targets.tcl; SPEF joined fails on lane-39's tie net)"
