@@ -900,7 +900,9 @@ second full pass.
      - low
      - None yet. Candidate: the detailed-route and ECO rounds repair with
        a ratio margin, as global routing does (20%).
-     - Open; the release 1.8 run (top-52) gives 0 markers
+     - Open; the release 1.8 run (top-52) gives 0 markers, the release
+       1.9 run (top-53) 8 at the scan-data input of
+       ``u_labeler.u_run_list.g_slot[69].label_q[2]``
    * - P63
      - The split of P51 can itself come out of the router joined through a
        pin shape: in the release 1.9 run lane-39's ECO split

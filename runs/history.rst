@@ -46,6 +46,14 @@ run that decided something has its own record.
      - 34fac81 (lane stages from the same folder's start at bc7a0c6)
      - lane-33
      - top-51
+   * - 1.8
+     - c4a603f
+     - lane-35
+     - top-52
+   * - 1.9
+     - c8eb4ef
+     - lane-39
+     - top-53
 
 Before release 1.0
 ------------------
@@ -275,3 +283,27 @@ Release 1.8
   input at 199.90 of 200 by the flow's checker) to 0.
 - Lane-34, the first start at 9aa09a2, was stopped by hand in its route
   stage to take in the targets check's change.
+
+Release 1.9
+-----------
+
+- The registration's one-axis solve and rounded increments, the lane
+  outline up to 815 um with its rows at 52% again, and the displaced clean
+  parts in the testbench (record Release 1.9 run). Both levels give
+  SIGNOFF FAIL, the lane on one tie net extracted in pieces and the top on
+  its levels check; the own checks fail on the lane flops' insertion delay
+  (5.210 ns), on the partly annotated net and on 8 strict antenna markers
+  at one top input.
+- Against lane-35, lane-39 has 157 rows instead of 145 and reads 53.3%
+  instead of 57.3% of its rows; setup went from +0.169 to +0.269 ns, hold
+  stayed at +0.054 ns, power 30.05 mW. Against top-52, top-53 is 181 um
+  taller; setup went from +0.191 to +0.248 ns, hold from +0.056 to
+  +0.050 ns, BIST-workload power from 131.44 to 131.60 mW, static drop
+  from 0.669% to 0.673% (VDD). The lane flops' flat insertion went from
+  5.067 to 5.210 ns and their skew from 0.782 to 0.723 ns.
+- Before the run, lane-36 tried a first pass that moves the shift (stopped
+  in its tree stage, placement -4.701 ns), lane-37 laid out the release 1.8
+  netlist in the 815 um outline and lane-38 the released netlist through
+  global routing. After it, lane-40 and top-54 tried the fixes of design
+  review P63 and P64 on copies of its build.
+
