@@ -9,42 +9,21 @@ a spine on the east. The chip sees only ``sdd_top``. The lane's views are
 handed over as well, for hierarchical timing and for checks that read the
 lane alone.
 
-Both levels sign off: the release run 1.5 (lane-22 and top-37, commit
-1f59e3b), rebuilt by make from an empty build folder, gives SIGNOFF PASS at
-both levels in its recorded runs and under the release bars; the README,
-section What is closed and what is open, gives the status of each level and
-what is left.
+The delivered release, 1.9 (runs lane-39 and top-53, commit c8eb4ef), does
+not sign off by the requirements' definition, which asks for one ``make
+signoff`` that gives SIGNOFF PASS at every level and passes every own check.
+The lane's sign-off fails on one tie net that extraction reads in pieces,
+and the top's levels check fails with it. The layout targets fail on the
+lanes' flop insertion delay, 5.210 ns against 5.1 ns at the slow corner,
+and, like flat timing, on the partly annotated drivers that the same net
+leaves in the joined parasitics. The strict antenna check on the top's
+layout fails on one net in the spine (ratio 200.2 against 200). The README
+gives what is open.
 
-Since the release 1.2 the top puts an antenna diode beside each lane input
-pin and beside each top gate that a lane output drives (1,109 cells), and
-the lane flow reads the SRAM views with gate areas reduced by the macros'
-own metal (runs/antenna_strict.rst). The release 1.4 adds a diode beside
-each of the block's input pins that drive a gate, gives the block's
-abstract antenna figures (section Antennas at the pins), and balances the
-lanes' clock pins again in the ECO's second round. The release 1.5 plans
-the tree of ``trst_n`` in the top's ECO (section Reset protocol). The
-pins, outline, floorplan, grid and protocols below are unchanged. Figures
-of top-37 that differ from those below: top setup +0.323 ns and hold
-+0.030 ns, port-register skew 0.403 ns from a mean of 4.610 ns, worst
-load 272.3 fF, BIST-workload power 128.37 mW (128.28 mW at full rate),
-static drop 0.680%, and the lanes' latest flop 4.953 ns and skew 0.388 ns
-flat at the slow corner (README, targets table). Lane-22's databases equal
-lane-21's, and its final netlist and DEF lane-19's, whose setup is
-+0.099 ns.
-
-The figures below come from lane run lane-15 (lane-16 and lane-17 of the
-release runs gave the same databases) and top run top-29 of the release
-run 1.2. Top-29's stages up to routing gave the same databases as top-26's
-of the release run 1.1. Its ECO balanced the lanes' clock pins ahead of
-their drivers (9 cells), put a buffer by each of the lanes' 128 scan
-outputs, balanced the spine's register branches to the lanes on the
-extracted wires (4 cells) and added delay cells on 71 paths from lane
-outputs; a second round on the re-extracted database added two hold
-buffers (runs/release_1_2.rst). Figures of the floorplan, pins and grid,
-which every top run since top-22 shares, name runs top-22 to top-29.
-Each figure names its run, and a figure that these runs did not measure is
-marked as such. Figures taken at the typical corner only, or from the
-SRAM's typical Liberty, are marked as estimates.
+Every run figure below comes from that release, one ``make signoff`` under
+the release bars from an empty build folder, and names its run. Figures
+taken at the typical corner only, or from the SRAM's typical Liberty, are
+marked as estimates.
 
 Outline and pins
 ----------------
@@ -56,17 +35,17 @@ Outline and pins
      - Outline (um)
      - Run
    * - ``sdd_top``
-     - 3,250.56 x 3,223.50
-     - top-22 to top-29
+     - 3,250.56 x 3,404.94
+     - top-53
    * - ``sdd_lane``
-     - 2,551.20 x 763.56
-     - lane-15
+     - 2,551.20 x 808.92
+     - lane-39
 
 Every signal pin sits on the die edge with a pitch of four tracks. Pins are
 0.20 um wide and 0.90 um deep. Coordinates are pin centres, along the edge,
 from the lower left corner.
 
-.. list-table:: ``sdd_top`` pins (runs top-22 to top-29)
+.. list-table:: ``sdd_top`` pins (run top-53)
    :header-rows: 1
 
    * - Edge
@@ -90,15 +69,15 @@ from the lower left corner.
    * - West
      - Metal5
      - ``rst_n``, ``s_model_*``, ``clk``, ``s_range_*``
-     - y 1,550.22 to 1,672.86 (``clk`` at 1,610.70)
+     - y 1,640.94 to 1,763.58 (``clk`` at 1,701.42)
      - 1.68
    * - East
      - Metal5
      - ``irq``, ``m_rec_*``
-     - y 1,555.26 to 1,667.82
+     - y 1,645.98 to 1,758.54
      - 1.68
 
-.. list-table:: ``sdd_lane`` pins (run lane-15)
+.. list-table:: ``sdd_lane`` pins (run lane-39)
    :header-rows: 1
 
    * - Edge
@@ -108,13 +87,13 @@ from the lower left corner.
    * - West
      - Metal3
      - ``mdl_*``, ``rng_*``, ``cfg_edge_west``, ``cfg_edge_east``
-     - y 419.16 to 541.80
+     - y 464.52 to 587.16
    * - East
      - Metal3
      - ``run_*`` and ``sts_*``, then ``cfg_*``, ``bist_*``, ``test_mode``,
        ``scan_en``, ``scan_in``, ``scan_out``, north to south
-     - y 219.24 to 541.80 (``run_*`` and ``sts_*`` from 435.96 up,
-       ``scan_*`` at 326.76 and below)
+     - y 264.60 to 587.16 (``run_*`` and ``sts_*`` from 481.32 up,
+       ``scan_*`` at 372.12 and below)
    * - South
      - Metal2
      - ``clk`` at x 1,275.84, ``rst_n`` at x 1,271.04
@@ -164,57 +143,64 @@ whole sign-off of each run.
      - Port-register skew, slow
      - Run
    * - ``sdd_top``, clk
-     - 4.367
-     - 2.775
-     - 1.887
-     - 0.955
-     - 0.369 (limit 0.5), 0.422 in shift (limit 1.2)
-     - top-29
+     - 4.644
+     - 2.929
+     - 1.985
+     - 0.912
+     - 0.341 (limit 0.5), 0.420 in shift (limit 1.2)
+     - top-53
    * - ``sdd_top``, tck
-     - 0.904
-     - 0.591
-     - 0.409
-     - 0.056
-     - 0.046
-     - top-29
+     - 1.029
+     - 0.687
+     - 0.487
+     - 0.055
+     - 0.047 (limit 1.5)
+     - top-53
    * - ``sdd_lane``, clk
-     - 2.952
-     - 1.856
-     - 1.248
-     - 0.367
-     - 0.152, 0.235 in shift (limit 1.2)
-     - lane-15
+     - 3.496
+     - 2.215
+     - 1.504
+     - 0.779
+     - 0.324 (limit 0.5), 0.420 in shift (limit 1.2)
+     - lane-39
 
 The lane's Liberty views publish its insertion delay as clock-tree-path arcs
-on ``clk``, taken from the flow's own extraction (run lane-15).
+on ``clk``, taken from the flow's own extraction (run lane-39).
 
-.. list-table:: ``sdd_lane`` clock-tree-path arcs on ``clk`` (ns, run lane-15)
+.. list-table:: ``sdd_lane`` clock-tree-path arcs on ``clk`` (ns, run lane-39)
    :header-rows: 1
 
    * - Corner
      - Minimum, rise and fall
      - Maximum, rise and fall
    * - Slow
-     - 2.845 and 2.819
-     - 3.148 and 3.347
+     - 3.137 and 3.134
+     - 3.828 and 4.064
    * - Typical
-     - 1.792 and 1.789
-     - 1.998 and 2.155
+     - 1.997 and 2.011
+     - 2.416 and 2.603
    * - Fast
-     - 1.195 and 1.197
-     - 1.385 and 1.461
+     - 1.349 and 1.358
+     - 1.659 and 1.751
 
-Measured flat from the top's ``clk`` pin over the 16,260 flops of the four
+Measured flat from the top's ``clk`` pin over the 18,564 flops of the four
 lanes, with the parasitics of both levels joined into one SPEF
-(scripts/merge_spef.py), the latest lane flop sees 4.790 ns with 0.360 ns
-of skew at the slow corner, and 2.131 ns with 0.234 ns at the fast corner
-(runs top-29 and lane-17), inside the specification's limits of 5.1 ns and
-0.8 ns. The lanes' clock pins arrive at 1.592 to 1.654 ns at the slow
-corner on the top's extracted wires (ECO stage of run top-29). The top's
-own flops lie at 4.174 to 5.028 ns flat (mean 4.599 ns) against a mean of
-4.564 ns at the lanes' flops. In the release run's top-26 the lanes' pins
-came at 1.887 to 1.947 ns and the latest lane flop at 5.180 ns, over the
-limit (runs/top26_27_lane_insertion.rst).
+(scripts/merge_spef.py), the latest lane flop sees 5.210 ns at the slow
+corner, over the specification's limit of 5.1 ns, and the lane flops' skew
+is 0.723 ns, inside its 0.8 ns. At the fast corner the figures are
+2.271 ns and 0.326 ns (runs lane-39 and top-53). The lanes' clock pins
+arrive at 1.349 to 1.409 ns at the slow corner on the top's extracted wires
+(second ECO round of run top-53). The top's own flops lie at 4.505 to
+5.317 ns flat (mean 4.888 ns) against a mean of 4.898 ns at the lanes'
+flops. The lanes' SRAM clock pins are not flops and are not held to these
+limits. They see 4.884 to 5.272 ns at the slow corner.
+
+The top's ECO works on the extracted wires of the routed top. In run top-53
+it balanced the lanes' clock pins with one cell and the spine's register
+branches with one, put delay cells on 113 of the 394 data pins behind lane
+outputs and added 59 hold buffers, 367 cells changed in all. Its second
+round, on the re-extracted database, added three hold buffers and no cell at
+the lanes' clock pins (13 cells changed).
 
 Port budgets
 ------------
@@ -316,14 +302,16 @@ hand-off folders time exactly what the protocol leaves free.
   it runs from the synchroniser down the ingress strip to a tap at the west
   end of each lane's south channel and a driver under the lane's ``rst_n``
   pin, beside the lane's clock spoke.
-- ``trst_n`` has a tree of its own, planned in the top's ECO: four
-  repeaters over the 2.7 mm from its pin on the south edge to the TAP, then
-  a root, two middle buffers and 16 leaf buffers over its 102 flops (run
-  top-36, runs/top36_test_reset_tree.rst).
+- ``trst_n`` has a tree of its own, built in the top's place stage: five
+  repeaters over the 2.8 mm from its pin on the south edge to the TAP, then
+  a root, one middle buffer and eight leaf buffers over its 58 flops (run
+  top-53).
 - ``rst_n`` reaches the tck synchroniser's two flops asynchronously. That
   release is a crossing from clk to tck, and the two stages absorb it.
 - Reset is covered by the four-state reset check (no control output unknown
-  after reset) and by the functional testbench, not by scan patterns.
+  after reset) and by the functional testbench, not by scan patterns. On
+  the final netlists of runs lane-39 and top-53 the reset check found no
+  control output unknown in any of its 638 cycles.
 
 Test protocol
 -------------
@@ -362,23 +350,27 @@ Scan
   within one 40 ns cycle.
 - There are 32 chains. Chain i runs from ``scan_in[i]`` through lane 3,
   lane 2, lane 1 and lane 0, then the top's own flops, to ``scan_out[i]``.
-- Chains are 674 to 679 flops long, of which 126 or 127 in each lane
-  segment (runs lane-15 to top-29).
+- Chains are 751 to 756 flops long, of which 145 or 146 in each lane
+  segment (runs lane-39 and top-53).
 - Lockup latches (``sg13g2_dllrq_1``, transparent while the clock is low)
   end every lane segment and join the top's segments across clock branches:
-  33 in each lane and 203 in the top (runs lane-15 to top-29). This gives
+  48 in each lane and 203 in the top (runs lane-39 and top-53). This gives
   the lane crossings half a shift period of hold margin.
+- The top's clock-tree stage puts a buffer beside each of the lanes'
+  128 scan outputs (run top-53), so that a lane's end lockup latch drives
+  only a short wire and not the channel or the ingress strip.
 - Scan flops are ``sg13g2_sdfrbp_1``. Clock gates are ``sg13g2_slgcp_1`` with
   their test enable on ``scan_en``.
-- The 105 flops on tck (the TAP and its side of the crossings) are not on
-  the chains (runs top-23 to top-29).
+- The 86 flops on tck (the TAP and its side of the crossings) are not on
+  the chains (run top-53).
 
-On the final netlists of runs lane-16 and top-26 (release run 1.1), and of
-runs lane-17 and top-29 (release run 1.2), our scan check traced all
+On the final netlists of runs lane-39 and top-53 our scan check traced all
 32 chains from ``scan_in[i]`` through the four lanes to ``scan_out[i]`` and
 passed its check of every flop type. Its simulation then shifted through
-every chain with one capture in between (2,166 shift cycles, capture at
-cycle 1,422) and found no mismatch and no unknown value in any chain.
+every chain with five captures in between (5,681 shift cycles, captures at
+cycles 1,576, 2,397, 3,218, 4,039 and 4,860) and found no mismatch and no
+unknown value in any chain. The captures load different patterns into the
+chains, so that 123 of the 267 clock gates were seen both open and closed.
 
 TAP
 ~~~
@@ -408,8 +400,7 @@ chip.
      - 1111 and every other code
      - 1 bit
 
-On the final netlists of runs lane-16 and top-26, and of runs lane-17 and
-top-29, our TAP check read IDCODE
+On the final netlists of runs lane-39 and top-53 our TAP check read IDCODE
 as 0x05DD_A0C1 after ``trst_n``, after Test-Logic-Reset and after loading
 the instruction, and Capture-IR gave 0001 each time. BYPASS and an unused
 code each returned the shifted data one bit later.
@@ -420,12 +411,12 @@ Memory BIST
 March C- runs on all 20 macros at once and takes 5,127 clk cycles, 10 x 512
 operations and the pipeline. The bench's ``bist`` test reads this count in
 BIST_CYCLES after a start from either port, with every macro passing, on
-the RTL and with the lanes' final netlist in the sign-off of run lane-15,
-and with the final netlist in the sign-offs of runs top-26, top-28 and
-top-29. Our BIST check on the final netlists of runs lane-16 and top-26,
-and of runs lane-17 and top-29, started March C- once from
-AHB-Lite and once from the TAP. Both runs ended with DONE set, BIST_CYCLES
-at 5,127 and all 20 macros passing, in BIST_STATUS and in MBIST_STATUS.
+the RTL and on the final netlist in the sign-offs of runs lane-39 and
+top-53. Our BIST check on the final netlists of these runs started March C-
+once from AHB-Lite and once from the TAP. Both runs ended with DONE set,
+BIST_CYCLES at 5,127 and all 20 macros passing, in BIST_STATUS and in
+MBIST_STATUS. With one bit of ``u_model_sram1`` in lane 2 held stuck in the
+SRAM's behavioural model, the same check fails and names that macro alone.
 
 .. list-table::
    :header-rows: 1
@@ -469,7 +460,7 @@ south edge. Each tap lies on the outermost TopMetal2 strap of its rail,
 where that strap crosses one of the rail's wide TopMetal1 straps: two in the
 ingress strip and three in the spine.
 
-.. list-table:: Taps of ``sdd_top`` (runs top-22 to top-29), TopMetal2
+.. list-table:: Taps of ``sdd_top`` (run top-53), TopMetal2
    :header-rows: 1
 
    * - Rail
@@ -480,22 +471,22 @@ ingress strip and three in the spine.
      - 93 to 107, 173 to 187, 2,850.87 to 2,880.87, 3,004.19 to 3,034.19,
        3,157.51 to 3,187.51
      - 22.78 to 32.78
-     - 3,204.37 to 3,214.37
+     - 3,386.14 to 3,396.14
    * - VSS
      - 53 to 67, 133 to 147, 2,774.21 to 2,804.21, 2,927.53 to 2,957.53,
        3,080.85 to 3,110.85
      - 5.78 to 15.78
-     - 3,187.37 to 3,197.37
+     - 3,369.14 to 3,379.14
 
-Inside the block, 10 um TopMetal2 straps run east-west, 54 per rail at a
-pitch of 60.03 um over the whole die (runs top-22 to top-29), and join
+Inside the block, 10 um TopMetal2 straps run east-west, 57 per rail at a
+pitch of 60.06 um over the whole die (run top-53), and join
 every TopMetal1 strap they cross. TopMetal1 straps run north-south: pairs
 14 um wide in the ingress strip, 30 um wide in the spine, and 4 um links
 across the channels in line with the lanes' straps. The wide straps reach
 the Metal1 rails through via arrays of at most four cuts at each crossing,
 so that signal tracks pass under them. The lane's supply pins are its own
 TopMetal1 straps, 4 um wide and full height, 34 per rail at a pitch of
-75.60 um (VSS from x 19.3 um, VDD 8 um east of it, run lane-15). Below them
+75.60 um (VSS from x 19.3 um, VDD 8 um east of it, run lane-39). Below them
 each lane has Metal5 straps east-west and Metal1 rails.
 
 The static-drop limit is 2% per rail at 1.25 times peak draw, which is 1.6%
@@ -510,31 +501,29 @@ at peak draw, shared as 0.6% for the lane and 1.0% for the top.
      - Static drop, VDD and VSS
      - Runs
    * - ``sdd_lane``
-     - 29.33 mW
-     - 22.05 mW
-     - 0.045% (0.54 mV) and 0.051% (0.62 mV), at 29.33 mW
-     - lane-15
+     - 30.05 mW
+     - not measured
+     - 0.064% (0.77 mV) and 0.078% (0.94 mV), at 30.05 mW
+     - lane-39
    * - ``sdd_top``, lanes included
-     - 128.34 mW, of which 11.02 mW is the top's own logic and 29.33 mW
-       each lane
-     - 128.44 mW, of which 11.12 mW is the top's own logic and 29.33 mW
-       each lane at full rate
-     - 0.667% (8.00 mV) and 0.627% (7.52 mV), at 128.44 mW
-     - top-29 (lanes from lane-15)
+     - not measured
+     - 131.60 mW, of which 11.39 mW is the top's own logic and
+       30.05 mW each lane at full rate
+     - 0.673% (8.08 mV) and 0.664% (7.96 mV), at 131.60 mW
+     - top-53 (lanes from lane-39)
 
 All draw figures, and the drops computed from them, are estimates: the power
 check runs at the typical corner only, takes its activity from a simulation
 without cell delays (glitch power left out), and reads the SRAMs' typical
 Liberty. At the top the power check counts each lane with its own run's
-full-rate draw, so the top's figure on the BIST workload holds only the
-top's own logic at its BIST activity. That logic draws a little less at
-full rate (11.02 mW against 11.12 mW), so the block draws 128.34 mW at full
-rate, and the power check's 128.44 mW, which joins the top's BIST activity
-to the lanes' full-rate draw, bounds it. Each level's drop is inside its
-share.
-The top's worst drop on both rails is at hold buffers on the west edge of
-the ingress strip, level with the ``clk`` pin (x 6 um, y 1,610 um, runs
-top-23 to top-29).
+full-rate draw, so the top's figure on the BIST workload joins the top's own
+logic at its BIST activity to the lanes' full-rate draw. The lane's draw on
+the BIST of all macros and the top's draw at full rate need power runs of
+their own on other workloads, and neither was run in this release.
+Each level's drop is inside its share.
+The top's worst drop on both rails is on the west edge of the ingress
+strip, level with the ``clk`` pin: at a clock delay cell for VDD (x 6 um,
+y 1,701 um) and at a port diode for VSS (x 6 um, y 1,705 um, run top-53).
 
 Routing layers and keep-outs
 ----------------------------
@@ -554,18 +543,18 @@ chip wire may cross it. The chip reaches it only at its pins and taps.
      - Metal2 to Metal5
      - Metal1 rails, Metal5 straps, TopMetal1 pin straps
      - Metal1 to Metal5 over its whole outline, TopMetal1 at its straps
-     - Metal2 500, Metal3 956, Metal4 212, Metal5 886 (run lane-15)
+     - Metal2 551, Metal3 996, Metal4 257, Metal5 854 (run lane-39)
    * - ``sdd_top``
      - Metal2 to TopMetal1
      - Metal1 rails, TopMetal1 straps and links, TopMetal2 straps
      - everything outside the lanes, TopMetal1 over the lanes between their
        straps, and TopMetal2 everywhere
-     - Metal2 877, Metal3 787, Metal4 702, Metal5 44, TopMetal1 23 (run
-       top-29)
+     - Metal2 962, Metal3 805, Metal4 711, Metal5 45, TopMetal1 6 (run top-53)
 
 The lane's abstract blocks Metal1 to Metal5 over the whole lane and shows
 TopMetal1 as drawn. Each pair of lane straps blocks 12 um of TopMetal1, so
-the top crosses a lane on TopMetal1 in the gaps of 63.6 um between them.
+the top crosses a lane on TopMetal1 in the gaps of 63.6 um between them
+(run lane-39).
 
 .. list-table::
    :header-rows: 1
@@ -574,58 +563,64 @@ the top crosses a lane on TopMetal1 in the gaps of 63.6 um between them.
      - Value
    * - Lane macros
      - one row along the north edge, R0, 5.34 um below it, with the row's
-       ends about 10 um from the west and east edges and 20.16 um between
-       macros (run lane-15)
+       ends 10.08 um from the west edge and 9.92 um from the east edge and
+       19.68 to 20.16 um between macros (run lane-39)
    * - Lane keep-out
      - 15 um under the macros' pin edge, 10 um beside each macro, no cells
-       (run lane-15)
    * - Lane core margins
-     - 2.40 um east and west, 3.78 um north and south (run lane-15)
+     - 2.40 um east and west, 3.78 um north and south (run lane-39)
    * - Top margins
      - about 40 um around the strip, the lanes and the spine (39.90 um north
        of ``u_lane0`` and south of ``u_lane3``). From the die edge to the
-       rows 3.84 um west and east, 3.78 um south and 6.72 um north (runs
-       top-22 to top-29)
+       rows 3.84 um west and east, 3.78 um south and 6.72 um north (run
+       top-53)
    * - Ingress strip and spine
-     - 160 um and 460 um (runs top-22 to top-29)
+     - 160 um and 460 um
    * - Channels between lanes
-     - 29.82 um (runs top-22 to top-29), soft blockages, so that only
-       clock and repair buffers are placed there
+     - 29.82 um (run top-53), soft blockages, so that only clock and repair
+       buffers are placed there
    * - Lane origins
-     - x 199.68 um, y 2,420.04 (``u_lane0``), 1,626.66, 833.28 and 39.90 um
-       (``u_lane3``), orientation N (runs top-22 to top-29)
+     - x 199.68 um, y 2,556.12 (``u_lane0``), 1,717.38, 878.64 and 39.90 um
+       (``u_lane3``), orientation N (run top-53)
 
 Antennas at the pins
 --------------------
 
 Each input of ``sdd_top`` that drives a gate has one ``sg13g2_antennanp``
-beside its pin, inside the core (144 diodes in runs top-35 and top-37; the 26 inputs
+beside its pin, inside the core (144 diodes in run top-53, and the 26 inputs
 that drive nothing have none). The diodes are placed before global routing,
 so that the router joins each one below the pin's layer. Inside the block,
 each lane input pin and each top gate behind a lane output carries a diode
-as well (664 and 445).
+as well (664 and 455 in run top-53).
 
 Inside the lane, a stage after the lane's ECO holds the routed lane to the
 strict antenna check (the kit's deck with a diffusion counted only from the
 layer that joins it to the gate) and puts a diode beside each gate that it
-marks. The flow's own checker counts a diffusion anywhere on the net, and
-in runs lane-28 to lane-30 the routing left three such gates: the
-A_BIST_ADDR[2] inputs of ``u_model_sram2`` and ``u_model_sram3``, whose
-SRAM's own Metal2 and the routed Metal3 reach a ratio over 200 before the
-net's diodes join on Metal5, and one input of a standard cell. The stage
-put 22 diodes there (every SRAM input within 3 um of a marker, and each
-input of the cell) and the check then gave no marker (run lane-29; the
-release's figures are in its record).
+marks, for at most two rounds. The flow's own checker counts a diffusion
+anywhere on the net, so a gate that its driver or diode joins only on a
+higher metal passes that checker and fails the strict one. The lane's flow
+also reads the SRAM views with each input's gate area reduced, so that its
+checker counts the macro's own metal behind the pin. In run lane-39 the
+strict check gave no marker on the routed lane, so the stage added no
+diode.
+
+On the top's layout, lanes included, the strict check of run top-53 gives
+8 markers, all on one net in the spine beside ``u_lane2``. Two gate shapes
+inside the scan flop ``u_labeler.u_run_list.g_slot[69].label_q[2]`` (x
+2,781 um, y 1,313 um) see a cumulative ratio of 200.2 on Metal1 to Metal4,
+over Ant.b's 200, with no diode on the net, and are marked once for each
+layer from Metal4 to TopMetal2. Sign-off's antenna check passes the same
+layout.
 
 ``sdd_top.lef`` gives each signal pin the gate and diffusion area of the
 cells on its net, summed from the kit's cell LEF (``ANTENNAGATEAREA`` under
 ``ANTENNAMODEL OXIDE1``, and ``ANTENNADIFFAREA``, without a layer). The
 block's own metal is left out, so the chip's checker counts the chip's wire
-alone. OpenROAD's checker reads these figures: on top-37's abstract a 4 mm
-chip stub on the pin's layer passes at seven pins on the four edges, held
-to the diode limit (40,308 for an input), and every stub breaks Ant.b's 200
-once the diffusion areas are removed (runs/abstract_antenna.rst). In runs
-top-35 and top-37 every input that drives a gate shows at least the diode's
+alone. OpenROAD's checker reads these figures: on top-53's abstract a 4 mm
+chip stub on the pin's layer passes at seven pins on the four edges, each
+held to the limit that its pin's diffusion gives (40,308 at most inputs),
+and every stub breaks Ant.b's 200 once the diffusion areas are removed. In
+run top-53 every input that drives a gate shows at least the diode's
 2.0154 um2 of diffusion, and every output its driver's diffusion
 (0.2992 um2 or more). The lane's figures are written to
 ``sdd_lane.antenna`` (pin, gate area, diffusion area, in um2), which the
@@ -656,12 +651,13 @@ DEF and database.
      - ``spare_<g>_low``
    * - Second tie cell and net of group g, where an ECO split the tie net
        (specification, Spare cells)
-     - ``spare_<g>_tie_0_split`` on ``spare_<g>_tie_0_split_net``; the
-       release 1.8 run has one, in the lane's group 30
+     - ``spare_<g>_tie_0_split`` on ``spare_<g>_tie_0_split_net``. Run
+       lane-39 has one, in the lane's group 12 (20 of the 25 loads of
+       ``spare_12_low``), and run top-53 none
 
 A query such as ``get_cells spare_*_mux_*`` finds every spare multiplexer,
-and ``spare_<g>_*`` one whole group. The release 1.6 run (lane-28 and
-top-44) placed these groups.
+and ``spare_<g>_*`` one whole group. The table counts the groups and cells
+of runs lane-39 and top-53, the split tie cell left out.
 
 .. list-table::
    :header-rows: 1
@@ -675,12 +671,12 @@ top-44) placed these groups.
      - 45, 20 of them at the control pitch
      - 540
      - 7,675
-     - 215.1 um
+     - 216.4 um
    * - ``sdd_top``
-     - 44, 38 of them at the control pitch
-     - 528
-     - 7,505
-     - 325.6 um
+     - 45, 38 of them at the control pitch
+     - 540
+     - 7,675
+     - 206.5 um
 
 Metal-only fix
 ~~~~~~~~~~~~~~
@@ -759,23 +755,26 @@ since the top reads the lane's views and layout.
 The folders are ``build/sdd_lane/handoff`` and ``build/sdd_top/handoff``.
 ``make all`` makes both, and ``make signoff`` rebuilds both levels and runs
 the whole sign-off and our own checks on the final netlists. The hand-off
-folders of runs lane-16 and top-26, of runs lane-17 and top-29, of runs
-lane-21 and top-35, and of runs lane-22 and top-37, hold every file of
-the table that ``make lane`` and ``make top`` write. Each
-timing view is written in an OpenROAD session of its own with only its
-corner loaded, so that the fast view carries the fast clock-to-output
-delays (the lane's rising-edge outputs start at 1.50 ns in the fast view
-and 3.56 ns in the slow one, run lane-15).
+folders of runs lane-39 and top-53 hold every file of the table that
+``make lane`` and ``make top`` write. Each timing view is written in an
+OpenROAD session of its own with only its corner loaded, so that the fast
+view carries the fast clock-to-output delays (the lane's rising-edge
+outputs start at 1.77 ns in the fast view and 4.10 ns in the slow one, run
+lane-39).
 
 Open items
 ----------
 
-The sign-off status of each level is given in the README. The recorded
-and release sign-offs of run top-29 pass all 30 and 31 checks that apply,
-among them slack, clocks, electrical, routing, antennas, DRC, LVS,
-equivalence, gate-level simulation, power and static drop.
+The sign-off status of each level is given in the README. Run lane-39
+passes 28 checks in its recorded sign-off and 29 under the release bars,
+and fails the parasitics check in both. Run top-53 passes 29 checks in its
+recorded sign-off and 30 under the release bars, and fails the levels
+check, which requires the lane's release run to pass. Every other check
+that applies passes at both levels, among them slack, clocks, electrical,
+routing, sign-off's antenna check, DRC, LVS, equivalence, gate-level
+simulation, power and static drop.
 
-.. list-table:: Closest margins of ``sdd_top`` (run top-29)
+.. list-table:: Closest margins of ``sdd_top`` (run top-53)
    :header-rows: 1
 
    * - Check
@@ -783,36 +782,52 @@ equivalence, gate-level simulation, power and static drop.
      - Limit
      - Where
    * - Setup, slow corner
-     - +0.276 ns
+     - +0.248 ns
      - 0 ns
-     - ``hwdata[3]`` to ``shadow_frame_bands[1]``
+     - ``u_lane3/sts_tile_max[1]`` to ``u_ahb_regs.longest_tile[3]``
    * - Hold, fast corner
-     - +0.064 ns
+     - +0.050 ns
      - 0 ns
-     - ``s_range_tdata[15]`` to ``u_splitter.port_range_data[15]``
+     - ``u_labeler.u_update.overflow_band_runs[1]`` to
+       ``u_labeler.u_queue.g_slot[0].data_q[2]``
    * - Port-register skew on clk, slow corner
-     - 0.369 ns, 0 of 426 port registers over
+     - 0.341 ns, 0 of 427 port registers over
      - 0.5 ns
-     - ``u_labeler.u_run_list.g_slot[24].label_q[0]`` at 3.998 ns against
-       a mean of 4.367 ns
+     - ``u_labeler.u_run_list.g_slot[4].label_q[3]`` at 4.303 ns against
+       a mean of 4.644 ns
    * - Capacitance, slow corner
-     - 282.4 fF
+     - 261.6 fF
      - 300 fF
-     - ``place19325``
+     - output of the register ``rng_data[110]``
    * - Lanes' latest flop, flat, slow corner
-     - 4.790 ns
+     - 5.210 ns, over the limit
      - 5.1 ns
      - lane flops, both levels' parasitics joined
 
-For runs lane-17 and top-29 these items are open or were not measured:
+For runs lane-39 and top-53 these items are open or were not measured:
 
+- The lane's ECO split the tie net ``spare_12_low``, moving 20 of its 25
+  loads to ``spare_12_tie_0_split``, and the router then joined the new net
+  ``spare_12_tie_0_split_net`` through a pin shape. Sign-off's extraction
+  reads that net in pieces, so the lane's parasitics check fails at all
+  three corners (1 of 55,628 loaded nets), and the top's levels check fails
+  on the lane's release run.
+- In the SPEF that joins both levels the same net is partly annotated in
+  each of the four lanes. The layout targets check fails on these
+  4 partly annotated drivers at both corners, and flat timing reports them
+  and fails as well.
+- The strict antenna check on the top's layout fails with 8 markers on one
+  net at a cumulative ratio of 200.2 against 200 (section Antennas at the
+  pins). The route's antenna rounds repair only what the flow's checker
+  marks, with no margin below the limit (design review P62), and this net
+  was not studied further.
 - Flat timing joins both levels' parasitics into one SPEF per corner
-  (scripts/merge_spef.py); 22,299 drivers have no parasitics, and the check
-  fails if any of them drives a load (none does: they are unused Q_N
-  outputs, unused gate outputs and unread ports). Its timing of the lanes
-  is flat, and sign-off times them by their views: on the lane-to-lane
-  scan paths the two disagreed by over 1 ns before the lanes' scan outputs
-  were buffered (runs/top25_eco_branches.rst).
+  (scripts/merge_spef.py). 27,370 drivers have no parasitics, and the
+  check finds that none of them drives a load. Apart from the 4 partly
+  annotated drivers, flat timing meets setup in every mode at the slow
+  corner (func +0.269 ns) and hold at the fast corner (+0.050 ns). Its
+  timing of the lanes is flat, and sign-off times them by their views, so
+  the two can disagree.
 - Capture in our scan check runs at 40 ns with zero-delay cells, so it
   shows the captured logic values but not at-speed capture, which only
   sign-off's capture mode times.
