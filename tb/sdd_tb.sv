@@ -2834,7 +2834,7 @@ module sdd_tb;
   function automatic string default_case(string name);
     case (name)
       "registration", "regions", "config", "dense_runs", "offset_part", "ramp_part", "ramp_tilt_part",
-        "shift_a", "shift_b", "shift_c", "shift_d": return name;
+        "shift_a", "shift_b", "shift_c", "shift_d", "shift_e", "shift_g", "shift_h": return name;
       "dense_runs_fast": return "dense_runs";
       "bist", "reset_core", "reset_tap", "bist_abort_record", "reset_mid_tile": return "small";
       "frame": return "flat";
@@ -2876,7 +2876,8 @@ module sdd_tb;
       "reset_tap": run_reset_tap();
       "dense_runs": run_dense(1'b0);
       "dense_runs_fast": run_dense(1'b1);
-      "offset_part", "ramp_part", "ramp_tilt_part", "shift_a", "shift_b", "shift_c", "shift_d":
+      "offset_part", "ramp_part", "ramp_tilt_part", "shift_a", "shift_b", "shift_c", "shift_d",
+        "shift_e", "shift_g", "shift_h":
         run_clean_part();
       "bist_abort_record": run_bist_abort_record();
       "reset_mid_tile": run_reset_mid_tile();

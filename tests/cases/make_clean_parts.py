@@ -50,6 +50,18 @@ def row_wave_model(column, row):
     return 12000 + 600 * math.sin(2 * math.pi * row / 24)
 
 
+def ramp_diagonal_wave_model(column, row):
+    return 12000 + 50 * column + 600 * math.sin(2 * math.pi * (row + column) / 24)
+
+
+def diagonal_wave_model(column, row):
+    return 12000 + 600 * math.sin(2 * math.pi * (row + column) / 24)
+
+
+def ramp_slanted_wave_model(column, row):
+    return 12000 + 50 * column + 600 * math.sin(2 * math.pi * (row + 0.1 * column) / 24)
+
+
 NO_SHIFT = (Fraction(0), Fraction(0))
 
 PARTS = {
@@ -61,6 +73,9 @@ PARTS = {
     "shift_b": (ramp_short_wave_model, 0, 0, (Fraction("1.3"), Fraction("0.4")), 5, 25, 1),
     "shift_c": (ramp_ridge_model, 0, 0, (Fraction("1.3"), Fraction("0.4")), 5, 25, 1),
     "shift_d": (row_wave_model, 0, 0, (Fraction("0.3"), Fraction("0.8")), 5, 25, 1),
+    "shift_e": (ramp_diagonal_wave_model, 0, 0, (Fraction("0.3"), Fraction("0.8")), 5, 25, 1),
+    "shift_g": (diagonal_wave_model, 0, 0, (Fraction("0.3"), Fraction("0.8")), 5, 25, 1),
+    "shift_h": (ramp_slanted_wave_model, 0, 0, (Fraction("0.3"), Fraction("0.8")), 5, 25, 16),
 }
 
 
