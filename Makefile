@@ -279,13 +279,16 @@ ci: ci-function ci-unit ci-lane ci-early ci-antenna
 ci-antenna:
 	scripts/check_antenna.sh --self-test
 
-# The unit benches of both levels, each against its broken copies
+# The unit benches of both levels, each against its broken copies, and the
+# tile engine against the reference model
 ci-unit:
 	@mkdir -p $(CI)
 	bash tests/unit/top/run.sh > $(CI)/unit_top.log 2>&1 & top=$$!; \
+	python3 tests/unit/engine/run_engine.py --build $(CI)/engine > $(CI)/unit_engine.log 2>&1 & engine=$$!; \
 	bash tests/unit/lane/run.sh > $(CI)/unit_lane.log 2>&1; lane=$$?; \
-	wait $$top; top=$$?; tail -n 3 $(CI)/unit_top.log $(CI)/unit_lane.log; \
-	[ $$top -eq 0 ] && [ $$lane -eq 0 ]
+	wait $$top; top=$$?; wait $$engine; engine=$$?; \
+	tail -n 3 $(CI)/unit_top.log $(CI)/unit_lane.log; grep -E "PASS|FAIL" $(CI)/unit_engine.log | tail -n 4; \
+	[ $$top -eq 0 ] && [ $$lane -eq 0 ] && [ $$engine -eq 0 ]
 
 ci-function:
 	signoff run signoff/sdd_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/sdd_top_function

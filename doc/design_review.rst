@@ -143,37 +143,44 @@ flow's stages.
        (TOLERANCE 5) a region of eight heights in its last corner tile. In the
        first pass both planes are zero, so U and V carried the offset times the
        raw gradients, and a nearly singular tile moved up to 4 pixels. With the
-       first pass's increment dropped, parts displaced on a ramp with a ridge,
-       or on a ridge alone, were singular in every pass that could move the
-       shift (3,311, 472, 5,664 and 3,360 defect heights on four such parts).
+       first pass's increment dropped, parts displaced on a ridge that runs
+       along the rows, across a ramp or alone, were singular in every pass
+       that could move the shift (3,311, 472, 5,664 and 3,360 defect heights
+       on four such parts), and a rule that solved one axis alone where A was
+       below C / 65536 still left ridges at 45 degrees and just off the rows
+       singular (8, 8 and 60 region records and 9,189, 9,189 and 1,647 defect
+       heights in the reference model on three more).
      - high
      - The first pass's shift increment is not applied. It fits the plane and
        the gradient plane, and the second pass, at the same shift, solves with
-       the offset and tilt eliminated. A pass whose A is below C / 65536 solves
-       y alone (and the mirror for x), and increments are rounded to nearest.
-       This departs from the requirements, since only passes two to four move
-       the shift, although every pass still solves and counts singular passes.
-       A first pass that moves the shift net of the error's plane was built and
-       measured in trials: its six products of the pass's moments and the
-       subtraction from U and V added about 50,000 um2 of cells to the lane in
-       synthesis (an estimated 57% lane utilization in the 815 um outline), an
-       18-bit form of it missed timing at placement by 4.7 ns, and on 16
-       textured parts with a tilt of up to 5 LSB per
-       pixel, an offset and a displacement of up to 1 pixel it left 71 false
-       heights in one part where this rule leaves 9. After a first pass that
-       moves, the second pass is net of a gradient plane fitted at another
-       shift. Passes three and four are net of planes fitted at the previous
-       shift in any case, so on the registration case's clamp lane (3 to 6
-       pixels on a cubic surface) the third pass throws y back by 1.1 to 2.7
-       pixels where it is not singular. A one-axis pass also solves where the
-       other axis has no gradient at all, so at THRESHOLD 1 a defect can pull
-       such a tile far: in the workload case a pit of -89 LSB pulls two tiles
-       to the shift limits and adds about 46 heights to one record. Both
-       stay open.
+       the offset and tilt eliminated. A singular pass moves the shift by
+       64 (U, V) / (A + C), which is the displacement's component along the
+       gradients' one direction, and increments are rounded to nearest.
+       Dropping the first increment departs from the requirements, since only
+       passes two to four move the shift, although every pass still solves and
+       counts singular passes. A first pass that moves the shift net of the
+       error's plane was built and measured in trials: its six products of the
+       pass's moments and the subtraction from U and V added about 50,000 um2
+       of cells to the lane in synthesis (an estimated 57% lane utilization in
+       the 815 um outline), an 18-bit form of it missed timing at placement by
+       4.7 ns, and on 16 textured parts with a tilt of up to 5 LSB per pixel,
+       an offset and a displacement of up to 1 pixel it left 71 false heights
+       in one part where this rule leaves 9. After a first pass that moves,
+       the second pass is net of a gradient plane fitted at another shift.
+       Passes three and four are net of planes fitted at the previous shift in
+       any case, so on the registration case's clamp lane (3 to 6 pixels on a
+       cubic surface) the third pass throws y back by 1.1 to 2.7 pixels, and
+       no tile of that lane ends more than 2.7 pixels up. A singular pass also
+       moves where the gradients barely show a direction, so a defect can pull
+       such a tile far: in the workload case 21 tiles end more than 2 pixels
+       from a displacement of at most 0.9 pixel (12 under the one-axis rule),
+       and 75 flagged heights lie more than 1.5 pixels outside every pit or
+       bump under both rules. Both stay open.
      - Engine unit bench (clean-part runs with an offset and with a tilt, at
        the frame's first and last bands and outer lanes, ramps with a ridge in
-       either direction), model self-check and test, ``shift_a`` to
-       ``shift_d``, ``offset_part``, ``ramp_part`` and ``ramp_tilt_part`` runs
+       either direction, ridges at 45 degrees and turned off the rows),
+       model self-check and test, ``shift_a`` to ``shift_e``, ``shift_g``, ``shift_h``,
+       ``offset_part``, ``ramp_part`` and ``ramp_tilt_part`` runs
 
 First full pass
 ---------------

@@ -204,9 +204,11 @@ samples at the same shift, so its error and gradients are net of their own
 planes up to rounding, and its 2x2 system is the least-squares system of the
 shift with the offset and tilt eliminated. A part offset or tilt then stays out
 of the shift, and passes two to four move it. Only the part of the gradients
-outside their plane enters the system, so a tile whose model is planar along
-one axis (a ramp with a ridge across it, or a ridge alone) has A and B at or
-near zero. Such a pass solves the other axis alone (step 2 below).
+outside their plane enters the system, so where the model varies along one
+direction only (a ridge on a ramp, or a ridge alone, at any angle) the
+gradients lie close to that direction and the system is singular or nearly
+so. Such a pass moves the shift along the gradient direction by the part that
+the data determine (step 4 below).
 
 Sums over the 64 samples of a pass:
 
@@ -251,13 +253,13 @@ Solve, after each of the first four passes:
 1. ``s = max(0, bitlen(max(|A|, |B|, |C|)) - 17)`` and ``a = A >>> s``,
    ``b = B >>> s``, ``c = C >>> s``. ``t = max(0, bitlen(max(|U|, |V|)) - 17)``
    and ``u = U >>> t``, ``v = V >>> t``.
-2. If ``65536 A < C``, y is solved alone: ``a = c`` and ``b = u = 0``. If
-   ``65536 C < A``, x is solved alone: ``c = a`` and ``b = v = 0``.
-3. ``det = a c - b b``, ``nx = c u - b v``, ``ny = a v - b u``.
-4. If ``det <= 0`` or ``det < THRESHOLD x 2^18`` the tile is singular in
-   this pass: the shift increments are zero and the singular count
-   rises by one.
-5. Otherwise ``k = bitlen(det) - 1`` and ``D = floor(det x 2^16 / 2^k)``
+2. ``det = a c - b b``.
+3. If ``det > 0`` and ``det >= THRESHOLD x 2^18``, the divisor is det and the
+   numerators are ``nx = c u - b v`` and ``ny = a v - b u``.
+4. Otherwise the tile is singular in this pass and the singular count rises
+   by one. The divisor is the trace ``a + c`` and the numerators are
+   ``nx = u`` and ``ny = v``. A trace of zero gives zero increments.
+5. ``k = bitlen(divisor) - 1`` and ``D = floor(divisor x 2^16 / 2^k)``
    (65,536 to 131,071). ``Yh = D >> 9`` (128 to 255),
    ``T = floor(2^31 / Yh^2)``, ``R = ((1024 Yh - D) T) >> 17``. R is the
    reciprocal of ``D / 2^16`` scaled by 2^16.
@@ -270,13 +272,15 @@ Solve, after each of the first four passes:
    but a singular first pass still counts. ``dx`` and ``dy`` below are the
    increments actually applied.
 
-A pass that solves y alone moves it by ``64 V / C`` in 1/64 pixel, through the
-same steps 3 to 7. Only A and C are compared, so the choice is made when the
-sums are ready and costs no turnaround cycle. With a ratio of 65,536 the
-one-axis solve is taken only where A is negligible beside C, and every other
-tile keeps the full system. The
-increment is rounded to nearest, so a solution below half a step in size
-leaves the shift where it is.
+Where every gradient points along one direction n, the matrix is
+``(A + C) n n^T`` and ``(U, V)`` is a multiple of n, so ``64 (U, V) / (A + C)``
+is the displacement's component along n in 1/64 pixel. The shift along the
+level direction is left as it is, since the data do not determine it. A nearly
+singular system, whose second eigenvalue is small beside the first, gives the
+same move up to that eigenvalue's share. det and the trace are normalised side
+by side and the singular check selects between them, so the step costs no
+turnaround cycle. The increment is rounded to nearest, so a solution below half
+a step in size leaves the shift where it is.
 
 Plane and gradient plane, after the solve of each of the first four passes:
 
@@ -351,9 +355,9 @@ or noise, and THRESHOLD is 1.
      - 3 / 9
      - 0 / 0
    * - Workload texture
-     - 0 / 2
-     - 0 / 1
-     - 1 / 2
+     - 2 / 28
+     - 0 / 13
+     - 1 / 8
      - 0 / 0
      - 0 / 0
      - 0 / 0
@@ -366,10 +370,11 @@ pixels all 39 tiles end within 1/8 pixel up to 2 pixels, on 32-pixel waves 36
 or more, and on 60-pixel waves 29 or more. Past 2 pixels at most 26 tiles are
 captured on any surface.
 
-The texture's gradients are close to planar over a tile, so 37 of its 39 tiles
-are singular in every pass after the first and keep a zero shift. The plane
-takes up the displacement instead: the worst residual is 1, 2, 3 and 5 LSB at
-0.5, 1, 2 and 3 pixels.
+The texture's gradients are close to planar over a tile, so 33 to 37 of its 39
+tiles are singular in the fourth solve. Those passes move the shift along the
+one direction that the gradients still show, and the plane takes up the rest
+of the displacement: the worst residual is 1, 1, 2 and 3 LSB at 0.5, 1, 2 and
+3 pixels.
 
 Turnaround budget
 ~~~~~~~~~~~~~~~~~

@@ -460,6 +460,20 @@ def tilt_tile(lane, tile, band):
     return (lane, tile, band) == (2, TILT_TILE, TILT_BAND)
 
 
+def clamp_lane_rows(case, band):
+    # every y shift that the clamp lane's tiles reach in any pass
+    frame = case.frames[0]
+    model = sdd.lane_model(frame.model_rows, 3)
+    rows = []
+    for tile in range(sdd.TILES):
+        first = 3 * sdd.LANE_COLUMNS + 8 * tile
+        heights = [frame.range_rows[sdd.BAND_LINES * band + y][first:first + 8] for y in range(sdd.BAND_LINES)]
+        result = register_tile(heights, model, band, tile, frame.bands * sdd.BAND_LINES, case.tolerance,
+                               case.det_threshold)
+        rows.extend(sy for sx, sy in result["shifts"])
+    return rows
+
+
 def check_registration(case, outputs):
     problems = []
     for output in outputs:
@@ -478,18 +492,18 @@ def check_registration(case, outputs):
         for name in REGISTRATION_LANES[:3]:
             if worst[name] >= 2:
                 problems.append(f"band {output.band} {name}: residual {worst[name]} LSB")
-        clamp_rows = [sy for (lane, tile), (sx, sy) in output.shifts.items() if lane == 3]
+        clamp_rows = clamp_lane_rows(case, output.band)
         if output.band == 0 and min(clamp_rows) > -176:
-            problems.append("band 0: no clamp tile shifted up by 2.75 pixels or more")
+            problems.append("band 0: no clamp tile is shifted up by 2.75 pixels or more in any pass")
         if output.band == 1 and max(clamp_rows) < 176:
-            problems.append("band 1: no clamp tile shifted down by 2.75 pixels or more")
+            problems.append("band 1: no clamp tile is shifted down by 2.75 pixels or more in any pass")
         if output.band == 1 and output.shifts[0, 0][0] >= 0:
             problems.append(f"band 1: lane 0's first tile ends with shift {output.shifts[0, 0]}, "
                             "so it reads no halo column")
         # the first band reads up to the shift's negative limit and the last band down to its positive one
         limit = -256 if output.band == 0 else 255
         if limit not in clamp_rows:
-            problems.append(f"band {output.band}: no clamp tile ends at the shift limit {limit}")
+            problems.append(f"band {output.band}: no clamp tile reaches the shift limit {limit} in any pass")
 
     frame = case.frames[0]
     first = 2 * sdd.LANE_COLUMNS + 8 * TILT_TILE

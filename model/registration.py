@@ -4,7 +4,6 @@ SHIFT_MIN = -256
 SHIFT_MAX = 255
 PASSES = 5
 PLANE_GAIN = 12483
-AXIS_RATIO = 16
 TABLE = [(1 << 31) // (index * index) for index in range(128, 256)]
 
 
@@ -68,24 +67,25 @@ def solve(sums, threshold):
     a, b, c = a
     u, v = u
 
-    # ONE-AXIS SYSTEMS
-    if sums["A"] << AXIS_RATIO < sums["C"]:
-        a, b, u = c, 0, 0
-    elif sums["C"] << AXIS_RATIO < sums["A"]:
-        c, b, v = a, 0, 0
-
     det = a * c - b * b
-    nx = c * u - b * v
-    ny = a * v - b * u
-    if det <= 0 or det < (threshold << 18):
+    singular = det <= 0 or det < (threshold << 18)
+
+    # SINGULAR SYSTEMS
+    # The gradients then lie close to one direction, and (u, v) / (a + c) is
+    # the shift along it.
+    if singular:
+        denominator, nx, ny = a + c, u, v
+    else:
+        denominator, nx, ny = det, c * u - b * v, a * v - b * u
+    if denominator <= 0:
         return 0, 0, True
-    r, k = reciprocal(det)
+    r, k = reciprocal(denominator)
     increments = []
     for n in (nx, ny):
         nm, q = normalise(n)
         z = 10 + k + s - t - q
         increments.append(saturate(scale(nm * r, z), 10))
-    return increments[0], increments[1], False
+    return increments[0], increments[1], singular
 
 
 def normalise_group(values):

@@ -1,16 +1,17 @@
-// Determinant check and its reciprocal by table lookup and a first-order Taylor term.
+// Determinant check, and the reciprocal of det or of the trace by table lookup and a first-order Taylor term.
 module sdd_reciprocal (
   input  logic               clk,
 
   input  logic               normalise,      // det valid
   input  logic signed [35:0] det,
+  input  logic [17:0]        trace,          // a + c
   input  logic [15:0]        threshold,
   input  logic [37:0]        product_sum,    // w T, carry-save
   input  logic [37:0]        product_carry,
 
   // from the cycle after normalise
   output logic               singular,
-  output logic [5:0]         exponent,       // k = bitlen(det) - 1
+  output logic [5:0]         exponent,       // k = bitlen(divisor) - 1
   output logic [16:0]        remainder,      // w = 1024 Yh - D
   output logic [16:0]        table_value,    // T, taken as 0 for Yh = 128
 
@@ -34,25 +35,37 @@ module sdd_reciprocal (
   localparam table_t TABLE = build_table();
 
   // NORMALISE
-  // D = det * 2^16 / 2^k, taken as the 17 bits below a left shift that brings
-  // the leading one to bit 34. The exponent of a det that is not positive is
-  // not used, because the pass is then singular.
+  // D = divisor * 2^16 / 2^k, taken as the 17 bits below a left shift that
+  // brings the leading one to bit 34. det and the trace are normalised side by
+  // side, so the singular check only selects between them. A zero trace
+  // gives D = 0, and then both numerators are zero too.
+  logic        below_threshold;
   logic [5:0]  position;
   logic [34:0] aligned;
+  logic [4:0]  trace_position;
+  logic [34:0] trace_aligned;
   logic [16:0] normalised;
+
+  assign below_threshold = det <= 36'sd0 || det < signed'({2'b00, threshold, 18'd0});
 
   sdd_leading_one #(.WIDTH(36)) u_length (
     .value    (det),
     .position (position)
   );
 
-  assign aligned = 35'(det) << (6'd34 - position);
+  sdd_leading_one #(.WIDTH(18)) u_trace_length (
+    .value    (trace),
+    .position (trace_position)
+  );
+
+  assign aligned       = 35'(det) << (6'd34 - position);
+  assign trace_aligned = 35'(trace) << (6'd34 - 6'(trace_position));
 
   always_ff @(posedge clk) begin
     if (normalise) begin
-      singular <= det <= 36'sd0 || det < signed'({2'b00, threshold, 18'd0});
-      exponent <= position;
-      normalised <= aligned[34:18];
+      singular <= below_threshold;
+      exponent <= below_threshold ? 6'(trace_position) : position;
+      normalised <= below_threshold ? trace_aligned[34:18] : aligned[34:18];
     end
   end
 

@@ -104,20 +104,6 @@ module sdd_solver (
     return position >= 6'd17 ? 5'(position - 6'd16) : 5'd0;
   endfunction
 
-  // ONE-AXIS SYSTEMS
-  // Where A is below C / 65536 the x shift is left alone and y is solved by
-  // itself: a takes c, and b and u are zero. Steps 2 to 6 then run unchanged.
-  // The same holds with x and y swapped.
-  logic y_alone;
-  logic x_alone;
-
-  always_ff @(posedge clk) begin
-    if (sums_ready) begin
-      y_alone <= {sum_a, 16'd0} < {16'd0, sum_c};
-      x_alone <= {sum_c, 16'd0} < {16'd0, sum_a};
-    end
-  end
-
   // NORMALISE THE SUMS
   // The lengths are taken first and the shifts follow a cycle later, a, b and
   // c before u and v, so that two of the three shifters serve u and v.
@@ -155,27 +141,15 @@ module sdd_solver (
   assign shifted1 = step[0] ? 18'(sum_b >>> matrix_shift) : 18'(sum_v >>> vector_shift);
   assign shifted2 = 18'(sum_c >>> matrix_shift);
 
-  logic signed [17:0] taken_a;
-  logic signed [17:0] taken_b;
-  logic signed [17:0] taken_c;
-  logic signed [17:0] taken_u;
-  logic signed [17:0] taken_v;
-
-  assign taken_a = y_alone ? shifted2 : shifted0;
-  assign taken_b = y_alone || x_alone ? 18'sd0 : shifted1;
-  assign taken_c = x_alone ? shifted0 : shifted2;
-  assign taken_u = y_alone ? 18'sd0 : shifted0;
-  assign taken_v = x_alone ? 18'sd0 : shifted1;
-
   always_ff @(posedge clk) begin
     if (step[0]) begin
-      a <= taken_a;
-      b <= taken_b;
-      c <= taken_c;
+      a <= shifted0;
+      b <= shifted1;
+      c <= shifted2;
     end
     if (step[1]) begin
-      u <= taken_u;
-      v <= taken_v;
+      u <= shifted0;
+      v <= shifted1;
     end
   end
 
@@ -215,16 +189,22 @@ module sdd_solver (
   end
 
   // RECIPROCAL
+  // A singular pass takes the reciprocal of the trace a + c in place of det,
+  // and u and v as its numerators.
+  logic [17:0] trace;
   logic        det_singular;
   logic [5:0]  exponent;
   logic [16:0] remainder;
   logic [16:0] table_value;
   logic [16:0] reciprocal;
 
+  assign trace = 18'(a) + 18'(c);
+
   sdd_reciprocal u_reciprocal (
     .clk           (clk),
     .normalise     (step[3]),
     .det           (det),
+    .trace         (trace),
     .threshold     (threshold),
     .product_sum   (product_sum[0]),
     .product_carry (product_carry[0]),
@@ -262,7 +242,7 @@ module sdd_solver (
   end
 
   // DENORMALISE
-  // The increment is floor(nm R / 2^z + 1/2). It is taken as
+  // The increment is floor(nm R / 2^z + 1/2). u and v need no normalising. It is taken as
   // ((nm R 2^11) >>> (z + 10) + 1) >>> 1 with z + 10 clamped to 0..46, so that
   // one right shift covers both signs of z.
   function automatic logic [5:0] shift_range(input logic signed [8:0] scale);
@@ -276,8 +256,10 @@ module sdd_solver (
 
   always_ff @(posedge clk) begin
     if (step[6]) begin
-      amount_x <= shift_range(9'sd20 + 9'(exponent) + 9'(matrix_shift) - 9'(vector_shift) - 9'(numerator_x_shift));
-      amount_y <= shift_range(9'sd20 + 9'(exponent) + 9'(matrix_shift) - 9'(vector_shift) - 9'(numerator_y_shift));
+      amount_x <= shift_range(9'sd20 + 9'(exponent) + 9'(matrix_shift) - 9'(vector_shift)
+                              - (det_singular ? 9'sd0 : 9'(numerator_x_shift)));
+      amount_y <= shift_range(9'sd20 + 9'(exponent) + 9'(matrix_shift) - 9'(vector_shift)
+                              - (det_singular ? 9'sd0 : 9'(numerator_y_shift)));
     end
   end
 
@@ -327,8 +309,8 @@ module sdd_solver (
 
   always_ff @(posedge clk) begin
     if (step[8]) begin
-      increment_x <= det_singular || first_pass ? 10'sd0 : increment(resolved_x, amount_x);
-      increment_y <= det_singular || first_pass ? 10'sd0 : increment(resolved_y, amount_y);
+      increment_x <= first_pass ? 10'sd0 : increment(resolved_x, amount_x);
+      increment_y <= first_pass ? 10'sd0 : increment(resolved_y, amount_y);
     end
   end
 
@@ -415,34 +397,44 @@ module sdd_solver (
   // Loaded in the step before the product. At most one step is active, so
   // each operand is an AND-OR of its sources:
   //   product in  1 ac, bb     2 cu, bv     3 av, bu     5 w T
-  //               7 nx R, ny R              10 to 12 gradient pieces times dx, dy
+  //               7 nx R, ny R (u R, v R when singular)
+  //               10 to 12 gradient pieces times dx, dy
   logic pieces_next;
   logic applied_held;
+  logic numerator_x_next;
+  logic numerator_y_next;
+  logic vector_x_next;
+  logic vector_y_next;
 
-  assign pieces_next  = step[9] || step[10] || step[11];
-  assign applied_held = step[10] || step[11];
+  assign pieces_next      = step[9] || step[10] || step[11];
+  assign applied_held     = step[10] || step[11];
+  assign numerator_x_next = step[5] && !det_singular;
+  assign numerator_y_next = step[6] && !det_singular;
+  assign vector_x_next    = step[5] && det_singular;
+  assign vector_y_next    = step[6] && det_singular;
 
   always_ff @(posedge clk) begin
-    solver_x0 <= ({18{step[0]}} & taken_a)
+    solver_x0 <= ({18{step[0]}} & shifted0)
                  | ({18{step[1]}} & c)
                  | ({18{step[2]}} & a)
                  | ({18{step[4]}} & 18'({1'b0, remainder}))
-                 | ({18{step[5]}} & numerator_short)
+                 | ({18{numerator_x_next}} & numerator_short)
+                 | ({18{vector_x_next}} & u)
                  | ({18{step[6]}} & solver_x0)
                  | ({18{pieces_next}} & 18'(piece_x_high));
-    solver_y0 <= ({18{step[0]}} & taken_c)
-                 | ({18{step[1]}} & taken_u)
+    solver_y0 <= ({18{step[0]}} & shifted2)
+                 | ({18{step[1]}} & shifted0)
                  | ({18{step[2]}} & v)
                  | ({18{step[4]}} & 18'({1'b0, table_value}))
                  | ({18{step[6]}} & 18'({1'b0, reciprocal}))
                  | ({18{step[9]}} & 18'(applied_x))
                  | ({18{applied_held}} & solver_y0);
-    solver_x1 <= ({18{step[0]}} & taken_b)
+    solver_x1 <= ({18{step[0]}} & shifted1)
                  | ({18{step[1] || step[2]}} & b)
-                 | ({18{step[6]}} & numerator_short)
+                 | ({18{numerator_y_next}} & numerator_short)
+                 | ({18{vector_y_next}} & v)
                  | ({18{pieces_next}} & 18'(piece_x_low));
-    solver_y1 <= ({18{step[0]}} & taken_b)
-                 | ({18{step[1]}} & taken_v)
+    solver_y1 <= ({18{step[0] || step[1]}} & shifted1)
                  | ({18{step[2]}} & u)
                  | ({18{step[6]}} & 18'({1'b0, reciprocal}))
                  | ({18{step[9]}} & 18'(applied_x))

@@ -151,12 +151,27 @@ def cases(rng):
         tiles = [displaced(model, band, t, shifts[t], 0, (0, 0), rng, 0, 0) for t in range(TILES)]
         runs.append(("ramp %d LSB per pixel" % slope, build_run(rng, model, band, lines, tiles)))
 
-    # the same turned a quarter, a ramp in y with ridges across x, so that x is solved alone
+    # the same turned a quarter, a ramp in y with ridges across x
     def turned(row, column):
         return 12000 + 20 * row + 400 - 100 * abs((column - 4) % 8 - 4)
     band = 3
     tiles = [displaced(turned, band, t, shifts[t][::-1], 0, (0, 0), rng, 0, 0) for t in range(TILES)]
     runs.append(("turned ramp 20 LSB per pixel", build_run(rng, turned, band, lines, tiles)))
+
+    # ridges at 45 degrees and just off the rows, with and without a ramp, so
+    # that the gradients lie along one direction that is no axis
+    def diagonal(slope, turn):
+        def height(row, column):
+            return round(12000 + slope * column + 600 * math.sin(2 * math.pi * (row + turn * column) / 24))
+        return height
+    for slope, turn, threshold in ((50, 1.0, 1), (0, 1.0, 1), (50, 0.1, 16), (20, -0.5, 1)):
+        model = diagonal(slope, turn)
+        tiles = [displaced(model, band, t, (rng.uniform(-1, 1), rng.uniform(-1, 1)), 0, (0, 0), rng, 0, 0)
+                 for t in range(TILES)]
+        run = build_run(rng, model, band, lines, tiles, 25, threshold)
+        run["clean"] = True
+        runs.append(("ridge of phase row + %g column on a ramp of %d LSB per pixel, THRESHOLD %d"
+                     % (turn, slope, threshold), run))
 
     # rippled ramp, true shift 0 and part offset 100
     band = 5
@@ -256,6 +271,9 @@ def main():
     clean = True
     for index, (name, run) in enumerate(runs):
         print("run %d: %s" % (index, name))
+        if run.get("clean") and run["flagged"]:
+            print("run %d FAIL: %d heights flagged on a clean displaced part" % (index, run["flagged"]))
+            clean = False
         if "drift" in run:
             moved = [(tile, shift) for tile, shift in enumerate(run["shifts"])
                      if max(abs(shift[0]), abs(shift[1])) > run["drift"]]

@@ -21,6 +21,7 @@ module tb_reciprocal;
     .clk           (clk),
     .normalise     (normalise),
     .det           (det),
+    .trace         (18'd0),
     .threshold     (16'd0),
     .product_sum   (product_sum),
     .product_carry (product_carry),
