@@ -68,7 +68,7 @@
       "+test=workload",
       "+test=bist",
       "+test=registration,offset_part,ramp_part,ramp_tilt_part,shift_a,shift_b,shift_c,shift_d,shift_e,shift_g,shift_h",
-      "+test=regions,dense_runs",
+      "+test=regions,dense_runs,low_relief",
       "+test=config",
       "+test=reset_core,reset_mid_tile",
       "+test=reset_tap",

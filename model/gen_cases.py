@@ -7,7 +7,7 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 import sdd_model as sdd
-from registration import register_tile
+from registration import normalise_group, register_tile
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 LEAD = 8
@@ -437,6 +437,37 @@ def dense_runs(entries=sdd.REGION_ENTRIES):
     return Case("dense_runs", frames, grid(lambda c, r: 30000, LEAD), bands, 200, region_entries=entries)
 
 
+# LOW RELIEF
+
+LOW_RELIEF_SPECKS = 0.2
+LOW_RELIEF_SHIFT = 0.9
+
+
+def low_relief(entries=sdd.REGION_ENTRIES):
+    # A level part with single heights 1 LSB high in the tiles' first columns, each tile displaced by
+    # less than a pixel. A tile's gradients net of their plane are then a few 1/4 LSB at a handful of
+    # samples, and some singular passes after the first have a trace below 64.
+    rng = random.Random(505)
+    bands = 2
+    lines = sdd.BAND_LINES * bands
+    model_rows = [[12000 + int(column % 8 == 0 and rng.random() < LOW_RELIEF_SPECKS) for column in range(sdd.COLUMNS)]
+                  for _ in range(lines)]
+    shifts = {(band, tile): (rng.uniform(-LOW_RELIEF_SHIFT, LOW_RELIEF_SHIFT),
+                             rng.uniform(-LOW_RELIEF_SHIFT, LOW_RELIEF_SHIFT))
+              for band in range(bands) for tile in range(sdd.COLUMNS // 8)}
+
+    range_rows = []
+    for row in range(lines):
+        values = []
+        for column in range(sdd.COLUMNS):
+            dx, dy = shifts[row // sdd.BAND_LINES, column // 8]
+            values.append(height(bilinear(model_rows, column + dx, row + dy)))
+        range_rows.append(values)
+
+    frame = sdd.Frame(model_rows, range_rows, [0] * bands, [1] * bands)
+    return Case("low_relief", [frame], next_model_lines(rng, bands), bands, 0, region_entries=entries)
+
+
 # EXPECTATIONS
 
 def defect_map(outputs, frame_number):
@@ -621,8 +652,31 @@ def check_dense_runs(case, outputs):
     return problems
 
 
+def check_low_relief(case, outputs):
+    # singular passes after the first whose trace is below 64 with a nonzero numerator
+    frame = case.frames[0]
+    small = 0
+    for band in range(frame.bands):
+        for lane in range(sdd.LANES):
+            model = sdd.lane_model(frame.model_rows, lane)
+            for tile in range(sdd.TILES):
+                first = sdd.LANE_COLUMNS * lane + 8 * tile
+                heights = [frame.range_rows[sdd.BAND_LINES * band + y][first:first + 8] for y in range(sdd.BAND_LINES)]
+                result = register_tile(heights, model, band, tile, frame.bands * sdd.BAND_LINES, case.tolerance,
+                                       case.det_threshold)
+                for sums in result["sums"][1:]:
+                    (a, b, c), _ = normalise_group([sums["A"], sums["B"], sums["C"]])
+                    (u, v), _ = normalise_group([sums["U"], sums["V"]])
+                    singular = a * c - b * b < case.det_threshold << 18
+                    small += singular and 0 < a + c < 64 and (u != 0 or v != 0)
+    if small < 4:
+        return [f"{small} singular passes after the first have a trace below 64 and a nonzero numerator"]
+    return []
+
+
 CHECKS = {"registration": check_registration, "regions": check_regions,
-          "small": check_small, "config": check_config, "dense_runs": check_dense_runs}
+          "small": check_small, "config": check_config, "dense_runs": check_dense_runs,
+          "low_relief": check_low_relief}
 
 
 # FILES
@@ -703,6 +757,7 @@ CASE_BUILDERS = {
     "config": config_change,
     "small": small,
     "dense_runs": dense_runs,
+    "low_relief": low_relief,
 }
 
 

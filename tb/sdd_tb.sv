@@ -1355,8 +1355,8 @@ module sdd_tb;
   // The frame's model is one constant height, so both gradients and the determinant are zero in
   // every pass, every pass is singular and the shift stays zero. The residuals then follow from the
   // plane fit alone, which the bench works out. The model lines past the frame lie at least 2,000 LSB
-  // higher, so a tile that read past the frame's last row would get a y gradient and a pass that is
-  // not singular.
+  // higher. A tile of the last band that read past the frame's last row would get a y gradient there,
+  // and the raised height in that row would then move its shift.
   localparam int REGION_ENTRIES = 12;           // the design's table, for which the cases are laid out
   localparam int SPIKE_HEIGHT = 3000;
   localparam int SPIKE_TOLERANCE = 1000;
@@ -1369,6 +1369,9 @@ module sdd_tb;
   localparam int CLIP_ROW = CLIP_BAND * LINES_PER_BAND + 3;
   localparam int CLIP_COLUMN = 203;
   localparam int CLIP_HEIGHT = 40000;           // a residual beyond the 15-bit magnitude
+  localparam int EDGE_BAND = 9;                 // the last band of the frame
+  localparam int EDGE_ROW = EDGE_BAND * LINES_PER_BAND + 7;
+  localparam int EDGE_COLUMN = 60;              // lane column, in every lane
   localparam int LANE_COLUMNS = 120;
 
   // The simulator unrolls loops with constant bounds, and these nested loops would then take long
@@ -1384,7 +1387,8 @@ module sdd_tb;
   // other column of lane columns 88 to 118 in SPIKE_ROW and of 0 to 30 in the row below is raised.
   // Each of these two rows has the 16 runs that a lane may send, and all of the lower row's runs
   // come before the upper row's in column order, so the labeler holds 128 runs of two rows at once.
-  // Band 4 holds one height whose residual saturates.
+  // Band 4 holds one height whose residual saturates, and the frame's last row one raised height
+  // in every lane.
   function automatic int flat_raise(int row, int column);
     if (row == BAR_ROW)
       return (column < LANE_COLUMNS) ? SPIKE_HEIGHT : 0;
@@ -1392,6 +1396,8 @@ module sdd_tb;
       return (column < 2 * BAR_TEETH && column % 2 == 0) ? SPIKE_HEIGHT : 0;
     if (row == CLIP_ROW)
       return (column == CLIP_COLUMN) ? CLIP_HEIGHT : 0;
+    if (row == EDGE_ROW)
+      return (column % LANE_COLUMNS == EDGE_COLUMN) ? SPIKE_HEIGHT : 0;
     if (column % 2 != 0)
       return 0;
     if (row == SPIKE_ROW)
@@ -1522,6 +1528,23 @@ module sdd_tb;
     return first_index + 3;
   endfunction
 
+  // Record beats of the last band: one region for each lane's raised height.
+  function automatic int flat_edge_records(int first_index);
+    int band_magnitude [8][480];
+    int index;
+    int column;
+    flat_band(EDGE_BAND, band_magnitude);
+    index = first_index;
+    for (int lane = 0; lane < 4; lane++) begin
+      column = LANE_COLUMNS * lane + EDGE_COLUMN;
+      record_file[index] = {4'b0000, 24'h0, 11'(EDGE_ROW), 11'(EDGE_ROW), 9'(column), 9'(column)};
+      record_file[index + 1] = {4'b0000, 40'(band_magnitude[EDGE_ROW % LINES_PER_BAND][column]), 24'd1};
+      index += 2;
+    end
+    record_file[index] = {4'b0001, 32'h0, 8'd4, 8'(EDGE_BAND), 16'h0};
+    return index + 1;
+  endfunction
+
   // Record beats of the spike band: the first REGION_ENTRIES spikes of the upper row in column order
   // are regions, and every other spike finds no free entry and joins the overflow entry.
   function automatic int flat_spike_records(int first_index);
@@ -1600,6 +1623,8 @@ module sdd_tb;
         index = flat_spike_records(index);
       end else if (b == CLIP_BAND) begin
         index = flat_clip_records(index);
+      end else if (b == EDGE_BAND) begin
+        index = flat_edge_records(index);
       end else begin
         record_file[index] = {4'b0001, 40'h0, 8'(b), 16'h0};
         index++;
@@ -2834,7 +2859,7 @@ module sdd_tb;
   function automatic string default_case(string name);
     case (name)
       "registration", "regions", "config", "dense_runs", "offset_part", "ramp_part", "ramp_tilt_part",
-        "shift_a", "shift_b", "shift_c", "shift_d", "shift_e", "shift_g", "shift_h": return name;
+        "shift_a", "shift_b", "shift_c", "shift_d", "shift_e", "shift_g", "shift_h", "low_relief": return name;
       "dense_runs_fast": return "dense_runs";
       "bist", "reset_core", "reset_tap", "bist_abort_record", "reset_mid_tile": return "small";
       "frame": return "flat";
@@ -2865,6 +2890,7 @@ module sdd_tb;
       "workload": run_workload();
       "registration": run_model_case(PACE_RANDOM);
       "regions": run_model_case(PACE_RANDOM);
+      "low_relief": run_model_case(PACE_RANDOM);
       "config": run_config();
       "burst": run_burst();
       "frame": run_frame();
