@@ -439,9 +439,17 @@ for {set round 0} {$round < 20} {incr round} {
 
 set branch_pins [dict create lanes {clk_lane_root/A clk_lane_root_south/A} west clk_west_root/A \
   east clk_east_root/A west_gates clk_west_gates_root/A east_gates clk_east_gates_root/A]
+# The target is the latest branch before any edit, held for every round.
+# Taken afresh in each round, a buffer that overshot it by up to 0.05 ns
+# raised it for the others, and the branches climbed together by 1.7 ns in
+# 60 rounds (run top-55).
+set target ""
+set balanced 0
 for {set round 0} {$round < 60} {incr round} {
   set means [branch_means $latency]
-  set target [tcl::mathfunc::max {*}[dict values $means]]
+  if {$target eq ""} {
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+  }
   puts "CLOCK branches, round $round: [dict map {branch value} $means {format %.3f $value}]"
   set edits {}
   dict for {branch pins} $branch_pins {
@@ -458,6 +466,7 @@ for {set round 0} {$round < 60} {incr round} {
     }
   }
   if {![llength $edits]} {
+    set balanced 1
     break
   }
   global_route -start_incremental
@@ -467,7 +476,10 @@ for {set round 0} {$round < 60} {incr round} {
   }
   settle_edits
 }
-puts "CLOCK balanced with $delay_count delay cells and buffers"
+if {!$balanced} {
+  error "the clock branches are not within 0.08 ns of [format %.3f $target] ns after 60 rounds"
+}
+puts "CLOCK balanced with $delay_count delay cells and buffers, target [format %.3f $target] ns"
 
 # PORT REGISTERS
 source [file join [file dirname [info script]] port_skew.tcl]
