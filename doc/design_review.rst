@@ -909,7 +909,8 @@ second full pass.
        a ratio margin, as global routing does (20%).
      - Open; the release 1.8 run (top-52) gives 0 markers, the release
        1.9 run (top-53) 8 at the scan-data input of
-       ``u_labeler.u_run_list.g_slot[69].label_q[2]``
+       ``u_labeler.u_run_list.g_slot[69].label_q[2]``, the release 1.10 run
+       (top-56) 0
    * - P63
      - The split of P51 can itself come out of the router joined through a
        pin shape: in the release 1.9 run lane-39's ECO split
@@ -936,7 +937,47 @@ second full pass.
      - The trunk is split at the port into a north and a south net, each
        with its own root.
      - Trial top-54 (top-53's placement, lane-39's views): 5.086 ns, skew
-       0.732 ns. Not yet in a release run; 14 ps of margin
+       0.732 ns. The first start of release 1.10 (top-55) read 7.111 ns
+       through P65; the release 1.10 run (top-56) is the covering run
+   * - P65
+     - The tree stage's branch balance took the latest branch afresh as its
+       target in every round. A buffer of about 0.13 ns that took a lagging
+       branch up to 0.05 ns past it raised the target for the others, and in
+       top-55 the five branches climbed together for all 60 rounds, from
+       4.63 to 6.63 ns, with 129 delay cells and buffers from the stage
+       (47 in top-53). The ECO balanced to the lanes, and their flops came
+       7.111 ns after clk at the slow corner against 5.1 ns.
+     - high
+     - The target is the latest branch before any edit, held for every
+       round, and the stage fails if the branches are not balanced within
+       60 rounds.
+     - Trial top-57 (top-55's placement, tree stage alone): 9 rounds, 33
+       cells, target 4.638 ns, lane pins 1.14 to 1.21 ns; release 1.10 run
+       (top-56)
+   * - P66
+     - In the release 1.10 run the lanes' flops spread over 0.820 ns flat at
+       the slow corner against 0.8 ns. Each lane's own flops spread over
+       0.777 ns (lane-42; about 0.70 ns in lane-39), from the plane-update
+       gain operands earliest to the ring writer's queue addresses latest,
+       and the lanes' clock pins differ by 0.043 ns after the top's ECO.
+       The lane's tree stage sets no bound on its own spread, and the ECO
+       balances the lanes' pins only to within 0.07 ns.
+     - medium
+     - None yet. Candidates: a bound on the lane's own flop spread in its
+       tree stage, with the earliest leaf nets delayed, and a finer balance
+       of the lanes' pins in the top's ECO.
+     - Open
+   * - P67
+     - The self-test of our abstract antenna check removes the diffusion
+       areas from a copy of the top's abstract and wants all seven 4 mm
+       stubs over Ant.b's 200. With the split lane trunk the ``clk`` pin
+       drives two root buffers, and their gate area holds its stub at 175
+       (403 in top-53), so the self-test failed in the release 1.10 run.
+       The check of the delivered abstract passes.
+     - low
+     - None yet. Candidates: a longer stub in the self-test, or a bound
+       that allows for each pin's own gate area.
+     - Open
 
 Faults found in the RTL
 -----------------------

@@ -768,7 +768,7 @@ Utilization
   cells, which the rows do not count and which add about 0.5 points (run
   lane-23: 53.0% routed). A figure outside it means that the growth factor
   no longer holds for the netlist and the rows must be sized again. Run
-  lane-39 reads 53.3% after its ECO on its 157 rows.
+  lane-42 reads 53.3% after its ECO on its 157 rows.
 
 Top
   A 160 um ingress strip on the west holds the stream splitter, the four

@@ -54,6 +54,10 @@ run that decided something has its own record.
      - c8eb4ef
      - lane-39
      - top-53
+   * - 1.10
+     - d50ba31
+     - lane-42
+     - top-56
 
 Before release 1.0
 ------------------
@@ -307,3 +311,28 @@ Release 1.9
   global routing. After it, lane-40 and top-54 tried the fixes of design
   review P63 and P64 on copies of its build.
 
+Release 1.10
+------------
+
+- The registration's singular solve, the tie-net split retry, the split lane
+  trunk and the held branch-balance target (record Release 1.10 run). Both
+  levels give SIGNOFF PASS, recorded and under the release bars. The own checks
+  fail on the lane flops' flat skew (0.820 ns against 0.8 ns) and on the
+  abstract antenna check's self-test (the ``clk`` stub at 175 without
+  diffusion); the strict antenna check gives 0 markers.
+- Against lane-39, lane-42 has 43,175 cells after synthesis instead of
+  42,878; setup went from +0.269 to +0.235 ns, hold stayed at +0.054 ns,
+  power from 30.05 to 30.02 mW, and no tie net is extracted in pieces.
+  Against top-53, top-56's setup went from +0.248 to +0.200 ns, hold from
+  +0.050 to +0.051 ns, BIST-workload power from 131.60 to 131.47 mW and
+  static drop from 0.673% to 0.682% (VDD). The lane flops' flat insertion
+  went from 5.210 to 5.073 ns and their skew from 0.723 to 0.820 ns.
+- The first start at 29c219b built lane-41 (SIGNOFF PASS, recorded and
+  release) and top-55 (SIGNOFF PASS, recorded), whose tree stage raised
+  every clock branch by 2 ns (design review P65; lane flops 7.111 ns flat).
+  It was stopped during its top's release-bar run. Trial top-57 ran the
+  fixed tree stage alone on a copy of top-55's placement.
+- Lane-41 and lane-42 came from the same inputs and differ from global
+  routing on (+0.124 and +0.103 ns there); lane-42's own flop spread is
+  0.777 ns where lane-41's sign-off clock skew read 0.948 ns and lane-42's
+  0.869 ns.

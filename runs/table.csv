@@ -199,3 +199,8 @@ lane-39,sdd_lane,signoff,0.269,0.00,0.054,0,0,55875,805940,53.3,"release 1.9 run
 top-53,sdd_top,signoff,0.248,0.00,0.050,0,0,,694175,,"same run: SIGNOFF FAIL on levels alone (the lane's release run fails; 29 passed recorded, 30 release); 3,250.56 x 3,404.94 um; ECO lane pins 1.33 to 1.39 ns; latest lane flop 5.210 ns flat (targets FAIL), skew 0.723 ns; 131.6 mW"
 lane-40,sdd_lane,5_eco,0.269,0.00,0.054,0,0,55884,806005,53.3,"trial at 3f6193b on a copy of lane-39's build: the ECO found spare_12_tie_0_split_net in pieces after its route, split it over 8 tie cells and routed again, 0 nets in pieces; sign-off parasitics, grid, IR, routing, placement, DRC, LVS, electrical and slack pass"
 top-54,sdd_top,final,0.060,0.00,not read,0,not run,,693400,26.1,"trial of the split lane trunk (72f35dc) from top-53's placement with lane-39's views: ECO lane pins 1.22 to 1.29 ns, latest lane flop 5.086 ns flat and skew 0.732 ns at the slow corner (check_targets.tcl; SPEF joined fails on lane-39's tie net)"
+lane-41,sdd_lane,signoff,0.436,0.00,0.049,0,0,55869,804628,53.2,"first start of release 1.10 at 29c219b from an empty build folder (singular solve, tie-net split retry, split lane trunk): ECO found no net in pieces; SIGNOFF PASS recorded (29 passed) and under the release bars (30 passed); 30.01 mW; 43,175 cells after synthesis"
+top-55,sdd_top,signoff,0.095,0.00,0.051,0,0,,698508,,"same start: SIGNOFF PASS recorded (30 passed); the tree stage's branch balance climbed for 60 rounds (129 cells, branches 4.63 to 6.63 ns), latest lane flop 7.111 ns flat and skew 0.925 ns at the slow corner (targets FAIL); stopped at 21:01 in the release-bar run and the scan check"
+lane-42,sdd_lane,signoff,0.235,0.00,0.054,0,0,55900,805115,53.3,"release 1.10 run at d50ba31 from an empty build folder: same inputs as lane-41, differs from global routing on; ECO found no net in pieces; SIGNOFF PASS recorded (29 passed) and under the release bars (30 passed); strict antenna clean after 0 rounds; 30.02 mW; 43,175 cells after synthesis"
+top-56,sdd_top,signoff,0.200,0.00,0.051,0,0,,694558,,"same run: branch balance in 9 rounds (35 cells, target 4.612 ns); SIGNOFF PASS recorded (30 passed), under the release bars (31 passed, the lane's release run among them); ECO lane pins 1.149 to 1.192 ns; latest lane flop 5.073 ns flat, lane flop skew 0.820 ns (targets FAIL); 131.47 mW"
+top-57,sdd_top,4_1_tree,not read,not read,not run,not run,not run,,,,"trial of d50ba31 (branch target held) on a copy of top-55's placement with lane-41's views, tree stage alone: balanced in 9 rounds with 33 cells, target 4.638 ns, lane pins 1.14 to 1.21 ns"
