@@ -975,9 +975,10 @@ second full pass.
        (403 in top-53), so the self-test failed in the release 1.10 run.
        The check of the delivered abstract passes.
      - low
-     - None yet. Candidates: a longer stub in the self-test, or a bound
-       that allows for each pin's own gate area.
-     - Open
+     - The self-test's stubs are 8 mm long, twice the check's, so that a
+       pin's gate area alone cannot hold them.
+     - Copy of top-56's abstract: 7 of 7 stubs over, ``clk`` at 350, and
+       the check itself passes as before. Not yet in a release run
 
 Faults found in the RTL
 -----------------------

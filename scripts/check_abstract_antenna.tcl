@@ -62,7 +62,10 @@ if {$master eq "NULL"} {
   fail "no macro sdd_top in $lef"
 }
 set units [$tech getDbUnitsPerMicron]
-set stub_length 4000.0
+# Without its diffusion a stub is held only by its pin's gate area, so the
+# self-test's stubs are twice as long: at 4 mm the clk pin, which drives two
+# root buffers, held its stub at 175 (run top-56).
+set stub_length [expr {$mode eq "nodiode" ? 8000.0 : 4000.0}]
 set margin [expr {round(($stub_length + 500.0) * $units)}]
 set chip [odb::dbChip_create $db $tech chip]
 set block [odb::dbBlock_create $chip chip]
