@@ -102,7 +102,8 @@ One ``make signoff SIGNOFF_ARGS=--release NUM_THREADS=4 ROUTE_THREADS=8
 SIGNOFF_JOBS=6`` in a fresh clone of commit d50ba31 with an empty build
 folder, from 20:24 to 23:22 UTC. The checkout was not changed while it ran,
 apart from runs/signoff.csv, which the recorded runs write. The first start
-shared the machine until 21:01 and trial top-57 for two minutes.
+shared the machine until 21:01, trial top-57 for two minutes, and CI
+(.ci/run at d50ba31, at low priority) from 22:16 to about 22:40.
 
 Stage times: lane-42 synthesis 33 s, placement 94 s, tree 46 s, global
 route 115 s, routing 1,187 s, ECO 384 s (no net in pieces, no split),
