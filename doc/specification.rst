@@ -183,17 +183,21 @@ Sample at tile position (x, y), 0 to 7, of tile t in band k:
 
 - ``ix = sx >>> 6``, ``fx = sx & 63``, and likewise ``iy``, ``fy``.
 - Lane column ``j = 8t + x + ix + 4`` (0 to 126), frame row ``r = 8k + y + iy``.
-  ``r0 = clamp(r, 0, L-1)`` and ``r1 = clamp(r+1, 0, L-1)`` for a frame of L
-  lines.
+  ``r0 = clamp(r, 0, L-2)`` and ``r1 = r0 + 1`` for a frame of L lines.
+- The sample is at the frame's edge when ``r < 0`` or ``r >= L-1``. The row
+  weight ``wy`` is then 0 for ``r < 0`` and 64 for ``r >= L-1``, and ``fy``
+  otherwise.
 - ``m00 = M(r0, j)``, ``m10 = M(r0, j+1)``, ``m01 = M(r1, j)``, ``m11 = M(r1, j+1)``.
-- ``I = (m00 (64-fx) + m10 fx)(64-fy) + (m01 (64-fx) + m11 fx) fy`` in 1/4096 LSB.
-- ``gx = sat16(((m10-m00)(64-fy) + (m11-m01) fy) >>> 4)`` and
-  ``gy = sat16(((m01-m00)(64-fx) + (m11-m10) fx) >>> 4)``, in 1/4 LSB per pixel.
+- ``I = (m00 (64-fx) + m10 fx)(64-wy) + (m01 (64-fx) + m11 fx) wy`` in 1/4096 LSB.
+- ``gx = sat16(((m10-m00)(64-wy) + (m11-m01) wy) >>> 4)`` and
+  ``gy = sat16(((m01-m00)(64-fx) + (m11-m10) fx) >>> n)``, in 1/4 LSB per
+  pixel, with n = 5 at the frame's edge and 4 elsewhere.
 - ``XC = 2x - 7`` and ``YC = 2y - 7``.
 - ``P = (I >> 6) + p0 + px XC + py YC`` and ``E64 = 64 h - P`` for the range height h.
 - ``e = sat16(E64 >>> 4)``, in 1/4 LSB.
 - ``gpx = sat16(gx - ax - ((bx XC + cx YC) >>> 4))`` and
-  ``gpy = sat16(gy - ay - ((by XC + cy YC) >>> 4))``.
+  ``gpy = sat16(gy - ay - ((by XC + cy YC) >>> 4))``, both taken as zero at
+  the frame's edge.
 
 The error is taken net of the plane and the gradients net of the gradient
 plane, both fitted in the previous pass, before the sums are formed. In the
@@ -209,6 +213,13 @@ direction only (a ridge on a ramp, or a ridge alone, at any angle) the
 gradients lie close to that direction and the system is singular or nearly
 so. Such a pass moves the shift along the gradient direction by the part that
 the data determine (step 4 below).
+
+At the frame's edge the value I is the clamped read, since the edge row
+carries all the weight. The vertical gradient there is known only on the
+side inside the frame, and is zero on the other, so the mean of the two, half
+the inner difference, enters the gradient plane. The sample stays out of the
+shift's sums, because whether a part's range goes on past the frame like the
+model's inner rows or like the clamped read cannot be told from the tile.
 
 Sums over the 64 samples of a pass:
 
@@ -254,8 +265,9 @@ Solve, after each of the first four passes:
    ``b = B >>> s``, ``c = C >>> s``. ``t = max(0, bitlen(max(|U|, |V|)) - 17)``
    and ``u = U >>> t``, ``v = V >>> t``.
 2. ``det = a c - b b``.
-3. If ``det > 0`` and ``det >= THRESHOLD x 2^18``, the divisor is det and the
-   numerators are ``nx = c u - b v`` and ``ny = a v - b u``.
+3. If ``det > 0``, ``det >= THRESHOLD x 2^18`` and ``16 det >= (a + c)^2``,
+   the divisor is det and the numerators are ``nx = c u - b v`` and
+   ``ny = a v - b u``.
 4. Otherwise the tile is singular in this pass and the singular count rises
    by one. The divisor is the trace ``a + c`` and the numerators are
    ``nx = u`` and ``ny = v``. A trace of zero gives zero increments.
@@ -277,8 +289,11 @@ Where every gradient points along one direction n, the matrix is
 is the displacement's component along n in 1/64 pixel. The shift along the
 level direction is left as it is, since the data do not determine it. A nearly
 singular system, whose second eigenvalue is small beside the first, gives the
-same move up to that eigenvalue's share. det and the trace are normalised side
-by side and the singular check selects between them, so the step costs no
+same move up to that eigenvalue's share. The test ``16 det < (a + c)^2`` takes
+every system whose second eigenvalue is below 0.072 of the first (7 - 4 sqrt(3))
+as singular, whatever its size, so a pass never moves the shift far along a
+ridge that the data barely determine. det and the trace are normalised side by
+side and the singular check selects between them, so the step costs no
 turnaround cycle. The increment is rounded to nearest, so a solution below half
 a step in size leaves the shift where it is.
 
@@ -332,8 +347,8 @@ or noise, and THRESHOLD is 1.
      - 39 / 39
      - 39 / 39
      - 39 / 39
-     - 39 / 39
-     - 5 / 13
+     - 35 / 35
+     - 5 / 9
      - 17 / 17
      - 0 / 0
    * - Waves of 32 pixels, 400 LSB
@@ -342,20 +357,20 @@ or noise, and THRESHOLD is 1.
      - 39 / 39
      - 36 / 36
      - 39 / 39
-     - 0 / 0
-     - 3 / 3
+     - 0 / 4
+     - 6 / 10
      - 0 / 0
    * - Waves of 60 pixels, 1,000 LSB
+     - 10 / 37
      - 16 / 38
-     - 12 / 38
-     - 34 / 38
-     - 9 / 30
-     - 10 / 29
-     - 0 / 0
-     - 3 / 9
-     - 0 / 0
+     - 19 / 36
+     - 9 / 21
+     - 6 / 23
+     - 1 / 3
+     - 5 / 6
+     - 1 / 1
    * - Workload texture
-     - 2 / 28
+     - 1 / 26
      - 0 / 13
      - 1 / 8
      - 0 / 0
@@ -365,12 +380,13 @@ or noise, and THRESHOLD is 1.
      - 0 / 0
 
 The waves are ``A sin(2 pi c / L) + A sin(2 pi r / L)``, and the texture is
-one drawn as the workload case draws its surfaces. On waves of 16 and 24
-pixels all 39 tiles end within 1/8 pixel up to 2 pixels, on 32-pixel waves 36
-or more, and on 60-pixel waves 29 or more. Past 2 pixels at most 26 tiles are
-captured on any surface.
+one drawn as the workload case draws its surfaces. On waves of 16 pixels
+all 39 tiles end within 1/8 pixel up to 2 pixels, on 24-pixel waves 35 or more,
+on 32-pixel waves 36 or more, and on 60-pixel waves 21 or more. Past 2 pixels
+at most 26 tiles are captured on any surface. On the 60-pixel waves 13 to 31
+of the 39 tiles are singular in the fourth solve.
 
-The texture's gradients are close to planar over a tile, so 33 to 37 of its 39
+The texture's gradients are close to planar over a tile, so 34 to 37 of its 39
 tiles are singular in the fourth solve. Those passes move the shift along the
 one direction that the gradients still show, and the plane takes up the rest
 of the displacement: the worst residual is 1, 1, 2 and 3 LSB at 0.5, 1, 2 and

@@ -241,16 +241,16 @@ HALO_BUMP_COLUMNS = 6
 
 
 def tilt_flank(column, row):
-    # curved flank under lane 2's tilt tile, 4,800 LSB per pixel in x at its middle
+    # curved flank under lane 2's tilt tile, 3,650 LSB per pixel in x at its middle
     u = column - (2 * sdd.LANE_COLUMNS + 8 * TILT_TILE + 3.5)
     v = row - (sdd.BAND_LINES * TILT_BAND + 3.5)
-    return 32768 + 4800 * u - 800 * u * u - 80 * u * v - 750 * v
+    return 32768 + 3650 * u - 1125 * u * u - 95 * u * v - 1050 * v
 
 
 def tilt_range(x, y):
     u = x - 3.5
     v = y - 3.5
-    return 32768 - 8300 * u - 5500 * v + 1700 * u * v
+    return 32768 - 9500 * u - 3000 * v + 2400 * u * v
 
 
 def tilt_columns():

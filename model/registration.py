@@ -49,16 +49,27 @@ def interpolate(model, band, tile, frame_lines, x, y, sx, sy):
     iy, fy = sy >> 6, sy & 63
     j = 8 * tile + x + ix + 4
     r = 8 * band + y + iy
-    r0 = clamp(r, 0, frame_lines - 1)
-    r1 = clamp(r + 1, 0, frame_lines - 1)
+
+    # FRAME EDGE
+    # A sample whose rows would leave the frame reads the two rows inside it,
+    # with the weight of the edge row, so its value is the clamped read. Its
+    # vertical gradient is only known on the inner side, so half of it is
+    # taken, and the sample stays out of the shift sums.
+    edge = r < 0 or r >= frame_lines - 1
+    if r < 0:
+        fy = 0
+    elif r >= frame_lines - 1:
+        fy = 64
+    r0 = clamp(r, 0, frame_lines - 2)
+    r1 = r0 + 1
     m00 = model(r0, j)
     m10 = model(r0, j + 1)
     m01 = model(r1, j)
     m11 = model(r1, j + 1)
     i = (m00 * (64 - fx) + m10 * fx) * (64 - fy) + (m01 * (64 - fx) + m11 * fx) * fy
     gx = saturate(((m10 - m00) * (64 - fy) + (m11 - m01) * fy) >> 4, 16)
-    gy = saturate(((m01 - m00) * (64 - fx) + (m11 - m10) * fx) >> 4, 16)
-    return i, gx, gy
+    gy = saturate(((m01 - m00) * (64 - fx) + (m11 - m10) * fx) >> (5 if edge else 4), 16)
+    return i, gx, gy, edge
 
 
 def solve(sums, threshold):
@@ -68,11 +79,12 @@ def solve(sums, threshold):
     u, v = u
 
     det = a * c - b * b
-    singular = det <= 0 or det < (threshold << 18)
+    singular = det <= 0 or det < (threshold << 18) or 16 * det < (a + c) ** 2
 
     # SINGULAR SYSTEMS
     # The gradients then lie close to one direction, and (u, v) / (a + c) is
-    # the shift along it.
+    # the shift along it. A second eigenvalue below about a fourteenth of the
+    # first counts as singular too.
     if singular:
         denominator, nx, ny = a + c, u, v
     else:
@@ -111,7 +123,7 @@ def register_tile(heights, model, band, tile, frame_lines, tolerance, det_thresh
             yc = 2 * y - 7
             for x in range(8):
                 xc = 2 * x - 7
-                i, gx, gy = interpolate(model, band, tile, frame_lines, x, y, sx, sy)
+                i, gx, gy, edge = interpolate(model, band, tile, frame_lines, x, y, sx, sy)
                 p = (i >> 6) + p0 + px * xc + py * yc
                 e64 = 64 * heights[y][x] - p
 
@@ -126,6 +138,8 @@ def register_tile(heights, model, band, tile, frame_lines, tolerance, det_thresh
                 e = saturate(e64 >> 4, 16)
                 gpx = saturate(gx - ax - ((bx * xc + cx * yc) >> 4), 16)
                 gpy = saturate(gy - ay - ((by * xc + cy * yc) >> 4), 16)
+                if edge:
+                    gpx = gpy = 0
                 sums["A"] += gpx * gpx
                 sums["B"] += gpx * gpy
                 sums["C"] += gpy * gpy

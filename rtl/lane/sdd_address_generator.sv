@@ -37,6 +37,7 @@ module sdd_address_generator (
   output logic              read_residual,
   output logic              read_row_parity0,
   output logic              read_row_parity1,
+  output logic [1:0]        read_row_edge,     // {last row, above the frame}
   output logic              read_column_parity,
   output logic              read_half0,
   output logic              read_half1
@@ -56,7 +57,8 @@ module sdd_address_generator (
   logic [6:0]         next_column;
 
   logic signed [12:0] row;
-  logic signed [12:0] row_below;
+  logic               row_above_frame;
+  logic               row_at_end;
   logic [10:0]        row0;
   logic [10:0]        row1;
   logic [4:0]         slot0;
@@ -81,22 +83,14 @@ module sdd_address_generator (
   assign next_column = sample_column + 7'd1;
 
   // ROWS
-  // Rows are clamped to the frame, so both rows of the sample can fall on
-  // one ring row and one pair of macros.
+  // A sample at the frame's edge reads the two rows inside the frame, and
+  // the interpolator weights the edge row alone.
   assign row = 13'(11'(8 * cfg_band)) + 13'(y) + 13'(signed'(row_step));
-  assign row_below = row + 13'sd1;
+  assign row_above_frame = row < 13'sd0;
+  assign row_at_end = row >= signed'({2'b00, cfg_lines}) - 13'sd1;
 
-  function automatic logic [10:0] clamp_row(input logic signed [12:0] value, input logic [10:0] lines);
-    if (value < 0) begin
-      return '0;
-    end else if (value >= signed'({2'b00, lines})) begin
-      return lines - 11'd1;
-    end
-    return value[10:0];
-  endfunction
-
-  assign row0 = clamp_row(row, cfg_lines);
-  assign row1 = clamp_row(row_below, cfg_lines);
+  assign row0 = row_above_frame ? 11'd0 : row_at_end ? cfg_lines - 11'd2 : row[10:0];
+  assign row1 = row0 + 11'd1;
   assign slot0 = cfg_base + row0[4:0];
   assign slot1 = cfg_base + row1[4:0];
 
@@ -142,6 +136,7 @@ module sdd_address_generator (
     read_index <= issue_index;
     read_residual <= issue_residual;
     read_row_parity0 <= slot0[0];
+    read_row_edge <= {row_at_end, row_above_frame};
     read_row_parity1 <= slot1[0];
     read_column_parity <= sample_column[0];
     read_half0 <= sample_column[1];

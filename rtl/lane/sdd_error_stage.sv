@@ -11,6 +11,7 @@ module sdd_error_stage (
   input  logic [21:0]         sample_model,
   input  logic signed [15:0]  sample_gx,
   input  logic signed [15:0]  sample_gy,
+  input  logic                sample_edge,     // out of the shift sums
   input  logic [5:0]          plane_index,     // sample two cycles ahead of sample_index
 
   // plane and gradient plane
@@ -168,8 +169,8 @@ module sdd_error_stage (
     error_residual <= sample_residual;
     error_fine <= fine;
     error <= saturate16(fine >>> 4);
-    error_gpx <= saturate16(28'(sample_gx) - 28'(gx_plane >>> 4));
-    error_gpy <= saturate16(28'(sample_gy) - 28'(gy_plane >>> 4));
+    error_gpx <= sample_edge ? 16'sd0 : saturate16(28'(sample_gx) - 28'(gx_plane >>> 4));
+    error_gpy <= sample_edge ? 16'sd0 : saturate16(28'(sample_gy) - 28'(gy_plane >>> 4));
     error_gx <= sample_gx;
     error_gy <= sample_gy;
     error_centre_x <= decode(sample_index[2:0]);

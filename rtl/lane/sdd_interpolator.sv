@@ -10,6 +10,7 @@ module sdd_interpolator (
   input  logic                read_residual,
   input  logic                read_row_parity0,
   input  logic                read_row_parity1,
+  input  logic [1:0]          read_row_edge,   // {last row, above the frame}
   input  logic                read_column_parity,
   input  logic                read_half0,
   input  logic                read_half1,
@@ -25,6 +26,7 @@ module sdd_interpolator (
   output logic [21:0]         sample_model,   // I >> 6, in 1/64 LSB
   output logic signed [15:0]  sample_gx,
   output logic signed [15:0]  sample_gy,
+  output logic                sample_edge,     // rows clamped at the frame's edge
   output logic [5:0]          plane_index     // sample two cycles ahead of sample_index
 );
 
@@ -40,6 +42,7 @@ module sdd_interpolator (
   logic [1:0] wait_residual;
   logic [1:0] wait_parity0;
   logic [1:0] wait_parity1;
+  logic [1:0] wait_edge [2];
   logic [1:0] wait_column;
   logic [1:0] wait_half0;
   logic [1:0] wait_half1;
@@ -63,6 +66,8 @@ module sdd_interpolator (
     wait_residual <= {wait_residual[0], read_residual};
     wait_parity0 <= {wait_parity0[0], read_row_parity0};
     wait_parity1 <= {wait_parity1[0], read_row_parity1};
+    wait_edge[0] <= read_row_edge;
+    wait_edge[1] <= wait_edge[0];
     wait_column <= {wait_column[0], read_column_parity};
     wait_half0 <= {wait_half0[0], read_half0};
     wait_half1 <= {wait_half1[0], read_half1};
@@ -105,6 +110,8 @@ module sdd_interpolator (
   logic [1:0]         valid;
   logic [5:0]         index [2];
   logic [1:0]         residual;
+  logic [1:0]         edge_first;   // {last row, above the frame}
+  logic [1:0]         edge_second;
   logic [15:0]        corner;
   logic signed [16:0] across;       // m10 - m00
   logic signed [16:0] down;         // m01 - m00
@@ -122,11 +129,27 @@ module sdd_interpolator (
     index[0] <= wait_index[1];
     index[1] <= index[0];
     residual <= {residual[0], wait_residual[1]};
+    edge_first <= wait_edge[1];
+    edge_second <= edge_first;
     corner <= m00;
     across <= 17'(m10) - 17'(m00);
     down <= 17'(m01) - 17'(m00);
     twist <= 18'(m11) - 18'(m01) - 18'(m10) + 18'(m00);
   end
+
+  // ROW WEIGHT
+  // At the frame's edge the lower row weighs 64 below the frame and 0 above it.
+  function automatic logic [6:0] row_weight(input logic [1:0] edge_rows, input logic [5:0] fraction);
+    if (edge_rows[1]) return 7'd64;
+    if (edge_rows[0]) return 7'd0;
+    return {1'b0, fraction};
+  endfunction
+
+  logic [6:0] weight_first;
+  logic [6:0] weight_second;
+
+  assign weight_first = row_weight(edge_first, fraction_y);
+  assign weight_second = row_weight(edge_second, fraction_y);
 
   // FIRST LERP
   logic [21:0]        row_top;      // 64 m00 + across fx
@@ -136,7 +159,7 @@ module sdd_interpolator (
   always_ff @(posedge clk) begin
     row_top <= 22'({corner, 6'd0} + 23'(across * signed'({1'b0, fraction_x})));
     column_slope <= (24'(down) <<< 6) + 24'(twist * signed'({1'b0, fraction_x}));
-    row_slope <= (24'(across) <<< 6) + 24'(twist * signed'({1'b0, fraction_y}));
+    row_slope <= (24'(across) <<< 6) + 24'(twist * signed'({1'b0, weight_first}));
   end
 
   // SECOND LERP
@@ -153,7 +176,7 @@ module sdd_interpolator (
 
   assign plane_index = index[0];
 
-  assign vertical = column_slope * signed'({1'b0, fraction_y});
+  assign vertical = column_slope * signed'({1'b0, weight_second});
   assign lerp     = 31'(signed'({2'b00, row_top, 6'd0})) + 31'(vertical);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -169,7 +192,10 @@ module sdd_interpolator (
     sample_residual <= residual[1];
     sample_model <= 22'(lerp >>> 6);
     sample_gx <= saturate16(row_slope[23:4]);
-    sample_gy <= saturate16(column_slope[23:4]);
+    // The vertical gradient at the edge is known on the inner side only, so
+    // half of it is taken.
+    sample_gy <= saturate16(|edge_second ? 20'(column_slope >>> 5) : column_slope[23:4]);
+    sample_edge <= |edge_second;
   end
 
 endmodule

@@ -46,7 +46,19 @@ module sdd_reciprocal (
   logic [34:0] trace_aligned;
   logic [16:0] normalised;
 
-  assign below_threshold = det <= 36'sd0 || det < signed'({2'b00, threshold, 18'd0});
+  // A system nearly of rank one, 16 det < (a + c)^2, counts as singular too.
+  // The trace stands from the step before det, so its square is formed over
+  // the two cycles ahead of the check.
+  logic [17:0] trace_held;
+  logic [35:0] trace_square;
+
+  always_ff @(posedge clk) begin
+    trace_held <= trace;
+    trace_square <= 36'(trace_held) * 36'(trace_held);
+  end
+
+  assign below_threshold = det <= 36'sd0 || det < signed'({2'b00, threshold, 18'd0})
+                           || {det[35:0], 4'd0} < {4'd0, trace_square};
 
   sdd_leading_one #(.WIDTH(36)) u_length (
     .value    (det),

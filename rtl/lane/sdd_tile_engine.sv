@@ -97,6 +97,7 @@ module sdd_tile_engine (
   logic              read_residual;
   logic              read_row_parity0;
   logic              read_row_parity1;
+  logic [1:0]        read_row_edge;
   logic              read_column_parity;
   logic              read_half0;
   logic              read_half1;
@@ -129,6 +130,7 @@ module sdd_tile_engine (
     .read_residual      (read_residual),
     .read_row_parity0   (read_row_parity0),
     .read_row_parity1   (read_row_parity1),
+    .read_row_edge      (read_row_edge),
     .read_column_parity (read_column_parity),
     .read_half0         (read_half0),
     .read_half1         (read_half1)
@@ -141,6 +143,7 @@ module sdd_tile_engine (
   logic [21:0]        sample_model;
   logic signed [15:0] sample_gx;
   logic signed [15:0] sample_gy;
+  logic               sample_edge;
   logic [5:0]         plane_index;
 
   sdd_interpolator u_interpolator (
@@ -152,6 +155,7 @@ module sdd_tile_engine (
     .read_residual      (read_residual),
     .read_row_parity0   (read_row_parity0),
     .read_row_parity1   (read_row_parity1),
+    .read_row_edge      (read_row_edge),
     .read_column_parity (read_column_parity),
     .read_half0         (read_half0),
     .read_half1         (read_half1),
@@ -165,6 +169,7 @@ module sdd_tile_engine (
     .sample_model       (sample_model),
     .sample_gx          (sample_gx),
     .sample_gy          (sample_gy),
+    .sample_edge        (sample_edge),
     .plane_index        (plane_index)
   );
 
@@ -200,6 +205,7 @@ module sdd_tile_engine (
     .sample_model    (sample_model),
     .sample_gx       (sample_gx),
     .sample_gy       (sample_gy),
+    .sample_edge     (sample_edge),
     .plane_index     (plane_index),
     .offset          (offset),
     .tilt_x          (tilt_x),
