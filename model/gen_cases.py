@@ -199,7 +199,7 @@ def small(entries=sdd.REGION_ENTRIES):
         Dish(9, 150, 1, -80),
         # The error of this height, near -1,800 quarter LSB, makes bits 11:9 of e a double digit of
         # the Booth multiplier for U. The tile's U is small, so a fault in that digit shows.
-        Dish(12, 291, 0, -453),
+        Dish(11, 291, 0, -453),
     ]
     # The last tile of every lane in band 0 is displaced down. Its shift ends past 3 pixels, so it
     # reads model rows 10 and 11, which a lead of 4 brings in with band 0's last range line. Lanes 0
