@@ -80,12 +80,12 @@
       "+test=workload",
       "+test=bist",
       "+test=registration,offset_part,ramp_part,ramp_tilt_part,shift_a,shift_b,shift_c,shift_d,shift_e,shift_g,shift_h",
-      "+test=regions,dense_runs,low_relief",
+      "+test=regions,dense_runs,low_relief,ridge_p,ridge_q,ridge_r,ridge_s",
       "+test=config",
       "+test=reset_core,reset_mid_tile",
       "+test=reset_tap",
       "+test=ahb",
-      "+test=fast_input,dense_runs_fast",
+      "+test=fast_input,dense_runs_fast,ridge_w,ridge_y,ridge_y_256",
       "+test=stall,bist_abort_record",
       "+test=burst",
       "+test=frame"

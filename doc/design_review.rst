@@ -149,14 +149,27 @@ flow's stages.
        on four such parts), and a rule that solved one axis alone where A was
        below C / 65536 still left ridges at 45 degrees and just off the rows
        singular (8, 8 and 60 region records and 9,189, 9,189 and 1,647 defect
-       heights in the reference model on three more).
+       heights in the reference model on three more). The singular test on
+       det alone solved systems nearly of rank one in full wherever det was
+       above THRESHOLD x 2^18, so a pass could move the shift pixels along a
+       ridge that the data barely determined, and one axis's clamp then took
+       the component across the ridge with it. At the frame's last row the
+       clamped lower row gave a vertical gradient of zero where the error was
+       not, so tiles of the last band missed parts displaced upwards. In the
+       reference model, five ridge parts at other angles left 48 to 6,219
+       defect heights in tiles that must be clean, and a ridge at 45 degrees
+       60 in the last band at thresholds 64 and 256.
      - high
      - The first pass's shift increment is not applied. It fits the plane and
        the gradient plane, and the second pass, at the same shift, solves with
        the offset and tilt eliminated. A singular pass moves the shift by
        64 (U, V) / (A + C), which is the displacement's component along the
-       gradients' one direction, and increments are rounded to nearest.
-       Dropping the first increment departs from the requirements, since only
+       gradients' one direction, and increments are rounded to nearest. A
+       pass is also singular when 16 det < (a + c)^2, which is a second
+       eigenvalue below 0.072 of the first. A sample whose rows leave the
+       frame reads the two rows inside it with the edge row's weight, so its
+       value is the clamped read, takes half the inner vertical difference as
+       its gradient and stays out of the shift's sums. Dropping the first increment departs from the requirements, since only
        passes two to four move the shift, although every pass still solves and
        counts singular passes. A first pass that moves the shift net of the
        error's plane was built and measured in trials: its six products of the
@@ -180,7 +193,9 @@ flow's stages.
        the frame's first and last bands and outer lanes, ramps with a ridge in
        either direction, ridges at 45 degrees and turned off the rows),
        model self-check and test, ``shift_a`` to ``shift_e``, ``shift_g``, ``shift_h``,
-       ``offset_part``, ``ramp_part`` and ``ramp_tilt_part`` runs
+       ``offset_part``, ``ramp_part`` and ``ramp_tilt_part`` runs, ``ridge_p``
+       to ``ridge_y_256`` runs (no defect height in the tiles that must be
+       clean)
 
 First full pass
 ---------------

@@ -247,6 +247,7 @@ module sdd_tb;
   int          frame_start_line [MAX_BANDS];
   int          frame_count = 0;
   int          band_record_start [MAX_BANDS];
+  logic [59:0] clean_tiles [MAX_BANDS];     // tiles of each band that must hold no defect height
 
   function automatic bit file_exists(string path);
     int handle;
@@ -600,6 +601,8 @@ module sdd_tb;
   bit          records_may_stop = 0;       // after a BIST start, beats not yet offered may be dropped
   bit          regions_unexpected = 0;     // a defect-free part: every band is its trailer alone
   int          region_beats_seen = 0;
+  bit          clean_check_enable = 0;     // no record may lie wholly inside the clean tiles
+  int          clean_beat = 0;             // beats taken since the last trailer on the port
 
   function automatic void records_restart(int bands);
     record_index = 0;
@@ -625,6 +628,30 @@ module sdd_tb;
 
   function automatic bit records_done();
     return record_index == record_total && !record_sending;
+  endfunction
+
+  // A record whose bounding box covers only clean tiles holds a defect height in one of them.
+  function automatic void check_record_box(logic [63:0] data);
+    int    first_column;
+    int    last_column;
+    int    first_row;
+    int    last_row;
+    bit    clean;
+    string kind;
+
+    first_column = int'(data[8:0]);
+    last_column = int'(data[17:9]);
+    first_row = int'(data[28:18]);
+    last_row = int'(data[39:29]);
+    clean = first_column <= last_column && first_row <= last_row && last_row / LINES_PER_BAND < case_bands;
+    for (int band = first_row / LINES_PER_BAND; clean && band <= last_row / LINES_PER_BAND; band++)
+      for (int tile = first_column / 8; tile <= last_column / 8; tile++)
+        if (tile >= 60 || !clean_tiles[band][tile])
+          clean = 0;
+    kind = data[63] ? "overflow" : "region";
+    if (clean)
+      fail($sformatf("%s record over columns %0d to %0d and rows %0d to %0d lies in clean tiles", kind,
+                     first_column, last_column, first_row, last_row));
   endfunction
 
   function automatic void compare_record(logic [63:0] data, logic last);
@@ -727,6 +754,14 @@ module sdd_tb;
     end else if (record_sending && !gap_reported && !records_may_stop) begin
       fail($sformatf("gap in the records of band %0d after beat %0d", record_band, record_in_band));
       gap_reported = 1;
+    end
+
+    // The bounding box is found from the port's own beats, so that it is checked even where the
+    // records differ from the file.
+    if (handshake && clean_check_enable) begin
+      if (!m_rec_tlast && clean_beat % 2 == 0)
+        check_record_box(m_rec_tdata);
+      clean_beat = m_rec_tlast ? 0 : clean_beat + 1;
     end
 
     if (!handshake || record_index >= record_total)
@@ -2737,6 +2772,31 @@ module sdd_tb;
     print_latency();
   endtask
 
+  // A ridge displaced by less than the shift range, with records from the reference model. Along the
+  // ridge the shift is free, so only the tiles that clean.hex names must hold no defect height.
+  task automatic run_ridge_part();
+    string path;
+
+    load_case(case_name);
+    path = {"tests/cases/", case_name, "/clean.hex"};
+    if (!file_exists(path)) begin
+      fail($sformatf("case %s has no clean.hex", case_name));
+      finish_run();
+    end
+    foreach (clean_tiles[i])
+      clean_tiles[i] = '0;
+    $readmemh(path, clean_tiles, 0, case_bands - 1);
+    watchdog_cycles = 2 * (case_bands + 2) * 7000 + 4 * case_cycles(FAST_LINE_CYCLES) + 20000;
+    reset_core_start();
+    write_case_config();
+    clean_check_enable = 1;
+    clean_beat = 0;
+    run_case(0, PACE_FAST, FAST_LINE_CYCLES, test_name);
+    clean_check_enable = 0;
+    check_counters(1'b0);
+    print_latency();
+  endtask
+
   // BIST START WITH A BEAT OFFERED
   // Band 0's first beat is offered and held by m_rec_tready, and BIST starts a few cycles later.
   // The beat must stay on the port until it transfers. Later beats may be dropped, and those that
@@ -2859,7 +2919,8 @@ module sdd_tb;
   function automatic string default_case(string name);
     case (name)
       "registration", "regions", "config", "dense_runs", "offset_part", "ramp_part", "ramp_tilt_part",
-        "shift_a", "shift_b", "shift_c", "shift_d", "shift_e", "shift_g", "shift_h", "low_relief": return name;
+        "shift_a", "shift_b", "shift_c", "shift_d", "shift_e", "shift_g", "shift_h", "low_relief", "ridge_p",
+        "ridge_q", "ridge_r", "ridge_s", "ridge_w", "ridge_y", "ridge_y_256": return name;
       "dense_runs_fast": return "dense_runs";
       "bist", "reset_core", "reset_tap", "bist_abort_record", "reset_mid_tile": return "small";
       "frame": return "flat";
@@ -2875,6 +2936,7 @@ module sdd_tb;
     record_check_enable = 0;
     records_may_stop = 0;
     regions_unexpected = 0;
+    clean_check_enable = 0;
     ready_pattern = READY_HIGH;
     irq_expectation = IRQ_LOW;
     irq_grace = 0;
@@ -2905,6 +2967,7 @@ module sdd_tb;
       "offset_part", "ramp_part", "ramp_tilt_part", "shift_a", "shift_b", "shift_c", "shift_d",
         "shift_e", "shift_g", "shift_h":
         run_clean_part();
+      "ridge_p", "ridge_q", "ridge_r", "ridge_s", "ridge_w", "ridge_y", "ridge_y_256": run_ridge_part();
       "bist_abort_record": run_bist_abort_record();
       "reset_mid_tile": run_reset_mid_tile();
       default: fail($sformatf("unknown test %s", name));
