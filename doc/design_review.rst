@@ -165,8 +165,8 @@ flow's stages.
        the offset and tilt eliminated. A singular pass moves the shift by
        64 (U, V) / (A + C), which is the displacement's component along the
        gradients' one direction, and increments are rounded to nearest. A
-       pass is also singular when 16 det < (a + c)^2, which is a second
-       eigenvalue below 0.072 of the first. A sample whose rows leave the
+       pass is also singular when det < 4 floor((a + c) / 8)^2, about a
+       second eigenvalue below 0.072 of the first. A sample whose rows leave the
        frame reads the two rows inside it with the edge row's weight, so its
        value is the clamped read, takes half the inner vertical difference as
        its gradient and stays out of the shift's sums. Dropping the first increment departs from the requirements, since only
@@ -978,10 +978,19 @@ second full pass.
        The lane's tree stage sets no bound on its own spread, and the ECO
        balances the lanes' pins only to within 0.07 ns.
      - medium
-     - None yet. Candidates: a bound on the lane's own flop spread in its
-       tree stage, with the earliest leaf nets delayed, and a finer balance
-       of the lanes' pins in the top's ECO.
-     - Open
+     - The tree builder balances the lane's three kinds of branch (the
+       engine behind its clock gate, the ungated registers and the row
+       streamer's slot gates) on the placement estimate, whose clock wire
+       resistance is about 5.6 times the extraction rules' on Metal2 to
+       Metal5. The engine branch has the longest wires and comes about
+       0.4 ns early once routed. The tree stage now routes the lane
+       globally, takes every flop's arrival there and puts a copy of the
+       driver ahead of the highest clock nets whose flops are all more than
+       0.5 ns before the latest, up to eight rounds, and fails if the bound
+       is not met.
+     - Trial on release 1.10's RTL: 0.848 ns on global routes before, 0.412
+       ns routed after (5 rounds, 50 clock buffers), latest flop unchanged;
+       the release 1.11 run
    * - P67
      - The self-test of our abstract antenna check removes the diffusion
        areas from a copy of the top's abstract and wants all seven 4 mm
@@ -993,7 +1002,7 @@ second full pass.
      - The self-test's stubs are 8 mm long, twice the check's, so that a
        pin's gate area alone cannot hold them.
      - Copy of top-56's abstract: 7 of 7 stubs over, ``clk`` at 350, and
-       the check itself passes as before. Not yet in a release run
+       the check itself passes as before; the release 1.11 run
 
 Faults found in the RTL
 -----------------------

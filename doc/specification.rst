@@ -265,9 +265,9 @@ Solve, after each of the first four passes:
    ``b = B >>> s``, ``c = C >>> s``. ``t = max(0, bitlen(max(|U|, |V|)) - 17)``
    and ``u = U >>> t``, ``v = V >>> t``.
 2. ``det = a c - b b``.
-3. If ``det > 0``, ``det >= THRESHOLD x 2^18`` and ``16 det >= (a + c)^2``,
-   the divisor is det and the numerators are ``nx = c u - b v`` and
-   ``ny = a v - b u``.
+3. If ``det > 0``, ``det >= THRESHOLD x 2^18`` and
+   ``det >= 4 floor((a + c) / 8)^2``, the divisor is det and the numerators
+   are ``nx = c u - b v`` and ``ny = a v - b u``.
 4. Otherwise the tile is singular in this pass and the singular count rises
    by one. The divisor is the trace ``a + c`` and the numerators are
    ``nx = u`` and ``ny = v``. A trace of zero gives zero increments.
@@ -289,12 +289,14 @@ Where every gradient points along one direction n, the matrix is
 is the displacement's component along n in 1/64 pixel. The shift along the
 level direction is left as it is, since the data do not determine it. A nearly
 singular system, whose second eigenvalue is small beside the first, gives the
-same move up to that eigenvalue's share. The test ``16 det < (a + c)^2`` takes
-every system whose second eigenvalue is below 0.072 of the first (7 - 4 sqrt(3))
-as singular, whatever its size, so a pass never moves the shift far along a
-ridge that the data barely determine. det and the trace are normalised side by
-side and the singular check selects between them, so the step costs no
-turnaround cycle. The increment is rounded to nearest, so a solution below half
+same move up to that eigenvalue's share. The test
+``det < 4 floor((a + c) / 8)^2``, which is ``16 det < (a + c)^2`` but for the
+floor, takes every system whose second eigenvalue is below about 0.072 of the
+first (7 - 4 sqrt(3)) as singular, whatever its size, so a pass does not move
+the shift far along a ridge that the data barely determine. One of the
+multipliers that the solve leaves free forms the square. det and the trace are
+normalised side by side and the singular check selects between them, so the
+step costs no turnaround cycle. The increment is rounded to nearest, so a solution below half
 a step in size leaves the shift where it is.
 
 Plane and gradient plane, after the solve of each of the first four passes:

@@ -79,12 +79,12 @@ def solve(sums, threshold):
     u, v = u
 
     det = a * c - b * b
-    singular = det <= 0 or det < (threshold << 18) or 16 * det < (a + c) ** 2
+    singular = det <= 0 or det < (threshold << 18) or det < 4 * ((a + c) >> 3) ** 2
 
     # SINGULAR SYSTEMS
     # The gradients then lie close to one direction, and (u, v) / (a + c) is
     # the shift along it. A second eigenvalue below about a fourteenth of the
-    # first counts as singular too.
+    # first counts as singular too, which is 16 det < (a + c)^2 but for the floor.
     if singular:
         denominator, nx, ny = a + c, u, v
     else:

@@ -8,6 +8,8 @@ module sdd_reciprocal (
   input  logic [15:0]        threshold,
   input  logic [37:0]        product_sum,    // w T, carry-save
   input  logic [37:0]        product_carry,
+  input  logic [37:0]        square_sum,     // floor(trace / 8)^2, carry-save
+  input  logic [37:0]        square_carry,
 
   // from the cycle after normalise
   output logic               singular,
@@ -46,19 +48,14 @@ module sdd_reciprocal (
   logic [34:0] trace_aligned;
   logic [16:0] normalised;
 
-  // A system nearly of rank one, 16 det < (a + c)^2, counts as singular too.
-  // The trace stands from the step before det, so its square is formed over
-  // the two cycles ahead of the check.
-  logic [17:0] trace_held;
-  logic [35:0] trace_square;
+  // A system nearly of rank one, det < 4 floor(trace / 8)^2, counts as
+  // singular too. A multiplier that the solve leaves free forms the square.
+  logic [37:0] square;
 
-  always_ff @(posedge clk) begin
-    trace_held <= trace;
-    trace_square <= 36'(trace_held) * 36'(trace_held);
-  end
+  assign square = square_sum + square_carry;
 
   assign below_threshold = det <= 36'sd0 || det < signed'({2'b00, threshold, 18'd0})
-                           || {det[35:0], 4'd0} < {4'd0, trace_square};
+                           || {2'b00, det[35:2]} < square[35:0];
 
   sdd_leading_one #(.WIDTH(36)) u_length (
     .value    (det),

@@ -78,7 +78,7 @@ module sdd_solver (
   assign sums_released = step[13];
 
   // The multipliers take the solver's operands in steps 1 to 12, the third and
-  // fourth only in steps 10 to 12. Both selects are registered from the step
+  // fourth only in step 2 and steps 10 to 12. Both selects are registered from the step
   // of the cycle before.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -86,7 +86,7 @@ module sdd_solver (
       plane_active  <= 1'b0;
     end else begin
       solver_active <= !abort && (sums_ready || |step[11:0]);
-      plane_active  <= !abort && |step[11:9];
+      plane_active  <= !abort && (step[1] || |step[11:9]);
     end
   end
 
@@ -208,6 +208,8 @@ module sdd_solver (
     .threshold     (threshold),
     .product_sum   (product_sum[0]),
     .product_carry (product_carry[0]),
+    .square_sum    (product_sum[2]),
+    .square_carry  (product_carry[2]),
     .singular      (det_singular),
     .exponent      (exponent),
     .remainder     (remainder),
@@ -399,6 +401,7 @@ module sdd_solver (
   //   product in  1 ac, bb     2 cu, bv     3 av, bu     5 w T
   //               7 nx R, ny R (u R, v R when singular)
   //               10 to 12 gradient pieces times dx, dy
+  // and in the third multiplier 2 floor(trace / 8)^2.
   logic pieces_next;
   logic applied_held;
   logic numerator_x_next;
@@ -439,8 +442,8 @@ module sdd_solver (
                  | ({18{step[6]}} & 18'({1'b0, reciprocal}))
                  | ({18{step[9]}} & 18'(applied_x))
                  | ({18{applied_held}} & solver_y1);
-    solver_x2 <= 16'(piece_y_high);
-    solver_y2 <= step[9] ? 16'(applied_y) : solver_y2;
+    solver_x2 <= step[1] ? 16'(trace >> 3) : 16'(piece_y_high);
+    solver_y2 <= step[1] ? 16'(trace >> 3) : step[9] ? 16'(applied_y) : solver_y2;
     solver_x3 <= 16'(piece_y_low);
     solver_y3 <= step[9] ? 16'(applied_y) : solver_y3;
   end

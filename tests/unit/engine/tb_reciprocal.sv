@@ -25,6 +25,8 @@ module tb_reciprocal;
     .threshold     (16'd0),
     .product_sum   (product_sum),
     .product_carry (product_carry),
+    .square_sum    (38'd0),
+    .square_carry  (38'd0),
     .singular      (singular),
     .exponent      (exponent),
     .remainder     (remainder),
