@@ -978,19 +978,23 @@ second full pass.
        The lane's tree stage sets no bound on its own spread, and the ECO
        balances the lanes' pins only to within 0.07 ns.
      - medium
-     - The tree builder balances the lane's three kinds of branch (the
+     - The tree builder balanced the lane's three kinds of branch (the
        engine behind its clock gate, the ungated registers and the row
-       streamer's slot gates) on the placement estimate, whose clock wire
+       streamer's slot gates) on the platform's clock wire estimate, whose
        resistance is about 5.6 times the extraction rules' on Metal2 to
-       Metal5. The engine branch has the longest wires and comes about
-       0.4 ns early once routed. The tree stage now routes the lane
-       globally, takes every flop's arrival there and puts a copy of the
-       driver ahead of the highest clock nets whose flops are all more than
-       0.5 ns before the latest, up to eight rounds, and fails if the bound
-       is not met.
-     - Trial on release 1.10's RTL: 0.848 ns on global routes before, 0.412
-       ns routed after (5 rounds, 50 clock buffers), latest flop unchanged;
-       the release 1.11 run
+       Metal5, and only coarsely, so the engine's flops came about 0.4 ns
+       early once routed and the other branches carried delay buffers for
+       wires that the router makes fast. The tree stage now estimates clock
+       wires by Metal4's extracted values, routes the lane globally, takes
+       every flop's arrival there and puts a copy of the driver ahead of the
+       highest clock nets whose flops are all more than 0.5 ns before the
+       latest, up to eight rounds, and fails if the bound is not met.
+     - Trials on global routes after the tree stage: release 1.10's RTL
+       0.848 ns before, 0.412 ns routed after the rounds alone; the current
+       RTL 1.153 ns before, 0.497 ns after 7 rounds with the latest flop at
+       4.213 ns with the platform's estimate, and 0.499 ns after 4 rounds
+       with the latest at 3.910 ns with Metal4's values; the release 1.11
+       run
    * - P67
      - The self-test of our abstract antenna check removes the diffusion
        areas from a copy of the top's abstract and wants all seven 4 mm

@@ -80,6 +80,8 @@ set repair_cap_margin 20
 
 # CLOCK
 set hold_margin 0.05
+set clock_spread_bound 0.50              ;# lane flops, global routes, slow corner
+set clock_spread_rounds 8
 
 # ECO
 # The routed lane is repaired once more against sign-off's corner
