@@ -925,7 +925,8 @@ second full pass.
      - Open; the release 1.8 run (top-52) gives 0 markers, the release
        1.9 run (top-53) 8 at the scan-data input of
        ``u_labeler.u_run_list.g_slot[69].label_q[2]``, the release 1.10 run
-       (top-56) 0
+       (top-56) 0, the release 1.11 run (top-58) 12 at one input of
+       ``mdl_data[89]``, ratio 200.03
    * - P63
      - The split of P51 can itself come out of the router joined through a
        pin shape: in the release 1.9 run lane-39's ECO split
@@ -994,7 +995,7 @@ second full pass.
        RTL 1.153 ns before, 0.497 ns after 7 rounds with the latest flop at
        4.213 ns with the platform's estimate, and 0.499 ns after 4 rounds
        with the latest at 3.910 ns with Metal4's values; the release 1.11
-       run
+       run (lane-48 and top-58), 0.579 ns flat and 4.936 ns latest
    * - P67
      - The self-test of our abstract antenna check removes the diffusion
        areas from a copy of the top's abstract and wants all seven 4 mm
@@ -1006,7 +1007,8 @@ second full pass.
      - The self-test's stubs are 8 mm long, twice the check's, so that a
        pin's gate area alone cannot hold them.
      - Copy of top-56's abstract: 7 of 7 stubs over, ``clk`` at 350, and
-       the check itself passes as before; the release 1.11 run
+       the check itself passes as before; the release 1.11 run (top-58):
+       the check passes and its self-test finds 7 of 7 stubs over
 
 Faults found in the RTL
 -----------------------

@@ -9,14 +9,13 @@ a spine on the east. The chip sees only ``sdd_top``. The lane's views are
 handed over as well, for hierarchical timing and for checks that read the
 lane alone.
 
-The delivered release, 1.10 (runs lane-42 and top-56, commit d50ba31), does
+The delivered release, 1.11 (runs lane-48 and top-58, commit 23b3f03), does
 not sign off by the requirements' definition, which asks for one ``make
 signoff`` that gives SIGNOFF PASS at every level and passes every own check.
-Both levels give SIGNOFF PASS, and the own checks fail on two items: the
-lanes' flops spread over 0.820 ns flat at the slow corner against 0.8 ns,
-and the self-test of the abstract antenna check, whose ``clk`` stub no
-longer breaks the limit without diffusion areas. The README gives what is
-open.
+Both levels give SIGNOFF PASS, and the own checks fail on one item: the
+strict antenna check on the top's GDS finds two gate areas at one input of
+``mdl_data[89]`` at a cumulative ratio of 200.03 against 200 (Antennas at
+the pins). The README gives what is open.
 
 Every run figure below comes from that release, one ``make signoff`` under
 the release bars from an empty build folder, and names its run. Figures
@@ -33,17 +32,17 @@ Outline and pins
      - Outline (um)
      - Run
    * - ``sdd_top``
-     - 3,250.56 x 3,404.94
-     - top-56
+     - 3,250.56 x 3,420.06
+     - top-58
    * - ``sdd_lane``
-     - 2,551.20 x 808.92
-     - lane-42
+     - 2,551.20 x 812.70
+     - lane-48
 
 Every signal pin sits on the die edge with a pitch of four tracks. Pins are
 0.20 um wide and 0.90 um deep. Coordinates are pin centres, along the edge,
 from the lower left corner.
 
-.. list-table:: ``sdd_top`` pins (run top-56)
+.. list-table:: ``sdd_top`` pins (run top-58)
    :header-rows: 1
 
    * - Edge
@@ -67,15 +66,15 @@ from the lower left corner.
    * - West
      - Metal5
      - ``rst_n``, ``s_model_*``, ``clk``, ``s_range_*``
-     - y 1,640.94 to 1,763.58 (``clk`` at 1,701.42)
+     - y 1,648.50 to 1,771.14 (``clk`` at 1,708.98)
      - 1.68
    * - East
      - Metal5
      - ``irq``, ``m_rec_*``
-     - y 1,645.98 to 1,758.54
+     - y 1,653.54 to 1,766.10
      - 1.68
 
-.. list-table:: ``sdd_lane`` pins (run lane-42)
+.. list-table:: ``sdd_lane`` pins (run lane-48)
    :header-rows: 1
 
    * - Edge
@@ -85,13 +84,13 @@ from the lower left corner.
    * - West
      - Metal3
      - ``mdl_*``, ``rng_*``, ``cfg_edge_west``, ``cfg_edge_east``
-     - y 464.52 to 587.16
+     - y 468.30 to 590.94
    * - East
      - Metal3
      - ``run_*`` and ``sts_*``, then ``cfg_*``, ``bist_*``, ``test_mode``,
        ``scan_en``, ``scan_in``, ``scan_out``, north to south
-     - y 264.60 to 587.16 (``run_*`` and ``sts_*`` from 481.32 up,
-       ``scan_*`` at 372.12 and below)
+     - y 268.38 to 590.94 (``run_*`` and ``sts_*`` from 485.10 up,
+       ``scan_*`` at 375.90 and below)
    * - South
      - Metal2
      - ``clk`` at x 1,275.84, ``rst_n`` at x 1,271.04
@@ -141,65 +140,64 @@ whole sign-off of each run.
      - Port-register skew, slow
      - Run
    * - ``sdd_top``, clk
-     - 4.429
-     - 2.796
-     - 1.896
-     - 0.805
-     - 0.344 (limit 0.5), 0.357 in shift (limit 1.2)
-     - top-56
+     - 4.411
+     - 2.789
+     - 1.893
+     - 0.778
+     - 0.330 (limit 0.5), 0.338 in shift (limit 1.2)
+     - top-58
    * - ``sdd_top``, tck
-     - 0.993
-     - 0.644
-     - 0.441
-     - 0.045
-     - 0.039 (limit 1.5)
-     - top-56
+     - 1.111
+     - 0.726
+     - 0.500
+     - 0.043
+     - 0.040 (limit 1.5)
+     - top-58
    * - ``sdd_lane``, clk
-     - 3.511
-     - 2.225
-     - 1.518
-     - 0.869
-     - 0.335 (limit 0.5), 0.465 in shift (limit 1.2)
-     - lane-42
+     - 3.349
+     - 2.121
+     - 1.443
+     - 0.608
+     - 0.312 (limit 0.5), 0.440 in shift (limit 1.2)
+     - lane-48
 
 The lane's Liberty views publish its insertion delay as clock-tree-path arcs
-on ``clk``, taken from the flow's own extraction (run lane-42).
+on ``clk``, taken from the flow's own extraction (run lane-48).
 
-.. list-table:: ``sdd_lane`` clock-tree-path arcs on ``clk`` (ns, run lane-42)
+.. list-table:: ``sdd_lane`` clock-tree-path arcs on ``clk`` (ns, run lane-48)
    :header-rows: 1
 
    * - Corner
      - Minimum, rise and fall
      - Maximum, rise and fall
    * - Slow
-     - 3.107 and 3.105
-     - 3.852 and 4.065
+     - 3.146 and 3.236
+     - 3.692 and 3.818
    * - Typical
-     - 1.979 and 1.996
-     - 2.434 and 2.608
+     - 1.983 and 2.076
+     - 2.338 and 2.447
    * - Fast
-     - 1.344 and 1.353
-     - 1.681 and 1.759
+     - 1.366 and 1.397
+     - 1.598 and 1.648
 
-Measured flat from the top's ``clk`` pin over the 18,556 flops of the four
+Measured flat from the top's ``clk`` pin over the 18,656 flops of the four
 lanes, with the parasitics of both levels joined into one SPEF
-(scripts/merge_spef.py), the latest lane flop sees 5.073 ns at the slow
-corner, inside the specification's limit of 5.1 ns, and the lane flops' skew
-is 0.820 ns, over its 0.8 ns: each lane's own flops spread over 0.777 ns,
-and the lanes' clock pins differ by 0.043 ns. At the fast corner the figures are
-2.244 ns and 0.394 ns (runs lane-42 and top-56). The lanes' clock pins
-arrive at 1.149 to 1.192 ns at the slow corner on the top's extracted wires
-(second ECO round of run top-56). The top's own flops lie at 4.276 to
-5.012 ns flat (mean 4.662 ns) against a mean of 4.692 ns at the lanes'
-flops. The lanes' SRAM clock pins are not flops and are not held to these
-limits. They see 4.718 to 5.024 ns at the slow corner.
+(scripts/merge_spef.py), the latest lane flop sees 4.936 ns at the slow
+corner, inside the specification's limit of 5.1 ns, and the lane flops'
+skew is 0.579 ns (4.358 to 4.936 ns), inside its 0.8 ns. At the fast corner
+the figures are 2.159 ns and 0.253 ns (runs lane-48 and top-58). The lanes'
+clock pins arrive at 1.157 to 1.219 ns at the slow corner on the top's
+extracted wires (second ECO round of run top-58). The top's own flops lie
+at 4.278 to 4.987 ns flat (mean 4.643 ns) against a mean of 4.550 ns at the
+lanes' flops. The lanes' SRAM clock pins are not flops and are not held to
+these limits. They see 4.301 to 4.562 ns at the slow corner.
 
-The top's ECO works on the extracted wires of the routed top. In run top-56
-it balanced the lanes' clock pins with three cells and the spine's register
-branches with three, put delay cells on 125 of the 394 data pins behind lane
-outputs and added 26 hold buffers, 348 cells changed in all. Its second
-round, on the re-extracted database, added one hold buffer and no cell at
-the lanes' clock pins (11 cells changed).
+The top's ECO works on the extracted wires of the routed top. In run top-58
+it balanced the lanes' clock pins with two cells and the spine's register
+branches with three, put delay cells on 141 of the 394 data pins behind lane
+outputs and added 27 hold buffers, 388 cells changed in all. Its second
+round, on the re-extracted database, added no hold buffer and no cell at
+the lanes' clock pins (7 cells changed).
 
 Port budgets
 ------------
@@ -301,15 +299,15 @@ hand-off folders time exactly what the protocol leaves free.
   it runs from the synchroniser down the ingress strip to a tap at the west
   end of each lane's south channel and a driver under the lane's ``rst_n``
   pin, beside the lane's clock spoke.
-- ``trst_n`` has a tree of its own, built in the top's place stage: four
-  repeaters over the 2.7 mm from its pin on the south edge to the TAP, then
+- ``trst_n`` has a tree of its own, built in the top's place stage: five
+  repeaters over the 2.8 mm from its pin on the south edge to the TAP, then
   a root, one middle buffer and eight leaf buffers over its 58 flops (run
-  top-56).
+  top-58).
 - ``rst_n`` reaches the tck synchroniser's two flops asynchronously. That
   release is a crossing from clk to tck, and the two stages absorb it.
 - Reset is covered by the four-state reset check (no control output unknown
   after reset) and by the functional testbench, not by scan patterns. On
-  the final netlists of runs lane-42 and top-56 the reset check found no
+  the final netlists of runs lane-48 and top-58 the reset check found no
   control output unknown in any of its 638 cycles.
 
 Test protocol
@@ -349,27 +347,27 @@ Scan
   within one 40 ns cycle.
 - There are 32 chains. Chain i runs from ``scan_in[i]`` through lane 3,
   lane 2, lane 1 and lane 0, then the top's own flops, to ``scan_out[i]``.
-- Chains are 747 to 752 flops long, of which 144 or 145 in each lane
-  segment (runs lane-42 and top-56).
+- Chains are 751 to 756 flops long, of which 145 or 146 in each lane
+  segment (runs lane-48 and top-58).
 - Lockup latches (``sg13g2_dllrq_1``, transparent while the clock is low)
   end every lane segment and join the top's segments across clock branches:
-  48 in each lane and 203 in the top (runs lane-42 and top-56). This gives
+  48 in each lane and 200 in the top (runs lane-48 and top-58). This gives
   the lane crossings half a shift period of hold margin.
 - The top's clock-tree stage puts a buffer beside each of the lanes'
-  128 scan outputs (run top-56), so that a lane's end lockup latch drives
+  128 scan outputs (run top-58), so that a lane's end lockup latch drives
   only a short wire and not the channel or the ingress strip.
 - Scan flops are ``sg13g2_sdfrbp_1``. Clock gates are ``sg13g2_slgcp_1`` with
   their test enable on ``scan_en``.
 - The 86 flops on tck (the TAP and its side of the crossings) are not on
-  the chains (run top-56).
+  the chains (run top-58).
 
-On the final netlists of runs lane-42 and top-56 our scan check traced all
+On the final netlists of runs lane-48 and top-58 our scan check traced all
 32 chains from ``scan_in[i]`` through the four lanes to ``scan_out[i]`` and
 passed its check of every flop type. Its simulation then shifted through
-every chain with five captures in between (5,653 shift cycles, captures at
-cycles 1,568, 2,385, 3,202, 4,019 and 4,836) and found no mismatch and no
+every chain with five captures in between (5,681 shift cycles, captures at
+cycles 1,576, 2,397, 3,218, 4,039 and 4,860) and found no mismatch and no
 unknown value in any chain. The captures load different patterns into the
-chains, so that 125 of the 267 clock gates were seen both open and closed.
+chains, so that 126 of the 267 clock gates were seen both open and closed.
 
 TAP
 ~~~
@@ -399,7 +397,7 @@ chip.
      - 1111 and every other code
      - 1 bit
 
-On the final netlists of runs lane-42 and top-56 our TAP check read IDCODE
+On the final netlists of runs lane-48 and top-58 our TAP check read IDCODE
 as 0x05DD_A0C1 after ``trst_n``, after Test-Logic-Reset and after loading
 the instruction, and Capture-IR gave 0001 each time. BYPASS and an unused
 code each returned the shifted data one bit later.
@@ -410,8 +408,8 @@ Memory BIST
 March C- runs on all 20 macros at once and takes 5,127 clk cycles, 10 x 512
 operations and the pipeline. The bench's ``bist`` test reads this count in
 BIST_CYCLES after a start from either port, with every macro passing, on
-the RTL and on the final netlist in the sign-offs of runs lane-42 and
-top-56. Our BIST check on the final netlists of these runs started March C-
+the RTL and on the final netlist in the sign-offs of runs lane-48 and
+top-58. Our BIST check on the final netlists of these runs started March C-
 once from AHB-Lite and once from the TAP. Both runs ended with DONE set,
 BIST_CYCLES at 5,127 and all 20 macros passing, in BIST_STATUS and in
 MBIST_STATUS. With one bit of ``u_model_sram1`` in lane 2 held stuck in the
@@ -459,7 +457,7 @@ south edge. Each tap lies on the outermost TopMetal2 strap of its rail,
 where that strap crosses one of the rail's wide TopMetal1 straps: two in the
 ingress strip and three in the spine.
 
-.. list-table:: Taps of ``sdd_top`` (run top-56), TopMetal2
+.. list-table:: Taps of ``sdd_top`` (run top-58), TopMetal2
    :header-rows: 1
 
    * - Rail
@@ -470,22 +468,22 @@ ingress strip and three in the spine.
      - 93 to 107, 173 to 187, 2,850.87 to 2,880.87, 3,004.19 to 3,034.19,
        3,157.51 to 3,187.51
      - 22.78 to 32.78
-     - 3,386.14 to 3,396.14
+     - 3,401.26 to 3,411.26
    * - VSS
      - 53 to 67, 133 to 147, 2,774.21 to 2,804.21, 2,927.53 to 2,957.53,
        3,080.85 to 3,110.85
      - 5.78 to 15.78
-     - 3,369.14 to 3,379.14
+     - 3,384.26 to 3,394.26
 
 Inside the block, 10 um TopMetal2 straps run east-west, 57 per rail at a
-pitch of 60.06 um over the whole die (run top-56), and join
+pitch of 60.33 um over the whole die (run top-58), and join
 every TopMetal1 strap they cross. TopMetal1 straps run north-south: pairs
 14 um wide in the ingress strip, 30 um wide in the spine, and 4 um links
 across the channels in line with the lanes' straps. The wide straps reach
 the Metal1 rails through via arrays of at most four cuts at each crossing,
 so that signal tracks pass under them. The lane's supply pins are its own
 TopMetal1 straps, 4 um wide and full height, 34 per rail at a pitch of
-75.60 um (VSS from x 19.3 um, VDD 8 um east of it, run lane-42). Below them
+75.60 um (VSS from x 19.3 um, VDD 8 um east of it, run lane-48). Below them
 each lane has Metal5 straps east-west and Metal1 rails.
 
 The static-drop limit is 2% per rail at 1.25 times peak draw, which is 1.6%
@@ -500,16 +498,16 @@ at peak draw, shared as 0.6% for the lane and 1.0% for the top.
      - Static drop, VDD and VSS
      - Runs
    * - ``sdd_lane``
-     - 30.02 mW
+     - 29.94 mW
      - not measured
-     - 0.065% (0.78 mV) and 0.101% (1.22 mV), at 30.02 mW
-     - lane-42
+     - 0.082% (0.98 mV) and 0.059% (0.71 mV), at 29.94 mW
+     - lane-48
    * - ``sdd_top``, lanes included
      - not measured
-     - 131.47 mW, of which 11.37 mW is the top's own logic and
-       30.02 mW each lane at full rate
-     - 0.681% (8.18 mV) and 0.650% (7.81 mV), at 131.47 mW
-     - top-56 (lanes from lane-42)
+     - 131.16 mW, of which 11.38 mW is the top's own logic and
+       29.94 mW each lane at full rate
+     - 0.691% (8.29 mV) and 0.627% (7.52 mV), at 131.16 mW
+     - top-58 (lanes from lane-48)
 
 All draw figures, and the drops computed from them, are estimates: the power
 check runs at the typical corner only, takes its activity from a simulation
@@ -520,9 +518,10 @@ logic at its BIST activity to the lanes' full-rate draw. The lane's draw on
 the BIST of all macros and the top's draw at full rate need power runs of
 their own on other workloads, and neither was run in this release.
 Each level's drop is inside its share.
-The top's worst drop on both rails is on the west edge of the ingress
-strip, level with the ``clk`` pin: at a port diode for VDD (x 33 um,
-y 1,701 um) and at ``hold26455`` for VSS (x 29 um, y 1,705 um, run top-56).
+The top's worst drop on VDD is on the west edge of the ingress strip,
+level with the ``clk`` pin, at ``hold26524`` (x 29 um, y 1,708 um), and on
+VSS in the ingress strip at the clock buffer
+``clkbuf_5_30__f_clk_west_net`` (x 181 um, y 1,864 um, run top-58).
 
 Routing layers and keep-outs
 ----------------------------
@@ -542,18 +541,18 @@ chip wire may cross it. The chip reaches it only at its pins and taps.
      - Metal2 to Metal5
      - Metal1 rails, Metal5 straps, TopMetal1 pin straps
      - Metal1 to Metal5 over its whole outline, TopMetal1 at its straps
-     - Metal2 555, Metal3 984, Metal4 248, Metal5 846 (run lane-42)
+     - Metal2 558, Metal3 1,009, Metal4 249, Metal5 909 (run lane-48)
    * - ``sdd_top``
      - Metal2 to TopMetal1
      - Metal1 rails, TopMetal1 straps and links, TopMetal2 straps
      - everything outside the lanes, TopMetal1 over the lanes between their
        straps, and TopMetal2 everywhere
-     - Metal2 973, Metal3 798, Metal4 690, Metal5 41, TopMetal1 12 (run top-56)
+     - Metal2 985, Metal3 813, Metal4 689, Metal5 33, TopMetal1 16 (run top-58)
 
 The lane's abstract blocks Metal1 to Metal5 over the whole lane and shows
 TopMetal1 as drawn. Each pair of lane straps blocks 12 um of TopMetal1, so
 the top crosses a lane on TopMetal1 in the gaps of 63.6 um between them
-(run lane-42).
+(run lane-48).
 
 .. list-table::
    :header-rows: 1
@@ -563,34 +562,34 @@ the top crosses a lane on TopMetal1 in the gaps of 63.6 um between them
    * - Lane macros
      - one row along the north edge, R0, 5.34 um below it, with the row's
        ends 10.08 um from the west edge and 9.92 um from the east edge and
-       19.68 to 20.16 um between macros (run lane-42)
+       19.68 to 20.16 um between macros (run lane-48)
    * - Lane keep-out
      - 15 um under the macros' pin edge, 10 um beside each macro, no cells
    * - Lane core margins
-     - 2.40 um east and west, 3.78 um north and south (run lane-42)
+     - 2.40 um east and west, 3.78 um north and south (run lane-48)
    * - Top margins
      - about 40 um around the strip, the lanes and the spine (39.90 um north
        of ``u_lane0`` and south of ``u_lane3``). From the die edge to the
        rows 3.84 um west and east, 3.78 um south and 6.72 um north (run
-       top-56)
+       top-58)
    * - Ingress strip and spine
      - 160 um and 460 um
    * - Channels between lanes
-     - 29.82 um (run top-56), soft blockages, so that only clock and repair
+     - 29.82 um (run top-58), soft blockages, so that only clock and repair
        buffers are placed there
    * - Lane origins
-     - x 199.68 um, y 2,556.12 (``u_lane0``), 1,717.38, 878.64 and 39.90 um
-       (``u_lane3``), orientation N (run top-56)
+     - x 199.68 um, y 2,567.46 (``u_lane0``), 1,724.94, 882.42 and 39.90 um
+       (``u_lane3``), orientation N (run top-58)
 
 Antennas at the pins
 --------------------
 
 Each input of ``sdd_top`` that drives a gate has one ``sg13g2_antennanp``
-beside its pin, inside the core (144 diodes in run top-56, and the 26 inputs
+beside its pin, inside the core (144 diodes in run top-58, and the 26 inputs
 that drive nothing have none). The diodes are placed before global routing,
 so that the router joins each one below the pin's layer. Inside the block,
 each lane input pin and each top gate behind a lane output carries a diode
-as well (664 and 455 in run top-56).
+as well (664 and 455 in run top-58).
 
 Inside the lane, a stage after the lane's ECO holds the routed lane to the
 strict antenna check (the kit's deck with a diffusion counted only from the
@@ -599,23 +598,27 @@ marks, for at most two rounds. The flow's own checker counts a diffusion
 anywhere on the net, so a gate that its driver or diode joins only on a
 higher metal passes that checker and fails the strict one. The lane's flow
 also reads the SRAM views with each input's gate area reduced, so that its
-checker counts the macro's own metal behind the pin. In run lane-42 the
+checker counts the macro's own metal behind the pin. In run lane-48 the
 strict check gave no marker on the routed lane, so the stage added no
 diode.
 
-On the top's layout, lanes included, the strict check of run top-56 gives
-no marker. Sign-off's antenna check passes the same layout.
+On the top's layout, lanes included, the strict check of run top-58 gives
+12 markers: the two gate areas of one input of the scan flop
+``mdl_data[89]`` in the ingress strip (x 143 um, y 1,434 um) reach a
+cumulative ratio of 200.03 against Ant.b's 200 on Metal2, and the deck
+reports them again on each layer above. Sign-off's antenna check passes the
+same layout.
 
 ``sdd_top.lef`` gives each signal pin the gate and diffusion area of the
 cells on its net, summed from the kit's cell LEF (``ANTENNAGATEAREA`` under
 ``ANTENNAMODEL OXIDE1``, and ``ANTENNADIFFAREA``, without a layer). The
 block's own metal is left out, so the chip's checker counts the chip's wire
-alone. OpenROAD's checker reads these figures: on top-56's abstract a 4 mm
+alone. OpenROAD's checker reads these figures: on top-58's abstract a 4 mm
 chip stub on the pin's layer passes at seven pins on the four edges, each
 held to the limit that its pin's diffusion gives (40,308 at most inputs).
-With the diffusion areas removed, six of the stubs break Ant.b's 200, and
-the ``clk`` stub reads 175, since that pin drives two root buffers. In
-run top-56 every input that drives a gate shows at least the diode's
+With the diffusion areas removed, 8 mm stubs at the same pins all break
+Ant.b's 200 (``clk``, which drives two root buffers, at 350). In run
+top-58 every input that drives a gate shows at least the diode's
 2.0154 um2 of diffusion, and every output its driver's diffusion
 (0.2992 um2 or more). The lane's figures are written to
 ``sdd_lane.antenna`` (pin, gate area, diffusion area, in um2), which the
@@ -646,13 +649,12 @@ DEF and database.
      - ``spare_<g>_low``
    * - Second tie cell and net of group g, where an ECO split the tie net
        (specification, Spare cells)
-     - ``spare_<g>_tie_0_split`` on ``spare_<g>_tie_0_split_net``. Run
-       lane-42 has none, and run top-56 one, in the top's group 18 (20 of
-       the 25 loads of ``spare_18_low``)
+     - ``spare_<g>_tie_0_split`` on ``spare_<g>_tie_0_split_net``. Runs
+       lane-48 and top-58 have none
 
 A query such as ``get_cells spare_*_mux_*`` finds every spare multiplexer,
 and ``spare_<g>_*`` one whole group. The table counts the groups and cells
-of runs lane-42 and top-56, the split tie cell left out.
+of runs lane-48 and top-58.
 
 .. list-table::
    :header-rows: 1
@@ -663,15 +665,15 @@ of runs lane-42 and top-56, the split tie cell left out.
      - Area, um2
      - Farthest logic cell from a group
    * - ``sdd_lane``
-     - 46, 20 of them at the control pitch
-     - 552
-     - 7,845
-     - 212.7 um
-   * - ``sdd_top``
-     - 42, 34 of them at the control pitch
+     - 42, 16 of them at the control pitch
      - 504
      - 7,163
-     - 206.7 um
+     - 218.0 um
+   * - ``sdd_top``
+     - 44, 36 of them at the control pitch
+     - 528
+     - 7,504
+     - 297.7 um
 
 Metal-only fix
 ~~~~~~~~~~~~~~
@@ -750,24 +752,24 @@ since the top reads the lane's views and layout.
 The folders are ``build/sdd_lane/handoff`` and ``build/sdd_top/handoff``.
 ``make all`` makes both, and ``make signoff`` rebuilds both levels and runs
 the whole sign-off and our own checks on the final netlists. The hand-off
-folders of runs lane-42 and top-56 hold every file of the table that
+folders of runs lane-48 and top-58 hold every file of the table that
 ``make lane`` and ``make top`` write. Each timing view is written in an
 OpenROAD session of its own with only its corner loaded, so that the fast
 view carries the fast clock-to-output delays (the lane's rising-edge
-outputs start at 1.79 ns in the fast view and 4.16 ns in the slow one, run
-lane-42).
+outputs start at 1.64 ns in the fast view and 3.80 ns in the slow one, run
+lane-48).
 
 Open items
 ----------
 
-The sign-off status of each level is given in the README. Run lane-42
+The sign-off status of each level is given in the README. Run lane-48
 passes 29 checks in its recorded sign-off and 30 under the release bars.
-Run top-56 passes 30 checks in its recorded sign-off and 31 under the
+Run top-58 passes 30 checks in its recorded sign-off and 31 under the
 release bars, its check of the lane's release run among them. Every check that applies passes at both levels, among them slack,
 clocks, electrical, routing, parasitics, sign-off's antenna check, DRC, LVS,
 equivalence, gate-level simulation, power and static drop.
 
-.. list-table:: Closest margins of ``sdd_top`` (run top-56)
+.. list-table:: Closest margins of ``sdd_top`` (run top-58)
    :header-rows: 1
 
    * - Check
@@ -775,44 +777,34 @@ equivalence, gate-level simulation, power and static drop.
      - Limit
      - Where
    * - Setup, slow corner
-     - +0.200 ns
+     - +0.201 ns
      - 0 ns
      - ``hready`` to ``u_ahb_front.error_first``
    * - Hold, fast corner
-     - +0.051 ns
+     - +0.054 ns
      - 0 ns
-     - ``u_labeler.u_update.overflow_band_runs[0]`` to
-       ``u_labeler.u_queue.g_slot[3].data_q[1]``
+     - ``u_scheduler.record_count[3]`` to ``u_scheduler.next_data[27]``
    * - Port-register skew on clk, slow corner
-     - 0.344 ns, 0 of 427 port registers over
+     - 0.330 ns, 0 of 428 port registers over
      - 0.5 ns
-     - ``bist_from_ahb`` at 4.773 ns against a mean of 4.429 ns
+     - ``u_labeler.u_run_list.g_slot[58].label_q[2]`` at 4.081 ns against a
+       mean of 4.411 ns
    * - Capacitance, slow corner
-     - 258.7 fF
+     - 255.4 fF
      - 300 fF
-     - output of the register ``mdl_data[102]``
+     - output of the placement buffer ``place18529``
    * - Lanes' latest flop, flat, slow corner
-     - 5.073 ns
+     - 4.936 ns
      - 5.1 ns
      - lane flops, both levels' parasitics joined
 
-For runs lane-42 and top-56 these items are open or were not measured:
+For runs lane-48 and top-58 these items are open or were not measured:
 
-- The lanes' flops spread over 0.820 ns flat at the slow corner, over the
-  specification's 0.8 ns, so the layout targets check fails. Each lane's own
-  flops spread over 0.777 ns, from the plane-update gain operands earliest
-  to the ring writer's queue addresses latest, and the lanes' clock pins
-  differ by 0.043 ns.
-- The self-test of our abstract antenna check removes the diffusion areas
-  from a copy of ``sdd_top.lef`` and wants every one of its seven stubs
-  over Ant.b's 200. With the lane trunk's second root buffer the ``clk``
-  pin carries more gate area, and its stub reads 175 without diffusion, so
-  the self-test fails. The check on the abstract as delivered passes.
 - Flat timing joins both levels' parasitics into one SPEF per corner
-  (scripts/merge_spef.py). 27,318 drivers have no parasitics, and the
+  (scripts/merge_spef.py). 27,314 drivers have no parasitics, and the
   check finds that none of them drives a load. No driver is partly
   annotated. Flat timing meets setup in every mode at the slow corner (func
-  +0.167 ns) and hold at the fast corner (+0.051 ns). Its
+  +0.079 ns) and hold at the fast corner (+0.054 ns). Its
   timing of the lanes is flat, and sign-off times them by their views, so
   the two can disagree.
 - Capture in our scan check runs at 40 ns with zero-delay cells, so it

@@ -768,8 +768,8 @@ Lane
   The floorplan sizes the rows before placement. It takes the netlist's
   cell area as it reads it (scan flops in, ABC's buffers out), multiplies it
   by a growth factor of 1.17, which is the routed over the synthesized area
-  of run lane-13, and divides by 52%. For the netlist of run lane-38 this
-  gives 157 rows and a lane of 2,551.2 x 808.92 um. A row is dropped when
+  of run lane-13, and divides by 52%. For the netlist of run lane-48 this
+  gives 158 rows and a lane of 2,551.2 x 812.70 um. A row is dropped when
   rounding would take the outline past 815 um.
 
 Utilization
@@ -786,7 +786,7 @@ Utilization
   cells, which the rows do not count and which add about 0.5 points (run
   lane-23: 53.0% routed). A figure outside it means that the growth factor
   no longer holds for the netlist and the rows must be sized again. Run
-  lane-42 reads 53.3% after its ECO on its 157 rows.
+  lane-48 reads 53.4% after its ECO on its 158 rows.
 
 Top
   A 160 um ingress strip on the west holds the stream splitter, the four

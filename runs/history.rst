@@ -336,3 +336,24 @@ Release 1.10
   routing on (+0.124 and +0.103 ns there); lane-42's own flop spread is
   0.777 ns where lane-41's sign-off clock skew read 0.948 ns and lane-42's
   0.869 ns.
+
+Release 1.11
+------------
+
+- The registration's near-rank-one singular test and frame-edge rows, the
+  ridge runs of the testbench, and the lane tree stage's clock wire values
+  and spread bound (record Release 1.11 run). Both levels give SIGNOFF
+  PASS, recorded and under the release bars, and the layout targets pass
+  with the lane flops' skew at 0.579 ns. The own checks fail on the strict
+  antenna check of the top's GDS, 12 markers at one input at a ratio of
+  200.03 (design review P62).
+- Against lane-42, lane-48 has 43,539 cells after synthesis instead of
+  43,175 and 158 rows instead of 157; setup went from +0.235 to +0.079 ns,
+  hold from +0.054 to +0.053 ns, power from 30.02 to 29.94 mW. Against
+  top-56, top-58's setup went from +0.200 to +0.201 ns, hold from +0.051 to
+  +0.054 ns, BIST-workload power from 131.47 to 131.16 mW and static drop
+  from 0.682% to 0.691% (VDD). The lane flops' flat insertion went from
+  5.073 to 4.936 ns and their skew from 0.820 to 0.579 ns.
+- Lane-43 tried the spread bound on release 1.10's RTL through detailed
+  routing, and lane-44 to lane-47 the tree stage alone on the new RTL
+  (own squarer, shared multiplier, Metal4 clock wire values).

@@ -204,3 +204,10 @@ top-55,sdd_top,signoff,0.095,0.00,0.051,0,0,,698508,,"same start: SIGNOFF PASS r
 lane-42,sdd_lane,signoff,0.235,0.00,0.054,0,0,55900,805115,53.3,"release 1.10 run at d50ba31 from an empty build folder: same inputs as lane-41, differs from global routing on; ECO found no net in pieces; SIGNOFF PASS recorded (29 passed) and under the release bars (30 passed); strict antenna clean after 0 rounds; 30.02 mW; 43,175 cells after synthesis"
 top-56,sdd_top,signoff,0.200,0.00,0.051,0,0,,694558,,"same run: branch balance in 9 rounds (35 cells, target 4.612 ns); SIGNOFF PASS recorded (30 passed), under the release bars (31 passed, the lane's release run among them); ECO lane pins 1.149 to 1.192 ns; latest lane flop 5.073 ns flat, lane flop skew 0.820 ns (targets FAIL); 131.47 mW"
 top-57,sdd_top,4_1_tree,not read,not read,not run,not run,not run,,,,"trial of d50ba31 (branch target held) on a copy of top-55's placement with lane-41's views, tree stage alone: balanced in 9 rounds with 33 cells, target 4.638 ns, lane pins 1.14 to 1.21 ns"
+lane-43,sdd_lane,5_route,0.124,0.00,-0.003,0,0,,,,"trial of the flop clock spread bound on release 1.10's RTL (f08abca) from an empty build folder: tree stage 0.848 ns of spread on global routes before its rounds, 0.498 ns after 5 rounds (50 clock buffers); 0.412 ns routed with extracted parasitics, latest flop unchanged; ECO and sign-off not run"
+lane-44,sdd_lane,4_clock,0.123,0.00,not read,not run,not run,,,54.4,"tree stage of d232d87 (own 18-bit squarer in the reciprocal) with the spread bound and the platform's clock wire estimate: 0.930 ns before the rounds, latest flop 4.115 ns on global routes; met the bound; placement +0.235 ns on the squarer's path, 51.1%"
+lane-45,sdd_lane,4_clock,0.032,0.00,not read,not run,not run,56634,808043,53.1,"tree stage of cc5c1ab (square in the solver's third multiplier) with the spread bound and the platform's clock wire estimate: 1.153 ns before, 0.497 ns after 7 rounds, latest flop 4.213 ns on global routes; placement +0.327 ns, 50.5%"
+lane-46,sdd_lane,4_clock,0.276,0.00,not read,not run,not run,56690,808190,53.1,"tree stage of cc5c1ab with Metal4's extracted values for clock wires and no spread bound: 0.860 ns on global routes, latest flop 3.915 ns, engine flops 0.4 ns before the rest"
+lane-47,sdd_lane,4_clock,0.013,0.00,not read,not run,not run,56689,808283,53.1,"tree stage of cc5c1ab with Metal4's clock wire values and the spread bound (as released in 23b3f03): 0.856 ns before, 0.499 ns after 4 rounds, latest flop 3.910 ns on global routes"
+lane-48,sdd_lane,signoff,0.079,0.00,0.053,0,0,56900,811425,53.4,"release 1.11 run at 23b3f03 from an empty build folder: tree stage as lane-47 (4 rounds, 0.499 ns on global routes); ECO found no net in pieces; SIGNOFF PASS recorded (29 passed) and under the release bars (30 passed); strict antenna clean after 0 rounds; 29.94 mW; 43,539 cells after synthesis; 158 rows, 2,551.20 x 812.70 um"
+top-58,sdd_top,signoff,0.201,0.00,0.054,0,0,,695075,,"same run: branch balance with 38 cells, target 4.608 ns; SIGNOFF PASS recorded (30 passed) and under the release bars (31 passed); strict antenna check 12 markers at one input of mdl_data[89], ratio 200.03 (FAIL); ECO lane pins 1.157 to 1.219 ns; latest lane flop 4.936 ns flat, lane flop skew 0.579 ns (targets pass); 131.16 mW; 3,250.56 x 3,420.06 um"
